@@ -1,0 +1,501 @@
+.. ============================================================================
+.. specification.rst    dmttx block specification
+.. ============================================================================
+
+=============================
+dmttx transmit DSP, datasheet
+=============================
+
+1 Design
+========
+
+dmttx is the transmit DSP of one DMT optical lane. A bit stream from the FEC
+encoder arrives on a 32-bit AXI4-Stream port. The block maps it onto tones 1
+to 127 of real DMT symbols, packs two real symbols into one 256-point complex
+IFFT, adds a 16-sample cyclic prefix and drives an 8-bit DAC with eight
+samples a cycle. The core clock is 1.125 GHz (888.8 ps), so the lane emits
+9 GS/s, one 272-sample symbol every 34 cycles.
+
+The block is one flat level named ``dmttx`` in ASAP7 and is signed off at SS
+(0.63 V, 100 C), TT and FF. The sizing parameter ``POINTS`` gives the complex
+points handled each cycle. It is 4 in the delivered build. The figures in
+this document are for ``POINTS`` = 4 unless a formula in ``POINTS`` is given.
+
+The units form one pipeline, in the order below.
+
+.. code-block:: text
+
+   s_axis --> ingress --> mapper --> PAIR banks --> pass 1 --> MID banks
+                 |           ^                                    |
+                 |       tone table                               v
+                 |       (TT0, TT1)                pass 2 <-------+
+                 v                                    |
+            register block                            v
+                                        OUT banks --> output --> dac
+
+2 Ports
+=======
+
+The ports are grouped by interface. Each interface has its own prefix and die
+edge, as the following table gives.
+
+=================  ====================================  =====  =========  ==========  ================
+Interface          Ports                                 Dir    Edge       Clock       Budget
+=================  ====================================  =====  =========  ==========  ================
+Stream in          ``s_axis_tdata[31:0]``                in     north      clk_core    in 355 ps
+                   ``s_axis_tvalid``                     in
+                   ``s_axis_tlast``, ``s_axis_tuser``    in
+                   ``s_axis_tready``                     out                           out 400 ps
+DAC                ``dac_data[63:0]``, ``dac_valid``,    out    south      clk_core    out 445 ps
+                   ``dac_first``
+Register port      ``reg_req``, ``reg_we``               in     west       clk_reg     4 ns in and out
+                   ``reg_addr[15:0]``, ``reg_wdata[31:0]`` in
+                   ``reg_ack``, ``reg_rdata[31:0]``      out
+Test               ``scan_clk``, ``scan_mode``,          in     west       scan_clk    section 9
+                   ``scan_en``, ``scan_in[15:0]``
+                   ``scan_out[15:0]``                    out
+Core clock, reset  ``clk_core``, ``rst_core_n``          in     north, east end
+Register clock,    ``clk_reg``, ``rst_reg_n``            in     west
+reset
+=================  ====================================  =====  =========  ==========  ================
+
+The east edge has no pins. Budgets count from the mean clock arrival at the
+block's registers. Both resets are active low and asynchronous at the pin.
+The scan ports stand in the RTL, where ``scan_out`` is driven low. The chains
+are stitched in the layout (section 9).
+
+3 Stream format
+===============
+
+3.1 Symbols and pairs
+---------------------
+
+A symbol is a sequence of stream words. ``s_axis_tlast`` marks its last word.
+A symbol takes at least one word and starts on a word boundary. Its bits are
+taken from bit 0 of the first word upward, then from bit 0 of the next word,
+and tone 1 takes the lowest bits. Bits of the last word that no tone uses are
+padding and are dropped.
+
+Symbols pair up in arrival order. The first symbol after a core reset is
+symbol A and the next is symbol B. Symbol A becomes the real part and symbol B
+the imaginary part of one complex IFFT input (section 5.3).
+
+3.2 Profiles and marks
+----------------------
+
+A loading profile is 128 tone entries and a last-tone number. Eight profiles
+are held. Tone ``k`` of the active profile has an order ``b[k]`` (bits, 0 to
+6) and a gain ``g[k]`` (12 bits, unsigned). Tones above the profile's last
+tone, and tone 0, carry no bits and are zero. The bits of a symbol are
+therefore the sum of ``b[k]`` for ``k`` = 1 to the last tone. An order code
+of 7 is mapped as order 0.
+
+``s_axis_tuser`` on the first word of a symbol marks it. A marked symbol
+copies the core's pending profile and its last tone into the active profile
+and is mapped with them. The flag is read on the first word of a symbol only.
+A mark with no change outstanding copies the same profile again and changes
+nothing.
+
+3.3 Stream errors
+-----------------
+
+=======================================  ================================================
+Case                                     Outcome
+=======================================  ================================================
+``s_axis_tlast`` early (the symbol's     Tones whose bits are missing, and all tones after
+words end before its last tone)          them, are zero. Status bit ``SHORT`` is set.
+``s_axis_tlast`` late (words remain      The words up to and including the one with
+after the last tone has its bits)        ``s_axis_tlast`` are accepted and dropped. Status
+                                         bit ``LONG`` is set.
+``s_axis_tuser`` on a later word         Ignored.
+=======================================  ================================================
+
+3.4 Flow control
+----------------
+
+``s_axis_tready`` is paced by the mapper. A word that is not the last of its
+symbol is taken once the bit buffer has room for it. The last word of a
+symbol (the word with ``s_axis_tlast``) is held on the bus, with
+``s_axis_tready`` low, while the mapper reads its bits. It is taken in the
+cycle in which the mapper finishes the symbol. For symbol B that cycle is
+also held until the pair's output slot is free (section 7.2). AXI4-Stream
+keeps ``s_axis_tdata`` stable while a word waits, so no copy of the word is
+needed.
+
+The cycle in which the last word of symbol B is taken is the pair's start,
+``t0``. All later stages run on a fixed schedule from ``t0``.
+
+4 Registers
+===========
+
+The register port is synchronous to ``clk_reg``. The master raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them
+until ``reg_ack``, which is high for one cycle and also qualifies
+``reg_rdata``. ``reg_addr`` selects a 32-bit register, not a byte. The
+following table gives the map. Unused bits read as zero, reads of unused
+addresses return zero, and writes to them are acknowledged and ignored.
+
+===============  ===================  ======  =============  ==========================================================
+Address          Name                 Access  Reset          Fields
+===============  ===================  ======  =============  ==========================================================
+0x0000           ``ID``               RO      0x444D5431     block identifier
+0x0002           ``PENDING_PROFILE``  RW      0              [2:0] profile for the next marked symbol
+0x0003           ``PROFILE_STATUS``   RO                     [2:0] active profile, [3] active valid, [6:4] core's pending
+                                                             profile, [8] change outstanding, [9] pending landed,
+                                                             [10] core ready
+0x0004           ``STATUS``           RW1C    0              [0] ``PEND_REFUSED``, [1] ``TONE_REFUSED``, [2] ``SHORT``,
+                                                             [3] ``LONG``, [4] ``SAT1``, [5] ``SAT2``, [6] ``CLIP``
+0x0005           ``OUT_GAIN``         RW      100            [11:0] output gain (section 5.6)
+0x0010 + p       ``LAST_TONE[p]``     RW      127            [6:0] last tone of profile p (p = 0 to 7)
+0x1000 + 128 p   ``TONE[p][k]``       WO                     [11:0] gain, [14:12] order of tone k of profile p
++ k
+===============  ===================  ======  =============  ==========================================================
+
+The register block holds the master copy of the configuration. After every
+change and after every release of the core reset, it sends the whole set to
+the core by a request and acknowledge handshake (section 8.3). No register
+write waits on the core.
+
+A write of ``PENDING_PROFILE`` while a change is outstanding is refused and
+sets ``PEND_REFUSED``. A change is outstanding from an accepted write until
+the core has switched to it at a marked symbol. Bit 9, pending landed, is set
+once the core holds the new pending profile. The encoder may mark a symbol
+only while bit 9 is set. A ``TONE`` write to the active profile or to the
+core's pending profile is refused and sets ``TONE_REFUSED``, so the tone
+table's write port, on ``clk_reg``, never meets a core read of the same word.
+The tone table cannot be read back.
+
+``SHORT``, ``LONG``, ``SAT1``, ``SAT2`` and ``CLIP`` are core events, carried
+to ``clk_reg`` by toggle synchronizers and kept until written with a one.
+
+5 Datapath arithmetic
+=====================
+
+Every value is a two's complement integer. The reference model computes the
+same integers. Two operations are used throughout.
+
+``rne(v, s)``
+   Round ``v / 2^s`` to the nearest integer, ties to even. With
+   ``q = floor(v / 2^s)`` and ``r = v - q 2^s``, the result is ``q + 1`` when
+   ``r > 2^(s-1)``, or when ``r = 2^(s-1)`` and ``q`` is odd, and ``q``
+   otherwise. Unbiased rounding is used because biased rounding raised the
+   error on low tones (Design studies for ASIC implementations of 28 GS/s
+   optical QPSK- and 16-QAM-OFDM transceivers, Optics Express 19(21), 2011,
+   section 3).
+
+``sat(v, w)``
+   Clamp ``v`` to the range of a signed ``w``-bit value.
+
+A complex product ``(a + jb)(c + jd)`` is formed exactly as
+``(ac - bd) + j(ad + bc)`` before any rounding, and ``rne`` of a complex value
+rounds both parts.
+
+5.1 Constellations
+------------------
+
+A tone of order ``b`` takes the next ``b`` bits of the symbol as ``v`` (first
+bit in bit 0). The in-phase axis takes ``nI = ceil(b/2)`` bits and the
+quadrature axis ``nQ = floor(b/2)``, so odd orders give rectangular
+constellations.
+
+=====  ====  ====  =====================
+Order  nI    nQ    Points
+=====  ====  ====  =====================
+0      0     0     0
+1      1     0     2 (BPSK)
+2      1     1     4
+3      2     1     8 (4 x 2)
+4      2     2     16
+5      3     2     32 (8 x 4)
+6      3     3     64
+=====  ====  ====  =====================
+
+The field of an axis is ``fI = v[nI-1:0]`` and ``fQ = v[b-1:nI]``. Each field
+is Gray coded: ``u = gray_to_binary(f)``. The level of an axis with ``n`` bits
+is ``2u - (2^n - 1)`` (odd values from ``-(2^n - 1)`` to ``2^n - 1``), and 0
+when ``n`` is 0.
+
+5.2 Mapper
+----------
+
+The point of tone ``k`` is ``X[k] = rne(lI g[k], 2) + j rne(lQ g[k], 2)``.
+Each part is 14 bits (at most 7166 in magnitude). Tone 0 and tones above the
+last tone are zero.
+
+5.3 Hermitian packing
+---------------------
+
+Symbols A and B of a pair give ``XA[k]`` and ``XB[k]`` for ``k`` = 0 to 127.
+The IFFT input is ``Z[i]`` for ``i`` = 0 to 255:
+
+- ``Z[i] = (re XA[i] - im XB[i]) + j (im XA[i] + re XB[i])`` for ``i`` < 128,
+- ``Z[i] = (re XA[m] + im XB[m]) + j (re XB[m] - im XA[m])`` with
+  ``m = 256 - i``, for ``i`` > 128,
+- ``Z[128] = 0``. ``Z[0]`` is zero because tone 0 is zero.
+
+Each part of ``Z`` is 15 bits. The IFFT output ``z[n]`` then has the samples
+of symbol A in its real part and those of symbol B in its imaginary part.
+
+5.4 IFFT
+--------
+
+The transform is ``z[n] = sum Z[i] e^(+j 2 pi n i / 256)`` with fixed scaling,
+split as 256 = 16 x 16 with ``i = k1 + 16 k2`` and ``n = 16 n1 + n2``. Pass 1
+computes, for each ``k1``, a 16-point transform over ``k2``, then multiplies
+by ``W256^(n2 k1)``. Pass 2 computes, for each ``n2``, a 16-point transform
+over ``k1``.
+
+Twiddles are ``C(N, m) = round(8192 cos(2 pi m / N)) + j round(8192 sin(2 pi
+m / N))``, rounded half away from zero. Every part lies within 14 bits except
+where ``m/N`` is a multiple of 1/4, where the factor is exactly 1, j, -1 or
+-j times 8192 and the product is a rotation.
+
+Both passes use one 16-point engine. Its inputs ``x[0..15]`` arrive four a
+cycle in the order ``x[4q .. 4q+3]`` for ``q`` = 0 to 3. Its arithmetic is:
+
+1. ``u[r][a] = sum over q of x[4q + r] j^(q a)`` for ``r``, ``a`` = 0 to 3
+   (exact).
+2. ``v[r][a] = rne(u[r][a] C(16, r a), 13)``.
+3. ``y[a + 4 b] = sum over r of v[r][a] j^(r b)`` for ``b`` = 0 to 3
+   (exact).
+
+Pass 1 takes ``x[k2] = Z[k1 + 16 k2]`` and writes
+``Y[k1][n2] = sat(rne(y[n2] C(256, n2 k1 mod 256), 16), 14)``, that is the
+twiddle and a scaling of 1/8 with one rounding. Pass 2 takes
+``x[k1] = Y[k1][n2]`` and writes ``z[16 n1 + n2] = sat(rne(y[n1], 2), 14)``.
+The widths are 15 bits into pass 1 (17 after step 1, 20 after step 3) and 14
+bits into pass 2 (16 after step 1, 19 after step 3). A clamp sets ``SAT1``
+or ``SAT2``.
+
+The overall gain is 1/32 of the unnormalised transform, or twice 1/sqrt(256),
+which keeps the root-mean-square value of a fully loaded 64-QAM symbol within
+14 bits with about 14 dB of headroom.
+
+5.5 Cyclic prefix
+-----------------
+
+Each symbol is sent as 272 samples, its samples 240 to 255 first, then 0 to
+255. Symbol A of a pair is sent before symbol B.
+
+5.6 Output scaling
+------------------
+
+A DAC sample is ``d = sat(rne(s G, 12), 8)`` where ``s`` is the 14-bit IFFT
+sample and ``G`` is ``OUT_GAIN``. A clamp sets ``CLIP``. ``d`` is sent in two's
+complement. ``dac_data[8i+7:8i]`` holds the ``i``-th sample of a beat, so
+``dac_data[7:0]`` is the earliest. ``dac_first`` is high on the first beat of
+each symbol (the first beat of its prefix). With no sample to send,
+``dac_valid`` is low and ``dac_data`` is zero. ``OUT_GAIN`` is taken at the
+first beat of each symbol.
+
+6 Memories
+==========
+
+6.1 Macros
+----------
+
+The fourteen macros are 1R1W register files of the kit, each behind a
+wrapper that adds a register stage on the read data and on the address,
+data, mask and enables it receives. The following table lists them.
+
+=======  ======================  =====  =================================================  ==========================
+Bank     Macro                   Count  Word                                               Addresses
+=======  ======================  =====  =================================================  ==========================
+TT       ``fakeregfile_128x64``  2      four tones, each ``{order[2:0], gain[11:0]}``      TT0 profiles 0 to 3,
+                                        at bits ``15t+14 : 15t``                            TT1 profiles 4 to 7
+PAIR     ``fakeregfile_64x64``   4      ``XA[k]`` in [27:0], ``XB[k]`` in [55:28]          32 words a frame,
+                                        (real part low)                                    two frames
+MID      ``fakeregfile_64x64``   4      ``Y[k1][n2]``, ``k1`` < 8 in [27:0], else [55:28]  32 words a frame,
+                                                                                           two frames
+OUT      ``fakeregfile_64x64``   4      ``A[n]`` [13:0], ``B[n]`` [27:14], ``A[n+1]``      32 words a frame,
+                                        [41:28], ``B[n+1]`` [55:42], ``n`` even            two frames
+=======  ======================  =====  =================================================  ==========================
+
+A request presented to a wrapper in cycle ``c`` is registered at the next
+edge and reaches the macro at the edge after, so a write takes effect at the
+end of cycle ``c + 1`` and read data leaves the wrapper in cycle ``c + 3``.
+The wrapper holds the macro's read and write enables low while ``scan_en`` is
+high. The TT write port runs on ``clk_reg`` and its read port on
+``clk_core``. The other twelve macros run on ``clk_core`` alone.
+
+6.2 Bank mappings
+-----------------
+
+Frames alternate between address bit 5 (PAIR, MID and OUT), so pass and
+output reads of one frame never meet writes of the other frame on one
+address. Within a frame, four accesses a cycle always go to four different
+banks. Every mapping below is a skewed sum of two radix-16 digits.
+
+==========  ==========================  ==================================  ===========================
+Bank        Item                        Bank index                          Address in frame
+==========  ==========================  ==================================  ===========================
+PAIR        tone word ``k``             ``(k[1:0] + k[5:4]) mod 4``         ``k[6:2]``
+MID         ``Y[k1][n2]``               ``(k1[1:0] + n2[3:2]) mod 4``       ``{k1[2], n2[3:0]}``
+OUT         word ``m = n >> 1``         ``(m[1:0] + m[6:5]) mod 4``         ``m[6:2]``
+==========  ==========================  ==================================  ===========================
+
+The access patterns below each vary the two bits that enter the sum in a
+different digit, so each set of four goes to four banks.
+
+=====================  ===========================================  =================================
+Access                 Items in one cycle                           Varying bits
+=====================  ===========================================  =================================
+mapper writes PAIR     tones ``4c`` to ``4c+3``                     ``k[1:0]``
+pass 1 reads PAIR      ``Z[k1 + 16 k2]``, four consecutive ``k2``   ``k[5:4]`` (mirrored words too)
+pass 1 writes MID      one ``k1``, ``n2 = a, a+4, a+8, a+12``       ``n2[3:2]``
+pass 2 reads MID       one ``n2``, four consecutive ``k1``          ``k1[1:0]``
+pass 2 writes OUT      one ``n2``, ``n1 = a, a+4, a+8, a+12``       ``m[6:5]``
+output reads OUT       words ``4c`` to ``4c+3``                     ``m[1:0]``
+=====================  ===========================================  =================================
+
+For ``i`` > 128, pass 1 reads word ``256 - i``, which for ``k1`` > 0 is word
+``(16 - k1) + 16 (15 - k2)``. Four consecutive ``k2`` again give four
+consecutive ``k2`` digits of that word, so the mirrored reads of a cycle also
+go to four banks. Index 128 is not read and gives zero.
+
+7 Schedule
+==========
+
+7.1 Stage timing
+----------------
+
+The mapper handles ``POINTS`` tones a cycle, one tone-table word every
+``4/POINTS`` cycles, and runs through all 128 tones of every symbol, so a
+symbol takes ``128/POINTS`` cycles whatever its loading. The passes each read
+``POINTS`` words a cycle for ``256/POINTS`` cycles. The output sends eight
+samples every ``4/POINTS`` cycles. The following table gives the schedule of
+one pair from its start ``t0``.
+
+=========================================================  =======================  =============
+Event                                                      Cycle (``POINTS`` = 4)   Rule
+=========================================================  =======================  =============
+last PAIR write of the pair presented                      at most ``t0 + 6``
+pass 1 presents its first PAIR read                        ``t0 + 7``
+pass 1 presents its last PAIR read                         ``t0 + 70``
+pass 1 presents its last MID write                         at most ``t0 + 89``      depth 19
+pass 2 presents its first MID read                         one cycle later
+pass 2 presents its last OUT write                         at most ``t0 + 172``     depth 19
+output presents its first OUT read                         one cycle later
+first prefix beat of symbol A, ``dac_first``               at most ``t0 + 180``
+=========================================================  =======================  =============
+
+7.2 Output slots
+----------------
+
+A pair occupies the output for ``272 / POINTS`` cycles (68). The start of a
+pair waits until ``t0`` is at least 68 cycles after the previous pair's
+``t0``. Because every later stage is a fixed delay from ``t0``, pairs never
+queue between stages, the latency is the same for every pair whatever its
+loading, and the output of one pair ends before that of the next begins. A
+full 64-QAM pair needs 64 mapper cycles, so sustained traffic is limited by
+the output at 34 cycles a symbol.
+
+The mapper may present its first PAIR write of a pair only after the pass
+that last read that frame has presented its last read (``t0 + 71`` of the
+pair two before). The passes and the output obey the same rule on MID and
+OUT, which follows from the 68-cycle spacing and is asserted in the
+testbench.
+
+7.3 Latency
+-----------
+
+The latency is counted from ``t0`` to the first prefix beat of symbol A of
+that pair. It is at most 180 cycles by the schedule above, against the
+specification's limit of ``56 + 512 / POINTS`` (184 at ``POINTS`` = 4).
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks and modes
+--------------------
+
+The following table gives the clocks. The SDC files create clocks under these
+names only.
+
+============  ========  ================  ============================================
+Clock         Period    Modes             Source
+============  ========  ================  ============================================
+``clk_core``  888.8 ps  func              module clock divider, north edge, east end
+``clk_reg``   10 ns     func              asynchronous to ``clk_core``
+``scan_clk``  5 ns      shift, capture    test pin, west edge
+============  ========  ================  ============================================
+
+The modes are set by two pins.
+
+=========  ============  ==========  ============================================
+Mode       ``scan_mode``  ``scan_en``  Clocks at the registers
+=========  ============  ==========  ============================================
+func       0             0           ``clk_core`` and ``clk_reg``, asynchronous
+shift      1             1           ``scan_clk``, one group at a time
+capture    1             0           ``scan_clk``, all groups on the same edge
+=========  ============  ==========  ============================================
+
+Each tree root is a clock multiplexer behind a wrapper, selecting
+``clk_core`` or ``scan_clk`` (core tree) and ``clk_reg`` or ``scan_clk``
+(register tree) by ``scan_mode``. Each tree has four group gates after its
+root, enabled by one phase decode (section 9). Functional clock gates follow
+the group gates and take ``scan_en`` on their test enable.
+
+8.2 Resets
+----------
+
+``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. Datapath registers
+have no reset. Control registers take the synchronized reset synchronously
+through a pipelined reset tree, because no ASAP7 scan flop has an
+asynchronous reset. The following table gives the outcome of each reset
+alone.
+
+==========================  ============================================================  ============================================================
+Event                       Core reset alone                                              Register reset alone
+==========================  ============================================================  ============================================================
+in-flight data              The pipeline empties. A partly received pair is dropped.       Not affected.
+``s_axis_tready``           Low during the reset and until the configuration set has       Not affected.
+                            landed.
+``dac_valid``               Low during the reset, until the next pair's first beat.        Not affected.
+registers, tone table       Kept.                                                          Registers return to their reset values. Tone table kept.
+active profile              Lost. Words are dropped until one has ``s_axis_tuser`` set,    Kept, with its last tone. An outstanding change (the core's
+                            which starts symbol A on the pending profile.                  pending profile and its last tone) is kept as well.
+``reg_ack``                 Not affected. Writes during the reset are acknowledged.        Low during the reset.
+configuration set           Resent by the register block when the core reset ends.         Resent by the register block when its reset ends, marked
+                                                                                           as defaults so that the core keeps its pending profile.
+==========================  ============================================================  ============================================================
+
+8.3 Configuration handshake
+---------------------------
+
+The register block drives the set (pending profile, a change sequence bit, a
+defaults flag, eight last tones and ``OUT_GAIN``), holds it stable and raises
+a request. The core synchronizes the request, takes the set, and returns an
+acknowledge, which the register block synchronizes before it lowers the
+request. A newer change waits for the acknowledge and is then sent in turn.
+The core reports its active profile, its pending profile, whether a change
+is outstanding, whether it is ready, and the sequence bit it last applied,
+through synchronizers into ``PROFILE_STATUS``.
+
+9 Test
+======
+
+Scan is full, with 16 chains in four groups of four and chain lengths within
+2%. ASAP7 scan flops have only QN, so chains invert. A chain never crosses
+groups. A lockup latch sits wherever a chain passes between the core tree
+and the register tree.
+
+The shift edges are staggered by whole test-clock cycles. A two-bit phase
+counter, clocked by the ungated output of the core root multiplexer and
+cleared while ``scan_en`` is low, enables one group gate at each edge, so
+group ``g`` shifts on edges ``4m + g``. Each group shifts at 50 MHz, and its
+edges lie 5 ns from the next group's. A group gate's enable is ``!scan_en``
+or its phase, so in func and capture modes every gate is open. The phase
+counter and the gate enables are not in the chains. A delay line could not
+keep a 1.25 ns offset between 1.0 and about 1.3 ns at both corners, because a
+BUFx2 is 1.9 times slower at SS than at FF.
+
+Scan flops replace plain flops after floorplanning, and the chains are
+stitched by location after a first global placement. The hand-off netlist
+lists each chain's order and group.
+
+10 Floorplan and power
+======================
+
+This section is completed at RTL freeze from the area after the scan swap.

@@ -1,0 +1,45 @@
+// ============================================================================
+// dmttx_pkg.sv    shared sizes, schedule and bank mappings
+// ============================================================================
+
+package dmttx_pkg;
+
+  // Sizes
+  localparam int SAMPLE_BITS = 14;
+  localparam int POINT_BITS  = 14;
+  localparam int ZIN_BITS    = 15;
+  localparam int GAIN_BITS   = 12;
+  localparam int ORDER_BITS  = 3;
+  localparam int TONES       = 128;
+  localparam int DAC_BITS    = 8;
+
+  // Schedule, in cycles from the pair start t0
+  localparam int PAIR_WRITE_TAIL = 6;
+  localparam int PASS1_START     = 7;
+
+  // Bank mappings
+  function automatic logic [1:0] pair_bank(input logic [6:0] k);
+    return k[1:0] + k[5:4];
+  endfunction
+
+  function automatic logic [4:0] pair_addr(input logic [6:0] k);
+    return k[6:2];
+  endfunction
+
+  function automatic logic [1:0] mid_bank(input logic [3:0] k1, input logic [3:0] n2);
+    return k1[1:0] + n2[3:2];
+  endfunction
+
+  function automatic logic [4:0] mid_addr(input logic [3:0] k1, input logic [3:0] n2);
+    return {k1[2], n2};
+  endfunction
+
+  function automatic logic [1:0] out_bank(input logic [6:0] m);
+    return m[1:0] + m[6:5];
+  endfunction
+
+  function automatic logic [4:0] out_addr(input logic [6:0] m);
+    return m[6:2];
+  endfunction
+
+endpackage
