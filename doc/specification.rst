@@ -473,6 +473,38 @@ The core reports its active profile, its pending profile, whether a change
 is outstanding, whether it is ready, and the sequence bit it last applied,
 through synchronizers into ``PROFILE_STATUS``.
 
+The register block toggles its sequence bit on every accepted write of
+``PENDING_PROFILE``, and returns it to 0 with a register reset. It treats a
+change as outstanding while its sequence bit differs from the one that the
+core last applied, or while the core reports a change outstanding. Pending
+landed is the case where the two bits are equal and the core reports a
+change outstanding.
+
+8.4 Core profile state
+----------------------
+
+The core holds the active profile and its last tone, the pending profile and
+its last tone, the sequence bit last applied, and a change-outstanding flag.
+A core reset clears them, and ``s_axis_tready`` stays low until the first
+set has landed after it. A set that lands is applied as follows.
+
+========================================  ===================================================================
+Set                                       Action
+========================================  ===================================================================
+defaults flag clear                       The pending profile and its last tone are taken from the set. The
+                                          flag is raised if the sequence bit differs from the one last
+                                          applied, or if this is the first set since a core reset.
+defaults flag set                         Only the sequence bit, the last tones and ``OUT_GAIN`` are taken.
+                                          The pending profile, its last tone and the flag are kept.
+========================================  ===================================================================
+
+A marked symbol copies the pending profile and its last tone into the active
+ones, sets active valid and clears the flag. After a core reset, stream words
+are accepted and dropped until a word with ``s_axis_tuser`` set, which
+starts symbol A. The last tones of other profiles in the set are used only
+when their profile is sent as pending, so a change of ``LAST_TONE`` never
+alters the symbol being mapped.
+
 9 Test
 ======
 
