@@ -1,0 +1,141 @@
+.. ============================================================================
+.. design_review.rst    review findings against the plan
+.. ============================================================================
+
+======================
+dmttx design review
+======================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. The findings R1 to R12 came from a first review and S1 to
+S5 from a second one. The following table gives each failing case, its
+severity, the fix that the specification now carries, and the test or run
+that covers it. Test names are runs of the top-level testbench (``+test=``)
+unless they name a flow stage or a script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Group gates only after the core root mux, so register-tree flops
+       shift on every test-clock edge and load and unload wrongly.
+     - serious
+     - Four group gates after both root muxes, one phase decode, counter
+       outside the chains and cleared while ``scan_en`` is low.
+     - scan shift simulation through every chain; stagger measurement at
+       SS and FF
+   * - R2
+     - A register write cannot aim a profile switch at one symbol, so the
+       pairing slips when word counts differ.
+     - serious
+     - ``s_axis_tuser`` marks the first symbol of the pending profile;
+       refused writes are reported.
+     - ``profiles`` (marked switch between profiles of 24 and 16 words,
+       each refused write)
+   * - R3
+     - A reset of one domain alone splits the configuration between the
+       domains.
+     - serious
+     - The register block holds the master copy and resends it after
+       every core-reset release; the active profile is core state.
+     - ``core_reset``, ``reg_reset`` (each reset alone in mid-traffic,
+       then an access in the first cycle after it)
+   * - R4
+     - The ingress runs ahead of the mapper, or trailing tones are unloaded,
+       and the latency passes 184 cycles.
+     - serious
+     - The last word of a symbol is held until the mapper finishes the
+       symbol; the mapper always takes 32 cycles a symbol.
+     - latency asserted on every pair in every run, with full, sparse,
+       BPSK and empty profiles
+   * - R5
+     - In sustained traffic each stage starts as soon as it can, and the
+       latency grows pair by pair.
+     - serious
+     - Output slots: each pair start waits 68 cycles after the previous
+       one, and every later stage is a fixed delay from it.
+     - ``workload`` (``FIGURE latency_cycles`` is the worst over all pairs)
+   * - R6
+     - Under func-mode case analysis every group gate passes no edge in
+       OpenSTA, so the flow repairs nothing.
+     - serious
+     - The flow's SDC holds only ``scan_mode``; the phase counter runs from
+       the ungated core root.
+     - flow placement stage fails on an unconstrained endpoint; early
+       sign-off in every mode
+   * - R7
+     - The west half cannot hold the twelve banks and the engines.
+     - serious
+     - Banks in three rows of four in the west, engines in the centre,
+       bank buses registered for 150 um.
+     - first placement's utilization and congestion; floorplan check in CI
+   * - R8
+     - The outline fixed from the area before scan gives 57% instead of
+       53% once scan flops are in.
+     - serious
+     - The outline is derived from the area after the scan swap.
+     - floorplan check of utilization on the placed design
+   * - R9
+     - A separate root gate for the macros spreads their clock arrivals
+       and needs hold buffers beyond budget.
+     - serious
+     - Each macro is clocked from the leaf of its pin registers; the
+       wrapper holds its enables low in shift.
+     - hold-buffer area measurement (under 10%)
+   * - R10
+     - The locked goals hold only at ``POINTS`` = 4.
+     - minor
+     - The lock is revised with the sizing decision.
+     - trial synthesis record at both values
+   * - R11
+     - RVT clock cells take 160 ps of the 350 ps insertion limit.
+     - minor
+     - LVT clock cells.
+     - insertion and skew measurement at SS and FF
+   * - R12
+     - The delay-line window was stated too wide.
+     - minor
+     - None needed, because the design has no delay line.
+     - none
+   * - S1
+     - The last word's bits are spread over many tones (one bit on tones 1
+       and 127), so the mapper works 31 cycles after the word is accepted.
+     - serious
+     - Same fix as R4: the word is accepted when the mapper finishes the
+       symbol, so the latency does not depend on the loading.
+     - ``sparse`` (one bit on tones 1 and 127, latency asserted)
+   * - S2
+     - A mark can arrive before the pending profile has reached the core,
+       and is then lost.
+     - serious
+     - Status bit pending landed; the encoder marks only while it is set.
+     - ``profiles`` (marking waits on pending landed)
+   * - S3
+     - A core reset in mid-symbol loses the symbol boundary and the active
+       profile.
+     - serious
+     - After a core reset, words are dropped until one with
+       ``s_axis_tuser``, which starts symbol A on the pending profile.
+     - ``core_reset``
+   * - S4
+     - A register reset alone changes the last tone of the profile in use
+       and the pending profile.
+     - serious
+     - The last tone is latched with the active profile at the mark; a
+       set marked as defaults keeps the core's pending profile.
+     - ``reg_reset``
+   * - S5
+     - Input paced by pass 1 every 64 cycles while the output needs 68,
+       so pairs queue before the output and latency grows.
+     - serious
+     - Same fix as R5: pair starts are paced to the output slot.
+     - ``workload``
