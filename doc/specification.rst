@@ -156,8 +156,10 @@ change and after every release of the core reset, it sends the whole set to
 the core by a request and acknowledge handshake (section 8.3). No register
 write waits on the core.
 
-A write of ``PENDING_PROFILE`` while a change is outstanding is refused and
-sets ``PEND_REFUSED``. A change is outstanding from an accepted write until
+A write of ``PENDING_PROFILE`` while a change is outstanding and a profile is
+active (``PROFILE_STATUS`` bit 3) is refused and sets ``PEND_REFUSED``.
+Before the first marked symbol after a core reset no profile is active, so
+the pending profile can still be changed then. A change is outstanding from an accepted write until
 the core has switched to it at a marked symbol. Bit 9, pending landed, is set
 once the core holds the new pending profile. The encoder may mark a symbol
 only while bit 9 is set. A ``TONE`` write to the active profile or to the
@@ -263,13 +265,15 @@ Pass 1 takes ``x[k2] = Z[k1 + 16 k2]`` and writes
 ``Y[k1][n2] = sat(rne(y[n2] C(256, n2 k1 mod 256), 16), 14)``, that is the
 twiddle and a scaling of 1/8 with one rounding. Pass 2 takes
 ``x[k1] = Y[k1][n2]`` and writes ``z[16 n1 + n2] = sat(rne(y[n1], 2), 14)``.
-The widths are 15 bits into pass 1 (17 after step 1, 20 after step 3) and 14
-bits into pass 2 (16 after step 1, 19 after step 3). A clamp sets ``SAT1``
+The widths are 15 bits into pass 1 (17 after step 1, 18 after step 2, 20
+after step 3) and 14 bits into pass 2 (16, 17 and 19). Step 2 grows a part by
+up to the square root of 2, because a twiddle at 45 degrees adds both parts. A clamp sets ``SAT1``
 or ``SAT2``.
 
-The overall gain is 1/32 of the unnormalised transform, or twice 1/sqrt(256),
-which keeps the root-mean-square value of a fully loaded 64-QAM symbol within
-14 bits with about 14 dB of headroom.
+The overall gain is 1/32 of the unnormalised transform, or twice 1/sqrt(256).
+With every tone at 64-QAM and a tone gain of 1800, no clamp occurred in 400
+random pairs of the reference model. At a tone gain of 2048 the second pass
+clamped on 3 pairs of 400.
 
 5.5 Cyclic prefix
 -----------------
@@ -302,10 +306,12 @@ data, mask and enables it receives. The following table lists them.
 Bank     Macro                   Count  Word                                               Addresses
 =======  ======================  =====  =================================================  ==========================
 TT       ``fakeregfile_128x64``  2      four tones, each ``{order[2:0], gain[11:0]}``      TT0 profiles 0 to 3,
-                                        at bits ``15t+14 : 15t``                            TT1 profiles 4 to 7
+                                        at bits ``15t+14 : 15t``, ``t = k[1:0]``            TT1 profiles 4 to 7,
+                                                                                           address ``{p[1:0], k[6:2]}``
 PAIR     ``fakeregfile_64x64``   4      ``XA[k]`` in [27:0], ``XB[k]`` in [55:28]          32 words a frame,
                                         (real part low)                                    two frames
 MID      ``fakeregfile_64x64``   4      ``Y[k1][n2]``, ``k1`` < 8 in [27:0], else [55:28]  32 words a frame,
+                                        (real part low)
                                                                                            two frames
 OUT      ``fakeregfile_64x64``   4      ``A[n]`` [13:0], ``B[n]`` [27:14], ``A[n+1]``      32 words a frame,
                                         [41:28], ``B[n+1]`` [55:42], ``n`` even            two frames
@@ -474,7 +480,10 @@ is outstanding, whether it is ready, and the sequence bit it last applied,
 through synchronizers into ``PROFILE_STATUS``.
 
 The register block toggles its sequence bit on every accepted write of
-``PENDING_PROFILE``, and returns it to 0 with a register reset. It treats a
+``PENDING_PROFILE``, and returns it to 0 with a register reset. It sets the
+defaults flag of every set it sends from a register reset until the next
+accepted write of ``PENDING_PROFILE``, so that a later write of another
+register does not replace the core's pending profile with the reset value. It treats a
 change as outstanding while its sequence bit differs from the one that the
 core last applied, or while the core reports a change outstanding. Pending
 landed is the case where the two bits are equal and the core reports a
