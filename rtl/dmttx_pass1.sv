@@ -1,0 +1,437 @@
+// ============================================================================
+// dmttx_pass1.sv    IFFT pass 1, PAIR banks to MID banks
+// ============================================================================
+
+module dmttx_pass1 (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              pair_start,
+  input  logic              pair_frame,
+
+  output logic [3:0]        pair_rd_en,
+  output logic [3:0][5:0]   pair_rd_addr,
+  input  logic [3:0][63:0]  pair_rd_data,
+
+  output logic [3:0]        mid_wr_en,
+  output logic [3:0][5:0]   mid_wr_addr,
+  output logic [3:0][63:0]  mid_wr_data,
+  output logic [3:0][63:0]  mid_wr_mask,
+
+  output logic              done,
+  output logic              done_frame,
+  output logic              ev_sat
+);
+
+  import dmttx_pkg::*;
+
+  localparam int X_BITS      = ZIN_BITS;
+  localparam int Y_BITS      = ZIN_BITS + 5;
+  localparam int START_DELAY = PASS1_START - 2;
+  localparam int FETCH_DELAY = 4;
+
+  // ---------------------------------------------------------------------------
+  // Read sequencer
+  // ---------------------------------------------------------------------------
+
+  logic [START_DELAY-1:0] start_pipe;
+  logic                   frame_hold;
+  logic                   read_go;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_pipe <= '0;
+    end else begin
+      start_pipe <= {start_pipe[START_DELAY-2:0], pair_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_start) begin
+      frame_hold <= pair_frame;
+    end
+  end
+
+  assign read_go = start_pipe[START_DELAY-1];
+
+  logic       read_active;
+  logic [5:0] read_count;
+  logic       read_frame;
+  logic [3:0] read_k1;
+  logic [1:0] read_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      read_count  <= '0;
+    end else if (read_go) begin
+      read_active <= 1'b1;
+      read_count  <= '0;
+    end else if (read_active) begin
+      read_active <= read_count != 6'd63;
+      read_count  <= read_count + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      read_frame <= frame_hold;
+    end
+  end
+
+  assign read_k1 = read_count[5:2];
+  assign read_q  = read_count[1:0];
+
+  // ---------------------------------------------------------------------------
+  // PAIR requests
+  // ---------------------------------------------------------------------------
+
+  // Lane r reads Z[k1 + 16 k2] with k2 = 4q + r. Above 128 the word of
+  // 256 - i is read and mirrored; 128 itself is not read.
+  logic [3:0][1:0] lane_bank;
+  logic [3:0][4:0] lane_addr;
+  logic [3:0]      lane_zero;
+  logic            lane_mirror;
+
+  for (genvar r = 0; r < 4; r++) begin : g_request
+    logic [7:0] index;
+    logic [6:0] folded;
+
+    assign index        = {read_q, 2'(r), read_k1};
+    assign folded       = index[7] ? 7'd0 - index[6:0] : index[6:0];
+    assign lane_zero[r] = index == 8'd128;
+    assign lane_bank[r] = pair_bank(folded);
+    assign lane_addr[r] = pair_addr(folded);
+  end
+
+  assign lane_mirror = read_q[1];
+
+  logic [3:0]      request_en;
+  logic [3:0][5:0] request_addr;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      request_en[b]   = 1'b0;
+      request_addr[b] = '0;
+      for (int r = 0; r < 4; r++) begin
+        if (lane_bank[r] == 2'(b) && !lane_zero[r]) begin
+          request_en[b]   = read_active;
+          request_addr[b] = {read_frame, lane_addr[r]};
+        end
+      end
+    end
+  end
+
+  // Bus register towards the banks
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_rd_en <= '0;
+    end else begin
+      pair_rd_en <= request_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_rd_addr <= request_addr;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request tags, aligned with the returning data
+  // ---------------------------------------------------------------------------
+
+  logic            fetch_valid  [FETCH_DELAY+1];
+  logic [3:0]      fetch_k1     [FETCH_DELAY+1];
+  logic [1:0]      fetch_q      [FETCH_DELAY+1];
+  logic            fetch_frame  [FETCH_DELAY+1];
+  logic            fetch_mirror [FETCH_DELAY+1];
+  logic [3:0]      fetch_zero   [FETCH_DELAY+1];
+  logic [3:0][1:0] fetch_bank   [FETCH_DELAY+1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i <= FETCH_DELAY; i++) begin
+        fetch_valid[i] <= 1'b0;
+      end
+    end else begin
+      fetch_valid[0] <= read_active;
+      for (int i = 1; i <= FETCH_DELAY; i++) begin
+        fetch_valid[i] <= fetch_valid[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_k1[0]     <= read_k1;
+    fetch_q[0]      <= read_q;
+    fetch_frame[0]  <= read_frame;
+    fetch_mirror[0] <= lane_mirror;
+    fetch_zero[0]   <= lane_zero;
+    fetch_bank[0]   <= lane_bank;
+    for (int i = 1; i <= FETCH_DELAY; i++) begin
+      fetch_k1[i]     <= fetch_k1[i-1];
+      fetch_q[i]      <= fetch_q[i-1];
+      fetch_frame[i]  <= fetch_frame[i-1];
+      fetch_mirror[i] <= fetch_mirror[i-1];
+      fetch_zero[i]   <= fetch_zero[i-1];
+      fetch_bank[i]   <= fetch_bank[i-1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bus register from the banks
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][55:0] pair_word;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      pair_word[b] <= pair_rd_data[b][55:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Hermitian packing
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][X_BITS-1:0] point_re;
+  logic [3:0][X_BITS-1:0] point_im;
+  logic                   point_valid;
+  logic [1:0]             point_q;
+  logic [4:0]             point_tag;
+
+  for (genvar r = 0; r < 4; r++) begin : g_pack
+    logic [55:0]              word;
+    logic signed [X_BITS-1:0] a_re;
+    logic signed [X_BITS-1:0] a_im;
+    logic signed [X_BITS-1:0] b_re;
+    logic signed [X_BITS-1:0] b_im;
+
+    assign word = pair_word[fetch_bank[FETCH_DELAY][r]];
+    assign a_re = X_BITS'(signed'(word[13:0]));
+    assign a_im = X_BITS'(signed'(word[27:14]));
+    assign b_re = X_BITS'(signed'(word[41:28]));
+    assign b_im = X_BITS'(signed'(word[55:42]));
+
+    always_ff @(posedge clk) begin
+      if (fetch_zero[FETCH_DELAY][r]) begin
+        point_re[r] <= '0;
+        point_im[r] <= '0;
+      end else if (fetch_mirror[FETCH_DELAY]) begin
+        point_re[r] <= a_re + b_im;
+        point_im[r] <= b_re - a_im;
+      end else begin
+        point_re[r] <= a_re - b_im;
+        point_im[r] <= a_im + b_re;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      point_valid <= 1'b0;
+    end else begin
+      point_valid <= fetch_valid[FETCH_DELAY];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    point_q   <= fetch_q[FETCH_DELAY];
+    point_tag <= {fetch_frame[FETCH_DELAY], fetch_k1[FETCH_DELAY]};
+  end
+
+  // ---------------------------------------------------------------------------
+  // 16-point transforms over k2
+  // ---------------------------------------------------------------------------
+
+  logic                   early_valid;
+  logic [1:0]             early_a;
+  logic [4:0]             early_tag;
+  logic                   y_valid;
+  logic [1:0]             y_a;
+  logic [4:0]             y_tag;
+  logic [3:0][Y_BITS-1:0] y_re;
+  logic [3:0][Y_BITS-1:0] y_im;
+
+  dmttx_radix16 #(
+    .IN_BITS  (X_BITS),
+    .TAG_BITS (5)
+  ) u_engine (
+    .clk         (clk),
+    .rst         (rst),
+    .in_valid    (point_valid),
+    .in_q        (point_q),
+    .in_tag      (point_tag),
+    .in_re       (point_re),
+    .in_im       (point_im),
+    .early_valid (early_valid),
+    .early_a     (early_a),
+    .early_tag   (early_tag),
+    .out_valid   (y_valid),
+    .out_a       (y_a),
+    .out_tag     (y_tag),
+    .out_re      (y_re),
+    .out_im      (y_im)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Inter-pass twiddles W256^(n2 k1) and scaling
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]                 product_clamp;
+  logic [3:0][POINT_BITS-1:0] product_re;
+  logic [3:0][POINT_BITS-1:0] product_im;
+
+  for (genvar b = 0; b < 4; b++) begin : g_twiddle
+    logic [7:0]        twiddle_index;
+    logic signed [14:0] table_re;
+    logic signed [14:0] table_im;
+    logic signed [14:0] coef_re;
+    logic signed [14:0] coef_im;
+
+    // n2 = a + 4b, so n2 k1 stays below 256
+    always_ff @(posedge clk) begin
+      if (early_valid) begin
+        twiddle_index <= {2'(b), early_a} * early_tag[3:0];
+      end
+    end
+
+    dmttx_twiddle u_table (
+      .index    (twiddle_index),
+      .cos_part (table_re),
+      .sin_part (table_im)
+    );
+
+    always_ff @(posedge clk) begin
+      coef_re <= table_re;
+      coef_im <= table_im;
+    end
+
+    dmttx_cmul #(
+      .A_BITS   (Y_BITS),
+      .SHIFT    (16),
+      .OUT_BITS (POINT_BITS)
+    ) u_cmul (
+      .clk     (clk),
+      .a_re    (signed'(y_re[b])),
+      .a_im    (signed'(y_im[b])),
+      .c_re    (coef_re),
+      .c_im    (coef_im),
+      .p_re    (product_re[b]),
+      .p_im    (product_im[b]),
+      .clamped (product_clamp[b])
+    );
+  end
+
+  // Tags follow the multiplier
+  logic       product_valid [1:3];
+  logic [1:0] product_a     [1:3];
+  logic [4:0] product_tag   [1:3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 1; i <= 3; i++) begin
+        product_valid[i] <= 1'b0;
+      end
+    end else begin
+      product_valid[1] <= y_valid;
+      for (int i = 2; i <= 3; i++) begin
+        product_valid[i] <= product_valid[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_a[1]   <= y_a;
+    product_tag[1] <= y_tag;
+    for (int i = 2; i <= 3; i++) begin
+      product_a[i]   <= product_a[i-1];
+      product_tag[i] <= product_tag[i-1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // MID writes
+  // ---------------------------------------------------------------------------
+
+  logic       last_valid;
+  logic [1:0] last_a;
+  logic [3:0] last_k1;
+  logic       last_frame;
+
+  assign last_valid = product_valid[3];
+  assign last_a     = product_a[3];
+  assign last_k1    = product_tag[3][3:0];
+  assign last_frame = product_tag[3][4];
+
+  logic [3:0][1:0] store_bank;
+  logic [3:0][4:0] store_addr;
+
+  for (genvar b = 0; b < 4; b++) begin : g_store
+    assign store_bank[b] = mid_bank(last_k1, {2'(b), last_a});
+    assign store_addr[b] = mid_addr(last_k1, {2'(b), last_a});
+  end
+
+  logic [3:0][5:0]  write_addr;
+  logic [3:0][27:0] write_word;
+  logic [3:0]       write_low;
+  logic [3:0]       write_high;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (store_bank[b] == 2'(j)) begin
+          write_addr[j] <= {last_frame, store_addr[b]};
+          write_word[j] <= {product_im[b], product_re[b]};
+        end
+      end
+      write_low[j]  <= !last_k1[3];
+      write_high[j] <= last_k1[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mid_wr_en <= '0;
+    end else begin
+      mid_wr_en <= {4{last_valid}};
+    end
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_mid_port
+    assign mid_wr_addr[j] = write_addr[j];
+    assign mid_wr_data[j] = {8'd0, write_word[j], write_word[j]};
+    assign mid_wr_mask[j] = {8'd0, {28{write_high[j]}}, {28{write_low[j]}}};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Hand-over and events
+  // ---------------------------------------------------------------------------
+
+  // done leads the last MID write by one cycle
+  assign done       = last_valid && last_k1 == 4'd15 && last_a == 2'd3;
+  assign done_frame = last_frame;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_sat <= 1'b0;
+    end else begin
+      ev_sat <= last_valid && |product_clamp;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  a_restart: assert property (@(posedge clk) disable iff (rst) read_go |-> !read_active);
+
+  for (genvar r = 0; r < 4; r++) begin : g_check_lane
+    for (genvar s = r + 1; s < 4; s++) begin : g_check_pair
+      a_pair_banks: assert property (@(posedge clk) disable iff (rst)
+        read_active && !lane_zero[r] && !lane_zero[s] |-> lane_bank[r] != lane_bank[s]);
+      a_mid_banks: assert property (@(posedge clk) disable iff (rst)
+        last_valid |-> store_bank[r] != store_bank[s]);
+    end
+  end
+
+endmodule
