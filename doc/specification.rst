@@ -102,8 +102,8 @@ nothing.
 =======================================  ================================================
 Case                                     Outcome
 =======================================  ================================================
-``s_axis_tlast`` early (the symbol's     Tones whose bits are missing, and all tones after
-words end before its last tone)          them, are zero. Status bit ``SHORT`` is set.
+``s_axis_tlast`` early (the symbol's     A tone whose bits are not all present, and all
+words end before its last tone)          tones after it, are zero. ``SHORT`` is set.
 ``s_axis_tlast`` late (words remain      The words up to and including the one with
 after the last tone has its bits)        ``s_axis_tlast`` are accepted and dropped. Status
                                          bit ``LONG`` is set.
@@ -311,8 +311,7 @@ TT       ``fakeregfile_128x64``  2      four tones, each ``{order[2:0], gain[11:
 PAIR     ``fakeregfile_64x64``   4      ``XA[k]`` in [27:0], ``XB[k]`` in [55:28]          32 words a frame,
                                         (real part low)                                    two frames
 MID      ``fakeregfile_64x64``   4      ``Y[k1][n2]``, ``k1`` < 8 in [27:0], else [55:28]  32 words a frame,
-                                        (real part low)
-                                                                                           two frames
+                                        (real part low)                                    two frames
 OUT      ``fakeregfile_64x64``   4      ``A[n]`` [13:0], ``B[n]`` [27:14], ``A[n+1]``      32 words a frame,
                                         [41:28], ``B[n+1]`` [55:42], ``n`` even            two frames
 =======  ======================  =====  =================================================  ==========================
