@@ -1,0 +1,623 @@
+# ==============================================================================
+# scan_stitch.tcl    balance scan groups and stitch the chains
+# ==============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+if {![info exists ::env(SCAN_CHAINS)]} {
+  error "scan_stitch: SCAN_CHAINS must name the chain file to write"
+}
+set chain_file $::env(SCAN_CHAINS)
+
+set chains_per_group 4
+set groups           4
+
+# ------------------------------------------------------------------------------
+# Netlist queries
+# ------------------------------------------------------------------------------
+
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICGx* [master_of $inst]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [master_of $inst]]
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [master_of $inst]]
+}
+
+proc is_sequential {inst} {
+  return [expr {[$inst isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [master_of $inst]]}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getMTerm] getName]
+}
+
+# Instance driving a net, looking back through buffers and inverters.
+proc source_inst {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return $inst
+    }
+    set net [input_net $inst]
+  }
+  return "NULL"
+}
+
+# Input pins fed by a net, looking forward through buffers and inverters.
+proc load_pins {net} {
+  set loads {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend queue [output_net $inst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Clock pins below a clock pin, through buffers and functional clock gates.
+proc clock_pins_below {iterm} {
+  set inst [$iterm getInst]
+  if {!([is_buffer $inst] || ([is_clock_gate $inst] && [pin_name $iterm] eq "CLK"))} {
+    return [list $iterm]
+  }
+  set pins {}
+  foreach load [[output_net $inst] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend pins {*}[clock_pins_below $load]
+    }
+  }
+  return $pins
+}
+
+proc clock_sources {net} {
+  set ports {}
+  set seen  [dict create]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_sequential $inst]} {
+      return {}
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return $ports
+}
+
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# ------------------------------------------------------------------------------
+# Group gates
+# ------------------------------------------------------------------------------
+
+# The group index is the last number in the gate's instance name, as the
+# clock control names its gates by group.
+set group_net [dict create]
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set ports [clock_sources [[$inst findITerm CLK] getNet]]
+  if {"scan_clk" ni $ports} {
+    continue
+  }
+  if {"clk_core" in $ports} {
+    set tree core
+  } elseif {"clk_reg" in $ports} {
+    set tree reg
+  } else {
+    continue
+  }
+  set group [lindex [regexp -all -inline {[0-9]+} [plain_name [$inst getName]]] end]
+  if {$group eq "" || $group >= $groups || [dict exists $group_net $tree,$group]} {
+    error "scan_stitch: cannot tell the group of gate [$inst getName]"
+  }
+  dict set group_net $tree,$group [output_net $inst]
+  dict set group_gate $tree,$group $inst
+}
+foreach tree {core reg} {
+  for {set group 0} {$group < $groups} {incr group} {
+    if {![dict exists $group_net $tree,$group]} {
+      error "scan_stitch: no group $group gate on the $tree tree"
+    }
+  }
+}
+for {set group 0} {$group < $groups} {incr group} {
+  set core_enable [[[dict get $group_gate core,$group] findITerm ENA] getNet]
+  set reg_enable  [[[dict get $group_gate reg,$group] findITerm ENA] getNet]
+  if {$core_enable ne $reg_enable} {
+    puts "scan_stitch: warning, group $group gates of the two trees have different enable nets"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clock domains
+# ------------------------------------------------------------------------------
+
+# A domain is what hangs on one pin of a group net: a flop, a macro clock pin,
+# or a functional clock gate with all its flops. Domains move as a whole.
+set domain_count 0
+set domain_of    [dict create]
+set macro_domain [dict create]
+dict for {key net} $group_net {
+  lassign [split $key ,] tree group
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set id $domain_count
+    incr domain_count
+    dict set domain $id [dict create tree $tree group $group pins [list $iterm] flops {}]
+    foreach pin [clock_pins_below $iterm] {
+      set inst [$pin getInst]
+      if {[$inst isBlock]} {
+        dict lappend macro_domain [$inst getName] $id
+      } elseif {[is_scan_flop $inst] && [pin_name $pin] eq "CLK"} {
+        dict with domain $id {
+          lappend flops $inst
+        }
+        dict set domain_of [$inst getName] $id
+      }
+    }
+  }
+}
+
+proc domain_root {id} {
+  global parent
+  while {[dict get $parent $id] != $id} {
+    set id [dict get $parent $id]
+  }
+  return $id
+}
+
+proc join_domains {a b} {
+  global parent
+  set a [domain_root $a]
+  set b [domain_root $b]
+  if {$a != $b} {
+    dict set parent $b $a
+  }
+}
+
+set parent [dict create]
+for {set id 0} {$id < $domain_count} {incr id} {
+  dict set parent $id $id
+}
+
+# ------------------------------------------------------------------------------
+# Macros stay with their pin registers
+# ------------------------------------------------------------------------------
+
+dict for {macro_name ids} $macro_domain {
+  set macro [$block findInst $macro_name]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set registers {}
+    if {[$iterm isInputSignal]} {
+      set inst [source_inst $net]
+      if {$inst ne "NULL" && [is_scan_flop $inst]} {
+        lappend registers $inst
+      }
+    } else {
+      foreach load [load_pins $net] {
+        if {[is_scan_flop [$load getInst]] && [pin_name $load] eq "D"} {
+          lappend registers [$load getInst]
+        }
+      }
+    }
+    foreach register $registers {
+      set register_id [dict get $domain_of [$register getName]]
+      foreach id $ids {
+        if {[dict get $domain $id tree] eq [dict get $domain $register_id tree]} {
+          join_domains $id $register_id
+        }
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Synchronizers
+# ------------------------------------------------------------------------------
+
+# A first stage takes its D from a flop of the other tree. It is followed in
+# its chain by its own second stage, so no chain ends on it and no lockup
+# latch is launched from it.
+set next_stage  [dict create]
+set first_stage [dict create]
+dict for {name id} $domain_of {
+  set flop [$block findInst $name]
+  set source [source_inst [[$flop findITerm D] getNet]]
+  if {$source eq "NULL" || ![dict exists $domain_of [$source getName]]} {
+    continue
+  }
+  set tree [dict get $domain $id tree]
+  if {[dict get $domain [dict get $domain_of [$source getName]] tree] eq $tree} {
+    continue
+  }
+  dict set first_stage $name 1
+  foreach load [load_pins [[$flop findITerm QN] getNet]] {
+    set stage [$load getInst]
+    if {[pin_name $load] eq "D" && [dict exists $domain_of [$stage getName]]
+        && [dict get $domain [dict get $domain_of [$stage getName]] tree] eq $tree} {
+      dict set next_stage $name [$stage getName]
+      join_domains $id [dict get $domain_of [$stage getName]]
+      break
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Balance the groups
+# ------------------------------------------------------------------------------
+
+set unit_flops [dict create]
+set unit_group [dict create]
+for {set id 0} {$id < $domain_count} {incr id} {
+  set root [domain_root $id]
+  dict lappend unit_flops $root {*}[dict get $domain $id flops]
+  if {![dict exists $unit_flops $root]} {
+    dict set unit_flops $root {}
+  }
+  dict set unit_group $root [dict get $domain $root group]
+}
+
+proc group_totals {} {
+  global unit_flops unit_group groups
+  set totals [lrepeat $groups 0]
+  dict for {unit flops} $unit_flops {
+    set group [dict get $unit_group $unit]
+    lset totals $group [expr {[lindex $totals $group] + [llength $flops]}]
+  }
+  return $totals
+}
+
+set before [group_totals]
+set moved  0
+while {1} {
+  set totals [group_totals]
+  set high 0
+  set low  0
+  for {set group 0} {$group < $groups} {incr group} {
+    if {[lindex $totals $group] > [lindex $totals $high]} { set high $group }
+    if {[lindex $totals $group] < [lindex $totals $low]}  { set low $group }
+  }
+  set room [expr {([lindex $totals $high] - [lindex $totals $low]) / 2}]
+  set best  ""
+  set size  0
+  dict for {unit flops} $unit_flops {
+    set count [llength $flops]
+    if {[dict get $unit_group $unit] == $high && $count <= $room && $count > $size} {
+      set best $unit
+      set size $count
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  dict set unit_group $best $low
+  incr moved
+}
+
+# Reconnect the clock pins of every domain that changed group.
+set pins_moved 0
+for {set id 0} {$id < $domain_count} {incr id} {
+  set tree  [dict get $domain $id tree]
+  set group [dict get $unit_group [domain_root $id]]
+  if {$group == [dict get $domain $id group]} {
+    continue
+  }
+  foreach iterm [dict get $domain $id pins] {
+    $iterm disconnect
+    $iterm connect [dict get $group_net $tree,$group]
+    incr pins_moved
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------------------------
+
+# Serpentine through bands of about one flop pitch, westward and eastward in
+# turn, with an even number of bands so that both ends of a chain lie on the
+# west side beside the scan pins.
+proc serpentine {nodes} {
+  if {[llength $nodes] == 0} {
+    return {}
+  }
+  set ys [lsort -integer [lmap node $nodes {lindex $node 2}]]
+  set xs [lsort -integer [lmap node $nodes {lindex $node 1}]]
+  set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
+  set width  [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
+  set bands  [expr {max(1, int(sqrt([llength $nodes] * double($height) / $width)))}]
+  set bands  [expr {$bands + ($bands % 2)}]
+  set per_band [expr {int(ceil([llength $nodes] / double($bands)))}]
+  set by_y   [lsort -integer -index 2 $nodes]
+  set order  {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set slice [lrange $by_y [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]
+    if {$band % 2 == 0} {
+      lappend order {*}[lsort -integer -decreasing -index 1 $slice]
+    } else {
+      lappend order {*}[lsort -integer -index 1 $slice]
+    }
+  }
+  return $order
+}
+
+# A node is a flop, or a synchronizer's first stage with its second stage. A
+# first stage without a second stage in the chains is moved from the end of
+# its tree's segment to its start.
+set chain_nodes [dict create]
+set paired [dict create]
+dict for {first second} $next_stage {
+  dict set paired $second 1
+}
+dict for {unit flops} $unit_flops {
+  set group [dict get $unit_group $unit]
+  foreach flop $flops {
+    set name [$flop getName]
+    if {[dict exists $paired $name]} {
+      continue
+    }
+    set members [list $flop]
+    if {[dict exists $next_stage $name]} {
+      lappend members [$block findInst [dict get $next_stage $name]]
+    }
+    lassign [$flop getLocation] x y
+    set tree [dict get $domain [dict get $domain_of $name] tree]
+    dict lappend chain_nodes $group [list $members $x $y $tree]
+  }
+}
+
+set chains {}
+for {set group 0} {$group < $groups} {incr group} {
+  set nodes [lsort -integer -index 2 [dict get $chain_nodes $group]]
+  set total 0
+  foreach node $nodes {
+    incr total [llength [lindex $node 0]]
+  }
+  set start 0
+  set done  0
+  for {set strip 0} {$strip < $chains_per_group} {incr strip} {
+    set goal [expr {round(double($total) * ($strip + 1) / $chains_per_group)}]
+    set end $start
+    while {$end < [llength $nodes] && $done < $goal} {
+      incr done [llength [lindex [lindex $nodes $end] 0]]
+      incr end
+    }
+    set slice [lrange $nodes $start [expr {$end - 1}]]
+    set start $end
+    set core_nodes [lsearch -all -inline -index 3 $slice core]
+    set reg_nodes  [lsearch -all -inline -index 3 $slice reg]
+    set order {}
+    foreach part [list [serpentine $core_nodes] [serpentine $reg_nodes]] {
+      set segment {}
+      foreach node $part {
+        lappend segment {*}[lindex $node 0]
+      }
+      set last [lindex $segment end]
+      if {$last ne "" && [dict exists $first_stage [$last getName]]} {
+        set segment [linsert [lrange $segment 0 end-1] 0 $last]
+      }
+      lappend order {*}$segment
+    }
+    lappend chains [list [expr {$strip * $groups + $group}] $group $order]
+  }
+}
+set chains [lsort -integer -index 0 $chains]
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+
+proc vt_of {inst} {
+  regexp {_ASAP7_75t_([A-Z]+)$} [master_of $inst] -> vt
+  return $vt
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Replace the constant that the RTL drives on a scan output by the chain. The
+# constant comes as a tie cell, or as a buffer behind one.
+proc drive_scan_out {block db name net vt} {
+  set out_net [port_net $block $name]
+  set driver  [net_driver $out_net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match BUF* [master_of $inst]]} {
+      set tie_net [input_net $inst]
+      set tie     [net_driver $tie_net]
+      if {$tie eq "NULL" || ![string match TIE* [master_of [$tie getInst]]]} {
+        error "scan_stitch: $name is driven by [$inst getName], not by a constant"
+      }
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $net
+      if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbInst_destroy [$tie getInst]
+        odb::dbNet_destroy $tie_net
+      }
+      return
+    }
+    if {![string match TIE* [master_of $inst]]} {
+      error "scan_stitch: $name is driven by [$inst getName], not by a constant"
+    }
+    $driver disconnect
+    if {[llength [$out_net getITerms]] > 0} {
+      error "scan_stitch: $name shares its constant with other loads"
+    }
+    set tie_net [output_net $inst]
+    if {$tie_net eq "NULL"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set buffer_name scan_out_buffer_[string map {\[ "" \] ""} $name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt] $buffer_name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+}
+
+set lockups 0
+foreach chain $chains {
+  lassign $chain index group order
+  set net [port_net $block scan_in\[$index\]]
+  set previous ""
+  foreach flop $order {
+    set tree [dict get $domain [dict get $domain_of [$flop getName]] tree]
+    if {$previous ne "" && $tree ne $previous_tree} {
+      set latch_master [$db findMaster DLLx1_ASAP7_75t_[vt_of $previous]]
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_$index]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set net [odb::dbNet_create $block scan_lockup_${index}_q]
+      [$latch findITerm Q] connect $net
+      $latch setOrigin {*}[$previous getOrigin]
+      $latch setPlacementStatus PLACED
+      incr lockups
+    }
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$flop findITerm QN] getNet]
+    set previous      $flop
+    set previous_tree $tree
+  }
+  drive_scan_out $block $db scan_out\[$index\] $net [vt_of $previous]
+}
+
+# ------------------------------------------------------------------------------
+# Chain file
+# ------------------------------------------------------------------------------
+
+set file [open $chain_file w]
+puts $file "# dmttx scan chains, written by scan_stitch.tcl"
+puts $file "# chain C group G length N lockups K, then one line a cell from scan_in\[C\]"
+puts $file "# to scan_out\[C\]: position, tree and instance, or 'lockup' and the latch"
+set lengths {}
+foreach chain $chains {
+  lassign $chain index group order
+  set position 0
+  set lines {}
+  foreach flop $order {
+    set tree [dict get $domain [dict get $domain_of [$flop getName]] tree]
+    if {$position > 0 && $tree ne $previous_tree} {
+      lappend lines "- lockup scan_lockup_$index"
+    }
+    lappend lines "$position $tree [plain_name [$flop getName]]"
+    set previous_tree $tree
+    incr position
+  }
+  set count [llength [lsearch -all $lines "- lockup*"]]
+  puts $file "chain $index group $group length [llength $order] lockups $count"
+  foreach line $lines {
+    puts $file $line
+  }
+  lappend lengths [llength $order]
+}
+close $file
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set lengths [lsort -integer $lengths]
+set shortest [lindex $lengths 0]
+set longest  [lindex $lengths end]
+puts "scan_stitch: group flops before balance  $before"
+puts "scan_stitch: group flops after balance   [group_totals]"
+puts "scan_stitch: units moved $moved, clock pins moved $pins_moved"
+puts "scan_stitch: chains [llength $chains], length $shortest to $longest, spread [format %.2f [expr {100.0 * ($longest - $shortest) / $shortest}]]%"
+puts "scan_stitch: lockup latches $lockups"
+puts "scan_stitch: synchronizer first stages [dict size $first_stage], paired [dict size $next_stage]"
+puts "scan_stitch: chain file $chain_file"
