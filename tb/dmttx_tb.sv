@@ -1,0 +1,740 @@
+// ============================================================================
+// dmttx_tb.sv    self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module dmttx_tb;
+
+  // ===========================================================================
+  // Limits
+  // ===========================================================================
+
+  localparam int POINTS        = 4;
+  localparam int LATENCY_LIMIT = 56 + 512 / POINTS;
+  localparam int PAIR_SPACING  = 272 / POINTS;
+  localparam int SYMBOL_BEATS  = 34;
+  localparam int PAIR_BEATS    = 2 * SYMBOL_BEATS;
+
+  // The reset trees are pipelined, so a port may follow its reset pin a few
+  // cycles late. Outputs are judged only outside these windows.
+  localparam int RESET_LAG     = 4;
+  localparam int RELEASE_HOLD  = 2;
+
+  localparam int WAIT_LIMIT    = 40000;
+  localparam int REG_LIMIT     = 64;
+  localparam int DRAIN_CYCLES  = 400;
+  localparam int MAX_ERRORS    = 8;
+  localparam int EVENTS        = 32;
+
+  localparam int REG_DEPTH     = 4096;
+  localparam int AXIS_DEPTH    = 16384;
+  localparam int DAC_DEPTH     = 8192;
+
+  // ===========================================================================
+  // Case formats
+  // ===========================================================================
+
+  // register script, 128 bits: op[127:120] addr[111:96] data[95:64] mask[63:32] count[31:0]
+  localparam logic [7:0] R_WRITE         = 8'h01;
+  localparam logic [7:0] R_READ          = 8'h02;
+  localparam logic [7:0] R_POLL          = 8'h03;
+  localparam logic [7:0] R_WAIT_REG      = 8'h04;
+  localparam logic [7:0] R_WAIT_CORE     = 8'h05;
+  localparam logic [7:0] R_REG_RESET     = 8'h06;
+  localparam logic [7:0] R_CORE_RESET    = 8'h07;
+  localparam logic [7:0] R_CORE_RELEASE  = 8'h08;
+  localparam logic [7:0] R_SIGNAL        = 8'h09;
+  localparam logic [7:0] R_WAIT_EVENT    = 8'h0A;
+  localparam logic [7:0] R_WAIT_PAIRS    = 8'h0B;
+  localparam logic [7:0] R_WAIT_WORDS    = 8'h0C;
+  localparam logic [7:0] R_WAIT_CORE_LOW = 8'h0D;
+  localparam logic [7:0] R_WAIT_CORE_UP  = 8'h0E;
+  localparam logic [7:0] R_MEASURE       = 8'h0F;
+  localparam logic [7:0] R_END           = 8'hFF;
+
+  // stream script, 64 bits: op[63:56] count[55:40] user[33] last[32] data[31:0]
+  localparam logic [7:0] S_WORD          = 8'h00;
+  localparam logic [7:0] S_WAIT_EVENT    = 8'h01;
+  localparam logic [7:0] S_SIGNAL        = 8'h02;
+  localparam logic [7:0] S_CORE_RESET    = 8'h03;
+  localparam logic [7:0] S_WAIT_PAIRS    = 8'h04;
+  localparam logic [7:0] S_WAIT_CYCLES   = 8'h05;
+  localparam logic [7:0] S_END           = 8'hFF;
+
+  // expected beats, 80 bits: kind[79:76] (0 beat, F end) first[64] data[63:0]
+
+  // ===========================================================================
+  // Clocks and ports
+  // ===========================================================================
+
+  real period_ns     = 0.8888;
+  real reg_period_ns = 10.0;
+
+  logic        clk_core      = 1'b0;
+  logic        clk_reg       = 1'b0;
+  logic        rst_core_n    = 1'b0;
+  logic        rst_reg_n     = 1'b0;
+
+  logic [31:0] s_axis_tdata  = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tlast  = 1'b0;
+  logic        s_axis_tuser  = 1'b0;
+  logic        s_axis_tready;
+
+  logic [63:0] dac_data;
+  logic        dac_valid;
+  logic        dac_first;
+
+  logic        reg_req       = 1'b0;
+  logic        reg_we        = 1'b0;
+  logic [15:0] reg_addr      = '0;
+  logic [31:0] reg_wdata     = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  // Scan is held in func mode with its clock stopped.
+  logic        scan_clk      = 1'b0;
+  logic        scan_mode     = 1'b0;
+  logic        scan_en       = 1'b0;
+  logic [15:0] scan_in       = '0;
+  logic [15:0] scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(period_ns / 2.0);
+    forever begin
+      clk_core = ~clk_core;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // Register clock starts at an odd offset so that its edges never meet core edges.
+  initial begin
+    #1.2345;
+    forever begin
+      clk_reg = ~clk_reg;
+      #(reg_period_ns / 2.0);
+    end
+  end
+
+  dmttx dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_reg       (clk_reg),
+    .rst_reg_n     (rst_reg_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tready (s_axis_tready),
+    .dac_data      (dac_data),
+    .dac_valid     (dac_valid),
+    .dac_first     (dac_first),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ===========================================================================
+  // Case files
+  // ===========================================================================
+
+  string        test_name;
+  logic [127:0] reg_script  [REG_DEPTH];
+  logic [63:0]  axis_script [AXIS_DEPTH];
+  logic [79:0]  dac_expect  [DAC_DEPTH];
+  int           dac_count;
+  bit           loaded = 1'b0;
+
+  int           errors = 0;
+
+  // Every error is printed and counted; the run stops with $fatal after a few.
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, message);
+    if (errors >= MAX_ERRORS)
+      $fatal(1, "stopped after %0d errors", errors);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      $fatal(1, "BENCH FAIL: no +test=NAME given");
+    $readmemh({"tests/cases/", test_name, ".reg"}, reg_script);
+    $readmemh({"tests/cases/", test_name, ".axis"}, axis_script);
+    $readmemh({"tests/cases/", test_name, ".dac"}, dac_expect);
+
+    dac_count = -1;
+    for (int i = 0; i < DAC_DEPTH; i++) begin
+      if (dac_expect[i][79:76] === 4'hF) begin
+        dac_count = i;
+        break;
+      end
+    end
+    if (dac_count < 0)
+      fail("expected beats have no end entry");
+    loaded = 1'b1;
+  end
+
+  // ===========================================================================
+  // Events between the register director and the stream driver
+  // ===========================================================================
+
+  bit [EVENTS-1:0] director_events = '0;
+  bit [EVENTS-1:0] stream_events   = '0;
+  bit              stream_done     = 1'b0;
+
+  // ===========================================================================
+  // Core-side monitor
+  // ===========================================================================
+
+  longint core_cycle        = 0;
+  int     core_low_cycles   = 0;
+  int     core_high_cycles  = 0;
+  bit     core_judged       = 1'b0;
+  bit     core_held;
+
+  int     words_accepted    = 0;
+  bit     hunting           = 1'b1;
+  int     symbols_in_run    = 0;
+  longint pair_starts [$];
+  longint last_pair_start   = -1;
+
+  int     beat_index        = 0;
+  int     beat_in_pair      = 0;
+  int     pairs_done        = 0;
+  int     latency_first     = -1;
+  int     latency_worst     = 0;
+  int     latency_pairs     = 0;
+
+  int     measure_pair      = -1;
+  int     symbols_seen      = 0;
+  longint window_first      = -1;
+  longint window_last       = -1;
+  int     window_symbols    = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+
+    // reset windows
+    if (!rst_core_n) begin
+      core_low_cycles++;
+      core_high_cycles = 0;
+    end else begin
+      core_low_cycles = 0;
+      core_high_cycles++;
+    end
+    if (!rst_core_n && core_low_cycles > RESET_LAG)
+      core_judged = 1'b1;
+    core_held = (!rst_core_n && core_low_cycles > RESET_LAG) ||
+                (rst_core_n && core_high_cycles <= RELEASE_HOLD);
+
+    if (!rst_core_n) begin
+      hunting = 1'b1;
+      pair_starts.delete();
+      last_pair_start = -1;
+      if (beat_in_pair != 0 && core_low_cycles > RESET_LAG)
+        fail($sformatf("core reset cut pair %0d at beat %0d", pairs_done, beat_in_pair));
+    end
+
+    if (core_judged) begin
+
+      // known control outputs
+      if ($isunknown(s_axis_tready))
+        fail("s_axis_tready unknown");
+      if ($isunknown(dac_valid))
+        fail("dac_valid unknown");
+      if ($isunknown(dac_first))
+        fail("dac_first unknown");
+      if ($isunknown(scan_out))
+        fail("scan_out unknown");
+
+      // ports closed in reset
+      if (core_held && s_axis_tready !== 1'b0)
+        fail("s_axis_tready high during core reset");
+      if (core_held && dac_valid !== 1'b0)
+        fail("dac_valid high during core reset");
+
+      // stream acceptance and pair starts
+      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+        words_accepted++;
+        if (hunting && s_axis_tuser && rst_core_n) begin
+          hunting = 1'b0;
+          symbols_in_run = 0;
+        end
+        if (!hunting && s_axis_tlast) begin
+          symbols_in_run++;
+          if (symbols_in_run % 2 == 0) begin
+            if (last_pair_start >= 0 && core_cycle - last_pair_start < PAIR_SPACING)
+              fail($sformatf("pair start %0d cycles after the previous one",
+                             core_cycle - last_pair_start));
+            pair_starts.push_back(core_cycle);
+            last_pair_start = core_cycle;
+          end
+        end
+      end
+
+      // DAC port
+      if (dac_valid !== 1'b1) begin
+        if (dac_data !== '0)
+          fail($sformatf("dac_data %h while dac_valid is low", dac_data));
+        if (dac_first !== 1'b0)
+          fail("dac_first high while dac_valid is low");
+        if (beat_in_pair != 0)
+          fail($sformatf("gap in pair %0d after beat %0d", pairs_done, beat_in_pair));
+      end else begin
+        if (beat_index >= dac_count) begin
+          fail($sformatf("beat %0d beyond the %0d expected", beat_index, dac_count));
+        end else if ({dac_first, dac_data} !== dac_expect[beat_index][64:0]) begin
+          fail($sformatf("beat %0d (pair %0d beat %0d): got first %b data %h, expected first %b data %h",
+                         beat_index, pairs_done, beat_in_pair, dac_first, dac_data,
+                         dac_expect[beat_index][64], dac_expect[beat_index][63:0]));
+        end
+
+        if (beat_in_pair == 0) begin
+          if (pair_starts.size() == 0) begin
+            fail($sformatf("pair %0d output with no pair received", pairs_done));
+          end else begin
+            int latency;
+            latency = int'(core_cycle - pair_starts.pop_front());
+            latency_pairs++;
+            if (latency > latency_worst)
+              latency_worst = latency;
+            if (latency > LATENCY_LIMIT)
+              fail($sformatf("pair %0d latency %0d over %0d", pairs_done, latency, LATENCY_LIMIT));
+            if (latency_first < 0)
+              latency_first = latency;
+            else if (latency != latency_first)
+              fail($sformatf("pair %0d latency %0d differs from the first pair's %0d",
+                             pairs_done, latency, latency_first));
+          end
+        end
+
+        if (beat_in_pair == 0 || beat_in_pair == SYMBOL_BEATS) begin
+          if (measure_pair >= 0 && pairs_done >= measure_pair) begin
+            if (window_first < 0)
+              window_first = core_cycle;
+            window_last = core_cycle;
+            window_symbols++;
+          end
+          symbols_seen++;
+        end
+
+        beat_index++;
+        beat_in_pair++;
+        if (beat_in_pair == PAIR_BEATS) begin
+          beat_in_pair = 0;
+          pairs_done++;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Register-side monitor
+  // ===========================================================================
+
+  longint reg_cycle       = 0;
+  int     reg_low_cycles  = 0;
+  int     reg_high_cycles = 0;
+  bit     reg_judged      = 1'b0;
+  bit     reg_held;
+  bit     ack_before      = 1'b0;
+
+  always @(posedge clk_reg) begin
+    reg_cycle++;
+    if (!rst_reg_n) begin
+      reg_low_cycles++;
+      reg_high_cycles = 0;
+    end else begin
+      reg_low_cycles = 0;
+      reg_high_cycles++;
+    end
+    if (!rst_reg_n && reg_low_cycles > RESET_LAG)
+      reg_judged = 1'b1;
+    reg_held = (!rst_reg_n && reg_low_cycles > RESET_LAG) ||
+               (rst_reg_n && reg_high_cycles <= RELEASE_HOLD);
+
+    if (reg_judged) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown");
+      if (reg_held && reg_ack !== 1'b0)
+        fail("reg_ack high during register reset");
+      if (reg_ack === 1'b1 && !reg_req)
+        fail("reg_ack with no request");
+      if (reg_ack === 1'b1 && ack_before)
+        fail("reg_ack high for more than one cycle");
+      if (reg_ack === 1'b1 && $isunknown(reg_rdata))
+        fail("reg_rdata unknown at reg_ack");
+    end
+    ack_before = (reg_ack === 1'b1);
+  end
+
+  // ===========================================================================
+  // Stream driver
+  // ===========================================================================
+
+  task automatic stream_idle_values();
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata  = $urandom;
+    s_axis_tlast  = 1'($urandom);
+    s_axis_tuser  = 1'($urandom);
+  endtask
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (!s_axis_tvalid)
+        stream_idle_values();
+    end
+  endtask
+
+  task automatic send_word(input logic [63:0] entry);
+    int waited;
+    core_wait(int'(entry[55:40]));
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = entry[31:0];
+    s_axis_tlast  = entry[32];
+    s_axis_tuser  = entry[33];
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > WAIT_LIMIT) begin
+        fail($sformatf("stream word %0d not accepted", words_accepted));
+        break;
+      end
+    end while (!(s_axis_tready === 1'b1 && rst_core_n));
+    @(negedge clk_core);
+    stream_idle_values();
+  endtask
+
+  initial begin : stream_driver
+    int          index;
+    logic [63:0] entry;
+    int          waited;
+
+    stream_idle_values();
+    wait (loaded);
+    @(negedge clk_core);
+
+    index = 0;
+    forever begin
+      entry = axis_script[index];
+      if ($isunknown(entry)) begin
+        fail($sformatf("stream script entry %0d unreadable", index));
+        break;
+      end
+      index++;
+
+      case (entry[63:56])
+        S_WORD:
+          send_word(entry);
+
+        S_WAIT_EVENT: begin
+          waited = 0;
+          while (!director_events[entry[44:40]] && waited < WAIT_LIMIT) begin
+            core_wait(1);
+            waited++;
+          end
+          if (waited >= WAIT_LIMIT)
+            fail($sformatf("stream waited too long for event %0d", entry[44:40]));
+        end
+
+        S_SIGNAL:
+          stream_events[entry[44:40]] = 1'b1;
+
+        // Hold the core in reset. With bit 33 set, the next word is already
+        // on the bus during the reset and in the first cycle after it.
+        S_CORE_RESET: begin
+          rst_core_n = 1'b0;
+          if (entry[33]) begin
+            s_axis_tvalid = 1'b1;
+            s_axis_tdata  = axis_script[index][31:0];
+            s_axis_tlast  = axis_script[index][32];
+            s_axis_tuser  = axis_script[index][33];
+          end
+          core_wait(int'(entry[55:40]));
+          rst_core_n = 1'b1;
+        end
+
+        S_WAIT_PAIRS: begin
+          waited = 0;
+          while (pairs_done < int'(entry[55:40]) && waited < WAIT_LIMIT) begin
+            core_wait(1);
+            waited++;
+          end
+          if (waited >= WAIT_LIMIT)
+            fail($sformatf("stream waited too long for pair %0d", entry[55:40]));
+        end
+
+        S_WAIT_CYCLES:
+          core_wait(int'(entry[55:40]));
+
+        S_END:
+          break;
+
+        default: begin
+          fail($sformatf("stream script entry %0d has op %h", index - 1, entry[63:56]));
+          break;
+        end
+      endcase
+    end
+    stream_done = 1'b1;
+  end
+
+  // ===========================================================================
+  // Register director
+  // ===========================================================================
+
+  task automatic reg_idle_values();
+    reg_req   = 1'b0;
+    reg_we    = 1'($urandom);
+    reg_addr  = 16'($urandom);
+    reg_wdata = $urandom;
+  endtask
+
+  // Starts at once, so that a request can meet the first edge after a reset.
+  task automatic reg_access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    reg_req   = 1'b1;
+    reg_we    = we;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    waited    = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+      if (waited > REG_LIMIT) begin
+        fail($sformatf("no reg_ack for %s of %h", we ? "write" : "read", addr));
+        break;
+      end
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    @(negedge clk_reg);
+    reg_idle_values();
+    @(negedge clk_reg);
+  endtask
+
+  task automatic reg_wait(input int cycles);
+    repeat (cycles) @(negedge clk_reg);
+  endtask
+
+  function automatic string check_read(input logic [15:0] addr, input logic [31:0] got,
+                                       input logic [31:0] expected, input logic [31:0] mask);
+    if ((got & mask) !== (expected & mask))
+      return $sformatf("read %h: got %h, expected %h under mask %h", addr, got, expected, mask);
+    return "";
+  endfunction
+
+  task automatic finish_run();
+    int waited;
+
+    waited = 0;
+    while ((!stream_done || beat_index < dac_count) && waited < WAIT_LIMIT) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!stream_done)
+      fail("stream script not finished");
+    if (beat_index < dac_count)
+      fail($sformatf("only %0d of %0d expected beats seen", beat_index, dac_count));
+
+    repeat (DRAIN_CYCLES) @(posedge clk_core);
+    if (pair_starts.size() != 0)
+      fail($sformatf("%0d pairs received but never sent", pair_starts.size()));
+
+    $display("pairs %0d, beats %0d, words accepted %0d, core cycles %0d",
+             pairs_done, beat_index, words_accepted, core_cycle);
+    if (latency_pairs > 0)
+      $display("FIGURE latency_cycles %0d", latency_worst);
+    if (measure_pair >= 0) begin
+      if (window_symbols < 2) begin
+        fail("too few symbols in the measured window");
+      end else begin
+        int symbol_cycles;
+        symbol_cycles = int'((window_last - window_first + window_symbols - 2) / (window_symbols - 1));
+        $display("FIGURE symbol_cycles %0d", symbol_cycles);
+      end
+    end
+
+    if (errors != 0)
+      $fatal(1, "%0d errors", errors);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin : director
+    int           index;
+    logic [127:0] command;
+    logic [7:0]   op;
+    logic [15:0]  addr;
+    logic [31:0]  data;
+    logic [31:0]  mask;
+    int           count;
+    logic [31:0]  rdata;
+    int           waited;
+    string        message;
+
+    reg_idle_values();
+    wait (loaded);
+
+    // both resets at power-up, register side released first
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    repeat (8) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (4) @(negedge clk_reg);
+
+    index = 0;
+    forever begin
+      command = reg_script[index];
+      if ($isunknown(command)) begin
+        fail($sformatf("register script entry %0d unreadable", index));
+        finish_run();
+      end
+      index++;
+      op    = command[127:120];
+      addr  = command[111:96];
+      data  = command[95:64];
+      mask  = command[63:32];
+      count = int'(command[31:0]);
+
+      case (op)
+        R_WRITE: begin
+          reg_access(1'b1, addr, data, rdata);
+          if (count[0] && rst_core_n)
+            fail($sformatf("write of %h was acknowledged only after the core reset", addr));
+        end
+
+        R_READ: begin
+          reg_access(1'b0, addr, 32'h0, rdata);
+          message = check_read(addr, rdata, data, mask);
+          if (message != "")
+            fail(message);
+        end
+
+        R_POLL: begin
+          waited = 0;
+          do begin
+            reg_access(1'b0, addr, 32'h0, rdata);
+            waited++;
+          end while ((rdata & mask) !== (data & mask) && waited < count);
+          message = check_read(addr, rdata, data, mask);
+          if (message != "")
+            fail({"poll timed out, ", message});
+        end
+
+        R_WAIT_REG:
+          reg_wait(count);
+
+        R_WAIT_CORE: begin
+          repeat (count) @(posedge clk_core);
+          @(negedge clk_reg);
+        end
+
+        R_REG_RESET: begin
+          rst_reg_n = 1'b0;
+          reg_wait(count);
+          rst_reg_n = 1'b1;
+        end
+
+        R_CORE_RESET: begin
+          @(negedge clk_core);
+          rst_core_n = 1'b0;
+          repeat (count) @(negedge clk_core);
+          rst_core_n = 1'b1;
+          @(negedge clk_reg);
+        end
+
+        R_CORE_RELEASE: begin
+          @(negedge clk_core);
+          rst_core_n = 1'b1;
+          @(negedge clk_reg);
+        end
+
+        R_SIGNAL:
+          director_events[count % EVENTS] = 1'b1;
+
+        R_WAIT_EVENT: begin
+          waited = 0;
+          while (!stream_events[count % EVENTS] && waited < WAIT_LIMIT) begin
+            @(negedge clk_reg);
+            waited++;
+          end
+          if (waited >= WAIT_LIMIT)
+            fail($sformatf("director waited too long for event %0d", count));
+        end
+
+        R_WAIT_PAIRS: begin
+          waited = 0;
+          while (pairs_done < count && waited < WAIT_LIMIT) begin
+            @(negedge clk_reg);
+            waited++;
+          end
+          if (waited >= WAIT_LIMIT)
+            fail($sformatf("director waited too long for pair %0d", count));
+        end
+
+        R_WAIT_WORDS: begin
+          waited = 0;
+          while (words_accepted < count && waited < WAIT_LIMIT) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          if (waited >= WAIT_LIMIT)
+            fail($sformatf("director waited too long for word %0d", count));
+        end
+
+        R_WAIT_CORE_LOW: begin
+          waited = 0;
+          while (rst_core_n && waited < WAIT_LIMIT) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          if (waited >= WAIT_LIMIT)
+            fail("director waited too long for a core reset");
+        end
+
+        // The next command starts at the release itself, before the next register edge.
+        R_WAIT_CORE_UP: begin
+          waited = 0;
+          while (!rst_core_n && waited < WAIT_LIMIT) begin
+            @(rst_core_n or posedge clk_core);
+            waited++;
+          end
+        end
+
+        R_MEASURE:
+          measure_pair = count;
+
+        R_END:
+          finish_run();
+
+        default: begin
+          fail($sformatf("register script entry %0d has op %h", index - 1, op));
+          finish_run();
+        end
+      endcase
+    end
+  end
+
+  // ===========================================================================
+  // Watchdog
+  // ===========================================================================
+
+  initial begin
+    #2ms;
+    $fatal(1, "BENCH FAIL %s: watchdog, run did not finish", test_name);
+  end
+
+endmodule

@@ -1,0 +1,658 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py    testbench case generator from the reference model
+# ============================================================================
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.dmttx_model import (  # noqa: E402
+    ADDRESS_ID, ADDRESS_LAST_TONE, ADDRESS_OUT_GAIN, ADDRESS_PENDING_PROFILE,
+    ADDRESS_PROFILE_STATUS, ADDRESS_STATUS, ADDRESS_TONE, REGISTER_ID,
+    STATUS_BITS, TONES, Lane, pack_symbol, symbol_bits, symbol_words,
+    transmit_pair, map_symbol,
+)
+
+CASES = ROOT / "tests" / "cases"
+
+# ----------------------------------------------------------------------------
+# File formats
+# ----------------------------------------------------------------------------
+
+# Register script: op, addr, data, mask, count (32 hex digits a line).
+R_WRITE, R_READ, R_POLL = 0x01, 0x02, 0x03
+R_WAIT_REG, R_WAIT_CORE = 0x04, 0x05
+R_REG_RESET, R_CORE_RESET, R_CORE_RELEASE = 0x06, 0x07, 0x08
+R_SIGNAL, R_WAIT_EVENT, R_WAIT_PAIRS, R_WAIT_WORDS = 0x09, 0x0A, 0x0B, 0x0C
+R_WAIT_CORE_LOW, R_WAIT_CORE_UP, R_MEASURE = 0x0D, 0x0E, 0x0F
+R_END = 0xFF
+
+# Stream script: op, count, user, last, data (16 hex digits a line).
+S_WORD, S_WAIT_EVENT, S_SIGNAL, S_CORE_RESET = 0x00, 0x01, 0x02, 0x03
+S_WAIT_PAIRS, S_WAIT_CYCLES = 0x04, 0x05
+S_END = 0xFF
+
+# Written during the power-up core reset; the bench fails if its
+# acknowledge waits for the core.
+DURING_CORE_RESET = 1
+
+PROFILE_READY = 1 << 10
+PROFILE_LANDED = 1 << 9
+PROFILE_OUTSTANDING = 1 << 8
+PROFILE_VALID = 1 << 3
+STATUS_ALL = 0x7F
+POLL_LIMIT = 200
+
+
+def status_mask(*names):
+    mask = 0
+    for name in names:
+        mask |= 1 << STATUS_BITS[name]
+    return mask
+
+
+# ----------------------------------------------------------------------------
+# Profiles
+# ----------------------------------------------------------------------------
+
+class Profile:
+    def __init__(self, orders, gains, last_tone):
+        self.orders = list(orders)
+        self.gains = list(gains)
+        self.last_tone = last_tone
+
+    @property
+    def words(self):
+        return symbol_words(self.orders, self.last_tone)
+
+
+def uniform_profile(rng, order, low=500, high=1000, last_tone=127):
+    orders = [0] + [order] * (TONES - 1)
+    gains = [0] + [rng.randrange(low, high) for _ in range(TONES - 1)]
+    return Profile(orders, gains, last_tone)
+
+
+# ----------------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.rng = random.Random(seed)
+        self.lane = Lane()
+        self.profiles = {}
+        self.reg = []
+        self.axis = []
+        self.dac = []
+        self.pairs = 0
+        self.next_event = 0
+        self.words_sent = 0
+
+    # --- register script ---------------------------------------------------
+
+    def command(self, op, addr=0, data=0, mask=0, count=0):
+        self.reg.append((op, addr, data, mask, count))
+
+    def write(self, addr, data, count=0, model=True):
+        self.command(R_WRITE, addr, data, count=count)
+        if model:
+            self.lane.write(addr, data)
+
+    def read(self, addr, mask=0xFFFFFFFF, expected=None):
+        if expected is None:
+            expected = self.lane.read(addr)
+        self.command(R_READ, addr, expected, mask)
+
+    def poll(self, addr, expected, mask, limit=POLL_LIMIT):
+        self.command(R_POLL, addr, expected, mask, limit)
+
+    def read_profile_status(self):
+        self.read(ADDRESS_PROFILE_STATUS)
+
+    def check_status(self, clear=True):
+        self.read(ADDRESS_STATUS, STATUS_ALL)
+        if clear:
+            self.write(ADDRESS_STATUS, STATUS_ALL)
+            self.read(ADDRESS_STATUS, STATUS_ALL)
+
+    def event(self):
+        number = self.next_event
+        self.next_event += 1
+        return number
+
+    # --- stream script -----------------------------------------------------
+
+    def stream(self, op, count=0, user=0, last=0, data=0):
+        self.axis.append((op, count, user, last, data))
+        if op == S_WORD:
+            self.words_sent += 1
+
+    def go(self):
+        """Director releases the stream at this point."""
+        number = self.event()
+        self.command(R_SIGNAL, count=number)
+        self.stream(S_WAIT_EVENT, number)
+
+    def collect(self):
+        while True:
+            symbol = self.lane.pop_symbol()
+            if symbol is None:
+                break
+            for word, first in zip(symbol.beats, symbol.first):
+                self.dac.append((word, first))
+            if symbol.part == "B":
+                self.pairs += 1
+
+    def words_for(self, profile_number, extra=0, drop=0, payload=None):
+        orders = self.lane.tone_orders[profile_number]
+        last_tone = self.profiles[profile_number].last_tone
+        values = payload or [self.rng.getrandbits(6) for _ in range(TONES)]
+        words = pack_symbol(values, orders, last_tone)
+        # Padding bits after the last tone are random on the wire.
+        bits = symbol_bits(orders, last_tone)
+        if bits % 32 or not bits:
+            tail = bits % 32
+            words[-1] |= (self.rng.getrandbits(32) >> tail) << tail
+        words = words + [self.rng.getrandbits(32) for _ in range(extra)]
+        if drop:
+            words = words[:max(1, len(words) - drop)]
+        return words
+
+    def symbol(self, words, mark=False, gaps=None, user_late=None, collect=True):
+        """One symbol on the stream and in the model."""
+        for i, word in enumerate(words):
+            last = i == len(words) - 1
+            user = (mark and i == 0) or (user_late is not None and i == user_late)
+            gap = gaps[i] if gaps else 0
+            self.stream(S_WORD, gap, int(user), int(last), word)
+            self.lane.push(word, last=last, user=(mark and i == 0))
+        if collect:
+            self.collect()
+
+    def pairs_of(self, profile_number, count, mark_first=False, gap=None):
+        for i in range(2 * count):
+            words = self.words_for(profile_number)
+            gaps = [gap() for _ in words] if gap else None
+            self.symbol(words, mark=(mark_first and i == 0), gaps=gaps)
+
+    def wait_pairs(self):
+        self.command(R_WAIT_PAIRS, count=self.pairs)
+
+    # --- profiles ----------------------------------------------------------
+
+    def load_profile(self, number, profile, during_reset=False):
+        self.profiles[number] = profile
+        flag = DURING_CORE_RESET if during_reset else 0
+        for tone in range(TONES):
+            entry = ((profile.orders[tone] & 7) << 12) | (profile.gains[tone] & 0xFFF)
+            self.write(ADDRESS_TONE + 128 * number + tone, entry, count=flag)
+        self.write(ADDRESS_LAST_TONE + number, profile.last_tone, count=flag)
+
+    def switch(self, number):
+        """Pending write, wait for it to land; the next marked symbol uses it."""
+        self.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+        self.write(ADDRESS_PENDING_PROFILE, number)
+        self.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED | (number << 4), PROFILE_LANDED | 0x70)
+        self.read_profile_status()
+
+    # --- start and end -----------------------------------------------------
+
+    def prologue(self, profiles, out_gain=None):
+        """Power-up, tone tables, a clean core reset and one empty marked pair.
+
+        Profile 0 is the core's pending profile from power-up, so its tone
+        writes are refused. Its last tone is set to 0 instead, which makes
+        the first marked pair empty whatever the table holds.
+        """
+        self.write(ADDRESS_LAST_TONE, 0, count=DURING_CORE_RESET)
+        for number, profile in profiles.items():
+            self.load_profile(number, profile, during_reset=True)
+        if out_gain is not None:
+            self.write(ADDRESS_OUT_GAIN, out_gain, count=DURING_CORE_RESET)
+        self.read(ADDRESS_ID)
+        self.command(R_CORE_RELEASE)
+        self.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY, PROFILE_READY)
+
+        # The first set after a clean core reset alone is a full one.
+        self.command(R_CORE_RESET, count=100)
+        self.lane.core_reset()
+        self.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY, PROFILE_READY)
+        self.read_profile_status()
+
+        self.profiles[0] = Profile([0] * TONES, [0] * TONES, 0)
+        self.go()
+        self.symbol([self.rng.getrandbits(32)], mark=True)
+        self.symbol([self.rng.getrandbits(32)])
+        self.wait_pairs()
+        self.poll(ADDRESS_PROFILE_STATUS, PROFILE_VALID, PROFILE_VALID | PROFILE_OUTSTANDING)
+        self.read_profile_status()
+
+    def finish(self):
+        self.stream(S_END)
+        self.wait_pairs()
+        self.command(R_WAIT_REG, count=12)
+        self.check_status()
+        self.read_profile_status()
+        self.command(R_END)
+
+    # --- output ------------------------------------------------------------
+
+    def save(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        header = (f"// Generated by tests/gen_cases.py from the reference model; do not edit.\n"
+                  f"// {self.name}: {self.summary}\n")
+        with open(folder / f"{self.name}.reg", "w") as handle:
+            handle.write(header)
+            handle.write("// op addr data mask count\n")
+            for op, addr, data, mask, count in self.reg:
+                handle.write(f"{op:02x}00{addr:04x}{data:08x}{mask:08x}{count:08x}\n")
+        with open(folder / f"{self.name}.axis", "w") as handle:
+            handle.write(header)
+            handle.write("// op count user,last data\n")
+            for op, count, user, last, data in self.axis:
+                handle.write(f"{op:02x}{count:04x}{(user << 1) | last:02x}{data:08x}\n")
+        with open(folder / f"{self.name}.dac", "w") as handle:
+            handle.write(header)
+            handle.write(f"// {len(self.dac)} beats, {self.pairs} pairs; kind first data\n")
+            for word, first in self.dac:
+                handle.write(f"0{int(first):03x}{word:016x}\n")
+            handle.write("f" + "0" * 19 + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", 1, "64-QAM on every tone, one pair idle then 17 pairs back to back")
+    full = uniform_profile(case.rng, 6)
+    case.prologue({1: full}, out_gain=240)
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+    case.wait_pairs()
+    case.command(R_MEASURE, count=case.pairs)
+    case.go()
+    case.pairs_of(1, 17)
+    case.finish()
+    return case
+
+
+def case_profiles():
+    case = Case("profiles", 2, "marked switches, refused writes, last tone and order code 7")
+    rng = case.rng
+    full = uniform_profile(rng, 6)
+    sixteen = Profile([0] + [4] * 125 + [2, 2], [0] + [rng.randrange(800, 1600) for _ in range(127)], 127)
+    sixteen.orders[0] = 5
+    assert sixteen.words == 16 and full.words == 24
+    mixed = Profile([rng.randrange(8) for _ in range(TONES)],
+                    [rng.randrange(300, 1500) for _ in range(TONES)], 90)
+    mixed.orders[3] = 7
+    spare = uniform_profile(rng, 3, 1000, 2000)
+    case.prologue({1: full, 5: sixteen, 3: mixed, 6: spare}, out_gain=200)
+
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 2, mark_first=True)
+
+    # refused pending write, then refused tone writes to active and pending
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    case.write(ADDRESS_PENDING_PROFILE, 5)
+    case.write(ADDRESS_PENDING_PROFILE, 3)
+    case.read(ADDRESS_PENDING_PROFILE)
+    case.read(ADDRESS_STATUS, status_mask("PEND_REFUSED", "TONE_REFUSED"))
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED | (5 << 4), PROFILE_LANDED | 0x70)
+    case.read_profile_status()
+    case.write(ADDRESS_TONE + 128 * 1 + 10, 0x6FFF)
+    case.read(ADDRESS_STATUS, status_mask("PEND_REFUSED", "TONE_REFUSED"))
+    case.write(ADDRESS_TONE + 128 * 5 + 20, 0x1123)
+    case.check_status()
+
+    # switch on symbol B, between profiles of 24 and 16 words
+    case.go()
+    case.symbol(case.words_for(1))
+    case.symbol(case.words_for(5), mark=True)
+    case.pairs_of(5, 2)
+
+    # mark with no change outstanding
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    case.read_profile_status()
+    case.go()
+    case.pairs_of(5, 1, mark_first=True)
+    case.wait_pairs()
+    case.read_profile_status()
+
+    # profile 1 is neither active nor pending now, so it can be rewritten
+    for tone in range(1, TONES, 9):
+        case.write(ADDRESS_TONE + 128 * 1 + tone, (rng.randrange(7) << 12) | rng.randrange(4096))
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+
+    # last tone 90 with order code 7
+    case.switch(3)
+    case.go()
+    case.pairs_of(3, 2, mark_first=True)
+
+    # last tone of a profile that is not in use, then switch to it
+    case.wait_pairs()
+    case.write(ADDRESS_LAST_TONE + 6, 40)
+    case.profiles[6].last_tone = 40
+    case.read(ADDRESS_LAST_TONE + 6)
+    case.switch(6)
+    case.go()
+    case.symbol(case.words_for(3))
+    case.symbol(case.words_for(6), mark=True)
+    case.pairs_of(6, 1)
+    case.finish()
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", 3, "core reset alone in mid-traffic, then each port in its first cycle")
+    rng = case.rng
+    full = uniform_profile(rng, 6)
+    sixteen = uniform_profile(rng, 4, 700, 1400)
+    case.prologue({1: full, 2: sixteen}, out_gain=180)
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 2, mark_first=True)
+
+    # A received pair in the IFFT and a partial pair are both dropped.
+    # A garbage word is on the bus during the reset and just after it.
+    case.stream(S_WAIT_PAIRS, case.pairs)
+    case.symbol(case.words_for(1), collect=False)
+    case.symbol(case.words_for(1), collect=False)
+    partial = case.words_for(1)
+    for word in partial[:10]:
+        case.stream(S_WORD, 0, 0, 0, word)
+        case.lane.push(word)
+    case.stream(S_CORE_RESET, 150, 1, 0, 0)
+    case.lane.core_reset()
+    case.command(R_WAIT_CORE_LOW)
+    case.write(ADDRESS_LAST_TONE + 7, 55, count=DURING_CORE_RESET)
+    case.command(R_WAIT_CORE_UP)
+    case.read(ADDRESS_ID)
+    for word in partial[10:13]:
+        case.stream(S_WORD, 0, 0, 0, word)
+        case.lane.push(word)
+    case.pairs_of(1, 2, mark_first=True)
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_VALID, PROFILE_VALID | PROFILE_OUTSTANDING)
+    case.read_profile_status()
+    case.read(ADDRESS_LAST_TONE + 7)
+    case.read(ADDRESS_OUT_GAIN)
+
+    # The active profile is lost, and symbol A after the reset uses the
+    # pending one. The marked word meets the first cycle after the reset.
+    case.switch(2)
+    case.go()
+    case.stream(S_WAIT_PAIRS, case.pairs)
+    for word in case.words_for(1)[:5]:
+        case.stream(S_WORD, 0, 0, 0, word)
+        case.lane.push(word)
+    case.stream(S_WAIT_CYCLES, 20)
+    case.stream(S_CORE_RESET, 120, 0, 0, 0)
+    case.lane.core_reset()
+    case.command(R_WAIT_CORE_LOW)
+    case.command(R_WAIT_CORE_UP)
+    case.write(ADDRESS_LAST_TONE + 6, 33)
+    case.pairs_of(2, 2, mark_first=True)
+    case.read(ADDRESS_LAST_TONE + 6)
+    case.finish()
+    return case
+
+
+def case_reg_reset():
+    case = Case("reg_reset", 4, "register reset alone in mid-traffic, active and pending profiles kept")
+    rng = case.rng
+    mixed = Profile([0] + [rng.choice([2, 4, 6]) for _ in range(127)],
+                    [rng.randrange(900, 1400) for _ in range(TONES)], 90)
+    full = uniform_profile(rng, 6, 900, 1400)
+    case.prologue({3: mixed, 1: full})
+    case.switch(3)
+    case.go()
+    case.pairs_of(3, 1, mark_first=True)
+    case.pairs_of(3, 5)
+
+    # The reset lands during the third pair; the first request meets the
+    # first cycle after it.
+    case.command(R_WAIT_WORDS, count=case.words_sent - 5 * 2 * mixed.words)
+    case.command(R_REG_RESET, count=8)
+    case.lane.register_reset()
+    case.read(ADDRESS_PENDING_PROFILE)
+    case.read(ADDRESS_OUT_GAIN)
+    case.read(ADDRESS_LAST_TONE + 3)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    case.read_profile_status()
+    case.wait_pairs()
+
+    # An outstanding change survives the reset and lands at the next mark.
+    case.switch(1)
+    case.go()
+    case.pairs_of(3, 4)
+    case.command(R_WAIT_WORDS, count=case.words_sent - 3 * 2 * mixed.words)
+    case.command(R_REG_RESET, count=6)
+    case.lane.register_reset()
+    case.read(ADDRESS_PENDING_PROFILE)
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED, PROFILE_LANDED)
+    case.read_profile_status()
+    case.wait_pairs()
+    case.go()
+    case.pairs_of(1, 2, mark_first=True)
+    # A core event after the reset would make the status reads above depend on timing.
+    assert not case.lane.events
+    case.finish()
+    return case
+
+
+def case_sparse():
+    case = Case("sparse", 5, "BPSK, spread, sparse, empty and short-range profiles")
+    rng = case.rng
+    bpsk = uniform_profile(rng, 1, 2000, 4000)
+    spread = Profile([0] * TONES, [rng.randrange(3000, 4096) for _ in range(TONES)], 127)
+    spread.orders[1] = spread.orders[127] = 1
+    sparse = Profile([0] * TONES, [rng.randrange(1000, 4096) for _ in range(TONES)], 127)
+    for tone in rng.sample(range(1, TONES), 12):
+        sparse.orders[tone] = rng.randrange(1, 7)
+    empty = Profile([rng.choice([0, 7]) for _ in range(TONES)], [rng.randrange(4096) for _ in range(TONES)], 127)
+    low = Profile([6] * TONES, [rng.randrange(800, 1600) for _ in range(TONES)], 33)
+    case.prologue({1: bpsk, 2: spread, 3: sparse, 4: empty, 5: low}, out_gain=400)
+    for number in (1, 2, 3, 4, 5):
+        case.switch(number)
+        case.go()
+        case.pairs_of(number, 2, mark_first=True)
+
+    # profile 0 is free once another profile is active and pending
+    case.wait_pairs()
+    zero = uniform_profile(rng, 2, 1500, 3000)
+    case.load_profile(0, zero)
+    case.switch(0)
+    case.go()
+    case.pairs_of(0, 1, mark_first=True)
+    case.finish()
+    return case
+
+
+def _coherent_profile(gain):
+    return Profile([0] + [6] * 127, [0] + [gain] * 127, 127)
+
+
+# Payload 36 puts every 64-QAM tone on the corner point (7, 7).
+CORNER = [36] * TONES
+
+
+def _pair_flags(profile, payload_a, payload_b, out_gain):
+    points_a, _, _ = map_symbol(pack_symbol(payload_a, profile.orders, 127), profile.orders, profile.gains, 127)
+    points_b, _, _ = map_symbol(pack_symbol(payload_b, profile.orders, 127), profile.orders, profile.gains, 127)
+    result = transmit_pair(points_a, points_b, out_gain)
+    return result.sat1, result.sat2, result.clip_a or result.clip_b
+
+
+def case_errors():
+    case = Case("errors", 6, "short and long symbols, late marks, clamps and output gain")
+    rng = case.rng
+    full = uniform_profile(rng, 6, 400, 800)
+    sat1 = _coherent_profile(4095)
+    sat2 = _coherent_profile(1000)
+    assert _pair_flags(sat1, CORNER, CORNER, 10) == (True, True, False)
+    assert _pair_flags(sat2, CORNER, CORNER, 10) == (False, True, False)
+    case.prologue({1: full, 2: sat1, 3: sat2}, out_gain=240)
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+
+    segments = [
+        ("short", lambda: (case.symbol(case.words_for(1, drop=6)), case.symbol(case.words_for(1)))),
+        ("one word", lambda: (case.symbol(case.words_for(1)), case.symbol(case.words_for(1)[:1]))),
+        ("long", lambda: (case.symbol(case.words_for(1, extra=3)), case.symbol(case.words_for(1)))),
+        ("late mark", lambda: (case.symbol(case.words_for(1), user_late=3), case.symbol(case.words_for(1)))),
+    ]
+    for _, body in segments:
+        case.go()
+        body()
+        case.wait_pairs()
+        case.command(R_WAIT_REG, count=12)
+        case.check_status()
+
+    # clamps in each pass at a low output gain, then at the output alone
+    case.write(ADDRESS_OUT_GAIN, 10)
+    for number in (2, 3):
+        case.switch(number)
+        case.go()
+        case.symbol(case.words_for(number, payload=CORNER), mark=True)
+        case.symbol(case.words_for(number, payload=CORNER))
+        case.wait_pairs()
+        case.command(R_WAIT_REG, count=12)
+        case.check_status()
+    case.switch(1)
+    for gain in (4095, 1, 700):
+        case.write(ADDRESS_OUT_GAIN, gain)
+        case.go()
+        case.pairs_of(1, 1, mark_first=(gain == 4095))
+        case.wait_pairs()
+        case.command(R_WAIT_REG, count=12)
+        case.check_status()
+    case.finish()
+    return case
+
+
+def case_flow():
+    case = Case("flow", 7, "source gaps, starvation and DAC idle between pairs")
+    rng = case.rng
+    full = uniform_profile(rng, 6)
+    case.prologue({1: full}, out_gain=240)
+    case.switch(1)
+    case.go()
+
+    def light():
+        return rng.choice([0, 0, 0, 1, 2, 5])
+
+    case.pairs_of(1, 2, mark_first=True, gap=light)
+    for pause_at in (3, 20):
+        words = case.words_for(1)
+        gaps = [0] * len(words)
+        gaps[pause_at] = 600
+        case.symbol(words, gaps=gaps)
+        case.symbol(case.words_for(1), gaps=[light() for _ in words])
+    case.stream(S_WAIT_CYCLES, 900)
+    case.pairs_of(1, 1)
+    case.stream(S_WAIT_CYCLES, 300)
+    case.pairs_of(1, 3, gap=lambda: rng.choice([0, 1]))
+    words = case.words_for(1)
+    case.symbol(words, gaps=[0] * (len(words) - 1) + [400])
+    case.symbol(case.words_for(1), gaps=[250] + [0] * (len(words) - 1))
+    case.finish()
+    return case
+
+
+def case_registers():
+    case = Case("registers", 8, "every register, unused addresses and bits, write-one-to-clear")
+    rng = case.rng
+    full = uniform_profile(rng, 6)
+    case.prologue({1: full})
+    used = [ADDRESS_ID, ADDRESS_PENDING_PROFILE, ADDRESS_PROFILE_STATUS, ADDRESS_STATUS, ADDRESS_OUT_GAIN]
+    used += [ADDRESS_LAST_TONE + p for p in range(8)]
+
+    def read_all():
+        for address in used:
+            case.read(address)
+
+    read_all()
+    for p in range(8):
+        case.write(ADDRESS_LAST_TONE + p, 0xFFFFFF80 | (p * 13 + 40))
+    case.write(ADDRESS_OUT_GAIN, 0xFFFFFFFF)
+    read_all()
+    case.write(ADDRESS_OUT_GAIN, 0xABC)
+    case.write(ADDRESS_ID, 0)
+    case.write(ADDRESS_PROFILE_STATUS, 0xFFFFFFFF)
+    read_all()
+
+    # unused addresses, among them every single-bit neighbour of a used one
+    unused = {0x0001, 0x0006, 0x0007, 0x000F, 0x0018, 0x001F, 0x0800, 0x0FFF, 0x1400, 0x7FFF, 0xFFFF}
+    for address in used + [ADDRESS_TONE]:
+        for bit in range(16):
+            other = address ^ (1 << bit)
+            if other not in used and not ADDRESS_TONE <= other < ADDRESS_TONE + 1024:
+                unused.add(other)
+    for address in sorted(unused):
+        case.write(address, 0x5A5A5A5A ^ address)
+        case.read(address, expected=0)
+    read_all()
+
+    # write-one-to-clear, with two refusals as the source of set bits
+    case.switch(1)
+    case.write(ADDRESS_PENDING_PROFILE, 2)
+    case.write(ADDRESS_TONE + 128 * 1 + 1, 0x1111)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.write(ADDRESS_STATUS, 0)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.write(ADDRESS_STATUS, 1 << STATUS_BITS["PEND_REFUSED"])
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.write(ADDRESS_STATUS, 1 << STATUS_BITS["TONE_REFUSED"])
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.read(ADDRESS_TONE + 128 * 3 + 7, mask=0)
+
+    case.write(ADDRESS_OUT_GAIN, 300)
+    case.write(ADDRESS_LAST_TONE + 1, 127)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+    case.wait_pairs()
+    case.write(ADDRESS_OUT_GAIN, 37)
+    case.go()
+    case.pairs_of(1, 1)
+    case.finish()
+    return case
+
+
+CASE_BUILDERS = [case_workload, case_profiles, case_core_reset, case_reg_reset,
+                 case_sparse, case_errors, case_flow, case_registers]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    for builder in CASE_BUILDERS:
+        case = builder()
+        if args.names and case.name not in args.names:
+            continue
+        case.save(args.out)
+        print(f"{case.name}: {len(case.reg)} commands, {len(case.axis)} stream entries, "
+              f"{len(case.dac)} beats, {case.pairs} pairs")
+
+
+if __name__ == "__main__":
+    main()
