@@ -57,6 +57,40 @@ def status_mask(*names):
 
 
 # ----------------------------------------------------------------------------
+# Lane rules
+# ----------------------------------------------------------------------------
+
+class SpecLane(Lane):
+    """The model's lane with two register rules added that it does not hold yet.
+
+    A pending write is refused only while a change is outstanding and a
+    profile is active. Every set sent after a register reset, power-up
+    included, is marked as defaults until the next accepted pending write.
+    """
+
+    def __init__(self):
+        self.defaults_mode = True
+        super().__init__()
+
+    def _send_set(self, defaults):
+        super()._send_set(defaults or self.defaults_mode)
+
+    def set_pending(self, profile):
+        if self.change_outstanding and self.active_valid:
+            self.status |= 1 << STATUS_BITS["PEND_REFUSED"]
+            return False
+        self.pending_register = profile & 7
+        self.sequence ^= 1
+        self.defaults_mode = False
+        self._send_set(defaults=False)
+        return True
+
+    def register_reset(self):
+        self.defaults_mode = True
+        super().register_reset()
+
+
+# ----------------------------------------------------------------------------
 # Profiles
 # ----------------------------------------------------------------------------
 
@@ -86,7 +120,7 @@ class Case:
         self.name = name
         self.summary = summary
         self.rng = random.Random(seed)
-        self.lane = Lane()
+        self.lane = SpecLane()
         self.profiles = {}
         self.reg = []
         self.axis = []
@@ -205,13 +239,7 @@ class Case:
     # --- start and end -----------------------------------------------------
 
     def prologue(self, profiles, out_gain=None):
-        """Power-up, tone tables, a clean core reset and one empty marked pair.
-
-        Profile 0 is the core's pending profile from power-up, so its tone
-        writes are refused. Its last tone is set to 0 instead, which makes
-        the first marked pair empty whatever the table holds.
-        """
-        self.write(ADDRESS_LAST_TONE, 0, count=DURING_CORE_RESET)
+        """Power-up, with the tone tables written during the core reset."""
         for number, profile in profiles.items():
             self.load_profile(number, profile, during_reset=True)
         if out_gain is not None:
@@ -219,19 +247,6 @@ class Case:
         self.read(ADDRESS_ID)
         self.command(R_CORE_RELEASE)
         self.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY, PROFILE_READY)
-
-        # The first set after a clean core reset alone is a full one.
-        self.command(R_CORE_RESET, count=100)
-        self.lane.core_reset()
-        self.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY, PROFILE_READY)
-        self.read_profile_status()
-
-        self.profiles[0] = Profile([0] * TONES, [0] * TONES, 0)
-        self.go()
-        self.symbol([self.rng.getrandbits(32)], mark=True)
-        self.symbol([self.rng.getrandbits(32)])
-        self.wait_pairs()
-        self.poll(ADDRESS_PROFILE_STATUS, PROFILE_VALID, PROFILE_VALID | PROFILE_OUTSTANDING)
         self.read_profile_status()
 
     def finish(self):
@@ -298,7 +313,14 @@ def case_profiles():
     spare = uniform_profile(rng, 3, 1000, 2000)
     case.prologue({1: full, 5: sixteen, 3: mixed, 6: spare}, out_gain=200)
 
-    case.switch(1)
+    # Before the first mark no profile is active, so a second pending write
+    # is still accepted.
+    case.write(ADDRESS_PENDING_PROFILE, 5)
+    case.write(ADDRESS_PENDING_PROFILE, 1)
+    case.read(ADDRESS_PENDING_PROFILE)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED | (1 << 4), PROFILE_LANDED | 0x70)
+    case.read_profile_status()
     case.go()
     case.pairs_of(1, 2, mark_first=True)
 
@@ -447,6 +469,8 @@ def case_reg_reset():
     case.lane.register_reset()
     case.read(ADDRESS_PENDING_PROFILE)
     case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED, PROFILE_LANDED)
+    case.write(ADDRESS_LAST_TONE + 5, 50)
+    case.command(R_WAIT_REG, count=12)
     case.read_profile_status()
     case.wait_pairs()
     case.go()
@@ -594,6 +618,7 @@ def case_registers():
         case.write(ADDRESS_LAST_TONE + p, 0xFFFFFF80 | (p * 13 + 40))
     case.write(ADDRESS_OUT_GAIN, 0xFFFFFFFF)
     read_all()
+    case.write(ADDRESS_LAST_TONE + 1, 127)
     case.write(ADDRESS_OUT_GAIN, 0xABC)
     case.write(ADDRESS_ID, 0)
     case.write(ADDRESS_PROFILE_STATUS, 0xFFFFFFFF)
@@ -612,8 +637,14 @@ def case_registers():
     read_all()
 
     # write-one-to-clear, with two refusals as the source of set bits
+    case.write(ADDRESS_OUT_GAIN, 300)
     case.switch(1)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
     case.write(ADDRESS_PENDING_PROFILE, 2)
+    case.write(ADDRESS_PENDING_PROFILE, 3)
     case.write(ADDRESS_TONE + 128 * 1 + 1, 0x1111)
     case.read(ADDRESS_STATUS, STATUS_ALL)
     case.write(ADDRESS_STATUS, 0)
@@ -624,11 +655,6 @@ def case_registers():
     case.read(ADDRESS_STATUS, STATUS_ALL)
     case.read(ADDRESS_TONE + 128 * 3 + 7, mask=0)
 
-    case.write(ADDRESS_OUT_GAIN, 300)
-    case.write(ADDRESS_LAST_TONE + 1, 127)
-    case.go()
-    case.pairs_of(1, 1, mark_first=True)
-    case.wait_pairs()
     case.write(ADDRESS_OUT_GAIN, 37)
     case.go()
     case.pairs_of(1, 1)
