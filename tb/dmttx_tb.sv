@@ -60,6 +60,7 @@ module dmttx_tb;
   localparam logic [7:0] S_CORE_RESET    = 8'h03;
   localparam logic [7:0] S_WAIT_PAIRS    = 8'h04;
   localparam logic [7:0] S_WAIT_CYCLES   = 8'h05;
+  localparam logic [7:0] S_WAIT_BEATS    = 8'h06;
   localparam logic [7:0] S_END           = 8'hFF;
 
   // expected beats, 80 bits: kind[79:76] (0 beat, F end) first[64] data[63:0]
@@ -216,7 +217,6 @@ module dmttx_tb;
   int     latency_pairs     = 0;
 
   int     measure_pair      = -1;
-  int     symbols_seen      = 0;
   longint window_first      = -1;
   longint window_last       = -1;
   int     window_symbols    = 0;
@@ -241,8 +241,6 @@ module dmttx_tb;
       hunting = 1'b1;
       pair_starts.delete();
       last_pair_start = -1;
-      if (beat_in_pair != 0 && core_low_cycles > RESET_LAG)
-        fail($sformatf("core reset cut pair %0d at beat %0d", pairs_done, beat_in_pair));
     end
 
     if (core_judged) begin
@@ -264,9 +262,9 @@ module dmttx_tb;
         fail("dac_valid high during core reset");
 
       // stream acceptance and pair starts
-      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (s_axis_tvalid && s_axis_tready === 1'b1 && rst_core_n) begin
         words_accepted++;
-        if (hunting && s_axis_tuser && rst_core_n) begin
+        if (hunting && s_axis_tuser) begin
           hunting = 1'b0;
           symbols_in_run = 0;
         end
@@ -288,8 +286,14 @@ module dmttx_tb;
           fail($sformatf("dac_data %h while dac_valid is low", dac_data));
         if (dac_first !== 1'b0)
           fail("dac_first high while dac_valid is low");
-        if (beat_in_pair != 0)
+        // A core reset may cut a pair short; its remaining beats are skipped.
+        if (beat_in_pair != 0 && !rst_core_n) begin
+          beat_index += PAIR_BEATS - beat_in_pair;
+          beat_in_pair = 0;
+          pairs_done++;
+        end else if (beat_in_pair != 0) begin
           fail($sformatf("gap in pair %0d after beat %0d", pairs_done, beat_in_pair));
+        end
       end else begin
         if (beat_index >= dac_count) begin
           fail($sformatf("beat %0d beyond the %0d expected", beat_index, dac_count));
@@ -325,7 +329,6 @@ module dmttx_tb;
             window_last = core_cycle;
             window_symbols++;
           end
-          symbols_seen++;
         end
 
         beat_index++;
@@ -478,6 +481,16 @@ module dmttx_tb;
 
         S_WAIT_CYCLES:
           core_wait(int'(entry[55:40]));
+
+        S_WAIT_BEATS: begin
+          waited = 0;
+          while (beat_index < int'(entry[55:40]) && waited < WAIT_LIMIT) begin
+            core_wait(1);
+            waited++;
+          end
+          if (waited >= WAIT_LIMIT)
+            fail($sformatf("stream waited too long for beat %0d", entry[55:40]));
+        end
 
         S_END:
           break;

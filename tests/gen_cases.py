@@ -34,7 +34,7 @@ R_END = 0xFF
 
 # Stream script: op, count, user, last, data (16 hex digits a line).
 S_WORD, S_WAIT_EVENT, S_SIGNAL, S_CORE_RESET = 0x00, 0x01, 0x02, 0x03
-S_WAIT_PAIRS, S_WAIT_CYCLES = 0x04, 0x05
+S_WAIT_PAIRS, S_WAIT_CYCLES, S_WAIT_BEATS = 0x04, 0x05, 0x06
 S_END = 0xFF
 
 # Written during the power-up core reset; the bench fails if its
@@ -105,9 +105,10 @@ class Profile:
         return symbol_words(self.orders, self.last_tone)
 
 
+# Tone 0 is loaded too, although it must never carry bits.
 def uniform_profile(rng, order, low=500, high=1000, last_tone=127):
-    orders = [0] + [order] * (TONES - 1)
-    gains = [0] + [rng.randrange(low, high) for _ in range(TONES - 1)]
+    orders = [6] + [order] * (TONES - 1)
+    gains = [rng.randrange(low, high) for _ in range(TONES)]
     return Profile(orders, gains, last_tone)
 
 
@@ -431,6 +432,17 @@ def case_core_reset():
     case.write(ADDRESS_LAST_TONE + 6, 33)
     case.pairs_of(2, 2, mark_first=True)
     case.read(ADDRESS_LAST_TONE + 6)
+
+    # A reset in the middle of a pair's output cuts it short; the rest of
+    # its beats are skipped.
+    case.wait_pairs()
+    case.go()
+    case.stream(S_WAIT_PAIRS, case.pairs)
+    case.pairs_of(2, 1)
+    case.stream(S_WAIT_BEATS, len(case.dac) - 45)
+    case.stream(S_CORE_RESET, 60, 0, 0, 0)
+    case.lane.core_reset()
+    case.pairs_of(2, 1, mark_first=True)
     case.finish()
     return case
 
