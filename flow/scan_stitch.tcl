@@ -87,6 +87,29 @@ proc source_inst {net} {
   return "NULL"
 }
 
+# Flops within a few gates before a net, such as a macro enable register
+# behind its shift gating.
+proc fanin_flops {net levels} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[is_sequential $inst]} {
+    return [list $inst]
+  }
+  if {$levels == 0} {
+    return {}
+  }
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend flops {*}[fanin_flops [$iterm getNet] [expr {$levels - 1}]]
+    }
+  }
+  return $flops
+}
+
 # Input pins fed by a net, looking forward through buffers and inverters.
 proc load_pins {net} {
   set loads {}
@@ -191,14 +214,17 @@ foreach inst [$block getInsts] {
   dict set group_net $tree,$group [output_net $inst]
   dict set group_gate $tree,$group $inst
 }
-foreach tree {core reg} {
-  for {set group 0} {$group < $groups} {incr group} {
-    if {![dict exists $group_net $tree,$group]} {
-      error "scan_stitch: no group $group gate on the $tree tree"
-    }
-  }
-}
+# Synthesis drops a group gate that clocks nothing, and the register tree
+# needs only some of its groups. Domains of a tree move only between the
+# gates that it has.
 for {set group 0} {$group < $groups} {incr group} {
+  if {![dict exists $group_net core,$group]} {
+    error "scan_stitch: no group $group gate on the core tree"
+  }
+  if {![dict exists $group_net reg,$group]} {
+    puts "scan_stitch: the register tree has no group $group gate"
+    continue
+  }
   set core_enable [[[dict get $group_gate core,$group] findITerm ENA] getNet]
   set reg_enable  [[[dict get $group_gate reg,$group] findITerm ENA] getNet]
   if {$core_enable ne $reg_enable} {
@@ -273,9 +299,10 @@ dict for {macro_name ids} $macro_domain {
     }
     set registers {}
     if {[$iterm isInputSignal]} {
-      set inst [source_inst $net]
-      if {$inst ne "NULL" && [is_scan_flop $inst]} {
-        lappend registers $inst
+      foreach inst [fanin_flops $net 3] {
+        if {[is_scan_flop $inst]} {
+          lappend registers $inst
+        }
       }
     } else {
       foreach load [load_pins $net] {
@@ -339,6 +366,7 @@ for {set id 0} {$id < $domain_count} {incr id} {
     dict set unit_flops $root {}
   }
   dict set unit_group $root [dict get $domain $root group]
+  dict set unit_tree  $root [dict get $domain $root tree]
 }
 
 proc group_totals {} {
@@ -352,9 +380,19 @@ proc group_totals {} {
 }
 
 set before [group_totals]
-set moved  0
+set totals $before
+
+# Move the largest unit that fits into half the gap from the fullest group to
+# the emptiest, until no unit fits.
+set candidates [dict create]
+foreach unit [lsort -command {apply {{a b} {
+  global unit_flops
+  expr {[llength [dict get $unit_flops $b]] - [llength [dict get $unit_flops $a]]}
+}}} [dict keys $unit_flops]] {
+  dict lappend candidates [dict get $unit_group $unit] $unit
+}
+set moved 0
 while {1} {
-  set totals [group_totals]
   set high 0
   set low  0
   for {set group 0} {$group < $groups} {incr group} {
@@ -362,19 +400,25 @@ while {1} {
     if {[lindex $totals $group] < [lindex $totals $low]}  { set low $group }
   }
   set room [expr {([lindex $totals $high] - [lindex $totals $low]) / 2}]
-  set best  ""
-  set size  0
-  dict for {unit flops} $unit_flops {
-    set count [llength $flops]
-    if {[dict get $unit_group $unit] == $high && $count <= $room && $count > $size} {
-      set best $unit
-      set size $count
+  set best ""
+  if {[dict exists $candidates $high]} {
+    set position 0
+    foreach unit [dict get $candidates $high] {
+      set count [llength [dict get $unit_flops $unit]]
+      if {$count > 0 && $count <= $room && [dict exists $group_net [dict get $unit_tree $unit],$low]} {
+        set best $unit
+        break
+      }
+      incr position
     }
   }
   if {$best eq ""} {
     break
   }
+  dict set candidates $high [lreplace [dict get $candidates $high] $position $position]
   dict set unit_group $best $low
+  lset totals $high [expr {[lindex $totals $high] - $count}]
+  lset totals $low  [expr {[lindex $totals $low] + $count}]
   incr moved
 }
 
@@ -548,7 +592,8 @@ proc drive_scan_out {block db name net vt} {
   [$buffer findITerm Y] connect $out_net
 }
 
-set lockups 0
+set lockups     0
+set link_length 0
 foreach chain $chains {
   lassign $chain index group order
   set net [port_net $block scan_in\[$index\]]
@@ -565,6 +610,11 @@ foreach chain $chains {
       $latch setOrigin {*}[$previous getOrigin]
       $latch setPlacementStatus PLACED
       incr lockups
+    }
+    if {$previous ne ""} {
+      lassign [$previous getLocation] x0 y0
+      lassign [$flop getLocation] x1 y1
+      incr link_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     }
     set si [$flop findITerm SI]
     $si disconnect
@@ -619,5 +669,6 @@ puts "scan_stitch: group flops after balance   [group_totals]"
 puts "scan_stitch: units moved $moved, clock pins moved $pins_moved"
 puts "scan_stitch: chains [llength $chains], length $shortest to $longest, spread [format %.2f [expr {100.0 * ($longest - $shortest) / $shortest}]]%"
 puts "scan_stitch: lockup latches $lockups"
+puts "scan_stitch: flop to flop links [format %.0f [expr {double($link_length) / [$block getDbUnitsPerMicron]}]] um"
 puts "scan_stitch: synchronizer first stages [dict size $first_stage], paired [dict size $next_stage]"
 puts "scan_stitch: chain file $chain_file"

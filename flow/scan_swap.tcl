@@ -157,9 +157,13 @@ proc fanin_flops {net} {
 # Flops on the group clocks
 # ------------------------------------------------------------------------------
 
+# Synthesis drops a group gate that clocks nothing, so the register tree may
+# have fewer than four.
 set gates [group_gates $block]
-if {[llength $gates] != 8} {
-  error "scan_swap: found [llength $gates] group clock gates, expected 4 on each tree"
+set core_gates [llength [lsearch -all -index 1 $gates core]]
+set reg_gates  [llength [lsearch -all -index 1 $gates reg]]
+if {$core_gates != 4 || $reg_gates < 1 || $reg_gates > 4} {
+  error "scan_swap: found $core_gates core and $reg_gates register group gates"
 }
 
 set clocked [dict create]
@@ -248,10 +252,41 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Functional clock gates
+# ------------------------------------------------------------------------------
+
+# A functional gate must be open during shift, so its test enable goes to
+# scan_en. Group gates keep theirs tied off.
+set group_gate_names [lmap entry $gates {[lindex $entry 0] getName}]
+set gates_opened 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate [[$inst getMaster] getName]] || [$inst getName] in $group_gate_names} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_en} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en
+  incr gates_opened
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set tie [lindex [$old_net getITerms] 0]
+    if {[string match TIE* [[[$tie getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
+puts "scan_swap: group gates $core_gates on the core tree, $reg_gates on the register tree"
 puts "scan_swap: swapped          $swapped"
+puts "scan_swap: functional clock gates given scan_en on SE   $gates_opened"
 puts "scan_swap: excluded, off the group clocks   [llength $not_clocked]"
 puts "scan_swap: excluded, group gate enables     [llength $enable_flops]"
 puts "scan_swap: excluded, no scan twin           [llength $other_flops]"

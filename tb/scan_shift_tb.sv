@@ -58,12 +58,16 @@ module scan_shift_tb;
   int   phase  [CHAINS];
   int   errors;
   int   checked;
+  int   votes [4];
+  int   base;
   logic [15:0] last_out;
   logic expected;
 
   initial begin
     errors  = 0;
     checked = 0;
+    base    = 0;
+    votes   = '{default: 0};
     for (int c = 0; c < CHAINS; c++) begin
       phase[c] = -1;
       for (int w = 0; w < WINDOWS; w++)
@@ -136,13 +140,18 @@ module scan_shift_tb;
       end
     end
 
-    // ---------------------------------------------------------------------------
-    // Stagger
-    // ---------------------------------------------------------------------------
+    // Stagger. The bench counts edges from its own start, so the offset that
+    // most chains agree on is taken as the edge of group 0.
+    for (int c = 0; c < CHAINS; c++)
+      if (phase[c] >= 0)
+        votes[(phase[c] - GROUP[c] + 4) % 4]++;
+    for (int offset = 0; offset < 4; offset++)
+      if (votes[offset] > votes[base])
+        base = offset;
 
     for (int c = 0; c < CHAINS; c++) begin
-      $display("chain %2d group %0d length %4d shift edge %0d", c, GROUP[c], LENGTH[c], phase[c]);
-      if (phase[c] == -1 || phase[c] != (phase[0] - GROUP[0] + GROUP[c] + 4) % 4) begin
+      $display("chain %2d group %0d length %4d shift edge %0d", c, GROUP[c], LENGTH[c], (phase[c] - base + 4) % 4);
+      if (phase[c] == -1 || phase[c] != (base + GROUP[c]) % 4) begin
         $display("chain %0d: group %0d does not shift on edge 4m + %0d", c, GROUP[c], GROUP[c]);
         errors++;
       end
