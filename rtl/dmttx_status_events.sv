@@ -1,0 +1,59 @@
+// ============================================================================
+// dmttx_status_events.sv    core event toggles into the register domain
+// ============================================================================
+
+module dmttx_status_events #(
+  parameter int COUNT = 5
+) (
+  input  logic             core_clk,
+  input  logic             core_rst,
+  input  logic [COUNT-1:0] event_pulse,
+
+  input  logic             clk,
+  input  logic             core_ready,
+  output logic [COUNT-1:0] event_seen
+);
+
+  // ---------------------------------------------------------------------------
+  // Core side
+  // ---------------------------------------------------------------------------
+
+  logic [COUNT-1:0] toggle;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      toggle <= '0;
+    end else begin
+      toggle <= toggle ^ event_pulse;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register side
+  // ---------------------------------------------------------------------------
+
+  // A core reset clears the toggles and cfg_ready on the same edge. The
+  // toggles take three stages against two for core_ready, so the change that
+  // the reset makes always arrives while core_ready is already low, and is
+  // dropped. The last value is kept through a register reset for the same
+  // reason.
+  logic [COUNT-1:0] toggle_seen;
+  logic [COUNT-1:0] toggle_last;
+
+  for (genvar e = 0; e < COUNT; e++) begin : g_event
+    dmttx_sync #(
+      .STAGES (3)
+    ) u_sync (
+      .clk      (clk),
+      .data_in  (toggle[e]),
+      .data_out (toggle_seen[e])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    toggle_last <= toggle_seen;
+  end
+
+  assign event_seen = (toggle_seen ^ toggle_last) & {COUNT{core_ready}};
+
+endmodule
