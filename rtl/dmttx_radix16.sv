@@ -30,7 +30,6 @@ module dmttx_radix16 #(
   localparam int V_BITS = IN_BITS + 3;
   localparam int S_BITS = IN_BITS + 4;
   localparam int Y_BITS = IN_BITS + 5;
-  localparam int P_BITS = U_BITS + 4;
 
   // ---------------------------------------------------------------------------
   // Step 1, four-point sums over q
@@ -144,84 +143,91 @@ module dmttx_radix16 #(
   // Step 2, twiddles C(16, r a)
   // ---------------------------------------------------------------------------
 
+  // C(16, m) is j^(m / 4) C(16, m mod 4) exactly, and rounding is symmetric,
+  // so the quarter turn is applied after rounding, in the first sums of
+  // step 3.
   logic signed [V_BITS-1:0] v_re [4];
   logic signed [V_BITS-1:0] v_im [4];
+  logic [1:0]               v_turn [4];
 
   for (genvar r = 1; r < 4; r++) begin : g_rotate
-    logic signed [14:0]       table_re;
-    logic signed [14:0]       table_im;
-    logic signed [14:0]       coef_re;
-    logic signed [14:0]       coef_im;
-    logic signed [P_BITS-1:0] prod_re;
-    logic signed [P_BITS-1:0] prod_im;
-    logic [3:0]               turn;
+    logic [3:0] twiddle;
+    logic [1:0] base;
+    logic [1:0] turn [2];
 
-    assign turn = 4'(r * next_a);
-
-    dmttx_twiddle u_table (
-      .index    ({turn, 4'd0}),
-      .cos_part (table_re),
-      .sin_part (table_im)
-    );
+    assign twiddle = 4'(r * next_a);
 
     always_ff @(posedge clk) begin
-      coef_re <= table_re;
-      coef_im <= table_im;
+      base      <= twiddle[1:0];
+      turn[0]   <= twiddle[3:2];
+      turn[1]   <= turn[0];
+      v_turn[r] <= turn[1];
     end
 
-    // The product never exceeds the input, so the wide result is cut to
-    // V_BITS without loss.
-    dmttx_cmul #(
-      .A_BITS   (U_BITS),
-      .SHIFT    (13),
-      .OUT_BITS (P_BITS)
-    ) u_cmul (
-      .clk     (clk),
-      .a_re    (hold_re[r][0]),
-      .a_im    (hold_im[r][0]),
-      .c_re    (coef_re),
-      .c_im    (coef_im),
-      .p_re    (prod_re),
-      .p_im    (prod_im),
-      .clamped ()
+    dmttx_ifft_rotate #(
+      .U_BITS (U_BITS)
+    ) u_rotate (
+      .clk  (clk),
+      .base (base),
+      .u_re (hold_re[r][0]),
+      .u_im (hold_im[r][0]),
+      .v_re (v_re[r]),
+      .v_im (v_im[r])
     );
-
-    assign v_re[r] = V_BITS'(prod_re);
-    assign v_im[r] = V_BITS'(prod_im);
   end
 
-  // Lane 0 has C(16, 0) = 1 and waits for the multipliers
-  logic signed [U_BITS-1:0] lane0_re [3];
-  logic signed [U_BITS-1:0] lane0_im [3];
+  // Lane 0 has C(16, 0) = 1 and waits for the other lanes
+  logic signed [U_BITS-1:0] lane0_re [2];
+  logic signed [U_BITS-1:0] lane0_im [2];
 
   always_ff @(posedge clk) begin
     lane0_re[0] <= hold_re[0][0];
     lane0_im[0] <= hold_im[0][0];
     lane0_re[1] <= lane0_re[0];
     lane0_im[1] <= lane0_im[0];
-    lane0_re[2] <= lane0_re[1];
-    lane0_im[2] <= lane0_im[1];
   end
 
-  assign v_re[0] = V_BITS'(lane0_re[2]);
-  assign v_im[0] = V_BITS'(lane0_im[2]);
+  assign v_re[0]   = V_BITS'(lane0_re[1]);
+  assign v_im[0]   = V_BITS'(lane0_im[1]);
+  assign v_turn[0] = 2'd0;
 
   // ---------------------------------------------------------------------------
   // Step 3, four-point transform over r
   // ---------------------------------------------------------------------------
 
+  // a + j^turn b, or a - j^turn b with negate set
+  function automatic logic signed [2*S_BITS-1:0] turn_add(
+    input logic signed [V_BITS-1:0] a_re,
+    input logic signed [V_BITS-1:0] a_im,
+    input logic signed [V_BITS-1:0] b_re,
+    input logic signed [V_BITS-1:0] b_im,
+    input logic [1:0]               turn,
+    input logic                     negate
+  );
+    logic signed [S_BITS-1:0] part_re;
+    logic signed [S_BITS-1:0] part_im;
+    logic                     flip_re;
+    logic                     flip_im;
+    logic signed [S_BITS-1:0] total_re;
+    logic signed [S_BITS-1:0] total_im;
+
+    part_re = turn[0] ? S_BITS'(b_im) : S_BITS'(b_re);
+    part_im = turn[0] ? S_BITS'(b_re) : S_BITS'(b_im);
+    flip_re = negate ^ (turn == 2'd1 || turn == 2'd2);
+    flip_im = negate ^ turn[1];
+    total_re = S_BITS'(a_re) + (part_re ^ {S_BITS{flip_re}}) + S_BITS'(flip_re);
+    total_im = S_BITS'(a_im) + (part_im ^ {S_BITS{flip_im}}) + S_BITS'(flip_im);
+    return {total_re, total_im};
+  endfunction
+
   logic signed [S_BITS-1:0] s_re [4];
   logic signed [S_BITS-1:0] s_im [4];
 
   always_ff @(posedge clk) begin
-    s_re[0] <= S_BITS'(v_re[0]) + S_BITS'(v_re[2]);
-    s_im[0] <= S_BITS'(v_im[0]) + S_BITS'(v_im[2]);
-    s_re[1] <= S_BITS'(v_re[0]) - S_BITS'(v_re[2]);
-    s_im[1] <= S_BITS'(v_im[0]) - S_BITS'(v_im[2]);
-    s_re[2] <= S_BITS'(v_re[1]) + S_BITS'(v_re[3]);
-    s_im[2] <= S_BITS'(v_im[1]) + S_BITS'(v_im[3]);
-    s_re[3] <= S_BITS'(v_re[1]) - S_BITS'(v_re[3]);
-    s_im[3] <= S_BITS'(v_im[1]) - S_BITS'(v_im[3]);
+    {s_re[0], s_im[0]} <= turn_add(v_re[0], v_im[0], v_re[2], v_im[2], v_turn[2], 1'b0);
+    {s_re[1], s_im[1]} <= turn_add(v_re[0], v_im[0], v_re[2], v_im[2], v_turn[2], 1'b1);
+    {s_re[2], s_im[2]} <= turn_add(v_re[1], v_im[1], v_re[3], v_im[3], v_turn[3], 1'b0);
+    {s_re[3], s_im[3]} <= turn_add(v_re[1], v_im[1], v_re[3], v_im[3], v_turn[3], 1'b1);
   end
 
   always_ff @(posedge clk) begin
@@ -239,20 +245,20 @@ module dmttx_radix16 #(
   // Tags
   // ---------------------------------------------------------------------------
 
-  // Stage i trails the hold registers by i cycles, so 3 is aligned with v
-  // and 5 with y
-  logic                valid_pipe [1:5];
-  logic [1:0]          a_pipe     [1:5];
-  logic [TAG_BITS-1:0] tag_pipe   [1:5];
+  // Stage i trails the hold registers by i cycles, so 2 is aligned with v
+  // and 4 with y
+  logic                valid_pipe [1:4];
+  logic [1:0]          a_pipe     [1:4];
+  logic [TAG_BITS-1:0] tag_pipe   [1:4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 1; i <= 5; i++) begin
+      for (int i = 1; i <= 4; i++) begin
         valid_pipe[i] <= 1'b0;
       end
     end else begin
       valid_pipe[1] <= hold_valid;
-      for (int i = 2; i <= 5; i++) begin
+      for (int i = 2; i <= 4; i++) begin
         valid_pipe[i] <= valid_pipe[i-1];
       end
     end
@@ -261,17 +267,17 @@ module dmttx_radix16 #(
   always_ff @(posedge clk) begin
     a_pipe[1]   <= hold_a;
     tag_pipe[1] <= hold_tag;
-    for (int i = 2; i <= 5; i++) begin
+    for (int i = 2; i <= 4; i++) begin
       a_pipe[i]   <= a_pipe[i-1];
       tag_pipe[i] <= tag_pipe[i-1];
     end
   end
 
-  assign early_valid = valid_pipe[3];
-  assign early_a     = a_pipe[3];
-  assign early_tag   = tag_pipe[3];
-  assign out_valid   = valid_pipe[5];
-  assign out_a       = a_pipe[5];
-  assign out_tag     = tag_pipe[5];
+  assign early_valid = valid_pipe[2];
+  assign early_a     = a_pipe[2];
+  assign early_tag   = tag_pipe[2];
+  assign out_valid   = valid_pipe[4];
+  assign out_a       = a_pipe[4];
+  assign out_tag     = tag_pipe[4];
 
 endmodule
