@@ -129,6 +129,7 @@ module dmttx_regs (
   logic seq_differs;
   logic change_outstanding;
   logic pending_landed;
+  logic pending_blocked;
   logic pending_write;
   logic pending_refused;
   logic tone_blocked;
@@ -144,8 +145,11 @@ module dmttx_regs (
   assign change_outstanding = seq_differs | copy_change_outstanding;
   assign pending_landed     = ~seq_differs & copy_change_outstanding;
 
-  assign pending_write   = write & hit_pending_profile & ~change_outstanding;
-  assign pending_refused = write & hit_pending_profile & change_outstanding;
+  // With no profile active (before the first marked symbol after a core
+  // reset) the pending profile may still be changed.
+  assign pending_blocked = change_outstanding & copy_active_valid;
+  assign pending_write   = write & hit_pending_profile & ~pending_blocked;
+  assign pending_refused = write & hit_pending_profile & pending_blocked;
 
   assign tone_blocked = (copy_active_valid & (tone_profile == copy_active_profile))
                       | (tone_profile == copy_pending_profile);
