@@ -214,6 +214,7 @@ foreach inst [$block getInsts] {
   dict set group_net $tree,$group [output_net $inst]
   dict set group_gate $tree,$group $inst
 }
+
 # Synthesis drops a group gate that clocks nothing, and the register tree
 # needs only some of its groups. Domains of a tree move only between the
 # gates that it has.
@@ -249,18 +250,17 @@ dict for {key net} $group_net {
     }
     set id $domain_count
     incr domain_count
-    dict set domain $id [dict create tree $tree group $group pins [list $iterm] flops {}]
+    set flops {}
     foreach pin [clock_pins_below $iterm] {
       set inst [$pin getInst]
       if {[$inst isBlock]} {
         dict lappend macro_domain [$inst getName] $id
       } elseif {[is_scan_flop $inst] && [pin_name $pin] eq "CLK"} {
-        dict with domain $id {
-          lappend flops $inst
-        }
+        lappend flops $inst
         dict set domain_of [$inst getName] $id
       }
     }
+    dict set domain $id [dict create tree $tree group $group pins [list $iterm] flops $flops]
   }
 }
 
@@ -552,44 +552,75 @@ proc port_net {block name} {
   return $net
 }
 
-# Replace the constant that the RTL drives on a scan output by the chain. The
-# constant comes as a tie cell, or as a buffer behind one.
-proc drive_scan_out {block db name net vt} {
-  set out_net [port_net $block $name]
-  set driver  [net_driver $out_net]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {[string match BUF* [master_of $inst]]} {
-      set tie_net [input_net $inst]
-      set tie     [net_driver $tie_net]
-      if {$tie eq "NULL" || ![string match TIE* [master_of [$tie getInst]]]} {
-        error "scan_stitch: $name is driven by [$inst getName], not by a constant"
-      }
-      set input [$inst findITerm A]
-      $input disconnect
-      $input connect $net
-      if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-        odb::dbInst_destroy [$tie getInst]
-        odb::dbNet_destroy $tie_net
-      }
-      return
-    }
-    if {![string match TIE* [master_of $inst]]} {
-      error "scan_stitch: $name is driven by [$inst getName], not by a constant"
-    }
-    $driver disconnect
-    if {[llength [$out_net getITerms]] > 0} {
-      error "scan_stitch: $name shares its constant with other loads"
-    }
-    set tie_net [output_net $inst]
-    if {$tie_net eq "NULL"} {
-      odb::dbInst_destroy $inst
-    }
+proc is_constant {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 1
   }
-  set buffer_name scan_out_buffer_[string map {\[ "" \] ""} $name]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt] $buffer_name]
+  set inst [$driver getInst]
+  if {[string match TIE* [master_of $inst]]} {
+    return 1
+  }
+  if {[string match BUF* [master_of $inst]]} {
+    return [is_constant [input_net $inst]]
+  }
+  return 0
+}
+
+# Replace the constant that the RTL drives on a scan output by the chain. A
+# buffer that drives only the port is reused. Otherwise the port gets a net
+# and a buffer of its own.
+proc drive_scan_out {block db index net last} {
+  set name    scan_out\[$index\]
+  set bterm   [$block findBTerm $name]
+  set out_net [port_net $block $name]
+  if {![is_constant $out_net]} {
+    error "scan_stitch: $name is driven by logic, not by a constant"
+  }
+  set driver [net_driver $out_net]
+  set alone  [expr {[llength [$out_net getBTerms]] == 1 && [llength [$out_net getITerms]] == 1}]
+  if {$alone && $driver ne "NULL" && [string match BUF* [master_of [$driver getInst]]]} {
+    set input     [[$driver getInst] findITerm A]
+    set input_net [$input getNet]
+    $input disconnect
+    $input connect $net
+    remove_unused_tie $input_net
+    return
+  }
+  $bterm disconnect
+  remove_unused_tie $out_net
+  set port_net [odb::dbNet_create $block scan_out_chain_$index]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_[vt_of $last]] scan_out_buffer_$index]
   [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setOrigin {*}[$last getOrigin]
+  $buffer setPlacementStatus PLACED
+}
+
+# A tie cell, or a buffer behind one, that drives nothing any more is removed.
+proc remove_unused_tie {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
+    return
+  }
+  set inst [$driver getInst]
+  if {[string match BUF* [master_of $inst]]} {
+    set input_net [input_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    remove_unused_tie $input_net
+  } elseif {[string match TIE* [master_of $inst]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
 }
 
 set lockups     0
@@ -623,7 +654,7 @@ foreach chain $chains {
     set previous      $flop
     set previous_tree $tree
   }
-  drive_scan_out $block $db scan_out\[$index\] $net [vt_of $previous]
+  drive_scan_out $block $db $index $net $previous
 }
 
 # ------------------------------------------------------------------------------

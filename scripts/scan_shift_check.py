@@ -114,6 +114,13 @@ def cell_masters(text):
     return set(re.findall(r"(?m)^\s*(\w+_ASAP7_75t_\w+)\s+", text))
 
 
+# Tap, fill and decap cells have no signal pins and appear with an empty
+# connection list.
+def physical_only(text, master):
+    connections = re.findall(r"(?m)^\s*" + master + r"\s+\S+\s*\((.*?)\);", text)
+    return bool(connections) and all(not item.strip() for item in connections)
+
+
 def model_modules(paths):
     modules = set()
     for path in paths:
@@ -208,12 +215,15 @@ def main():
         netlist_text = args.netlist.read_text()
         missing = cell_masters(netlist_text) - model_modules(args.models)
         gates = sorted(name for name in missing if name.startswith("ICG"))
-        if set(missing) - set(gates):
-            raise CheckError(f"no model for {', '.join(sorted(set(missing) - set(gates)))}")
+        empty = sorted(name for name in missing - set(gates) if physical_only(netlist_text, name))
+        unknown = missing - set(gates) - set(empty)
+        if unknown:
+            raise CheckError(f"no model for {', '.join(sorted(unknown))}")
         work = args.work.resolve()
         work.mkdir(parents=True, exist_ok=True)
         gate_models = work / "clock_gates.v"
-        gate_models.write_text("".join(clock_gate_model(name) for name in gates))
+        gate_models.write_text("".join(clock_gate_model(name) for name in gates)
+                               + "".join(f"module {name};\nendmodule\n" for name in empty))
         sources = [path.resolve() for path in [*args.models, *args.macros]] + [gate_models]
         include_text = chain_include(chains)
 
