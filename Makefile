@@ -1,0 +1,165 @@
+# ==============================================================================
+# Makefile    dmttx synthesis and layout flow
+# ==============================================================================
+
+THREADS ?= 8
+POINTS  ?= 4
+TOP     := dmttx
+
+BUILD      := build
+SYNTH_DIR  := $(BUILD)/synth/points$(POINTS)
+FLOW_DIR   := $(BUILD)/flow/points$(POINTS)
+LOG_DIR    := $(FLOW_DIR)/logs
+
+include tools/tools.mk
+
+RTL_FILES  := rtl/dmttx_pkg.sv $(filter-out rtl/dmttx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC   := constraints/dmttx_flow.sdc
+FLOW_BASE  := flow/settings.tcl flow/stage.tcl $(FLOW_SDC) tools/tools.mk
+NETLIST    := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch detail_place picture early clean
+.DELETE_ON_ERROR:
+
+all: detail_place picture
+
+# ------------------------------------------------------------------------------
+# Digests
+# ------------------------------------------------------------------------------
+
+# A digest file holds the hash of a stage's inputs and is rewritten only when
+# that hash changes, so a stage is redone when its inputs' content changes.
+define digest
+	@mkdir -p $(@D)
+	@{ cat $(filter-out FORCE,$^) | sha256sum; echo '$(TOOL_VERSIONS) $(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# A stage runs its script in the router with the input and output databases
+# given by name, and records its wall time.
+define stage
+	@mkdir -p $(LOG_DIR)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_INPUT=$(3) FLOW_OUTPUT=$(notdir $@) $(4) \
+	    $(LAYOUT_RUN) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/runtimes.txt
+endef
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/synth.digest: $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(FLOW_SDC) tools/tools.mk FORCE
+	$(call digest,POINTS=$(POINTS))
+
+$(NETLIST): $(SYNTH_DIR)/synth.digest
+	@echo "synthesis at POINTS=$(POINTS)"
+	@start=$$(date +%s); \
+	$(SYNTHESIS_RUN) $(TOP) $(POINTS) $(FLOW_SDC) $@ $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synthesis $$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/runtime.txt
+	@cat $(SYNTH_DIR)/results.rpt
+
+# ------------------------------------------------------------------------------
+# Floorplan and power grid
+# ------------------------------------------------------------------------------
+
+floorplan:    $(FLOW_DIR)/1_floorplan.odb
+power_grid:   $(FLOW_DIR)/2_power_grid.odb
+
+$(FLOW_DIR)/floorplan.digest: $(FLOW_BASE) flow/floorplan.tcl $(NETLIST) FORCE
+	$(call digest)
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.digest
+	$(call stage,floorplan,flow/floorplan.tcl,)
+
+$(FLOW_DIR)/power_grid.digest: $(FLOW_BASE) flow/power_grid.tcl $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call digest)
+
+$(FLOW_DIR)/2_power_grid.odb: $(FLOW_DIR)/power_grid.digest
+	$(call stage,power_grid,flow/power_grid.tcl,1_floorplan.odb)
+
+# ------------------------------------------------------------------------------
+# Scan swap
+# ------------------------------------------------------------------------------
+
+# Scan flops replace plain ones once the floorplan stands. The scan scripts
+# work on a loaded design, so flow/scan_stage.tcl opens and saves it. Until a
+# scan script exists its stage passes the database on unchanged.
+scan_swap: $(FLOW_DIR)/3_scan_swap.odb
+
+$(FLOW_DIR)/scan_swap.digest: $(FLOW_BASE) flow/scan_stage.tcl $(wildcard flow/scan_swap.tcl) $(FLOW_DIR)/2_power_grid.odb FORCE
+	$(call digest)
+
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/scan_swap.digest
+ifneq ($(wildcard flow/scan_swap.tcl),)
+	$(call stage,scan_swap,flow/scan_stage.tcl,2_power_grid.odb,SCAN_SCRIPT=flow/scan_swap.tcl)
+else
+	@echo "scan_swap: no scan script yet, database passed on"
+	@cp $(FLOW_DIR)/2_power_grid.odb $@
+endif
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_place: $(FLOW_DIR)/4_global_place.odb
+
+$(FLOW_DIR)/global_place.digest: $(FLOW_BASE) flow/global_place.tcl $(FLOW_DIR)/3_scan_swap.odb FORCE
+	$(call digest)
+
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/global_place.digest
+	$(call stage,global_place,flow/global_place.tcl,3_scan_swap.odb)
+
+# ------------------------------------------------------------------------------
+# Scan stitch
+# ------------------------------------------------------------------------------
+
+# Chains are stitched by location after the first global placement.
+scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
+
+$(FLOW_DIR)/scan_stitch.digest: $(FLOW_BASE) flow/scan_stage.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_DIR)/4_global_place.odb FORCE
+	$(call digest)
+
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/scan_stitch.digest
+ifneq ($(wildcard flow/scan_stitch.tcl),)
+	$(call stage,scan_stitch,flow/scan_stage.tcl,4_global_place.odb,SCAN_SCRIPT=flow/scan_stitch.tcl SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt)
+else
+	@echo "scan_stitch: no scan script yet, database passed on"
+	@cp $(FLOW_DIR)/4_global_place.odb $@
+endif
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+detail_place: $(FLOW_DIR)/6_detail_place.odb
+
+$(FLOW_DIR)/detail_place.digest: $(FLOW_BASE) flow/detail_place.tcl $(FLOW_DIR)/5_scan_stitch.odb FORCE
+	$(call digest)
+
+$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/detail_place.digest
+	$(call stage,detail_place,flow/detail_place.tcl,5_scan_stitch.odb)
+
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/6_detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Picture and early sign-off
+# ------------------------------------------------------------------------------
+
+picture: $(FLOW_DIR)/placed.png
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ FLOW_NETLIST=$(NETLIST) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+early: $(FLOW_DIR)/placed.def
+	signoff run signoff/$(TOP).toml --early $<
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

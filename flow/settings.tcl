@@ -1,0 +1,113 @@
+# ==============================================================================
+# settings.tcl    layout settings of dmttx by flow stage
+# ==============================================================================
+
+set design        dmttx
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set netlist       $::env(FLOW_NETLIST)
+set flow_sdc      constraints/dmttx_flow.sdc
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs     [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs    [lmap name {64x64 128x64} { string cat $platform_dir/lef/fakeregfile_${name}.lef }]
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+    }
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+
+set site          asap7sc7p5t
+set site_width    0.054
+set row_height    0.270
+set tap_master    TAPCELL_ASAP7_75t_R
+set dont_use      {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Die and core in um. The outline is derived in the floorplan document.
+set die_width     212.112
+set die_height    132.570
+set core_margin   1.080
+
+# Macro keep-outs: the pin side gets a channel for the pin registers and hold
+# buffers, the other sides a halo.
+set channel       6.0
+set halo          2.0
+set west_strip    10.0
+
+# Soft blockage depth across each open end of a pin channel
+set mouth_depth   2.0
+
+# Routing tracks: layer, x offset, x pitch, y offset, y pitch
+set tracks {
+    M1  0.009  0.036  0.009  0.036
+    M3  0.009  0.036  0.009  0.036
+    M4  0.009  0.036  0.012  0.048
+    M5  0.012  0.048  0.012  0.048
+    M6  0.012  0.048  0.016  0.064
+    M7  0.016  0.064  0.016  0.064
+    M8  0.116  0.080  0.116  0.080
+    M9  0.116  0.080  0.116  0.080
+}
+
+# M2 tracks repeat with the row, where the cells' pins lie, rather than at a
+# fixed pitch.
+set m2_row_tracks {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
+
+# Tap cells, at most this far apart in a row
+set tap_distance  25.0
+
+# Pin edges and layers
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Straps: layer, width, spacing between VDD and VSS, pitch of the pair, offset
+set grid_straps {
+    M5  0.120  0.072   5.400   0.300
+    M6  0.288  0.096   5.400   0.513
+    M7  0.544  4.856  21.600   2.000
+    M8  1.600  1.600   6.400   1.000
+    M9  1.600  1.600   6.400   1.000
+}
+
+# Via cut pitches that the deck accepts above M5
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# Bumps: centres at (25 + 50i, 25 + 50j) um from the die corner, VDD where
+# i + j is even
+set bump_pitch    50.0
+set bump_offset   25.0
+set bump_pad      16.0
+
+# Resistance of M8 and M9, which the kit's RC table leaves at zero
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set routing_layers    $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set clock_layers      M4-$MAX_ROUTING_LAYER
+set place_density     0.62
+set setup_margin      0.0
+set place_seed        1
