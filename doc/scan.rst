@@ -148,30 +148,32 @@ unreadable chain line or a missing result line is a failure.
 7 Results
 =========
 
-The following table gives the figures of the development run, a netlist
-of the clock control, the bank wrappers and the IFFT from the RTL, with
-small stand-ins for the ingress, register block and output, synthesized
-without constraints and placed once. They are replaced by those of the
-full design's flow.
+The following table gives the figures of one run of the flow through the
+stitch (``make scan_stitch`` at ``POINTS`` = 4, RTL of commit 2a5904e).
+Synthesis gave 68,957 cells with 12,345 registers. The shift simulation ran
+on the netlist written from the stitched database.
 
-==================================  ==============================
-Figure                              Development run
-==================================  ==============================
-flops swapped                       9,941
-flops excluded                      6 (2 counter, 4 reset stages)
-group flops before balance          593, 8,159, 751, 438
-group flops after balance           2,485, 2,486, 2,485, 2,485
-domains moved                       4,859
-chain lengths                       621 to 622 (0.16%)
-lockup latches                      8
-synchronizer first stages paired    3
-flop-to-flop links                  28,436 um
-shift simulation                    pass, 19,936 bits checked, 1 s
-same, SI pins of two cells swapped  fail, 862 bit errors
-same, register tree unstaggered     fail, 2,808 bit errors
-==================================  ==============================
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+flops swapped                       12,339
+flops excluded                      6 (2 counter, 4 reset synchronizer stages)
+group gates                         4 on the core tree, 4 on the register tree
+group cells before balance          2,097, 8,355, 1,427, 460
+group cells after balance           3,085, 3,085, 3,085, 3,084
+domains moved                       3,694 (5,286 clock pins)
+chain lengths                       771 to 772 (0.13%)
+register-tree cells                 635, in chains 4, 8, 11, 12 and 15
+lockup latches                      5
+synchronizer first stages           10, each followed by its second stage
+flop-to-flop links                  36,894 um
+shift simulation                    pass, 24,736 bits checked, 2 s
+same, SI pins of two cells swapped  fail, 1,178 bit errors
+same, register tree unstaggered     fail, 2,226 bit errors
+==================================  ==========================================
 
 The unstaggered case ties the register-tree group gates' enable high, which
-is the fault of design review finding R1. Shift timing, the stagger at
-both corners and capture are not simulated here. They are timed by the
-sign-off in the shift and capture modes.
+is the fault of design review finding R1. The five chains that hold
+register-tree cells fail, and no other. Shift timing, the stagger at both corners and
+capture are not simulated here. They are timed by the sign-off in the shift
+and capture modes.

@@ -59,6 +59,7 @@ module scan_shift_tb;
   int   errors;
   int   checked;
   int   votes [4];
+  int   chain_errors [CHAINS];
   int   base;
   logic [15:0] last_out;
   logic expected;
@@ -68,6 +69,7 @@ module scan_shift_tb;
     checked = 0;
     base    = 0;
     votes   = '{default: 0};
+    chain_errors = '{default: 0};
     for (int c = 0; c < CHAINS; c++) begin
       phase[c] = -1;
       for (int w = 0; w < WINDOWS; w++)
@@ -120,6 +122,7 @@ module scan_shift_tb;
             if (errors < 20)
               $display("chain %0d window %0d: scan_out %b, expected %b", c, w, scan_out[c], expected);
             errors++;
+            chain_errors[c]++;
           end
         end
       end
@@ -134,6 +137,7 @@ module scan_shift_tb;
               if (errors < 20)
                 $display("chain %0d cell %0d: QN %b, expected %b", c, i, chain_state[c][i], expected);
               errors++;
+              chain_errors[c]++;
             end
           end
         end
@@ -150,7 +154,8 @@ module scan_shift_tb;
         base = offset;
 
     for (int c = 0; c < CHAINS; c++) begin
-      $display("chain %2d group %0d length %4d shift edge %0d", c, GROUP[c], LENGTH[c], (phase[c] - base + 4) % 4);
+      $display("chain %2d group %0d length %4d shift edge %0d bit errors %0d",
+               c, GROUP[c], LENGTH[c], (phase[c] - base + 4) % 4, chain_errors[c]);
       if (phase[c] == -1 || phase[c] != (base + GROUP[c]) % 4) begin
         $display("chain %0d: group %0d does not shift on edge 4m + %0d", c, GROUP[c], GROUP[c]);
         errors++;
