@@ -14,17 +14,30 @@ module dmttx_status_events #(
   output logic [COUNT-1:0] event_seen
 );
 
+  logic [COUNT-1:0] toggle;
+  logic [COUNT-1:0] toggle_returned;
+  logic [COUNT-1:0] toggle_seen;
+  logic [COUNT-1:0] toggle_last;
+
   // ---------------------------------------------------------------------------
   // Core side
   // ---------------------------------------------------------------------------
 
-  logic [COUNT-1:0] toggle;
+  // A toggle moves again only once the register side has returned its last
+  // value. Pulses in between are kept in pending, because two flips inside
+  // one register clock period would cancel.
+  logic [COUNT-1:0] pending;
+  logic [COUNT-1:0] send;
+
+  assign send = (pending | event_pulse) & ~(toggle ^ toggle_returned);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      toggle <= '0;
+      toggle  <= '0;
+      pending <= '0;
     end else begin
-      toggle <= toggle ^ event_pulse;
+      toggle  <= toggle ^ send;
+      pending <= (pending | event_pulse) & ~send;
     end
   end
 
@@ -37,9 +50,6 @@ module dmttx_status_events #(
   // the reset makes always arrives while core_ready is already low, and is
   // dropped. The last value is kept through a register reset for the same
   // reason.
-  logic [COUNT-1:0] toggle_seen;
-  logic [COUNT-1:0] toggle_last;
-
   for (genvar e = 0; e < COUNT; e++) begin : g_event
     dmttx_sync #(
       .STAGES (3)
@@ -47,6 +57,12 @@ module dmttx_status_events #(
       .clk      (clk),
       .data_in  (toggle[e]),
       .data_out (toggle_seen[e])
+    );
+
+    dmttx_sync u_return_sync (
+      .clk      (core_clk),
+      .data_in  (toggle_last[e]),
+      .data_out (toggle_returned[e])
     );
   end
 
