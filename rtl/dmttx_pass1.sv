@@ -47,7 +47,9 @@ module dmttx_pass1 (
   end
 
   always_ff @(posedge clk) begin
-    if (pair_start) begin
+    if (rst) begin
+      frame_hold <= 1'b0;
+    end else if (pair_start) begin
       frame_hold <= pair_frame;
     end
   end
@@ -74,7 +76,9 @@ module dmttx_pass1 (
   end
 
   always_ff @(posedge clk) begin
-    if (read_go) begin
+    if (rst) begin
+      read_frame <= 1'b0;
+    end else if (read_go) begin
       read_frame <= frame_hold;
     end
   end

@@ -53,7 +53,9 @@ module dmttx_pass2 (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (rst) begin
+      read_frame <= 1'b0;
+    end else if (start) begin
       read_frame <= start_frame;
     end
   end
