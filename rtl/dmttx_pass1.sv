@@ -91,7 +91,7 @@ module dmttx_pass1 (
   // ---------------------------------------------------------------------------
 
   // Lane r reads Z[k1 + 16 k2] with k2 = 4q + r. Above 128 the word of
-  // 256 - i is read and mirrored; 128 itself is not read.
+  // 256 - i is read and mirrored. Index 128 is not read and gives zero.
   logic [3:0][1:0] lane_bank;
   logic [3:0][4:0] lane_addr;
   logic [3:0]      lane_zero;

@@ -90,7 +90,7 @@ module dmttx_radix16 #(
         end
       end
 
-      // Finished sums shift towards index 0, one a a cycle
+      // Hold shifts towards index 0, one a each cycle
       if (a < 3) begin : g_shift
         always_ff @(posedge clk) begin
           if (load) begin
