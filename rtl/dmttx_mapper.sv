@@ -54,6 +54,7 @@ module dmttx_mapper
   localparam int SLOT       = 272 / POINTS;
   localparam int PASS1_LAST = PASS1_START + 256 / POINTS - 1;
   localparam int STEP       = 4 / POINTS;
+  localparam int WRITE_GAP  = (PASS1_LAST + 1 > SLOT) ? PASS1_LAST + 1 - SLOT : 0;
 
   // ---------------------------------------------------------------------------
   // Tone rate
@@ -394,11 +395,11 @@ module dmttx_mapper
   assert property (@(posedge clk) disable iff (rst)
     write_any && (write_frame != pair_frame) |-> (slot_count <= 8'(PAIR_WRITE_TAIL)));
 
-  // Writes of the open pair start at least three cycles after the last pair
-  // start, which with the slot spacing keeps them clear of the pass 1 reads
-  // of the pair before it, up to t0 + PASS1_LAST.
+  // Writes of the open pair start at least WRITE_GAP cycles after the last
+  // pair start, which with the slot spacing keeps them clear of the pass 1
+  // reads of the pair before it, up to t0 + PASS1_LAST.
   assert property (@(posedge clk) disable iff (rst)
-    write_any && (write_frame == pair_frame) |-> (slot_count >= 8'(PASS1_LAST + 1 - SLOT)));
+    write_any && (write_frame == pair_frame) |-> (slot_count >= 8'(WRITE_GAP)));
 
   // Four writes of a cycle go to four banks, all at one address
   logic [3:0] bank_hit;
