@@ -1,0 +1,381 @@
+.. ============================================================================
+.. interface.rst    dmttx ports, registers and their outcomes
+.. ============================================================================
+
+==========================
+dmttx interface, datasheet
+==========================
+
+1 Design
+========
+
+dmttx has four functional interfaces: the stream input on ``clk_core``, the
+DAC output on ``clk_core``, the register port on ``clk_reg`` and the test
+pins. The two clocks are asynchronous. The register block on ``clk_reg``
+holds the configuration and sends it to the core as one set through a
+handshake, and the core reports its profile state and its events back. This
+document gives what is seen at the ports and in the registers, with the cycle
+counts that the crossings and reset synchronizers produce. Arithmetic,
+formats, budgets and the schedule are given in the block specification
+(dmttx transmit DSP, datasheet) and are referred to below as "specification"
+with a section number.
+
+Cycle counts are given in rising edges of the named clock. A synchronizer
+passes a change in two edges when the change meets the setup time of the
+first edge, and in three otherwise. Every count below that includes a
+synchronizer is given for the first case, and the note "+1 per crossing"
+means that each synchronizer on the path can add one edge.
+
+2 Ports
+=======
+
+All ports are listed in the following table. Inputs are sampled and outputs
+driven at the rising edge of the clock named.
+
+=====================  =====  =====  ==========  =================================================
+Port                   Dir    Bits   Clock       Function
+=====================  =====  =====  ==========  =================================================
+``clk_core``           in     1                  core clock
+``rst_core_n``         in     1      async       core reset, active low
+``clk_reg``            in     1                  register clock
+``rst_reg_n``          in     1      async       register reset, active low
+``s_axis_tdata``       in     32     clk_core    stream word
+``s_axis_tvalid``      in     1      clk_core    word valid
+``s_axis_tlast``       in     1      clk_core    last word of a symbol
+``s_axis_tuser``       in     1      clk_core    mark, read on the first word of a symbol
+``s_axis_tready``      out    1      clk_core    word accepted when high with ``s_axis_tvalid``
+``dac_data``           out    64     clk_core    eight samples, ``[7:0]`` the earliest
+``dac_valid``          out    1      clk_core    ``dac_data`` holds samples
+``dac_first``          out    1      clk_core    first beat of a symbol (first prefix beat)
+``reg_req``            in     1      clk_reg     transfer request
+``reg_we``             in     1      clk_reg     1 for a write
+``reg_addr``           in     16     clk_reg     register address (32-bit registers)
+``reg_wdata``          in     32     clk_reg     write data
+``reg_ack``            out    1      clk_reg     transfer done, high for one cycle
+``reg_rdata``          out    32     clk_reg     read data, valid while ``reg_ack`` is high
+``scan_clk``           in     1                  test clock
+``scan_mode``          in     1      static      selects ``scan_clk`` for both clock trees
+``scan_en``            in     1      scan_clk    shift enable
+``scan_in``            in     16     scan_clk    chain inputs
+``scan_out``           out    16     scan_clk    chain outputs
+=====================  =====  =====  ==========  =================================================
+
+In functional operation ``scan_mode`` and ``scan_en`` must be held low.
+``scan_en`` high stops the macros and staggers the clocks of the four scan
+groups, so the core and the register block do not work. ``scan_out`` is low
+in the RTL and is connected to the chains in the layout.
+
+3 Stream input
+==============
+
+3.1 Normal operation
+--------------------
+
+The stream is a standard AXI4-Stream slave. A word is taken at a
+``clk_core`` edge where ``s_axis_tvalid`` and ``s_axis_tready`` are both
+high, and the master must hold the word stable while ``s_axis_tready`` is
+low. Symbols, pairs, bit order and marks are defined in specification 3.1 and
+3.2. The pacing of ``s_axis_tready``, including the last word of a symbol that
+is held on the bus while the mapper reads it, is defined in specification
+3.4, and the cycle at which the last word of a pair is taken is the pair's
+start ``t0``.
+
+``s_axis_tready`` is low while the core is in reset and until the first
+configuration set has landed after it (section 7). It may rise from the
+``clk_core`` edge after the ``cfg_load`` cycle of that set.
+
+3.2 Special cases
+-----------------
+
+The following table gives the outcome of each case in which the stream meets
+the profile state or breaks the symbol format.
+
+===========================================  =================================================================
+Case                                         Outcome
+===========================================  =================================================================
+``s_axis_tuser`` on the first word of a      The pending profile is copied into the active one again. The
+symbol, no change outstanding                mapping does not change and no status bit is set.
+``s_axis_tuser`` on the first word, change   The symbol is mapped with the pending profile and its last tone.
+outstanding                                  ``PROFILE_STATUS`` bit 8 falls when the copy of the core state is
+                                             next updated (section 7.3).
+``s_axis_tuser`` on a later word             Ignored.
+Words after a core reset, before the first   Accepted and dropped. The first word with ``s_axis_tuser`` starts
+word with ``s_axis_tuser``                   symbol A.
+``s_axis_tlast`` early                       As specification 3.3. ``STATUS.SHORT`` is set.
+``s_axis_tlast`` late                        As specification 3.3. ``STATUS.LONG`` is set.
+Order code 7 in a tone entry                 The tone is mapped as order 0: it takes no bits and is zero.
+Profile with no loaded tone (every order 0,  The symbol carries no bits and takes exactly one word, which must
+or a last tone of 0)                         have ``s_axis_tlast``. Its tones are all zero, so its 272 samples
+                                             are sent as zero with ``dac_valid`` high. Further words up to
+                                             ``s_axis_tlast`` make it late (``LONG``).
+Back-pressure (``s_axis_tready`` low)        Only the core applies it, by the pacing of specification 3.4. No
+                                             word is lost, and the latency from ``t0`` is unchanged.
+Starvation (``s_axis_tvalid`` low inside a   The mapper waits for the missing bits. No status bit is set. The
+symbol or between symbols)                   pair's ``t0`` moves later, so its output starts later, and the
+                                             output of earlier pairs is not affected.
+===========================================  =================================================================
+
+4 DAC output
+============
+
+The output has no back-pressure. Each symbol is sent as 34 consecutive beats
+with ``dac_valid`` high, symbol A of a pair before symbol B, and
+``dac_first`` is high on the first beat of each symbol. The sample format is
+given in specification 5.6. With no sample to send, ``dac_valid`` and
+``dac_first`` are low and ``dac_data`` is zero. ``OUT_GAIN`` is taken at the
+first beat of each symbol, so a new value that lands in the core (section 7)
+applies from the next symbol that starts after its ``cfg_load`` cycle.
+
+5 Register port
+===============
+
+5.1 Transfers
+-------------
+
+A transfer is accepted at the first ``clk_reg`` edge at which ``reg_req`` is
+high, ``reg_ack`` is low and the port is open. ``reg_ack`` is high in the
+cycle after that edge, for exactly one cycle, and ``reg_rdata`` holds the read
+data in that cycle. ``reg_rdata`` is zero in every other cycle and after a
+write. The master must hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` from
+the cycle in which it raises ``reg_req`` until it sees ``reg_ack``, and
+``reg_req`` may stay high for one cycle after ``reg_ack`` because a request is
+never accepted while ``reg_ack`` is high. A new transfer can therefore be
+accepted every second cycle. No transfer waits on the core.
+
+The port is closed during a register reset and for a few cycles after it
+(section 8.2). It is never closed by a core reset.
+
+5.2 Timing of effects
+---------------------
+
+The following table gives when a transfer accepted at edge E takes effect.
+
+====================================  ====================================================================
+Transfer                              Effect
+====================================  ====================================================================
+read                                  Returns the state before edge E.
+write of a read-write register        Readable by a transfer accepted at edge E+2 or later.
+write of ``STATUS``                   Bits written with 1 are clear from edge E. A bit set at edge E
+                                      stays set.
+write of ``PENDING_PROFILE``,         The register changes at edge E. The set that carries it is sent
+``OUT_GAIN`` or ``LAST_TONE``         at edge E+1 when no set is in flight, else when the handshake is
+                                      next idle (section 7.1).
+accepted write of ``TONE``            The tone table word is written at edge E+2.
+====================================  ====================================================================
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The map is given in specification 4. Unused bits read as zero, reads of
+unused addresses and of ``TONE`` return zero, and writes to unused addresses
+and to read-only registers are acknowledged and ignored. Writes of
+``PENDING_PROFILE``, ``OUT_GAIN`` and ``LAST_TONE`` store the low bits of
+``reg_wdata`` and ignore the rest.
+
+The fields of ``PROFILE_STATUS`` are computed by the register block from its
+copy of the core state (section 7.3), as the following table gives.
+
+=====  ====================  ================================================================
+Bit    Name                  Value
+=====  ====================  ================================================================
+2:0    active profile        core's active profile
+3      active valid          a profile is active (a marked symbol has arrived since the last
+                             core reset)
+6:4    core's pending        core's pending profile
+8      change outstanding    the register block's sequence bit differs from the one the core
+                             last applied, or the core reports a change outstanding
+9      pending landed        the two sequence bits are equal and the core reports a change
+                             outstanding
+10     core ready            the core holds a configuration set (``cfg_ready``)
+=====  ====================  ================================================================
+
+A ``TONE`` write at ``0x1000 + 128 p + k`` stores ``reg_wdata[14:0]``
+(``{order, gain}``) as tone ``k`` of profile ``p``, in the table word and slot
+given in specification 6.1. Bits 31:15 are ignored.
+
+6.2 Refusals
+------------
+
+A refused write is acknowledged like any other, changes nothing else, and
+sets its ``STATUS`` bit. The following table gives the two refusals.
+
+===========================  =============================================================  ================
+Write                        Refused when                                                   Sets
+===========================  =============================================================  ================
+``PENDING_PROFILE``          ``PROFILE_STATUS`` bits 8 and 3 are both high                  ``PEND_REFUSED``
+``TONE[p][k]``               ``p`` is the active profile (with bit 3 high) or the core's    ``TONE_REFUSED``
+                             pending profile (bits 6:4)
+===========================  =============================================================  ================
+
+The refusals use the values that ``PROFILE_STATUS`` would return at the same
+edge. Because the copy trails the core (section 7.3), a refusal can outlast
+the state that caused it by that delay, but a write to a profile that the
+core reads is never accepted. The core reads only its active profile, changes
+it only to its pending profile, and takes a new pending profile only from a
+set of the register block, so the copy always covers the profiles that the
+core may read. A ``TONE`` write to a profile that was just written to
+``PENDING_PROFILE`` is accepted until the copy shows it as the core's
+pending profile. Such a write reaches the table long before the encoder can
+mark a symbol for that profile, because the encoder marks only once it has
+read bit 9.
+
+6.3 Status bits
+---------------
+
+``STATUS`` bits are sticky and are cleared by writing 1. The two refusal bits
+are set at the edge of the refused write. The five event bits come from the
+core. The following table gives the delays of an event bit, from the
+``clk_core`` edge at which the core raises the event.
+
+==============================================  ===================================
+Case                                            ``STATUS`` bit set at
+==============================================  ===================================
+single event                                    4th ``clk_reg`` edge (+1 per crossing)
+event while an earlier event of the same kind   after the earlier one has returned to the
+is still crossing                               core, at most the 8th ``clk_reg`` edge (+3)
+==============================================  ===================================
+
+Events of one kind that follow each other within that time are merged into
+one setting of the bit, and none is lost. Because of the merge, a bit cleared
+within 8 ``clk_reg`` cycles after a burst of events can be set once more by
+the end of the burst. Events are dropped while ``PROFILE_STATUS`` bit 10 is
+low, which covers a core reset (section 8.1).
+
+7 Configuration and status crossings
+====================================
+
+7.1 Configuration set
+---------------------
+
+The set (pending profile, sequence bit, defaults flag, eight last tones and
+``OUT_GAIN``) is defined in specification 8.3 and applied by the core as
+specification 8.4 gives. The register block sends a set when one of its
+registers has changed, after a register reset, and whenever it sees
+``PROFILE_STATUS`` bit 10 low while the handshake is idle, which is how it
+sees a core reset. The defaults flag is set in every set from a register
+reset until the next accepted ``PENDING_PROFILE`` write.
+
+A set carries the register values at the ``clk_reg`` edge at which it is
+sent. The handshake takes one set at a time, and the following table gives
+its cycle counts.
+
+================================================  =====================================================
+Step                                              Count
+================================================  =====================================================
+set sent to ``cfg_load`` high in the core         after the 3rd ``clk_core`` edge that follows the send
+                                                  edge (+1 per crossing)
+set sent at edge S to the next set sent           edge S+6 at the earliest (+2)
+change while a set is in flight                   sent at the first idle edge
+several changes while a set is in flight          merged into one set with the last values
+================================================  =====================================================
+
+A write accepted at edge E is therefore in the core by the 3rd ``clk_core``
+edge after ``clk_reg`` edge E+6 (+3 edges), and the core always ends with the
+last values written. A register write and a set that is being resent
+after a reset never conflict. If the write is accepted at or after the send
+edge of that set, it follows in the next set. The order between them is free,
+and both end in the same core state.
+
+7.2 Core side
+-------------
+
+``cfg_load`` is high for one ``clk_core`` cycle when a set lands, and the set
+is valid in that cycle and stable until the next ``cfg_load``. ``cfg_ready``
+rises with the first ``cfg_load`` after a core reset and stays high until the
+next core reset.
+
+7.3 Copy of the core state
+--------------------------
+
+The core's active profile, pending profile, change-outstanding flag and
+applied sequence bit return to the register block through a continuous
+handshake that takes a new snapshot every 6 ``clk_reg`` cycles. A change in
+the core appears in ``PROFILE_STATUS`` within 7 ``clk_reg`` edges (+2).
+Bit 10 (core ready) has its own synchronizer and follows ``cfg_ready`` by 2
+``clk_reg`` edges (+1). The snapshot keeps running through a core reset and
+carries the core's reset state.
+
+8 Resets
+========
+
+8.1 Core reset alone
+--------------------
+
+The following table gives the effect of ``rst_core_n`` alone, with the
+cycle counts of the reset synchronizer (two stages) and the core reset tree
+(two stages). The outcome for data, registers and profiles is given in
+specification 8.2.
+
+====================================================  ========================================================
+Event                                                 Seen at the ports
+====================================================  ========================================================
+``rst_core_n`` falls                                  The core's control registers take the reset at the 3rd
+                                                      ``clk_core`` edge. ``s_axis_tready``, ``dac_valid`` and
+                                                      ``dac_first`` are low from that edge, and ``dac_data`` is
+                                                      zero. A DAC symbol in progress is cut short.
+during the reset                                      Register transfers are accepted as usual. Register writes
+                                                      are kept and reach the core after the reset. ``TONE``
+                                                      writes go to the table. ``PROFILE_STATUS`` bit 10 falls 2
+                                                      ``clk_reg`` edges after the reset reaches the core (+1),
+                                                      and bits 3 and 8 follow the core's reset state within 7
+                                                      ``clk_reg`` edges (+2).
+core events near the reset                            Events raised within 8 ``clk_reg`` cycles before the
+                                                      reset may be lost. The reset itself sets no
+                                                      ``STATUS`` bit.
+``rst_core_n`` rises                                  The core leaves reset at the 5th ``clk_core`` edge (+1).
+                                                      The register block then resends the whole set, and the
+                                                      first ``cfg_load`` comes 30 to 41 ``clk_core`` edges after
+                                                      ``rst_core_n`` rises (+3).
+stream access in the first cycle after the reset      The word waits with ``s_axis_tready`` low until the set
+                                                      has landed. It is then accepted and dropped unless it has
+                                                      ``s_axis_tuser`` (section 3.2).
+register access in the first cycle after the reset    Accepted as usual.
+====================================================  ========================================================
+
+8.2 Register reset alone
+------------------------
+
+The following table gives the effect of ``rst_reg_n`` alone, with the cycle
+counts of the reset synchronizer (two stages) and the register reset tree (one
+stage). The outcome for registers and profiles is given in specification 8.2.
+
+====================================================  ========================================================
+Event                                                 Seen at the ports
+====================================================  ========================================================
+``rst_reg_n`` falls                                   The register block takes the reset at the 2nd ``clk_reg``
+                                                      edge. A transfer can still be accepted at the 1st edge,
+                                                      and its ``reg_ack`` is seen. If it is a ``TONE`` write,
+                                                      the table word is written. Other writes accepted there
+                                                      are undone by the reset. ``reg_ack`` is low from the 2nd
+                                                      edge.
+during the reset                                      The core runs on with its profiles and its last set.
+                                                      Stream and DAC traffic are not affected. Events raised in
+                                                      the core are lost.
+``rst_reg_n`` rises                                   The register block leaves reset at the 4th ``clk_reg``
+                                                      edge (+1) and sends a set of reset values with the
+                                                      defaults flag at that edge. The core keeps its active and
+                                                      pending profiles and takes the reset values of
+                                                      ``LAST_TONE`` and ``OUT_GAIN``, so ``OUT_GAIN`` is back to
+                                                      its reset value from the next symbol that starts after
+                                                      that ``cfg_load``.
+register access in the first cycle after the reset    The port opens once a copy of the core state has arrived
+                                                      and the sequence bits agree. A transfer held from the
+                                                      first cycle is accepted at the 8th ``clk_reg`` edge after
+                                                      ``rst_reg_n`` rises (+2), or at the 14th (+4) when the
+                                                      core had applied sequence bit 1 and the defaults set has
+                                                      to realign it. It then behaves as any transfer, and is
+                                                      never refused because of the reset.
+stream access in the first cycle after the reset      Not affected.
+====================================================  ========================================================
+
+8.3 Both resets
+---------------
+
+With both resets asserted together, as at power-up, each side behaves as
+above. The first set after release carries the defaults flag, so the core's
+pending profile is profile 0 with a last tone of 0, which loads no tone.
+Software must therefore write ``PENDING_PROFILE`` and wait for bit 9 before
+the encoder sends the first marked symbol.
