@@ -17,44 +17,64 @@ module dmttx_cmul #(
   output logic                       clamped
 );
 
-  localparam int LOW_BITS  = A_BITS + 9;
-  localparam int HIGH_BITS = A_BITS + 7;
-  localparam int SUM_BITS  = A_BITS + 16;
+  localparam int SUM_BITS = A_BITS + 18;
+
+  // ---------------------------------------------------------------------------
+  // Pre-adds
+  // ---------------------------------------------------------------------------
+
+  // Three products instead of four: re = c_re (a_re + a_im) - a_im (c_re + c_im)
+  // and im = c_re (a_re + a_im) + a_re (c_im - c_re), exact in integers.
+  logic signed [A_BITS:0]   a_sum;
+  logic signed [A_BITS-1:0] a_re_hold;
+  logic signed [A_BITS-1:0] a_im_hold;
+  logic signed [15:0]       k_re;
+  logic signed [15:0]       k_diff;
+  logic signed [15:0]       k_sum;
+
+  always_ff @(posedge clk) begin
+    a_sum     <= (A_BITS+1)'(a_re) + (A_BITS+1)'(a_im);
+    a_re_hold <= a_re;
+    a_im_hold <= a_im;
+    k_re      <= 16'(c_re);
+    k_diff    <= 16'(c_im) - 16'(c_re);
+    k_sum     <= 16'(c_re) + 16'(c_im);
+  end
 
   // ---------------------------------------------------------------------------
   // Partial products
   // ---------------------------------------------------------------------------
 
-  // The coefficient is split into an unsigned low byte and a signed high
-  // part, so that each product is about 20 x 8 bits and fits one stage.
-  logic signed [8:0] cr_low;
-  logic signed [8:0] ci_low;
-  logic signed [6:0] cr_high;
-  logic signed [6:0] ci_high;
+  // Each factor is split into an unsigned low byte and a signed high byte,
+  // so that each product is about 21 x 8 bits and fits one stage.
+  logic signed [8:0] re_low;
+  logic signed [8:0] diff_low;
+  logic signed [8:0] sum_low;
+  logic signed [7:0] re_high;
+  logic signed [7:0] diff_high;
+  logic signed [7:0] sum_high;
 
-  assign cr_low  = signed'({1'b0, c_re[7:0]});
-  assign ci_low  = signed'({1'b0, c_im[7:0]});
-  assign cr_high = c_re[14:8];
-  assign ci_high = c_im[14:8];
+  assign re_low    = signed'({1'b0, k_re[7:0]});
+  assign diff_low  = signed'({1'b0, k_diff[7:0]});
+  assign sum_low   = signed'({1'b0, k_sum[7:0]});
+  assign re_high   = k_re[15:8];
+  assign diff_high = k_diff[15:8];
+  assign sum_high  = k_sum[15:8];
 
-  logic signed [LOW_BITS-1:0]  rr_low;
-  logic signed [LOW_BITS-1:0]  ii_low;
-  logic signed [LOW_BITS-1:0]  ri_low;
-  logic signed [LOW_BITS-1:0]  ir_low;
-  logic signed [HIGH_BITS-1:0] rr_high;
-  logic signed [HIGH_BITS-1:0] ii_high;
-  logic signed [HIGH_BITS-1:0] ri_high;
-  logic signed [HIGH_BITS-1:0] ir_high;
+  logic signed [A_BITS+9:0] common_low;
+  logic signed [A_BITS+9:0] real_low;
+  logic signed [A_BITS+9:0] imag_low;
+  logic signed [A_BITS+8:0] common_high;
+  logic signed [A_BITS+8:0] real_high;
+  logic signed [A_BITS+8:0] imag_high;
 
   always_ff @(posedge clk) begin
-    rr_low  <= a_re * cr_low;
-    ii_low  <= a_im * ci_low;
-    ri_low  <= a_re * ci_low;
-    ir_low  <= a_im * cr_low;
-    rr_high <= a_re * cr_high;
-    ii_high <= a_im * ci_high;
-    ri_high <= a_re * ci_high;
-    ir_high <= a_im * cr_high;
+    common_low  <= a_sum * re_low;
+    common_high <= a_sum * re_high;
+    real_low    <= a_im_hold * sum_low;
+    real_high   <= a_im_hold * sum_high;
+    imag_low    <= a_re_hold * diff_low;
+    imag_high   <= a_re_hold * diff_high;
   end
 
   // ---------------------------------------------------------------------------
@@ -65,8 +85,8 @@ module dmttx_cmul #(
   logic signed [SUM_BITS-1:0] sum_im;
 
   always_ff @(posedge clk) begin
-    sum_re <= ((SUM_BITS'(rr_high) - SUM_BITS'(ii_high)) <<< 8) + SUM_BITS'(rr_low) - SUM_BITS'(ii_low);
-    sum_im <= ((SUM_BITS'(ri_high) + SUM_BITS'(ir_high)) <<< 8) + SUM_BITS'(ri_low) + SUM_BITS'(ir_low);
+    sum_re <= ((SUM_BITS'(common_high) - SUM_BITS'(real_high)) <<< 8) + SUM_BITS'(common_low) - SUM_BITS'(real_low);
+    sum_im <= ((SUM_BITS'(common_high) + SUM_BITS'(imag_high)) <<< 8) + SUM_BITS'(common_low) + SUM_BITS'(imag_low);
   end
 
   // ---------------------------------------------------------------------------

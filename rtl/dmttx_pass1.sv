@@ -327,18 +327,18 @@ module dmttx_pass1 (
   end
 
   // Tags follow the multiplier
-  logic       product_valid [1:3];
-  logic [1:0] product_a     [1:3];
-  logic [4:0] product_tag   [1:3];
+  logic       product_valid [1:4];
+  logic [1:0] product_a     [1:4];
+  logic [4:0] product_tag   [1:4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 1; i <= 3; i++) begin
+      for (int i = 1; i <= 4; i++) begin
         product_valid[i] <= 1'b0;
       end
     end else begin
       product_valid[1] <= y_valid;
-      for (int i = 2; i <= 3; i++) begin
+      for (int i = 2; i <= 4; i++) begin
         product_valid[i] <= product_valid[i-1];
       end
     end
@@ -347,7 +347,7 @@ module dmttx_pass1 (
   always_ff @(posedge clk) begin
     product_a[1]   <= y_a;
     product_tag[1] <= y_tag;
-    for (int i = 2; i <= 3; i++) begin
+    for (int i = 2; i <= 4; i++) begin
       product_a[i]   <= product_a[i-1];
       product_tag[i] <= product_tag[i-1];
     end
@@ -362,10 +362,10 @@ module dmttx_pass1 (
   logic [3:0] last_k1;
   logic       last_frame;
 
-  assign last_valid = product_valid[3];
-  assign last_a     = product_a[3];
-  assign last_k1    = product_tag[3][3:0];
-  assign last_frame = product_tag[3][4];
+  assign last_valid = product_valid[4];
+  assign last_a     = product_a[4];
+  assign last_k1    = product_tag[4][3:0];
+  assign last_frame = product_tag[4][4];
 
   logic [3:0][1:0] store_bank;
   logic [3:0][4:0] store_addr;
