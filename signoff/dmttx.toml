@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------------------
+# dmttx.toml    sign-off configuration of the dmttx block
+# ------------------------------------------------------------------------------
+
+include = "signoff/dmttx.limits.toml"
+design  = "design.json"
+
+[vars]
+points = "4"
+
+[files]
+synth = "build/synth/points$points/dmttx.v"
+def   = "build/flow/points$points/10_final.def"
+gds   = "build/flow/points$points/dmttx.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dmttx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dmttx_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/dmttx_capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's register-file models have other pin names than the LEF.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
