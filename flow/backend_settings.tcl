@@ -1,0 +1,153 @@
+# ==============================================================================
+# backend_settings.tcl    clock tree, routing and finishing settings
+# ==============================================================================
+
+source flow/stage.tcl
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+set corner_tags {ss SS tt TT ff FF}
+
+proc corner_libraries {corner} {
+  set tag [dict get $::corner_tags $corner]
+  set dir $::platform_dir/lib/NLDM
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files $dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    lappend files $dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend files $dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    lappend files $dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    lappend files $dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach master $::macro_masters {
+    lappend files $dir/$master.lib
+  }
+  return $files
+}
+
+# The macros have a typical view only, which every corner reads. The cell
+# libraries go first, since the first file read sets the units.
+proc read_corner_libraries {corners} {
+  if {[llength $corners] == 1} {
+    foreach file [corner_libraries $corners] { read_liberty $file }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] { read_liberty -corner $corner $file }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Stage loading
+# ------------------------------------------------------------------------------
+
+# The constraints take the port budgets from the mean clock arrival once
+# ::clock_tree_built is set, so they are read again after the tree is built.
+proc constrain_backend {} {
+  constrain
+  if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc open_backend_stage {corners tree_built} {
+  read_corner_libraries $corners
+  read_db $::build_dir/$::env(FLOW_INPUT)
+  set ::clock_tree_built $tree_built
+  constrain_backend
+}
+
+proc source_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    puts "hook $name: $::env($name)"
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
+# Every buffer that timing repair adds is logged. Setup repair can mend hold
+# as well, so the hold-buffer area is measured on all of them.
+proc repair_logged {args} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
+  repair_timing {*}$args
+  set log [open $::build_dir/repair_buffers.txt a]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} { continue }
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell ne "" && [get_property $cell is_buffer]} { puts $log [$inst getName] }
+  }
+  close $log
+}
+
+proc report_stage {stage} {
+  set prefix $::report_dir/$stage
+  report_worst_slack -max                                        > ${prefix}_wns.rpt
+  report_tns                                                     >> ${prefix}_wns.rpt
+  report_worst_slack -min                                        >> ${prefix}_wns.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1                          > ${prefix}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1                          > ${prefix}_hold.rpt
+  report_clock_skew                                              > ${prefix}_skew.rpt
+  report_design_area                                             > ${prefix}_area.rpt
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_wire_layer      M5
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer     BUFx16f_ASAP7_75t_L
+set clock_cluster_size    20
+set clock_cluster_span    30
+set clock_vt_suffix       _L
+
+set trunk_buffer          BUFx16f_ASAP7_75t_L
+set trunk_buffer_distance 90
+set trunk_rule            clock_trunk
+set trunk_layers          M6-M7
+
+set group_gate_pattern    {g_group\[(\d)\]}
+set group_count           4
+
+set scan_enable_port      scan_en
+set scan_enable_buffer    BUFx4_ASAP7_75t_R
+set scan_enable_fanout    24
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set backend_setup_margin  5
+set backend_hold_margin   5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set signal_layers         M1-M7
+set layer_adjustments     {M1 0.9 M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set antenna_diode         ""
+set antenna_iterations    5
+set antenna_ratio_margin  30
+set route_end_iteration   64
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+set fill_cells            {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set empty_gds_cells       {fakeregfile_*}
+set view_clock_ports      {clk_core clk_reg scan_clk}

@@ -1,0 +1,131 @@
+# ==============================================================================
+# eco.tcl    timing and hold repair on the routed database
+# ==============================================================================
+
+source flow/backend_settings.tcl
+
+open_backend_stage {ss ff} 1
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Parasitics of the routed database
+# ------------------------------------------------------------------------------
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  foreach corner {ss ff} { read_spef -corner $corner $::build_dir/$name.spef }
+}
+
+read_extraction eco_before
+report_stage eco_before
+
+# ------------------------------------------------------------------------------
+# Snapshot
+# ------------------------------------------------------------------------------
+
+# Each cell's master and place, and each net's pins, so that the nets whose
+# pins change or move can be found after the repair.
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set nets [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} { continue }
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  return [list $cells $nets]
+}
+
+lassign [snapshot] cells_before nets_before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Unchanged cells stay where they are, so that only new and resized cells
+# move in legalisation.
+global_route -start_incremental
+repair_design
+repair_logged -setup -setup_margin $backend_setup_margin
+repair_logged -hold -hold_margin $backend_hold_margin
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose -report_file_name $report_dir/eco_placement.rpt
+global_connect
+
+# ------------------------------------------------------------------------------
+# Touched nets
+# ------------------------------------------------------------------------------
+
+lassign [snapshot] cells_after nets_after
+set touched [dict create]
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+dict for {name entry} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $entry} { continue }
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set changed_cells 0
+dict for {name entry} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} { incr changed_cells }
+}
+puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched"
+
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Route of the touched nets
+# ------------------------------------------------------------------------------
+
+lassign [split $signal_layers -] bottom_layer top_layer
+if {[dict size $touched]} {
+  detailed_route \
+    -output_drc            $report_dir/eco_drc.rpt \
+    -droute_end_iter       $route_end_iteration \
+    -bottom_routing_layer  $bottom_layer \
+    -top_routing_layer     $top_layer \
+    -verbose               1
+  set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+  if {$antennas} {
+    if {$antenna_diode eq ""} { stop "eco: $antennas antenna violations and no diode cell" }
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    detailed_route \
+      -output_drc            $report_dir/eco_drc.rpt \
+      -droute_end_iter       $route_end_iteration \
+      -bottom_routing_layer  $bottom_layer \
+      -top_routing_layer     $top_layer \
+      -verbose               1
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+save_stage
+read_extraction eco_after
+report_stage eco

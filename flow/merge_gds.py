@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# merge_gds.py    routed DEF and cell layouts into one GDS
+# ==============================================================================
+
+import argparse
+import fnmatch
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stream a routed DEF with the cells' GDS.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lyt", required=True, help="KLayout technology with the layer map")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--gds", action="append", required=True)
+    parser.add_argument("--allow-empty", action="append", default=[], metavar="PATTERN")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    technology = db.Technology()
+    technology.load(args.lyt)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    # The LEF files are named in full here. The technology's own paths count
+    # from the DEF's folder, and a missing LEF drops the signal vias with only a
+    # warning.
+    config.lef_files = args.lef
+    config.read_lef_with_def = False
+    # Cells are placed by name and filled from their GDS below.
+    config.macro_resolution_mode = 1
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.top)
+    if top is None:
+        print(f"merge_gds: no cell {args.top} in {args.def_file}")
+        return 1
+
+    drawn = set()
+    for gds in args.gds:
+        library = db.Layout()
+        library.read(gds)
+        drawn.update(cell.name for cell in library.each_cell())
+        layout.read(gds)
+
+    spare = [layout.cell(index) for index in layout.each_top_cell()]
+    for cell in spare:
+        if cell.name != args.top:
+            cell.prune_cell()
+
+    masters = set()
+    for lef in args.lef:
+        with open(lef) as handle:
+            masters.update(line.split()[1] for line in handle if line.startswith("MACRO "))
+    used = {layout.cell(index).name for index in top.each_child_cell()}
+    undrawn = sorted((used & masters) - drawn)
+    allowed = [name for name in undrawn if any(fnmatch.fnmatch(name, p) for p in args.allow_empty)]
+    missing = sorted(set(undrawn) - set(allowed))
+    for name in allowed:
+        print(f"merge_gds: {name} has no layout and keeps only its outline and pins")
+    if missing:
+        print(f"merge_gds: no layout for {', '.join(missing)}")
+        return 1
+
+    layout.write(args.out)
+    print(f"merge_gds: wrote {args.out} with {layout.cells()} cells")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
