@@ -441,7 +441,7 @@ for {set id 0} {$id < $domain_count} {incr id} {
 # Chain order
 # ------------------------------------------------------------------------------
 
-# Serpentine through bands of about one flop pitch, westward and eastward in
+# Serpentine through bands of about one flop pitch, eastward and westward in
 # turn, with an even number of bands so that both ends of a chain lie on the
 # west side beside the scan pins.
 proc serpentine {nodes} {
@@ -450,27 +450,30 @@ proc serpentine {nodes} {
   }
   set ys [lsort -integer [lmap node $nodes {lindex $node 2}]]
   set xs [lsort -integer [lmap node $nodes {lindex $node 1}]]
-  set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
+  set bottom [lindex $ys 0]
+  set height [expr {max(1, [lindex $ys end] - $bottom)}]
   set width  [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
   set bands  [expr {max(1, int(sqrt([llength $nodes] * double($height) / $width)))}]
   set bands  [expr {$bands + ($bands % 2)}]
-  set per_band [expr {int(ceil([llength $nodes] / double($bands)))}]
-  set by_y   [lsort -integer -index 2 $nodes]
-  set order  {}
+  set slices [lrepeat $bands {}]
+  foreach node $nodes {
+    set band [expr {min($bands - 1, int(([lindex $node 2] - $bottom) * double($bands) / $height))}]
+    lset slices $band [linsert [lindex $slices $band] end $node]
+  }
+  set order {}
   for {set band 0} {$band < $bands} {incr band} {
-    set slice [lrange $by_y [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]
     if {$band % 2 == 0} {
-      lappend order {*}[lsort -integer -decreasing -index 1 $slice]
+      lappend order {*}[lsort -integer -index 1 [lindex $slices $band]]
     } else {
-      lappend order {*}[lsort -integer -index 1 $slice]
+      lappend order {*}[lsort -integer -decreasing -index 1 [lindex $slices $band]]
     }
   }
   return $order
 }
 
 # A node is a flop, or a synchronizer's first stage with its second stage. A
-# first stage without a second stage in the chains is moved from the end of
-# its tree's segment to its start.
+# first stage without a second stage in the chains that would end its tree's
+# segment changes place with the node before it.
 set chain_nodes [dict create]
 set paired [dict create]
 dict for {first second} $next_stage {
@@ -515,15 +518,13 @@ for {set group 0} {$group < $groups} {incr group} {
     set reg_nodes  [lsearch -all -inline -index 3 $slice reg]
     set order {}
     foreach part [list [serpentine $core_nodes] [serpentine $reg_nodes]] {
-      set segment {}
+      set last [lindex $part end 0 end]
+      if {[llength $part] > 1 && [dict exists $first_stage [$last getName]]} {
+        set part [concat [lrange $part 0 end-2] [list [lindex $part end] [lindex $part end-1]]]
+      }
       foreach node $part {
-        lappend segment {*}[lindex $node 0]
+        lappend order {*}[lindex $node 0]
       }
-      set last [lindex $segment end]
-      if {$last ne "" && [dict exists $first_stage [$last getName]]} {
-        set segment [linsert [lrange $segment 0 end-1] 0 $last]
-      }
-      lappend order {*}$segment
     }
     lappend chains [list [expr {$strip * $groups + $group}] $group $order]
   }
