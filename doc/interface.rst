@@ -205,7 +205,8 @@ sets its ``STATUS`` bit. The following table gives the two refusals.
 ===========================  =============================================================  ================
 Write                        Refused when                                                   Sets
 ===========================  =============================================================  ================
-``PENDING_PROFILE``          ``PROFILE_STATUS`` bits 8 and 3 are both high                  ``PEND_REFUSED``
+``PENDING_PROFILE``          the previous write has not landed (sequence bits differ), or   ``PEND_REFUSED``
+                             ``PROFILE_STATUS`` bits 8 and 3 are both high
 ``TONE[p][k]``               ``p`` is the active profile (with bit 3 high) or the core's    ``TONE_REFUSED``
                              pending profile (bits 6:4)
 ===========================  =============================================================  ================

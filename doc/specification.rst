@@ -156,10 +156,13 @@ change and after every release of the core reset, it sends the whole set to
 the core by a request and acknowledge handshake (section 8.3). No register
 write waits on the core.
 
-A write of ``PENDING_PROFILE`` while a change is outstanding and a profile is
-active (``PROFILE_STATUS`` bit 3) is refused and sets ``PEND_REFUSED``.
-Before the first marked symbol after a core reset no profile is active, so
-the pending profile can still be changed then. A change is outstanding from an accepted write until
+A write of ``PENDING_PROFILE`` is refused, and sets ``PEND_REFUSED``, while
+the previous write has not landed in the core, and while a change is
+outstanding and a profile is active (``PROFILE_STATUS`` bit 3). Before the
+first marked symbol after a core reset no profile is active, so a landed
+pending profile can still be replaced then. After power-up the core's pending
+profile is 0 with the reset value of its last tone, so software writes
+``PENDING_PROFILE`` before the encoder marks the first symbol. A change is outstanding from an accepted write until
 the core has switched to it at a marked symbol. Bit 9, pending landed, is set
 once the core holds the new pending profile. The encoder may mark a symbol
 only while bit 9 is set. A ``TONE`` write to the active profile or to the

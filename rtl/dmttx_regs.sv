@@ -145,9 +145,11 @@ module dmttx_regs (
   assign change_outstanding = seq_differs | copy_change_outstanding;
   assign pending_landed     = ~seq_differs & copy_change_outstanding;
 
-  // With no profile active (before the first marked symbol after a core
-  // reset) the pending profile may still be changed.
-  assign pending_blocked = change_outstanding & copy_active_valid;
+  // A write is refused until the previous one has landed, so that pending
+  // landed never shows for an older profile. With no profile active (before
+  // the first marked symbol after a core reset) a landed pending profile may
+  // still be replaced.
+  assign pending_blocked = seq_differs | (copy_change_outstanding & copy_active_valid);
   assign pending_write   = write & hit_pending_profile & ~pending_blocked;
   assign pending_refused = write & hit_pending_profile & pending_blocked;
 
