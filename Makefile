@@ -13,7 +13,7 @@ LOG_DIR    := $(FLOW_DIR)/logs
 
 include tools/tools.mk
 
-RTL_FILES  := rtl/dmttx_pkg.sv $(filter-out rtl/dmttx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC   := constraints/dmttx_flow.sdc
 FLOW_BASE  := flow/settings.tcl flow/stage.tcl $(FLOW_SDC) tools/tools.mk
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
@@ -154,9 +154,12 @@ $(FLOW_DIR)/placed.def: $(FLOW_DIR)/6_detail_place.odb
 
 picture: $(FLOW_DIR)/placed.png
 
+# The viewer draws no standard cells in a small image, so a large one is
+# drawn and then reduced.
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ FLOW_NETLIST=$(NETLIST) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/placed_full.png FLOW_NETLIST=$(NETLIST) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	magick $(FLOW_DIR)/placed_full.png -resize 640x -colors 32 $@
 
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/$(TOP).toml --early $<

@@ -71,10 +71,12 @@ set_output_delay {*}$scan_edge -min 0    $data_out
 # Resets
 # ------------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through a synchronizer,
-# so each is bounded from its pin and hold does not apply.
 set_input_delay {*}$scan_edge -max 0 [get_ports {rst_core_n rst_reg_n}]
 set_input_delay {*}$scan_edge -min 0 [get_ports {rst_core_n rst_reg_n}]
 
+# Both resets are asserted asynchronously and released through a two-stage
+# synchronizer, so each is bounded from its pin by 40% of the test period.
 set_max_delay -ignore_clock_latency 2000 -from [get_ports {rst_core_n rst_reg_n}]
+
+# Hold does not apply to an asynchronous assertion.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

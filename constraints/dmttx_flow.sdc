@@ -105,15 +105,17 @@ set_output_delay {*}$core_edge -min 0   $test_out
 # Resets
 # ------------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through a synchronizer
-# in their own domain. Each is bounded to one core period from its pin, and
-# hold does not apply to an asynchronous assertion.
 set_input_delay {*}$core_edge -max 0 [get_ports rst_core_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_core_n]
 set_input_delay {*}$reg_edge  -max 0 [get_ports rst_reg_n]
 set_input_delay {*}$reg_edge  -min 0 [get_ports rst_reg_n]
 
+# Both resets are asserted asynchronously and released through a two-stage
+# synchronizer in their own domain, so each is bounded to one core period from
+# its pin.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_reg_n}]
+
+# Hold does not apply to an asynchronous assertion.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # ------------------------------------------------------------------------------
@@ -121,9 +123,15 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # ------------------------------------------------------------------------------
 
 # The clocks are asynchronous. Every crossing goes through a synchronizer or a
-# request and acknowledge handshake whose data are held stable, so each is
-# bounded to one core period to keep its bits together, and hold does not apply.
+# request and acknowledge handshake whose data are held stable, so each
+# direction is bounded to one core period to keep its bits together.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# Register to core: configuration set and request, bounded as above.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg]  -to [get_clocks clk_core]
+
+# Hold does not apply across asynchronous clocks, core to register.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# Hold does not apply across asynchronous clocks, register to core.
 set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]

@@ -109,6 +109,8 @@ set clock_cluster_size    20
 set clock_cluster_span    30
 set clock_vt_suffix       _L
 
+set macro_leaf_buffer     BUFx16f_ASAP7_75t_L
+
 set trunk_buffer          BUFx16f_ASAP7_75t_L
 set trunk_buffer_distance 90
 set trunk_rule            clock_trunk

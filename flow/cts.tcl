@@ -135,6 +135,12 @@ dict for {tree info} $trees {
 }
 puts "clock cells moved to LVT: $swapped"
 
+# The tree builder sizes the cells it meets, which would undo the LVT choice
+# on the roots and group gates.
+dict for {tree info} $trees {
+  set_dont_touch [get_cells [lmap inst [concat [dict get $info mux] [dict get $info gates]] {$inst getName}]]
+}
+
 # ------------------------------------------------------------------------------
 # Tree centres
 # ------------------------------------------------------------------------------
@@ -216,8 +222,10 @@ foreach port {clk_core clk_reg scan_clk} {
     set sink_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set sink_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set length [expr {abs($sink_x - $port_x) + abs($sink_y - $port_y)}]
+    # The first buffer stands at the pin, so that the driver outside sees a
+    # short wire and the trunk starts with a sharp edge.
     set count [expr {int($length / $trunk_buffer_distance)}]
-    for {set i $count} {$i >= 1} {incr i -1} {
+    for {set i $count} {$i >= 0} {incr i -1} {
       set share [expr {double($i) / ($count + 1)}]
       set x [expr {$port_x + ($sink_x - $port_x) * $share}]
       set y [expr {$port_y + ($sink_y - $port_y) * $share}]
@@ -225,7 +233,7 @@ foreach port {clk_core clk_reg scan_clk} {
         -location [list $x $y] -buffer_name ${port}_trunk -net_name ${port}_trunk]
       set loads [list [get_full_name [get_pins -of_objects $buffer -filter "direction==input"]]]
     }
-    puts [format "%-9s trunk to %s: %.0f um, %d buffers" $port $sink $length $count]
+    puts [format "%-9s trunk to %s: %.0f um, %d buffers" $port $sink $length [expr {$count + 1}]]
   }
   lappend clock_trunk_nets [$bterm getNet]
   foreach name [buffers_behind [$bterm getNet]] {
@@ -344,7 +352,7 @@ dict for {leaf pins} $macro_leaves {
   set macro_pins [lmap pin $pins {$block findITerm $pin}]
   foreach iterm $macro_pins { $iterm connect $parent }
   lassign [[lindex $macro_pins 0] getAvgXY] ok x y
-  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $pins \
+  insert_buffer -buffer_cell $macro_leaf_buffer -load_pins $pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name macro_clock_leaf -net_name macro_clock_leaf
   puts "[join $pins {, }]: leaf beside $leaf"
@@ -413,7 +421,8 @@ detailed_placement
 # Post-tree repair
 # ------------------------------------------------------------------------------
 
-# Repair must not undo the LVT choice on the roots and gates.
+# Repair must not undo the LVT choice on the functional gates either. They
+# are held only now, because the scan enable tree splits their test pins.
 dict for {tree info} $trees {
   set_dont_touch [get_cells [lmap inst [concat [dict get $info mux] [dict get $info cells]] {$inst getName}]]
 }

@@ -16,4 +16,4 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -width 900 {*}$options $::env(PICTURE_PNG)
+save_image -width 1280 {*}$options $::env(PICTURE_PNG)

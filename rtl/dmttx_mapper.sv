@@ -156,14 +156,16 @@ module dmttx_mapper
   // Field extraction
   // ---------------------------------------------------------------------------
 
-  logic [6:0] last_tone;
-  logic [3:0] tone_on;
-  logic [3:0] tone_ok;
-  logic [4:0] total;
-  logic       exhausted;
-  logic       short_now;
+  logic [6:0]  last_tone;
+  logic [36:0] window_wide;
+  logic [3:0]  tone_on;
+  logic [3:0]  tone_ok;
+  logic [4:0]  total;
+  logic        exhausted;
+  logic        short_now;
 
-  assign last_tone = (group_first & symbol_mark) ? pending_last : active_last;
+  assign last_tone   = (group_first & symbol_mark) ? pending_last : active_last;
+  assign window_wide = 37'(window);
 
   // Tones above the last tone are zero, and a tone whose bits are missing
   // from a complete symbol zeroes it and every later tone.
@@ -271,7 +273,7 @@ module dmttx_mapper
       field_gain  <= entry_gain;
       for (int t = 0; t < 4; t++) begin
         field_order[t] <= tone_ok[t] ? entry_order[t] : 3'd0;
-        field_bits[t]  <= window[entry_offset[t] +: 6];
+        field_bits[t]  <= window_wide[entry_offset[t] +: 6];
       end
     end
   end
@@ -352,25 +354,39 @@ module dmttx_mapper
 
   // Tone t of group c goes to bank t + c[3:2], so each bank port takes the
   // tone rotated back by that amount.
-  logic [1:0] skew;
+  logic [1:0]       skew;
+  logic             write_valid;
+  logic [5:0]       write_addr;
+  logic             write_b;
+  logic [3:0][27:0] bank_word;
 
   assign skew = product_group[3:2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_wr_en <= '0;
+      write_valid <= 1'b0;
     end else begin
-      pair_wr_en <= {4{product_valid}};
+      write_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
+      write_addr <= {product_frame, product_group};
+      write_b    <= product_b;
       for (int b = 0; b < 4; b++) begin
-        pair_wr_addr[b] <= {product_frame, product_group};
-        pair_wr_data[b] <= {8'd0, tone_word[2'(b) - skew], tone_word[2'(b) - skew]};
-        pair_wr_mask[b] <= product_b ? {8'd0, {28{1'b1}}, 28'd0} : {36'd0, {28{1'b1}}};
+        bank_word[b] <= tone_word[2'(b) - skew];
       end
+    end
+  end
+
+  // Symbol A fills bits [27:0] and symbol B bits [55:28]
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pair_wr_en[b]   = write_valid;
+      pair_wr_addr[b] = write_addr;
+      pair_wr_data[b] = {8'd0, bank_word[b], bank_word[b]};
+      pair_wr_mask[b] = {8'd0, {28{write_b}}, {28{~write_b}}};
     end
   end
 

@@ -16,10 +16,13 @@ module dmttx_tb;
   localparam int SYMBOL_BEATS  = 34;
   localparam int PAIR_BEATS    = 2 * SYMBOL_BEATS;
 
-  // The reset trees are pipelined, so a port may follow its reset pin a few
-  // cycles late. Outputs are judged only outside these windows.
-  localparam int RESET_LAG     = 4;
-  localparam int RELEASE_HOLD  = 2;
+  // Edges from a reset pin to its ports, from the synchronizers and reset trees
+  localparam int CORE_LAG      = 3;
+  localparam int CORE_HOLD     = 30;
+  localparam int CORE_OPEN     = 50;
+  localparam int REG_LAG       = 2;
+  localparam int REG_HOLD      = 8;
+  localparam int REG_OPEN      = 19;
 
   localparam int WAIT_LIMIT    = 40000;
   localparam int REG_LIMIT     = 64;
@@ -157,6 +160,7 @@ module dmttx_tb;
   bit           loaded = 1'b0;
 
   int           errors = 0;
+  bit           trace  = 1'b0;
 
   // Every error is printed and counted; the run stops with $fatal after a few.
   task automatic fail(input string message);
@@ -167,6 +171,7 @@ module dmttx_tb;
   endtask
 
   initial begin
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       $fatal(1, "BENCH FAIL: no +test=NAME given");
     $readmemh({"tests/cases/", test_name, ".reg"}, reg_script);
@@ -202,6 +207,7 @@ module dmttx_tb;
   int     core_high_cycles  = 0;
   bit     core_judged       = 1'b0;
   bit     core_held;
+  bit     word_waiting      = 1'b0;
 
   int     words_accepted    = 0;
   bit     hunting           = 1'b1;
@@ -232,10 +238,10 @@ module dmttx_tb;
       core_low_cycles = 0;
       core_high_cycles++;
     end
-    if (!rst_core_n && core_low_cycles > RESET_LAG)
+    if (!rst_core_n && core_low_cycles > CORE_LAG)
       core_judged = 1'b1;
-    core_held = (!rst_core_n && core_low_cycles > RESET_LAG) ||
-                (rst_core_n && core_high_cycles <= RELEASE_HOLD);
+    core_held = (!rst_core_n && core_low_cycles > CORE_LAG) ||
+                (rst_core_n && core_high_cycles <= CORE_HOLD);
 
     if (!rst_core_n) begin
       hunting = 1'b1;
@@ -261,9 +267,20 @@ module dmttx_tb;
       if (core_held && dac_valid !== 1'b0)
         fail("dac_valid high during core reset");
 
+      // a word waiting since the release must be taken once the set has landed
+      if (!rst_core_n || !s_axis_tvalid || s_axis_tready === 1'b1)
+        word_waiting = 1'b0;
+      else if (core_high_cycles == 1)
+        word_waiting = 1'b1;
+      if (word_waiting && core_high_cycles == CORE_OPEN)
+        fail($sformatf("word held since the core reset ended still waits after %0d cycles", CORE_OPEN));
+
       // stream acceptance and pair starts
       if (s_axis_tvalid && s_axis_tready === 1'b1 && rst_core_n) begin
         words_accepted++;
+        if (trace)
+          $display("cycle %0d: word %0d taken, last %b user %b", core_cycle, words_accepted,
+                   s_axis_tlast, s_axis_tuser);
         if (hunting && s_axis_tuser) begin
           hunting = 1'b0;
           symbols_in_run = 0;
@@ -302,6 +319,10 @@ module dmttx_tb;
                          beat_index, pairs_done, beat_in_pair, dac_first, dac_data,
                          dac_expect[beat_index][64], dac_expect[beat_index][63:0]));
         end
+
+        if (trace && (beat_in_pair == 0 || beat_in_pair == SYMBOL_BEATS))
+          $display("cycle %0d: pair %0d symbol %s first beat", core_cycle, pairs_done,
+                   beat_in_pair == 0 ? "A" : "B");
 
         if (beat_in_pair == 0) begin
           if (pair_starts.size() == 0) begin
@@ -347,10 +368,12 @@ module dmttx_tb;
 
   longint reg_cycle       = 0;
   int     reg_low_cycles  = 0;
-  int     reg_high_cycles = 0;
+  int     reg_high_cycles = REG_OPEN + 1;
   bit     reg_judged      = 1'b0;
   bit     reg_held;
+  bit     reg_open;
   bit     ack_before      = 1'b0;
+  bit     ack_due         = 1'b0;
 
   always @(posedge clk_reg) begin
     reg_cycle++;
@@ -361,10 +384,11 @@ module dmttx_tb;
       reg_low_cycles = 0;
       reg_high_cycles++;
     end
-    if (!rst_reg_n && reg_low_cycles > RESET_LAG)
+    if (!rst_reg_n && reg_low_cycles > REG_LAG)
       reg_judged = 1'b1;
-    reg_held = (!rst_reg_n && reg_low_cycles > RESET_LAG) ||
-               (rst_reg_n && reg_high_cycles <= RELEASE_HOLD);
+    reg_held = (!rst_reg_n && reg_low_cycles > REG_LAG) ||
+               (rst_reg_n && reg_high_cycles <= REG_HOLD);
+    reg_open = rst_reg_n && reg_high_cycles > REG_OPEN;
 
     if (reg_judged) begin
       if ($isunknown(reg_ack))
@@ -375,9 +399,16 @@ module dmttx_tb;
         fail("reg_ack with no request");
       if (reg_ack === 1'b1 && ack_before)
         fail("reg_ack high for more than one cycle");
+      if (ack_due && reg_ack !== 1'b1)
+        fail($sformatf("no reg_ack in the cycle after the request for %h", reg_addr));
+      if (reg_ack !== 1'b1 && reg_rdata !== '0)
+        fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+      if (reg_ack === 1'b1 && reg_we && reg_rdata !== '0)
+        fail($sformatf("reg_rdata %h at the acknowledge of a write", reg_rdata));
       if (reg_ack === 1'b1 && $isunknown(reg_rdata))
         fail("reg_rdata unknown at reg_ack");
     end
+    ack_due    = reg_open && reg_req && reg_ack !== 1'b1;
     ack_before = (reg_ack === 1'b1);
   end
 
@@ -516,6 +547,8 @@ module dmttx_tb;
   endtask
 
   // Starts at once, so that a request can meet the first edge after a reset.
+  bit after_reg_reset = 1'b0;
+
   task automatic reg_access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     int waited;
@@ -533,6 +566,9 @@ module dmttx_tb;
       end
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
+    if (after_reg_reset && (waited <= REG_HOLD || waited > REG_OPEN))
+      fail($sformatf("first transfer after the register reset acknowledged after %0d cycles", waited));
+    after_reg_reset = 1'b0;
     @(negedge clk_reg);
     reg_idle_values();
     @(negedge clk_reg);
@@ -584,6 +620,9 @@ module dmttx_tb;
       $fatal(1, "%0d errors", errors);
     $display("BENCH PASS");
     $finish;
+
+    // $finish ends the run only at the end of this time step.
+    forever @(posedge clk_reg);
   endtask
 
   initial begin : director
@@ -659,6 +698,7 @@ module dmttx_tb;
           rst_reg_n = 1'b0;
           reg_wait(count);
           rst_reg_n = 1'b1;
+          after_reg_reset = 1'b1;
         end
 
         R_CORE_RESET: begin

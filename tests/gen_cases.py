@@ -482,7 +482,7 @@ def case_reg_reset():
     case.read(ADDRESS_PENDING_PROFILE)
     case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED, PROFILE_LANDED)
     case.write(ADDRESS_LAST_TONE + 5, 50)
-    case.command(R_WAIT_REG, count=12)
+    case.command(R_WAIT_REG, count=16)
     case.read_profile_status()
     case.wait_pairs()
     case.go()
@@ -559,7 +559,7 @@ def case_errors():
         case.go()
         body()
         case.wait_pairs()
-        case.command(R_WAIT_REG, count=12)
+        case.command(R_WAIT_REG, count=16)
         case.check_status()
 
     # clamps in each pass at a low output gain, then at the output alone
@@ -570,7 +570,7 @@ def case_errors():
         case.symbol(case.words_for(number, payload=CORNER), mark=True)
         case.symbol(case.words_for(number, payload=CORNER))
         case.wait_pairs()
-        case.command(R_WAIT_REG, count=12)
+        case.command(R_WAIT_REG, count=16)
         case.check_status()
     case.switch(1)
     for gain in (4095, 1, 700):
@@ -578,7 +578,7 @@ def case_errors():
         case.go()
         case.pairs_of(1, 1, mark_first=(gain == 4095))
         case.wait_pairs()
-        case.command(R_WAIT_REG, count=12)
+        case.command(R_WAIT_REG, count=16)
         case.check_status()
     case.finish()
     return case
@@ -665,7 +665,7 @@ def case_registers():
     case.read(ADDRESS_STATUS, STATUS_ALL)
     case.write(ADDRESS_STATUS, 1 << STATUS_BITS["TONE_REFUSED"])
     case.read(ADDRESS_STATUS, STATUS_ALL)
-    case.read(ADDRESS_TONE + 128 * 3 + 7, mask=0)
+    case.read(ADDRESS_TONE + 128 * 3 + 7)
 
     case.write(ADDRESS_OUT_GAIN, 37)
     case.go()
