@@ -255,8 +255,9 @@ m / N))``, rounded half away from zero. Every part lies within 14 bits except
 where ``m/N`` is a multiple of 1/4, where the factor is exactly 1, j, -1 or
 -j times 8192 and the product is a rotation.
 
-Each pass has its own instance of one 16-point engine design. Its inputs ``x[0..15]`` arrive four a
-cycle in the order ``x[4q .. 4q+3]`` for ``q`` = 0 to 3. Its arithmetic is:
+Each pass has its own instance of one 16-point engine design. Its inputs
+``x[0..15]`` arrive four a cycle in the order ``x[4q .. 4q+3]`` for ``q`` = 0
+to 3. Its arithmetic is:
 
 1. ``u[r][a] = sum over q of x[4q + r] j^(q a)`` for ``r``, ``a`` = 0 to 3
    (exact).
