@@ -10,10 +10,11 @@ check_constraints detail_place
 # Repair of the stitched netlist
 # ------------------------------------------------------------------------------
 
-# The chains and the scan enable are new nets, so slew and load are repaired
-# again before the cells are legalised.
+# The chains and the scan enable are new nets, so slew, load and setup are
+# repaired again before the cells are legalised.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 
 # ------------------------------------------------------------------------------
 # Legalisation
