@@ -1,0 +1,189 @@
+.. ============================================================================
+.. floorplan.rst    dmttx outline, macros, pins and power grid
+.. ============================================================================
+
+==========================
+dmttx floorplan and power
+==========================
+
+1 Design
+========
+
+dmttx is one flat block of about 67,000 cells and fourteen register file
+macros. The twelve 64x64 banks stand in three rows of four in the west, with
+PAIR north, MID in the middle and OUT south, all pins facing east towards the
+IFFT engines in the centre. TT0 and TT1 stand against the north and east
+core edges with their pins facing west. The stream enters in the middle of
+the north edge and the DAC port leaves on the south edge, so the ingress and
+mapper sit in the north-east and the output stage in the south-east. The
+register port and the scan pins are on the west edge beside a 10 um strip
+for the register block and the test control. The east edge has no pins.
+
+The scripts that build this are ``flow/floorplan.tcl`` and
+``flow/power_grid.tcl``, with their values in ``flow/settings.tcl``. Every
+macro is found by its master and by the group and index in its instance path
+(``g_pair[b]``, ``g_mid[b]``, ``g_out[b]``, ``g_tt[t]``), never by a list of
+names.
+
+2 Outline
+=========
+
+2.1 Area
+--------
+
+The outline is a 1.6:1 rectangle at 53% starting utilization of the core
+area left after the macros and their keep-outs. The cell area is taken after
+the scan swap, because each SDFHx1 is 0.073 um2 larger than the DFFHQNx1 it
+replaces. Taps and end caps are not counted. The following table gives the
+keep-out of each macro, which is its outline with a 6 um channel on the pin
+side and a 2 um halo on the three other sides.
+
+====================================  ==============  =====  ============
+Macro (outline in um)                 Keep-out (um)   Count  Area (um2)
+====================================  ==============  =====  ============
+``fakeregfile_64x64`` (8.36 x 28.0)   16.36 x 32.0    12     6,282.2
+``fakeregfile_128x64`` (8.36 x 33.6)  16.36 x 37.6    2      1,230.3
+Total                                                 14     7,512.5
+====================================  ==============  =====  ============
+
+The outline was derived from the cell area of the first full-design run, as
+the following table shows. The die adds a margin of 1.08 um (four rows, or
+twenty sites) on every side of the core.
+
+==========================================  ==============
+Quantity                                    Value
+==========================================  ==============
+cells after synthesis                       9,616.0 um2
+scan flops swapped                          12,339
+cells after the scan swap                   10,515.5 um2
+free core area at 53% (10,515.5 / 0.53)     19,840.6 um2
+core area with the macro keep-outs          27,353.1 um2
+core, rounded to whole rows and sites       209.952 x 130.410 um
+die                                         212.112 x 132.570 um
+aspect ratio                                1.600
+==========================================  ==============
+
+The RTL has changed a little since then. The run recorded in the run table
+gives 10,263.5 um2 after the scan swap, which is 51.7% of the free core area.
+The outline is fixed at RTL freeze by the same derivation.
+
+2.2 Rows and taps
+-----------------
+
+Rows run up to the east and west edges of each macro, so that the pin
+channels have rows of their own, and stop 2 um above and below a macro,
+because a rail on the macro's edge would short to its obstruction. On the
+side away from the pins the rows are cut 2 um back from the macro. Tap cells
+stand at both ends of every row piece and at most 25 um apart within it, so
+the 6 um channel rows get taps too.
+
+3 Macros
+========
+
+The following table gives the macro placement of the recorded run, in um
+from the die's lower-left corner. Orientation MY mirrors the 64x64 LEF,
+whose pins are all on its west edge, so that they face east.
+
+=======  ========================  ===========  =================  ==================
+Group    Instances                 Orientation  x of columns 0..3  y (lower edge)
+=======  ========================  ===========  =================  ==================
+PAIR     ``g_pair[0..3]``          MY           13.122, 29.484,    84.510
+                                                45.846, 62.208
+MID      ``g_mid[0..3]``           MY           same               52.380
+OUT      ``g_out[0..3]``           MY           same               20.520
+TT       ``g_tt[0]``, ``g_tt[1]``  R0           186.300, 202.662   97.740
+=======  ========================  ===========  =================  ==================
+
+The column pitch is 16.362 um, a 2 um halo, the 8.36 um macro and the 6 um
+channel, rounded up to the site grid. The row pitch is 32 um, rounded up to
+the row grid. The bank block is centred vertically in the core. TT1 stands
+flush with the north and east core edges and TT0 stands 8 um west of it, so
+that TT1's channel and TT0's east halo share that gap.
+
+Each macro is checked after placement. It must be fixed, inside the core, on
+the site and row grid, and must not overlap another macro. A failure stops
+the floorplan stage.
+
+Soft blockages, 2 um deep, cover both open ends of every pin channel. They
+keep the global placer from filling the channels with logic that does not
+belong to the pin registers.
+
+4 Pins
+======
+
+Pins are placed on M4 on the west edge and on M5 on the north and south
+edges, within the following regions. The east edge is excluded.
+
+=====================================  ======  ==================================
+Ports                                  Edge    Region
+=====================================  ======  ==================================
+``s_axis_*``                           north   40 um centred on the edge
+``clk_core``, ``rst_core_n``           north   6 to 16 um from the east end
+``dac_*``                              south   from the centre less 10 um to
+                                               20 um from the east end
+``reg_*``, ``clk_reg``, ``rst_reg_n``  west    whole edge
+``scan_*``                             west    whole edge
+=====================================  ======  ==================================
+
+5 Power grid
+============
+
+5.1 Straps
+----------
+
+VDD and VSS run on M1 and M2 rails along the rows and on straps up to M9.
+Signals route on M2 to M7, so M8 and M9 carry power alone and are wide. The
+following table gives the straps. The offset is from the core's lower-left
+corner, and the pitch is that of a VDD and VSS pair.
+
+=====  ==========  ============  ==========  ===========  ==========
+Layer  Direction   Width (um)    Gap (um)    Pitch (um)   Offset (um)
+=====  ==========  ============  ==========  ===========  ==========
+M1     rails       0.018                     row
+M2     rails       0.018                     row
+M5     vertical    0.120         0.072       5.4          0.300
+M6     horizontal  0.288         0.096       5.4          0.513
+M7     vertical    0.544         4.856       21.6         2.000
+M8     horizontal  1.600         1.600       6.4          1.000
+M9     vertical    1.600         1.600       6.4          1.000
+=====  ==========  ============  ==========  ===========  ==========
+
+M7 is kept sparse, 5% of its tracks, because it is the top signal layer. The
+vias from M6 up are given a cut pitch of 0.078 um (M6 to M7 and M7 to M8)
+and 0.114 um (M8 to M9), because the default arrays break the kit's cut
+spacing there.
+
+5.2 Macros
+----------
+
+The macros take their supply on horizontal M4 pins. A macro grid lays M5
+straps at 2.7 um pitch over every macro and drops vias onto those pins, and
+the core grid's M6 straps connect above them.
+
+5.3 Bumps
+---------
+
+Bumps sit on a 50 um grid with centres at (25 + 50i, 25 + 50j) um from the
+die's lower-left corner, VDD where i + j is even and VSS where it is odd.
+Each bump is a pin of its net, made of the parts of that net's M9 straps
+under a 16 um pad, so the grid is fed only at the bumps. The die of
+212.112 x 132.570 um holds the twelve bumps below.
+
+======  ========  ========  ========  ========
+y (um)  x = 25    x = 75    x = 125   x = 175
+======  ========  ========  ========  ========
+125     VDD       VSS       VDD       VSS
+75      VSS       VDD       VSS       VDD
+25      VDD       VSS       VDD       VSS
+======  ========  ========  ========  ========
+
+Under each pad lie two or three straps of its net. The IR limit of 3% at 1.25
+times the power is 2.4% at the power itself, because static drop is linear
+in current.
+
+5.4 Checks
+----------
+
+The power grid stage and every later stage check that every supply pin of
+every instance is on VDD or VSS and that each net's shapes are connected.
+A failure stops the stage.
