@@ -549,8 +549,9 @@ module dmttx_tb;
   // Starts at once, so that a request can meet the first edge after a reset.
   bit after_reg_reset = 1'b0;
 
+  // With quick set, the next request may follow in the cycle after reg_ack.
   task automatic reg_access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata);
+                            input bit quick, output logic [31:0] rdata);
     int waited;
     reg_req   = 1'b1;
     reg_we    = we;
@@ -571,7 +572,8 @@ module dmttx_tb;
     after_reg_reset = 1'b0;
     @(negedge clk_reg);
     reg_idle_values();
-    @(negedge clk_reg);
+    if (!quick)
+      @(negedge clk_reg);
   endtask
 
   task automatic reg_wait(input int cycles);
@@ -663,13 +665,13 @@ module dmttx_tb;
 
       case (op)
         R_WRITE: begin
-          reg_access(1'b1, addr, data, rdata);
+          reg_access(1'b1, addr, data, count[1], rdata);
           if (count[0] && rst_core_n)
             fail($sformatf("write of %h was acknowledged only after the core reset", addr));
         end
 
         R_READ: begin
-          reg_access(1'b0, addr, 32'h0, rdata);
+          reg_access(1'b0, addr, 32'h0, count[1], rdata);
           message = check_read(addr, rdata, data, mask);
           if (message != "")
             fail(message);
@@ -678,7 +680,7 @@ module dmttx_tb;
         R_POLL: begin
           waited = 0;
           do begin
-            reg_access(1'b0, addr, 32'h0, rdata);
+            reg_access(1'b0, addr, 32'h0, 1'b0, rdata);
             waited++;
           end while ((rdata & mask) !== (data & mask) && waited < count);
           message = check_read(addr, rdata, data, mask);

@@ -37,9 +37,10 @@ S_WORD, S_WAIT_EVENT, S_SIGNAL, S_CORE_RESET = 0x00, 0x01, 0x02, 0x03
 S_WAIT_PAIRS, S_WAIT_CYCLES, S_WAIT_BEATS = 0x04, 0x05, 0x06
 S_END = 0xFF
 
-# Written during the power-up core reset; the bench fails if its
-# acknowledge waits for the core.
+# Flags of a register transfer: acknowledged while the core is still in
+# reset, and followed by the next request without an idle cycle.
 DURING_CORE_RESET = 1
+QUICK = 2
 
 PROFILE_READY = 1 << 10
 PROFILE_LANDED = 1 << 9
@@ -63,25 +64,29 @@ def status_mask(*names):
 class SpecLane(Lane):
     """The model's lane with two register rules added that it does not hold yet.
 
-    A pending write is refused only while a change is outstanding and a
-    profile is active. Every set sent after a register reset, power-up
-    included, is marked as defaults until the next accepted pending write.
+    A pending write is refused while the previous one has not landed, and
+    while a change is outstanding and a profile is active. Every set sent
+    after a register reset, power-up included, is marked as defaults until
+    the next accepted pending write. The model has no timing, so the case
+    builder says when a write has landed.
     """
 
     def __init__(self):
         self.defaults_mode = True
+        self.unlanded = False
         super().__init__()
 
     def _send_set(self, defaults):
         super()._send_set(defaults or self.defaults_mode)
 
     def set_pending(self, profile):
-        if self.change_outstanding and self.active_valid:
+        if self.unlanded or (self.change_outstanding and self.active_valid):
             self.status |= 1 << STATUS_BITS["PEND_REFUSED"]
             return False
         self.pending_register = profile & 7
         self.sequence ^= 1
         self.defaults_mode = False
+        self.unlanded = True
         self._send_set(defaults=False)
         return True
 
@@ -147,6 +152,8 @@ class Case:
 
     def poll(self, addr, expected, mask, limit=POLL_LIMIT):
         self.command(R_POLL, addr, expected, mask, limit)
+        if addr == ADDRESS_PROFILE_STATUS and mask & (PROFILE_LANDED | PROFILE_OUTSTANDING):
+            self.lane.unlanded = False
 
     def read_profile_status(self):
         self.read(ADDRESS_PROFILE_STATUS)
@@ -224,7 +231,7 @@ class Case:
 
     def load_profile(self, number, profile, during_reset=False):
         self.profiles[number] = profile
-        flag = DURING_CORE_RESET if during_reset else 0
+        flag = (DURING_CORE_RESET if during_reset else 0) | QUICK
         for tone in range(TONES):
             entry = ((profile.orders[tone] & 7) << 12) | (profile.gains[tone] & 0xFFF)
             self.write(ADDRESS_TONE + 128 * number + tone, entry, count=flag)
@@ -314,9 +321,14 @@ def case_profiles():
     spare = uniform_profile(rng, 3, 1000, 2000)
     case.prologue({1: full, 5: sixteen, 3: mixed, 6: spare}, out_gain=200)
 
-    # Before the first mark no profile is active, so a second pending write
-    # is still accepted.
-    case.write(ADDRESS_PENDING_PROFILE, 5)
+    # A pending write right behind another is refused until that one has
+    # landed. Before the first mark no profile is active, so a landed
+    # pending profile can still be replaced.
+    case.write(ADDRESS_PENDING_PROFILE, 5, count=QUICK)
+    case.write(ADDRESS_PENDING_PROFILE, 1)
+    case.read(ADDRESS_PENDING_PROFILE)
+    case.check_status()
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED | (5 << 4), PROFILE_LANDED | 0x70)
     case.write(ADDRESS_PENDING_PROFILE, 1)
     case.read(ADDRESS_PENDING_PROFILE)
     case.read(ADDRESS_STATUS, STATUS_ALL)
