@@ -148,32 +148,36 @@ unreadable chain line or a missing result line is a failure.
 7 Results
 =========
 
-The following table gives the figures of one run of the flow through the
-stitch (``make scan_stitch`` at ``POINTS`` = 4, RTL of commit 2a5904e).
-Synthesis gave 68,957 cells with 12,345 registers. The shift simulation ran
-on the netlist written from the stitched database.
+The following table gives the figures of one run of the flow from a clean
+checkout of commit a5ed12d (``POINTS`` = 4), which synthesis took to 68,308
+cells with 12,632 registers. The shift simulation ran on the netlists written
+from the stitched database and from the database after the clock tree. The
+run stopped at routing, on pin access to the macros, so the final netlist
+has not been simulated.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-flops swapped                       12,339
+flops swapped                       12,626
 flops excluded                      6 (2 counter, 4 reset synchronizer stages)
 group gates                         4 on the core tree, 4 on the register tree
-group cells before balance          2,097, 8,355, 1,427, 460
-group cells after balance           3,085, 3,085, 3,085, 3,084
-domains moved                       3,694 (5,286 clock pins)
-chain lengths                       771 to 772 (0.13%)
+group cells before balance          2,097, 8,627, 1,427, 475
+group cells after balance           3,157, 3,157, 3,156, 3,156
+domains moved                       3,894 (5,486 clock pins)
+chain lengths                       789 to 790 (0.13%)
 register-tree cells                 635, in chains 4, 8, 11, 12 and 15
 lockup latches                      5
-synchronizer first stages           10, each followed by its second stage
-flop-to-flop links                  36,894 um
-shift simulation                    pass, 24,736 bits checked, 2 s
-same, SI pins of two cells swapped  fail, 1,178 bit errors
-same, register tree unstaggered     fail, 2,226 bit errors
+synchronizer first stages           15, each followed by its second stage
+flop-to-flop links                  35,613 um
+shift simulation, stitched          pass, 25,312 bits checked, 2 s
+shift simulation, after clock tree  pass, 25,312 bits checked, 3 s
+same, SI pins of two cells swapped  fail, 1,144 bit errors
+same, register tree unstaggered     fail, 2,255 bit errors
 ==================================  ==========================================
 
 The unstaggered case ties the register-tree group gates' enable high, which
 is the fault of design review finding R1. The five chains that hold
-register-tree cells fail, and no other. Shift timing, the stagger at both corners and
-capture are not simulated here. They are timed by the sign-off in the shift
-and capture modes.
+register-tree cells fail, and no other. The whole check, with its
+self-check, takes 7 s. Shift timing, the stagger at both corners and capture
+are not simulated here. They are timed by the sign-off in the shift and
+capture modes.

@@ -227,8 +227,8 @@ def main():
         sources = [path.resolve() for path in [*args.models, *args.macros]] + [gate_models]
         include_text = chain_include(chains)
 
-        passed, _ = simulate(work / "stitched", netlist_text, sources, include_text,
-                             args.simulator, args.seed, "stitched netlist")
+        passed, _ = simulate(work / "netlist", netlist_text, sources, include_text,
+                             args.simulator, args.seed, "netlist")
 
         # Self-check: the same bench on a copy with the SI pins of two cells
         # of one group exchanged must fail.
