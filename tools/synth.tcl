@@ -50,9 +50,9 @@ set clock_cells [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}]
 if {[llength $clock_cells]} {
     set_dont_touch $clock_cells
 }
-set clock_control [get_cells -hierarchical -quiet u_clock_ctrl/*]
-if {[llength $clock_control]} {
-    set_dont_touch $clock_control
+set clock_muxes [get_cells -hierarchical -quiet {u_clock_ctrl.*_mux.*}]
+if {[llength $clock_muxes]} {
+    set_dont_touch $clock_muxes
 }
 
 # ------------------------------------------------------------------------------
