@@ -18,7 +18,7 @@ FLOW_SDC   := constraints/dmttx_flow.sdc
 FLOW_BASE  := flow/settings.tcl flow/stage.tcl $(FLOW_SDC) tools/tools.mk
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch detail_place picture early clean
+.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch detail_place placed_def picture early clean
 .DELETE_ON_ERROR:
 
 all: detail_place picture
@@ -146,6 +146,8 @@ $(FLOW_DIR)/detail_place.digest: $(FLOW_BASE) flow/detail_place.tcl $(FLOW_DIR)/
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/detail_place.digest
 	$(call stage,detail_place,flow/detail_place.tcl,5_scan_stitch.odb)
 
+placed_def: $(FLOW_DIR)/placed.def
+
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/6_detail_place.odb
 
 # ------------------------------------------------------------------------------
@@ -166,3 +168,11 @@ early: $(FLOW_DIR)/placed.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# ------------------------------------------------------------------------------
+# Later stages and checks
+# ------------------------------------------------------------------------------
+
+# Clock tree, routing, finishing and the checks on their results bring their
+# own make fragments, which see the variables above.
+-include $(sort $(wildcard flow/*.mk) $(filter-out tools/tools.mk,$(wildcard tools/*.mk)))
