@@ -696,11 +696,13 @@ close $file
 set lengths [lsort -integer $lengths]
 set shortest [lindex $lengths 0]
 set longest  [lindex $lengths end]
-puts "scan_stitch: group flops before balance  $before"
-puts "scan_stitch: group flops after balance   [group_totals]"
-puts "scan_stitch: units moved $moved, clock pins moved $pins_moved"
-puts "scan_stitch: chains [llength $chains], length $shortest to $longest, spread [format %.2f [expr {100.0 * ($longest - $shortest) / $shortest}]]%"
-puts "scan_stitch: lockup latches $lockups"
-puts "scan_stitch: flop to flop links [format %.0f [expr {double($link_length) / [$block getDbUnitsPerMicron]}]] um"
-puts "scan_stitch: synchronizer first stages [dict size $first_stage], paired [dict size $next_stage]"
-puts "scan_stitch: chain file $chain_file"
+puts [format "scan_stitch: %-34s %s" "group cells before balance" $before]
+puts [format "scan_stitch: %-34s %s" "group cells after balance" $totals]
+puts [format "scan_stitch: %-34s %d units, %d clock pins" "domains moved" $moved $pins_moved]
+puts [format "scan_stitch: %-34s %d, %d to %d cells, spread %.2f%%" "chains" [llength $chains] \
+  $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}]]
+puts [format "scan_stitch: %-34s %d" "lockup latches" $lockups]
+puts [format "scan_stitch: %-34s %.0f um" "flop-to-flop links" [expr {double($link_length) / [$block getDbUnitsPerMicron]}]]
+puts [format "scan_stitch: %-34s %d, %d followed by their second stage" "synchronizer first stages" \
+  [dict size $first_stage] [dict size $next_stage]]
+puts [format "scan_stitch: %-34s %s" "chain file" $chain_file]

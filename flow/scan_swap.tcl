@@ -192,15 +192,20 @@ if {$scan_en eq "NULL"} {
 set swapped       0
 set not_clocked   {}
 set enable_flops  {}
-set other_flops   {}
+set async_flops   {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![is_sequential $inst] || [$inst isBlock] || [is_clock_gate $master_name]} {
     continue
   }
   set name [$inst getName]
+  # Only the reset synchronizers have an asynchronous clear. Any other flop
+  # without a scan twin would leave a hole in the chains.
   if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
-    lappend other_flops "$name $master_name"
+    if {![string match DFFASRHQN* $master_name]} {
+      error "scan_swap: $name is a $master_name, which has no scan twin"
+    }
+    lappend async_flops $name
     continue
   }
   if {![dict exists $clocked $name]} {
@@ -284,12 +289,12 @@ foreach inst [$block getInsts] {
 # Report
 # ------------------------------------------------------------------------------
 
-puts "scan_swap: group gates $core_gates on the core tree, $reg_gates on the register tree"
-puts "scan_swap: swapped          $swapped"
-puts "scan_swap: functional clock gates given scan_en on SE   $gates_opened"
-puts "scan_swap: excluded, off the group clocks   [llength $not_clocked]"
-puts "scan_swap: excluded, group gate enables     [llength $enable_flops]"
-puts "scan_swap: excluded, no scan twin           [llength $other_flops]"
-foreach name [concat $not_clocked $enable_flops $other_flops] {
+puts [format "scan_swap: %-40s %d core, %d register" "group gates" $core_gates $reg_gates]
+puts [format "scan_swap: %-40s %d" "flops swapped" $swapped]
+puts [format "scan_swap: %-40s %d" "functional clock gates opened in shift" $gates_opened]
+puts [format "scan_swap: %-40s %d" "excluded, off the group clocks" [llength $not_clocked]]
+puts [format "scan_swap: %-40s %d" "excluded, group gate enable logic" [llength $enable_flops]]
+puts [format "scan_swap: %-40s %d" "excluded, asynchronous clear" [llength $async_flops]]
+foreach name [concat $not_clocked $enable_flops $async_flops] {
   puts "scan_swap:   excluded $name"
 }

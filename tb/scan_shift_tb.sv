@@ -153,6 +153,7 @@ module scan_shift_tb;
       if (votes[offset] > votes[base])
         base = offset;
 
+    $display("group 0 shifts on edges 4m + %0d, counted from the first edge with scan_en high", base);
     for (int c = 0; c < CHAINS; c++) begin
       $display("chain %2d group %0d length %4d shift edge %0d bit errors %0d",
                c, GROUP[c], LENGTH[c], (phase[c] - base + 4) % 4, chain_errors[c]);
