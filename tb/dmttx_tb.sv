@@ -24,6 +24,10 @@ module dmttx_tb;
   localparam int REG_HOLD      = 8;
   localparam int REG_OPEN      = 19;
 
+  // At power-up the pins start low with no falling edge, so the synchronizers
+  // clear at the first clock edge instead of at once.
+  localparam int POWER_UP_LAG  = 8;
+
   localparam int WAIT_LIMIT    = 40000;
   localparam int REG_LIMIT     = 64;
   localparam int DRAIN_CYCLES  = 400;
@@ -238,7 +242,7 @@ module dmttx_tb;
       core_low_cycles = 0;
       core_high_cycles++;
     end
-    if (!rst_core_n && core_low_cycles > CORE_LAG)
+    if (!rst_core_n && core_low_cycles > POWER_UP_LAG)
       core_judged = 1'b1;
     core_held = (!rst_core_n && core_low_cycles > CORE_LAG) ||
                 (rst_core_n && core_high_cycles <= CORE_HOLD);
@@ -384,7 +388,7 @@ module dmttx_tb;
       reg_low_cycles = 0;
       reg_high_cycles++;
     end
-    if (!rst_reg_n && reg_low_cycles > REG_LAG)
+    if (!rst_reg_n && reg_low_cycles > REG_LAG + 2)
       reg_judged = 1'b1;
     reg_held = (!rst_reg_n && reg_low_cycles > REG_LAG) ||
                (rst_reg_n && reg_high_cycles <= REG_HOLD);

@@ -214,7 +214,7 @@ class Case:
             user = (mark and i == 0) or (user_late is not None and i == user_late)
             gap = gaps[i] if gaps else 0
             self.stream(S_WORD, gap, int(user), int(last), word)
-            self.lane.push(word, last=last, user=(mark and i == 0))
+            self.lane.push(word, last=last, user=user)
         if collect:
             self.collect()
 
@@ -686,8 +686,88 @@ def case_registers():
     return case
 
 
+def random_profile(rng):
+    orders = [rng.choice([0, 1, 2, 3, 4, 5, 6, 6, 6, 7]) for _ in range(TONES)]
+    gains = [rng.randrange(200, 1400) for _ in range(TONES)]
+    last_tone = rng.choice([127, 127, 127, rng.randrange(1, 127)])
+    return Profile(orders, gains, last_tone)
+
+
+def case_mixed(name, seed):
+    """Random switches, gaps, long symbols and register traffic.
+
+    Short symbols are left to the errors case, so that a fault in their
+    pacing does not hide the rest.
+    """
+    case = Case(name, seed, "random profile switches, gaps, long symbols and register traffic")
+    rng = case.rng
+    profiles = {number: random_profile(rng) for number in rng.sample(range(8), 5)}
+    case.prologue(profiles, out_gain=rng.randrange(150, 400))
+    numbers = sorted(profiles)
+    active = rng.choice(numbers)
+    case.switch(active)
+    case.go()
+    case.pairs_of(active, 1, mark_first=True)
+
+    def gap():
+        return rng.choice([0, 0, 0, 0, 1, 3, rng.randrange(40)])
+
+    for _ in range(14):
+        action = rng.choice(["pairs", "switch", "switch", "long", "gain", "tones", "mark", "status", "last"])
+        if action == "pairs":
+            case.go()
+            case.pairs_of(active, rng.randrange(1, 3), gap=gap)
+        elif action == "switch":
+            target = rng.choice([n for n in numbers if n != active])
+            case.wait_pairs()
+            case.switch(target)
+            case.go()
+            if rng.random() < 0.5:
+                case.symbol(case.words_for(active))
+                case.symbol(case.words_for(target), mark=True)
+            else:
+                case.pairs_of(target, 1, mark_first=True, gap=gap)
+            active = target
+        elif action == "long":
+            case.go()
+            case.symbol(case.words_for(active, extra=rng.randrange(1, 4)))
+            case.symbol(case.words_for(active), user_late=0 if rng.random() < 0.5 else None)
+        elif action == "gain":
+            case.wait_pairs()
+            case.write(ADDRESS_OUT_GAIN, rng.randrange(1, 600))
+            case.go()
+            case.pairs_of(active, 1)
+        elif action == "tones":
+            case.wait_pairs()
+            case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+            target = rng.choice([n for n in numbers if n != active])
+            for tone in rng.sample(range(TONES), 12):
+                case.write(ADDRESS_TONE + 128 * target + tone,
+                           (rng.randrange(8) << 12) | rng.randrange(200, 1400), count=QUICK)
+            case.write(ADDRESS_TONE + 128 * active + rng.randrange(TONES), 0x6FFF)
+        elif action == "mark":
+            case.wait_pairs()
+            case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+            case.go()
+            case.pairs_of(active, 1, mark_first=True)
+        elif action == "status":
+            case.wait_pairs()
+            case.command(R_WAIT_REG, count=16)
+            case.check_status()
+        elif action == "last":
+            target = rng.choice([n for n in numbers if n != active])
+            case.wait_pairs()
+            case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+            last_tone = rng.randrange(1, 128)
+            case.write(ADDRESS_LAST_TONE + target, last_tone)
+            case.profiles[target].last_tone = last_tone
+    case.finish()
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_profiles, case_core_reset, case_reg_reset,
-                 case_sparse, case_errors, case_flow, case_registers]
+                 case_sparse, case_errors, case_flow, case_registers,
+                 lambda: case_mixed("mixed_1", 11), lambda: case_mixed("mixed_2", 12)]
 
 
 def main():
