@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===================================
-place-01 to place-04: placement
+place-01 to place-05: placement
 ===================================
 
 1 Outline (place-01)
@@ -38,7 +38,11 @@ Run         WNS (ps)    TNS (ps)    Cells
 ==========  ==========  ==========  ==========
 place-03    -26.36      -47.98      69,514
 place-04    +21.04      0.00        69,476
+place-05    +23.07      0.00        70,036
 ==========  ==========  ==========  ==========
+
+place-05 repeated place-04 on the same RTL after the synthesis script
+stopped holding the clock control's hierarchy (synth-01).
 
 3 Worst paths and congestion (place-04)
 =======================================

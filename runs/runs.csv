@@ -4,3 +4,4 @@ place-01,detailed placement,-0.11,-0.11,24.74,0,not run,10759.5
 place-02,detailed placement,6.90,0.00,-5.96,0,not run,10453.8
 place-03,detailed placement,-26.36,-47.98,-5.08,0,not run,10470.0
 place-04,detailed placement,21.04,0.00,-5.46,0,not run,10470.0
+place-05,detailed placement,23.07,0.00,-6.11,0,not run,10501.8

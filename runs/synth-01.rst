@@ -30,6 +30,10 @@ The count is a third above the planned 50,000 and two thirds of the
 and scan flop has only QN, so each of the 12,212 registers that must store
 its RTL value carries an inverter.
 
+The synthesis script then stopped holding the whole clock control hierarchy
+and held only its multiplexer cells. The same RTL then gave 67,391 cells,
+12,212 registers and 9,393.5 um2 of cells.
+
 ``make synth POINTS=2`` was tried and stopped at elaboration, because the
 IFFT unit accepts only ``POINTS`` = 4. No count at 2 exists.
 
