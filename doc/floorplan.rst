@@ -63,8 +63,8 @@ die                                         212.112 x 132.570 um
 aspect ratio                                1.600
 ==========================================  ==============
 
-The RTL has changed a little since then. The run recorded in the run table
-gives 10,263.5 um2 after the scan swap, which is 51.7% of the free core area.
+The RTL has changed a little since then. Run place-05 gives 10,283.3 um2
+after the scan swap, which is 51.8% of the free core area of 19,867.3 um2.
 The outline is fixed at RTL freeze by the same derivation.
 
 2.2 Rows and taps
@@ -80,7 +80,7 @@ the 6 um channel rows get taps too.
 3 Macros
 ========
 
-The following table gives the macro placement of the recorded run, in um
+The following table gives the macro placement of run place-05, in um
 from the die's lower-left corner. Orientation MY mirrors the 64x64 LEF,
 whose pins are all on its west edge, so that they face east.
 
