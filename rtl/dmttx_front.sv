@@ -112,7 +112,7 @@ module dmttx_front #(
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tready (s_axis_tready),
     .cfg_ready     (cfg_ready),
-    .blind_first   (mark_noop & words_known),
+    .mark_noop     (mark_noop),
     .words_known   (words_known),
     .words         (words),
     .finish        (finish),

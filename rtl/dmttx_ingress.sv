@@ -13,7 +13,7 @@ module dmttx_ingress (
   output logic        s_axis_tready,
 
   input  logic        cfg_ready,
-  input  logic        blind_first,
+  input  logic        mark_noop,
   input  logic        words_known,
   input  logic [4:0]  words,
 
@@ -103,16 +103,15 @@ module dmttx_ingress (
   // A word is accepted unseen only when the profile's word count says that it
   // cannot be the last one, because s_axis_tready comes from a flop and the
   // last word must stay on the bus until the mapper finishes the symbol. Every
-  // other word is loaded while it waits and accepted in a later cycle.
+  // other word is loaded while it waits and accepted in a later cycle. The
+  // first word of a symbol is always seen first, so that a one-word symbol
+  // is held even when the profile has more words.
   logic blind_now;
   logic blind_next;
-  logic first_ok;
   logic busy_after;
   logic ready_idle;
   logic ready_word;
-  logic ready_last;
 
-  assign first_ok   = blind_first & (words >= 5'd2);
   assign blind_now  = symbol_fast & ((word_count + 5'd1) < symbol_words);
   assign blind_next = symbol_fast & ((word_count + 5'd2) < symbol_words);
   assign busy_after = symbol_open & ~finish;
@@ -120,7 +119,6 @@ module dmttx_ingress (
   always_comb begin
     case (state)
       DROP:    ready_idle = s_axis_tvalid & ~s_axis_tuser;
-      NEXT:    ready_idle = first_ok & room;
       RUN:     ready_idle = blind_now & room;
       TRAIL:   ready_idle = 1'b1;
       default: ready_idle = 1'b0;
@@ -129,20 +127,18 @@ module dmttx_ingress (
 
   always_comb begin
     case (state)
-      NEXT:    ready_word = words_known & (words > 5'd2) & room_after_load;
       RUN:     ready_word = held ? (blind_now & room) : (blind_next & room_after_load);
       TRAIL:   ready_word = 1'b1;
       default: ready_word = 1'b0;
     endcase
   end
 
-  assign ready_last = (held & finish) | ((state == TRAIL) & ~busy_after) ? first_ok : 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst | ~cfg_ready) begin
       ready <= 1'b0;
     end else if (handshake) begin
-      ready <= s_axis_tlast ? ready_last : ready_word;
+      ready <= ~s_axis_tlast & ready_word;
     end else if (held) begin
       ready <= held_last ? finish_soon : 1'b1;
     end else if (observe) begin
@@ -183,7 +179,7 @@ module dmttx_ingress (
       if (load_open) begin
         symbol_open  <= 1'b1;
         symbol_mark  <= (state == DROP) | s_axis_tuser;
-        symbol_fast  <= words_known & ((state == NEXT) & (blind_first | ~s_axis_tuser));
+        symbol_fast  <= words_known & (state == NEXT) & (mark_noop | ~s_axis_tuser);
         symbol_words <= words;
       end else if (finish) begin
         symbol_open <= 1'b0;
@@ -194,7 +190,7 @@ module dmttx_ingress (
           if (load) begin
             if (handshake & s_axis_tlast) begin
               state <= WAIT;
-            end else if (~s_axis_tlast & words_known & (words == 5'd1) & (state == NEXT) & (blind_first | ~s_axis_tuser)) begin
+            end else if (~s_axis_tlast & words_known & (words == 5'd1) & (state == NEXT) & (mark_noop | ~s_axis_tuser)) begin
               state <= TRAIL;
             end else begin
               state <= RUN;
