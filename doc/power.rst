@@ -1,0 +1,139 @@
+.. ============================================================================
+.. power.rst    shift power and static IR drop of dmttx
+.. ============================================================================
+
+===============================
+dmttx shift power and IR drop
+===============================
+
+1 Design
+========
+
+dmttx takes one supply pair, VDD and VSS, from the checkerboard of bumps
+described in the floorplan document (section 5.3). The grid is fed only at
+those bumps. Static IR drop is judged at the SS corner, so the supply is
+0.63 V and every cell takes its power from the SS Liberty views.
+
+The specification limits the static drop to 3% of the supply on each rail at
+1.25 times the power of each workload. The sign-off command judges the
+functional workload. Scan shift with random fill is judged by the project's
+own check, ``scripts/ir_shift.tcl``, which this document describes.
+
+2 Limit at the power itself
+===========================
+
+The grid is a linear resistive network, and each cell draws a current equal
+to its power over the supply. The drop at every node therefore scales with
+the total power. A drop of 3% at 1.25 times the power is a drop of
+3 / 1.25 = 2.4% at the power itself, which is 15.1 mV of 630 mV. The check
+solves the grid at both powers and reports both. It also requires the two
+solutions to differ by the factor 1.25 within 1%, which shows that the
+instance powers it sets were taken in place of any the analysis computes.
+
+3 Shift workload
+================
+
+3.1 Clocks
+----------
+
+In shift mode ``scan_mode`` and ``scan_en`` are high and both root
+multiplexers pass ``scan_clk`` at 5 ns. The phase counter opens one group
+gate at each edge, so every register shifts on one edge in four, at 50 MHz,
+and the groups' edges lie 5 ns apart. The clock nets below the roots run at
+200 MHz. Below each group gate the clock pulses once every 20 ns and is high
+for one eighth of the time. The power engine propagates no clock through
+the multiplexers and gates, so the check sets these rates on their outputs,
+and the rates of the clock buffers below follow from them.
+
+3.2 Data
+--------
+
+Random fill gives each register output a toggle probability of 0.5 on every
+shift edge of its group, which is 0.125 toggles per ``scan_clk`` period. The
+check sets this rate on every register and lockup latch output. The six
+registers outside the chains (the reset synchronizers and the phase counter)
+get the same rate, which changes nothing among about 12,000.
+
+Combinational nets take the rate that the power engine propagates from the
+register outputs through each cell's function, with a duty of 0.5 at every
+register. This is the expected toggle rate for independent random bits. It
+leaves out glitches, which the functional logic makes when its inputs change
+on different edges, and the correlation between adjacent bits of one chain.
+Both are small beside the clock and register power in shift, where three of
+four registers hold in every cycle.
+
+The tester holds the functional inputs, so they do not toggle. Each
+``scan_in`` pin toggles like a register of its chain.
+
+3.3 Macros
+----------
+
+The wrappers hold the read and write enables of every macro low in shift, so
+the read data holds and the macros' outputs are set still. Each macro is
+given the specification's shift figure of 0.1 mW in place of its Liberty
+power, for both sizes.
+
+4 Sources
+=========
+
+Each bump is a voltage source with a square of the pad's size (16 um),
+centred on the bump, on the net's M9 straps. Every M9 node of the net under
+the pad is tied to the source, as it is under a real pad. VDD bumps hold
+0.63 V and VSS bumps 0 V. Layer resistances are those the layout flow sets,
+the platform's values up to M7 and the flow's own for M8 and M9, which the
+platform leaves at zero. The worst drop in section 5 comes from the rails
+near the hottest cells, so the wide M8 and M9 straps add little to it. With
+ten times the M9 resistance the worst VDD drop rose by 0.4 mV.
+
+5 Results
+=========
+
+The following table gives the shift power and the worst drop per rail from
+the run of ``scripts/ir_shift.tcl`` on the flow's placed database
+(``6_detail_place.odb``, about 12,200 registers). That database has no clock
+tree yet, so each group gate drives its whole group and is the hottest cell,
+and the parasitics are estimated from placement. These figures are therefore
+estimates, and the routed database with its extracted parasitics replaces
+them.
+
+=================================  ==========  ===========
+Item                               1.0 x       1.25 x
+=================================  ==========  ===========
+cells, internal (mW)               3.194
+cells, switching (mW)              2.331
+cells, leakage (mW)                0.462
+macros, 14 at 0.1 mW (mW)          1.400
+total shift power (mW)             7.387       9.234
+VDD worst drop (mV)                8.29        10.37
+VDD worst drop (% of 0.63 V)       1.317       1.646
+VSS worst drop (mV)                8.72        10.91
+VSS worst drop (% of 0.63 V)       1.385       1.731
+limit (% of 0.63 V)                2.4         3.0
+=================================  ==========  ===========
+
+Both rails peak beside the core group gate of group 3, at about (43, 110) um.
+The drop scaled by 1.251 from one power to the other on both rails.
+
+6 Running the check
+===================
+
+The check runs in the layout tool on the flow's database (or on a DEF with
+the kit's LEFs) and reads these environment variables.
+
+=====================  ==========================================  ==================================
+Variable               Meaning                                     Default
+=====================  ==========================================  ==================================
+``IR_LAYOUT``          database (``.odb``) or DEF of the layout    required
+``IR_SPEF``            extracted parasitics                        estimated from placement
+``IR_SDC``             shift constraints                           ``constraints/dmttx_shift.sdc``
+``IR_REPORT_DIR``      folder of the reports                       ``build/ir``
+=====================  ==========================================  ==================================
+
+It writes ``ir_shift.rpt`` with the table of section 5, the power report,
+the source files and a voltage file per rail and power. It fails when a rail
+drops more than 3% at 1.25 times the power, when the drop does not scale
+with the power, when the design has other than 14 macros or lacks its clock
+multiplexers and gates, or when the analysis writes no voltages. As its
+self-test it solves VDD again at 100 times the power, which must exceed the
+limit. In the run above that read 131.7%, and the check reported it as
+caught.
