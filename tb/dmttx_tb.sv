@@ -552,6 +552,8 @@ module dmttx_tb;
 
   // Starts at once, so that a request can meet the first edge after a reset.
   bit after_reg_reset = 1'b0;
+  int open_first      = REG_HOLD + 1;
+  int open_last       = REG_OPEN;
 
   // With quick set, the next request may follow in the cycle after reg_ack.
   task automatic reg_access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
@@ -571,8 +573,9 @@ module dmttx_tb;
       end
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
-    if (after_reg_reset && (waited <= REG_HOLD || waited > REG_OPEN))
-      fail($sformatf("first transfer after the register reset acknowledged after %0d cycles", waited));
+    if (after_reg_reset && (waited < open_first || waited > open_last))
+      fail($sformatf("first transfer after the register reset acknowledged after %0d cycles, expected %0d to %0d",
+                     waited, open_first, open_last));
     after_reg_reset = 1'b0;
     @(negedge clk_reg);
     reg_idle_values();
@@ -700,7 +703,11 @@ module dmttx_tb;
           @(negedge clk_reg);
         end
 
+        // The mask field may give the window of the first acknowledge after the
+        // release, as first and last edge in its upper and lower halves.
         R_REG_RESET: begin
+          open_first = mask[31:16] != 0 ? int'(mask[31:16]) : REG_HOLD + 1;
+          open_last  = mask[15:0] != 0 ? int'(mask[15:0]) : REG_OPEN;
           rst_reg_n = 1'b0;
           reg_wait(count);
           rst_reg_n = 1'b1;

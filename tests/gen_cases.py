@@ -192,9 +192,19 @@ class Case:
             if symbol.part == "B":
                 self.pairs += 1
 
-    def words_for(self, profile_number, extra=0, drop=0, payload=None):
-        orders = self.lane.tone_orders[profile_number]
-        last_tone = self.profiles[profile_number].last_tone
+    def words_for(self, profile_number, extra=0, drop=0, payload=None, mark=False):
+        """Words of one symbol as the core will map it: a marked symbol with
+        the pending profile's last tone, any other with the active one's."""
+        lane = self.lane
+        orders = lane.tone_orders[profile_number]
+        if mark:
+            assert profile_number == lane.core_pending
+            last_tone = lane.core_pending_last
+        elif lane.active_valid:
+            assert profile_number == lane.active_profile
+            last_tone = lane.active_last
+        else:
+            last_tone = self.profiles[profile_number].last_tone
         values = payload or [self.rng.getrandbits(6) for _ in range(TONES)]
         words = pack_symbol(values, orders, last_tone)
         # Padding bits after the last tone are random on the wire.
@@ -220,12 +230,23 @@ class Case:
 
     def pairs_of(self, profile_number, count, mark_first=False, gap=None):
         for i in range(2 * count):
-            words = self.words_for(profile_number)
+            mark = mark_first and i == 0
+            words = self.words_for(profile_number, mark=mark)
             gaps = [gap() for _ in words] if gap else None
-            self.symbol(words, mark=(mark_first and i == 0), gaps=gaps)
+            self.symbol(words, mark=mark, gaps=gaps)
 
     def wait_pairs(self):
         self.command(R_WAIT_PAIRS, count=self.pairs)
+
+    def register_reset(self, cycles):
+        """Register reset; the next transfer is held from the first cycle after it.
+
+        The port opens at the 8th edge (+2), or at the 14th (+4) when the
+        core has applied sequence bit 1, and the acknowledge follows.
+        """
+        window = (15 << 16) | 19 if self.lane.core_sequence else (9 << 16) | 11
+        self.command(R_REG_RESET, mask=window, count=cycles)
+        self.lane.register_reset()
 
     # --- profiles ----------------------------------------------------------
 
@@ -351,10 +372,12 @@ def case_profiles():
     case.write(ADDRESS_TONE + 128 * 5 + 20, 0x1123)
     case.check_status()
 
-    # switch on symbol B, between profiles of 24 and 16 words
+    # switch on symbol B, between profiles of 24 and 16 words, after two
+    # unmarked pairs that must still use the active profile
     case.go()
+    case.pairs_of(1, 2)
     case.symbol(case.words_for(1))
-    case.symbol(case.words_for(5), mark=True)
+    case.symbol(case.words_for(5, mark=True), mark=True)
     case.pairs_of(5, 2)
 
     # mark with no change outstanding
@@ -387,7 +410,7 @@ def case_profiles():
     case.switch(6)
     case.go()
     case.symbol(case.words_for(3))
-    case.symbol(case.words_for(6), mark=True)
+    case.symbol(case.words_for(6, mark=True), mark=True)
     case.pairs_of(6, 1)
     case.finish()
     return case
@@ -445,6 +468,22 @@ def case_core_reset():
     case.pairs_of(2, 2, mark_first=True)
     case.read(ADDRESS_LAST_TONE + 6)
 
+    # With the stream paused, the state between the reset and the first mark
+    # is seen: no active profile, the pending one landed again.
+    case.wait_pairs()
+    case.command(R_CORE_RESET, count=80)
+    case.lane.core_reset()
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY | PROFILE_LANDED, PROFILE_READY | PROFILE_LANDED)
+    case.read_profile_status()
+    case.write(ADDRESS_OUT_GAIN, 150)
+    case.command(R_WAIT_REG, count=16)
+    case.read_profile_status()
+    case.go()
+    case.pairs_of(2, 1, mark_first=True)
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_VALID, PROFILE_VALID | PROFILE_OUTSTANDING)
+    case.read_profile_status()
+
     # A reset in the middle of a pair's output cuts it short; the rest of
     # its beats are skipped.
     case.wait_pairs()
@@ -474,8 +513,7 @@ def case_reg_reset():
     # The reset lands during the third pair; the first request meets the
     # first cycle after it.
     case.command(R_WAIT_WORDS, count=case.words_sent - 5 * 2 * mixed.words)
-    case.command(R_REG_RESET, count=8)
-    case.lane.register_reset()
+    case.register_reset(8)
     case.read(ADDRESS_PENDING_PROFILE)
     case.read(ADDRESS_OUT_GAIN)
     case.read(ADDRESS_LAST_TONE + 3)
@@ -489,8 +527,7 @@ def case_reg_reset():
     case.go()
     case.pairs_of(3, 4)
     case.command(R_WAIT_WORDS, count=case.words_sent - 3 * 2 * mixed.words)
-    case.command(R_REG_RESET, count=6)
-    case.lane.register_reset()
+    case.register_reset(6)
     case.read(ADDRESS_PENDING_PROFILE)
     case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED, PROFILE_LANDED)
     case.write(ADDRESS_LAST_TONE + 5, 50)
@@ -499,8 +536,27 @@ def case_reg_reset():
     case.wait_pairs()
     case.go()
     case.pairs_of(1, 2, mark_first=True)
-    # A core event after the reset would make the status reads above depend on timing.
-    assert not case.lane.events
+
+    # Two accepted pending writes leave the core on sequence bit 0, so the
+    # port opens earlier after this third reset.
+    case.wait_pairs()
+    case.switch(3)
+    case.go()
+    case.pairs_of(3, 1, mark_first=True)
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+    case.pairs_of(1, 3)
+    assert case.lane.core_sequence == 0
+    case.command(R_WAIT_WORDS, count=case.words_sent - 2 * 2 * full.words)
+    case.register_reset(10)
+    case.read(ADDRESS_OUT_GAIN)
+    case.read(ADDRESS_LAST_TONE + 1)
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    case.read_profile_status()
+
+    # A core event after a reset would make the status reads above depend on timing.
+    assert not case.lane.events, case.lane.event_names()
     case.finish()
     return case
 
@@ -549,7 +605,33 @@ def _pair_flags(profile, payload_a, payload_b, out_gain):
 
 
 def case_errors():
-    case = Case("errors", 6, "short and long symbols, late marks, clamps and output gain")
+    case = Case("errors", 6, "short and long symbols and late marks")
+    rng = case.rng
+    full = uniform_profile(rng, 6, 400, 800)
+    case.prologue({1: full}, out_gain=240)
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+
+    segments = [
+        lambda: (case.symbol(case.words_for(1, drop=6)), case.symbol(case.words_for(1))),
+        lambda: (case.symbol(case.words_for(1)), case.symbol(case.words_for(1)[:1])),
+        lambda: (case.symbol(case.words_for(1, extra=3)), case.symbol(case.words_for(1))),
+        lambda: (case.symbol(case.words_for(1)), case.symbol(case.words_for(1, extra=1))),
+        lambda: (case.symbol(case.words_for(1), user_late=3), case.symbol(case.words_for(1))),
+    ]
+    for body in segments:
+        case.go()
+        body()
+        case.wait_pairs()
+        case.command(R_WAIT_REG, count=16)
+        case.check_status()
+    case.finish()
+    return case
+
+
+def case_events():
+    case = Case("events", 9, "every status event twice, clamps at both passes and the DAC")
     rng = case.rng
     full = uniform_profile(rng, 6, 400, 800)
     sat1 = _coherent_profile(4095)
@@ -561,37 +643,41 @@ def case_errors():
     case.go()
     case.pairs_of(1, 1, mark_first=True)
 
-    segments = [
-        ("short", lambda: (case.symbol(case.words_for(1, drop=6)), case.symbol(case.words_for(1)))),
-        ("one word", lambda: (case.symbol(case.words_for(1)), case.symbol(case.words_for(1)[:1]))),
-        ("long", lambda: (case.symbol(case.words_for(1, extra=3)), case.symbol(case.words_for(1)))),
-        ("late mark", lambda: (case.symbol(case.words_for(1), user_late=3), case.symbol(case.words_for(1)))),
-    ]
-    for _, body in segments:
-        case.go()
-        body()
+    def quiet_check():
         case.wait_pairs()
         case.command(R_WAIT_REG, count=16)
         case.check_status()
 
-    # clamps in each pass at a low output gain, then at the output alone
-    case.write(ADDRESS_OUT_GAIN, 10)
-    for number in (2, 3):
-        case.switch(number)
+    # Each event is raised twice with a clear between, so that its crossing
+    # is seen to return and to carry a second event.
+    for _ in range(2):
         case.go()
-        case.symbol(case.words_for(number, payload=CORNER), mark=True)
+        case.symbol(case.words_for(1, drop=5))
+        case.symbol(case.words_for(1))
+        quiet_check()
+    for extra_a, extra_b in ((2, 0), (0, 2)):
+        case.go()
+        case.symbol(case.words_for(1, extra=extra_a))
+        case.symbol(case.words_for(1, extra=extra_b))
+        quiet_check()
+
+    # clamps in each pass at a low output gain
+    case.write(ADDRESS_OUT_GAIN, 10)
+    for number in (2, 2, 3, 3):
+        if case.lane.core_pending != number:
+            case.switch(number)
+        case.go()
+        case.symbol(case.words_for(number, payload=CORNER, mark=True), mark=True)
         case.symbol(case.words_for(number, payload=CORNER))
-        case.wait_pairs()
-        case.command(R_WAIT_REG, count=16)
-        case.check_status()
+        quiet_check()
+
+    # clip at the DAC alone, then gains that clip nothing
     case.switch(1)
-    for gain in (4095, 1, 700):
+    for gain in (4095, 4000, 1, 700):
         case.write(ADDRESS_OUT_GAIN, gain)
         case.go()
         case.pairs_of(1, 1, mark_first=(gain == 4095))
-        case.wait_pairs()
-        case.command(R_WAIT_REG, count=16)
-        case.check_status()
+        quiet_check()
     case.finish()
     return case
 
@@ -722,16 +808,18 @@ def case_mixed(name, seed):
             case.wait_pairs()
             case.switch(target)
             case.go()
+            case.pairs_of(active, rng.randrange(2))
             if rng.random() < 0.5:
                 case.symbol(case.words_for(active))
-                case.symbol(case.words_for(target), mark=True)
+                case.symbol(case.words_for(target, mark=True), mark=True)
             else:
                 case.pairs_of(target, 1, mark_first=True, gap=gap)
             active = target
         elif action == "long":
             case.go()
             case.symbol(case.words_for(active, extra=rng.randrange(1, 4)))
-            case.symbol(case.words_for(active), user_late=0 if rng.random() < 0.5 else None)
+            case.symbol(case.words_for(active, extra=rng.randrange(2)),
+                        user_late=0 if rng.random() < 0.5 else None)
         elif action == "gain":
             case.wait_pairs()
             case.write(ADDRESS_OUT_GAIN, rng.randrange(1, 600))
@@ -766,7 +854,7 @@ def case_mixed(name, seed):
 
 
 CASE_BUILDERS = [case_workload, case_profiles, case_core_reset, case_reg_reset,
-                 case_sparse, case_errors, case_flow, case_registers,
+                 case_sparse, case_errors, case_events, case_flow, case_registers,
                  lambda: case_mixed("mixed_1", 11), lambda: case_mixed("mixed_2", 12)]
 
 
