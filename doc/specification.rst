@@ -60,7 +60,12 @@ reset
 =================  ====================================  =====  =========  ==========  ================
 
 The east edge has no pins. Budgets count from the mean clock arrival at the
-block's registers. Both resets are active low and asynchronous at the pin.
+block's registers. The test ports have no function in func mode, but
+``scan_out`` is driven by the last flop of its chain, so the test ports are
+timed against ``clk_core`` there with a quarter of the period (222 ps) as
+their budget. In shift and capture modes every port is timed against
+``scan_clk`` with 2 ns of its 5 ns period, in and out, because the tester
+drives and strobes them on that clock. Both resets are active low and asynchronous at the pin.
 The scan ports stand in the RTL, where ``scan_out`` is driven low. The chains
 are stitched in the layout (section 9).
 
@@ -93,8 +98,9 @@ of 7 is mapped as order 0.
 ``s_axis_tuser`` on the first word of a symbol marks it. A marked symbol
 copies the core's pending profile and its last tone into the active profile
 and is mapped with them. The flag is read on the first word of a symbol only.
-A mark with no change outstanding copies the same profile again and changes
-nothing.
+A mark with no change outstanding copies the pending profile again, which is
+the active one. Only a ``LAST_TONE`` write to that profile since the last
+mark then takes effect.
 
 3.3 Stream errors
 -----------------
@@ -122,8 +128,13 @@ also held until the pair's output slot is free (section 7.2). AXI4-Stream
 keeps ``s_axis_tdata`` stable while a word waits, so no copy of the word is
 needed.
 
-The cycle in which the last word of symbol B is taken is the pair's start,
-``t0``. All later stages run on a fixed schedule from ``t0``.
+The cycle in which the mapper finishes symbol B is the pair's start, ``t0``.
+For a well-formed symbol B it is the cycle in which its last word is taken,
+and all later stages run on a fixed schedule from ``t0``. A short symbol B
+(section 3.3) is a stream error. Its last word can be taken before the mapper
+finishes, so its pair's latency, counted from that word, can exceed the limit
+by up to 31 cycles. For a long symbol B, ``t0`` comes before the dropped
+words are taken.
 
 4 Registers
 ===========
@@ -293,8 +304,8 @@ sample and ``G`` is ``OUT_GAIN``. A clamp sets ``CLIP``. ``d`` is sent in two's
 complement. ``dac_data[8i+7:8i]`` holds the ``i``-th sample of a beat, so
 ``dac_data[7:0]`` is the earliest. ``dac_first`` is high on the first beat of
 each symbol (the first beat of its prefix). With no sample to send,
-``dac_valid`` is low and ``dac_data`` is zero. ``OUT_GAIN`` is taken at the
-first beat of each symbol.
+``dac_valid`` is low and ``dac_data`` is zero. ``OUT_GAIN`` is taken once for each
+symbol, a few cycles before its first beat.
 
 6 Memories
 ==========

@@ -51,3 +51,21 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Test port budgets
+# ------------------------------------------------------------------------------
+
+# The specification's budgets for ports that the limits leave open: the test
+# ports in func mode, and every port in the two test modes.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.222]
+output_ns = [0.0, 0.222]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
