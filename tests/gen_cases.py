@@ -616,6 +616,7 @@ def case_errors():
     segments = [
         lambda: (case.symbol(case.words_for(1, drop=6)), case.symbol(case.words_for(1))),
         lambda: (case.symbol(case.words_for(1)), case.symbol(case.words_for(1)[:1])),
+        lambda: (case.symbol(case.words_for(1, drop=4)), case.symbol(case.words_for(1, drop=7))),
         lambda: (case.symbol(case.words_for(1, extra=3)), case.symbol(case.words_for(1))),
         lambda: (case.symbol(case.words_for(1)), case.symbol(case.words_for(1, extra=1))),
         lambda: (case.symbol(case.words_for(1), user_late=3), case.symbol(case.words_for(1))),
@@ -643,10 +644,13 @@ def case_events():
     case.go()
     case.pairs_of(1, 1, mark_first=True)
 
+    # The cleared status is read again once any merged event has settled.
     def quiet_check():
         case.wait_pairs()
         case.command(R_WAIT_REG, count=16)
         case.check_status()
+        case.command(R_WAIT_REG, count=16)
+        case.read(ADDRESS_STATUS, STATUS_ALL)
 
     # Each event is raised twice with a clear between, so that its crossing
     # is seen to return and to carry a second event.
@@ -655,6 +659,13 @@ def case_events():
         case.symbol(case.words_for(1, drop=5))
         case.symbol(case.words_for(1))
         quiet_check()
+
+    # two events of one kind close together are merged into one setting
+    case.go()
+    for _ in range(2):
+        case.symbol(case.words_for(1, drop=4))
+        case.symbol(case.words_for(1))
+    quiet_check()
     for extra_a, extra_b in ((2, 0), (0, 2)):
         case.go()
         case.symbol(case.words_for(1, extra=extra_a))
