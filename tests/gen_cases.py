@@ -259,7 +259,12 @@ class Case:
         self.write(ADDRESS_LAST_TONE + number, profile.last_tone, count=flag)
 
     def switch(self, number):
-        """Pending write, wait for it to land; the next marked symbol uses it."""
+        """Pending write, wait for it to land; the next marked symbol uses it.
+
+        It waits for the traffic already queued first, because a mark in that
+        traffic would otherwise meet the new pending profile.
+        """
+        self.wait_pairs()
         self.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
         self.write(ADDRESS_PENDING_PROFILE, number)
         self.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED | (number << 4), PROFILE_LANDED | 0x70)
@@ -578,6 +583,21 @@ def case_sparse():
         case.go()
         case.pairs_of(number, 2, mark_first=True)
 
+    # one-word profiles: long symbols A, repeat marks and gaps before the word
+    for number in (2, 4):
+        case.switch(number)
+        case.go()
+        case.pairs_of(number, 1, mark_first=True)
+        case.symbol(case.words_for(number, extra=1))
+        case.symbol(case.words_for(number), gaps=[30])
+        case.symbol(case.words_for(number, extra=2), gaps=[5, 0, 0])
+        case.symbol(case.words_for(number))
+        case.symbol(case.words_for(number), mark=True)
+        case.symbol(case.words_for(number), gaps=[3])
+        case.symbol(case.words_for(number, mark=True), mark=True, gaps=[12])
+        case.symbol(case.words_for(number))
+        case.pairs_of(number, 2, gap=lambda: rng.choice([0, 1, 7]))
+
     # profile 0 is free once another profile is active and pending
     case.wait_pairs()
     zero = uniform_profile(rng, 2, 1500, 3000)
@@ -608,7 +628,9 @@ def case_errors():
     case = Case("errors", 6, "short and long symbols and late marks")
     rng = case.rng
     full = uniform_profile(rng, 6, 400, 800)
-    case.prologue({1: full}, out_gain=240)
+    spread = Profile([0] * TONES, [rng.randrange(3000, 4096) for _ in range(TONES)], 127)
+    spread.orders[1] = spread.orders[127] = 1
+    case.prologue({1: full, 2: spread}, out_gain=240)
     case.switch(1)
     case.go()
     case.pairs_of(1, 1, mark_first=True)
@@ -627,6 +649,16 @@ def case_errors():
         case.wait_pairs()
         case.command(R_WAIT_REG, count=16)
         case.check_status()
+
+    # long symbol B on a one-word profile
+    case.switch(2)
+    case.go()
+    case.pairs_of(2, 1, mark_first=True)
+    case.symbol(case.words_for(2))
+    case.symbol(case.words_for(2, extra=1))
+    case.wait_pairs()
+    case.command(R_WAIT_REG, count=16)
+    case.check_status()
     case.finish()
     return case
 
