@@ -35,9 +35,8 @@ module dmttx_ifft #(
   output logic              ev_sat2
 );
 
-  // The engines are built for four points a cycle
-  if (POINTS != 4) begin : g_points_unsupported
-    $error("dmttx_ifft: POINTS = %0d is not supported, only 4", POINTS);
+  if ((POINTS != 4) && (POINTS != 2)) begin : g_points_check
+    $error("dmttx_ifft supports POINTS = 4 and POINTS = 2 only");
   end
 
   // ---------------------------------------------------------------------------
@@ -47,7 +46,9 @@ module dmttx_ifft #(
   logic mid_done;
   logic mid_done_frame;
 
-  dmttx_pass1 u_pass1 (
+  dmttx_pass1 #(
+    .POINTS (POINTS)
+  ) u_pass1 (
     .clk          (clk),
     .rst          (rst),
     .pair_start   (pair_start),
@@ -64,7 +65,9 @@ module dmttx_ifft #(
     .ev_sat       (ev_sat1)
   );
 
-  dmttx_pass2 u_pass2 (
+  dmttx_pass2 #(
+    .POINTS (POINTS)
+  ) u_pass2 (
     .clk         (clk),
     .rst         (rst),
     .start       (mid_done),
@@ -85,8 +88,8 @@ module dmttx_ifft #(
   // MID access rules
   // ---------------------------------------------------------------------------
 
-  // Pass 2 reads one frame for 64 cycles with every bank enabled, so pass 1
-  // must not write that frame meanwhile.
+  // Pass 2 reads one frame for 256/POINTS cycles, so pass 1 must not write
+  // that frame meanwhile.
   for (genvar b = 0; b < 4; b++) begin : g_check_mid
     a_mid_same_address: assert property (@(posedge clk) disable iff (rst)
       mid_rd_en[b] && mid_wr_en[b] |-> mid_rd_addr[b] != mid_wr_addr[b]);

@@ -2,7 +2,9 @@
 // dmttx_pass1.sv    IFFT pass 1, PAIR banks to MID banks
 // ============================================================================
 
-module dmttx_pass1 (
+module dmttx_pass1 #(
+  parameter int POINTS = 4
+) (
   input  logic              clk,
   input  logic              rst,
 
@@ -30,6 +32,22 @@ module dmttx_pass1 (
   localparam int START_DELAY = PASS1_START - 2;
   localparam int FETCH_DELAY = 4;
 
+  // A group of 16 points takes BEATS cycles
+  localparam int BEATS      = 16 / POINTS;
+  localparam int BEAT_BITS  = $clog2(BEATS);
+  localparam int LANE_BITS  = $clog2(POINTS);
+  localparam int COUNT_BITS = 4 + BEAT_BITS;
+
+  // Output lane b of beat {a, h} holds n2 = a + 4 (b BEATS/4 + h), where
+  // h is absent at four points
+  function automatic logic [3:0] lane_n(input int lane, input logic [BEAT_BITS-1:0] beat);
+    int a;
+    int h;
+    a = int'(beat) / (BEATS / 4);
+    h = int'(beat) % (BEATS / 4);
+    return 4'(a + 4 * (lane * (BEATS / 4) + h));
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Read sequencer
   // ---------------------------------------------------------------------------
@@ -56,11 +74,11 @@ module dmttx_pass1 (
 
   assign read_go = start_pipe[START_DELAY-1];
 
-  logic       read_active;
-  logic [5:0] read_count;
-  logic       read_frame;
-  logic [3:0] read_k1;
-  logic [1:0] read_q;
+  logic                  read_active;
+  logic [COUNT_BITS-1:0] read_count;
+  logic                  read_frame;
+  logic [3:0]            read_k1;
+  logic [BEAT_BITS-1:0]  read_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,8 +88,8 @@ module dmttx_pass1 (
       read_active <= 1'b1;
       read_count  <= '0;
     end else if (read_active) begin
-      read_active <= read_count != 6'd63;
-      read_count  <= read_count + 6'd1;
+      read_active <= read_count != '1;
+      read_count  <= read_count + 1'b1;
     end
   end
 
@@ -83,32 +101,33 @@ module dmttx_pass1 (
     end
   end
 
-  assign read_k1 = read_count[5:2];
-  assign read_q  = read_count[1:0];
+  assign read_k1   = read_count[COUNT_BITS-1 -: 4];
+  assign read_beat = read_count[BEAT_BITS-1:0];
 
   // ---------------------------------------------------------------------------
   // PAIR requests
   // ---------------------------------------------------------------------------
 
-  // Lane r reads Z[k1 + 16 k2] with k2 = 4q + r. Above 128 the word of
-  // 256 - i is read and mirrored. Index 128 is not read and gives zero.
-  logic [3:0][1:0] lane_bank;
-  logic [3:0][4:0] lane_addr;
-  logic [3:0]      lane_zero;
-  logic            lane_mirror;
+  // Lane r reads Z[k1 + 16 k2] with k2 = POINTS beat + r. Above 128 the
+  // word of 256 - i is read and mirrored. Index 128 is not read and gives
+  // zero.
+  logic [POINTS-1:0][1:0] lane_bank;
+  logic [POINTS-1:0][4:0] lane_addr;
+  logic [POINTS-1:0]      lane_zero;
+  logic                   lane_mirror;
 
-  for (genvar r = 0; r < 4; r++) begin : g_request
+  for (genvar r = 0; r < POINTS; r++) begin : g_request
     logic [7:0] index;
     logic [6:0] folded;
 
-    assign index        = {read_q, 2'(r), read_k1};
+    assign index        = {read_beat, LANE_BITS'(r), read_k1};
     assign folded       = index[7] ? 7'd0 - index[6:0] : index[6:0];
     assign lane_zero[r] = index == 8'd128;
     assign lane_bank[r] = pair_bank(folded);
     assign lane_addr[r] = pair_addr(folded);
   end
 
-  assign lane_mirror = read_q[1];
+  assign lane_mirror = read_beat[BEAT_BITS-1];
 
   logic [3:0]      request_en;
   logic [3:0][5:0] request_addr;
@@ -117,7 +136,7 @@ module dmttx_pass1 (
     for (int b = 0; b < 4; b++) begin
       request_en[b]   = 1'b0;
       request_addr[b] = '0;
-      for (int r = 0; r < 4; r++) begin
+      for (int r = 0; r < POINTS; r++) begin
         if (lane_bank[r] == 2'(b) && !lane_zero[r]) begin
           request_en[b]   = read_active;
           request_addr[b] = {read_frame, lane_addr[r]};
@@ -143,13 +162,13 @@ module dmttx_pass1 (
   // Request tags, aligned with the returning data
   // ---------------------------------------------------------------------------
 
-  logic            fetch_valid  [FETCH_DELAY+1];
-  logic [3:0]      fetch_k1     [FETCH_DELAY+1];
-  logic [1:0]      fetch_q      [FETCH_DELAY+1];
-  logic            fetch_frame  [FETCH_DELAY+1];
-  logic            fetch_mirror [FETCH_DELAY+1];
-  logic [3:0]      fetch_zero   [FETCH_DELAY+1];
-  logic [3:0][1:0] fetch_bank   [FETCH_DELAY+1];
+  logic                   fetch_valid  [FETCH_DELAY+1];
+  logic [3:0]             fetch_k1     [FETCH_DELAY+1];
+  logic [BEAT_BITS-1:0]   fetch_beat   [FETCH_DELAY+1];
+  logic                   fetch_frame  [FETCH_DELAY+1];
+  logic                   fetch_mirror [FETCH_DELAY+1];
+  logic [POINTS-1:0]      fetch_zero   [FETCH_DELAY+1];
+  logic [POINTS-1:0][1:0] fetch_bank   [FETCH_DELAY+1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -166,14 +185,14 @@ module dmttx_pass1 (
 
   always_ff @(posedge clk) begin
     fetch_k1[0]     <= read_k1;
-    fetch_q[0]      <= read_q;
+    fetch_beat[0]   <= read_beat;
     fetch_frame[0]  <= read_frame;
     fetch_mirror[0] <= lane_mirror;
     fetch_zero[0]   <= lane_zero;
     fetch_bank[0]   <= lane_bank;
     for (int i = 1; i <= FETCH_DELAY; i++) begin
       fetch_k1[i]     <= fetch_k1[i-1];
-      fetch_q[i]      <= fetch_q[i-1];
+      fetch_beat[i]   <= fetch_beat[i-1];
       fetch_frame[i]  <= fetch_frame[i-1];
       fetch_mirror[i] <= fetch_mirror[i-1];
       fetch_zero[i]   <= fetch_zero[i-1];
@@ -185,11 +204,27 @@ module dmttx_pass1 (
   // Bus register from the banks
   // ---------------------------------------------------------------------------
 
-  logic [3:0][55:0] pair_word;
+  // At two points only two banks return data in a cycle, so each lane picks
+  // its bank before the register and the bus is half as wide.
+  logic [POINTS-1:0][55:0] lane_word;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      pair_word[b] <= pair_rd_data[b][55:0];
+  if (POINTS == 4) begin : g_bus
+    logic [3:0][55:0] pair_word;
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 4; b++) begin
+        pair_word[b] <= pair_rd_data[b][55:0];
+      end
+    end
+
+    for (genvar r = 0; r < 4; r++) begin : g_lane
+      assign lane_word[r] = pair_word[fetch_bank[FETCH_DELAY][r]];
+    end
+  end else begin : g_bus
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < POINTS; r++) begin
+        lane_word[r] <= pair_rd_data[fetch_bank[FETCH_DELAY-1][r]][55:0];
+      end
     end
   end
 
@@ -197,20 +232,20 @@ module dmttx_pass1 (
   // Hermitian packing
   // ---------------------------------------------------------------------------
 
-  logic [3:0][X_BITS-1:0] point_re;
-  logic [3:0][X_BITS-1:0] point_im;
-  logic                   point_valid;
-  logic [1:0]             point_q;
-  logic [4:0]             point_tag;
+  logic [POINTS-1:0][X_BITS-1:0] point_re;
+  logic [POINTS-1:0][X_BITS-1:0] point_im;
+  logic                          point_valid;
+  logic [BEAT_BITS-1:0]          point_beat;
+  logic [4:0]                    point_tag;
 
-  for (genvar r = 0; r < 4; r++) begin : g_pack
+  for (genvar r = 0; r < POINTS; r++) begin : g_pack
     logic [55:0]              word;
     logic signed [X_BITS-1:0] a_re;
     logic signed [X_BITS-1:0] a_im;
     logic signed [X_BITS-1:0] b_re;
     logic signed [X_BITS-1:0] b_im;
 
-    assign word = pair_word[fetch_bank[FETCH_DELAY][r]];
+    assign word = lane_word[r];
     assign a_re = X_BITS'(signed'(word[13:0]));
     assign a_im = X_BITS'(signed'(word[27:14]));
     assign b_re = X_BITS'(signed'(word[41:28]));
@@ -239,63 +274,86 @@ module dmttx_pass1 (
   end
 
   always_ff @(posedge clk) begin
-    point_q   <= fetch_q[FETCH_DELAY];
-    point_tag <= {fetch_frame[FETCH_DELAY], fetch_k1[FETCH_DELAY]};
+    point_beat <= fetch_beat[FETCH_DELAY];
+    point_tag  <= {fetch_frame[FETCH_DELAY], fetch_k1[FETCH_DELAY]};
   end
 
   // ---------------------------------------------------------------------------
   // 16-point transforms over k2
   // ---------------------------------------------------------------------------
 
-  logic                   early_valid;
-  logic [1:0]             early_a;
-  logic [4:0]             early_tag;
-  logic                   y_valid;
-  logic [1:0]             y_a;
-  logic [4:0]             y_tag;
-  logic [3:0][Y_BITS-1:0] y_re;
-  logic [3:0][Y_BITS-1:0] y_im;
+  logic                          early_valid;
+  logic [BEAT_BITS-1:0]          early_beat;
+  logic [4:0]                    early_tag;
+  logic                          y_valid;
+  logic [BEAT_BITS-1:0]          y_beat;
+  logic [4:0]                    y_tag;
+  logic [POINTS-1:0][Y_BITS-1:0] y_re;
+  logic [POINTS-1:0][Y_BITS-1:0] y_im;
 
-  dmttx_radix16 #(
-    .IN_BITS  (X_BITS),
-    .TAG_BITS (5)
-  ) u_engine (
-    .clk         (clk),
-    .rst         (rst),
-    .in_valid    (point_valid),
-    .in_q        (point_q),
-    .in_tag      (point_tag),
-    .in_re       (point_re),
-    .in_im       (point_im),
-    .early_valid (early_valid),
-    .early_a     (early_a),
-    .early_tag   (early_tag),
-    .out_valid   (y_valid),
-    .out_a       (y_a),
-    .out_tag     (y_tag),
-    .out_re      (y_re),
-    .out_im      (y_im)
-  );
+  if (POINTS == 4) begin : g_engine
+    dmttx_radix16 #(
+      .IN_BITS  (X_BITS),
+      .TAG_BITS (5)
+    ) u_engine (
+      .clk         (clk),
+      .rst         (rst),
+      .in_valid    (point_valid),
+      .in_q        (point_beat),
+      .in_tag      (point_tag),
+      .in_re       (point_re),
+      .in_im       (point_im),
+      .early_valid (early_valid),
+      .early_a     (early_beat),
+      .early_tag   (early_tag),
+      .out_valid   (y_valid),
+      .out_a       (y_beat),
+      .out_tag     (y_tag),
+      .out_re      (y_re),
+      .out_im      (y_im)
+    );
+  end else begin : g_engine
+    dmttx_ifft_radix16_narrow #(
+      .IN_BITS  (X_BITS),
+      .TAG_BITS (5)
+    ) u_engine (
+      .clk         (clk),
+      .rst         (rst),
+      .in_valid    (point_valid),
+      .in_beat     (point_beat),
+      .in_tag      (point_tag),
+      .in_re       (point_re),
+      .in_im       (point_im),
+      .early_valid (early_valid),
+      .early_beat  (early_beat),
+      .early_tag   (early_tag),
+      .out_valid   (y_valid),
+      .out_beat    (y_beat),
+      .out_tag     (y_tag),
+      .out_re      (y_re),
+      .out_im      (y_im)
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Inter-pass twiddles W256^(n2 k1) and scaling
   // ---------------------------------------------------------------------------
 
-  logic [3:0]                 product_clamp;
-  logic [3:0][POINT_BITS-1:0] product_re;
-  logic [3:0][POINT_BITS-1:0] product_im;
+  logic [POINTS-1:0]                 product_clamp;
+  logic [POINTS-1:0][POINT_BITS-1:0] product_re;
+  logic [POINTS-1:0][POINT_BITS-1:0] product_im;
 
-  for (genvar b = 0; b < 4; b++) begin : g_twiddle
+  for (genvar b = 0; b < POINTS; b++) begin : g_twiddle
     logic [7:0]        twiddle_index;
     logic signed [14:0] table_re;
     logic signed [14:0] table_im;
     logic signed [14:0] coef_re;
     logic signed [14:0] coef_im;
 
-    // n2 = a + 4b, so n2 k1 stays below 256
+    // n2 k1 stays below 256
     always_ff @(posedge clk) begin
       if (early_valid) begin
-        twiddle_index <= {2'(b), early_a} * early_tag[3:0];
+        twiddle_index <= lane_n(b, early_beat) * early_tag[3:0];
       end
     end
 
@@ -327,9 +385,9 @@ module dmttx_pass1 (
   end
 
   // Tags follow the multiplier
-  logic       product_valid [1:4];
-  logic [1:0] product_a     [1:4];
-  logic [4:0] product_tag   [1:4];
+  logic                 product_valid [1:4];
+  logic [BEAT_BITS-1:0] product_beat  [1:4];
+  logic [4:0]           product_tag   [1:4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -345,11 +403,11 @@ module dmttx_pass1 (
   end
 
   always_ff @(posedge clk) begin
-    product_a[1]   <= y_a;
-    product_tag[1] <= y_tag;
+    product_beat[1] <= y_beat;
+    product_tag[1]  <= y_tag;
     for (int i = 2; i <= 4; i++) begin
-      product_a[i]   <= product_a[i-1];
-      product_tag[i] <= product_tag[i-1];
+      product_beat[i] <= product_beat[i-1];
+      product_tag[i]  <= product_tag[i-1];
     end
   end
 
@@ -357,32 +415,33 @@ module dmttx_pass1 (
   // MID writes
   // ---------------------------------------------------------------------------
 
-  logic       last_valid;
-  logic [1:0] last_a;
-  logic [3:0] last_k1;
-  logic       last_frame;
+  logic                 last_valid;
+  logic [BEAT_BITS-1:0] last_beat;
+  logic [3:0]           last_k1;
+  logic                 last_frame;
 
   assign last_valid = product_valid[4];
-  assign last_a     = product_a[4];
+  assign last_beat  = product_beat[4];
   assign last_k1    = product_tag[4][3:0];
   assign last_frame = product_tag[4][4];
 
-  logic [3:0][1:0] store_bank;
-  logic [3:0][4:0] store_addr;
+  logic [POINTS-1:0][1:0] store_bank;
+  logic [POINTS-1:0][4:0] store_addr;
 
-  for (genvar b = 0; b < 4; b++) begin : g_store
-    assign store_bank[b] = mid_bank(last_k1, {2'(b), last_a});
-    assign store_addr[b] = mid_addr(last_k1, {2'(b), last_a});
+  for (genvar b = 0; b < POINTS; b++) begin : g_store
+    assign store_bank[b] = mid_bank(last_k1, lane_n(b, last_beat));
+    assign store_addr[b] = mid_addr(last_k1, lane_n(b, last_beat));
   end
 
   logic [3:0][5:0]  write_addr;
   logic [3:0][27:0] write_word;
   logic [3:0]       write_low;
   logic [3:0]       write_high;
+  logic [3:0]       write_en;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < POINTS; b++) begin
         if (store_bank[b] == 2'(j)) begin
           write_addr[j] <= {last_frame, store_addr[b]};
           write_word[j] <= {product_im[b], product_re[b]};
@@ -393,11 +452,23 @@ module dmttx_pass1 (
     end
   end
 
+  // Every bank takes a write in each cycle at four points, two of them at two
+  if (POINTS == 4) begin : g_write_en
+    assign write_en = {4{last_valid}};
+  end else begin : g_write_en
+    always_comb begin
+      write_en = '0;
+      for (int b = 0; b < POINTS; b++) begin
+        write_en[store_bank[b]] = last_valid;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mid_wr_en <= '0;
     end else begin
-      mid_wr_en <= {4{last_valid}};
+      mid_wr_en <= write_en;
     end
   end
 
@@ -412,7 +483,7 @@ module dmttx_pass1 (
   // ---------------------------------------------------------------------------
 
   // done leads the last MID write by one cycle
-  assign done       = last_valid && last_k1 == 4'd15 && last_a == 2'd3;
+  assign done       = last_valid && last_k1 == 4'd15 && last_beat == '1;
   assign done_frame = last_frame;
 
   always_ff @(posedge clk) begin
@@ -429,8 +500,8 @@ module dmttx_pass1 (
 
   a_restart: assert property (@(posedge clk) disable iff (rst) read_go |-> !read_active);
 
-  for (genvar r = 0; r < 4; r++) begin : g_check_lane
-    for (genvar s = r + 1; s < 4; s++) begin : g_check_pair
+  for (genvar r = 0; r < POINTS; r++) begin : g_check_lane
+    for (genvar s = r + 1; s < POINTS; s++) begin : g_check_pair
       a_pair_banks: assert property (@(posedge clk) disable iff (rst)
         read_active && !lane_zero[r] && !lane_zero[s] |-> lane_bank[r] != lane_bank[s]);
       a_mid_banks: assert property (@(posedge clk) disable iff (rst)
