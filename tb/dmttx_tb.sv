@@ -228,6 +228,8 @@ module dmttx_tb;
 
   int     measure_pair      = -1;
   longint window_first      = -1;
+  real    window_from_ns    = 0.0;
+  real    last_start_ns     = 0.0;
   longint window_last       = -1;
   int     window_symbols    = 0;
 
@@ -297,6 +299,7 @@ module dmttx_tb;
                              core_cycle - last_pair_start));
             pair_starts.push_back(core_cycle);
             last_pair_start = core_cycle;
+            last_start_ns = $realtime;
           end
         end
       end
@@ -349,8 +352,10 @@ module dmttx_tb;
 
         if (beat_in_pair == 0 || beat_in_pair == SYMBOL_BEATS) begin
           if (measure_pair >= 0 && pairs_done >= measure_pair) begin
-            if (window_first < 0)
+            if (window_first < 0) begin
               window_first = core_cycle;
+              window_from_ns = $realtime;
+            end
             window_last = core_cycle;
             window_symbols++;
           end
@@ -622,6 +627,12 @@ module dmttx_tb;
         int symbol_cycles;
         symbol_cycles = int'((window_last - window_first + window_symbols - 2) / (window_symbols - 1));
         $display("FIGURE symbol_cycles %0d", symbol_cycles);
+
+        // Every stage is busy from the first measured beat to the last pair start.
+        if (last_start_ns > window_from_ns) begin
+          $display("FIGURE power_from_ns %0d", int'(window_from_ns));
+          $display("FIGURE power_to_ns %0d", int'(last_start_ns));
+        end
       end
     end
 

@@ -704,6 +704,13 @@ def case_events():
         case.symbol(case.words_for(1, extra=extra_b))
         quiet_check()
 
+    # the trailing words of a long symbol arrive after the mapper has finished it
+    case.go()
+    words = case.words_for(1, extra=2)
+    case.symbol(words, gaps=[0] * (len(words) - 2) + [80, 3])
+    case.symbol(case.words_for(1))
+    quiet_check()
+
     # clamps in each pass at a low output gain
     case.write(ADDRESS_OUT_GAIN, 10)
     for number in (2, 2, 3, 3):
