@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.dmttx_model import (  # noqa: E402
     ADDRESS_ID, ADDRESS_LAST_TONE, ADDRESS_OUT_GAIN, ADDRESS_PENDING_PROFILE,
-    ADDRESS_PROFILE_STATUS, ADDRESS_STATUS, ADDRESS_TONE, REGISTER_ID,
+    ADDRESS_PROFILE_STATUS, ADDRESS_STATUS, ADDRESS_TONE,
     STATUS_BITS, TONES, Lane, pack_symbol, symbol_bits, symbol_words,
     transmit_pair, map_symbol,
 )
@@ -286,7 +286,7 @@ class Case:
     def finish(self):
         self.stream(S_END)
         self.wait_pairs()
-        self.command(R_WAIT_REG, count=12)
+        self.command(R_WAIT_REG, count=16)
         self.check_status()
         self.read_profile_status()
         self.command(R_END)
