@@ -19,6 +19,7 @@ stop() {
 
 mkdir -p "$build" || stop "cannot make $build"
 command -v poppy >/dev/null || stop "poppy is not on PATH"
+[ -n "${FLOW_HOME:-}" ] || stop "FLOW_HOME is not set, so the cell models cannot be found"
 [ -f "$design" ] || stop "missing $design"
 [ -f "$bench" ] || stop "missing $bench"
 
