@@ -135,12 +135,6 @@ dict for {tree info} $trees {
 }
 puts "clock cells moved to LVT: $swapped"
 
-# The tree builder sizes the cells it meets, which would undo the LVT choice
-# on the roots and group gates.
-dict for {tree info} $trees {
-  set_dont_touch [get_cells [lmap inst [concat [dict get $info mux] [dict get $info gates]] {$inst getName}]]
-}
-
 # ------------------------------------------------------------------------------
 # Tree centres
 # ------------------------------------------------------------------------------
@@ -251,6 +245,12 @@ detailed_placement
 # ------------------------------------------------------------------------------
 # Clock tree synthesis
 # ------------------------------------------------------------------------------
+
+# The tree builder sizes the cells it meets, which would undo the LVT choice
+# on the roots and group gates.
+dict for {tree info} $trees {
+  set_dont_touch [get_cells [lmap inst [concat [dict get $info mux] [dict get $info gates]] {$inst getName}]]
+}
 
 set cts_args [list \
   -buf_list                     $clock_buffers \
