@@ -70,7 +70,14 @@ module dmttx_tb;
   localparam logic [7:0] S_WAIT_BEATS    = 8'h06;
   localparam logic [7:0] S_END           = 8'hFF;
 
-  // expected beats, 80 bits: kind[79:76] (0 beat, F end) first[64] data[63:0]
+  // expected beats, 80 bits: kind[79:76] (0 beat, F end) form[69:68] first[64] data[63:0]
+  // The form of symbol B is given on the first beat of each pair.
+  localparam logic [1:0] B_WELL_FORMED   = 2'd0;
+  localparam logic [1:0] B_SHORT         = 2'd1;
+  localparam logic [1:0] B_LONG          = 2'd2;
+
+  // A short symbol B may be taken up to this much before the mapper ends it.
+  localparam int SHORT_EARLY   = 31;
 
   // ===========================================================================
   // Clocks and ports
@@ -218,6 +225,7 @@ module dmttx_tb;
   int     symbols_in_run    = 0;
   longint pair_starts [$];
   longint last_pair_start   = -1;
+  bit     last_start_known  = 1'b0;
 
   int     beat_index        = 0;
   int     beat_in_pair      = 0;
@@ -252,7 +260,7 @@ module dmttx_tb;
     if (!rst_core_n) begin
       hunting = 1'b1;
       pair_starts.delete();
-      last_pair_start = -1;
+      last_start_known = 1'b0;
     end
 
     if (core_judged) begin
@@ -294,11 +302,7 @@ module dmttx_tb;
         if (!hunting && s_axis_tlast) begin
           symbols_in_run++;
           if (symbols_in_run % 2 == 0) begin
-            if (last_pair_start >= 0 && core_cycle - last_pair_start < PAIR_SPACING)
-              fail($sformatf("pair start %0d cycles after the previous one",
-                             core_cycle - last_pair_start));
             pair_starts.push_back(core_cycle);
-            last_pair_start = core_cycle;
             last_start_ns = $realtime;
           end
         end
@@ -331,22 +335,49 @@ module dmttx_tb;
           $display("cycle %0d: pair %0d symbol %s first beat", core_cycle, pairs_done,
                    beat_in_pair == 0 ? "A" : "B");
 
+        // Latency from the last word of symbol B. That word is the pair's start
+        // only when B is well formed.
         if (beat_in_pair == 0) begin
           if (pair_starts.size() == 0) begin
             fail($sformatf("pair %0d output with no pair received", pairs_done));
           end else begin
-            int latency;
-            latency = int'(core_cycle - pair_starts.pop_front());
-            latency_pairs++;
-            if (latency > latency_worst)
-              latency_worst = latency;
-            if (latency > LATENCY_LIMIT)
-              fail($sformatf("pair %0d latency %0d over %0d", pairs_done, latency, LATENCY_LIMIT));
-            if (latency_first < 0)
-              latency_first = latency;
-            else if (latency != latency_first)
-              fail($sformatf("pair %0d latency %0d differs from the first pair's %0d",
-                             pairs_done, latency, latency_first));
+            longint start;
+            int     latency;
+            logic [1:0] form;
+            start   = pair_starts.pop_front();
+            latency = int'(core_cycle - start);
+            form    = dac_expect[beat_index][69:68];
+            case (form)
+              B_WELL_FORMED: begin
+                latency_pairs++;
+                if (latency > latency_worst)
+                  latency_worst = latency;
+                if (latency > LATENCY_LIMIT)
+                  fail($sformatf("pair %0d latency %0d over %0d", pairs_done, latency, LATENCY_LIMIT));
+                if (latency_first < 0)
+                  latency_first = latency;
+                else if (latency != latency_first)
+                  fail($sformatf("pair %0d latency %0d differs from the first pair's %0d",
+                                 pairs_done, latency, latency_first));
+                if (last_start_known && start - last_pair_start < PAIR_SPACING)
+                  fail($sformatf("pair %0d started %0d cycles after the previous one",
+                                 pairs_done, start - last_pair_start));
+                last_pair_start  = start;
+                last_start_known = 1'b1;
+              end
+              B_SHORT: begin
+                if (latency_first >= 0 && (latency < latency_first || latency > latency_first + SHORT_EARLY))
+                  fail($sformatf("pair %0d with a short symbol B: latency %0d outside %0d to %0d",
+                                 pairs_done, latency, latency_first, latency_first + SHORT_EARLY));
+                last_start_known = 1'b0;
+              end
+              default: begin
+                if (latency_first >= 0 && latency > latency_first)
+                  fail($sformatf("pair %0d with a long symbol B: latency %0d over %0d",
+                                 pairs_done, latency, latency_first));
+                last_start_known = 1'b0;
+              end
+            endcase
           end
         end
 

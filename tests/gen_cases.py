@@ -37,6 +37,9 @@ S_WORD, S_WAIT_EVENT, S_SIGNAL, S_CORE_RESET = 0x00, 0x01, 0x02, 0x03
 S_WAIT_PAIRS, S_WAIT_CYCLES, S_WAIT_BEATS = 0x04, 0x05, 0x06
 S_END = 0xFF
 
+# Form of symbol B, given on the first beat of each pair.
+B_WELL_FORMED, B_SHORT, B_LONG = 0, 1, 2
+
 # Flags of a register transfer: acknowledged while the core is still in
 # reset, and followed by the next request without an idle cycle.
 DURING_CORE_RESET = 1
@@ -183,14 +186,17 @@ class Case:
         self.stream(S_WAIT_EVENT, number)
 
     def collect(self):
-        while True:
-            symbol = self.lane.pop_symbol()
-            if symbol is None:
-                break
-            for word, first in zip(symbol.beats, symbol.first):
-                self.dac.append((word, first))
-            if symbol.part == "B":
-                self.pairs += 1
+        """Move finished pairs to the expected beats, with the form of symbol B."""
+        while len(self.lane.outputs) >= 2:
+            symbol_a = self.lane.pop_symbol()
+            symbol_b = self.lane.pop_symbol()
+            assert (symbol_a.part, symbol_b.part) == ("A", "B")
+            events = {event.name for event in self.lane.events if event.symbol == symbol_b.index}
+            form = B_SHORT if "SHORT" in events else B_LONG if "LONG" in events else B_WELL_FORMED
+            for symbol in (symbol_a, symbol_b):
+                for word, first in zip(symbol.beats, symbol.first):
+                    self.dac.append((word, first, form if symbol is symbol_a and first else 0))
+            self.pairs += 1
 
     def words_for(self, profile_number, extra=0, drop=0, payload=None, mark=False):
         """Words of one symbol as the core will map it: a marked symbol with
@@ -309,9 +315,9 @@ class Case:
                 handle.write(f"{op:02x}{count:04x}{(user << 1) | last:02x}{data:08x}\n")
         with open(folder / f"{self.name}.dac", "w") as handle:
             handle.write(header)
-            handle.write(f"// {len(self.dac)} beats, {self.pairs} pairs; kind first data\n")
-            for word, first in self.dac:
-                handle.write(f"0{int(first):03x}{word:016x}\n")
+            handle.write(f"// {len(self.dac)} beats, {self.pairs} pairs; kind, form of B, first, data\n")
+            for word, first, form in self.dac:
+                handle.write(f"0{(form << 4) | int(first):03x}{word:016x}\n")
             handle.write("f" + "0" * 19 + "\n")
 
 
