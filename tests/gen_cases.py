@@ -400,6 +400,19 @@ def case_profiles():
     case.wait_pairs()
     case.read_profile_status()
 
+    # A new last tone of the active profile waits for the next mark.
+    case.write(ADDRESS_LAST_TONE + 5, 100)
+    case.command(R_WAIT_REG, count=16)
+    case.read_profile_status()
+    case.go()
+    case.pairs_of(5, 1)
+    case.pairs_of(5, 1, mark_first=True)
+    case.pairs_of(5, 1)
+    case.wait_pairs()
+    case.write(ADDRESS_LAST_TONE + 5, 127)
+    case.go()
+    case.pairs_of(5, 1, mark_first=True)
+
     # profile 1 is neither active nor pending now, so it can be rewritten
     for tone in range(1, TONES, 9):
         case.write(ADDRESS_TONE + 128 * 1 + tone, (rng.randrange(7) << 12) | rng.randrange(4096))
