@@ -18,6 +18,7 @@
     "rtl/dmttx_twiddle.sv",
     "rtl/dmttx_radix16.sv",
     "rtl/dmttx_ifft_rotate.sv",
+    "rtl/dmttx_ifft_radix16_narrow.sv",
     "rtl/dmttx_front_profile.sv",
     "rtl/dmttx_ingress.sv",
     "rtl/dmttx_mapper_reader.sv",
@@ -73,13 +74,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=errors",
-      "+test=flow",
       "+test=profiles",
+      "+test=core_reset",
       "+test=reg_reset",
+      "+test=sparse",
+      "+test=errors",
+      "+test=events",
+      "+test=flow",
       "+test=registers",
-      "+test=sparse"
+      "+test=mixed_1",
+      "+test=mixed_2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,14 +12,18 @@ dmttx transmit DSP, datasheet
 dmttx is the transmit DSP of one DMT optical lane. A bit stream from the FEC
 encoder arrives on a 32-bit AXI4-Stream port. The block maps it onto tones 1
 to 127 of real DMT symbols, packs two real symbols into one 256-point complex
-IFFT, adds a 16-sample cyclic prefix and drives an 8-bit DAC with eight
-samples a cycle. The core clock is 1.125 GHz (888.8 ps), so the lane emits
-9 GS/s, one 272-sample symbol every 34 cycles.
+IFFT, adds a 16-sample cyclic prefix and drives an 8-bit DAC over a port of
+eight samples a beat. The core clock is 1.125 GHz (888.8 ps). At four complex
+points a cycle the lane would emit 9 GS/s, one 272-sample symbol every 34
+cycles.
 
 The block is one flat level named ``dmttx`` in ASAP7 and is signed off at SS
 (0.63 V, 100 C), TT and FF. The sizing parameter ``POINTS`` gives the complex
-points handled each cycle. It is 4 in the delivered build. The figures in
-this document are for ``POINTS`` = 4 unless a formula in ``POINTS`` is given.
+points handled each cycle, 2 or 4. The trial synthesis gave 51,717 cells at
+``POINTS`` = 2 and 67,243 at ``POINTS`` = 4, so the delivered build uses 2, the
+value nearest the planned 50,000 cells. At 2 the lane emits four samples a
+cycle (4.5 GS/s), one symbol every 68 cycles. Figures in this document are
+given for both sizes where they differ.
 
 The units form one pipeline, in the order below.
 
@@ -266,9 +270,10 @@ m / N))``, rounded half away from zero. Every part lies within 14 bits except
 where ``m/N`` is a multiple of 1/4, where the factor is exactly 1, j, -1 or
 -j times 8192 and the product is a rotation.
 
-Each pass has its own instance of one 16-point engine design. Its inputs
-``x[0..15]`` arrive four a cycle in the order ``x[4q .. 4q+3]`` for ``q`` = 0
-to 3. Its arithmetic is:
+Each pass has its own 16-point engine. Its inputs ``x[0..15]`` arrive in the
+order ``x[4q .. 4q+3]`` for ``q`` = 0 to 3, four a cycle at ``POINTS`` = 4
+and two a cycle at 2, where the engine has half the rotators. Its arithmetic
+is the same at both sizes:
 
 1. ``u[r][a] = sum over q of x[4q + r] j^(q a)`` for ``r``, ``a`` = 0 to 3
    (exact).
@@ -303,7 +308,8 @@ A DAC sample is ``d = sat(rne(s G, 12), 8)`` where ``s`` is the 14-bit IFFT
 sample and ``G`` is ``OUT_GAIN``. A clamp sets ``CLIP``. ``d`` is sent in two's
 complement. ``dac_data[8i+7:8i]`` holds the ``i``-th sample of a beat, so
 ``dac_data[7:0]`` is the earliest. ``dac_first`` is high on the first beat of
-each symbol (the first beat of its prefix). With no sample to send,
+each symbol (the first beat of its prefix). At ``POINTS`` = 2 a beat is sent
+every other cycle, and ``dac_valid`` is low between the beats of a symbol. With no sample to send,
 ``dac_valid`` is low and ``dac_data`` is zero. ``OUT_GAIN`` is taken once for each
 symbol, a few cycles before its first beat.
 
@@ -379,49 +385,56 @@ go to four banks. Index 128 is not read and gives zero.
 7.1 Stage timing
 ----------------
 
-The mapper handles ``POINTS`` tones a cycle, one tone-table word every
-``4/POINTS`` cycles, and runs through all 128 tones of every symbol, so a
-symbol takes ``128/POINTS`` cycles whatever its loading. The passes each read
-``POINTS`` words a cycle for ``256/POINTS`` cycles. The output sends eight
-samples every ``4/POINTS`` cycles. The following table gives the schedule of
-one pair from its start ``t0``.
+The mapper handles four tones a cycle, one tone-table word a cycle, in every
+cycle at ``POINTS`` = 4 and in every other cycle at 2. It runs through all
+128 tones of every symbol, so a symbol takes ``128/POINTS`` cycles whatever
+its loading. The passes each read ``POINTS`` words a cycle for
+``256/POINTS`` cycles. At ``POINTS`` = 2 a pass reads two consecutive ``k2``
+(pass 1) or ``k1`` (pass 2) a cycle, and writes ``n2`` (pass 1) or ``n1``
+(pass 2) equal to ``a + 4h`` and ``a + 4h + 8`` for ``h`` = 0 and 1, so the
+two accesses of a cycle are two of the four of section 6.2 and go to two
+banks. The output sends eight samples every ``4/POINTS`` cycles. The
+following table gives the schedule of one pair from its start ``t0``, as
+measured in simulation, with the bound that the latency budget sets.
 
-=========================================================  =======================  =============
-Event                                                      Cycle (``POINTS`` = 4)   Rule
-=========================================================  =======================  =============
-last PAIR write of the pair presented                      at most ``t0 + 6``
-pass 1 presents its first PAIR read                        ``t0 + 7``
-pass 1 presents its last PAIR read                         ``t0 + 70``
-pass 1 presents its last MID write                         at most ``t0 + 89``      depth 19
-pass 2 presents its first MID read                         one cycle later
-pass 2 presents its last OUT write                         at most ``t0 + 172``     depth 19
-output presents its first OUT read                         one cycle later
-first prefix beat of symbol A, ``dac_first``               at most ``t0 + 180``
-=========================================================  =======================  =============
+=====================================================  =========  =========  ==========
+Event (cycles after ``t0``)                            4          2          Bound at 4
+=====================================================  =========  =========  ==========
+last PAIR write of the pair presented                  3          3          6
+pass 1 presents its first PAIR read                    7          7          7
+pass 1 presents its last PAIR read                     70         134
+pass 1 presents its last MID write                     88         154        89
+pass 2 presents its first MID read                     89         155
+pass 2 presents its last OUT write                     167        299        172
+``out_start``, first OUT read                          168        300
+first prefix beat of symbol A, ``dac_first``           174        306        180
+=====================================================  =========  =========  ==========
 
 7.2 Output slots
 ----------------
 
-A pair occupies the output for ``272 / POINTS`` cycles (68). The start of a
-pair waits until ``t0`` is at least 68 cycles after the previous pair's
-``t0``. Because every later stage is a fixed delay from ``t0``, pairs never
-queue between stages, the latency is the same for every pair whatever its
-loading, and the output of one pair ends before that of the next begins. A
-full 64-QAM pair needs 64 mapper cycles, so sustained traffic is limited by
-the output at 34 cycles a symbol.
+A pair occupies the output for ``272/POINTS`` cycles (136 at 2, 68 at 4).
+The start of a pair waits until ``t0`` is at least that many cycles after the
+previous pair's ``t0``. Because every later stage is a fixed delay from
+``t0``, pairs never queue between stages, the latency is the same for every
+pair whatever its loading, and the output of one pair ends before that of
+the next begins. A full 64-QAM pair needs ``256/POINTS`` mapper cycles, so
+sustained traffic is limited by the output at ``136/POINTS`` cycles a symbol
+(68 at 2, 34 at 4).
 
 The mapper may present its first PAIR write of a pair only after the pass
-that last read that frame has presented its last read (``t0 + 71`` of the
-pair two before). The passes and the output obey the same rule on MID and
-OUT, which follows from the 68-cycle spacing and is asserted in the
-testbench.
+that last read that frame has presented its last read (``t0 + 7 +
+256/POINTS`` of the pair two before). The passes and the output obey the
+same rule on MID and OUT, which follows from the slot spacing and is asserted
+in the RTL.
 
 7.3 Latency
 -----------
 
 The latency is counted from ``t0`` to the first prefix beat of symbol A of
-that pair. It is at most 180 cycles by the schedule above, against the
-specification's limit of ``56 + 512 / POINTS`` (184 at ``POINTS`` = 4).
+that pair. By the schedule above it is 306 cycles at ``POINTS`` = 2 and 174
+at 4, against the specification's limit of ``56 + 512/POINTS`` (312 and
+184).
 
 8 Clocks, resets and modes
 ==========================

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dmttx #(
-  parameter int POINTS = 4
+  parameter int POINTS = 2
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

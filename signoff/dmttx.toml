@@ -6,7 +6,7 @@ include = "signoff/dmttx.limits.toml"
 design  = "design.json"
 
 [vars]
-points = "4"
+points = "2"
 
 [files]
 synth = "build/synth/points$points/dmttx.v"
