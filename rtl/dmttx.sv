@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dmttx #(
-  parameter int POINTS = 2
+  parameter int POINTS = dmttx_pkg::POINTS_BUILT
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
