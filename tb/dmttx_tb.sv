@@ -10,9 +10,10 @@ module dmttx_tb;
   // Limits
   // ===========================================================================
 
-  localparam int POINTS        = 4;
+  localparam int POINTS        = dmttx_pkg::POINTS_BUILT;
   localparam int LATENCY_LIMIT = 56 + 512 / POINTS;
   localparam int PAIR_SPACING  = 272 / POINTS;
+  localparam int BEAT_INTERVAL = 4 / POINTS;
   localparam int SYMBOL_BEATS  = 34;
   localparam int PAIR_BEATS    = 2 * SYMBOL_BEATS;
 
@@ -229,6 +230,8 @@ module dmttx_tb;
 
   int     beat_index        = 0;
   int     beat_in_pair      = 0;
+  int     since_beat        = 0;
+  longint last_pair_output  = -1;
   int     pairs_done        = 0;
   int     latency_first     = -1;
   int     latency_worst     = 0;
@@ -261,6 +264,7 @@ module dmttx_tb;
       hunting = 1'b1;
       pair_starts.delete();
       last_start_known = 1'b0;
+      last_pair_output = -1;
     end
 
     if (core_judged) begin
@@ -309,20 +313,31 @@ module dmttx_tb;
       end
 
       // DAC port
+      if (beat_in_pair != 0)
+        since_beat++;
       if (dac_valid !== 1'b1) begin
         if (dac_data !== '0)
           fail($sformatf("dac_data %h while dac_valid is low", dac_data));
         if (dac_first !== 1'b0)
           fail("dac_first high while dac_valid is low");
-        // A core reset may cut a pair short; its remaining beats are skipped.
-        if (beat_in_pair != 0 && !rst_core_n) begin
-          beat_index += PAIR_BEATS - beat_in_pair;
-          beat_in_pair = 0;
-          pairs_done++;
-        end else if (beat_in_pair != 0) begin
-          fail($sformatf("gap in pair %0d after beat %0d", pairs_done, beat_in_pair));
+
+        // A beat that is due and missing is a gap, unless a core reset cut
+        // the pair short, in which case its remaining beats are skipped.
+        if (beat_in_pair != 0 && since_beat >= BEAT_INTERVAL) begin
+          if (!rst_core_n) begin
+            beat_index += PAIR_BEATS - beat_in_pair;
+            beat_in_pair = 0;
+            pairs_done++;
+          end else begin
+            fail($sformatf("gap in pair %0d after beat %0d", pairs_done, beat_in_pair));
+          end
         end
       end else begin
+        if (beat_in_pair != 0 && since_beat < BEAT_INTERVAL)
+          fail($sformatf("pair %0d beat %0d came %0d cycles after the previous one, expected %0d",
+                         pairs_done, beat_in_pair, since_beat, BEAT_INTERVAL));
+        since_beat = 0;
+
         if (beat_index >= dac_count) begin
           fail($sformatf("beat %0d beyond the %0d expected", beat_index, dac_count));
         end else if ({dac_first, dac_data} !== dac_expect[beat_index][64:0]) begin
@@ -338,6 +353,11 @@ module dmttx_tb;
         // Latency from the last word of symbol B. That word is the pair's start
         // only when B is well formed.
         if (beat_in_pair == 0) begin
+          if (last_pair_output >= 0 && core_cycle - last_pair_output < PAIR_SPACING)
+            fail($sformatf("pair %0d output began %0d cycles after the previous pair's",
+                           pairs_done, core_cycle - last_pair_output));
+          last_pair_output = core_cycle;
+
           if (pair_starts.size() == 0) begin
             fail($sformatf("pair %0d output with no pair received", pairs_done));
           end else begin
