@@ -549,7 +549,12 @@ class _Symbol:
 
 
 class Lane:
-    """Order and content of one lane's output, without cycle timing."""
+    """Order and content of one lane's output, without cycle timing.
+
+    The core applies every configuration set at once. The register block sees
+    the sequence bit that the core applied only when the caller reports it
+    with land(), because the crossing time is outside the model.
+    """
 
     def __init__(self):
         self.tone_orders = [[0] * TONES for _ in range(PROFILES)]
@@ -559,7 +564,7 @@ class Lane:
         self.symbol_count = 0
         self._register_defaults()
         self._core_clear()
-        self._send_set(defaults=False)
+        self._send_set()
 
     # ------------------------------------------------------------------
     # Register block
@@ -568,12 +573,16 @@ class Lane:
     def _register_defaults(self):
         self.pending_register = 0
         self.sequence = 0
+        self.landed_sequence = 0
+        self.defaults_mode = True
         self.last_tone = [DEFAULT_LAST_TONE] * PROFILES
         self.out_gain = DEFAULT_OUT_GAIN
         self.status = 0
 
-    def _send_set(self, defaults):
-        # The set lands at once, because the model has no cycle timing.
+    def _send_set(self, defaults=False):
+        # Every set from a register reset up to the next accepted pending
+        # write is marked as defaults, so the core keeps its pending profile.
+        defaults = defaults or self.defaults_mode
         if not defaults:
             self.core_pending = self.pending_register
             self.core_pending_last = self.last_tone[self.pending_register]
@@ -584,31 +593,43 @@ class Lane:
         self.core_out_gain = self.out_gain
         self.first_set = False
 
+    def land(self):
+        """The register block sees the sequence bit that the core applied."""
+        self.landed_sequence = self.core_sequence
+
     @property
     def change_outstanding(self):
-        return self.sequence != self.core_sequence or self.change_flag
+        return self.sequence != self.landed_sequence or self.change_flag
 
     @property
     def pending_landed(self):
-        return self.sequence == self.core_sequence and self.change_flag
+        return self.sequence == self.landed_sequence and self.change_flag
+
+    @property
+    def pending_refused(self):
+        """A pending write waits for the previous one to land, and for the
+        outstanding change while a profile is active."""
+        unlanded = self.sequence != self.landed_sequence
+        return unlanded or (self.change_outstanding and self.active_valid)
 
     def set_pending(self, profile):
         """Write PENDING_PROFILE. Returns False when refused."""
-        if self.change_outstanding:
+        if self.pending_refused:
             self.status |= 1 << STATUS_BITS["PEND_REFUSED"]
             return False
         self.pending_register = profile & 7
         self.sequence ^= 1
-        self._send_set(defaults=False)
+        self.defaults_mode = False
+        self._send_set()
         return True
 
     def set_last_tone(self, profile, last_tone):
         self.last_tone[profile & 7] = last_tone & 0x7F
-        self._send_set(defaults=False)
+        self._send_set()
 
     def set_out_gain(self, gain):
         self.out_gain = gain & 0xFFF
-        self._send_set(defaults=False)
+        self._send_set()
 
     def write_tone(self, profile, tone, order, gain):
         """Write one tone-table entry. Returns False when refused."""
@@ -693,12 +714,17 @@ class Lane:
         self._core_clear()
         if not keep_outputs:
             self.outputs.clear()
-        self._send_set(defaults=False)
+        self._send_set()
 
     def register_reset(self):
-        """Register reset alone. The core keeps its profiles."""
+        """Register reset alone. The core keeps its profiles.
+
+        The port opens only once the sequence bits agree again, so the
+        defaults set counts as landed.
+        """
         self._register_defaults()
         self._send_set(defaults=True)
+        self.land()
 
     # ------------------------------------------------------------------
     # Stream

@@ -61,44 +61,6 @@ def status_mask(*names):
 
 
 # ----------------------------------------------------------------------------
-# Lane rules
-# ----------------------------------------------------------------------------
-
-class SpecLane(Lane):
-    """The model's lane with two register rules added that it does not hold yet.
-
-    A pending write is refused while the previous one has not landed, and
-    while a change is outstanding and a profile is active. Every set sent
-    after a register reset, power-up included, is marked as defaults until
-    the next accepted pending write. The model has no timing, so the case
-    builder says when a write has landed.
-    """
-
-    def __init__(self):
-        self.defaults_mode = True
-        self.unlanded = False
-        super().__init__()
-
-    def _send_set(self, defaults):
-        super()._send_set(defaults or self.defaults_mode)
-
-    def set_pending(self, profile):
-        if self.unlanded or (self.change_outstanding and self.active_valid):
-            self.status |= 1 << STATUS_BITS["PEND_REFUSED"]
-            return False
-        self.pending_register = profile & 7
-        self.sequence ^= 1
-        self.defaults_mode = False
-        self.unlanded = True
-        self._send_set(defaults=False)
-        return True
-
-    def register_reset(self):
-        self.defaults_mode = True
-        super().register_reset()
-
-
-# ----------------------------------------------------------------------------
 # Profiles
 # ----------------------------------------------------------------------------
 
@@ -129,7 +91,7 @@ class Case:
         self.name = name
         self.summary = summary
         self.rng = random.Random(seed)
-        self.lane = SpecLane()
+        self.lane = Lane()
         self.profiles = {}
         self.reg = []
         self.axis = []
@@ -156,7 +118,13 @@ class Case:
     def poll(self, addr, expected, mask, limit=POLL_LIMIT):
         self.command(R_POLL, addr, expected, mask, limit)
         if addr == ADDRESS_PROFILE_STATUS and mask & (PROFILE_LANDED | PROFILE_OUTSTANDING):
-            self.lane.unlanded = False
+            self.lane.land()
+
+    # Used after the traffic has drained, so that the last set has landed
+    # and its sequence bit is back in PROFILE_STATUS.
+    def settle(self):
+        self.command(R_WAIT_REG, count=16)
+        self.lane.land()
 
     def read_profile_status(self):
         self.read(ADDRESS_PROFILE_STATUS)
@@ -292,7 +260,7 @@ class Case:
     def finish(self):
         self.stream(S_END)
         self.wait_pairs()
-        self.command(R_WAIT_REG, count=16)
+        self.settle()
         self.check_status()
         self.read_profile_status()
         self.command(R_END)
@@ -402,7 +370,7 @@ def case_profiles():
 
     # A new last tone of the active profile waits for the next mark.
     case.write(ADDRESS_LAST_TONE + 5, 100)
-    case.command(R_WAIT_REG, count=16)
+    case.settle()
     case.read_profile_status()
     case.go()
     case.pairs_of(5, 1)
@@ -500,7 +468,7 @@ def case_core_reset():
     case.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY | PROFILE_LANDED, PROFILE_READY | PROFILE_LANDED)
     case.read_profile_status()
     case.write(ADDRESS_OUT_GAIN, 150)
-    case.command(R_WAIT_REG, count=16)
+    case.settle()
     case.read_profile_status()
     case.go()
     case.pairs_of(2, 1, mark_first=True)
@@ -555,7 +523,7 @@ def case_reg_reset():
     case.read(ADDRESS_PENDING_PROFILE)
     case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED, PROFILE_LANDED)
     case.write(ADDRESS_LAST_TONE + 5, 50)
-    case.command(R_WAIT_REG, count=16)
+    case.settle()
     case.read_profile_status()
     case.wait_pairs()
     case.go()
@@ -666,7 +634,7 @@ def case_errors():
         case.go()
         body()
         case.wait_pairs()
-        case.command(R_WAIT_REG, count=16)
+        case.settle()
         case.check_status()
 
     # long symbol B on a one-word profile
@@ -676,7 +644,7 @@ def case_errors():
     case.symbol(case.words_for(2))
     case.symbol(case.words_for(2, extra=1))
     case.wait_pairs()
-    case.command(R_WAIT_REG, count=16)
+    case.settle()
     case.check_status()
     case.finish()
     return case
@@ -698,9 +666,9 @@ def case_events():
     # The cleared status is read again once any merged event has settled.
     def quiet_check():
         case.wait_pairs()
-        case.command(R_WAIT_REG, count=16)
+        case.settle()
         case.check_status()
-        case.command(R_WAIT_REG, count=16)
+        case.settle()
         case.read(ADDRESS_STATUS, STATUS_ALL)
 
     # Each event is raised twice with a clear between, so that its crossing
@@ -909,7 +877,7 @@ def case_mixed(name, seed):
             case.pairs_of(active, 1, mark_first=True)
         elif action == "status":
             case.wait_pairs()
-            case.command(R_WAIT_REG, count=16)
+            case.settle()
             case.check_status()
         elif action == "last":
             target = rng.choice([n for n in numbers if n != active])

@@ -421,12 +421,10 @@ def loaded_lane():
     assert lane.load_profile(2, SPARSE_ORDERS, FULL_GAINS, 127)
     lane.set_out_gain(LANE_GAIN)
 
-    # Profile 0 is pending and locked after a core reset, so a marked pair of
-    # empty symbols is sent on it before profile 1 can be selected.
-    lane.set_last_tone(0, 0)
-    lane.push(0, last=True, user=True)
-    lane.push(0, last=True)
+    # At power-up no profile is active and no change is outstanding, so
+    # profile 1 is accepted at once.
     assert lane.set_pending(1)
+    lane.land()
     lane.push_symbol([0] * 24, user=True)
     lane.push_symbol([0] * 24)
     assert not lane.change_outstanding
@@ -450,6 +448,7 @@ def test_lane_drops_words_until_marked_after_core_reset():
     lane.push_symbol(sparse, user=True)
     lane.push_symbol(sparse)
     assert [(symbol.part, symbol.profile) for symbol in lane.outputs] == [("A", 2), ("B", 2)]
+    lane.land()
     assert lane.read(m.ADDRESS_PROFILE_STATUS) & 0x30F == 0x00A
     assert lane.event_names() == []
 
@@ -506,6 +505,7 @@ def test_long_symbol():
 def test_later_user_flag_is_ignored():
     lane = loaded_lane()
     assert lane.set_pending(2)
+    lane.land()
     rng = random.Random(37)
     words = m.pack_symbol(random_values(rng, FULL_ORDERS), FULL_ORDERS, 127)
     lane.push(words[0])
@@ -528,6 +528,13 @@ def test_marked_switch_between_word_counts():
     lane.push_symbol(full, user=True)
     lane.push_symbol(full)
     assert lane.set_pending(2)
+    assert not lane.set_pending(3)
+    assert lane.read(m.ADDRESS_STATUS) & 1
+    assert (lane.read(m.ADDRESS_PROFILE_STATUS) >> 8) & 3 == 1
+
+    # Landed, but still refused while profile 1 is active and 2 waits for a mark.
+    lane.land()
+    lane.write(m.ADDRESS_STATUS, 0x7F)
     assert not lane.set_pending(3)
     assert lane.read(m.ADDRESS_STATUS) & 1
     status = lane.read(m.ADDRESS_PROFILE_STATUS)
@@ -599,3 +606,67 @@ def test_register_reset_keeps_core_profiles():
     assert [symbol.gain for symbol in lane.outputs] == [m.DEFAULT_OUT_GAIN] * 2
     lane.push_symbol([0] * 16, user=True)
     assert lane.active_profile == 2
+
+
+def test_power_up_sets_are_defaults():
+    lane = m.Lane()
+    assert lane.core_pending == 0 and lane.core_pending_last == 0
+    assert lane.read(m.ADDRESS_PROFILE_STATUS) & 0x37F == 0x000
+
+    # Other registers reach the core, but not as a new pending profile.
+    lane.set_last_tone(0, 90)
+    lane.set_out_gain(300)
+    assert lane.core_pending_last == 0 and lane.core_out_gain == 300
+    assert not lane.change_outstanding
+
+    assert lane.set_pending(3)
+    assert lane.core_pending == 3 and lane.core_pending_last == m.DEFAULT_LAST_TONE
+    lane.set_last_tone(3, 60)
+    assert lane.core_pending_last == 60
+
+
+def test_pending_write_refused_until_landed():
+    lane = m.Lane()
+    assert lane.set_pending(5)
+    assert not lane.set_pending(1)
+    assert lane.read(m.ADDRESS_STATUS) == 1 << m.STATUS_BITS["PEND_REFUSED"]
+    assert lane.read(m.ADDRESS_PENDING_PROFILE) == 5
+
+    # No profile is active before the first mark, so a landed one can be replaced.
+    lane.land()
+    assert lane.pending_landed
+    assert lane.set_pending(1)
+    lane.land()
+    assert (lane.read(m.ADDRESS_PROFILE_STATUS) >> 4) & 0x37 == 0x31
+
+    lane.push(0, last=True, user=True)
+    assert lane.active_profile == 1 and not lane.change_outstanding
+    assert lane.set_pending(2)
+    lane.land()
+    assert not lane.set_pending(4)
+    lane.push(0, last=True, user=True)
+    assert lane.active_profile == 2
+    assert lane.set_pending(4)
+
+
+def test_register_reset_marks_sets_as_defaults():
+    lane = loaded_lane()
+    assert lane.set_pending(2)
+    lane.land()
+    lane.register_reset()
+    assert lane.core_pending == 2 and lane.change_outstanding
+    assert lane.core_sequence == lane.sequence == 0
+
+    # Writes after the reset leave the pending profile and its last tone alone.
+    lane.set_last_tone(2, 17)
+    lane.set_out_gain(44)
+    assert lane.core_pending == 2 and lane.core_pending_last == 127
+    assert lane.core_out_gain == 44
+
+    lane.push_symbol([0] * 16, user=True)
+    assert lane.active_profile == 2 and lane.active_last == 127
+    assert lane.set_pending(5)
+    assert lane.core_pending == 5 and lane.core_pending_last == 127
+    lane.land()
+    lane.set_last_tone(5, 33)
+    assert lane.core_pending_last == 33
