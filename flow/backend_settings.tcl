@@ -116,6 +116,7 @@ set trunk_buffer_distance 90
 set trunk_rule            clock_trunk
 set trunk_layers          M6-M7
 
+set group_gate_cell       ""
 set group_gate_pattern    {g_group\[(\d)\]}
 set group_count           4
 

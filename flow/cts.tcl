@@ -135,6 +135,13 @@ dict for {tree info} $trees {
 }
 puts "clock cells moved to LVT: $swapped"
 
+if {$group_gate_cell ne ""} {
+  set gate_master [[ord::get_db] findMaster $group_gate_cell]
+  dict for {tree info} $trees {
+    foreach gate [dict get $info gates] { $gate swapMaster $gate_master }
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Tree centres
 # ------------------------------------------------------------------------------

@@ -13,6 +13,15 @@ open_backend_stage {ss ff} 1
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The trunks are known by their rule, for a hook that keeps them on their
+# own layers.
+set clock_trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq $trunk_rule} { lappend clock_trunk_nets [$net getName] }
+}
+puts "route: [llength $clock_trunk_nets] trunk nets"
 source_hook PRE_GLOBAL_ROUTE_TCL
 
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt

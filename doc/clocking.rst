@@ -1,0 +1,203 @@
+.. ============================================================================
+.. clocking.rst    clock trees, shift stagger and their measurement
+.. ============================================================================
+
+========================
+dmttx clocking datasheet
+========================
+
+1 Design
+========
+
+dmttx has two clock trees. The core tree carries ``clk_core`` (888.8 ps) to
+the datapath, the pipeline registers and the macro clock pins. The register
+tree carries ``clk_reg`` (10 ns) to the register block and the tone table
+write ports. Each tree starts at a root multiplexer that selects
+``scan_clk`` in the test modes, and fans out through four group gates, one
+for each scan group. Functional clock gates, where synthesis keeps them,
+follow the group gates.
+
+.. code-block:: text
+
+   clk_core pin (north edge, east end)
+     |  trunk, M6 and M7, double width and spacing
+     v
+   core root mux --+--> shift phase counter (ungated)
+     ^             +--> group gate 0 --> tree --> group 0 registers, macros
+     |             +--> group gate 1 --> tree --> group 1 registers, macros
+   scan_clk pin    +--> group gate 2 --> tree --> group 2 registers, macros
+   (west edge)     +--> group gate 3 --> tree --> group 3 registers, macros
+     |
+     v  trunk
+   register root mux --> group gates 0 to 3 --> trees --> register block,
+     ^                                                    tone table writes
+     |  trunk
+   clk_reg pin (west edge)
+
+The cells of the clock structure are listed in the following table. The
+instance paths are those of the flattened netlist.
+
+=======================  ================================================  =====================
+Cell                     Instance                                          Library cell
+=======================  ================================================  =====================
+core root mux            ``u_clock_ctrl.u_core_mux.u_cell``                AO22x2, LVT
+register root mux        ``u_clock_ctrl.u_reg_mux.u_cell``                 AO22x2, LVT
+core group gate g        ``u_clock_ctrl.g_group[g].u_core_gate.u_cell``    ICGx2, LVT
+register group gate g    ``u_clock_ctrl.g_group[g].u_reg_gate.u_cell``     ICGx2, LVT
+trunk buffers            ``<pin>_trunk*``                                  BUFx16f, LVT
+tree buffers             ``clkbuf_*``                                      BUFx4 to BUFx16f, LVT
+macro leaf buffers       ``macro_clock_leaf*``                             BUFx16f, LVT
+=======================  ================================================  =====================
+
+2 Construction
+==============
+
+2.1 Roots and trunks
+--------------------
+
+The clock tree stage (``flow/cts.tcl``) finds each root multiplexer as the
+first cell behind its clock pin, and the group gates as the clock gates on
+the multiplexer's output. It moves the multiplexer to the centroid of all
+sinks of its tree and the four group gates into a square about 3 um wide
+around it, then legalizes them. Clock cells of other threshold voltages are
+changed to LVT and held there, because the tree builder would otherwise size
+them into SLVT.
+
+Each clock pin then gets a trunk to its root multiplexers. A trunk buffer
+stands at the pin and one more every 90 um along the way, so that the pin's
+driver outside sees a short wire. The trunk nets carry a rule of double width
+and spacing and are routed on M6 and M7.
+
+2.2 Trees
+---------
+
+The trees are built from LVT buffers, with clusters of at most 20 sinks
+within 30 um. Clock wires are estimated with the resistance of M5
+(19.3 ohm/um) rather than the platform's average of 51.4 ohm/um, because
+the trees route on M4 to M7. A bound of 50 ps on skew is passed to the tree
+builder by a hook in tools/, because the option is the tool's own. Without
+it the builder trades skew for slack on data paths.
+
+The macro clock pins are taken off the tree while it is built. Each then
+gets a leaf buffer of its own, placed at its clock pins and driven from the
+same parent net as the leaf that clocks most of its pin registers, so that
+the macro and its pin registers see the same arrival. Both clock pins of a
+64x64 bank share one leaf buffer. A tree built over the macros would put them
+on a branch of their own, whose arrival spread costs hold buffers on every
+macro input (review finding R9).
+
+2.3 Scan enable
+---------------
+
+``scan_en`` reaches every scan flop and every functional clock gate. Its
+loads are split in halves across their longer side until each part has at
+most 24 pins, a buffer is placed at the centre of each part, and the split
+is repeated on those buffers until the pin drives at most 24 of them.
+
+2.4 Repair after the tree
+-------------------------
+
+Once the trees stand, the constraints are read again with
+``::clock_tree_built`` set, so that the port budgets count from the mean
+clock arrival at the registers. Setup and hold are then repaired at SS and
+FF together. Every buffer that a repair adds is logged in
+``repair_buffers.txt`` beside the database.
+
+3 Insertion delay
+=================
+
+The insertion budget of the core tree at SS is set out in the following
+table. It follows the clock path to ``g_pair[0].u_bank.wr_data_q[0]``, a pin
+register of the PAIR bank in the north-west corner, in run cts-03 (placed
+wires, estimated parasitics, late arrivals with the 5% derate).
+
+=====================================  ============  ================
+Stage                                  Delay (ps)    Arrival (ps)
+=====================================  ============  ================
+pin and first trunk buffer             32.2          32.2
+second trunk buffer, about 80 um       33.5          65.7
+root mux, 5 loads                      58.6          124.3
+group gate                             44.2          168.4
+three tree levels                      125.9         294.3
+leaf buffer and wire                   43.7          338.0
+=====================================  ============  ================
+
+The latest core-tree sink in the same run arrived at 347.4 ps, against the
+limit of 350 ps. The tree after the group gate is balanced to its latest
+branch, so every sink arrives between 327 and 347 ps. The root mux drives
+its five loads with a 68 ps edge, which slows the group gates as well.
+Routing changes the figure in both directions: the trunks move to M6 and
+M7, which have about two thirds of M5's resistance, and the leaf wires move
+to M4 and M5.
+
+4 Shift stagger
+===============
+
+In shift mode both root multiplexers pass ``scan_clk`` (period T = 5 ns),
+and a two-bit phase counter opens one group gate at each edge, so group g
+shifts on edges 4m + g. A flop of group g whose clock arrives a after the
+edge at the pin therefore shifts at (4m + g) T + a. Between groups i and j
+the shift edges lie
+
+   d(i, j) = min over m of | (i - j + 4m) T + a_i - a_j |
+
+apart, on a circle of 4T = 20 ns. Neighbouring groups are nominally T apart,
+so the separation is at least 1.0 ns as long as the arrivals of any two
+groups differ by less than T - 1.0 ns = 4.0 ns. The measured arrivals of all
+groups lie within about 100 ps of each other (section 5), so the margin is
+about 3.9 ns at both corners.
+
+A flop whose clock passes no group gate shifts on every edge. Its
+separation from every group is 0 ns, and the measurement fails on it. This
+is the case of review finding R1, in which the register tree had no group
+gates.
+
+5 Measurement
+=============
+
+``scripts/clock_check.py`` measures the clock targets on a layout database
+(``make clock_check`` runs it on the final database with its extracted
+parasitics). It runs one timing session for each mode and corner, in which
+``scripts/clock_arrivals.tcl`` walks each clock from its pin to every
+register and macro clock pin, noting the first clock gate on the way as the
+sink's group gate, and lists each sink's late and early arrival of the
+rising edge. ``scan_en`` is left free in these sessions, because the timer
+passes no edge through a clock gate whose enable is held at 1. The script
+then judges the figures in the following table and writes them to
+``clock_check/clock_check.txt`` under the flow's build folder. It fails when
+a session does not run, a line cannot be read, a group has no scan flops or
+the list of repair buffers is missing.
+
+==================  ======================================================  ============  ==========
+Figure              Definition                                              Corners       Limit
+==================  ======================================================  ============  ==========
+insertion           latest arrival at any core-tree register or macro       SS, FF        350 ps
+                    clock pin, from the ``clk_core`` pin
+skew                latest minus earliest of those arrivals                 SS, FF        80 ps
+stagger             smallest d(i, j) over the scan flops of all group       SS, FF        1.0 ns
+                    pairs, in shift mode
+SLVT share          SLVT cells over all logic cells (fill, decap and tap    SS            32%
+                    cells excluded)
+hold buffers        area of the buffers that timing repair added after      SS            10% of
+                    placement, over the logic cell area                                   cell area
+==================  ======================================================  ============  ==========
+
+The hold-buffer figure counts setup repair's buffers as well, because the
+repair can mend hold while it works on setup. It is therefore an upper
+bound.
+
+The results of run cts-03, on the clock tree stage's database with
+estimated parasitics, are given in the following table.
+
+==================  ============  ============  ============
+Figure              SS            FF            Limit
+==================  ============  ============  ============
+insertion           347.4 ps      205.7 ps      350 ps
+skew                20.9 ps       15.6 ps       80 ps
+stagger             4.90 ns       4.94 ns       1.0 ns
+SLVT share          12.9%                       32%
+hold buffers        3.2%                        10%
+==================  ============  ============  ============
+
+No figure has yet been measured on a routed database (see the run records
+cts-01 and route-01).
