@@ -41,7 +41,7 @@ define stage
 	@mkdir -p $(LOG_DIR)
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); \
-	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_INPUT=$(3) FLOW_OUTPUT=$(notdir $@) $(4) \
+	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_POINTS=$(POINTS) FLOW_INPUT=$(3) FLOW_OUTPUT=$(notdir $@) $(4) \
 	    $(LAYOUT_RUN) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/runtimes.txt
 endef

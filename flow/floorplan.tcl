@@ -22,6 +22,12 @@ check_constraints floorplan
 # Die and rows
 # ------------------------------------------------------------------------------
 
+set points $::env(FLOW_POINTS)
+if {![dict exists $outlines $points]} {
+    stop "no outline for POINTS = $points"
+}
+lassign [dict get $outlines $points] die_width die_height
+
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$die_width - $core_margin}]

@@ -73,6 +73,10 @@ proc strap_boxes {net box} {
     return $found
 }
 
+set die        [$block getDieArea]
+set die_width  [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [expr {$bump_pad / 2}]
 set bumps 0

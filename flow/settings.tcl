@@ -35,9 +35,12 @@ set dont_use      {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Die and core in um. The outline is derived in the floorplan document.
-set die_width     212.112
-set die_height    132.570
+# Die width and height in um for each POINTS value, as derived in the
+# floorplan document. The core sits four rows in from every die edge.
+set outlines {
+    2  {193.968  121.230}
+    4  {212.112  132.570}
+}
 set core_margin   1.080
 
 # Macro keep-outs: the pin side gets a channel for the pin registers and hold
