@@ -2,9 +2,9 @@
 .. route-01.rst    first routing attempts of the full design
 .. ============================================================================
 
-=================================
-route-01 and route-02: routing
-=================================
+=========================================
+route-01 to route-04: first routing runs
+=========================================
 
 1 Macro pins without access (route-01)
 ======================================
@@ -67,12 +67,44 @@ The rows in the pin channel run up to the macro edge, and the follow-pin
 rails with them. Extraction then refused the layout (``RCX-0577 69 faults
 of the layout``), which stopped the stage after the database was written.
 
-3 Open
+3 Rails stopped short of the macros (route-03 and route-04)
+===========================================================
+
+route-03 ran on the ``POINTS`` = 2 netlist, placed from a scratch copy of
+the floorplan script with the macro rows on the 2.16 um pitch and the rows
+cut 0.5 um short of every macro side (the tap cell halo in x, 0 before).
+The clock tree stage passed in 17 s and the detailed router ended with 303
+violations, against 3,329 in route-02:
+
+==================  ==========
+Violation           Count
+==================  ==========
+Metal Spacing       167
+Short               71
+Lef58EolKeepOut     60
+other               5
+==================  ==========
+
+Most of them lie at the pin edges of TT0 and TT1 (117 name a TT macro),
+where signal wires on M4 meet the macro's M4 supply stripes, 72 nm inside
+its pin edge:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:_011080_ net:VSS
+     bbox = (184.5660, 86.4480) - (184.5850, 86.4720) on Layer M4
+
+route-04 also put the TT macros' pins on M5 tracks (x on a multiple of
+0.432 um). It was worse, with 681 violations, 239 of them at the TT macros,
+and was dropped. Extraction refused both layouts for their shorts.
+
+4 Open
 ======
 
-Both causes lie in the floorplan and the power grid. The macro rows need a
-lower edge on a multiple of 2.16 um, and the rows or rails in the pin
-channel need to stop short of the macro's obstruction. No run has yet
-passed detailed routing, so the ECO, fill, GDS and view stages have run
-only on a small scratch design, where the stages completed and the GDS
-merge took the register file macro as an empty cell.
+The macro rows need a lower edge on a multiple of 2.16 um, and the rows in
+the pin channels need to stop short of the macro's obstruction. Access to
+the TT macros' pins is still open. No run has yet passed detailed routing,
+so the ECO, fill, GDS and view stages have run only on a small scratch
+design of 13,000 cells and one macro, where each stage completed and the GDS
+merge kept the register file macro as its outline and pins.
