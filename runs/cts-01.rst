@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================
-cts-01 to cts-04: clock trees
+cts-01 to cts-05: clock trees
 ==================================
 
 1 Runs
@@ -67,7 +67,27 @@ and buffers from BUFx8 to BUFx24 with clusters of 30 gave 348.0 ps. The
 skew bound of 50 ps of cts-04 is kept. At FF every run stayed under 215 ps
 of insertion and 31 ps of skew.
 
-4 The measurement against a bad input
+4 Two points a cycle (cts-05)
+=============================
+
+cts-05 ran the stage on the ``POINTS`` = 2 netlist (58,674 cells after the
+tree, 9,640 register and macro clock pins on the core tree), placed as for
+route-04, with a skew bound of 50 ps. The measurement used the sign-off
+constraints of func and shift mode.
+
+==================  ============  ============  ============
+Figure              SS            FF            Limit
+==================  ============  ============  ============
+insertion           330.7 ps      195.5 ps      350 ps
+skew                27.4 ps       23.3 ps       80 ps
+stagger             4.88 ns       4.93 ns       1.0 ns
+SLVT share          13.9%                       32%
+hold buffers        3.9%                        10%
+==================  ============  ============  ============
+
+Setup after the stage's repair was +16.0 ps and hold +5.3 ps.
+
+5 The measurement against a bad input
 =====================================
 
 The database of cts-02 was copied and the loads of the register tree's
@@ -87,7 +107,7 @@ A run without the list of repair buffers ended with ``CANNOT RUN: missing
 list of repair buffers`` and ``CLOCK CHECK FAIL``. The limits on insertion,
 skew, SLVT share and hold buffers were not driven over by a bad input.
 
-5 Not checked
+6 Not checked
 =============
 
 No figure here comes from extracted parasitics, because no run has routed
