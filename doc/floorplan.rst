@@ -9,8 +9,9 @@ dmttx floorplan and power
 1 Design
 ========
 
-dmttx is one flat block of about 67,000 cells and fourteen register file
-macros. The twelve 64x64 banks stand in three rows of four in the west, with
+dmttx is one flat block of fourteen register file macros and about 52,000
+cells at ``POINTS`` = 2, the delivered size, or 67,000 at ``POINTS`` = 4.
+The twelve 64x64 banks stand in three rows of four in the west, with
 PAIR north, MID in the middle and OUT south, all pins facing east towards the
 IFFT engines in the centre. TT0 and TT1 stand against the north and east
 core edges with their pins facing west. The stream enters in the middle of
@@ -46,26 +47,34 @@ Macro (outline in um)                 Keep-out (um)   Count  Area (um2)
 Total                                                 14     7,512.5
 ====================================  ==============  =====  ============
 
-The outline was derived from the cell area of the first full-design run, as
-the following table shows. The die adds a margin of 1.08 um (four rows, or
-twenty sites) on every side of the core.
+The die adds a margin of 1.08 um (four rows, or twenty sites) on every side
+of the core. A core of ``n`` rows is 0.270 ``n`` um high and is given a width
+of 0.432 ``n`` + 1.296 um. That width is always a whole number of 0.054 um
+sites, and it makes the die exactly 1.6 times as wide as it is high. The
+smallest ``n`` whose core area covers the free area and the keep-outs is
+taken.
 
-==========================================  ==============
-Quantity                                    Value
-==========================================  ==============
-cells after synthesis                       9,616.0 um2
-scan flops swapped                          12,339
-cells after the scan swap                   10,515.5 um2
-free core area at 53% (10,515.5 / 0.53)     19,840.6 um2
-core area with the macro keep-outs          27,353.1 um2
-core, rounded to whole rows and sites       209.952 x 130.410 um
-die                                         212.112 x 132.570 um
-aspect ratio                                1.600
-==========================================  ==============
+Each size has its own outline, and the flow picks it by ``POINTS``. The
+following table gives both derivations. The cell area at ``POINTS`` = 4 is
+that of the first full-design run, and at ``POINTS`` = 2 that of run
+place-06.
 
-The RTL has changed a little since then. Run place-05 gives 10,283.3 um2
-after the scan swap, which is 51.8% of the free core area of 19,867.3 um2.
-The outline is fixed at RTL freeze by the same derivation.
+==========================================  ======================  ======================
+Quantity                                    ``POINTS`` = 2          ``POINTS`` = 4
+==========================================  ======================  ======================
+cells after synthesis                       7,333.7 um2             9,616.0 um2
+scan flops swapped                          10,241                  12,339
+cells after the scan swap                   8,080.2 um2             10,515.5 um2
+free core area at 53%                       15,245.7 um2            19,840.6 um2
+core area with the macro keep-outs          22,758.2 um2            27,353.1 um2
+rows ``n``                                  441                     483
+core                                        191.808 x 119.070 um    209.952 x 130.410 um
+die                                         193.968 x 121.230 um    212.112 x 132.570 um
+==========================================  ======================  ======================
+
+In place-06 the placed cells, taps and repair buffers included, take
+8,382 um2, which is 54.7% of the free core area of 15,326 um2. The outline
+is fixed at RTL freeze by the same derivation.
 
 2.2 Rows and taps
 -----------------
@@ -80,19 +89,28 @@ the 6 um channel rows get taps too.
 3 Macros
 ========
 
-The following table gives the macro placement of run place-05, in um
-from the die's lower-left corner. Orientation MY mirrors the 64x64 LEF,
-whose pins are all on its west edge, so that they face east.
+The following table gives the macro placement of runs place-06
+(``POINTS`` = 2) and place-05 (``POINTS`` = 4), in um from the die's
+lower-left corner. Orientation MY mirrors the 64x64 LEF, whose pins are all
+on its west edge, so that they face east. The bank columns do not depend on
+the outline.
 
-=======  ========================  ===========  =================  ==================
-Group    Instances                 Orientation  x of columns 0..3  y (lower edge)
-=======  ========================  ===========  =================  ==================
-PAIR     ``g_pair[0..3]``          MY           13.122, 29.484,    84.510
+=======  ========================  ===========  ===================  ============  ============
+Group    Instances                 Orientation  x                    y at 2        y at 4
+=======  ========================  ===========  ===================  ============  ============
+PAIR     ``g_pair[0..3]``          MY           13.122, 29.484,      78.840        84.510
                                                 45.846, 62.208
-MID      ``g_mid[0..3]``           MY           same               52.380
-OUT      ``g_out[0..3]``           MY           same               20.520
-TT       ``g_tt[0]``, ``g_tt[1]``  R0           186.300, 202.662   97.740
-=======  ========================  ===========  =================  ==================
+MID      ``g_mid[0..3]``           MY           same                 46.710        52.380
+OUT      ``g_out[0..3]``           MY           same                 14.850        20.520
+TT       ``g_tt[0]``, ``g_tt[1]``  R0           168.156, 184.518     86.400        97.740
+                                                at 2, 186.300,
+                                                202.662 at 4
+=======  ========================  ===========  ===================  ============  ============
+
+At ``POINTS`` = 2 the bank block ends at x = 76.6 um with the last channel.
+That leaves 91.6 um of core width between the block and TT0 in the north,
+and 116.3 um south of the tables. The block's 96 um of height leaves about
+11.5 um of core above and below it.
 
 The column pitch is 16.362 um, a 2 um halo, the 8.36 um macro and the 6 um
 channel, rounded up to the site grid. The row pitch is 32 um, rounded up to
@@ -166,16 +184,23 @@ the core grid's M6 straps connect above them.
 Bumps sit on a 50 um grid with centres at (25 + 50i, 25 + 50j) um from the
 die's lower-left corner, VDD where i + j is even and VSS where it is odd.
 Each bump is a pin of its net, made of the parts of that net's M9 straps
-under a 16 um pad, so the grid is fed only at the bumps. The die of
-212.112 x 132.570 um holds the twelve bumps below.
+under a 16 um pad, so the grid is fed only at the bumps. A bump is placed
+where its centre lies on the die. The following table gives the bumps of
+both outlines.
 
-======  ========  ========  ========  ========
-y (um)  x = 25    x = 75    x = 125   x = 175
-======  ========  ========  ========  ========
-125     VDD       VSS       VDD       VSS
-75      VSS       VDD       VSS       VDD
-25      VDD       VSS       VDD       VSS
-======  ========  ========  ========  ========
+======  ========  ========  ========  ========  ==========================
+y (um)  x = 25    x = 75    x = 125   x = 175   Outline
+======  ========  ========  ========  ========  ==========================
+125     VDD       VSS       VDD       VSS       ``POINTS`` = 4 only
+75      VSS       VDD       VSS       VDD       both
+25      VDD       VSS       VDD       VSS       both
+======  ========  ========  ========  ========  ==========================
+
+The die of 193.968 x 121.230 um at ``POINTS`` = 2 therefore holds eight
+bumps, four on each rail, and the die at ``POINTS`` = 4 holds twelve, six on
+each rail. At ``POINTS`` = 2 the top row of bumps would be centred 3.8 um
+beyond the north edge, so the 46 um of the die north of y = 75 um, with TT0,
+TT1 and the ingress, is fed through the M8 and M9 straps from that row.
 
 Under each pad lie two or three straps of its net. The IR limit of 3% at 1.25
 times the power is 2.4% at the power itself, because static drop is linear
