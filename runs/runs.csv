@@ -5,3 +5,6 @@ place-02,detailed placement,6.90,0.00,-5.96,0,not run,10453.8
 place-03,detailed placement,-26.36,-47.98,-5.08,0,not run,10470.0
 place-04,detailed placement,21.04,0.00,-5.46,0,not run,10470.0
 place-05,detailed placement,23.07,0.00,-6.11,0,not run,10501.8
+synth-02-points2,synthesis,,,,,not run,7333.7
+synth-02-points4,synthesis,,,,,not run,9382.0
+place-06,detailed placement,16.21,0.00,4.33,0,not run,8237.0
