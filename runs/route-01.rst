@@ -16,7 +16,8 @@ router stopped at pin access:
 .. code-block:: text
 
    [ERROR DRT-0073] No access point for g_out\[0\].u_bank.u_macro/rdata_out[0]
-   (fakeregfile_64x64). 1456 pins have none
+
+The router counted 1,456 macro pins without an access point.
 
 The macro pins are 24 nm squares on M4, 0.108 um above the macro's lower
 edge. The M4 tracks run every 0.048 um from 0.012 um, so a pin is on a
@@ -64,8 +65,8 @@ macro, as in this one at the east edge of an OUT bank, its pin side:
      bbox = (21.4820, 21.6000) - (21.4920, 21.6090) on Layer M2
 
 The rows in the pin channel run up to the macro edge, and the follow-pin
-rails with them. Extraction then refused the layout (``RCX-0577 69 faults
-of the layout``), which stopped the stage after the database was written.
+rails with them. Extraction then refused the layout for its 69 shorts,
+which stopped the stage after the database was written.
 
 3 Rails stopped short of the macros (route-03 and route-04)
 ===========================================================
