@@ -102,6 +102,9 @@ module dmttx_front #(
   logic        complete;
   logic        symbol_open;
   logic        symbol_mark;
+  logic        symbol_b;
+  logic        last_needed;
+  logic        last_unknown;
 
   dmttx_ingress u_ingress (
     .clk           (clk),
@@ -117,6 +120,8 @@ module dmttx_front #(
     .words         (words),
     .finish        (finish),
     .finish_soon   (finish_soon),
+    .symbol_b      (symbol_b),
+    .last_needed   (last_needed),
     .consume       (consume),
     .exhaust       (exhaust),
     .window        (window),
@@ -124,6 +129,7 @@ module dmttx_front #(
     .complete      (complete),
     .symbol_open   (symbol_open),
     .symbol_mark   (symbol_mark),
+    .last_unknown  (last_unknown),
     .ev_long       (ev_long)
   );
 
@@ -185,8 +191,11 @@ module dmttx_front #(
     .complete        (complete),
     .symbol_open     (symbol_open),
     .symbol_mark     (symbol_mark),
+    .last_unknown    (last_unknown),
     .finish          (finish),
     .finish_soon     (finish_soon),
+    .symbol_b        (symbol_b),
+    .last_needed     (last_needed),
     .consume         (consume),
     .exhaust         (exhaust),
     .active_profile  (active_profile),

@@ -19,6 +19,8 @@ module dmttx_ingress (
 
   input  logic        finish,
   input  logic        finish_soon,
+  input  logic        symbol_b,
+  input  logic        last_needed,
   input  logic [4:0]  consume,
   input  logic        exhaust,
 
@@ -27,6 +29,7 @@ module dmttx_ingress (
   output logic        complete,
   output logic        symbol_open,
   output logic        symbol_mark,
+  output logic        last_unknown,
   output logic        ev_long
 );
 
@@ -38,6 +41,7 @@ module dmttx_ingress (
   // NEXT   waiting for the first word of a symbol
   // RUN    loading the words of a symbol
   // TRAIL  words after the last bits of a symbol, accepted and dropped
+  //        (for symbol B only once the mapper has finished it)
   // WAIT   last word accepted early, waiting for the mapper to finish
   typedef enum logic [2:0] {
     DROP,
@@ -116,11 +120,26 @@ module dmttx_ingress (
   assign blind_next = symbol_fast & ((word_count + 5'd2) < symbol_words);
   assign busy_after = symbol_open & ~finish;
 
+  // The dropped words of a long symbol B are taken only after t0, the cycle in
+  // which the mapper finishes B. When B's length is not known, a word after
+  // the first one is taken only once the mapper has begun on its bits, so
+  // that a word which turns out to be dropped is still on the bus at t0.
+  logic trail_open;
+  logic word_unsure;
+  logic load_unsure;
+  logic word_entered;
+
+  assign trail_open   = ~(symbol_b & busy_after);
+  assign word_unsure  = symbol_b & ~symbol_fast & (word_count != 5'd1);
+  assign load_unsure  = symbol_b & ~symbol_fast & ~load_open;
+  assign word_entered = (avail < 8'd32);
+  assign last_unknown = held_last & word_unsure & ~word_entered;
+
   always_comb begin
     case (state)
       DROP:    ready_idle = s_axis_tvalid & ~s_axis_tuser;
       RUN:     ready_idle = blind_now & room;
-      TRAIL:   ready_idle = 1'b1;
+      TRAIL:   ready_idle = trail_open;
       default: ready_idle = 1'b0;
     endcase
   end
@@ -128,11 +147,21 @@ module dmttx_ingress (
   always_comb begin
     case (state)
       RUN:     ready_word = held ? (blind_now & room) : (blind_next & room_after_load);
-      TRAIL:   ready_word = 1'b1;
+      TRAIL:   ready_word = trail_open;
       default: ready_word = 1'b0;
     endcase
   end
 
+  // A held last word that the mapper did not take at its finish is dropped and
+  // is taken in the next cycle. This includes a last word loaded in the cycle
+  // in which the finish was booked, which would otherwise wait forever.
+  logic ready_held;
+  logic ready_last;
+  logic ready_other;
+
+  assign ready_last  = (finish_soon & last_needed) | ~busy_after;
+  assign ready_other = ~word_unsure | word_entered | ~busy_after;
+  assign ready_held  = held_last ? ready_last : ready_other;
 
   always_ff @(posedge clk) begin
     if (rst | ~cfg_ready) begin
@@ -140,9 +169,9 @@ module dmttx_ingress (
     end else if (handshake) begin
       ready <= ~s_axis_tlast & ready_word;
     end else if (held) begin
-      ready <= held_last ? finish_soon : 1'b1;
+      ready <= ready_held;
     end else if (observe) begin
-      ready <= ~s_axis_tlast;
+      ready <= ~s_axis_tlast & ~load_unsure;
     end else begin
       ready <= ready_idle;
     end

@@ -26,8 +26,11 @@ module dmttx_mapper
   input  logic             complete,
   input  logic             symbol_open,
   input  logic             symbol_mark,
+  input  logic             last_unknown,
   output logic             finish,
   output logic             finish_soon,
+  output logic             symbol_b,
+  output logic             last_needed,
   output logic [4:0]       consume,
   output logic             exhaust,
 
@@ -84,7 +87,6 @@ module dmttx_mapper
   // ---------------------------------------------------------------------------
 
   logic [7:0] slot_count;
-  logic       symbol_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -131,13 +133,16 @@ module dmttx_mapper
   assign restart         = entry_valid & symbol_open & mismatch;
   assign restart_profile = symbol_profile;
 
+  // A held last word that the mapper may not reach keeps the finish from
+  // being booked at group 30, because only group 31's own offsets tell
+  // whether that word carries bits.
   always_comb begin
     finish_soon = 1'b0;
     if (entry_valid & symbol_open & ~finish & pace_next & (~symbol_b | (slot_count >= 8'(SLOT - 1)))) begin
       if (group_last) begin
         finish_soon = bits_ok;
       end else if (entry_group == 5'd30) begin
-        finish_soon = fire & next_valid & bits_ok_two;
+        finish_soon = fire & next_valid & bits_ok_two & ~last_unknown;
       end
     end
   end
@@ -195,6 +200,11 @@ module dmttx_mapper
   end
 
   assign exhaust = fire & short_now;
+
+  // Group 31 reaches the last loaded word when its bits run past the words
+  // before it.
+  assign last_needed = ~last_unknown | short_now | ({1'b0, avail} < ({4'd0, total} + 9'd32));
+
   assign consume = (fire & ~exhausted & ~short_now) ? total : 5'd0;
 
   always_ff @(posedge clk) begin
