@@ -8,8 +8,12 @@ import math
 import pathlib
 
 POINTS = 256
+RADIX = 16
 SCALE = 8192
 WIDTH = 15
+
+# Pass 1 indexes the table with n2 k1, so only those products get an entry.
+REACHABLE = sorted({(n2 * k1) % POINTS for n2 in range(RADIX) for k1 in range(RADIX)})
 
 
 def round_away(value):
@@ -48,10 +52,12 @@ def render():
         "",
         f"  logic [{2 * WIDTH - 1}:0] entry;",
         "",
+        "  // Indices that no product n2 k1 reaches read as zero",
         "  always_comb begin",
+        "    entry = '0;",
         "    case (index)",
     ]
-    for m in range(POINTS):
+    for m in REACHABLE:
         c, s = twiddle(m)
         lines.append(f"      8'd{m:<3}: entry = {{{literal(c):>10}, {literal(s):>10}}};")
     lines += [
