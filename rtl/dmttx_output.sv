@@ -126,8 +126,6 @@ module dmttx_output #(
   // Word w of the group sits in bank w + group[4:3]. Symbol A takes bits
   // [13:0] and [41:28] of each word, symbol B bits [27:14] and [55:42].
   logic [7:0][13:0] sample;
-  logic [11:0]      gain_now;
-  logic [11:0]      gain;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -138,11 +136,34 @@ module dmttx_output #(
     end
   end
 
-  // OUT_GAIN is taken with the first data of each symbol and held for it
-  assign gain_now = (tag_valid[3] & tag_first[3]) ? cfg_out_gain : gain;
+  // ---------------------------------------------------------------------------
+  // Gain copies
+  // ---------------------------------------------------------------------------
+
+  // OUT_GAIN is taken with the first data of each symbol and held for it. Each
+  // pair of lanes has its own copy of the gain and of the strobe that loads
+  // it, because one register for all eight lanes drove about 40 loads a bit
+  // on a near-critical path. The strobe is tag_valid[3] & tag_first[3].
+  localparam int GAIN_COPIES = 4;
+
+  logic [GAIN_COPIES-1:0]       gain_take;
+  logic [GAIN_COPIES-1:0][11:0] gain_held;
+  logic [GAIN_COPIES-1:0][11:0] gain_now;
 
   always_ff @(posedge clk) begin
-    gain <= gain_now;
+    if (rst) begin
+      gain_take <= '0;
+    end else begin
+      gain_take <= {GAIN_COPIES{tag_valid[2] & tag_first[2]}};
+    end
+  end
+
+  for (genvar c = 0; c < GAIN_COPIES; c++) begin : g_gain
+    assign gain_now[c] = gain_take[c] ? cfg_out_gain : gain_held[c];
+
+    always_ff @(posedge clk) begin
+      gain_held[c] <= gain_now[c];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -156,7 +177,7 @@ module dmttx_output #(
     dmttx_output_scale u_scale (
       .clk     (clk),
       .sample  (sample[i]),
-      .gain    (gain_now),
+      .gain    (gain_now[i / 2]),
       .level   (level[i]),
       .clipped (clipped[i])
     );
