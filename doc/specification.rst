@@ -136,9 +136,15 @@ The cycle in which the mapper finishes symbol B is the pair's start, ``t0``.
 For a well-formed symbol B it is the cycle in which its last word is taken,
 and all later stages run on a fixed schedule from ``t0``. A short symbol B
 (section 3.3) is a stream error. Its last word can be taken before the mapper
-finishes, so its pair's latency, counted from that word, can exceed the limit
-by up to 31 cycles. For a long symbol B, ``t0`` comes before the dropped
-words are taken.
+finishes, so its pair's latency, counted from that word, can exceed that of a
+well-formed pair by up to ``128/POINTS - 1`` cycles. For a long symbol B,
+``t0`` comes before the dropped words, which are taken from ``t0 + 1`` on.
+
+The ingress learns a profile's word count from the last symbol mapped with
+it. Until it knows the count (the first symbol after a switch), it takes a
+word after the first only once the mapper has started on that word's bits,
+so such a symbol is paced more slowly, but its latency from ``t0`` is the
+same.
 
 4 Registers
 ===========
@@ -176,7 +182,7 @@ the previous write has not landed in the core, and while a change is
 outstanding and a profile is active (``PROFILE_STATUS`` bit 3). Before the
 first marked symbol after a core reset no profile is active, so a landed
 pending profile can still be replaced then. After power-up the core's pending
-profile is 0 with the reset value of its last tone, so software writes
+profile is 0 with a last tone of 0, which loads no tone, so software writes
 ``PENDING_PROFILE`` before the encoder marks the first symbol. A change is outstanding from an accepted write until
 the core has switched to it at a marked symbol. Bit 9, pending landed, is set
 once the core holds the new pending profile. The encoder may mark a symbol
