@@ -69,3 +69,22 @@ name      = "*"
 modes     = ["shift", "capture"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "dmttx_clock_ctrl"
+text   = ["if (!scan_en) begin"]
+reason = "the shift phase steps only while scan_en is high, which is scan shift; the functional bench holds scan_en low"
+
+[[coverage.exclude]]
+module = "dmttx_ingress"
+text   = ["if (handshake & s_axis_tlast) begin"]
+reason = "in DROP and NEXT s_axis_tready is high only for an unmarked word that already waited on the bus, and AXI4-Stream keeps that word, so a word is never loaded and taken in one cycle there"
+
+[[coverage.exclude]]
+module = "dmttx_mapper_reader"
+text   = ["end else if (take) begin"]
+reason = "reads issue one group a cycle from every restart and run up to eight groups ahead, and the mapper takes at most one entry a cycle, so the queue is never empty when an entry is taken"

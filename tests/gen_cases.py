@@ -629,6 +629,8 @@ def case_errors():
         lambda: (case.symbol(case.words_for(1, extra=3)), case.symbol(case.words_for(1))),
         lambda: (case.symbol(case.words_for(1)), case.symbol(case.words_for(1, extra=1))),
         lambda: (case.symbol(case.words_for(1), user_late=3), case.symbol(case.words_for(1))),
+        lambda: (case.symbol(case.words_for(1, drop=22)), case.symbol(case.words_for(1))),
+        lambda: (case.symbol(case.words_for(1)), case.symbol(case.words_for(1, drop=22))),
     ]
     for body in segments:
         case.go()
@@ -646,6 +648,27 @@ def case_errors():
     case.wait_pairs()
     case.settle()
     case.check_status()
+
+    # Long marked symbols that switch profile, whose length the ingress
+    # cannot know ahead, with and without a pause before the dropped words:
+    # symbol A on the full profile, then symbol B back on the one-word profile.
+    for pause in (0, 100):
+        case.switch(1)
+        case.go()
+        words = case.words_for(1, mark=True, extra=2)
+        case.symbol(words, mark=True, gaps=[0] * (len(words) - 2) + [pause, 0])
+        case.symbol(case.words_for(1))
+        case.wait_pairs()
+        case.settle()
+        case.check_status()
+
+        case.switch(2)
+        case.go()
+        case.symbol(case.words_for(1))
+        case.symbol(case.words_for(2, mark=True, extra=1), mark=True, gaps=[0, pause])
+        case.wait_pairs()
+        case.settle()
+        case.check_status()
     case.finish()
     return case
 
