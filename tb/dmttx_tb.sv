@@ -12,6 +12,7 @@ module dmttx_tb;
 
   localparam int POINTS        = dmttx_pkg::POINTS_BUILT;
   localparam int LATENCY_LIMIT = 56 + 512 / POINTS;
+  localparam int LATENCY       = (POINTS == 4) ? 174 : 306;
   localparam int PAIR_SPACING  = 272 / POINTS;
   localparam int BEAT_INTERVAL = 4 / POINTS;
   localparam int SYMBOL_BEATS  = 34;
@@ -71,14 +72,16 @@ module dmttx_tb;
   localparam logic [7:0] S_WAIT_BEATS    = 8'h06;
   localparam logic [7:0] S_END           = 8'hFF;
 
-  // expected beats, 80 bits: kind[79:76] (0 beat, F end) form[69:68] first[64] data[63:0]
-  // The form of symbol B is given on the first beat of each pair.
+  // expected beats, 80 bits: kind[79:76] (0 beat, F end) steady[70] form[69:68] first[64] data[63:0]
+  // The form of symbol B, and whether the pair's words followed the previous
+  // pair's without a pause, are given on the first beat of each pair.
   localparam logic [1:0] B_WELL_FORMED   = 2'd0;
   localparam logic [1:0] B_SHORT         = 2'd1;
   localparam logic [1:0] B_LONG          = 2'd2;
 
-  // A short symbol B may be taken up to this much before the mapper ends it.
-  localparam int SHORT_EARLY   = 31;
+  // The last word of a short symbol B may be taken before the pair starts,
+  // and its latency may then exceed the limit by this much.
+  localparam int SHORT_EXCESS  = 31;
 
   // ===========================================================================
   // Clocks and ports
@@ -233,7 +236,6 @@ module dmttx_tb;
   int     since_beat        = 0;
   longint last_pair_output  = -1;
   int     pairs_done        = 0;
-  int     latency_first     = -1;
   int     latency_worst     = 0;
   int     latency_pairs     = 0;
 
@@ -356,6 +358,12 @@ module dmttx_tb;
           if (last_pair_output >= 0 && core_cycle - last_pair_output < PAIR_SPACING)
             fail($sformatf("pair %0d output began %0d cycles after the previous pair's",
                            pairs_done, core_cycle - last_pair_output));
+
+          // Sustained traffic is paced by the output slot alone.
+          if (dac_expect[beat_index][70] && last_pair_output >= 0 &&
+              core_cycle - last_pair_output != PAIR_SPACING)
+            fail($sformatf("pair %0d of sustained traffic began %0d cycles after the previous pair's, expected %0d",
+                           pairs_done, core_cycle - last_pair_output, PAIR_SPACING));
           last_pair_output = core_cycle;
 
           if (pair_starts.size() == 0) begin
@@ -374,11 +382,8 @@ module dmttx_tb;
                   latency_worst = latency;
                 if (latency > LATENCY_LIMIT)
                   fail($sformatf("pair %0d latency %0d over %0d", pairs_done, latency, LATENCY_LIMIT));
-                if (latency_first < 0)
-                  latency_first = latency;
-                else if (latency != latency_first)
-                  fail($sformatf("pair %0d latency %0d differs from the first pair's %0d",
-                                 pairs_done, latency, latency_first));
+                else if (latency != LATENCY)
+                  fail($sformatf("pair %0d latency %0d, the schedule gives %0d", pairs_done, latency, LATENCY));
                 if (last_start_known && start - last_pair_start < PAIR_SPACING)
                   fail($sformatf("pair %0d started %0d cycles after the previous one",
                                  pairs_done, start - last_pair_start));
@@ -386,15 +391,15 @@ module dmttx_tb;
                 last_start_known = 1'b1;
               end
               B_SHORT: begin
-                if (latency_first >= 0 && (latency < latency_first || latency > latency_first + SHORT_EARLY))
+                if (latency < LATENCY || latency > LATENCY_LIMIT + SHORT_EXCESS)
                   fail($sformatf("pair %0d with a short symbol B: latency %0d outside %0d to %0d",
-                                 pairs_done, latency, latency_first, latency_first + SHORT_EARLY));
+                                 pairs_done, latency, LATENCY, LATENCY_LIMIT + SHORT_EXCESS));
                 last_start_known = 1'b0;
               end
               default: begin
-                if (latency_first >= 0 && latency > latency_first)
+                if (latency > LATENCY)
                   fail($sformatf("pair %0d with a long symbol B: latency %0d over %0d",
-                                 pairs_done, latency, latency_first));
+                                 pairs_done, latency, LATENCY));
                 last_start_known = 1'b0;
               end
             endcase

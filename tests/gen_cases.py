@@ -99,6 +99,9 @@ class Case:
         self.pairs = 0
         self.next_event = 0
         self.words_sent = 0
+        self.paused = True
+        self.last_well_formed = False
+        self.steady = {}
 
     # --- register script ---------------------------------------------------
 
@@ -146,6 +149,8 @@ class Case:
         self.axis.append((op, count, user, last, data))
         if op == S_WORD:
             self.words_sent += 1
+        elif op != S_SIGNAL:
+            self.paused = True
 
     def go(self):
         """Director releases the stream at this point."""
@@ -161,9 +166,11 @@ class Case:
             assert (symbol_a.part, symbol_b.part) == ("A", "B")
             events = {event.name for event in self.lane.events if event.symbol == symbol_b.index}
             form = B_SHORT if "SHORT" in events else B_LONG if "LONG" in events else B_WELL_FORMED
+            steady = self.steady.get(symbol_a.index, False) and self.steady.get(symbol_b.index, False)
+            tag = (int(steady) << 2) | form
             for symbol in (symbol_a, symbol_b):
                 for word, first in zip(symbol.beats, symbol.first):
-                    self.dac.append((word, first, form if symbol is symbol_a and first else 0))
+                    self.dac.append((word, first, tag if symbol is symbol_a and first else 0))
             self.pairs += 1
 
     def words_for(self, profile_number, extra=0, drop=0, payload=None, mark=False):
@@ -192,13 +199,25 @@ class Case:
         return words
 
     def symbol(self, words, mark=False, gaps=None, user_late=None, collect=True):
-        """One symbol on the stream and in the model."""
+        """One symbol on the stream and in the model.
+
+        A well-formed symbol that follows a well-formed one without a pause,
+        and does not switch profile, is steady. A pair of steady symbols must
+        start one output slot after the previous pair.
+        """
+        index = self.lane.symbol_count
+        steady = (not self.paused and self.last_well_formed and not any(gaps or [])
+                  and not (mark and self.lane.change_outstanding))
         for i, word in enumerate(words):
             last = i == len(words) - 1
             user = (mark and i == 0) or (user_late is not None and i == user_late)
             gap = gaps[i] if gaps else 0
             self.stream(S_WORD, gap, int(user), int(last), word)
             self.lane.push(word, last=last, user=user)
+        errors = {event.name for event in self.lane.events if event.symbol == index}
+        self.last_well_formed = self.lane.symbol_count > index and not errors & {"SHORT", "LONG"}
+        self.steady[index] = steady and self.last_well_formed
+        self.paused = False
         if collect:
             self.collect()
 
