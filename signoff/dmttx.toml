@@ -77,7 +77,7 @@ output_ns = [0.0, 2.0]
 [[coverage.exclude]]
 module = "dmttx_clock_ctrl"
 text   = ["if (!scan_en) begin"]
-reason = "the shift phase steps only while scan_en is high, which is scan shift; the functional bench holds scan_en low"
+reason = "the shift phase steps only in scan shift, while scan_en is high, and the functional bench holds scan_en low"
 
 [[coverage.exclude]]
 module = "dmttx_ingress"

@@ -79,9 +79,9 @@ module dmttx_tb;
   localparam logic [1:0] B_SHORT         = 2'd1;
   localparam logic [1:0] B_LONG          = 2'd2;
 
-  // The last word of a short symbol B may be taken before the pair starts,
-  // and its latency may then exceed the limit by this much.
-  localparam int SHORT_EXCESS  = 31;
+  // The last word of a short symbol B may be taken this much before the pair
+  // starts. The dropped words of a long symbol B are taken after it.
+  localparam int SHORT_EARLY   = 128 / POINTS - 1;
 
   // ===========================================================================
   // Clocks and ports
@@ -391,15 +391,15 @@ module dmttx_tb;
                 last_start_known = 1'b1;
               end
               B_SHORT: begin
-                if (latency < LATENCY || latency > LATENCY_LIMIT + SHORT_EXCESS)
+                if (latency < LATENCY || latency > LATENCY + SHORT_EARLY)
                   fail($sformatf("pair %0d with a short symbol B: latency %0d outside %0d to %0d",
-                                 pairs_done, latency, LATENCY, LATENCY_LIMIT + SHORT_EXCESS));
+                                 pairs_done, latency, LATENCY, LATENCY + SHORT_EARLY));
                 last_start_known = 1'b0;
               end
               default: begin
-                if (latency > LATENCY)
-                  fail($sformatf("pair %0d with a long symbol B: latency %0d over %0d",
-                                 pairs_done, latency, LATENCY));
+                if (latency >= LATENCY)
+                  fail($sformatf("pair %0d with a long symbol B: latency %0d, its last word must come after the pair start",
+                                 pairs_done, latency));
                 last_start_known = 1'b0;
               end
             endcase
