@@ -81,38 +81,41 @@ centred on the bump, on the net's M9 straps. Every M9 node of the net under
 the pad is tied to the source, as it is under a real pad. VDD bumps hold
 0.63 V and VSS bumps 0 V. Layer resistances are those the layout flow sets,
 the platform's values up to M7 and the flow's own for M8 and M9, which the
-platform leaves at zero. The worst drop in section 5 comes from the rails
-near the hottest cells, so the wide M8 and M9 straps add little to it. With
-ten times the M9 resistance the worst VDD drop rose by 0.4 mV.
+platform leaves at zero. The worst drop comes from the rails near the
+hottest cells, so the wide M8 and M9 straps add little to it. On the placed
+database of section 5, ten times the M9 resistance raised the worst VDD drop
+by 0.4 mV.
 
 5 Results
 =========
 
 The following table gives the shift power and the worst drop per rail from
-the run of ``scripts/ir_shift.tcl`` on the flow's placed database
-(``6_detail_place.odb``, about 12,200 registers). That database has no clock
-tree yet, so each group gate drives its whole group and is the hottest cell,
-and the parasitics are estimated from placement. These figures are therefore
-estimates, and the routed database with its extracted parasitics replaces
-them.
+the run of ``scripts/ir_shift.tcl`` on the routed database of a complete
+flow run at ``POINTS`` = 2 (run folder r02, die 193.968 x 121.230 um, four
+bumps per rail), with the parasitics extracted by that run. The drop scaled
+by 1.25 from one power to the other on both rails, within the check's 1%.
 
 =================================  ==========  ===========
 Item                               1.0 x       1.25 x
 =================================  ==========  ===========
-cells, internal (mW)               3.194
-cells, switching (mW)              2.331
-cells, leakage (mW)                0.462
+cells, internal (mW)               2.610
+cells, switching (mW)              1.855
+cells, leakage (mW)                0.472
 macros, 14 at 0.1 mW (mW)          1.400
-total shift power (mW)             7.387       9.234
-VDD worst drop (mV)                8.29        10.37
-VDD worst drop (% of 0.63 V)       1.317       1.646
-VSS worst drop (mV)                8.72        10.91
-VSS worst drop (% of 0.63 V)       1.385       1.731
+total shift power (mW)             6.336       7.921
+VDD worst drop (mV)                2.08        2.60
+VDD worst drop (% of 0.63 V)       0.330       0.412
+VSS worst drop (mV)                1.46        1.83
+VSS worst drop (% of 0.63 V)       0.232       0.290
 limit (% of 0.63 V)                2.4         3.0
 =================================  ==========  ===========
 
-Both rails peak beside the core group gate of group 3, at about (43, 110) um.
-The drop scaled by 1.251 from one power to the other on both rails.
+The clock nets take 0.29 mW of the cell power, and the macros about a fifth of
+the total. On the placed database of the ``POINTS`` = 4 flow, before the
+clock tree, each group gate drove its whole group alone and drew up to
+33 uW, and the drop beside it read 1.65% (VDD) and 1.73% (VSS) at 1.25 times
+the power. The clock tree spreads that current over its buffers, which is
+why the routed figures are lower.
 
 6 Running the check
 ===================
@@ -135,5 +138,5 @@ drops more than 3% at 1.25 times the power, when the drop does not scale
 with the power, when the design has other than 14 macros or lacks its clock
 multiplexers and gates, or when the analysis writes no voltages. As its
 self-test it solves VDD again at 100 times the power, which must exceed the
-limit. In the run above that read 131.7%, and the check reported it as
+limit. In the run above that read 33.0%, and the check reported it as
 caught.
