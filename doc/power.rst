@@ -110,12 +110,12 @@ VSS worst drop (% of 0.63 V)       0.232       0.290
 limit (% of 0.63 V)                2.4         3.0
 =================================  ==========  ===========
 
-The clock nets take 0.29 mW of the cell power, and the macros about a fifth of
-the total. On the placed database of the ``POINTS`` = 4 flow, before the
-clock tree, each group gate drove its whole group alone and drew up to
-33 uW, and the drop beside it read 1.65% (VDD) and 1.73% (VSS) at 1.25 times
-the power. The clock tree spreads that current over its buffers, which is
-why the routed figures are lower.
+The clock nets take 0.29 mW of the cell power, and the macros about a
+fifth of the total. On the placed database of the ``POINTS`` = 4 flow,
+before the clock tree, each group gate drove its whole group alone and drew
+up to 33 uW, and the drop beside it read 1.65% (VDD) and 1.73% (VSS) at 1.25
+times the power. The clock tree spreads that current over its buffers, which
+is why the routed figures are lower.
 
 6 Running the check
 ===================
