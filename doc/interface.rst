@@ -118,12 +118,13 @@ symbol or between symbols)                   pair's ``t0`` moves later, so its o
 4 DAC output
 ============
 
-The output has no back-pressure. Each symbol is sent as 34 consecutive beats
-with ``dac_valid`` high, symbol A of a pair before symbol B, and
-``dac_first`` is high on the first beat of each symbol. The sample format is
+The output has no back-pressure. Each symbol is sent as 34 beats, one every
+``4/POINTS`` cycles (every other cycle in the built size, with ``dac_valid``
+low between beats), symbol A of a pair before symbol B, and ``dac_first`` is
+high on the first beat of each symbol. The sample format is
 given in specification 5.6. With no sample to send, ``dac_valid`` and
-``dac_first`` are low and ``dac_data`` is zero. ``OUT_GAIN`` is taken at the
-first beat of each symbol, so a new value that lands in the core (section 7)
+``dac_first`` are low and ``dac_data`` is zero. ``OUT_GAIN`` is taken once for
+each symbol, a few cycles before its first beat, so a new value that lands in the core (section 7)
 applies from the next symbol that starts after its ``cfg_load`` cycle.
 
 5 Register port
