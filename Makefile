@@ -15,13 +15,13 @@ include tools/tools.mk
 
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC   := constraints/dmttx_flow.sdc
-FLOW_BASE  := flow/settings.tcl flow/stage.tcl $(FLOW_SDC) tools/tools.mk
+FLOW_BASE  := flow/settings.tcl flow/stage.tcl $(FLOW_SDC) tools/tools.mk $(HOOK_FILES)
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch detail_place placed_def picture early clean
 .DELETE_ON_ERROR:
 
-all: detail_place picture
+all: picture backend
 
 # ------------------------------------------------------------------------------
 # Digests
@@ -114,7 +114,7 @@ $(FLOW_DIR)/global_place.digest: $(FLOW_BASE) flow/global_place.tcl $(FLOW_DIR)/
 	$(call digest)
 
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/global_place.digest
-	$(call stage,global_place,flow/global_place.tcl,3_scan_swap.odb)
+	$(call stage,global_place,flow/global_place.tcl,3_scan_swap.odb,$(PLACE_HOOKS))
 
 # ------------------------------------------------------------------------------
 # Scan stitch
@@ -144,7 +144,7 @@ $(FLOW_DIR)/detail_place.digest: $(FLOW_BASE) flow/detail_place.tcl $(FLOW_DIR)/
 	$(call digest)
 
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/detail_place.digest
-	$(call stage,detail_place,flow/detail_place.tcl,5_scan_stitch.odb)
+	$(call stage,detail_place,flow/detail_place.tcl,5_scan_stitch.odb,$(PLACE_HOOKS))
 
 placed_def: $(FLOW_DIR)/placed.def
 

@@ -5,10 +5,19 @@
 source flow/stage.tcl
 
 # ------------------------------------------------------------------------------
-# Corners
+# Corners and modes
 # ------------------------------------------------------------------------------
 
-set corner_tags {ss SS tt TT ff FF}
+set corner_tags    {ss SS tt TT ff FF}
+set repair_corners {ss tt ff}
+
+# From the clock tree on, the functional constraints and the test constraints
+# are timed together, each at every repair corner. Both leave scan_en free.
+# Shift and capture clock both trees from scan_clk, so paths between the
+# trees are repaired for hold there, although they are asynchronous in
+# functional mode.
+set test_sdc     constraints/dmttx_test.sdc
+set repair_modes [list func $flow_sdc test $test_sdc]
 
 proc corner_libraries {corner} {
   set tag [dict get $::corner_tags $corner]
@@ -28,15 +37,11 @@ proc corner_libraries {corner} {
 }
 
 # The macros have a typical view only, which every corner reads. The cell
-# libraries go first, since the first file read sets the units.
+# libraries go first, since the first file read sets the units. The design
+# links to the first corner's cells, and the scenes pick each corner's.
 proc read_corner_libraries {corners} {
-  if {[llength $corners] == 1} {
-    foreach file [corner_libraries $corners] { read_liberty $file }
-    return
-  }
-  define_corners {*}$corners
   foreach corner $corners {
-    foreach file [corner_libraries $corner] { read_liberty -corner $corner $file }
+    foreach file [corner_libraries $corner] { read_liberty $file }
   }
 }
 
@@ -46,25 +51,37 @@ proc read_corner_libraries {corners} {
 
 # The constraints take the port budgets from the mean clock arrival once
 # ::clock_tree_built is set, so they are read again after the tree is built.
+# The tree is built in functional mode alone. A mode's scenes must stand
+# before its constraints are read, or the mean arrival has no corner to be
+# taken at.
+set scenes {}
+
 proc constrain_backend {} {
-  constrain
-  if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+  set modes [expr {$::clock_tree_built ? $::repair_modes : [list func $::flow_sdc]}]
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    foreach corner $::repair_corners {
+      if {"${mode}_$corner" ni $::scenes} {
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        lappend ::scenes ${mode}_$corner
+      }
+    }
+    read_constraints $sdc $mode
+    if {$::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+  layout_settings
   set_wire_rc -clock -layer $::clock_wire_layer
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-proc open_backend_stage {corners tree_built} {
-  read_corner_libraries $corners
+proc open_backend_stage {tree_built} {
+  read_corner_libraries $::repair_corners
   read_db $::build_dir/$::env(FLOW_INPUT)
   set ::clock_tree_built $tree_built
   constrain_backend
-}
-
-proc source_hook {name} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    puts "hook $name: $::env($name)"
-    uplevel #0 [list source $::env($name)]
-  }
 }
 
 # Every buffer that timing repair adds is logged. Setup repair can mend hold
@@ -141,6 +158,7 @@ set antenna_diode         ""
 set antenna_iterations    5
 set antenna_ratio_margin  30
 set route_end_iteration   64
+set cleanup_rounds        3
 
 # ------------------------------------------------------------------------------
 # Finishing

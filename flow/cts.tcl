@@ -4,7 +4,7 @@
 
 source flow/backend_settings.tcl
 
-open_backend_stage {ss ff} 0
+open_backend_stage 0
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

@@ -37,7 +37,7 @@ report_tns                                                >> $report_dir/detail_
 report_worst_slack -min                                   >> $report_dir/detail_place_wns.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1                   > $report_dir/detail_place_setup.rpt
-report_failing_paths -format tsv -max_count 500 -file $report_dir/detail_place_failing.tsv
+source_hook POST_DETAIL_PLACE_TCL
 report_design_area                                        > $report_dir/detail_place_area.rpt
 
 # Cell census: threshold flavours by the master's suffix, buffers and ties

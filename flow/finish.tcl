@@ -4,7 +4,7 @@
 
 source flow/backend_settings.tcl
 
-open_backend_stage {ss ff} 1
+open_backend_stage 1
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -48,5 +48,5 @@ write_verilog -remove_cells [concat $fill_cells $tap_master] $final.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final.spef
-foreach corner {ss ff} { read_spef -corner $corner $final.spef }
+read_spef $final.spef
 report_stage finish

@@ -86,29 +86,44 @@ proc macro_size {inst} {
 # mirrored (MY) to face the engines in the east.
 lassign [macro_size [dict get $banks pair 0]] bank_width bank_height
 set column_pitch [expr {$halo + $bank_width + $channel}]
-set row_pitch    [expr {$halo + $bank_height + $halo}]
+set row_pitch    [snap [expr {$halo + $bank_height + $halo}] 0 $macro_pitch_y up]
 set block_bottom [expr {$core_lly + (($core_ury - $core_lly) - 3 * $row_pitch) / 2}]
+set bottom_row   [snap [expr {$block_bottom + $halo}] 0 $macro_pitch_y up]
 
 set placed {}
 foreach {group row} {out 0 mid 1 pair 2} {
     dict for {index inst} [dict get $banks $group] {
         set x [snap [expr {$core_llx + $west_strip + $halo + $index * $column_pitch}] $core_llx $site_width up]
-        set y [snap [expr {$block_bottom + $halo + $row * $row_pitch}] $core_lly $row_height up]
+        set y [expr {$bottom_row + $row * $row_pitch}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
         lappend placed $inst
     }
 }
 
 # TT0 and TT1 stand side by side against the north and east core edges, pins
-# facing west into their channels.
+# facing west into their channels. Their supply stripes end 24 nm from the
+# pins, so a via onto a pin is clean only where an M5 track runs along the
+# pin's west edge. Each table therefore steps west by sites until its edge
+# lies on an M5 track.
+proc on_m5_track {x} {
+    set entry [lsearch -exact $::tracks M5]
+    lassign [lrange $::tracks $entry+1 $entry+2] offset pitch
+    set steps [expr {($x - $offset) / $pitch}]
+    expr {abs($steps - round($steps)) < 1e-6}
+}
+
 lassign [macro_size [dict get $banks tt 0]] table_width table_height
-set table_top [snap [expr {$core_ury - $table_height}] $core_lly $row_height down]
-set table_x   [snap [expr {$core_urx - $table_width}] $core_llx $site_width down]
+set table_top [snap [expr {$core_ury - $table_height}] 0 $macro_pitch_y down]
+set table_x   [expr {$core_urx - $table_width}]
 foreach index {1 0} {
+    set table_x [snap $table_x $core_llx $site_width down]
+    while {![on_m5_track $table_x]} {
+        set table_x [expr {$table_x - $site_width}]
+    }
     set inst [dict get $banks tt $index]
     place_macro -macro_name [$inst getName] -location [list $table_x $table_top] -orientation R0 -exact
     lappend placed $inst
-    set table_x [snap [expr {$table_x - $channel - $halo - $table_width}] $core_llx $site_width down]
+    set table_x [expr {$table_x - $channel - $halo - $table_width}]
 }
 
 # ------------------------------------------------------------------------------
@@ -118,6 +133,11 @@ foreach index {1 0} {
 proc box_um {box} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($::dbu)} }
 }
+
+set m4_entry [lsearch -exact $tracks M4]
+lassign [lrange $tracks $m4_entry+3 $m4_entry+4] m4_track_y m4_pitch_y
+set m4_track_y [expr {round($m4_track_y * $dbu)}]
+set m4_pitch_y [expr {round($m4_pitch_y * $dbu)}]
 
 set core_box [$block getCoreArea]
 foreach inst $placed {
@@ -134,6 +154,16 @@ foreach inst $placed {
     set row_steps  [expr {([$box yMin] - [$core_box yMin]) / ($row_height * $dbu)}]
     if {abs($site_steps - round($site_steps)) > 1e-6 || abs($row_steps - round($row_steps)) > 1e-6} {
         stop "macro $name is off the placement grid: [box_um $box]"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set track_steps [expr {($pin_y - $m4_track_y) / double($m4_pitch_y)}]
+        if {abs($track_steps - round($track_steps)) > 1e-6} {
+            stop "macro $name has pin [[$iterm getMTerm] getName] off the M4 tracks at y = [expr {$pin_y / double($dbu)}]"
+        }
     }
 }
 foreach first $placed {
@@ -238,10 +268,10 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -exclude right:
 # Taps
 # ------------------------------------------------------------------------------
 
-# Rows run up to the macros' east and west edges, so the channel rows get taps
-# of their own. Above and below a macro the rows stop at the halo, because a
-# rail on the macro's edge would short to its obstruction.
+# Rows end a short gap from the macros' east and west edges, so the channel
+# rows get taps of their own. Above and below a macro the rows stop at the
+# halo, because a rail on the macro's edge would short to its obstruction.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
-    -halo_width_x 0 -halo_width_y $halo
+    -halo_width_x $rail_gap -halo_width_y $halo
 
 save_stage

@@ -4,7 +4,7 @@
 
 source flow/backend_settings.tcl
 
-open_backend_stage {ss ff} 1
+open_backend_stage 1
 
 # ------------------------------------------------------------------------------
 # Global route

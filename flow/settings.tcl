@@ -52,6 +52,15 @@ set west_strip    10.0
 # Soft blockage depth across each open end of a pin channel
 set mouth_depth   2.0
 
+# Macro lower edges stand on a multiple of 2.16 um from the die origin, the
+# least common multiple of the row height and the M4 pitch. The macros' M4
+# pins then lie on tracks, without which the router finds no access to them.
+set macro_pitch_y 2.160
+
+# Rows in the pin channels stop this far from the macro, so that the M1 and
+# M2 rails keep their spacing to the macro's obstruction.
+set rail_gap      0.5
+
 # Routing tracks: layer, x offset, x pitch, y offset, y pitch
 set tracks {
     M1  0.009  0.036  0.009  0.036

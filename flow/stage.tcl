@@ -31,7 +31,7 @@ proc open_stage {} {
 # stage while the constraints are read.
 set strict_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
     foreach query $::strict_queries {
         rename ::$query ::loose_$query
         proc ::$query {args} [string map [list QUERY $query] {
@@ -57,7 +57,11 @@ proc read_constraints {sdc} {
             ::loose_QUERY {*}$args
         }]
     }
-    read_sdc $sdc
+    if {$mode eq ""} {
+        read_sdc $sdc
+    } else {
+        read_sdc -mode $mode $sdc
+    }
     foreach query $::strict_queries {
         rename ::$query {}
         rename ::loose_$query ::$query
@@ -66,6 +70,10 @@ proc read_constraints {sdc} {
 
 proc constrain {} {
     read_constraints $::flow_sdc
+    layout_settings
+}
+
+proc layout_settings {} {
     source $::platform_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance $::m8_resistance
     set_layer_rc -layer M9 -resistance $::m9_resistance
@@ -110,6 +118,19 @@ proc check_supplies {stage args} {
     }
     if {$open} {
         stop "$stage: $open supply pins are not connected"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Hooks
+# ------------------------------------------------------------------------------
+
+# A hook is a script that make names in the environment. It holds the steps
+# that only the router's own commands can do.
+proc source_hook {name} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        puts "hook $name: $::env($name)"
+        uplevel #0 [list source $::env($name)]
     }
 }
 
