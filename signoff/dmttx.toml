@@ -88,3 +88,55 @@ reason = "in DROP and NEXT s_axis_tready is high only for an unmarked word that 
 module = "dmttx_mapper_reader"
 text   = ["end else if (take) begin"]
 reason = "reads issue one group a cycle from every restart and run up to eight groups ahead, and the mapper takes at most one entry a cycle, so the queue is never empty when an entry is taken"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_cfg_cross.cfg_ready", "u_regs.u_cfg_cross.send_req", "u_regs.u_cfg_cross.take_ack", "u_regs.u_events.toggle", "u_regs.u_events.toggle_last", "u_regs.u_status_cross.copy_ack", "u_regs.u_status_cross.report_req"]
+reason = "handshake requests and acknowledges of the configuration and status crossings, the core-ready level and the event toggles, each into a two- or three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_cfg_cross.send_seq", "u_regs.u_cfg_cross.send_pending_profile", "u_regs.u_cfg_cross.send_out_gain", "u_regs.u_cfg_cross.send_last_tone", "u_regs.u_cfg_cross.send_defaults"]
+reason = "the configuration set is held stable while its request is up and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_status_cross.report_seq_applied", "u_regs.u_status_cross.report_pending_profile", "u_regs.u_status_cross.report_change_outstanding", "u_regs.u_status_cross.report_active_valid", "u_regs.u_status_cross.report_active_profile"]
+reason = "the status snapshot is held stable while its request is up and copied into the register domain only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clock_ctrl.u_core_reset.release_stage"]
+reason = "the core reset pin, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_clock_ctrl.u_reg_reset.release_stage"]
+reason = "the register reset pin, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+to     = ["scan_out"]
+from   = ["*"]
+reason = "scan_out is driven by the last flop of its chain, which may be on the register tree; it carries no function in func mode and is read only in shift mode, where one clock drives both trees"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the core tree and the register tree"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds more than 15 bits, and the interface datasheet has writes ignore the upper data bits"
