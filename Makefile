@@ -158,10 +158,10 @@ picture: $(FLOW_DIR)/placed.png
 
 # The viewer draws no standard cells in a small image, so a large one is
 # drawn and then reduced.
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/placed_full.png FLOW_NETLIST=$(NETLIST) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
-	magick $(FLOW_DIR)/placed_full.png -resize 640x -colors 32 $@
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/$*_full.png FLOW_NETLIST=$(NETLIST) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture_$*.log 2>&1
+	magick $(FLOW_DIR)/$*_full.png -resize 640x -colors 32 $@
 
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/$(TOP).toml --early $<

@@ -12,7 +12,7 @@ PYTHON        ?= python3
 
 .PHONY: cts route eco finish gds views clock_check backend
 
-backend: gds views clock_check
+backend: gds views clock_check $(FLOW_DIR)/10_final.png
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and ECO

@@ -15,7 +15,7 @@ floorplan_check: $(FLOW_DIR)/10_final.def
 
 ir_shift_check: $(FLOW_DIR)/ir_shift/ir_shift.rpt
 
-$(FLOW_DIR)/ir_shift/ir_shift.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/ir_shift.tcl constraints/dmttx_shift.sdc flow/settings.tcl
+$(FLOW_DIR)/ir_shift/ir_shift.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/ir_shift.tcl constraints/dmttx_shift.sdc constraints/dmttx_test.sdc flow/settings.tcl
 	@mkdir -p $(@D)
 	IR_LAYOUT=$< IR_SPEF=$(FLOW_DIR)/10_final.spef IR_REPORT_DIR=$(@D) FLOW_NETLIST=$(NETLIST) \
 	    $(LAYOUT_RUN) scripts/ir_shift.tcl > $(@D)/ir_shift.log 2>&1 || { tail -20 $(@D)/ir_shift.log; exit 1; }
