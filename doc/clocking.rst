@@ -99,9 +99,13 @@ is repeated on those buffers until the pin drives at most 24 of them.
 
 Once the trees stand, the constraints are read again with
 ``::clock_tree_built`` set, so that the port budgets count from the mean
-clock arrival at the registers. Setup and hold are then repaired at SS and
-FF together. Every buffer that a repair adds is logged in
-``repair_buffers.txt`` beside the database.
+clock arrival at the registers. From then on the flow times two modes at
+SS, TT and FF together: the functional constraints, and test constraints in
+which both root multiplexers pass ``scan_clk``. Both leave ``scan_en`` free.
+In shift and capture the core tree and the register tree run on the same
+clock, so the synchronizer inputs between them need hold repair there,
+although the two domains are asynchronous in functional mode. Every buffer
+that a repair adds is logged in ``repair_buffers.txt`` beside the database.
 
 3 Insertion delay
 =================
@@ -186,18 +190,19 @@ The hold-buffer figure counts setup repair's buffers as well, because the
 repair can mend hold while it works on setup. It is therefore an upper
 bound.
 
-The results of run cts-03, on the clock tree stage's database with
-estimated parasitics, are given in the following table.
+The results of run route-08, on the final database with its extracted
+parasitics, are given in the following table.
 
 ==================  ============  ============  ============
 Figure              SS            FF            Limit
 ==================  ============  ============  ============
-insertion           347.4 ps      205.7 ps      350 ps
-skew                20.9 ps       15.6 ps       80 ps
-stagger             4.90 ns       4.94 ns       1.0 ns
-SLVT share          12.9%                       32%
-hold buffers        3.2%                        10%
+insertion           326.2 ps      196.6 ps      350 ps
+skew                33.9 ps       23.2 ps       80 ps
+stagger             4.88 ns       4.93 ns       1.0 ns
+SLVT share          9.1%                        32%
+hold buffers        5.1%                        10%
 ==================  ============  ============  ============
 
-No figure has yet been measured on a routed database (see the run records
-cts-01 and route-01).
+The register tree's sinks arrive between 143.4 and 150.3 ps at FF. The core
+tree's flops arrive between 124.5 and 198.9 ps at FF, so the paths between
+the two trees need hold buffers in the test modes (section 2.4).

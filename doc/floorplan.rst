@@ -79,9 +79,9 @@ is fixed at RTL freeze by the same derivation.
 2.2 Rows and taps
 -----------------
 
-Rows run up to the east and west edges of each macro, so that the pin
-channels have rows of their own, and stop 2 um above and below a macro,
-because a rail on the macro's edge would short to its obstruction. On the
+Rows run into the pin channels and end 0.5 um short of the macro's east
+and west edges, so that the M1 and M2 rails keep their spacing to the
+macro's obstruction. Above and below a macro the rows stop 2 um away. On the
 side away from the pins the rows are cut 2 um back from the macro. Tap cells
 stand at both ends of every row piece and at most 25 um apart within it, so
 the 6 um channel rows get taps too.
@@ -89,38 +89,62 @@ the 6 um channel rows get taps too.
 3 Macros
 ========
 
-The following table gives the macro placement of runs place-06
-(``POINTS`` = 2) and place-05 (``POINTS`` = 4), in um from the die's
-lower-left corner. Orientation MY mirrors the 64x64 LEF, whose pins are all
-on its west edge, so that they face east. The bank columns do not depend on
-the outline.
+3.1 Placement
+-------------
+
+The following table gives the macro placement of the flow at both sizes,
+in um from the die's lower-left corner. Orientation MY mirrors the 64x64
+LEF, whose pins are all on its west edge, so that they face east. The bank
+columns do not depend on the outline.
 
 =======  ========================  ===========  ===================  ============  ============
 Group    Instances                 Orientation  x                    y at 2        y at 4
 =======  ========================  ===========  ===================  ============  ============
-PAIR     ``g_pair[0..3]``          MY           13.122, 29.484,      78.840        84.510
+PAIR     ``g_pair[0..3]``          MY           13.122, 29.484,      79.920        86.400
                                                 45.846, 62.208
-MID      ``g_mid[0..3]``           MY           same                 46.710        52.380
-OUT      ``g_out[0..3]``           MY           same                 14.850        20.520
-TT       ``g_tt[0]``, ``g_tt[1]``  R0           168.156, 184.518     86.400        97.740
-                                                at 2, 186.300,
-                                                202.662 at 4
+MID      ``g_mid[0..3]``           MY           same                 47.520        54.000
+OUT      ``g_out[0..3]``           MY           same                 15.120        21.600
+TT       ``g_tt[0]``, ``g_tt[1]``  R0           167.724, 184.140     86.400        97.200
+                                                at 2, 185.868,
+                                                202.284 at 4
 =======  ========================  ===========  ===================  ============  ============
 
 At ``POINTS`` = 2 the bank block ends at x = 76.6 um with the last channel.
-That leaves 91.6 um of core width between the block and TT0 in the north,
-and 116.3 um south of the tables. The block's 96 um of height leaves about
-11.5 um of core above and below it.
+That leaves 91.1 um of core width between the block and TT0 in the north,
+and 116.3 um south of the tables. The block's 96.8 um of height, halos
+included, leaves 12.0 um of core below it and 10.2 um above.
 
 The column pitch is 16.362 um, a 2 um halo, the 8.36 um macro and the 6 um
-channel, rounded up to the site grid. The row pitch is 32 um, rounded up to
-the row grid. The bank block is centred vertically in the core. TT1 stands
-flush with the north and east core edges and TT0 stands 8 um west of it, so
-that TT1's channel and TT0's east halo share that gap.
+channel, rounded up to the site grid. The row pitch is 32.4 um, the 32 um of
+halo, macro and halo rounded up to the 2.16 um grid of section 3.2. The
+bank block is centred vertically in the core and then raised to that grid.
+TT1 stands in the north-east corner of the core, within 0.4 um of both
+edges, and TT0 stands about 8 um west of it, so that TT1's channel and TT0's
+east halo share that gap.
 
-Each macro is checked after placement. It must be fixed, inside the core, on
-the site and row grid, and must not overlap another macro. A failure stops
-the floorplan stage.
+3.2 Pin access
+--------------
+
+Every macro pin is a 24 nm square on M4, and the router reaches it along
+its own M4 track or by a via from M5. A macro's lower edge therefore stands
+on a multiple of 2.16 um from the die's lower-left corner. That is the
+least common multiple of the row height (0.27 um) and the M4 pitch
+(0.048 um), so the macro sits on a row boundary and each pin lies on an M4
+track.
+
+The 128x64 macros need more. Their M4 supply stripes start 24 nm from the
+pin edge, and the stripes are wide enough to ask 72 nm of spacing, so a
+wire that runs on past a pin breaks that rule. A via from M5 stays clean
+only where its M4 pad ends within the pin. TT0 and TT1 are therefore
+stepped west by whole sites until an M5 track runs along their pin edge,
+which puts each table at an x of 0.108 um plus a multiple of 0.432 um.
+
+3.3 Checks
+----------
+
+Each macro is checked after placement. It must be fixed, inside the core,
+on the site and row grid, with every signal pin on an M4 track, and must
+not overlap another macro. A failure stops the floorplan stage.
 
 Soft blockages, 2 um deep, cover both open ends of every pin channel. They
 keep the global placer from filling the channels with logic that does not

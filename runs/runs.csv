@@ -8,3 +8,7 @@ place-05,detailed placement,23.07,0.00,-6.11,0,not run,10501.8
 synth-02-points2,synthesis,,,,,not run,7333.7
 synth-02-points4,synthesis,,,,,not run,9382.0
 place-06,detailed placement,16.21,0.00,4.33,0,not run,8237.0
+route-05,detailed route,15.92,0.00,8.37,0,303,8782.0
+route-06,GDS and views,20.97,0.00,8.00,0,2,8767.7
+route-07,GDS and views,29.56,0.00,8.19,0,0,8887.3
+route-08,GDS and views,20.29,0.00,7.47,0,0,8733.7
