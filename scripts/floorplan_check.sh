@@ -26,7 +26,9 @@ run_check() {
 }
 
 # Self-test: one bank turned to face west, and one chain cut short
-sed -E '0,/g_pair.*fakeregfile_64x64 (.*) FN ;/s//g_pair\\[0\\].u_bank.u_macro fakeregfile_64x64 \1 N ;/' "$def" > "$work/bad.def"
+sed -E '0,/g_pair.*fakeregfile_64x64 (.*) FN ;/s//g_pair\\[0\\].u_bank.u_macro fakeregfile_64x64 \1 N ;/' "$def" \
+  | awk '/^NETS / { nets = 1 } nets && !moved && / ROUTED M[1-7] / { sub(/ ROUTED M[1-7] /, " ROUTED M8 "); moved = 1 } { print }' > "$work/bad.def"
+routed=$(grep -c -m1 ' ROUTED M' "$def" || true)
 awk '/^chain 0 / { $6 = $6 - 40 } { print }' "$chains" > "$work/bad_chains.txt"
 if run_check "$work/bad.def" "$work/bad_chains.txt" > "$work/bad.log"; then
   cat "$work/bad.log"
@@ -34,6 +36,12 @@ if run_check "$work/bad.def" "$work/bad_chains.txt" > "$work/bad.log"; then
   exit 1
 fi
 grep -q "expected FN" "$work/bad.log" || { cat "$work/bad.log"; echo "FLOORPLAN CHECK FAIL: self-test missed the turned macro"; exit 1; }
-echo "self-test: turned macro and short chain caught"
+grep -q "chain lengths" "$work/bad.log" || { cat "$work/bad.log"; echo "FLOORPLAN CHECK FAIL: self-test missed the short chain"; exit 1; }
+if [ "$routed" -gt 0 ]; then
+  grep -q "above M7" "$work/bad.log" || { cat "$work/bad.log"; echo "FLOORPLAN CHECK FAIL: self-test missed a wire on M8"; exit 1; }
+  echo "self-test: turned macro, short chain and a wire on M8 caught"
+else
+  echo "self-test: turned macro and short chain caught"
+fi
 
 run_check "$def" "$chains"

@@ -311,27 +311,40 @@ if {$layer_settings == 0} {
   pass "$layer_settings routing-layer settings end at $top_signal_layer"
 }
 
-set tech [ord::get_db_tech]
-set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+# Signal wires are read from the DEF's NETS section, where each routed
+# segment names its layer after ROUTED or NEW.
+set top_number [string range $top_signal_layer 1 end]
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+set def_file [open $::env(CHECK_DEF)]
+set in_nets 0
+set net_name ""
+set counted ""
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS\s} $line]} {
+    set in_nets 1
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  if {!$in_nets} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+  if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+    set net_name $name
+  }
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+M(\d+)} $line] {
+    if {$layer > $top_number && $counted ne $net_name} {
       incr high_wires
-      break
+      set counted $net_name
     }
   }
 }
+close $def_file
 if {$high_wires > 0} {
   fail "$high_wires signal nets have wires above $top_signal_layer"
+} else {
+  pass "no signal wire above $top_signal_layer"
 }
 
 # ----------------------------------------------------------------------------

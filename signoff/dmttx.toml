@@ -43,6 +43,16 @@ name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The workload run's window in which every stage of the pipeline is busy,
+# with every tone at 64-QAM and a random payload.
+[power]
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
