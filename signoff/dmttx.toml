@@ -7,11 +7,13 @@ design  = "design.json"
 
 [vars]
 points = "2"
+synth  = "build/synth/points2"
+layout = "build/flow/points2"
 
 [files]
-synth = "build/synth/points$points/dmttx.v"
-def   = "build/flow/points$points/10_final.def"
-gds   = "build/flow/points$points/dmttx.gds"
+synth = "$synth/dmttx.v"
+def   = "$layout/10_final.def"
+gds   = "$layout/dmttx.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
