@@ -59,7 +59,8 @@ if {[llength $clock_muxes]} {
 # Synthesis and reports
 # ------------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $report_dir/stages
 report_results                   > $report_dir/results.rpt
 report_cell_usage -flat          > $report_dir/cells.rpt
 report_checks -path_count 20     > $report_dir/timing.rpt
