@@ -150,6 +150,31 @@ Soft blockages, 2 um deep, cover both open ends of every pin channel. They
 keep the global placer from filling the channels with logic that does not
 belong to the pin registers.
 
+3.4 Macro cells in the GDS
+--------------------------
+
+The kit has no layout for the register files. The GDS therefore holds each
+macro as a cell drawn from its LEF, with the outline, the signal pins and the
+supply stripes on M4, and the module top merges the macros' own layouts
+over these cells. A pin that no instance connects is left out of the cell,
+because a lone 24 nm pin is narrower than the minimum M4 width of 44 nm.
+The following table gives the pins that are left out, which are the read
+data bits that no register of the design takes.
+
+======================  =================  =========
+Macro                   Pins left out      Instances
+======================  =================  =========
+``fakeregfile_64x64``   ``rdata_out`` 56   12
+                        to 63
+``fakeregfile_128x64``  ``rdata_out`` 60   2
+                        to 63
+======================  =================  =========
+
+The 128x64 LEF puts 52 of its signal pins 24 nm from a supply stripe of the
+same macro, against the 40 nm that M4 needs. That gap lies between two
+shapes of the abstract, so the deck finds it at every one of these pins
+whether a wire lands on the pin or not, and no pin access can widen it.
+
 4 Pins
 ======
 

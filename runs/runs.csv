@@ -12,3 +12,4 @@ route-05,detailed route,15.92,0.00,8.37,0,303,8782.0
 route-06,GDS and views,20.97,0.00,8.00,0,2,8767.7
 route-07,GDS and views,29.56,0.00,8.19,0,0,8887.3
 route-08,GDS and views,20.29,0.00,7.47,0,0,8733.7
+drc-01,GDS,,,,,0,8733.7
