@@ -4,78 +4,10 @@
 # ==============================================================================
 
 import argparse
-import collections
 import fnmatch
-import re
 import sys
 
 import klayout.db as db
-
-
-def macro_instances(def_file, patterns):
-    """Instance name to master for every component of an empty macro."""
-    instances = {}
-    inside = False
-    with open(def_file) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                fields = line.split()
-                if len(fields) > 2 and fields[0] == "-" and any(fnmatch.fnmatch(fields[2], p) for p in patterns):
-                    instances[fields[1]] = fields[2]
-    return instances
-
-
-def dangling_pins(def_file, instances):
-    """Pins of the given instances that sit alone on a net, by instance."""
-    dangling = collections.defaultdict(set)
-    term = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-    inside = False
-    head = ""
-    in_head = True
-    with open(def_file) as handle:
-        for line in handle:
-            if line.startswith("NETS"):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not inside:
-                continue
-            if in_head:
-                head += line.split("+", 1)[0]
-                in_head = "+" not in line
-            if not line.rstrip().endswith(";"):
-                continue
-            terms = term.findall(head)
-            head = ""
-            in_head = True
-            if len(terms) == 1 and terms[0][0] in instances:
-                dangling[terms[0][0]].add(terms[0][1])
-    return dangling
-
-
-def drop_pins(layout, cell, names):
-    """Remove the named pins' labels and the pin shapes under them."""
-    removed = 0
-    for label_layer in layout.layer_indexes():
-        for text in list(cell.shapes(label_layer).each(db.Shapes.STexts)):
-            if text.text_string not in names:
-                continue
-            point = text.text_pos
-            number = layout.get_info(label_layer).layer
-            for layer in layout.layer_indexes():
-                if layer == label_layer or layout.get_info(layer).layer != number:
-                    continue
-                for shape in list(cell.shapes(layer).each(db.Shapes.SBoxes | db.Shapes.SPolygons)):
-                    if shape.polygon.inside(point):
-                        cell.shapes(layer).erase(shape)
-                        removed += 1
-            cell.shapes(label_layer).erase(text)
-    return removed
 
 
 def main():
@@ -132,22 +64,21 @@ def main():
         print(f"merge_gds: no layout for {', '.join(missing)}")
         return 1
 
-    # An empty macro keeps the outline and pins of its LEF, so that the checks
-    # see where the block's wires land. A pin that no instance connects is left
-    # out, because alone it is narrower than the minimum M4 width (44 nm), and
-    # the macro's own layout brings it at the module top.
-    instances = macro_instances(args.def_file, allowed)
-    dangling = dangling_pins(args.def_file, instances)
+    # An empty macro keeps only the outline of its LEF, as the kit's own merge
+    # leaves it, and the module top merges the macro's layout into that cell.
+    # Drawing the abstract's pins and stripes as metal would put the kit's
+    # 128x64 pins 24 nm from its own supply stripes (under the 40 nm M4
+    # spacing) and leave lone 24 nm pins on the unconnected outputs.
+    outline = layout.find_layer(235, 0)
     for name in allowed:
-        placed = [dangling[inst] for inst, master in instances.items() if master == name]
-        unused = set.intersection(*placed) if placed else set()
-        partly = set().union(*placed) - unused
-        removed = drop_pins(layout, layout.cell(name), unused)
-        print(f"merge_gds: {name} has no layout and keeps its outline and pins, "
-              f"less {len(unused)} unconnected pins ({removed} shapes)")
-        if partly:
-            print(f"merge_gds: {name} keeps {len(partly)} pins that only some instances leave unconnected: "
-                  f"{', '.join(sorted(partly))}")
+        cell = layout.cell(name)
+        cleared = 0
+        for layer in layout.layer_indexes():
+            if layer == outline:
+                continue
+            cleared += cell.shapes(layer).size()
+            cell.shapes(layer).clear()
+        print(f"merge_gds: {name} has no layout and keeps its outline only ({cleared} abstract shapes left out)")
 
     layout.write(args.out)
     print(f"merge_gds: wrote {args.out} with {layout.cells()} cells")
