@@ -154,26 +154,17 @@ belong to the pin registers.
 --------------------------
 
 The kit has no layout for the register files. The GDS therefore holds each
-macro as a cell drawn from its LEF, with the outline, the signal pins and the
-supply stripes on M4, and the module top merges the macros' own layouts
-over these cells. A pin that no instance connects is left out of the cell,
-because a lone 24 nm pin is narrower than the minimum M4 width of 44 nm.
-The following table gives the pins that are left out, which are the read
-data bits that no register of the design takes.
+macro as an empty cell with only its outline, as the kit's own merge leaves
+it, and the module top merges the macros' own layouts into these cells.
+Sign-off's LVS takes them as black boxes traced to their LEF pins.
 
-======================  =================  =========
-Macro                   Pins left out      Instances
-======================  =================  =========
-``fakeregfile_64x64``   ``rdata_out`` 56   12
-                        to 63
-``fakeregfile_128x64``  ``rdata_out`` 60   2
-                        to 63
-======================  =================  =========
-
-The 128x64 LEF puts 52 of its signal pins 24 nm from a supply stripe of the
-same macro, against the 40 nm that M4 needs. That gap lies between two
-shapes of the abstract, so the deck finds it at every one of these pins
-whether a wire lands on the pin or not, and no pin access can widen it.
+The abstract is not drawn as metal, for two reasons. The 128x64 LEF puts 52
+of its signal pins 24 nm from a supply stripe of the same macro, against the
+40 nm that M4 needs, and the deck finds that gap at every one of these pins
+whether a wire lands on the pin or not. The read-data pins that no register
+takes (``rdata_out`` 56 to 63 of the 64x64, 60 to 63 of the 128x64) would also
+stand alone as 24 nm squares, under the minimum M4 width of 44 nm. Run drc-01
+records both cases.
 
 4 Pins
 ======
