@@ -36,15 +36,25 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # ------------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ------------------------------------------------------------------------------
 
-# The register files take their supply on horizontal M4 pins. M5 straps of
-# the core pitch cross every macro and drop onto those pins.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# The register files take their supply on thin horizontal M4 pins. A bank
+# draws about 10 mA, so its M5 straps are wide and dense, and M7 straps of its
+# own bring the current down from M8. The bank straps stop 2.2 um short of the
+# pin edge to keep the router's M5 access to the signal pins.
+foreach {grid master straps} [list banks fakeregfile_64x64 $bank_straps tables fakeregfile_128x64 $table_straps] {
+    define_pdn_grid -name $grid -macro -cells $master -voltage_domains CORE -grid_over_boundary
+    foreach {layer width spacing pitch offset count} $straps {
+        add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -number_of_straps $count
+    }
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    if {"M7" in $straps} {
+        add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+        add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+    }
+}
 
 pdngen
 
@@ -77,17 +87,18 @@ set die        [$block getDieArea]
 set die_width  [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
+# A bump is placed where its whole pad lies on the die.
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [expr {$bump_pad / 2}]
 set bumps 0
-for {set i 0} {$bump_offset + $i * $bump_pitch < $die_width} {incr i} {
-    for {set j 0} {$bump_offset + $j * $bump_pitch < $die_height} {incr j} {
+for {set i 0} {$bump_offset + $i * $bump_pitch + $half <= $die_width} {incr i} {
+    for {set j 0} {$bump_offset + $j * $bump_pitch + $half <= $die_height} {incr j} {
         set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
         set net [$block findNet $net_name]
         set x [expr {$bump_offset + $i * $bump_pitch}]
         set y [expr {$bump_offset + $j * $bump_pitch}]
         set pad [lmap value [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] {
-            expr {round(min(max($value, 0), $value) * $dbu)}
+            expr {round($value * $dbu)}
         }]
         set boxes [strap_boxes $net $pad]
         if {![llength $boxes]} {
@@ -108,6 +119,9 @@ for {set i 0} {$bump_offset + $i * $bump_pitch < $die_width} {incr i} {
         puts [format "bump %s at (%.1f, %.1f) um: %d straps" $net_name $x $y [llength $boxes]]
         incr bumps
     }
+}
+if {$bumps != $bump_count} {
+    stop "$bumps bumps on the die, $bump_count expected"
 }
 
 check_supplies power_grid -floorplanning

@@ -90,11 +90,21 @@ set pin_ver_layer M5
 
 # Straps: layer, width, spacing between VDD and VSS, pitch of the pair, offset
 set grid_straps {
-    M5  0.120  0.072   5.400   0.300
+    M5  0.120  0.072   2.700   0.300
     M6  0.288  0.096   5.400   0.513
-    M7  0.544  4.856  21.600   2.000
-    M8  1.600  1.600   6.400   1.000
-    M9  1.600  1.600   6.400   1.000
+    M7  0.544  2.156   5.400   2.000
+    M8  2.000  1.000   6.000   1.000
+    M9  2.000  1.000   6.000   1.000
+}
+
+# Straps over each macro, from its lower-left corner: the same columns and a
+# count of pairs
+set bank_straps {
+    M5  0.216  0.072   0.900   0.300  7
+    M7  0.544  0.806   2.700   0.300  3
+}
+set table_straps {
+    M5  0.120  0.072   2.700   0.300  3
 }
 
 # Via cut pitches that the deck accepts above M5
@@ -102,11 +112,12 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 
-# Bumps: centres at (25 + 50i, 25 + 50j) um from the die corner, VDD where
-# i + j is even
+# Bumps: centres at (12.5 + 50i, 12.5 + 50j) um from the die corner, VDD
+# where i + j is even. Three rows of pads fit on the die at either outline.
 set bump_pitch    50.0
-set bump_offset   25.0
+set bump_offset   12.5
 set bump_pad      16.0
+set bump_count    12
 
 # Resistance of M8 and M9, which the kit's RC table leaves at zero
 set m8_resistance 8.4e-3
