@@ -190,65 +190,98 @@ Ports                                  Edge    Region
 ----------
 
 VDD and VSS run on M1 and M2 rails along the rows and on straps up to M9.
-Signals route on M2 to M7, so M8 and M9 carry power alone and are wide. The
-following table gives the straps. The offset is from the core's lower-left
-corner, and the pitch is that of a VDD and VSS pair.
+Signals route on M2 to M7, so M8 and M9 carry power alone. The following
+table gives the straps of the core grid. The offset is from the core's
+lower-left corner, and the pitch is that of a VDD and VSS pair.
 
 =====  ==========  ============  ==========  ===========  ==========
 Layer  Direction   Width (um)    Gap (um)    Pitch (um)   Offset (um)
 =====  ==========  ============  ==========  ===========  ==========
 M1     rails       0.018                     row
 M2     rails       0.018                     row
-M5     vertical    0.120         0.072       5.4          0.300
+M5     vertical    0.120         0.072       2.7          0.300
 M6     horizontal  0.288         0.096       5.4          0.513
-M7     vertical    0.544         4.856       21.6         2.000
-M8     horizontal  1.600         1.600       6.4          1.000
-M9     vertical    1.600         1.600       6.4          1.000
+M7     vertical    0.544         2.156       5.4          2.000
+M8     horizontal  2.000         1.000       6.0          1.000
+M9     vertical    2.000         1.000       6.0          1.000
 =====  ==========  ============  ==========  ===========  ==========
 
-M7 is kept sparse, 5% of its tracks, because it is the top signal layer. The
-vias from M6 up are given a cut pitch of 0.078 um (M6 to M7 and M7 to M8)
-and 0.114 um (M8 to M9), because the default arrays break the kit's cut
+The grid is sized for the banks. With sign-off's macro figures the twelve
+banks draw 89 mW of the 139.5 mW of the workload at the typical corner, all
+in the west 80 um of the die. M8 and M9 use the kit's widest strap (2.0 um)
+at the 1.0 um spacing that wide metal needs, so each net covers a third of
+both layers. M7 has a strap of each net every 5.4 um, which takes about a
+fifth of its tracks and keeps every M6 strap within 2.7 um of an M7 strap
+of its net. The M5 pitch of 2.7 um puts a strap of each net within 1.4 um
+of every cell in the 6 um pin channels. Those hold the densest logic, and
+their 18 nm rails are the most resistive part of the supply path.
+
+The vias from M6 up are given a cut pitch of 0.078 um (M6 to M7 and M7 to
+M8) and 0.114 um (M8 to M9), because the default arrays break the kit's cut
 spacing there.
 
 5.2 Macros
 ----------
 
-The macros take their supply on horizontal M4 pins. A macro grid lays M5
-straps at 2.7 um pitch over every macro and drops vias onto those pins, and
-the core grid's M6 straps connect above them.
+The macros take their supply on horizontal M4 pins that span the macro. A
+macro grid lays straps over each macro and connects them to those pins and
+to the core grid's M6 and M8 straps. The following table gives its straps,
+from each macro's lower-left corner in its placed orientation.
+
+======  ============  =====  ==========  ========  ==========  ===========  =====
+Grid    Macros        Layer  Width (um)  Gap (um)  Pitch (um)  Offset (um)  Pairs
+======  ============  =====  ==========  ========  ==========  ===========  =====
+banks   64x64         M5     0.216       0.072     0.9         0.300        7
+banks   64x64         M7     0.544       0.806     2.7         0.300        3
+tables  128x64        M5     0.120       0.072     2.7         0.300        3
+======  ============  =====  ==========  ========  ==========  ===========  =====
+
+A bank draws about 10 mA on each rail, and the M4 pins are only 96 nm
+wide. Seven wide M5 straps of each net therefore give every pin seven via
+arrays along its length. The bank straps end 2.2 um short of the pin edge,
+so the router keeps its M5 access to the signal pins. The bank grid's own
+M7 straps replace the core grid's over the banks and bring the current from
+M8 straight down to the M6 straps that cross the bank. The tables draw less
+and stand in the east, where the drop is small, so they keep three M5
+pairs.
 
 5.3 Bumps
 ---------
 
-Bumps sit on a 50 um grid with centres at (25 + 50i, 25 + 50j) um from the
-die's lower-left corner, VDD where i + j is even and VSS where it is odd.
-Each bump is a pin of its net, made of the parts of that net's M9 straps
-under a 16 um pad, so the grid is fed only at the bumps. A bump is placed
-where its centre lies on the die. The following table gives the bumps of
-both outlines.
+Bumps sit on a 50 um grid with centres at (12.5 + 50i, 12.5 + 50j) um from
+the die's lower-left corner, VDD where i + j is even and VSS where it is
+odd. Each bump is a pin of its net, made of the parts of that net's M9
+straps under a 16 um pad, so the grid is fed only at the bumps. Three straps
+of the net lie under every pad.
 
-======  ========  ========  ========  ========  ==========================
-y (um)  x = 25    x = 75    x = 125   x = 175   Outline
-======  ========  ========  ========  ========  ==========================
-125     VDD       VSS       VDD       VSS       ``POINTS`` = 4 only
-75      VSS       VDD       VSS       VDD       both
-25      VDD       VSS       VDD       VSS       both
-======  ========  ========  ========  ========  ==========================
+A bump is placed where its whole pad lies on the die, so its centre lies at
+least 8 um inside every edge. At ``POINTS`` = 2 the die is 121.230 um tall,
+and three rows fit when the offset is at most 121.230 - 100 - 8 = 13.23 um.
+The offset of 12.5 um is used in both directions, and it gives both outlines
+four columns and three rows. The following table gives the bumps.
 
-The die of 193.968 x 121.230 um at ``POINTS`` = 2 therefore holds eight
-bumps, four on each rail, and the die at ``POINTS`` = 4 holds twelve, six on
-each rail. At ``POINTS`` = 2 the top row of bumps would be centred 3.8 um
-beyond the north edge, so the 46 um of the die north of y = 75 um, with TT0,
-TT1 and the ingress, is fed through the M8 and M9 straps from that row.
+======  ========  ========  =========  =========
+y (um)  x = 12.5  x = 62.5  x = 112.5  x = 162.5
+======  ========  ========  =========  =========
+112.5   VDD       VSS       VDD        VSS
+62.5    VSS       VDD       VSS        VDD
+12.5    VDD       VSS       VDD        VSS
+======  ========  ========  =========  =========
 
-Under each pad lie two or three straps of its net. The IR limit of 3% at 1.25
-times the power is 2.4% at the power itself, because static drop is linear
-in current.
+Each rail therefore has six bumps at either size. The block must be placed
+on the package's bump array so that its bumps land on these centres.
 
-5.4 Checks
+5.4 Drop
+--------
+
+The IR limit of 3% at 1.25 times the power is 2.4% at the power itself,
+because static drop is linear in current. The power document gives the
+drop of both workloads and its split between the layers.
+
+5.5 Checks
 ----------
 
 The power grid stage and every later stage check that every supply pin of
 every instance is on VDD or VSS and that each net's shapes are connected.
+The power grid stage also stops unless the die holds exactly twelve bumps.
 A failure stops the stage.

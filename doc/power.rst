@@ -1,23 +1,23 @@
 .. ============================================================================
-.. power.rst    shift power and static IR drop of dmttx
+.. power.rst    power and static IR drop of dmttx
 .. ============================================================================
 
-===============================
-dmttx shift power and IR drop
-===============================
+===========================
+dmttx power and IR drop
+===========================
 
 1 Design
 ========
 
 dmttx takes one supply pair, VDD and VSS, from the checkerboard of bumps
-described in the floorplan document (section 5.3). The grid is fed only at
-those bumps. Static IR drop is judged at the SS corner, so the supply is
-0.63 V and every cell takes its power from the SS Liberty views.
+described in the floorplan document (section 5.3), six on each rail. The
+grid is fed only at those bumps.
 
 The specification limits the static drop to 3% of the supply on each rail at
 1.25 times the power of each workload. The sign-off command judges the
-functional workload. Scan shift with random fill is judged by the project's
-own check, ``scripts/ir_shift.tcl``, which this document describes.
+functional workload at the typical corner. Scan shift with random fill is
+judged at the SS corner by the project's own check, ``scripts/ir_shift.tcl``,
+which this document describes.
 
 2 Limit at the power itself
 ===========================
@@ -25,15 +25,45 @@ own check, ``scripts/ir_shift.tcl``, which this document describes.
 The grid is a linear resistive network, and each cell draws a current equal
 to its power over the supply. The drop at every node therefore scales with
 the total power. A drop of 3% at 1.25 times the power is a drop of
-3 / 1.25 = 2.4% at the power itself, which is 15.1 mV of 630 mV. The check
-solves the grid at both powers and reports both. It also requires the two
-solutions to differ by the factor 1.25 within 1%, which shows that the
-instance powers it sets were taken in place of any the analysis computes.
+3 / 1.25 = 2.4% at the power itself. The sign-off configuration sets this
+limit, and the shift check solves the grid at both powers and reports both.
+The shift check also requires the two solutions to differ by the factor 1.25
+within 1%, which shows that the instance powers it sets were taken in place
+of any the analysis computes.
 
-3 Shift workload
+3 Functional workload
+=====================
+
+The sign-off command runs the testbench's workload (every tone at 64-QAM,
+random payload) on the final netlist and takes the window in which every
+stage of the pipeline is busy. It solves each rail at the typical corner
+(0.7 V) with its own layer resistances, which are 0.401 ohm a square on M7
+to M9. Each macro takes its Liberty power plus the specification's figure
+(1.2 mW for a bank and 1.5 mW for a tone table), so the drop is an estimate
+that rests on the kit's register file models. The following table gives the
+figures of run ir-01 on the routed database at ``POINTS`` = 2.
+
+=============================  ===========  ==================================
+Item                           Value        Where
+=============================  ===========  ==================================
+power                          139.5 mW
+twelve banks                   89.1 mW      west 80 um of the die
+VDD worst drop                 11.9 mV      ``g_mid[0]`` (17.3, 61.4) um
+VDD worst drop (% of 0.7 V)    1.71
+VSS worst drop                 14.3 mV      ``g_mid[2]`` (50.0, 61.4) um
+VSS worst drop (% of 0.7 V)    2.05
+limit (% of 0.7 V)             2.4
+=============================  ===========  ==================================
+
+About four fifths of the worst drop on each rail arises in M8 and M9, on
+the way from the bumps to the middle row of banks. The bump nearest to each
+of the two worst banks belongs to the other rail. The rest divides between
+the vias down to M4 and the banks' own M4 pins.
+
+4 Shift workload
 ================
 
-3.1 Clocks
+4.1 Clocks
 ----------
 
 In shift mode ``scan_mode`` and ``scan_en`` are high and both root
@@ -45,7 +75,7 @@ for one eighth of the time. The power engine propagates no clock through
 the multiplexers and gates, so the check sets these rates on their outputs,
 and the rates of the clock buffers below follow from them.
 
-3.2 Data
+4.2 Data
 --------
 
 Random fill gives each register output a toggle probability of 0.5 on every
@@ -65,7 +95,7 @@ four registers hold in every cycle.
 The tester holds the functional inputs, so they do not toggle. Each
 ``scan_in`` pin toggles like a register of its chain.
 
-3.3 Macros
+4.3 Macros
 ----------
 
 The wrappers hold the read and write enables of every macro low in shift, so
@@ -73,7 +103,7 @@ the read data holds and the macros' outputs are set still. Each macro is
 given the specification's shift figure of 0.1 mW in place of its Liberty
 power, for both sizes.
 
-4 Sources
+5 Sources
 =========
 
 Each bump is a voltage source with a square of the pad's size (16 um),
@@ -81,32 +111,33 @@ centred on the bump, on the net's M9 straps. Every M9 node of the net under
 the pad is tied to the source, as it is under a real pad. VDD bumps hold
 0.63 V and VSS bumps 0 V. Layer resistances are those the layout flow sets,
 the platform's values up to M7 and the flow's own for M8 and M9, which the
-platform leaves at zero. The worst drop comes from the rails near the
-hottest cells, so the wide M8 and M9 straps add little to it. On the placed
-database of section 5, ten times the M9 resistance raised the worst VDD drop
-by 0.4 mV.
+platform leaves at zero. The flow's M8 and M9 values (8.4 and 8.9 ohm per
+um of a 40 nm wire) come to 0.34 and 0.36 ohm a square, a little below the
+sign-off command's 0.401. With 0.401 ohm a square on both layers, on the
+database of section 6, the check read 0.133% (VDD) and 0.154% (VSS) at 1.25
+times the power.
 
-5 Results
-=========
+6 Shift results
+===============
 
 The following table gives the shift power and the worst drop per rail from
-the run of ``scripts/ir_shift.tcl`` on the routed database of a complete
-flow run at ``POINTS`` = 2 (run folder r02, die 193.968 x 121.230 um, four
-bumps per rail), with the parasitics extracted by that run. The drop scaled
-by 1.25 from one power to the other on both rails, within the check's 1%.
+the run of ``scripts/ir_shift.tcl`` on the routed database of run ir-01 at
+``POINTS`` = 2 (die 193.968 x 121.230 um, six bumps per rail), with the
+parasitics extracted by that run. The drop scaled by 1.25 from one power to
+the other on both rails, within the check's 1%.
 
 =================================  ==========  ===========
 Item                               1.0 x       1.25 x
 =================================  ==========  ===========
-cells, internal (mW)               2.610
-cells, switching (mW)              1.855
-cells, leakage (mW)                0.472
+cells, internal (mW)               2.645
+cells, switching (mW)              1.869
+cells, leakage (mW)                0.497
 macros, 14 at 0.1 mW (mW)          1.400
-total shift power (mW)             6.336       7.921
-VDD worst drop (mV)                2.08        2.60
-VDD worst drop (% of 0.63 V)       0.330       0.412
-VSS worst drop (mV)                1.46        1.83
-VSS worst drop (% of 0.63 V)       0.232       0.290
+total shift power (mW)             6.411       8.014
+VDD worst drop (mV)                0.63        0.79
+VDD worst drop (% of 0.63 V)       0.100       0.125
+VSS worst drop (mV)                0.73        0.92
+VSS worst drop (% of 0.63 V)       0.117       0.146
 limit (% of 0.63 V)                2.4         3.0
 =================================  ==========  ===========
 
@@ -117,7 +148,7 @@ up to 33 uW, and the drop beside it read 1.65% (VDD) and 1.73% (VSS) at 1.25
 times the power. The clock tree spreads that current over its buffers, which
 is why the routed figures are lower.
 
-6 Running the check
+7 Running the check
 ===================
 
 The check runs in the layout tool on the flow's database (or on a DEF with
@@ -132,11 +163,11 @@ Variable               Meaning                                     Default
 ``IR_REPORT_DIR``      folder of the reports                       ``build/ir``
 =====================  ==========================================  ==================================
 
-It writes ``ir_shift.rpt`` with the table of section 5, the power report,
+It writes ``ir_shift.rpt`` with the table of section 6, the power report,
 the source files and a voltage file per rail and power. It fails when a rail
 drops more than 3% at 1.25 times the power, when the drop does not scale
 with the power, when the design has other than 14 macros or lacks its clock
 multiplexers and gates, or when the analysis writes no voltages. As its
 self-test it solves VDD again at 100 times the power, which must exceed the
-limit. In the run above that read 33.0%, and the check reported it as
+limit. In the run above that read 10.0%, and the check reported it as
 caught.

@@ -13,3 +13,4 @@ route-06,GDS and views,20.97,0.00,8.00,0,2,8767.7
 route-07,GDS and views,29.56,0.00,8.19,0,0,8887.3
 route-08,GDS and views,20.29,0.00,7.47,0,0,8733.7
 drc-01,GDS,,,,,0,8733.7
+ir-01,GDS and views,20.74,0.00,7.48,2,0,8752.9
