@@ -11,7 +11,8 @@ dmttx design review
 
 The plan was reviewed against the requirements alone, by working concrete
 cases through it. The findings R1 to R12 came from a first review and S1 to
-S5 from a second one. The following table gives each failing case, its
+S5 from a second one. F1 to F3 were found during the implementation and
+change the plan, so they are entered here in the same way. The following table gives each failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench (``+test=``)
 unless they name a flow stage or a script.
@@ -139,3 +140,27 @@ unless they name a flow stage or a script.
      - serious
      - Same fix as R5: pair starts are paced to the output slot.
      - ``workload``
+   * - F1
+     - The trial synthesis gave 67,243 cells at ``POINTS`` = 4 and 51,717
+       at 2, and the plan takes the size nearest 50,000, while the locked
+       goals (34 cycles a symbol, 184 cycles of latency) are those of 4.
+     - serious
+     - The build uses ``POINTS`` = 2. The goals stand open with the figures
+       at 2 (68 and 306, within the specification's 312), as R10 foresaw.
+     - trial synthesis record synth-02; ``workload``
+   * - F2
+     - With the plan's bump offset of 25 um only two bump rows fall on the
+       121 um die of the two-point build, and the static drop reached 8.2%
+       in the bank region, where the banks and their pin registers sit.
+     - serious
+     - Bump centres at (12.5 + 50i, 12.5 + 50j) um, so three rows fall on
+       the die, with a denser grid over the banks.
+     - sign-off ir; record ir-01
+   * - F3
+     - The kit's 128x64 abstract puts 52 pins 24 nm from its own M4 supply
+       stripes, so a GDS that draws the abstract breaks the M4 spacing
+       rule at every one of them.
+     - minor
+     - The GDS holds the empty macro cells with their outline only, as the
+       kit's own merge does, and the module merges the macros' layouts.
+     - sign-off drc; record drc-01

@@ -586,7 +586,7 @@ cells after the scan swap                   8,080.2 um2             10,515.5 um2
 macro keep-outs                             7,512.5 um2             7,512.5 um2
 core                                        191.808 x 119.070 um    209.952 x 130.410 um
 die                                         193.968 x 121.230 um    212.112 x 132.570 um
-bumps (VDD and VSS)                         4 and 4                 6 and 6
+bumps (VDD and VSS)                         6 and 6                 6 and 6
 ==========================================  ======================  ======================
 
 The twelve 64x64 banks stand in three rows of four in the west (PAIR north,
@@ -595,7 +595,9 @@ the centre, TT0 and TT1 in the north-east with their pins facing west, the
 ingress and mapper under the stream pins and the output stage above the DAC
 pins. Signals route on M1 to M7. The grid has M1 and M2 rails, M5 straps over
 the macros, M6 and M7 straps, and M8 and M9 straps fed only at the bumps,
-which stand on a 50 um grid with centres at (25 + 50i, 25 + 50j) um from the
-die's lower-left corner, VDD and VSS alternating. The static drop limit of 3%
+which stand on a 50 um grid with centres at (12.5 + 50i, 12.5 + 50j) um from
+the die's lower-left corner, VDD and VSS alternating. With this offset three
+rows of bumps fall on the die at either size, where the plan's offset of
+25 um left only two on the 121 um die of the built size. The static drop limit of 3%
 per rail at 1.25 times the power is 2.4% at the power itself, because the
 drop is linear in current.
