@@ -12,7 +12,8 @@ ir-01: power grid for the west banks
 Sign-off on the layout of route-08 failed its static IR drop on both rails.
 ir-01 ran ``make`` at ``POINTS`` = 2 with 8 threads on commit adcf6bd with
 the grid of this record, then ``signoff run --only power,ir -j 4`` and
-``make ir_shift_check`` on its output. The flow took 5 min 35 s, with the
+``make ir_shift_check`` on its output, and the layout checks of section 5.
+The flow took 5 min 35 s, with the
 clock tree at 88 s, routing at 52 s and the ECO at 92 s.
 
 2 Cause
@@ -101,9 +102,25 @@ routing cleared them. The shift check reported:
    VDD   1.25x        6      0.79     0.125  _090317_ (171.9900, 32.6700)
    VSS   1.25x        6      0.92     0.146  _089305_ (175.8240, 74.5200)
 
-5 Not checked
+5 Layout checks
+===============
+
+``signoff run --only grid,macros,routing,drc`` on the ir-01 layout passed
+grid, macros and routing. The deck, run again on a GDS from the current
+merge, judged no rule of the grid's layers and failed one rule in two
+standard cells:
+
+.. code-block:: text
+
+   fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction
+        perpendicular to the M1 length' at (131.23, 50.90) in dmttx, (91.99, 97.34) in dmttx
+
+Both lie on the pins of an ``OR2x2`` and an ``OAI21x1``, under rectangular
+M1 patches that the router added there, away from the rails. They are left
+to the routing work. The deck ran on its default 52 of the 260 windows.
+
+6 Not checked
 =============
 
-Sign-off's DRC, LVS and timing were not run on ir-01 with this record. The
-drop is an estimate that rests on the kit's register file models. The
-specification's floorplan section still gives the former bump centres.
+LVS and sign-off timing were not run on ir-01. The drop is an estimate that
+rests on the kit's register file models.
