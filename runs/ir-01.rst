@@ -13,8 +13,8 @@ Sign-off on the layout of route-08 failed its static IR drop on both rails.
 ir-01 ran ``make`` at ``POINTS`` = 2 with 8 threads on commit adcf6bd with
 the grid of this record, then ``signoff run --only power,ir -j 4`` and
 ``make ir_shift_check`` on its output, and the layout checks of section 5.
-The flow took 5 min 35 s, with the
-clock tree at 88 s, routing at 52 s and the ECO at 92 s.
+The flow took 5 min 35 s, with the clock tree at 88 s, routing at 52 s and
+the ECO at 92 s.
 
 2 Cause
 =======
