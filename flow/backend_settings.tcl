@@ -152,7 +152,9 @@ set backend_hold_margin   5
 # Routing
 # ------------------------------------------------------------------------------
 
-set signal_layers         M1-M7
+# Signals start on M2, as the kit's own flow routes them. Router wires on M1
+# cross the cells' pins over their V0 contacts and break V0.M1.AUX.3.
+set signal_layers         M2-M7
 set layer_adjustments     {M1 0.9 M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set antenna_diode         ""
 set antenna_iterations    5
