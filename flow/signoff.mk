@@ -4,7 +4,8 @@
 
 .PHONY: signoff own_checks floorplan_check ir_shift_check
 
-SIGNOFF_OUT := $(BUILD)/signoff/dmttx
+SIGNOFF_OUT  := $(BUILD)/signoff/dmttx
+SIGNOFF_ARGS ?=
 
 # ------------------------------------------------------------------------------
 # Own checks
@@ -37,6 +38,6 @@ own_checks:
 
 signoff: gds views
 	@status=0; \
-	signoff run signoff/dmttx.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/dmttx.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) own_checks || status=1; \
 	exit $$status
