@@ -142,15 +142,18 @@ unless they name a flow stage or a script.
      - ``workload``
    * - F1
      - The trial synthesis gave 67,243 cells at ``POINTS`` = 4 and 51,717
-       at 2, and the plan takes the size nearest 50,000, while the locked
-       goals (34 cycles a symbol, 184 cycles of latency) are those of 4.
+       at 2. The plan takes the size nearest 50,000, but 2 halves the
+       throughput (68 cycles a symbol, latency 306) against the locked goals
+       of 34 and 184, which are written for 4.
      - serious
-     - The build uses ``POINTS`` = 2. The goals stand open with the figures
-       at 2 (68 and 306, within the specification's 312), as R10 foresaw.
-     - trial synthesis record synth-02; ``workload``
+     - The build stays at ``POINTS`` = 4, because a cell count is an
+       estimate and the design is not cut to reach one. The RTL and the flow
+       also build at 2, whose full sign-off run is kept as signoff-01.
+     - trial synthesis record synth-02; ``workload``; runs signoff-01 and
+       signoff-02
    * - F2
      - With the plan's bump offset of 25 um only two bump rows fall on the
-       121 um die of the two-point build, and the static drop reached 8.2%
+       121 um die of the two-point size, and the static drop reached 8.2%
        in the bank region, where the banks and their pin registers sit.
      - serious
      - Bump centres at (12.5 + 50i, 12.5 + 50j) um, so three rows fall on

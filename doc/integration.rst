@@ -9,7 +9,7 @@ dmttx integration notes
 1 Block
 =======
 
-dmttx is one hard block of 193.968 x 121.230 um in ASAP7, built at two
+dmttx is one hard block of 212.112 x 132.570 um in ASAP7, built at four
 complex points a cycle. It is signed off at SS (0.63 V, 100 C), TT and FF in
 the modes func, shift and capture. Its ports and registers are given in the
 interface datasheet, and its function in the specification.
@@ -17,7 +17,7 @@ interface datasheet, and its function in the specification.
 2 Views
 =======
 
-``make`` writes the hand-off views into ``build/flow/points2/views``. The
+``make`` writes the hand-off views into ``build/flow/points4/views``. The
 following table lists them.
 
 ========================  =====================================================

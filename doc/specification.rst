@@ -19,11 +19,14 @@ cycles.
 
 The block is one flat level named ``dmttx`` in ASAP7 and is signed off at SS
 (0.63 V, 100 C), TT and FF. The sizing parameter ``POINTS`` gives the complex
-points handled each cycle, 2 or 4. The trial synthesis gave 51,717 cells at
-``POINTS`` = 2 and 67,243 at ``POINTS`` = 4, so the delivered build uses 2, the
-value nearest the planned 50,000 cells. At 2 the lane emits four samples a
-cycle (4.5 GS/s), one symbol every 68 cycles. Figures in this document are
-given for both sizes where they differ.
+points handled each cycle, 2 or 4, and the delivered build uses 4. The trial
+synthesis gave 67,243 cells at ``POINTS`` = 4 and 51,717 at 2. The plan would
+take the size nearest the planned 50,000 cells, but 2 halves the throughput
+to 68 cycles a symbol and raises the latency to 306 cycles, against the
+specification's goals of 34 and 184. The cell count is an estimate, and the
+design is not cut to reach it, so the build stays at 4 (run signoff-01 gives
+the figures at 2). Figures in this document are given for both sizes where
+they differ.
 
 The units form one pipeline, in the order below.
 
@@ -315,7 +318,8 @@ sample and ``G`` is ``OUT_GAIN``. A clamp sets ``CLIP``. ``d`` is sent in two's
 complement. ``dac_data[8i+7:8i]`` holds the ``i``-th sample of a beat, so
 ``dac_data[7:0]`` is the earliest. ``dac_first`` is high on the first beat of
 each symbol (the first beat of its prefix). At ``POINTS`` = 2 a beat is sent
-every other cycle, and ``dac_valid`` is low between the beats of a symbol. With no sample to send,
+every other cycle, and ``dac_valid`` is low between the beats of a symbol.
+At 4 the 34 beats of a symbol are consecutive. With no sample to send,
 ``dac_valid`` is low and ``dac_data`` is zero. ``OUT_GAIN`` is taken once for each
 symbol, a few cycles before its first beat.
 
@@ -576,11 +580,11 @@ The outline is a 1.6:1 rectangle, long edges north and south, at 53%
 starting utilization of the core area left after the macros and their
 keep-outs, with the cell area taken after the scan swap. Each macro keeps a
 6 um channel on its pin side and a 2 um halo elsewhere. The following table
-gives the outline of the built size and of the other one. The floorplan
+gives the outline of both sizes. The floorplan
 document derives both.
 
 ==========================================  ======================  ======================
-Quantity                                    ``POINTS`` = 2 (built)  ``POINTS`` = 4
+Quantity                                    ``POINTS`` = 2          ``POINTS`` = 4 (built)
 ==========================================  ======================  ======================
 cells after the scan swap                   8,080.2 um2             10,515.5 um2
 macro keep-outs                             7,512.5 um2             7,512.5 um2
@@ -593,11 +597,11 @@ The twelve 64x64 banks stand in three rows of four in the west (PAIR north,
 MID in the middle, OUT south) with their pins facing east, the engines in
 the centre, TT0 and TT1 in the north-east with their pins facing west, the
 ingress and mapper under the stream pins and the output stage above the DAC
-pins. Signals route on M1 to M7. The grid has M1 and M2 rails, M5 straps over
+pins. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 straps over
 the macros, M6 and M7 straps, and M8 and M9 straps fed only at the bumps,
 which stand on a 50 um grid with centres at (12.5 + 50i, 12.5 + 50j) um from
 the die's lower-left corner, VDD and VSS alternating. With this offset three
 rows of bumps fall on the die at either size, where the plan's offset of
-25 um left only two on the 121 um die of the built size. The static drop limit of 3%
-per rail at 1.25 times the power is 2.4% at the power itself, because the
-drop is linear in current.
+25 um left only two on the 121 um die of ``POINTS`` = 2. The static drop
+limit of 3% per rail at 1.25 times the power is 2.4% at the power itself,
+because the drop is linear in current.
