@@ -382,6 +382,16 @@ proc group_totals {} {
 set before [group_totals]
 set totals $before
 
+# A unit that holds a macro clock pin stays on its synthesis group gate.
+# Moving it gives the macro a clock that the equivalence check of the final
+# netlist cannot match to its synthesized one.
+set fixed_units [dict create]
+dict for {macro_name ids} $macro_domain {
+  foreach id $ids {
+    dict set fixed_units [domain_root $id] 1
+  }
+}
+
 # Move the largest unit that fits into half the gap from the fullest group to
 # the emptiest, until no unit fits.
 set candidates [dict create]
@@ -405,7 +415,8 @@ while {1} {
     set position 0
     foreach unit [dict get $candidates $high] {
       set count [llength [dict get $unit_flops $unit]]
-      if {$count > 0 && $count <= $room && [dict exists $group_net [dict get $unit_tree $unit],$low]} {
+      if {$count > 0 && $count <= $room && ![dict exists $fixed_units $unit]
+          && [dict exists $group_net [dict get $unit_tree $unit],$low]} {
         set best $unit
         break
       }
