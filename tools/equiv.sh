@@ -175,7 +175,9 @@ for name, (cell, pins, span) in placed.cells.items():
         net = nets.pop()
         for reader, pin in placed.readers.get(net, []):
             reader_cell, reader_pins = placed.cells[reader][:2]
-            if reader_cell.startswith(('BUF', 'HB')):
+            # Repair may put buffers or inverters between a lockup and the
+            # next scan input; they carry only the scan path.
+            if reader_cell.startswith(('BUF', 'HB', 'INV')):
                 nets.append(reader_pins['Y'])
             elif not (reader_cell.startswith('SDF') and pin == 'SI'):
                 sys.exit(f'{name} reaches {reader}/{pin}, not a scan input')
