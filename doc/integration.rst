@@ -77,5 +77,5 @@ the block's registers, so the Liberty model carries that latency.
 In shift mode the four scan groups shift on staggered test-clock edges, 5 ns
 apart at a 5 ns ``scan_clk``. A tester drives ``scan_in`` and strobes
 ``scan_out`` with 2 ns of budget each way. Chain ``c`` is in group ``c mod 4``
-and holds about 643 cells, so a load takes four times that many test-clock
+and holds about 766 cells, so a load takes four times that many test-clock
 edges.
