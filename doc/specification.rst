@@ -28,6 +28,10 @@ design is not cut to reach it, so the build stays at 4 (run signoff-01 gives
 the figures at 2). Figures in this document are given for both sizes where
 they differ.
 
+The RTL is frozen at commit 7b3ec0d, the one that run signoff-02 signed off,
+with the outline of 212.112 x 132.570 um (section 10). A later change of the
+RTL needs a reason from a report, a review or a failing test.
+
 The units form one pipeline, in the order below.
 
 .. code-block:: text
