@@ -55,6 +55,20 @@ VSS worst drop (% of 0.7 V)    2.05
 limit (% of 0.7 V)             2.4
 =============================  ===========  ==================================
 
+The built size, ``POINTS`` = 4, on its larger die (212.112 x 132.570 um,
+six bumps a rail), gave the figures of the following table in run
+signoff-02.
+
+=============================  ===========  ==================================
+Item                           Value        Where
+=============================  ===========  ==================================
+power                          158.4 mW     of which macros 98.8 mW
+VDD worst drop (% of 0.7 V)    2.12         ``g_tt[1]`` (206.5, 114.1) um
+VSS worst drop (% of 0.7 V)    2.09         ``g_mid[2]`` (50.0, 67.9) um
+shift, VDD at 1.25 times       0.174        limit 3%
+shift, VSS at 1.25 times       0.139        limit 3%
+=============================  ===========  ==================================
+
 About four fifths of the worst drop on each rail arises in M8 and M9, on
 the way from the bumps to the middle row of banks. The bump nearest to each
 of the two worst banks belongs to the other rail. The rest divides between
