@@ -55,6 +55,11 @@ VSS worst drop (% of 0.7 V)    2.05
 limit (% of 0.7 V)             2.4
 =============================  ===========  ==================================
 
+About four fifths of the worst drop on each rail arises in M8 and M9, on
+the way from the bumps to the middle row of banks. The bump nearest to each
+of the two worst banks belongs to the other rail. The rest divides between
+the vias down to M4 and the banks' own M4 pins, in run ir-01.
+
 The built size, ``POINTS`` = 4, on its larger die (212.112 x 132.570 um,
 six bumps a rail), gave the figures of the following table in run
 signoff-02.
@@ -68,11 +73,6 @@ VSS worst drop (% of 0.7 V)    2.09         ``g_mid[2]`` (50.0, 67.9) um
 shift, VDD at 1.25 times       0.174        limit 3%
 shift, VSS at 1.25 times       0.139        limit 3%
 =============================  ===========  ==================================
-
-About four fifths of the worst drop on each rail arises in M8 and M9, on
-the way from the bumps to the middle row of banks. The bump nearest to each
-of the two worst banks belongs to the other rail. The rest divides between
-the vias down to M4 and the banks' own M4 pins.
 
 4 Shift workload
 ================
