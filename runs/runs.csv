@@ -17,3 +17,4 @@ ir-01,GDS and views,20.74,0.00,7.48,2,0,8752.9
 drc-02,GDS and views,20.98,0.00,7.29,0,not run,8761.1
 signoff-01,sign-off (POINTS 2),35.28,0.00,1.02,0,0,8761.1
 signoff-02,sign-off (POINTS 4),19.37,0.00,7.28,0,0,11091.0
+signoff-03,sign-off (POINTS 4),19.37,0.00,7.28,0,0,11091.0

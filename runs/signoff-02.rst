@@ -83,3 +83,12 @@ shift IR at 1.25 times      VDD 0.174%, VSS 0.139% (limit 3%)
 Timing and power of paths through the register-file macros rest on the
 kit's typical-only views with a 10% derate, so they are estimates. The DRC
 deck sampled 62 of the die's 308 windows. The kit has no antenna rules.
+
+5 Confirming run
+================
+
+``make THREADS=8 signoff SIGNOFF_ARGS=--record`` ran again in a fresh clone
+of commit 2ca6295, which differs from 7b3ec0d in the equivalence script and
+in documents only. It gave SIGNOFF PASS with the same recorded figures, to
+the last digit, and OWN CHECKS PASS, the equivalence check included, in
+20 min 54 s (run signoff-03 in the run table).

@@ -18,11 +18,11 @@ integration notes [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The block is signed off: `make signoff` from a clean checkout of commit
-7b3ec0d gave SIGNOFF PASS (run signoff-02), and every own check passed, the
-equivalence check after the fix of the next commit, which let it follow an
-inverter that repair had put behind a lockup latch. The RTL is frozen at
-that commit, with the outline of 212.112 x 132.570 um. The figures below are
-from that run unless the table names another.
+2ca6295 gave SIGNOFF PASS in func, shift and capture at SS, TT and FF, and
+every own check passed (run signoff-03, which repeated the figures of run
+signoff-02 on commit 7b3ec0d to the last digit). The RTL is frozen at
+7b3ec0d, with the outline of 212.112 x 132.570 um. The figures below are
+from run signoff-02 and its record, `runs/signoff.csv`.
 
 Points to note:
 
