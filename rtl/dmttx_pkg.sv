@@ -5,7 +5,7 @@
 package dmttx_pkg;
 
   // Sizes
-  localparam int POINTS_BUILT = 4;
+  localparam int POINTS_BUILT = 2;
   localparam int SAMPLE_BITS = 14;
   localparam int POINT_BITS  = 14;
   localparam int ZIN_BITS    = 15;

@@ -77,12 +77,23 @@ load_ff = 5.0
 # Goals
 # ------------------------------------------------------------------------------
 
-# Sustained cycles for each 272-sample symbol at four points a cycle.
+# The block is built at two complex points a cycle, the size nearest the
+# planned 50,000 cells in the trial synthesis, so the DAC port carries four
+# samples a cycle.
+
+# Sustained cycles for each 272-sample symbol: 272 / (2 x 2).
 [[goal]]
 figure = "bench_symbol_cycles"
-max    = 34
+max    = 68
 
-# Last input word of a pair to its first cyclic-prefix sample, idle pipeline.
+# Last input word of a pair to its first cyclic-prefix sample: 56 + 512 / 2.
 [[goal]]
 figure = "bench_latency_cycles"
-max    = 184
+max    = 312
+
+# Outline fixed at RTL freeze: 193.968 x 121.230 um, a 1.6:1 rectangle at 53%
+# starting utilization of the core left after the macros and their keep-outs.
+[[goal]]
+figure = "die_area_um2"
+min    = 23514.0
+max    = 23516.0

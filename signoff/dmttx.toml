@@ -6,9 +6,9 @@ include = "signoff/dmttx.limits.toml"
 design  = "design.json"
 
 [vars]
-points = "4"
-synth  = "build/synth/points4"
-layout = "build/flow/points4"
+points = "2"
+synth  = "build/synth/points2"
+layout = "build/flow/points2"
 
 [files]
 synth = "$synth/dmttx.v"
