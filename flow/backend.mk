@@ -12,7 +12,7 @@ PYTHON        ?= python3
 
 .PHONY: cts route eco finish gds views clock_check backend
 
-backend: gds views clock_check $(FLOW_DIR)/10_final.png
+backend: gds views clock_check $(FLOW_DIR)/10_final.png $(FLOW_DIR)/units.png
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and ECO
@@ -64,6 +64,17 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/10_final.def flow/merge_gds.py
 	    $(foreach name,64x64 128x64,--lef $(PLATFORM)/lef/fakeregfile_$(name).lef) \
 	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --allow-empty 'fakeregfile_*' > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Picture by unit
+# ------------------------------------------------------------------------------
+
+# runs/final.png is a copy of this picture from the run that the README names.
+$(FLOW_DIR)/units.png: $(FLOW_DIR)/10_final.def scripts/unit_picture.py
+	$(PYTHON) scripts/unit_picture.py --def $< \
+	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach name,64x64 128x64,--lef $(PLATFORM)/lef/fakeregfile_$(name).lef) \
+	    --png $@ > $(LOG_DIR)/units.log 2>&1 || { tail -20 $(LOG_DIR)/units.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Hand-off views
