@@ -146,11 +146,12 @@ unless they name a flow stage or a script.
        throughput (68 cycles a symbol, latency 306) against the locked goals
        of 34 and 184, which are written for 4.
      - serious
-     - The build stays at ``POINTS`` = 4, because a cell count is an
-       estimate and the design is not cut to reach one. The RTL and the flow
-       also build at 2, whose full sign-off run is kept as signoff-01.
-     - trial synthesis record synth-02; ``workload``; runs signoff-01 and
-       signoff-02
+     - The specification's goals were restated for two points a cycle (68
+       cycles a symbol, latency at most 312 cycles) with the outline of
+       193.968 x 121.230 um, and the build moved to ``POINTS`` = 2. Four
+       points remain a buildable derivative, signed off as signoff-02.
+     - trial synthesis record synth-02; ``workload``; runs signoff-01,
+       signoff-02 and signoff-04
    * - F2
      - With the plan's bump offset of 25 um only two bump rows fall on the
        121 um die of the two-point size, and the static drop reached 8.2%

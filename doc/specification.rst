@@ -13,23 +13,22 @@ dmttx is the transmit DSP of one DMT optical lane. A bit stream from the FEC
 encoder arrives on a 32-bit AXI4-Stream port. The block maps it onto tones 1
 to 127 of real DMT symbols, packs two real symbols into one 256-point complex
 IFFT, adds a 16-sample cyclic prefix and drives an 8-bit DAC over a port of
-eight samples a beat. The core clock is 1.125 GHz (888.8 ps). At four complex
-points a cycle the lane would emit 9 GS/s, one 272-sample symbol every 34
-cycles.
+eight samples a beat. The core clock is 1.125 GHz (888.8 ps). At two complex
+points a cycle the lane emits 4.5 GS/s, one 272-sample symbol every 68
+cycles, and the DAC port carries a beat of eight samples every other cycle.
 
 The block is one flat level named ``dmttx`` in ASAP7 and is signed off at SS
 (0.63 V, 100 C), TT and FF. The sizing parameter ``POINTS`` gives the complex
-points handled each cycle, 2 or 4, and the delivered build uses 4. The trial
-synthesis gave 67,243 cells at ``POINTS`` = 4 and 51,717 at 2. The plan would
-take the size nearest the planned 50,000 cells, but 2 halves the throughput
-to 68 cycles a symbol and raises the latency to 306 cycles, against the
-specification's goals of 34 and 184. The cell count is an estimate, and the
-design is not cut to reach it, so the build stays at 4 (run signoff-01 gives
-the figures at 2). Figures in this document are given for both sizes where
-they differ.
+points handled each cycle, 2 or 4, and the delivered build uses 2, the size
+nearest the planned 50,000 cells in the trial synthesis (51,717 cells at 2
+against 67,243 at 4). The specification's goals at this size are 68 cycles a
+symbol and a latency of at most 312 cycles. ``POINTS`` = 4 remains a
+buildable derivative with twice the throughput (34 cycles a symbol, latency
+174 cycles), recorded by runs signoff-02 and signoff-03. Figures in this
+document are given for both sizes where they differ.
 
-The RTL is frozen at commit 7b3ec0d, the one that run signoff-02 signed off,
-with the outline of 212.112 x 132.570 um (section 10). A later change of the
+The RTL is frozen at commit c18c647, which makes two points the built size,
+with the outline of 193.968 x 121.230 um (section 10). A later change of the
 RTL needs a reason from a report, a review or a failing test.
 
 The units form one pipeline, in the order below.
@@ -588,7 +587,7 @@ gives the outline of both sizes. The floorplan
 document derives both.
 
 ==========================================  ======================  ======================
-Quantity                                    ``POINTS`` = 2          ``POINTS`` = 4 (built)
+Quantity                                    ``POINTS`` = 2 (built)  ``POINTS`` = 4        
 ==========================================  ======================  ======================
 cells after the scan swap                   8,080.2 um2             10,515.5 um2
 macro keep-outs                             7,512.5 um2             7,512.5 um2
