@@ -80,22 +80,64 @@ $(FLOW_DIR)/units.png: $(FLOW_DIR)/10_final.def scripts/unit_picture.py
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# One session for each corner, because a session with several corners gives
-# every view the slow corner's clock-to-output.
-VIEW_CORNERS := ss tt ff
+.PHONY: model_compare
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/scan_chains.txt
+# Every view of a timing corner or mode is written in a session of its own,
+# because a session with several corners gives every model the slow corner's
+# clock-to-output.
+VIEW_CORNERS  := ss tt ff
+VIEW_MODES    := func shift capture
+SHIFT_CORNERS := ss ff
+TEST_SDC      := constraints/dmttx_test.sdc
+VIEW_SCRIPTS  := flow/views.tcl scripts/view_constraints.tcl $(BACKEND_BASE)
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/10_final.odb flow/views.tcl $(BACKEND_BASE)
-	$(call stage,views_$*,flow/views.tcl,10_final.odb,VIEW_CORNER=$*)
+VIEW_SPEFS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+FUNC_MODELS   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+SHIFT_MODELS  := $(foreach corner,$(SHIFT_CORNERS),$(VIEW_DIR)/$(TOP)_shift_$(corner).lib)
+VIEW_FILES    := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/scan_chains.txt \
+                 $(VIEW_SPEFS) $(VIEW_SDCS) $(FUNC_MODELS) $(SHIFT_MODELS)
+
+views: $(VIEW_FILES)
 
 $(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/scan_chains.txt: $(FLOW_DIR)/10_final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/scan_chains.txt $@
+# Parasitics of each corner, and with those of SS the abstract and the netlist
+$(VIEW_DIR)/$(TOP)_ss.spef $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v &: $(FLOW_DIR)/10_final.odb $(VIEW_SCRIPTS)
+	$(call stage,views_layout_ss,flow/views.tcl,10_final.odb,VIEW_WRITE=layout VIEW_CORNER=ss)
+
+$(filter-out %_ss.spef,$(VIEW_SPEFS)): $(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/10_final.odb $(VIEW_SCRIPTS)
+	$(call stage,views_layout_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=layout VIEW_CORNER=$*)
+
+# Sign-off constraints of each mode, read at SS
+$(VIEW_SDCS): $(VIEW_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEW_DIR)/$(TOP)_ss.spef $(VIEW_SCRIPTS) \
+              $(FLOW_SDC) $(TEST_SDC)
+	$(call stage,views_sdc_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=constraints VIEW_MODE=$* VIEW_CORNER=ss)
+
+# Timing models, func mode at every corner and shift mode at SS and FF
+$(FUNC_MODELS): $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(FUNC_SDC) $(FLOW_SDC) $(VIEW_SCRIPTS)
+	$(call stage,views_func_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=model VIEW_MODE=func VIEW_CORNER=$*)
+
+$(SHIFT_MODELS): $(VIEW_DIR)/$(TOP)_shift_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(SHIFT_SDC) $(TEST_SDC) $(VIEW_SCRIPTS)
+	$(call stage,views_shift_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=model VIEW_MODE=shift VIEW_CORNER=$*)
+
+# Chain description, checked against the hand-off netlist
+$(VIEW_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_chains.txt $(VIEW_DIR)/$(TOP).v scripts/chain_description.py
+	$(PYTHON) scripts/chain_description.py --chains $(FLOW_DIR)/scan_chains.txt --netlist $(VIEW_DIR)/$(TOP).v --out $@
+
+# ------------------------------------------------------------------------------
+# Timing models against flat timing
+# ------------------------------------------------------------------------------
+
+model_compare: $(FLOW_DIR)/model_compare/model_compare.txt
+
+$(FLOW_DIR)/model_compare/model_compare.txt: $(FUNC_MODELS) $(SHIFT_MODELS) $(VIEW_SPEFS) $(VIEW_DIR)/$(TOP).lef \
+                                             $(VIEW_DIR)/$(TOP).v scripts/model_compare.py scripts/model_compare.tcl \
+                                             $(VIEW_SCRIPTS)
+	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) $(PYTHON) scripts/model_compare.py \
+	    --db $(FLOW_DIR)/10_final.odb --views $(VIEW_DIR) --layout "$(LAYOUT_RUN)" --out $(@D)
 
 # ------------------------------------------------------------------------------
 # Clock measurements

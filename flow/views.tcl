@@ -1,11 +1,12 @@
 # ==============================================================================
-# views.tcl    hand-off views of the routed block, one corner
+# views.tcl    hand-off views of the routed block, one mode and corner
 # ==============================================================================
 
 source flow/backend_settings.tcl
 
 set corner    $::env(VIEW_CORNER)
 set view_dir  $build_dir/views
+set spef      $view_dir/${design}_$corner.spef
 file mkdir $view_dir
 
 read_corner_libraries $corner
@@ -13,57 +14,54 @@ read_db $build_dir/$::env(FLOW_INPUT)
 set clock_tree_built 1
 
 # ------------------------------------------------------------------------------
-# Constraints without the clock ports' driving cell
-# ------------------------------------------------------------------------------
-
-# A timing model counts the clock port's driving cell into every arc, which
-# makes hold at the module top look better than flat timing shows. The views
-# are therefore written from a copy of the constraints whose driving cell
-# stands on the data inputs alone.
-set channel [open $flow_sdc]
-set lines [split [read $channel] \n]
-close $channel
-set drivers [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\s}]
-if {[llength $drivers] != 1} { stop "views: expected one set_driving_cell line in $flow_sdc" }
-set view_sdc $view_dir/constraints_$corner.sdc
-set channel [open $view_sdc w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
-close $channel
-
-source $view_sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-
-set data_inputs {}
-foreach port [get_ports -filter "direction==input" *] {
-  if {[get_name $port] ni $view_clock_ports} { lappend data_inputs $port }
-}
-if {![regsub {\[all_inputs\]\s*$} [string trim [lindex $drivers 0]] {$data_inputs} driver_line]} {
-  stop "views: the set_driving_cell line of $flow_sdc does not end in \[all_inputs\]"
-}
-eval $driver_line
-
-# ------------------------------------------------------------------------------
-# Parasitics
+# Layout views
 # ------------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, so the files of all corners carry
 # the same wires and differ only in their name.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/$design\_$corner.spef
-read_spef $view_dir/$design\_$corner.spef
-
-# ------------------------------------------------------------------------------
-# Views
-# ------------------------------------------------------------------------------
-
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-
-if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  write_verilog -remove_cells [concat $fill_cells $tap_master] $view_dir/$design.v
-  write_sdc -no_timestamp $view_dir/$design.sdc
+if {$::env(VIEW_WRITE) eq "layout"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    write_verilog -remove_cells [concat $fill_cells $tap_master] $view_dir/$design.v
+  }
+  exit
 }
 
-report_checks -path_delay max -format end -group_path_count 3 > $view_dir/timing_$corner.rpt
-report_checks -path_delay min -format end -group_path_count 3 >> $view_dir/timing_$corner.rpt
+# ------------------------------------------------------------------------------
+# Constraints of the mode
+# ------------------------------------------------------------------------------
+
+# The parasitics are read ahead of the constraints, as in sign-off, so that
+# the port budgets take their reference pins on the wired clock tree.
+set mode $::env(VIEW_MODE)
+read_spef $spef
+
+# The hand-off SDC is the mode's sign-off constraints as read on this layout,
+# with the reference pins resolved.
+if {$::env(VIEW_WRITE) eq "constraints"} {
+  read_constraints constraints/${design}_$mode.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
+  exit
+}
+
+source scripts/view_constraints.tcl
+read_view_constraints constraints/${design}_$mode.sdc
+
+# Port loads set after the parasitics are timed only once these are read again.
+read_spef $spef
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+
+set model [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+write_timing_model -library_name $model -cell_name $design $view_dir/$model.lib
+
+set report $view_dir/timing_${mode}_$corner.rpt
+report_checks -path_delay max -format end -group_path_count 3 > $report
+report_checks -path_delay min -format end -group_path_count 3 >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
