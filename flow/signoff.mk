@@ -2,7 +2,7 @@
 # signoff.mk    full rebuild, sign-off and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff own_checks floorplan_check ir_shift_check
+.PHONY: signoff own_checks floorplan_check ir_shift_check hold_paths
 
 SIGNOFF_OUT  := $(BUILD)/signoff/dmttx
 SIGNOFF_ARGS ?=
@@ -21,6 +21,16 @@ $(FLOW_DIR)/ir_shift/ir_shift.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final
 	IR_LAYOUT=$< IR_SPEF=$(FLOW_DIR)/10_final.spef IR_REPORT_DIR=$(@D) FLOW_NETLIST=$(NETLIST) \
 	    $(LAYOUT_RUN) scripts/ir_shift.tcl > $(@D)/ir_shift.log 2>&1 || { tail -20 $(@D)/ir_shift.log; exit 1; }
 	@tail -5 $@
+
+# Ten worst hold paths of each mode at FF, with the worst of each path class
+HOLD_MODES := func shift capture
+
+hold_paths: $(foreach mode,$(HOLD_MODES),$(FLOW_DIR)/hold_paths/$(mode).rpt)
+
+$(FLOW_DIR)/hold_paths/%.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/hold_paths.tcl constraints/dmttx_%.sdc
+	@mkdir -p $(@D)
+	HOLD_MODE=$* HOLD_CORNER=ff HOLD_DB=$< HOLD_REPORT=$@ HOLD_SPEF=$(FLOW_DIR)/10_final.spef FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) \
+	    $(LAYOUT_RUN) scripts/hold_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # Each check runs even when an earlier one fails, and the target fails if any did.
 own_checks:

@@ -18,3 +18,5 @@ drc-02,GDS and views,20.98,0.00,7.29,0,not run,8761.1
 signoff-01,sign-off (POINTS 2),35.28,0.00,1.02,0,0,8761.1
 signoff-02,sign-off (POINTS 4),19.37,0.00,7.28,0,0,11091.0
 signoff-03,sign-off (POINTS 4),19.37,0.00,7.28,0,0,11091.0
+signoff-04,sign-off (POINTS 2),31.91,0.00,8.40,0,0,8784.6
+views-01,hand-off views (POINTS 2),,,,,not run,8784.6
