@@ -190,19 +190,19 @@ The hold-buffer figure counts setup repair's buffers as well, because the
 repair can mend hold while it works on setup. It is therefore an upper
 bound.
 
-The results of run route-08, on the final database with its extracted
-parasitics, are given in the following table.
+The results of the built size in run signoff-04, on the final database with
+its extracted parasitics, are given in the following table.
 
 ==================  ============  ============  ============
 Figure              SS            FF            Limit
 ==================  ============  ============  ============
-insertion           326.2 ps      196.6 ps      350 ps
-skew                33.9 ps       23.2 ps       80 ps
-stagger             4.88 ns       4.93 ns       1.0 ns
-SLVT share          9.1%                        32%
-hold buffers        5.1%                        10%
+insertion           332.4 ps      197.8 ps      350 ps
+skew                36.7 ps       23.6 ps       80 ps
+stagger             4.87 ns       4.92 ns       1.0 ns
+SLVT share          11.9%                       32%
+hold buffers        5.5%                        10%
 ==================  ============  ============  ============
 
-The register tree's sinks arrive between 143.4 and 150.3 ps at FF. The core
-tree's flops arrive between 124.5 and 198.9 ps at FF, so the paths between
+The register tree's sinks arrive between 143.2 and 156.6 ps at FF. The core
+tree's flops arrive between 125.2 and 200.7 ps at FF, so the paths between
 the two trees need hold buffers in the test modes (section 2.4).

@@ -41,28 +41,28 @@ stage of the pipeline is busy. It solves each rail at the typical corner
 to M9. Each macro takes its Liberty power plus the specification's figure
 (1.2 mW for a bank and 1.5 mW for a tone table), so the drop is an estimate
 that rests on the kit's register file models. The following table gives the
-figures of run ir-01 on the routed database at ``POINTS`` = 2.
+figures of run signoff-04 on the built size, ``POINTS`` = 2.
 
 =============================  ===========  ==================================
 Item                           Value        Where
 =============================  ===========  ==================================
-power                          139.5 mW
-twelve banks                   89.1 mW      west 80 um of the die
-VDD worst drop                 11.9 mV      ``g_mid[0]`` (17.3, 61.4) um
-VDD worst drop (% of 0.7 V)    1.71
+power                          140.0 mW     of which macros 98.9 mW
+VDD worst drop                 12.9 mV      clock buffer at (26.7, 68.9) um
+VDD worst drop (% of 0.7 V)    1.85
 VSS worst drop                 14.3 mV      ``g_mid[2]`` (50.0, 61.4) um
 VSS worst drop (% of 0.7 V)    2.05
 limit (% of 0.7 V)             2.4
 =============================  ===========  ==================================
 
-About four fifths of the worst drop on each rail arises in M8 and M9, on
-the way from the bumps to the middle row of banks. The bump nearest to each
-of the two worst banks belongs to the other rail. The rest divides between
-the vias down to M4 and the banks' own M4 pins, in run ir-01.
+The twelve banks in the west 80 um of the die draw most of the power. In run
+ir-01, on an earlier routed database of this size with the same grid, about
+four fifths of the worst drop on each rail arose in M8 and M9, on the way
+from the bumps to the middle row of banks, whose nearest bump belongs to the
+other rail. The rest divided between the vias down to M4 and the banks' own
+M4 pins.
 
-The built size, ``POINTS`` = 4, on its larger die (212.112 x 132.570 um,
-six bumps a rail), gave the figures of the following table in run
-signoff-02.
+The four-point derivative, on its larger die (212.112 x 132.570 um, six
+bumps a rail), gave the figures of the following table in run signoff-02.
 
 =============================  ===========  ==================================
 Item                           Value        Where
@@ -135,27 +135,27 @@ times the power.
 ===============
 
 The following table gives the shift power and the worst drop per rail from
-the run of ``scripts/ir_shift.tcl`` on the routed database of run ir-01 at
-``POINTS`` = 2 (die 193.968 x 121.230 um, six bumps per rail), with the
-parasitics extracted by that run. The drop scaled by 1.25 from one power to
-the other on both rails, within the check's 1%.
+the run of ``scripts/ir_shift.tcl`` in run signoff-04 (die 193.968 x 121.230
+um, six bumps per rail), with the parasitics extracted by the flow. The drop
+scaled by 1.25 from one power to the other on both rails, within the
+check's 1%.
 
 =================================  ==========  ===========
 Item                               1.0 x       1.25 x
 =================================  ==========  ===========
-cells, internal (mW)               2.645
-cells, switching (mW)              1.869
-cells, leakage (mW)                0.497
+cells, internal (mW)               2.737
+cells, switching (mW)              1.872
+cells, leakage (mW)                0.539
 macros, 14 at 0.1 mW (mW)          1.400
-total shift power (mW)             6.411       8.014
-VDD worst drop (mV)                0.63        0.79
-VDD worst drop (% of 0.63 V)       0.100       0.125
-VSS worst drop (mV)                0.73        0.92
-VSS worst drop (% of 0.63 V)       0.117       0.146
+total shift power (mW)             6.548       8.185
+VDD worst drop (mV)                0.65        0.81
+VDD worst drop (% of 0.63 V)       0.103       0.129
+VSS worst drop (mV)                0.77        0.96
+VSS worst drop (% of 0.63 V)       0.122       0.153
 limit (% of 0.63 V)                2.4         3.0
 =================================  ==========  ===========
 
-The clock nets take 0.29 mW of the cell power, and the macros about a
+The clock nets take 0.31 mW of the cell power, and the macros about a
 fifth of the total. On the placed database of the ``POINTS`` = 4 flow,
 before the clock tree, each group gate drove its whole group alone and drew
 up to 33 uW, and the drop beside it read 1.65% (VDD) and 1.73% (VSS) at 1.25

@@ -148,28 +148,36 @@ unreadable chain line or a missing result line is a failure.
 7 Results
 =========
 
-The following table gives the figures of one run of the flow from a clean
-checkout of commit a5ed12d (``POINTS`` = 4), which synthesis took to 68,308
-cells with 12,632 registers. The shift simulation ran on the netlists written
-from the stitched database and from the database after the clock tree. The
-run stopped at routing, on pin access to the macros, so the final netlist
-has not been simulated.
+The following table gives the figures of the built size, ``POINTS`` = 2,
+from run signoff-04 (a fresh clone of commit 019a430), which synthesis took
+to 50,673 cells with 10,287 registers. The shift simulation ran on the
+routed netlist.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-flops swapped                       12,626
+flops swapped                       10,281
 flops excluded                      6 (2 counter, 4 reset synchronizer stages)
 group gates                         4 on the core tree, 4 on the register tree
-group cells before balance          2,097, 8,627, 1,427, 475
-group cells after balance           3,157, 3,157, 3,156, 3,156
-domains moved                       3,894 (5,486 clock pins)
-chain lengths                       789 to 790 (0.13%)
+group cells before balance          1,678, 6,660, 1,468, 475
+group cells after balance           2,570, 2,571, 2,570, 2,570
+domains moved                       4,089 (4,089 clock pins)
+chain lengths                       642 to 643 (0.16%)
 register-tree cells                 635, in chains 4, 8, 11, 12 and 15
 lockup latches                      5
 synchronizer first stages           15, each followed by its second stage
-flop-to-flop links                  35,613 um
-shift simulation, stitched          pass, 25,312 bits checked, 2 s
+flop-to-flop links                  32,152 um
+shift simulation, routed netlist    pass, 20,608 bits checked
+same, SI pins of two cells swapped  fail, 987 bit errors
+==================================  ==========================================
+
+An earlier run at ``POINTS`` = 4 (a clean checkout of commit a5ed12d, 68,308
+cells, chains of 789 to 790) also ran the case below, on the netlists from
+the stitched database and after the clock tree.
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
 shift simulation, after clock tree  pass, 25,312 bits checked, 3 s
 same, SI pins of two cells swapped  fail, 1,144 bit errors
 same, register tree unstaggered     fail, 2,255 bit errors
