@@ -33,7 +33,8 @@ unless they name a flow stage or a script.
      - Four group gates after both root muxes, one phase decode, counter
        outside the chains and cleared while ``scan_en`` is low.
      - scan shift simulation through every chain; stagger measurement at
-       SS and FF
+       SS and FF; RTL run ``scan_clocks`` (each group's clock on its own
+       phase in shift and on every edge in capture, both trees)
    * - R2
      - A register write cannot aim a profile switch at one symbol, so the
        pairing slips when word counts differ.
@@ -168,3 +169,30 @@ unless they name a flow stage or a script.
      - The GDS holds the empty macro cells with their outline only, as the
        kit's own merge does, and the module merges the macros' layouts.
      - sign-off drc; record drc-01
+   * - F4
+     - The functional bench never enters scan mode, so an inverted clock
+       on the register tree's group-0 gate and a stuck shift-phase bit
+       survived the mutation test.
+     - minor
+     - An RTL run drives ``scan_mode``, ``scan_en`` and ``scan_clk``
+       through shift and capture and judges each group's clock on both
+       trees by the registers that it clocks. It is an extra bench,
+       because the stitched netlist shifts those registers instead.
+     - ``scan_clocks``; sign-off mutants
+   * - F5
+     - No run raised a second event of one kind while the first was still
+       crossing and checked that the bit was set again after a clear, so a
+       mutant that drops that event survived.
+     - minor
+     - The ``events`` run ends with two short symbols, clears ``SHORT``
+       as soon as it is seen and requires the second event to set it
+       again.
+     - ``events``; sign-off mutants
+   * - F6
+     - Worst hold in shift and capture at FF was +1.0 ps at two points in
+       run signoff-01.
+     - minor
+     - On the current tree the ten worst hold paths of each test mode are
+       scan links under one group gate at 8.4 to 10.6 ps, above the flow's
+       5 ps repair margin. No change was needed.
+     - ``make hold_paths``; run signoff-04, section 4

@@ -83,13 +83,22 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # ------------------------------------------------------------------------------
-# Coverage exclusions
+# RTL bench of the shift clocks
 # ------------------------------------------------------------------------------
 
-[[coverage.exclude]]
-module = "dmttx_clock_ctrl"
-text   = ["if (!scan_en) begin"]
-reason = "the shift phase steps only in scan shift, while scan_en is high, and the functional bench holds scan_en low"
+# The run drives scan_mode, scan_en and scan_clk and judges each group's clock
+# by the functional registers that it clocks in shift. The RTL has no scan
+# path, so this holds only there: in the stitched netlist scan_en makes those
+# registers shift. It stands beside the functional bench for coverage and
+# mutants, and is not simulated on the netlists.
+[[extra_bench]]
+top      = "dmttx_tb"
+files    = ["tb/dmttx_tb.sv"]
+plusargs = ["+test=scan_clocks"]
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
 
 [[coverage.exclude]]
 module = "dmttx_ingress"

@@ -60,6 +60,7 @@ module dmttx_tb;
   localparam logic [7:0] R_WAIT_CORE_LOW = 8'h0D;
   localparam logic [7:0] R_WAIT_CORE_UP  = 8'h0E;
   localparam logic [7:0] R_MEASURE       = 8'h0F;
+  localparam logic [7:0] R_CATCH         = 8'h10;
   localparam logic [7:0] R_END           = 8'hFF;
 
   // stream script, 64 bits: op[63:56] count[55:40] user[33] last[32] data[31:0]
@@ -89,6 +90,9 @@ module dmttx_tb;
 
   real period_ns     = 0.8888;
   real reg_period_ns = 10.0;
+
+  // The scan run starts with clk_core and clk_reg stopped low.
+  bit  functional_clocks = 1'b0;
 
   logic        clk_core      = 1'b0;
   logic        clk_reg       = 1'b0;
@@ -123,7 +127,7 @@ module dmttx_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     #(period_ns / 2.0);
     forever begin
-      clk_core = ~clk_core;
+      clk_core = functional_clocks & ~clk_core;
       #(period_ns / 2.0);
     end
   end
@@ -132,7 +136,7 @@ module dmttx_tb;
   initial begin
     #1.2345;
     forever begin
-      clk_reg = ~clk_reg;
+      clk_reg = functional_clocks & ~clk_reg;
       #(reg_period_ns / 2.0);
     end
   end
@@ -189,6 +193,7 @@ module dmttx_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       $fatal(1, "BENCH FAIL: no +test=NAME given");
+    functional_clocks = (test_name != "scan_clocks");
     $readmemh({"tests/cases/", test_name, ".reg"}, reg_script);
     $readmemh({"tests/cases/", test_name, ".axis"}, axis_script);
     $readmemh({"tests/cases/", test_name, ".dac"}, dac_expect);
@@ -715,6 +720,8 @@ module dmttx_tb;
 
     reg_idle_values();
     wait (loaded);
+    if (test_name == "scan_clocks")
+      scan_clocks();
 
     // both resets at power-up, register side released first
     rst_core_n = 1'b0;
@@ -850,6 +857,20 @@ module dmttx_tb;
         R_MEASURE:
           measure_pair = count;
 
+        // Reads back to back until the masked bits match, then writes the
+        // mask in the next transfer, which clears them in STATUS.
+        R_CATCH: begin
+          waited = 0;
+          do begin
+            reg_access(1'b0, addr, 32'h0, 1'b1, rdata);
+            waited++;
+          end while ((rdata & mask) !== (data & mask) && waited < count);
+          message = check_read(addr, rdata, data, mask);
+          if (message != "")
+            fail({"catch timed out, ", message});
+          reg_access(1'b1, addr, mask, 1'b0, rdata);
+        end
+
         R_END:
           finish_run();
 
@@ -860,6 +881,356 @@ module dmttx_tb;
       endcase
     end
   end
+
+  // ===========================================================================
+  // Scan clock run
+  // ===========================================================================
+
+  // The run drives the test pins with the functional clocks stopped, and then
+  // goes on with its case script in func mode. Each port is judged by the
+  // scan group of the registers that drive it: s_axis_tready by core group 0,
+  // the DAC port by core group 2 and the register port by register group 3.
+  // In shift a port may change only on its own group's edges 4m + g.
+  localparam real         SCAN_PERIOD    = 5.0;
+  localparam int          SCAN_LIMIT     = 2000;
+  localparam logic [31:0] BLOCK_ID       = 32'h444D5431;
+  localparam logic [15:0] TONE_PROFILE_1 = 16'h1080;
+
+  // Tone 1 of profile 1, order 4 and gain 1500. The case generator maps the
+  // func part of the run with the same entry.
+  localparam logic [31:0] SCAN_TONE      = 32'h45DC;
+
+  bit          scan_clock_on = 1'b0;
+  longint      scan_edge     = 0;
+  longint      shift_first   = 0;
+  bit          shifting      = 1'b0;
+  int          group_changes [4];
+  logic        seen_ready;
+  logic [65:0] seen_dac;
+  logic [32:0] seen_reg;
+
+  int          scan_words    = 0;
+  longint      scan_word_edge;
+  int          scan_beats    = 0;
+  longint      scan_first_beat;
+  longint      scan_last_beat;
+
+  always begin
+    wait (scan_clock_on);
+    #(SCAN_PERIOD / 2.0);
+    scan_clk = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    scan_clk = 1'b0;
+  end
+
+  // Edges are counted as the functional monitor counts cycles, so that a
+  // word taken at edge t0 gives its first beat at edge t0 + LATENCY.
+  always @(posedge scan_clk) begin
+    scan_edge++;
+    if (!scan_en) begin
+      shifting = 1'b0;
+    end else if (!shifting) begin
+      shifting    = 1'b1;
+      shift_first = scan_edge;
+    end
+
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      scan_words++;
+      scan_word_edge = scan_edge;
+    end
+
+    // In shift a beat lasts for one cycle of group 2, which is four edges.
+    if (dac_valid === 1'b1 && (!shifting || (scan_edge - shift_first) % 4 == 2)) begin
+      if ((dac_first === 1'b1) != (scan_beats % SYMBOL_BEATS == 0))
+        fail($sformatf("scan pair beat %0d has dac_first %b", scan_beats, dac_first));
+      if (scan_beats == 0)
+        scan_first_beat = scan_edge;
+      scan_last_beat = scan_edge;
+      scan_beats++;
+    end
+  end
+
+  task automatic group_change(input int group, input bit changed, input string port);
+    longint index;
+    index = scan_edge - shift_first;
+    if (changed) begin
+      if (index % 4 != group)
+        fail($sformatf("%s changed on shift edge %0d, but group %0d shifts only on edges 4m + %0d",
+                       port, index, group, group));
+      group_changes[group]++;
+    end
+  endtask
+
+  // The scan run steps on this event, so that its counts include the edge
+  // just passed.
+  event scan_sampled;
+
+  always @(negedge scan_clk) begin
+    if (trace)
+      $display("scan edge %0d, %s: tready %b, dac %b %b %h, reg %b %h", scan_edge,
+               shifting ? $sformatf("shift edge %0d", scan_edge - shift_first) : "capture",
+               s_axis_tready, dac_valid, dac_first, dac_data, reg_ack, reg_rdata);
+    if (shifting) begin
+      group_change(0, s_axis_tready !== seen_ready, "s_axis_tready");
+      group_change(2, {dac_valid, dac_first, dac_data} !== seen_dac, "the DAC port");
+      group_change(3, {reg_ack, reg_rdata} !== seen_reg, "the register port");
+    end
+    seen_ready = s_axis_tready;
+    seen_dac   = {dac_valid, dac_first, dac_data};
+    seen_reg   = {reg_ack, reg_rdata};
+    -> scan_sampled;
+  end
+
+  task automatic scan_edges(input int count);
+    repeat (count) @(scan_sampled);
+  endtask
+
+  // Returns at the falling edge after rising edge number last.
+  task automatic scan_until(input longint last);
+    while (scan_edge < last)
+      @(scan_sampled);
+  endtask
+
+  task automatic scan_access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output int edges);
+    reg_req   = 1'b1;
+    reg_we    = we;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    edges     = 0;
+    do begin
+      @(scan_sampled);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 64);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no reg_ack for %h in capture", addr));
+    rdata = reg_rdata;
+    reg_idle_values();
+    @(scan_sampled);
+  endtask
+
+  task automatic scan_send(input logic user, input logic last);
+    int words_before;
+    int waited;
+    words_before  = scan_words;
+    waited        = 0;
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = $urandom;
+    s_axis_tuser  = user;
+    s_axis_tlast  = last;
+    while (scan_words == words_before && waited < SCAN_LIMIT) begin
+      @(scan_sampled);
+      waited++;
+    end
+    if (scan_words == words_before)
+      fail("stream word not accepted in capture");
+    stream_idle_values();
+  endtask
+
+  task automatic scan_clocks();
+    logic [31:0] rdata;
+    int          edges;
+    int          waited;
+    longint      reset_edge;
+    longint      pair_start;
+    longint      first_expected;
+
+    // ------------------------------------------------------------------------
+    // Capture: resets, core ready, register port on every edge
+    // ------------------------------------------------------------------------
+
+    scan_mode     = 1'b1;
+    scan_en       = 1'b0;
+    scan_clock_on = 1'b1;
+    rst_core_n    = 1'b0;
+    rst_reg_n     = 1'b0;
+    scan_edges(8);
+    rst_reg_n  = 1'b1;
+    rst_core_n = 1'b1;
+
+    waited = 0;
+    do begin
+      scan_access(1'b0, 16'h0003, 32'h0, rdata, edges);
+      waited++;
+    end while (rdata[10] !== 1'b1 && waited < 64);
+    if (rdata[10] !== 1'b1)
+      fail($sformatf("PROFILE_STATUS %h in capture, core not ready", rdata));
+
+    // tone word 0 of profile 1 cleared
+    for (int tone = 0; tone < 4; tone++) begin
+      scan_access(1'b1, TONE_PROFILE_1 + 16'(tone), 32'h0, rdata, edges);
+      if (edges != 1)
+        fail($sformatf("TONE write in capture acknowledged after %0d edges, expected 1", edges));
+    end
+
+    // A held read is taken at every second edge.
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = 16'h0000;
+    for (int step = 1; step <= 16; step++) begin
+      @(scan_sampled);
+      if (reg_ack !== 1'(step % 2))
+        fail($sformatf("held read in capture: reg_ack %b after edge %0d, expected on every second edge",
+                       reg_ack, step));
+      if (reg_ack === 1'b1 && reg_rdata !== BLOCK_ID)
+        fail($sformatf("held read in capture: ID %h", reg_rdata));
+    end
+
+    // ------------------------------------------------------------------------
+    // Shift: register group 3 and core group 0
+    // ------------------------------------------------------------------------
+
+    // The held read and a stream of unmarked words, which the core drops
+    // one every two of its cycles, toggle reg_ack and s_axis_tready at
+    // every edge of their groups.
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = $urandom;
+    s_axis_tuser  = 1'b0;
+    s_axis_tlast  = 1'b0;
+    scan_edges(4);
+    group_changes = '{default: 0};
+    scan_en = 1'b1;
+    scan_edges(64);
+    if (group_changes[3] != 16)
+      fail($sformatf("register group 3: the register port changed on %0d of 64 shift edges, expected 16",
+                     group_changes[3]));
+    if (group_changes[0] != 16)
+      fail($sformatf("core group 0: s_axis_tready changed on %0d of 64 shift edges, expected 16",
+                     group_changes[0]));
+    if (group_changes[2] != 0)
+      fail("the DAC port changed in shift with no pair in the core");
+    reg_idle_values();
+
+    // A core reset passes two core group-3 stages, on edges r + 1 and r + 5,
+    // and holds s_axis_tready low from edge r + 6, where it would rise again.
+    waited = 0;
+    do begin
+      @(scan_sampled);
+      waited++;
+    end while (!((scan_edge - shift_first) % 4 == 2 && s_axis_tready === 1'b1) && waited < 16);
+    reset_edge = scan_edge - shift_first;
+    rst_core_n = 1'b0;
+    scan_edges(6);
+    if (s_axis_tready !== 1'b0)
+      fail($sformatf("core reset after shift edge %0d: s_axis_tready high after edge %0d",
+                     reset_edge, reset_edge + 6));
+    scan_edges(18);
+    if (s_axis_tready !== 1'b0)
+      fail("s_axis_tready high during a core reset in shift");
+    rst_core_n = 1'b1;
+
+    waited = 0;
+    while (s_axis_tready !== 1'b1 && waited < SCAN_LIMIT) begin
+      @(scan_sampled);
+      waited++;
+    end
+    if (s_axis_tready !== 1'b1)
+      fail("s_axis_tready stayed low in shift after the core reset");
+    group_changes = '{default: 0};
+    scan_edges(32);
+    if (group_changes[0] != 8)
+      fail($sformatf("core group 0: s_axis_tready changed on %0d of 32 shift edges after the core reset, expected 8",
+                     group_changes[0]));
+    stream_idle_values();
+    scan_edges(4);
+    scan_en = 1'b0;
+
+    // ------------------------------------------------------------------------
+    // Shift: register group 0
+    // ------------------------------------------------------------------------
+
+    // The register block issues a TONE write on shift edge 3. The tone
+    // table's write registers, on register group 0, take it on edge 4 and
+    // hold it until edge 8. scan_en falls a quarter period before edge 8,
+    // which then writes the word as a capture edge. A group-0 clock half a
+    // period early would take the write before edge 4, drop it before
+    // scan_en falls, and leave tone 1 of profile 1 at zero in the func part.
+    scan_edges(4);
+    scan_en   = 1'b1;
+    reg_req   = 1'b1;
+    reg_we    = 1'b1;
+    reg_addr  = TONE_PROFILE_1 + 16'd1;
+    reg_wdata = SCAN_TONE;
+    scan_edges(4);
+    if (reg_ack !== 1'b1)
+      fail("TONE write in shift: no reg_ack after shift edge 3");
+    reg_idle_values();
+    scan_edges(4);
+    if (reg_ack !== 1'b0)
+      fail("TONE write in shift: reg_ack still high after shift edge 7");
+    #(SCAN_PERIOD / 4.0);
+    scan_en = 1'b0;
+
+    // ------------------------------------------------------------------------
+    // Capture and shift: a pair through core groups 1 and 2
+    // ------------------------------------------------------------------------
+
+    // After the reset the core holds the defaults set, so the pair maps
+    // with no loaded tone and each symbol takes one word.
+    scan_edges(8);
+    scan_send(1'b1, 1'b1);
+    scan_send(1'b0, 1'b1);
+    pair_start = scan_word_edge;
+
+    // Two shift windows in pass 1, of 42 and 41 edges, give group 1 eleven
+    // and ten cycles. Each delays the pair by its edges less those cycles,
+    // and no other group carries the pair meanwhile.
+    scan_until(pair_start + 99);
+    scan_en = 1'b1;
+    scan_until(pair_start + 141);
+    scan_en = 1'b0;
+    scan_until(pair_start + 161);
+    scan_en = 1'b1;
+    scan_until(pair_start + 202);
+    scan_en = 1'b0;
+
+    first_expected = pair_start + LATENCY + (42 - 11) + (41 - 10);
+    waited = 0;
+    while (scan_beats == 0 && waited < SCAN_LIMIT) begin
+      @(scan_sampled);
+      waited++;
+    end
+    if (scan_beats == 0)
+      fail("no beat of the scan pair");
+    else if (scan_first_beat != first_expected)
+      fail($sformatf("core group 1: first beat %0d edges after t0, expected %0d",
+                     scan_first_beat - pair_start, first_expected - pair_start));
+
+    // A shift window of 32 edges in the output gives group 2 eight cycles.
+    scan_until(scan_first_beat + 19);
+    group_changes = '{default: 0};
+    scan_en = 1'b1;
+    scan_until(scan_first_beat + 51);
+    scan_en = 1'b0;
+    if (group_changes[2] != ((BEAT_INTERVAL == 2) ? 8 : 0))
+      fail($sformatf("core group 2: the DAC port changed on %0d of 32 shift edges, expected %0d",
+                     group_changes[2], (BEAT_INTERVAL == 2) ? 8 : 0));
+
+    waited = 0;
+    while (scan_beats < PAIR_BEATS && waited < SCAN_LIMIT) begin
+      @(scan_sampled);
+      waited++;
+    end
+    scan_edges(16);
+    if (scan_beats != PAIR_BEATS)
+      fail($sformatf("scan pair has %0d beats, expected %0d", scan_beats, PAIR_BEATS));
+    else if (scan_last_beat - scan_first_beat != BEAT_INTERVAL * (PAIR_BEATS - 1) + 24)
+      fail($sformatf("scan pair took %0d edges from first to last beat, expected %0d",
+                     scan_last_beat - scan_first_beat, BEAT_INTERVAL * (PAIR_BEATS - 1) + 24));
+
+    // ------------------------------------------------------------------------
+    // Back to func mode
+    // ------------------------------------------------------------------------
+
+    rst_core_n    = 1'b0;
+    rst_reg_n     = 1'b0;
+    scan_edges(2);
+    scan_clock_on = 1'b0;
+    #(2.0 * SCAN_PERIOD);
+    scan_mode         = 1'b0;
+    functional_clocks = 1'b1;
+    $display("scan run: %0d edges", scan_edge);
+  endtask
 
   // ===========================================================================
   // Watchdog

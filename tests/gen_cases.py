@@ -30,6 +30,7 @@ R_WAIT_REG, R_WAIT_CORE = 0x04, 0x05
 R_REG_RESET, R_CORE_RESET, R_CORE_RELEASE = 0x06, 0x07, 0x08
 R_SIGNAL, R_WAIT_EVENT, R_WAIT_PAIRS, R_WAIT_WORDS = 0x09, 0x0A, 0x0B, 0x0C
 R_WAIT_CORE_LOW, R_WAIT_CORE_UP, R_MEASURE = 0x0D, 0x0E, 0x0F
+R_CATCH = 0x10
 R_END = 0xFF
 
 # Stream script: op, count, user, last, data (16 hex digits a line).
@@ -51,6 +52,10 @@ PROFILE_OUTSTANDING = 1 << 8
 PROFILE_VALID = 1 << 3
 STATUS_ALL = 0x7F
 POLL_LIMIT = 200
+
+# Tone 1 of profile 1 in the scan run (order 4, gain 1500), as the testbench
+# writes it in scan shift
+SCAN_TONE = 0x45DC
 
 
 def status_mask(*names):
@@ -757,6 +762,19 @@ def case_events():
         case.go()
         case.pairs_of(1, 1, mark_first=(gain == 4095))
         quiet_check()
+
+    # Symbol A runs short at its last tones and symbol B at its second group,
+    # so the second SHORT is raised while the first one crosses. SHORT is
+    # cleared as soon as it is seen, and the second event must set it again.
+    short = status_mask("SHORT")
+    case.go()
+    case.command(R_CATCH, ADDRESS_STATUS, short, short, POLL_LIMIT)
+    case.symbol(case.words_for(1, drop=1))
+    case.symbol(case.words_for(1, drop=23))
+    case.wait_pairs()
+    case.settle()
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.check_status()
     case.finish()
     return case
 
@@ -932,9 +950,34 @@ def case_mixed(name, seed):
     return case
 
 
+def case_scan_clocks():
+    """Func part of the scan run. The testbench writes tone word 0 of
+    profile 1 before it, in capture and in shift, with only tone 1 loaded."""
+    case = Case("scan_clocks", 13, "pairs on tone 1 of profile 1, written by the testbench in scan shift")
+    orders = [0] * TONES
+    gains = [0] * TONES
+    orders[1] = SCAN_TONE >> 12
+    gains[1] = SCAN_TONE & 0xFFF
+    case.profiles[1] = Profile(orders, gains, 1)
+    for tone in range(4):
+        case.lane.write(ADDRESS_TONE + 128 + tone, SCAN_TONE if tone == 1 else 0)
+    case.write(ADDRESS_LAST_TONE + 1, 1, count=DURING_CORE_RESET | QUICK)
+    case.write(ADDRESS_OUT_GAIN, 240, count=DURING_CORE_RESET)
+    case.read(ADDRESS_ID)
+    case.command(R_CORE_RELEASE)
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY, PROFILE_READY)
+    case.read_profile_status()
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 2, mark_first=True)
+    case.finish()
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_profiles, case_core_reset, case_reg_reset,
                  case_sparse, case_errors, case_events, case_flow, case_registers,
-                 lambda: case_mixed("mixed_1", 11), lambda: case_mixed("mixed_2", 12)]
+                 lambda: case_mixed("mixed_1", 11), lambda: case_mixed("mixed_2", 12),
+                 case_scan_clocks]
 
 
 def main():
