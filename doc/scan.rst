@@ -96,6 +96,17 @@ Line                                       Meaning
                                            lines before and after it.
 =========================================  ==========================================
 
+The hand-off copy in the views (``make views``) is written by
+``scripts/chain_description.py`` from this file and the routed netlist. Its
+chain lines also name the ports (``chain C scan_in PORT scan_out PORT group
+G length L lockups K``), and each cell and latch line ends with the cell's
+master. Before it writes the copy, the script follows every link in the
+netlist (scan port to the first ``SI``, each ``QN`` or latch ``Q`` to the next
+scan input, the last cell to ``scan_out``, through buffers and an even count
+of inverters), checks that each cell is clocked by its group's gate on the
+named tree and that every scan cell is in a chain, and fails on any
+mismatch.
+
 Cell 0 is nearest ``scan_in``. After a load of ``L`` group edges, cell ``i``
 holds the bit applied ``i`` edges before the last, inverted ``i + 1`` times
 at its ``QN``. The bit leaves at ``scan_out`` inverted ``L`` times.
