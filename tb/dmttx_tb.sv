@@ -660,6 +660,24 @@ module dmttx_tb;
     return "";
   endfunction
 
+  // Reads until the masked bits match or the limit runs out; quick reads
+  // follow each other back to back.
+  task automatic poll_read(input logic [15:0] addr, input logic [31:0] data, input logic [31:0] mask,
+                           input int limit, input bit quick, input string what);
+    logic [31:0] rdata;
+    string       message;
+    int          waited;
+
+    waited = 0;
+    do begin
+      reg_access(1'b0, addr, 32'h0, quick, rdata);
+      waited++;
+    end while ((rdata & mask) !== (data & mask) && waited < limit);
+    message = check_read(addr, rdata, data, mask);
+    if (message != "")
+      fail({what, " timed out, ", message});
+  endtask
+
   task automatic finish_run();
     int waited;
 
@@ -758,16 +776,8 @@ module dmttx_tb;
             fail(message);
         end
 
-        R_POLL: begin
-          waited = 0;
-          do begin
-            reg_access(1'b0, addr, 32'h0, 1'b0, rdata);
-            waited++;
-          end while ((rdata & mask) !== (data & mask) && waited < count);
-          message = check_read(addr, rdata, data, mask);
-          if (message != "")
-            fail({"poll timed out, ", message});
-        end
+        R_POLL:
+          poll_read(addr, data, mask, count, 1'b0, "poll");
 
         R_WAIT_REG:
           reg_wait(count);
@@ -860,14 +870,7 @@ module dmttx_tb;
         // Reads back to back until the masked bits match, then writes the
         // mask in the next transfer, which clears them in STATUS.
         R_CATCH: begin
-          waited = 0;
-          do begin
-            reg_access(1'b0, addr, 32'h0, 1'b1, rdata);
-            waited++;
-          end while ((rdata & mask) !== (data & mask) && waited < count);
-          message = check_read(addr, rdata, data, mask);
-          if (message != "")
-            fail({"catch timed out, ", message});
+          poll_read(addr, data, mask, count, 1'b1, "catch");
           reg_access(1'b1, addr, mask, 1'b0, rdata);
         end
 
