@@ -2,7 +2,7 @@
 # signoff.mk    full rebuild, sign-off and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff own_checks floorplan_check ir_shift_check hold_paths
+.PHONY: signoff own_checks floorplan_check ir_shift_check hold_paths ir_bumps
 
 SIGNOFF_OUT  := $(BUILD)/signoff/dmttx
 SIGNOFF_ARGS ?=
@@ -31,6 +31,17 @@ $(FLOW_DIR)/hold_paths/%.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef
 	@mkdir -p $(@D)
 	HOLD_MODE=$* HOLD_CORNER=ff HOLD_DB=$< HOLD_REPORT=$@ HOLD_SPEF=$(FLOW_DIR)/10_final.spef FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) \
 	    $(LAYOUT_RUN) scripts/hold_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Workload drop with the module's bumps shifted, from the power that the
+# last sign-off run reported; a study for the integration notes, not a check.
+ir_bumps: $(FLOW_DIR)/ir_bumps/ir_bumps.rpt
+
+$(FLOW_DIR)/ir_bumps/ir_bumps.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef $(SIGNOFF_OUT)/power/instances.tsv \
+                                   scripts/ir_bumps.tcl flow/settings.tcl signoff/dmttx.limits.toml
+	@mkdir -p $(@D)
+	IR_LAYOUT=$< IR_SPEF=$(FLOW_DIR)/10_final.spef IR_POWER_TABLE=$(SIGNOFF_OUT)/power/instances.tsv IR_REPORT_DIR=$(@D) \
+	    FLOW_NETLIST=$(NETLIST) $(LAYOUT_RUN) scripts/ir_bumps.tcl > $(@D)/ir_bumps.log 2>&1 || { tail -20 $(@D)/ir_bumps.log; exit 1; }
+	@sed -n '/^Nominal/,$$p' $@
 
 # Each check runs even when an earlier one fails, and the target fails if any did.
 own_checks:
