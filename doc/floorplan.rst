@@ -9,7 +9,7 @@ dmttx floorplan and power
 1 Design
 ========
 
-dmttx is one flat block of fourteen register file macros and about 52,000
+dmttx is one flat block of fourteen register file macros and about 51,000
 cells at ``POINTS`` = 2, the delivered size, or 67,000 at ``POINTS`` = 4.
 The twelve 64x64 banks stand in three rows of four in the west, with
 PAIR north, MID in the middle and OUT south, all pins facing east towards the

@@ -9,32 +9,48 @@ dmttx integration notes
 1 Block
 =======
 
-dmttx is one hard block of 212.112 x 132.570 um in ASAP7, built at four
-complex points a cycle. It is signed off at SS (0.63 V, 100 C), TT and FF in
-the modes func, shift and capture. Its ports and registers are given in the
-interface datasheet, and its function in the specification.
+dmttx is one hard block of 193.968 x 121.230 um in ASAP7, built at two
+complex points a cycle. It holds about 59,000 placed cells and fourteen
+register-file macros, and it is signed off at SS (0.63 V, 100 C), TT and FF
+in the modes func, shift and capture. Its ports and registers are given in
+the interface datasheet, and its function in the specification. Unless a
+figure names another run, it comes from run signoff-04 (commit 019a430) or
+from run views-01 on the same database.
 
 2 Views
 =======
 
-``make`` writes the hand-off views into ``build/flow/points4/views``. The
-following table lists them.
+``make views`` writes the hand-off views into ``build/flow/points2/views``.
+The following table lists them.
 
-========================  =====================================================
-File                      Contents
-========================  =====================================================
-``dmttx.gds``             layout, with the register-file macros as empty cells
-``dmttx.lef``             abstract: outline, signal pins, supply pins on M9
-                          and obstructions over the die on M1 to M9
-``dmttx.v``               netlist after routing, scan stitched
-``scan_chains.txt``       order and group of every scan chain (scan document,
-                          section 4)
-``dmttx_ss.lib`` and      timing model at each corner, one corner a session,
-``_tt``, ``_ff``          written without the clock port's driving cell
-``dmttx_ss.spef`` and     parasitics at each corner
-``_tt``, ``_ff``
-``dmttx.sdc``             constraints of func mode
-========================  =====================================================
+=====================================  ============================================
+File                                   Contents
+=====================================  ============================================
+``dmttx.gds``                          layout, with the register-file macros as
+                                       empty cells
+``dmttx.lef``                          abstract: outline, signal pins, supply pins
+                                       on M9, obstructions on M1 to M9
+``dmttx.v``                            netlist after routing, scan stitched
+``scan_chains.txt``                    for each chain its ports, group, length and
+                                       cells, lockup latches marked (scan
+                                       document, section 4)
+``dmttx_ss.spef``, ``_tt``, ``_ff``    parasitics at each corner
+``dmttx_func.sdc``, ``_shift``,        sign-off constraints of each mode, with the
+``_capture``                           port budgets resolved on the layout
+``dmttx_ss.lib``, ``_tt``, ``_ff``     timing model, func mode
+``dmttx_shift_ss.lib``, ``_ff``        timing model, shift mode
+=====================================  ============================================
+
+Each model is written in a session of its own, from its mode's constraints
+without the driving cell on the clock ports, so that its arcs do not include
+a driver that the module replaces. The SDC files name register clock pins
+inside the block as the reference of the port budgets. They constrain the
+block's netlist, for flat timing of the module, and not its model.
+
+Run views-01 compared each func model with flat timing of the routed block
+at the same corner. Setup, hold and clock-to-output agreed within 0.8 ps at
+every port tried. The model gives the clock insertion without the block's
+5% derates, which the flat figures include.
 
 The fourteen register-file macros (``fakeregfile_64x64`` and
 ``fakeregfile_128x64``) have no layout in the kit. Their cells in the GDS
@@ -43,39 +59,175 @@ them. The kit's 128x64 abstract puts 52 signal pins 24 nm from its own M4
 supply stripes, which a layout drawn from that abstract would carry into the
 module.
 
-3 Placement in the module
-=========================
+3 Placement
+===========
 
-Pins are on M4 (west edge) and M5 (north and south edges). The east edge has
-no pins, so the neighbour lane can abut it. The stream enters at the centre
-of the north edge, ``clk_core`` and ``rst_core_n`` at its east end, the DAC
-port leaves on the south edge, and the register port and the scan pins are
-on the west edge.
+3.1 Outline and orientation
+---------------------------
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only the power grid,
-so the module can route over the block only on layers above M9.
+The block is placed unrotated (R0), with its long edges north and south.
+The power grid assumes the module's bumps at fixed places relative to the
+block's lower-left corner (section 4.1). A mirrored or rotated placement
+moves the bumps relative to the grid and needs its own drop analysis. The
+core is inset 1.08 um from each edge.
+
+3.2 Pins
+--------
+
+Every signal pin is on the die edge, on M4 (west edge) or M5 (north and
+south edges). The east edge has no pins, so a neighbouring lane can abut
+it. The following table gives the pins by edge, with the span of their
+centres along the edge from the lower-left corner.
+
+=================================  =====  =====  ==================
+Pins                               Edge   Layer  Centres (um)
+=================================  =====  =====  ==================
+``s_axis_tvalid``, ``tuser``,      north  M5     x = 113.58 to
+``tready``, ``tlast``,                           116.94
+``tdata[31:0]``
+``clk_core``, ``rst_core_n``       north  M5     x = 178.00, 178.09
+``dac_data[63:0]``,                south  M5     x = 87.76 to
+``dac_first``, ``dac_valid``                     137.87
+``reg_*`` (83 pins)                west   M4     y = 90.73 to 117.13
+``rst_reg_n``                      west   M4     y = 107.24
+``clk_reg``, ``scan_clk``,         west   M4     y = 109.74 to 109.93
+``scan_mode``
+``scan_en``                        west   M4     y = 80.75
+``scan_out[15:0]``                 west   M4     y = 85.16 to 89.48
+``scan_in[15:0]``                  west   M4     y = 4.04 to 115.50
+=================================  =====  =====  ==================
+
+3.3 Routing over the block
+--------------------------
+
+Signals use M2 to M7 inside the block, and M8 and M9 carry its power grid.
+The abstract obstructs M1 to M9 over the whole outline, so the module routes
+no signal across the block. The module's bumps land on the block's M9 straps
+(section 4.1).
 
 4 Power
 =======
 
-VDD and VSS are fed from the bumps, which the block expects on a 50 um grid
-with centres at (12.5 + 50i, 12.5 + 50j) um from its lower-left corner, VDD
-where i + j is even, so that three rows of bumps fall on the die. The block
-was signed off with the bumps as ideal sources over 16 um pads on M9. The
-drop in the module's bumps and package adds to the block's own, so the
-module's share of the 3% limit is what remains after the block's figure in
-the README.
+4.1 Bumps
+---------
 
-5 Clocks and test
-=================
+VDD and VSS are fed from the module's bumps, which the block's grid expects
+on a 50 um grid with centres at (12.5 + 50i, 12.5 + 50j) um from its
+lower-left corner, VDD where i + j is even and VSS where it is odd. Three
+rows of four fall on the die, six bumps on each rail. The block was signed
+off with those bumps as ideal sources over 16 um pads on M9.
 
-``clk_core`` comes from the module's clock divider at the north-east corner.
-The block's insertion delay and skew are given in the README and the
-clocking document. Budgets of the ports count from the mean clock arrival at
-the block's registers, so the Liberty model carries that latency.
+4.2 Power and drop
+------------------
 
-In shift mode the four scan groups shift on staggered test-clock edges, 5 ns
-apart at a 5 ns ``scan_clk``. A tester drives ``scan_in`` and strobes
-``scan_out`` with 2 ns of budget each way. Chain ``c`` is in group ``c mod 4``
-and holds about 766 cells, so a load takes four times that many test-clock
-edges.
+The following table gives the block's power and static drop, and the share
+of the specification's drop limit that the block uses. The limit is 3% of
+the supply at 1.25 times the power, which is 2.4% at the power itself. The
+drop in the module's bumps, package and grid adds to the block's own, so
+the module's share is what the block leaves.
+
+==================================  =============  =============  =============
+Case                                Power          Block's drop   Left for the
+                                                   (% of supply)  module
+==================================  =============  =============  =============
+workload, TT, VDD                   140.0 mW       1.85           0.55
+workload, TT, VSS                   140.0 mW       2.05           0.35
+shift with random fill, SS, VDD     6.5 mW         0.10           2.30
+shift with random fill, SS, VSS     6.5 mW         0.12           2.28
+==================================  =============  =============  =============
+
+Of the workload power, 98.9 mW is the register-file macros' figure from the
+specification, so the workload's power and drop are estimates that rest on
+it. The shift figures come from the project's shift check
+(``scripts/ir_shift.tcl``).
+
+4.3 Bumps moved by the module
+-----------------------------
+
+The block has no margin for bumps moved far from the places of section
+4.1. Run ir-02 solved the workload drop with the whole bump array shifted,
+and gives each case as a ratio to the nominal one, since its own solve reads
+above sign-off's at the nominal places. The following table gives that
+ratio applied to the signed-off drop, which is an estimate against the limit
+of 2.4%.
+
+=================================  ============  ============  ============
+Bump array shifted by              Bumps a rail  VDD (%)       VSS (%)
+=================================  ============  ============  ============
+none (signed off)                  6             1.85          2.05
+12.5 um east                       6             1.80          2.10
+25 um east                         6             2.16          2.57
+50 um east (rails swapped)         6             1.60          2.12
+12.5 um north                      4             2.61          2.66
+12.5 um north, cut pads connected  6             1.70          2.32
+25 um north                        4             2.16          2.84
+25 um east and north               4             3.19          3.92
+=================================  ============  ============  ============
+
+A shift of up to 12.5 um east, or of one whole pitch, keeps the drop within
+the limit. Any shift north moves the north row of bumps off the die, which
+leaves four bumps a rail and breaks the limit, unless the module connects
+the part of each cut pad that still lies over the block. A module that
+cannot place its bumps as in section 4.1 must run its own drop analysis of
+the block with its bump positions.
+
+5 Clocks
+========
+
+``clk_core`` enters at the east end of the north edge and ``clk_reg`` and
+``scan_clk`` on the west edge. Each pin drives one trunk buffer at the pin.
+The port budgets of the interface datasheet count from the mean clock
+arrival at the block's registers, and the timing models carry that latency.
+The following table gives the clock insertion for the module's balancing,
+as the models give it (nominal delays, run views-01), and the latest arrival
+that the clock check measured with the 5% derate.
+
+==============  ======  ==================  ==================  ===============
+Clock           Corner  Model, earliest     Model, latest       Clock check,
+                        (ps)                (ps)                latest (ps)
+==============  ======  ==================  ==================  ===============
+``clk_core``    SS      252.4               306.0               332.4
+``clk_core``    FF      151.9               183.5               197.8
+``clk_reg``     SS      210.0               230.6
+``clk_reg``     FF      125.9               140.1               156.6
+``scan_clk``    SS      208.8               305.4
+``scan_clk``    FF      125.0               183.0
+==============  ======  ==================  ==================  ===============
+
+``clk_reg`` is asynchronous to ``clk_core``. Every path between the two
+passes through the block's own synchronizers, so the module needs no
+relation between them. ``scan_clk`` is used only in the test modes.
+
+6 Resets
+========
+
+``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
+through two-stage synchronizers on their own clock, so they need no timing
+relation to the clocks. Either may be asserted alone, and the interface
+datasheet (section 8) gives the effect of each. At power-up both are held
+together until both clocks run, as in section 8.3 of that datasheet.
+Software then writes ``PENDING_PROFILE`` and waits for ``PROFILE_STATUS``
+bit 9 before the encoder sends its first marked symbol.
+
+7 Test
+======
+
+``scan_mode`` high passes ``scan_clk`` to both trees. With ``scan_en`` high
+the four shift groups shift on staggered edges, group ``g`` on test-clock
+edges ``4m + g``, so each group shifts at a quarter of the 200 MHz test
+clock (50 MHz). With ``scan_en`` low every register captures on every
+test-clock edge. A pattern is therefore applied as follows:
+
+#. Hold ``scan_mode`` high for the whole test, and the functional inputs
+   steady.
+#. Raise ``scan_en`` and apply 4 x 643 = 2,572 test-clock edges, driving each
+   ``scan_in`` bit for four edges. This loads the longest chain (643 cells)
+   and unloads the previous pattern, 12.86 us at 5 ns.
+#. Lower ``scan_en`` and apply the capture edges.
+#. Raise ``scan_en`` and unload while loading the next pattern.
+
+Chain ``c`` belongs to group ``c mod 4``. The 16 chains hold 642 or 643
+cells and five lockup latches, and each chain inverts once per cell (scan
+document, section 4). A tester drives ``scan_in`` and strobes ``scan_out``
+with 2 ns of budget each way, which the shift models carry. Shift power is
+6.5 mW (section 4.2).

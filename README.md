@@ -4,72 +4,101 @@ dmttx is the transmit DSP of one DMT optical lane: a 32-bit AXI4-Stream
 input, a QAM mapper with a tone table of eight loading profiles, Hermitian
 packing of two real symbols into one 256-point complex IFFT in two radix-16
 passes, a 16-sample cyclic prefix and an 8-bit DAC port that carries eight
-samples a cycle (9 GS/s). It is one flat block of 212 x 133 um in ASAP7 with
-fourteen register-file macros and full scan in four staggered shift groups,
-closed at 1.125 GHz (SS, 0.63 V, 100 C).
+samples a beat. It is built at two complex points a cycle, so one 272-sample
+symbol leaves every 68 cycles (4.5 GS/s). It is one flat block of
+193.968 x 121.230 um in ASAP7 with fourteen register-file macros and full
+scan in four staggered shift groups, closed at 1.125 GHz (SS, 0.63 V,
+100 C).
 
-![dmttx after routing](runs/final.png)
+![dmttx after routing, standard cells coloured by unit](runs/final.png)
 
-The specification is [doc/specification.rst](doc/specification.rst), the
-port and register datasheet [doc/interface.rst](doc/interface.rst), the
-review of the plan [doc/design_review.rst](doc/design_review.rst), and the
-integration notes [doc/integration.rst](doc/integration.rst).
-
-## Status
-
-The block is signed off: `make signoff` from a clean checkout of commit
-2ca6295 gave SIGNOFF PASS in func, shift and capture at SS, TT and FF, and
-every own check passed (run signoff-03, which repeated the figures of run
-signoff-02 on commit 7b3ec0d to the last digit). The RTL is frozen at
-7b3ec0d, with the outline of 212.112 x 132.570 um. The figures below are
-from run signoff-02 and its record, `runs/signoff.csv`.
-
-Points to note:
-
-- The build is at four complex points a cycle. The RTL and the flow also
-  build at two (51,717 cells against 67,243), which the plan would pick as
-  nearer to 50,000 cells, but that halves the throughput against the locked
-  goals. Run signoff-01 records the full sign-off at two, open only on those
-  goals.
-- The bumps are taken at (12.5 + 50i, 12.5 + 50j) um from the die's corner
-  rather than the plan's 25 um offset, so that three rows fall on the die.
-- The register-file macros stand in the GDS as empty cells with their
-  outline, as the kit's own merge leaves them, because the kit's 128x64
-  abstract puts pins 24 nm from its own supply stripes.
-- Timing and power through the macros rest on typical-only views with a 10%
-  derate, so they are estimates. The DRC deck samples 62 of 308 windows.
-- Five mutants survive (27 of 30 and 18 of 20 caught, above the bars). Two
-  act only in scan shift, which the functional bench holds off: an inverted
-  clock on the register tree's group-0 gate and a stuck shift-phase bit. One
-  merges two events in the status crossing, which the interface datasheet
-  allows. Two (the mapper's fire condition for one field, and an early-valid
-  flag of the pass-1 engine) change no output in the bench's traffic; they
-  were not analysed further.
-
-Nothing is open in `signoff/pending`.
+The picture shows the routed block with each standard cell coloured by the
+unit it belongs to (`scripts/unit_picture.py`, run signoff-04). The stream
+enters the ingress at the north edge, the mapper runs along the north, the
+Hermitian builder sits beside the PAIR banks in the north-west, pass 1 fills
+the centre and east, pass 2 the west and centre-south, and the output stage
+sits over the DAC pins in the south.
 
 ## Targets
 
 The following table gives each target of the specification against its
-measured figure and the run that gave it.
+measured figure, from run signoff-04 on commit 019a430 unless the run column
+says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +19.4 ps, all modes at SS, TT, FF | signoff-02 |
-| hold at SS and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +7.3 ps | signoff-02 |
-| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met (sdc and slack checks) | signoff-02 |
-| core clock insertion | at most 350 ps | 340.7 ps SS, 204.7 ps FF | signoff-02 clock check |
-| core clock skew | at most 80 ps | 31.3 ps SS, 22.6 ps FF | signoff-02 clock check |
-| shift stagger | at least 1.0 ns | 4.88 ns SS, 4.93 ns FF | signoff-02 clock check |
-| scan chains | 16 in 4 groups, within 2% | 765 to 766 cells (0.13%), 5 lockup latches | signoff-02 floorplan check |
-| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 2.12%, VSS 2.09% at 1.0 | signoff-02 |
-| static IR, shift with random fill | 3% at 1.25 times | VDD 0.174%, VSS 0.139% | signoff-02 shift IR check |
-| SLVT share | at most 32% of cells | 12.4% | signoff-02 clock check |
-| hold buffers | under 10% of cell area | 4.2% | signoff-02 clock check |
-| latency, last word to first prefix beat | at most 184 cycles | 174 cycles, every pair | signoff-02 bench |
-| throughput | 34 cycles a symbol | 34 | signoff-02 bench |
-| size | about 50,000 cells, at most 100,000 | 66,697 synthesized, 75,853 placed | signoff-02 |
-| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | signoff-02 |
+| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +31.9 ps, all modes at SS, TT, FF | signoff-04 |
+| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +8.4 ps | signoff-04 |
+| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | signoff-04 |
+| core clock insertion | at most 350 ps | 332.4 ps SS, 197.8 ps FF | signoff-04 clock check |
+| core clock skew | at most 80 ps | 36.7 ps SS, 23.6 ps FF | signoff-04 clock check |
+| shift stagger | at least 1.0 ns | 4.87 ns SS, 4.92 ns FF | signoff-04 clock check |
+| scan chains | 16 in 4 groups, within 2% | 642 to 643 cells (0.16%), 5 lockup latches | signoff-04 floorplan check |
+| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 1.85%, VSS 2.05% at 1.0 | signoff-04 |
+| static IR, shift with random fill | 3% at 1.25 times | VDD 0.129%, VSS 0.153% | signoff-04 shift IR check |
+| SLVT share | at most 32% of cells | 11.9% | signoff-04 clock check |
+| hold buffers | under 10% of cell area | 5.5% | signoff-04 clock check |
+| latency, last word to first prefix beat | at most 312 cycles | 306 cycles, every pair | signoff-04 bench |
+| throughput | 68 cycles a symbol | 68 | signoff-04 bench |
+| outline | 193.968 x 121.230 um (23,514 to 23,516 um2) | 23,514.7 um2 | signoff-04 |
+| size | about 50,000 cells, at most 100,000 | 50,673 synthesized, 59,108 placed | signoff-04 |
+| power, workload | none set | 140.0 mW at TT, 98.9 mW of it in the macros | signoff-04 |
+| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | signoff-04 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 19 of 20 | bench change 0103d8d |
+
+## Status
+
+Closed: `make signoff` from a fresh clone of commit 019a430, with an empty
+build folder, gave SIGNOFF PASS in func, shift and capture at SS, TT and FF,
+and every own check passed (run signoff-04, `runs/signoff-04.rst`). The RTL
+is frozen at commit c18c647, which made two points a cycle the built size,
+with the outline above. `make views` writes every hand-off view, and run
+views-01 compares the timing models with flat timing.
+
+Open: nothing is listed in `signoff/pending`. The points below are known
+limits of what was checked.
+
+- Timing and power through the register-file macros rest on the kit's
+  typical-only views with a 10% derate, and the macros' power is the
+  specification's figure, so those paths, the power and the drop are
+  estimates. The DRC deck samples 52 of the die's 260 windows.
+- The sign-off command's RTL-to-netlist comparison rests 1,206 of 33,422
+  compare points on random simulation. The project's own equivalence check,
+  which fails on any point it cannot prove, passed on the RTL, synthesized
+  and placed netlists with scan held off.
+- One control mutant survives: the mapper's `fire` inverted as the enable of
+  `field_b` (`rtl/dmttx_mapper.sv`). It is equivalent. `field_b` is read only
+  in the cycle after a fire, and `symbol_b` changes only at the end of a
+  finish cycle. The cycle after a finish never fires, because the ingress
+  clears its open symbol on finish and cannot load a new first word in the
+  finish cycle, so the register always holds the fire cycle's value when it
+  is read.
+- The two scan mutants (an inverted clock on the register tree's group-0
+  gate and a stuck shift-phase bit) are caught only by the RTL run
+  `scan_clocks`, which is an extra bench because the stitched netlist shifts
+  the registers that it watches. The sign-off command does not count an
+  extra bench at a release, where the design's own bench catches 28 of 30.
+- A status-crossing mutant that drops a second event of one kind while the
+  first is still crossing survived until the `events` run was extended. The
+  interface datasheet (section 6.3) allows a merge but no loss: "Events of
+  one kind that follow each other within that time are merged into one
+  setting of the bit, and none is lost."
+- At `POINTS` = 4 only, a mutant that holds the pass-1 engine's
+  `early_valid` at 1 survives. It only lets `twiddle_index` load in idle
+  cycles as well. The valid pipeline never stalls, so each valid point still
+  meets the coefficient loaded from its own early stage, and the idle-cycle
+  products are never used. The built size does not contain that engine.
+- Pass 1 and pass 2 share sequencing code that the library's duplicates tool
+  reports.
+
+## Four points a cycle
+
+`make POINTS=4 ...` builds a derivative with twice the throughput (34 cycles
+a symbol, latency 174 cycles) on a die of 212.112 x 132.570 um, with 66,697
+synthesized cells. Its full sign-off against the limits then written for it
+passed in runs signoff-02 and signoff-03 (commits 7b3ec0d and 2ca6295). It
+is not signed off against the current limits, whose goals are written for
+two points.
 
 ## Build and test
 
@@ -81,14 +110,27 @@ names, with the step that each one runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan and reset checks |
-| `make` | synthesis to GDS and views, with the clock check |
-| `make signoff` | the whole flow from a clean checkout, `signoff run signoff/dmttx.toml` and the own checks |
+| `bash .ci/run` | the test command: model tests, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan and reset checks; it counts the steps that pass and fail and exits non-zero on any failure |
+| `make` | synthesis to GDS, the hand-off views, the clock check and the layout pictures |
+| `make views` | GDS, abstract, netlist, chain file, SPEF, SDC of each mode and timing models |
+| `make model_compare` | the timing models against flat timing of the routed block |
+| `make signoff` | the whole flow, `signoff run signoff/dmttx.toml` and the own checks |
 | `make own_checks` | equivalence, four-state reset check, scan shift simulation, clock, floorplan and shift IR checks |
-| `make POINTS=2 ...` | the same at two points a cycle |
+| `make hold_paths` | the ten worst hold paths of each mode at FF, by class |
+| `make POINTS=4 ...` | the same at four points a cycle |
 
 The folder `build/` may be a link to a cache; every result is rebuilt from
-committed files.
+committed files. With a `PATH` that lacked the Python and flow set-up, the
+test command printed `1 passed, 8 failed` and exited with status 1.
+
+## Documents
+
+The specification is [doc/specification.rst](doc/specification.rst), the
+port and register datasheet [doc/interface.rst](doc/interface.rst), the
+integration notes [doc/integration.rst](doc/integration.rst) and the review
+of the plan [doc/design_review.rst](doc/design_review.rst). The floorplan,
+clocking, scan and power documents are in `doc/`, and the run records in
+`runs/`.
 
 ## Repository
 
@@ -99,7 +141,7 @@ committed files.
 | `tb/`, `tests/` | testbench, generated cases with their generator, model tests |
 | `constraints/` | SDC of the modes func, shift and capture, and of the flow |
 | `flow/`, `tools/` | layout flow by stage, and the tool layer |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, views and pictures |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, clocking, scan, power, integration, review |
 | `runs/` | run table, run records, recorded sign-off figures, pictures |
