@@ -587,7 +587,7 @@ gives the outline of both sizes. The floorplan
 document derives both.
 
 ==========================================  ======================  ======================
-Quantity                                    ``POINTS`` = 2 (built)  ``POINTS`` = 4        
+Quantity                                    ``POINTS`` = 2 (built)  ``POINTS`` = 4
 ==========================================  ======================  ======================
 cells after the scan swap                   8,080.2 um2             10,515.5 um2
 macro keep-outs                             7,512.5 um2             7,512.5 um2
