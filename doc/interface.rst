@@ -15,7 +15,8 @@ pins. The two clocks are asynchronous. The register block on ``clk_reg``
 holds the configuration and sends it to the core as one set through a
 handshake, and the core reports its profile state and its events back. This
 document gives what is seen at the ports and in the registers, with the cycle
-counts that the crossings and reset synchronizers produce. Arithmetic,
+counts that the crossings and reset synchronizers produce and the outcome
+wherever two requests meet (section 9). Arithmetic,
 formats, budgets and the schedule are given in the block specification
 (dmttx transmit DSP, datasheet) and are referred to below as "specification"
 with a section number.
@@ -93,26 +94,28 @@ the profile state or breaks the symbol format.
 ===========================================  =================================================================
 Case                                         Outcome
 ===========================================  =================================================================
-``s_axis_tuser`` on the first word of a      The pending profile is copied into the active one again. The
-symbol, no change outstanding                mapping does not change and no status bit is set.
-``s_axis_tuser`` on the first word, change   The symbol is mapped with the pending profile and its last tone.
-outstanding                                  ``PROFILE_STATUS`` bit 8 falls when the copy of the core state is
+Mark, no change outstanding                  The pending profile is copied into the active one again. The
+                                             mapping does not change and no status bit is set.
+Mark, change outstanding                     The symbol is mapped with the pending profile and its last tone.
+                                             ``PROFILE_STATUS`` bit 8 falls when the copy of the core state is
                                              next updated (section 7.3).
 ``s_axis_tuser`` on a later word             Ignored.
-Words after a core reset, before the first   Accepted and dropped. The first word with ``s_axis_tuser`` starts
-word with ``s_axis_tuser``                   symbol A.
+Words after a core reset, before a mark      Accepted and dropped. The first word with ``s_axis_tuser`` starts
+                                             symbol A.
 ``s_axis_tlast`` early                       As specification 3.3. ``STATUS.SHORT`` is set.
 ``s_axis_tlast`` late                        As specification 3.3. ``STATUS.LONG`` is set.
 Order code 7 in a tone entry                 The tone is mapped as order 0: it takes no bits and is zero.
-Profile with no loaded tone (every order 0,  The symbol carries no bits and takes exactly one word, which must
-or a last tone of 0)                         have ``s_axis_tlast``. Its tones are all zero, so its 272 samples
-                                             are sent as zero with ``dac_valid`` high. Further words up to
+Profile with no loaded tone                  Every order is 0, or the last tone is 0. The symbol carries no
+                                             bits and takes exactly one word, which must have
+                                             ``s_axis_tlast``. Its tones are all zero, so its 272 samples are
+                                             sent as zero with ``dac_valid`` high. Further words up to
                                              ``s_axis_tlast`` make it late (``LONG``).
 Back-pressure (``s_axis_tready`` low)        Only the core applies it, by the pacing of specification 3.4. No
                                              word is lost, and the latency from ``t0`` is unchanged.
-Starvation (``s_axis_tvalid`` low inside a   The mapper waits for the missing bits. No status bit is set. The
-symbol or between symbols)                   pair's ``t0`` moves later, so its output starts later, and the
-                                             output of earlier pairs is not affected.
+Starvation (``s_axis_tvalid`` low)           Inside a symbol or between symbols. The mapper waits for the
+                                             missing bits, and no status bit is set. The pair's ``t0`` moves
+                                             later, so its output starts later, and the output of earlier
+                                             pairs is not affected.
 ===========================================  =================================================================
 
 4 DAC output
@@ -124,8 +127,10 @@ low between beats), symbol A of a pair before symbol B, and ``dac_first`` is
 high on the first beat of each symbol. The sample format is
 given in specification 5.6. With no sample to send, ``dac_valid`` and
 ``dac_first`` are low and ``dac_data`` is zero. ``OUT_GAIN`` is taken once for
-each symbol, a few cycles before its first beat, so a new value that lands in the core (section 7)
-applies from the next symbol that starts after its ``cfg_load`` cycle.
+each symbol, three cycles before the cycle in which its ``dac_first`` is high,
+and holds for all of its beats. A set whose ``cfg_load`` is high in cycle L
+(section 7.2) therefore applies to every symbol whose ``dac_first`` is high in
+cycle L + 3 or later.
 
 5 Register port
 ===============
@@ -151,18 +156,18 @@ The port is closed during a register reset and for a few cycles after it
 
 The following table gives when a transfer accepted at edge E takes effect.
 
-====================================  ====================================================================
-Transfer                              Effect
-====================================  ====================================================================
-read                                  Returns the state before edge E.
-write of a read-write register        Readable by a transfer accepted at edge E+2 or later.
-write of ``STATUS``                   Bits written with 1 are clear from edge E. A bit set at edge E
-                                      stays set.
-write of ``PENDING_PROFILE``,         The register changes at edge E. The set that carries it is sent
-``OUT_GAIN`` or ``LAST_TONE``         at edge E+1 when no set is in flight, else when the handshake is
-                                      next idle (section 7.1).
-accepted write of ``TONE``            The tone table word is written at edge E+2.
-====================================  ====================================================================
+============================================================  ==============================================================
+Transfer                                                      Effect
+============================================================  ==============================================================
+read                                                          Returns the state before edge E.
+write of a read-write register                                Readable by a transfer accepted at edge E+2 or later.
+write of ``STATUS``                                           Bits written with 1 are clear from edge E. A bit set at edge E
+                                                              stays set.
+write of ``PENDING_PROFILE``, ``OUT_GAIN`` or ``LAST_TONE``   The register changes at edge E. The set that carries it is sent
+                                                              at edge E+1 when no set is in flight, else when the handshake
+                                                              is next idle (section 7.1).
+accepted write of ``TONE``                                    The tone table word is written at edge E+2.
+============================================================  ==============================================================
 
 6 Registers
 ===========
@@ -214,15 +219,15 @@ Write                        Refused when                                       
 
 The refusals use the values that ``PROFILE_STATUS`` would return at the same
 edge. Because the copy trails the core (section 7.3), a refusal can outlast
-the state that caused it by that delay, but a write to a profile that the
-core reads is never accepted. The core reads only its active profile, changes
-it only to its pending profile, and takes a new pending profile only from a
-set of the register block, so the copy always covers the profiles that the
-core may read. A ``TONE`` write to a profile that was just written to
-``PENDING_PROFILE`` is accepted until the copy shows it as the core's
-pending profile. Such a write reaches the table long before the encoder can
-mark a symbol for that profile, because the encoder marks only once it has
-read bit 9.
+the state that caused it by that delay. The core maps with its active
+profile, changes it only to its pending profile at a marked symbol, and takes
+a new pending profile only from a set of the register block, so the copy
+covers every profile that the core maps with as long as the encoder marks
+only while bit 9 is high. A ``TONE`` write to a profile that was just written
+to ``PENDING_PROFILE`` is accepted until the copy shows it as the core's
+pending profile, and it is in the table by the end of the ``reg_ack`` cycle
+of the first read that shows bit 9 for that profile. Section 9.1 gives the
+cases in which an accepted write can still meet a core read.
 
 6.3 Status bits
 ---------------
@@ -232,13 +237,13 @@ are set at the edge of the refused write. The five event bits come from the
 core. The following table gives the delays of an event bit, from the
 ``clk_core`` edge at which the core raises the event.
 
-==============================================  ===================================
-Case                                            ``STATUS`` bit set at
-==============================================  ===================================
-single event                                    4th ``clk_reg`` edge (+1 per crossing)
-event while an earlier event of the same kind   after the earlier one has returned to the
-is still crossing                               core, at most the 8th ``clk_reg`` edge (+3)
-==============================================  ===================================
+==========================================  ===================================================
+Case                                        ``STATUS`` bit set at
+==========================================  ===================================================
+single event                                4th ``clk_reg`` edge (+1 per crossing)
+event while one of its kind is crossing     after the earlier one has returned to the core, at
+                                            most the 8th ``clk_reg`` edge (+3)
+==========================================  ===================================================
 
 Events of one kind that follow each other within that time are merged into
 one setting of the bit, and none is lost. Because of the merge, a bit cleared
@@ -276,10 +281,7 @@ several changes while a set is in flight          merged into one set with the l
 
 A write accepted at edge E is therefore in the core by the 3rd ``clk_core``
 edge after ``clk_reg`` edge E+6 (+3 edges), and the core always ends with the
-last values written. A register write and a set that is being resent
-after a reset never conflict. If the write is accepted at or after the send
-edge of that set, it follows in the next set. The order between them is free,
-and both end in the same core state.
+last values written.
 
 7.2 Core side
 -------------
@@ -294,10 +296,12 @@ next core reset.
 
 The core's active profile, pending profile, change-outstanding flag and
 applied sequence bit return to the register block through a continuous
-handshake that takes a new snapshot every 6 ``clk_reg`` cycles. A change in
-the core appears in ``PROFILE_STATUS`` within 7 ``clk_reg`` edges (+2).
-Bit 10 (core ready) has its own synchronizer and follows ``cfg_ready`` by 2
-``clk_reg`` edges (+1). The snapshot keeps running through a core reset and
+handshake that takes a new snapshot every 6 ``clk_reg`` cycles (+2). All
+fields of a snapshot enter the copy at one edge. A change in the core
+appears in ``PROFILE_STATUS`` at the 3rd to the 9th ``clk_reg`` edge after it
+(+3), depending on where it falls in the snapshot cycle. Bit 10 (core ready)
+has its own synchronizer and follows ``cfg_ready`` by 2 ``clk_reg`` edges
+(+1). The snapshot keeps running through a core reset and
 carries the core's reset state.
 
 8 Resets
@@ -322,8 +326,8 @@ during the reset                                      Register transfers are acc
                                                       are kept and reach the core after the reset. ``TONE``
                                                       writes go to the table. ``PROFILE_STATUS`` bit 10 falls 2
                                                       ``clk_reg`` edges after the reset reaches the core (+1),
-                                                      and bits 3 and 8 follow the core's reset state within 7
-                                                      ``clk_reg`` edges (+2).
+                                                      and bits 3 and 8 follow the core's reset state within 9
+                                                      ``clk_reg`` edges (+3).
 core events near the reset                            Events raised within 8 ``clk_reg`` cycles before the
                                                       reset may be lost. The reset itself sets no
                                                       ``STATUS`` bit.
@@ -381,3 +385,209 @@ above. The first set after release carries the defaults flag, so the core's
 pending profile is profile 0 with a last tone of 0, which loads no tone.
 Software must therefore write ``PENDING_PROFILE`` and wait for bit 9 before
 the encoder sends the first marked symbol.
+
+9 Meeting requests
+==================
+
+Requests from the register port, the stream and the two resets meet at three
+places: the tone table, the core profile state, and the register block with
+its crossings. The outcome of every such meeting is given below, or the order
+is stated to be free. Each case has a name for the coverage table in section
+9.5.
+
+9.1 Tone table
+--------------
+
+The table has one write port on ``clk_reg`` and one read port on
+``clk_core``. A ``TONE`` write accepted at edge E writes its word at edge
+E+2. The mapper reads the table up to nine tone groups ahead of its use, and
+keeps what it has read until it uses it or a marked symbol on another profile
+restarts it. A read that meets a write of the same word returns an undefined
+word to the mapper, and the write completes. The following table gives the
+outcome of each case.
+
+====  ==========================================  ==============================================================
+Case  Meeting                                     Outcome
+====  ==========================================  ==============================================================
+T1    ``TONE`` write to the active profile (bit   Refused, and ``TONE_REFUSED`` is set (section 6.2). Reads of
+      3 high) or to the core's pending profile    these profiles never meet a write.
+      (bits 6:4)
+T2    ``TONE`` write to any other profile         Accepted and written at E+2. The core reads that profile only
+                                                  after a marked symbol switches to it, except as T4 gives.
+T3    ``TONE`` write to a profile just written    Accepted. The word is in the table by the end of the
+      to ``PENDING_PROFILE``, before the copy     ``reg_ack`` cycle of the first read that shows bit 9 for that
+      shows it as pending                         profile, so a symbol marked after that read maps it.
+T4    ``TONE`` write to tones 0 to 35 of profile  The first marked symbol after the reset, if it is mapped with
+      0 after a core reset and before the first   profile 0, misses the write or takes an undefined word for that
+      marked symbol                               tone, as described below.
+T5    ``TONE`` write to a new pending profile     The order is free. The symbol can be mapped with the new profile
+      while the encoder marks a symbol without    and miss the write, or take an undefined word for that tone.
+      bit 9 (case M4)
+====  ==========================================  ==============================================================
+
+After every core reset, power-up included, the mapper reads the first nine
+words of profile 0 (tones 0 to 35), which is the core's pending profile in
+reset, at the 7th to the 15th ``clk_core`` edge after ``rst_core_n`` rises
+(+1). This is before the first set has landed, and the words are kept until
+the first marked symbol. When that symbol is mapped with profile 0, its tones
+0 to 35 come from the table as it was at those reads. Tones 36 to 127 of that
+symbol, and every later symbol, are read afresh. The refusals do not cover
+this case, because the copy shows profile 0 as neither active nor pending
+while the core holds another pending profile, and after a short core reset
+the copy can still show the state from before it. Software avoids the
+case by marking the first symbol after a core reset with a profile other
+than 0, or by writing no tone of profile 0 from two ``clk_reg`` cycles before
+the core reset ends until that first mark.
+
+9.2 Profile state
+-----------------
+
+The core's pending profile is written by sets from the register block and
+read by marks from the stream (specification 8.4). A mark applies in the
+``clk_core`` cycle in which the mapper starts the first tone group of the
+marked symbol, a few cycles after the marked word has been taken, and the
+pending profile in the core at that cycle decides the outcome. The following
+table gives the outcome of each case.
+
+====  ==========================================  ==============================================================
+Case  Meeting                                     Outcome
+====  ==========================================  ==============================================================
+P1    ``PENDING_PROFILE`` write while the         Refused, and ``PEND_REFUSED`` is set. The register and the core
+      previous one has not landed (sequence bits  are unchanged, and no set is sent.
+      differ)
+P2    ``PENDING_PROFILE`` write with a change     Refused as P1.
+      landed and a profile active (bits 8 and 3
+      high)
+P3    ``PENDING_PROFILE`` write with a change     Accepted. The new profile replaces the landed one. Bit 9 falls
+      landed and no profile active (after a core  and rises again once the new set has landed.
+      reset, before the first mark)
+P4    ``PENDING_PROFILE`` write after a mark has  Refused as P2 until the copy shows the mark (section 7.3), and
+      applied the change, while the copy still    accepted after that. After the first mark that follows a core
+      shows it outstanding                        reset the copy can still show no profile active, and the write
+                                                  is then accepted as P3 and becomes a new change outstanding.
+M1    set lands before the mark applies, also in  The mapper restarts its reads, and the symbol is mapped with the
+      the cycle in which the marked word is       new pending profile and its last tone. After the mark no change
+      taken                                       is outstanding.
+M2    set lands in the cycle in which the mark    The mark takes the pending profile and last tone held before the
+      applies, or after it                        set. The set's pending profile is pending after the mark, and if
+                                                  the set carries a new sequence bit the change stays outstanding
+                                                  (bits 8 and 9 high).
+M3    ``LAST_TONE`` write of the core's pending   As M1 and M2 for the last tone. A set with an unchanged sequence
+      profile landing with a mark                 bit raises no change, so a last tone that misses the mark waits
+                                                  for the next marked symbol.
+M4    symbol marked without bit 9 while a         The order is free. The symbol takes the old pending profile (M2)
+      ``PENDING_PROFILE`` write is in flight      or the new one (M1). An encoder that marks only while bit 9 is
+                                                  high never meets this case.
+====  ==========================================  ==============================================================
+
+9.3 Register block and status
+-----------------------------
+
+The register port takes one transfer at a time, so two transfers never meet.
+A transfer can meet a core event, a new snapshot of the core state, or an
+earlier write of its register that is still crossing. The following table
+gives the outcome of each case.
+
+====  ==========================================  ==============================================================
+Case  Meeting                                     Outcome
+====  ==========================================  ==============================================================
+S1    request held in the cycle of ``reg_ack``    Not accepted in that cycle (section 5.1).
+S2    ``STATUS`` write of 1 at the edge at which  The bit stays set.
+      an event sets that bit
+S3    ``STATUS`` read at the edge at which a bit  Returns the value before that edge. The next read shows the bit.
+      is set
+S4    ``PROFILE_STATUS`` read at the edge at      Returns the previous snapshot. Bits 2:0, 3 and 6:4 always come
+      which a snapshot enters the copy            from one snapshot. Bit 10 has its own synchronizer and can change
+                                                  before the snapshot does, and bits 8 and 9 also follow the
+                                                  register block's sequence bit, which changes at the edge of an
+                                                  accepted ``PENDING_PROFILE`` write.
+S5    two events of one kind within the crossing  Merged into one setting of the bit (section 6.3).
+      time
+S6    events of different kinds together          Each sets its own bit. The crossings are independent.
+S7    ``OUT_GAIN`` or ``LAST_TONE`` write while   Merged into the next set, which carries the last values (section
+      a set is in flight                          7.1).
+S8    ``PENDING_PROFILE`` write while its         Refused as P1.
+      previous write is crossing
+S9    ``TONE`` writes back to back                Each word is written at its own E+2. No crossing is involved.
+S10   set with a new ``OUT_GAIN`` landing near    A symbol takes the new value only if its ``dac_first`` comes 3 or
+      the start of a symbol                       more cycles after ``cfg_load`` (section 4). All beats of a symbol
+                                                  use one value.
+====  ==========================================  ==============================================================
+
+9.4 Resets and crossings
+------------------------
+
+Each reset acts on its own side of the crossings. The synchronizers have no
+reset, and a handshake side in reset holds its acknowledge high or drops its
+request, so a reset alone never delivers a set or an event to the other side.
+The following table gives the outcome of a reset that meets a transfer in a
+crossing.
+
+====  ==========================================  ==============================================================
+Case  Meeting                                     Outcome
+====  ==========================================  ==============================================================
+R1    ``rst_core_n`` while a set is in flight     The set is not taken. The register block completes the
+                                                  handshake, sends no further set while the core is in reset, and
+                                                  then sends the whole set with the values that it holds (section
+                                                  8.1).
+R2    set requested shortly before the core       The set can be taken after the reset. The register block may
+      leaves reset                                still see bit 10 low and send one more set, and the core ends
+                                                  with the values of the later set.
+R3    ``rst_core_n`` during the status crossing   The snapshots go on and carry the core's reset state. Bit 10
+                                                  falls 2 ``clk_reg`` edges after the reset reaches the core (+1)
+                                                  and the other fields follow as section 7.3 gives, so a read in
+                                                  between can show bit 10 low with the profile bits from before
+                                                  the reset.
+R4    ``rst_core_n`` during an event crossing     An event raised within 8 ``clk_reg`` cycles before the reset may
+                                                  be lost. The reset clears the event toggles, and that change
+                                                  reaches the register side only after bit 10 is low, so the reset
+                                                  sets no bit.
+R5    ``rst_reg_n`` while a set is in flight      The set stays stable, and the core takes it whole or not at all.
+                                                  The defaults set follows after the reset. A new pending profile
+                                                  in the interrupted set is pending in the core only if the core
+                                                  took that set, and ``PROFILE_STATUS`` shows which. The order is
+                                                  free.
+R6    ``rst_reg_n`` meeting a transfer            A transfer accepted at the 1st ``clk_reg`` edge after
+                                                  ``rst_reg_n`` falls is acknowledged. Of the writes, only a
+                                                  ``TONE`` write there takes effect (section 8.2).
+R7    ``rst_reg_n`` during the status crossing    The copy is cleared, and the port stays closed until a new
+                                                  snapshot has arrived and the sequence bits agree (section 8.2).
+R8    ``rst_reg_n`` during an event crossing      An event whose crossing ends while the register block is in reset
+                                                  is lost. One that ends after the reset sets its bit, and the
+                                                  reset itself sets no bit.
+R9    register write while a set is resent        A write accepted at or after the send edge of that set follows
+      after a reset                               in the next set. The order is free, and both end in the same core
+                                                  state.
+R10   ``rst_core_n`` after ``rst_reg_n``, with    The defaults set keeps the core's pending profile at its reset
+      no ``PENDING_PROFILE`` write between        state, profile 0 with a last tone of 0, which maps no tone. Bits
+                                                  8 and 9 stay low until software writes ``PENDING_PROFILE``.
+====  ==========================================  ==============================================================
+
+9.5 Coverage by the testbench
+-----------------------------
+
+The following table gives, for each case, the testbench runs that exercise it
+and check its outcome. A case marked "no run" is not exercised, or is
+exercised only where its outcome cannot be told from another (S4).
+
+=====  ==========================================  =====  ==========================================
+Case   Run                                         Case   Run
+=====  ==========================================  =====  ==========================================
+T1     profiles, registers, mixed_1, mixed_2       S5     events
+T2     profiles, sparse, mixed_1, mixed_2          S6     events
+T3     no run                                      S7     every run
+T4     no run                                      S8     profiles, registers
+T5     no run                                      S9     every run
+P1     profiles, registers                         S10    no run
+P2     no run                                      R1     core_reset
+P3     profiles                                    R2     no run
+P4     no run                                      R3     core_reset
+M1     core_reset                                  R4     no run
+M2     no run                                      R5     no run
+M3     no run                                      R6     no run
+M4     no run                                      R7     reg_reset
+S1     every run                                   R8     no run
+S2     no run                                      R9     no run
+S3     no run                                      R10    no run
+S4     no run
+=====  ==========================================  =====  ==========================================
