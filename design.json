@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=profiles",
       "+test=core_reset",
+      "+test=reset_tone",
       "+test=reg_reset",
       "+test=sparse",
       "+test=errors",

@@ -514,6 +514,81 @@ def case_core_reset():
     return case
 
 
+def case_reset_tone():
+    case = Case("reset_tone", 14, "tone writes to profile 0 between a core reset and the first mark")
+    rng = case.rng
+    four = uniform_profile(rng, 4, 700, 1400)
+    case.prologue({2: four}, out_gain=200)
+
+    # First mark after power-up on profile 0. Profile 0 is the core's pending
+    # profile after power-up, so its tone writes are refused until another
+    # pending profile has landed.
+    zero = uniform_profile(rng, 6, 400, 900)
+    case.switch(2)
+    case.load_profile(0, zero)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+
+    # Before the first mark no profile is active, so profile 0 may replace
+    # the landed one.
+    case.write(ADDRESS_PENDING_PROFILE, 0)
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED, PROFILE_LANDED | 0x70)
+    case.read_profile_status()
+    case.go()
+    case.pairs_of(0, 2, mark_first=True)
+
+    def rewrite_low_tones():
+        for tone in range(36):
+            order = rng.randrange(1, 7)
+            gain = rng.randrange(1000, 1800)
+            case.write(ADDRESS_TONE + tone, (order << 12) | gain, count=QUICK)
+
+    # The copy can still show the state from before the reset, so the poll
+    # waits for no profile active and profile 2 landed again.
+    def after_reset():
+        case.command(R_WAIT_CORE_LOW)
+        case.command(R_WAIT_CORE_UP)
+        case.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY | PROFILE_LANDED | (2 << 4),
+                  PROFILE_READY | PROFILE_LANDED | PROFILE_VALID | 0x70)
+
+        # neither write refused
+        rewrite_low_tones()
+        case.read(ADDRESS_STATUS, STATUS_ALL)
+        case.write(ADDRESS_PENDING_PROFILE, 0)
+        case.read(ADDRESS_STATUS, STATUS_ALL)
+
+        case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED, PROFILE_LANDED | 0x70)
+        case.read_profile_status()
+        case.go()
+        case.pairs_of(0, 2, mark_first=True)
+
+    # core reset with profile 2 active, in the middle of a pair
+    case.switch(2)
+    case.go()
+    case.pairs_of(2, 2, mark_first=True)
+    case.stream(S_WAIT_PAIRS, case.pairs)
+    case.symbol(case.words_for(2), collect=False)
+    for word in case.words_for(2)[:6]:
+        case.stream(S_WORD, 0, 0, 0, word)
+        case.lane.push(word)
+    case.stream(S_CORE_RESET, 100, 0, 0, 0)
+    case.lane.core_reset()
+    after_reset()
+
+    # core reset with profile 0 active and profile 2 pending
+    case.switch(2)
+    case.go()
+    case.pairs_of(0, 1)
+    case.stream(S_WAIT_PAIRS, case.pairs)
+    for word in case.words_for(0)[:9]:
+        case.stream(S_WORD, 0, 0, 0, word)
+        case.lane.push(word)
+    case.stream(S_CORE_RESET, 40, 0, 0, 0)
+    case.lane.core_reset()
+    after_reset()
+    case.finish()
+    return case
+
+
 def case_reg_reset():
     case = Case("reg_reset", 4, "register reset alone in mid-traffic, active and pending profiles kept")
     rng = case.rng
@@ -975,7 +1050,7 @@ def case_scan_clocks():
 
 
 CASE_BUILDERS = [case_workload, case_profiles, case_core_reset, case_reg_reset,
-                 case_sparse, case_errors, case_events, case_flow, case_registers,
+                 case_reset_tone, case_sparse, case_errors, case_events, case_flow, case_registers,
                  lambda: case_mixed("mixed_1", 11), lambda: case_mixed("mixed_2", 12),
                  case_scan_clocks]
 
