@@ -196,3 +196,13 @@ unless they name a flow stage or a script.
        scan links under one group gate at 8.4 to 10.6 ps, above the flow's
        5 ps repair margin. No change was needed.
      - ``make hold_paths``; run signoff-04, section 4
+   * - F7
+     - After a core reset the mapper reads profile 0 ahead before the first
+       set lands and keeps it until the first marked symbol. The tone-write
+       refusals do not cover those reads, so a first symbol on profile 0
+       could map tones 0 to 35 from the table as it was before later
+       writes, or unknown words after power-up.
+     - serious
+     - The first marked symbol after a core reset restarts the mapper's
+       reads whatever its profile (RTL change after the freeze).
+     - ``reset_tone``; interface datasheet, case T4

@@ -402,7 +402,8 @@ The table has one write port on ``clk_reg`` and one read port on
 ``clk_core``. A ``TONE`` write accepted at edge E writes its word at edge
 E+2. The mapper reads the table up to nine tone groups ahead of its use, and
 keeps what it has read until it uses it or a marked symbol on another profile
-restarts it. A read that meets a write of the same word returns an undefined
+restarts it. The first marked symbol after a core reset, power-up included,
+always restarts the reads. A read that meets a write of the same word returns an undefined
 word to the mapper, and the write completes. The following table gives the
 outcome of each case.
 
@@ -413,13 +414,13 @@ T1    ``TONE`` write to the active profile (bit   Refused, and ``TONE_REFUSED`` 
       3 high) or to the core's pending profile    these profiles never meet a write.
       (bits 6:4)
 T2    ``TONE`` write to any other profile         Accepted and written at E+2. The core reads that profile only
-                                                  after a marked symbol switches to it, except as T4 gives.
+                                                  after a marked symbol switches to it.
 T3    ``TONE`` write to a profile just written    Accepted. The word is in the table by the end of the
       to ``PENDING_PROFILE``, before the copy     ``reg_ack`` cycle of the first read that shows bit 9 for that
       shows it as pending                         profile, so a symbol marked after that read maps it.
-T4    ``TONE`` write to tones 0 to 35 of profile  The first marked symbol after the reset, if it is mapped with
-      0 after a core reset and before the first   profile 0, misses the write or takes an undefined word for that
-      marked symbol                               tone, as described below.
+T4    ``TONE`` write to any profile after a core  Accepted or refused as T1 to T3. The reads that the mapper made
+      reset and before the first marked symbol    ahead before the mark are dropped at the mark, so the symbol is
+                                                  mapped with the table as written, as T3 gives.
 T5    ``TONE`` write to a new pending profile     The order is free. The symbol can be mapped with the new profile
       while the encoder marks a symbol without    and miss the write, or take an undefined word for that tone.
       bit 9 (case M4)
@@ -428,16 +429,9 @@ T5    ``TONE`` write to a new pending profile     The order is free. The symbol 
 After every core reset, power-up included, the mapper reads the first nine
 words of profile 0 (tones 0 to 35), which is the core's pending profile in
 reset, at the 7th to the 15th ``clk_core`` edge after ``rst_core_n`` rises
-(+1). This is before the first set has landed, and the words are kept until
-the first marked symbol. When that symbol is mapped with profile 0, its tones
-0 to 35 come from the table as it was at those reads. Tones 36 to 127 of that
-symbol, and every later symbol, are read afresh. The refusals do not cover
-this case, because the copy shows profile 0 as neither active nor pending
-while the core holds another pending profile, and after a short core reset
-the copy can still show the state from before it. Software avoids the
-case by marking the first symbol after a core reset with a profile other
-than 0, or by writing no tone of profile 0 from two ``clk_reg`` cycles before
-the core reset ends until that first mark.
+(+1), before the first set has landed. The refusals do not cover those
+reads, so the first marked symbol after the reset restarts them whatever its
+profile, and they are made again once the mark has applied.
 
 9.2 Profile state
 -----------------
@@ -576,11 +570,11 @@ Case   Run                                         Case   Run
 T1     profiles, registers, mixed_1, mixed_2       S5     events
 T2     profiles, sparse, mixed_1, mixed_2          S6     events
 T3     no run                                      S7     every run
-T4     no run                                      S8     profiles, registers
+T4     reset_tone                                  S8     profiles, registers
 T5     no run                                      S9     every run
 P1     profiles, registers                         S10    no run
 P2     no run                                      R1     core_reset
-P3     profiles                                    R2     no run
+P3     profiles, reset_tone                        R2     no run
 P4     no run                                      R3     core_reset
 M1     core_reset                                  R4     no run
 M2     no run                                      R5     no run

@@ -193,9 +193,12 @@ profile is 0 with a last tone of 0, which loads no tone, so software writes
 the core has switched to it at a marked symbol. Bit 9, pending landed, is set
 once the core holds the new pending profile. The encoder may mark a symbol
 only while bit 9 is set. A ``TONE`` write to the active profile or to the
-core's pending profile is refused and sets ``TONE_REFUSED``, so the tone
-table's write port, on ``clk_reg``, never meets a core read of the same word.
-The tone table cannot be read back.
+core's pending profile is refused and sets ``TONE_REFUSED``. The mapper
+reads the table ahead of its use, and drops at the first marked symbol after
+a core reset what it read before it, which no refusal covered. With marks
+only while bit 9 is set, the tone table's write port, on ``clk_reg``,
+therefore never meets a core read of the same word. The tone table cannot be
+read back.
 
 ``SHORT``, ``LONG``, ``SAT1``, ``SAT2`` and ``CLIP`` are core events, carried
 to ``clk_reg`` by toggle synchronizers and kept until written with a one.

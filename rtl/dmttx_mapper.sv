@@ -106,6 +106,7 @@ module dmttx_mapper
   logic       group_last;
   logic [2:0] symbol_profile;
   logic       mismatch;
+  logic       reads_early;
   logic       bits_ok;
   logic       bits_ok_two;
   logic       fire;
@@ -113,9 +114,19 @@ module dmttx_mapper
   assign group_first    = (entry_group == 5'd0);
   assign group_last     = (entry_group == 5'd31);
   assign symbol_profile = symbol_mark ? pending_profile : active_profile;
-  assign mismatch       = group_first & (entry_profile != symbol_profile);
+  assign mismatch       = group_first & ((entry_profile != symbol_profile) | reads_early);
   assign bits_ok        = complete | (avail >= 8'd24);
   assign bits_ok_two    = complete | (avail >= 8'd48);
+
+  // Reads issued after a reset, before any mark, are not covered by the
+  // tone-write refusals, so the first marked symbol restarts them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_early <= 1'b1;
+    end else if (restart) begin
+      reads_early <= 1'b0;
+    end
+  end
 
   // Group 31 goes only in the cycle booked one cycle ahead, which is also the
   // cycle in which the held last word is accepted.
