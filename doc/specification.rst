@@ -27,9 +27,11 @@ buildable derivative with twice the throughput (34 cycles a symbol, latency
 174 cycles), recorded by runs signoff-02 and signoff-03. Figures in this
 document are given for both sizes where they differ.
 
-The RTL is frozen at commit c18c647, which makes two points the built size,
-with the outline of 193.968 x 121.230 um (section 10). A later change of the
-RTL needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit c18c647, which made two points the built size,
+with the outline of 193.968 x 121.230 um (section 10). It changed once
+after that, at commit cd255a2, where the run ``reset_tone`` failed (design
+review finding F7), and is frozen there with the same outline. A later
+change of the RTL needs a reason from a report, a review or a failing test.
 
 The units form one pipeline, in the order below.
 
