@@ -51,25 +51,25 @@ The units form one pipeline, in the order below.
 The ports are grouped by interface. Each interface has its own prefix and die
 edge, as the following table gives.
 
-=================  ====================================  =====  =========  ==========  ================
-Interface          Ports                                 Dir    Edge       Clock       Budget
-=================  ====================================  =====  =========  ==========  ================
-Stream in          ``s_axis_tdata[31:0]``                in     north      clk_core    in 355 ps
-                   ``s_axis_tvalid``                     in
-                   ``s_axis_tlast``, ``s_axis_tuser``    in
-                   ``s_axis_tready``                     out                           out 400 ps
-DAC                ``dac_data[63:0]``, ``dac_valid``,    out    south      clk_core    out 445 ps
+=================  ========================================  =====  ===============  ==========  ================
+Interface          Ports                                     Dir    Edge             Clock       Budget
+=================  ========================================  =====  ===============  ==========  ================
+Stream in          ``s_axis_tdata[31:0]``                    in     north            clk_core    in 355 ps
+                   ``s_axis_tvalid``                         in
+                   ``s_axis_tlast``, ``s_axis_tuser``        in
+                   ``s_axis_tready``                         out                                 out 400 ps
+DAC                ``dac_data[63:0]``, ``dac_valid``,        out    south            clk_core    out 445 ps
                    ``dac_first``
-Register port      ``reg_req``, ``reg_we``               in     west       clk_reg     4 ns in and out
-                   ``reg_addr[15:0]``, ``reg_wdata[31:0]`` in
-                   ``reg_ack``, ``reg_rdata[31:0]``      out
-Test               ``scan_clk``, ``scan_mode``,          in     west       scan_clk    section 9
+Register port      ``reg_req``, ``reg_we``                   in     west             clk_reg     4 ns in and out
+                   ``reg_addr[15:0]``, ``reg_wdata[31:0]``   in
+                   ``reg_ack``, ``reg_rdata[31:0]``          out
+Test               ``scan_clk``, ``scan_mode``,              in     west             scan_clk    section 9
                    ``scan_en``, ``scan_in[15:0]``
-                   ``scan_out[15:0]``                    out
-Core clock, reset  ``clk_core``, ``rst_core_n``          in     north, east end
-Register clock,    ``clk_reg``, ``rst_reg_n``            in     west
+                   ``scan_out[15:0]``                        out
+Core clock, reset  ``clk_core``, ``rst_core_n``              in     north, east end
+Register clock,    ``clk_reg``, ``rst_reg_n``                in     west
 reset
-=================  ====================================  =====  =========  ==========  ================
+=================  ========================================  =====  ===============  ==========  ================
 
 The east edge has no pins. Budgets count from the mean clock arrival at the
 block's registers. The test ports have no function in func mode, but
@@ -345,7 +345,7 @@ data, mask and enables it receives. The following table lists them.
 Bank     Macro                   Count  Word                                               Addresses
 =======  ======================  =====  =================================================  ==========================
 TT       ``fakeregfile_128x64``  2      four tones, each ``{order[2:0], gain[11:0]}``      TT0 profiles 0 to 3,
-                                        at bits ``15t+14 : 15t``, ``t = k[1:0]``            TT1 profiles 4 to 7,
+                                        at bits ``15t+14 : 15t``, ``t = k[1:0]``           TT1 profiles 4 to 7,
                                                                                            address ``{p[1:0], k[6:2]}``
 PAIR     ``fakeregfile_64x64``   4      ``XA[k]`` in [27:0], ``XB[k]`` in [55:28]          32 words a frame,
                                         (real part low)                                    two frames
@@ -473,13 +473,13 @@ Clock         Period    Modes             Source
 
 The modes are set by two pins.
 
-=========  ============  ==========  ============================================
+=========  =============  ===========  ============================================
 Mode       ``scan_mode``  ``scan_en``  Clocks at the registers
-=========  ============  ==========  ============================================
-func       0             0           ``clk_core`` and ``clk_reg``, asynchronous
-shift      1             1           ``scan_clk``, one group at a time
-capture    1             0           ``scan_clk``, all groups on the same edge
-=========  ============  ==========  ============================================
+=========  =============  ===========  ============================================
+func       0              0            ``clk_core`` and ``clk_reg``, asynchronous
+shift      1              1            ``scan_clk``, one group at a time
+capture    1              0            ``scan_clk``, all groups on the same edge
+=========  =============  ===========  ============================================
 
 Each tree root is a clock multiplexer behind a wrapper, selecting
 ``clk_core`` or ``scan_clk`` (core tree) and ``clk_reg`` or ``scan_clk``
