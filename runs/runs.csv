@@ -21,3 +21,5 @@ signoff-03,sign-off (POINTS 4),19.37,0.00,7.28,0,0,11091.0
 signoff-04,sign-off (POINTS 2),31.91,0.00,8.40,0,0,8784.6
 views-01,hand-off views (POINTS 2),,,,,not run,8784.6
 ir-02,bump study (POINTS 2),,,,,not run,8784.6
+signoff-05,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
+views-02,model comparison (POINTS 2),,,,,not run,8810.6
