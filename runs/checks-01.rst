@@ -17,10 +17,10 @@ copies under the build folder and are not kept.
 ==============================  ========================================  ==========================================================
 Check                           Bad input                                 Result
 ==============================  ========================================  ==========================================================
-unconstrained endpoint          flow SDC without a constraint on the      ``FLOW-FAIL: floorplan: check_setup reports gaps in the
-                                ``scan_clk`` input                        constraints``, naming ``scan_clk``
-constraint that matches         flow SDC naming ``s_axis_tlost``          ``FLOW-FAIL: constraint matches nothing: get_ports
-nothing                                                                   s_axis_tlost``
+unconstrained endpoint          flow SDC without a constraint on the      ``FLOW-FAIL: floorplan: check_setup reports gaps``,
+                                ``scan_clk`` input                        naming ``scan_clk``
+constraint that matches         flow SDC naming ``s_axis_tlost``          ``FLOW-FAIL: constraint matches nothing``
+nothing                                                                   (``get_ports s_axis_tlost``)
 illegal macro placement         west strip of -20 um (macro outside the   floorplan stage stopped at the first macro, which the
                                 core)                                     router refused to place outside the core
 illegal macro placement         channel of -9 um (macros overlap)         floorplan stage stopped at the second macro, which the

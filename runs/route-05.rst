@@ -96,22 +96,22 @@ record shows the filled layout.
 The following table compares the runs. Flow slacks are over all scenes of
 the run, after the ECO stage (after routing for route-05).
 
-===========================  ============  ============  ============  ============
-Figure                       route-05      route-06      route-07      route-08
-===========================  ============  ============  ============  ============
-router violations, route     303           3             0             3
-router violations, final     not reached   2             0             0
-flow setup slack             +15.9 ps      +21.0 ps      +29.5 ps      +20.3 ps
-flow hold slack              +8.4 ps       +8.0 ps       +8.2 ps       +7.5 ps
-modes timed by the flow      func          func          func, test    func, test
-sign-off setup slack         not run       +28.1 ps      +35.0 ps      +25.6 ps
-sign-off hold slack          not run       -23.5 ps      +8.1 ps       +7.4 ps
-insertion SS / FF            not run       337.7 / 202.6 328.6 / 198.9 326.2 / 196.6
-skew SS / FF                 not run       42.6 / 30.3   34.3 / 30.0   33.9 / 23.2
-SLVT share                   not run       8.0%          14.8%         9.1%
-hold buffers                 not run       5.0%          5.3%          5.1%
-cell area (um2)              8,782         8,767.7       8,887.3       8,733.7
-===========================  ============  ============  ============  ============
+===========================  =============  =============  =============  =============
+Figure                       route-05       route-06       route-07       route-08
+===========================  =============  =============  =============  =============
+router violations, route     303            3              0              3
+router violations, final     not reached    2              0              0
+flow setup slack             +15.9 ps       +21.0 ps       +29.5 ps       +20.3 ps
+flow hold slack              +8.4 ps        +8.0 ps        +8.2 ps        +7.5 ps
+modes timed by the flow      func           func           func, test     func, test
+sign-off setup slack         not run        +28.1 ps       +35.0 ps       +25.6 ps
+sign-off hold slack          not run        -23.5 ps       +8.1 ps        +7.4 ps
+insertion SS / FF            not run        337.7 / 202.6  328.6 / 198.9  326.2 / 196.6
+skew SS / FF                 not run        42.6 / 30.3    34.3 / 30.0    33.9 / 23.2
+SLVT share                   not run        8.0%           14.8%          9.1%
+hold buffers                 not run        5.0%           5.3%           5.1%
+cell area (um2)              8,782          8,767.7        8,887.3        8,733.7
+===========================  =============  =============  =============  =============
 
 Sign-off on the DEF and GDS of route-08 ran placement, grid, macros,
 parasitics, corners, electrical, slack, routing, clocks, sdc, constrained,

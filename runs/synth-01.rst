@@ -2,9 +2,9 @@
 .. synth-01.rst    first full-size synthesis of dmttx
 .. ============================================================================
 
-========================
+=========================
 synth-01: trial synthesis
-========================
+=========================
 
 1 Run
 =====
