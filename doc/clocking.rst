@@ -190,19 +190,19 @@ The hold-buffer figure counts setup repair's buffers as well, because the
 repair can mend hold while it works on setup. It is therefore an upper
 bound.
 
-The results of the built size in run signoff-04, on the final database with
+The results of the built size in run signoff-05, on the final database with
 its extracted parasitics, are given in the following table.
 
 ==================  ============  ============  ============
 Figure              SS            FF            Limit
 ==================  ============  ============  ============
-insertion           332.4 ps      197.8 ps      350 ps
-skew                36.7 ps       23.6 ps       80 ps
+insertion           336.4 ps      203.8 ps      350 ps
+skew                36.6 ps       31.1 ps       80 ps
 stagger             4.87 ns       4.92 ns       1.0 ns
-SLVT share          11.9%                       32%
-hold buffers        5.5%                        10%
+SLVT share          10.7%                       32%
+hold buffers        5.0%                        10%
 ==================  ============  ============  ============
 
-The register tree's sinks arrive between 143.2 and 156.6 ps at FF. The core
-tree's flops arrive between 125.2 and 200.7 ps at FF, so the paths between
+The register tree's sinks arrive between 146.6 and 153.1 ps at FF. The core
+tree's flops arrive between 126.9 and 206.2 ps at FF, so the paths between
 the two trees need hold buffers in the test modes (section 2.4).

@@ -14,8 +14,8 @@ complex points a cycle. It holds about 59,000 placed cells and fourteen
 register-file macros, and it is signed off at SS (0.63 V, 100 C), TT and FF
 in the modes func, shift and capture. Its ports and registers are given in
 the interface datasheet, and its function in the specification. Unless a
-figure names another run, it comes from run signoff-04 (commit 019a430) or
-from run views-01 on the same database.
+figure names another run, it comes from run signoff-05 (commit cd255a2) or
+from run views-02 on the same database.
 
 2 Views
 =======
@@ -47,10 +47,12 @@ a driver that the module replaces. The SDC files name register clock pins
 inside the block as the reference of the port budgets. They constrain the
 block's netlist, for flat timing of the module, and not its model.
 
-Run views-01 compared each func model with flat timing of the routed block
-at the same corner. Setup, hold and clock-to-output agreed within 0.8 ps at
-every port tried. The model gives the clock insertion without the block's
-5% derates, which the flat figures include.
+Runs views-01 and views-02 compared each func model with flat timing of the
+routed block at the same corner. Setup, hold and clock-to-output agreed
+within 0.9 ps at every port tried, except the hold requirement of
+``reg_req`` at TT, which the model gives 1.6 ps larger. The model gives the
+clock insertion without the block's 5% derates, which the flat figures
+include.
 
 The fourteen register-file macros (``fakeregfile_64x64`` and
 ``fakeregfile_128x64``) have no layout in the kit. Their cells in the GDS
@@ -82,18 +84,18 @@ centres along the edge from the lower-left corner.
 =================================  =====  =====  ==================
 Pins                               Edge   Layer  Centres (um)
 =================================  =====  =====  ==================
-``s_axis_tvalid``, ``tuser``,      north  M5     x = 113.58 to
+``s_axis_tvalid``, ``tuser``,      north  M5     x = 111.85 to
 ``tready``, ``tlast``,                           116.94
 ``tdata[31:0]``
 ``clk_core``, ``rst_core_n``       north  M5     x = 178.00, 178.09
-``dac_data[63:0]``,                south  M5     x = 87.76 to
-``dac_first``, ``dac_valid``                     137.87
-``reg_*`` (83 pins)                west   M4     y = 90.73 to 117.13
-``rst_reg_n``                      west   M4     y = 107.24
-``clk_reg``, ``scan_clk``,         west   M4     y = 109.74 to 109.93
+``dac_data[63:0]``,                south  M5     x = 88.62 to
+``dac_first``, ``dac_valid``                     129.04
+``reg_*`` (83 pins)                west   M4     y = 96.97 to 117.13
+``rst_reg_n``                      west   M4     y = 109.93
+``clk_reg``, ``scan_clk``,         west   M4     y = 104.17 to 104.36
 ``scan_mode``
-``scan_en``                        west   M4     y = 80.75
-``scan_out[15:0]``                 west   M4     y = 85.16 to 89.48
+``scan_en``                        west   M4     y = 79.79
+``scan_out[15:0]``                 west   M4     y = 95.44 to 101.87
 ``scan_in[15:0]``                  west   M4     y = 4.04 to 115.50
 =================================  =====  =====  ==================
 
@@ -130,10 +132,10 @@ the module's share is what the block leaves.
 Case                                Power          Block's drop   Left for the
                                                    (% of supply)  module
 ==================================  =============  =============  =============
-workload, TT, VDD                   140.0 mW       1.85           0.55
-workload, TT, VSS                   140.0 mW       2.05           0.35
-shift with random fill, SS, VDD     6.5 mW         0.10           2.30
-shift with random fill, SS, VSS     6.5 mW         0.12           2.28
+workload, TT, VDD                   139.9 mW       1.72           0.68
+workload, TT, VSS                   139.9 mW       2.05           0.35
+shift with random fill, SS, VDD     6.4 mW         0.11           2.29
+shift with random fill, SS, VSS     6.4 mW         0.11           2.29
 ==================================  =============  =============  =============
 
 Of the workload power, 98.9 mW is the register-file macros' figure from the
@@ -146,22 +148,23 @@ it. The shift figures come from the project's shift check
 
 The block has no margin for bumps moved far from the places of section
 4.1. Run ir-02 solved the workload drop with the whole bump array shifted,
-and gives each case as a ratio to the nominal one, since its own solve reads
-above sign-off's at the nominal places. The following table gives that
-ratio applied to the signed-off drop, which is an estimate against the limit
-of 2.4%.
+on the database of signoff-04 and again on that of signoff-05, and gives
+each case as a ratio to the nominal one, since its own solve reads above
+sign-off's at the nominal places. The following table gives that ratio
+applied to the signed-off drop of signoff-05, which is an estimate against
+the limit of 2.4%.
 
 =================================  ============  ============  ============
 Bump array shifted by              Bumps a rail  VDD (%)       VSS (%)
 =================================  ============  ============  ============
-none (signed off)                  6             1.85          2.05
-12.5 um east                       6             1.80          2.10
-25 um east                         6             2.16          2.57
-50 um east (rails swapped)         6             1.60          2.12
-12.5 um north                      4             2.61          2.66
-12.5 um north, cut pads connected  6             1.70          2.32
-25 um north                        4             2.16          2.84
-25 um east and north               4             3.19          3.92
+none (signed off)                  6             1.72          2.05
+12.5 um east                       6             1.66          2.10
+25 um east                         6             2.03          2.56
+50 um east (rails swapped)         6             1.50          2.12
+12.5 um north                      4             2.46          2.64
+12.5 um north, cut pads connected  6             1.58          2.30
+25 um north                        4             2.04          2.81
+25 um east and north               4             3.01          3.90
 =================================  ============  ============  ============
 
 A shift of up to 12.5 um east, or of one whole pitch, keeps the drop within
@@ -179,19 +182,19 @@ the block with its bump positions.
 The port budgets of the interface datasheet count from the mean clock
 arrival at the block's registers, and the timing models carry that latency.
 The following table gives the clock insertion for the module's balancing,
-as the models give it (nominal delays, run views-01), and the latest arrival
+as the models give it (nominal delays, run views-02), and the latest arrival
 that the clock check measured with the 5% derate.
 
 ==============  ======  ==================  ==================  ===============
 Clock           Corner  Model, earliest     Model, latest       Clock check,
                         (ps)                (ps)                latest (ps)
 ==============  ======  ==================  ==================  ===============
-``clk_core``    SS      252.4               306.0               332.4
-``clk_core``    FF      151.9               183.5               197.8
-``clk_reg``     SS      210.0               230.6
-``clk_reg``     FF      125.9               140.1               156.6
-``scan_clk``    SS      208.8               305.4
-``scan_clk``    FF      125.0               183.0
+``clk_core``    SS      255.6               309.8               336.4
+``clk_core``    FF      151.1               189.2               203.8
+``clk_reg``     SS      214.2               235.4               258.5
+``clk_reg``     FF      128.5               140.8               153.1
+``scan_clk``    SS      211.7               308.4
+``scan_clk``    FF      126.6               188.1
 ==============  ======  ==================  ==================  ===============
 
 ``clk_reg`` is asynchronous to ``clk_core``. Every path between the two
@@ -227,7 +230,7 @@ test-clock edge. A pattern is therefore applied as follows:
 #. Raise ``scan_en`` and unload while loading the next pattern.
 
 Chain ``c`` belongs to group ``c mod 4``. The 16 chains hold 642 or 643
-cells and five lockup latches, and each chain inverts once per cell (scan
+cells and four lockup latches, and each chain inverts once per cell (scan
 document, section 4). A tester drives ``scan_in`` and strobes ``scan_out``
 with 2 ns of budget each way, which the shift models carry. Shift power is
-6.5 mW (section 4.2).
+6.4 mW (section 4.2).

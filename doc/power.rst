@@ -41,15 +41,15 @@ stage of the pipeline is busy. It solves each rail at the typical corner
 to M9. Each macro takes its Liberty power plus the specification's figure
 (1.2 mW for a bank and 1.5 mW for a tone table), so the drop is an estimate
 that rests on the kit's register file models. The following table gives the
-figures of run signoff-04 on the built size, ``POINTS`` = 2.
+figures of run signoff-05 on the built size, ``POINTS`` = 2.
 
 =============================  ===========  ==================================
 Item                           Value        Where
 =============================  ===========  ==================================
-power                          140.0 mW     of which macros 98.9 mW
-VDD worst drop                 12.9 mV      clock buffer at (26.7, 68.9) um
-VDD worst drop (% of 0.7 V)    1.85
-VSS worst drop                 14.3 mV      ``g_mid[2]`` (50.0, 61.4) um
+power                          139.9 mW     of which macros 98.9 mW
+VDD worst drop                 12.0 mV      clock buffer at (43.2, 85.1) um
+VDD worst drop (% of 0.7 V)    1.72
+VSS worst drop                 14.4 mV      ``g_mid[2]`` (50.0, 61.4) um
 VSS worst drop (% of 0.7 V)    2.05
 limit (% of 0.7 V)             2.4
 =============================  ===========  ==================================
@@ -135,7 +135,7 @@ times the power.
 ===============
 
 The following table gives the shift power and the worst drop per rail from
-the run of ``scripts/ir_shift.tcl`` in run signoff-04 (die 193.968 x 121.230
+the run of ``scripts/ir_shift.tcl`` in run signoff-05 (die 193.968 x 121.230
 um, six bumps per rail), with the parasitics extracted by the flow. The drop
 scaled by 1.25 from one power to the other on both rails, within the
 check's 1%.
@@ -143,19 +143,19 @@ check's 1%.
 =================================  ==========  ===========
 Item                               1.0 x       1.25 x
 =================================  ==========  ===========
-cells, internal (mW)               2.737
-cells, switching (mW)              1.872
-cells, leakage (mW)                0.539
+cells, internal (mW)               2.601
+cells, switching (mW)              1.831
+cells, leakage (mW)                0.535
 macros, 14 at 0.1 mW (mW)          1.400
-total shift power (mW)             6.548       8.185
-VDD worst drop (mV)                0.65        0.81
-VDD worst drop (% of 0.63 V)       0.103       0.129
-VSS worst drop (mV)                0.77        0.96
-VSS worst drop (% of 0.63 V)       0.122       0.153
+total shift power (mW)             6.367       7.959
+VDD worst drop (mV)                0.67        0.84
+VDD worst drop (% of 0.63 V)       0.107       0.134
+VSS worst drop (mV)                0.72        0.90
+VSS worst drop (% of 0.63 V)       0.114       0.142
 limit (% of 0.63 V)                2.4         3.0
 =================================  ==========  ===========
 
-The clock nets take 0.31 mW of the cell power, and the macros about a
+The clock nets take 0.30 mW of the cell power, and the macros about a
 fifth of the total. On the placed database of the ``POINTS`` = 4 flow,
 before the clock tree, each group gate drove its whole group alone and drew
 up to 33 uW, and the drop beside it read 1.65% (VDD) and 1.73% (VSS) at 1.25

@@ -160,26 +160,26 @@ unreadable chain line or a missing result line is a failure.
 =========
 
 The following table gives the figures of the built size, ``POINTS`` = 2,
-from run signoff-04 (a fresh clone of commit 019a430), which synthesis took
-to 50,673 cells with 10,287 registers. The shift simulation ran on the
+from run signoff-05 (a fresh clone of commit cd255a2), which synthesis took
+to 51,128 cells with 10,288 registers. The shift simulation ran on the
 routed netlist.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-flops swapped                       10,281
+flops swapped                       10,282
 flops excluded                      6 (2 counter, 4 reset synchronizer stages)
 group gates                         4 on the core tree, 4 on the register tree
-group cells before balance          1,678, 6,660, 1,468, 475
-group cells after balance           2,570, 2,571, 2,570, 2,570
+group cells before balance          1,679, 6,660, 1,468, 475
+group cells after balance           2,571, 2,571, 2,570, 2,570
 domains moved                       4,089 (4,089 clock pins)
 chain lengths                       642 to 643 (0.16%)
-register-tree cells                 635, in chains 4, 8, 11, 12 and 15
-lockup latches                      5
+register-tree cells                 635, in chains 4, 8, 12 and 15
+lockup latches                      4
 synchronizer first stages           15, each followed by its second stage
-flop-to-flop links                  32,152 um
+flop-to-flop links                  31,807 um
 shift simulation, routed netlist    pass, 20,608 bits checked
-same, SI pins of two cells swapped  fail, 987 bit errors
+same, SI pins of two cells swapped  fail, 988 bit errors
 ==================================  ==========================================
 
 An earlier run at ``POINTS`` = 4 (a clean checkout of commit a5ed12d, 68,308

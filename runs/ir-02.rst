@@ -134,3 +134,25 @@ Scan shift, whose drop is under a tenth of the workload's, was not run with
 shifted bumps. The sign-off command was not run on any shifted case.
 The macro power rests on the kit's register file models, so every figure
 here is an estimate.
+
+6 Repeat on the database of signoff-05
+======================================
+
+``make ir_bumps`` ran again on the routed database of run signoff-05
+(commit cd255a2), with that run's power (139.9 mW). The nominal case read
+1.33 (VDD) and 1.07 (VSS) times sign-off's drop. The following table gives
+the estimates. No case moved across the limit.
+
+============================  =========  =========  ==========  ==========
+Case                          VDD ratio  VSS ratio  VDD est.    VSS est.
+============================  =========  =========  ==========  ==========
+nominal                       1.000      1.000      1.72%       2.05%
+x+12.5                        0.962      1.025      1.66%       2.10%
+x+25                          1.180      1.250      2.03%       2.56%
+y+12.5                        1.430      1.285      2.46%       2.64%
+y+12.5, cut pads              0.921      1.119      1.58%       2.30%
+y+25                          1.185      1.372      2.04%       2.81%
+xy+12.5                       1.701      1.288      2.93%       2.64%
+xy+25                         1.750      1.901      3.01%       3.90%
+x+50, rails swapped           0.871      1.033      1.50%       2.12%
+============================  =========  =========  ==========  ==========

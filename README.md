@@ -13,7 +13,7 @@ scan in four staggered shift groups, closed at 1.125 GHz (SS, 0.63 V,
 ![dmttx after routing, standard cells coloured by unit](runs/final.png)
 
 The picture shows the routed block with each standard cell coloured by the
-unit it belongs to (`scripts/unit_picture.py`, run signoff-04). The stream
+unit it belongs to (`scripts/unit_picture.py`, run signoff-05). The stream
 enters the ingress at the north edge, the mapper runs along the north, the
 Hermitian builder sits beside the PAIR banks in the north-west, pass 1 fills
 the centre and east, pass 2 the west and centre-south, and the output stage
@@ -22,38 +22,38 @@ sits over the DAC pins in the south.
 ## Targets
 
 The following table gives each target of the specification against its
-measured figure, from run signoff-04 on commit 019a430 unless the run column
-says otherwise.
+measured figure, from run signoff-05 on commit cd255a2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +31.9 ps, all modes at SS, TT, FF | signoff-04 |
-| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +8.4 ps | signoff-04 |
-| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | signoff-04 |
-| core clock insertion | at most 350 ps | 332.4 ps SS, 197.8 ps FF | signoff-04 clock check |
-| core clock skew | at most 80 ps | 36.7 ps SS, 23.6 ps FF | signoff-04 clock check |
-| shift stagger | at least 1.0 ns | 4.87 ns SS, 4.92 ns FF | signoff-04 clock check |
-| scan chains | 16 in 4 groups, within 2% | 642 to 643 cells (0.16%), 5 lockup latches | signoff-04 floorplan check |
-| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 1.85%, VSS 2.05% at 1.0 | signoff-04 |
-| static IR, shift with random fill | 3% at 1.25 times | VDD 0.129%, VSS 0.153% | signoff-04 shift IR check |
-| SLVT share | at most 32% of cells | 11.9% | signoff-04 clock check |
-| hold buffers | under 10% of cell area | 5.5% | signoff-04 clock check |
-| latency, last word to first prefix beat | at most 312 cycles | 306 cycles, every pair | signoff-04 bench |
-| throughput | 68 cycles a symbol | 68 | signoff-04 bench |
-| outline | 193.968 x 121.230 um (23,514 to 23,516 um2) | 23,514.7 um2 | signoff-04 |
-| size | about 50,000 cells, at most 100,000 | 50,673 synthesized, 59,108 placed | signoff-04 |
-| power, workload | none set | 140.0 mW at TT, 98.9 mW of it in the macros | signoff-04 |
-| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | signoff-04 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 19 of 20 | bench change 0103d8d |
+| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +28.6 ps, all modes at SS, TT, FF | signoff-05 |
+| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +9.9 ps | signoff-05 |
+| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | signoff-05 |
+| core clock insertion | at most 350 ps | 336.4 ps SS, 203.8 ps FF | signoff-05 clock check |
+| core clock skew | at most 80 ps | 36.6 ps SS, 31.1 ps FF | signoff-05 clock check |
+| shift stagger | at least 1.0 ns | 4.87 ns SS, 4.92 ns FF | signoff-05 clock check |
+| scan chains | 16 in 4 groups, within 2% | 642 to 643 cells (0.16%), 4 lockup latches | signoff-05 floorplan check |
+| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 1.72%, VSS 2.05% at 1.0 | signoff-05 |
+| static IR, shift with random fill | 3% at 1.25 times | VDD 0.134%, VSS 0.142% | signoff-05 shift IR check |
+| SLVT share | at most 32% of cells | 10.7% | signoff-05 clock check |
+| hold buffers | under 10% of cell area | 5.0% | signoff-05 clock check |
+| latency, last word to first prefix beat | at most 312 cycles | 306 cycles, every pair | signoff-05 bench |
+| throughput | 68 cycles a symbol | 68 | signoff-05 bench |
+| outline | 193.968 x 121.230 um (23,514 to 23,516 um2) | 23,514.7 um2 | signoff-05 |
+| size | about 50,000 cells, at most 100,000 | 51,128 synthesized, 59,621 placed | signoff-05 |
+| power, workload | none set | 139.9 mW at TT, 98.9 mW of it in the macros | signoff-05 |
+| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | signoff-05 |
+| coverage | 90% of lines and branches | 100%, 100% | signoff-05 |
+| mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (28 of 30 by the design's own bench) | signoff-05 |
 
 ## Status
 
-Closed: `make signoff` from a fresh clone of commit 019a430, with an empty
+Closed: `make signoff` from a fresh clone of commit cd255a2, with an empty
 build folder, gave SIGNOFF PASS in func, shift and capture at SS, TT and FF,
-and every own check passed (run signoff-04, `runs/signoff-04.rst`). The RTL
-is frozen at commit c18c647, which made two points a cycle the built size,
-with the outline above. `make views` writes every hand-off view, and run
-views-01 compares the timing models with flat timing.
+and every own check passed (run signoff-05, `runs/signoff-05.rst`). The RTL
+is frozen at that commit, with the outline above. `make views` writes every
+hand-off view, and runs views-01 and views-02 compare the timing models with
+flat timing. The integration notes give what the module needs.
 
 Open: nothing is listed in `signoff/pending`. The points below are known
 limits of what was checked.
@@ -62,10 +62,12 @@ limits of what was checked.
   typical-only views with a 10% derate, and the macros' power is the
   specification's figure, so those paths, the power and the drop are
   estimates. The DRC deck samples 52 of the die's 260 windows.
-- The sign-off command's RTL-to-netlist comparison rests 1,206 of 33,422
+- The sign-off command's RTL-to-netlist comparison rests 1,204 of 33,425
   compare points on random simulation. The project's own equivalence check,
   which fails on any point it cannot prove, passed on the RTL, synthesized
   and placed netlists with scan held off.
+- Of the 29 cases in which two requests meet (interface datasheet, section
+  9), 18 are exercised by no bench run. The datasheet lists them.
 - One control mutant survives: the mapper's `fire` inverted as the enable of
   `field_b` (`rtl/dmttx_mapper.sv`). It is equivalent. `field_b` is read only
   in the cycle after a fire, and `symbol_b` changes only at the end of a
@@ -88,6 +90,9 @@ limits of what was checked.
   cycles as well. The valid pipeline never stalls, so each valid point still
   meets the coefficient loaded from its own early stage, and the idle-cycle
   products are never used. The built size does not contain that engine.
+- The hand-off SDC files name register clock pins inside the block as the
+  reference of the port budgets, so they serve flat timing of the module and
+  not the timing models.
 - Pass 1 and pass 2 share sequencing code that the library's duplicates tool
   reports.
 
