@@ -16,7 +16,7 @@ floorplan_check: $(FLOW_DIR)/10_final.def
 
 ir_shift_check: $(FLOW_DIR)/ir_shift/ir_shift.rpt
 
-$(FLOW_DIR)/ir_shift/ir_shift.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/ir_shift.tcl constraints/dmttx_shift.sdc constraints/dmttx_test.sdc flow/settings.tcl
+$(FLOW_DIR)/ir_shift/ir_shift.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/ir_shift.tcl scripts/ir_grid.tcl constraints/dmttx_shift.sdc constraints/dmttx_test.sdc flow/settings.tcl
 	@mkdir -p $(@D)
 	IR_LAYOUT=$< IR_SPEF=$(FLOW_DIR)/10_final.spef IR_REPORT_DIR=$(@D) FLOW_NETLIST=$(NETLIST) \
 	    $(LAYOUT_RUN) scripts/ir_shift.tcl > $(@D)/ir_shift.log 2>&1 || { tail -20 $(@D)/ir_shift.log; exit 1; }
@@ -37,7 +37,7 @@ $(FLOW_DIR)/hold_paths/%.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef
 ir_bumps: $(FLOW_DIR)/ir_bumps/ir_bumps.rpt
 
 $(FLOW_DIR)/ir_bumps/ir_bumps.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef $(SIGNOFF_OUT)/power/instances.tsv \
-                                   scripts/ir_bumps.tcl flow/settings.tcl signoff/dmttx.limits.toml
+                                   scripts/ir_bumps.tcl scripts/ir_grid.tcl flow/settings.tcl signoff/dmttx.limits.toml
 	@mkdir -p $(@D)
 	IR_LAYOUT=$< IR_SPEF=$(FLOW_DIR)/10_final.spef IR_POWER_TABLE=$(SIGNOFF_OUT)/power/instances.tsv IR_REPORT_DIR=$(@D) \
 	    FLOW_NETLIST=$(NETLIST) $(LAYOUT_RUN) scripts/ir_bumps.tcl > $(@D)/ir_bumps.log 2>&1 || { tail -20 $(@D)/ir_bumps.log; exit 1; }

@@ -7,6 +7,7 @@ if {![info exists ::env(FLOW_NETLIST)]} {
     set ::env(FLOW_NETLIST) ""
 }
 source flow/settings.tcl
+source scripts/ir_grid.tcl
 
 proc stop {message} {
     puts "IR-BUMPS FAIL: $message"
@@ -249,30 +250,8 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 proc solve {net label dx dy edge} {
     lassign [write_sources $net $label $dx $dy $edge] sources bumps
-    set voltages [file rootname $sources].csv
-    file delete $voltages
-    analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages
-
-    if {![file exists $voltages]} {
-        stop "$net at $label: no voltage file from the grid analysis"
-    }
-    set channel [open $voltages]
-    gets $channel header
-    set worst -1.0
-    set place {}
-    while {[gets $channel line] >= 0} {
-        lassign [split $line ,] inst terminal layer x y volts
-        set drop [expr {$net eq "VDD" ? $::supply - $volts : $volts}]
-        if {$drop > $worst} {
-            set worst $drop
-            set place [list [string map {\\ {}} $inst] [format %.1f $x] [format %.1f $y]]
-        }
-    }
-    close $channel
-    if {$worst <= 0} {
-        stop "$net at $label: no drop in $voltages"
-    }
-    return [list [expr {100.0 * $worst / $::supply}] [expr {1000.0 * $worst}] $bumps {*}$place]
+    lassign [solve_rail $net $sources [file rootname $sources].csv] pct mv inst x y
+    return [list $pct $mv $bumps [string map {\\ {}} $inst] [format %.1f $x] [format %.1f $y]]
 }
 
 set results {}

@@ -7,6 +7,7 @@ if {![info exists ::env(FLOW_NETLIST)]} {
     set ::env(FLOW_NETLIST) ""
 }
 source flow/settings.tcl
+source scripts/ir_grid.tcl
 
 proc stop {message} {
     puts "IR-SHIFT FAIL: $message"
@@ -200,30 +201,8 @@ proc solve {net scale label} {
         set_pdnsim_inst_power -inst $name -power [expr {$::macro_power * $scale}]
     }
     lassign [write_sources $net] sources bumps
-    set voltages $::report_dir/ir_shift_${net}_$label.csv
-    file delete $voltages
-    analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages
-
-    if {![file exists $voltages]} {
-        stop "$net at $label: no voltage file from the grid analysis"
-    }
-    set channel [open $voltages]
-    gets $channel header
-    set worst -1.0
-    set place {}
-    while {[gets $channel line] >= 0} {
-        lassign [split $line ,] inst terminal layer x y volts
-        set drop [expr {$net eq "VDD" ? $::supply - $volts : $volts}]
-        if {$drop > $worst} {
-            set worst $drop
-            set place [list $inst $x $y]
-        }
-    }
-    close $channel
-    if {$worst <= 0} {
-        stop "$net at $label: no drop in $voltages"
-    }
-    return [list [expr {100.0 * $worst / $::supply}] [expr {1000.0 * $worst}] $bumps {*}$place]
+    lassign [solve_rail $net $sources $::report_dir/ir_shift_${net}_$label.csv] pct mv inst x y
+    return [list $pct $mv $bumps $inst $x $y]
 }
 
 set results {}
