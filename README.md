@@ -96,6 +96,20 @@ limits of what was checked.
 - Pass 1 and pass 2 share sequencing code that the library's duplicates tool
   reports.
 
+## Release 1.0
+
+Release 1.0 is commit 471d573 (tag `v1.0`). From a fresh clone of it with
+an empty build folder, `make signoff` gave SIGNOFF PASS and OWN CHECKS PASS
+(run signoff-06), and `signoff run signoff/dmttx.toml --release` gave
+SIGNOFF PASS with nothing open (`runs/release-1.0.rst`). Every figure
+equals that of run signoff-05 above. Signed off: the two-point block in
+func, shift and capture at SS, TT and FF, with its hand-off views. Listed
+open: the known limits in the section above, and at the release, which
+counts the design's own bench alone, 99.8% line coverage and 28 of 30
+mutants, because the scan run is an extra bench. The four-point derivative
+builds through placement in the same commit and is not signed off against
+the current limits.
+
 ## Four points a cycle
 
 `make POINTS=4 ...` builds a derivative with twice the throughput (34 cycles
