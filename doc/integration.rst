@@ -208,9 +208,11 @@ relation between them. ``scan_clk`` is used only in the test modes.
 through two-stage synchronizers on their own clock, so they need no timing
 relation to the clocks. Either may be asserted alone, and the interface
 datasheet (section 8) gives the effect of each. At power-up both are held
-together until both clocks run, as in section 8.3 of that datasheet.
-Software then writes ``PENDING_PROFILE`` and waits for ``PROFILE_STATUS``
-bit 9 before the encoder sends its first marked symbol.
+together until both clocks run, as in section 8.3 of that datasheet. The
+testbench releases ``rst_reg_n`` first and ``rst_core_n`` later, at a step
+of each run's register script, which is the order that was simulated. Software
+then writes ``PENDING_PROFILE`` and waits for ``PROFILE_STATUS`` bit 9
+before the encoder sends its first marked symbol.
 
 7 Test
 ======
