@@ -93,8 +93,9 @@ limits of what was checked.
 - The hand-off SDC files name register clock pins inside the block as the
   reference of the port budgets, so they serve flat timing of the module and
   not the timing models.
-- Pass 1 and pass 2 share sequencing code that the library's duplicates tool
-  reports.
+- Pass 1 and pass 2, and the two radix-16 engines of the two sizes, share
+  sequencing and datapath code that the library's duplicates tool reports.
+  The RTL is frozen, so the code stays as it was signed off.
 
 ## Release 1.0
 
