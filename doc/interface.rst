@@ -561,27 +561,40 @@ R10   ``rst_core_n`` after ``rst_reg_n``, with    The defaults set keeps the cor
 -----------------------------
 
 The following table gives, for each case, the testbench runs that exercise it
-and check its outcome. A case marked "no run" is not exercised, or is
-exercised only where its outcome cannot be told from another (S4).
+and check its outcome. The run ``meetings`` sweeps each request across the
+cycle at which it meets the other, one cycle a trial, and accepts either
+outcome only where this section leaves the order free. It is an extra run of
+the testbench, which the sign-off command counts for coverage and mutants
+but does not simulate on the netlists. Where a case is marked partial, the
+run exercises it but cannot tell every outcome apart at the ports.
 
 =====  ==========================================  =====  ==========================================
 Case   Run                                         Case   Run
 =====  ==========================================  =====  ==========================================
 T1     profiles, registers, mixed_1, mixed_2       S5     events
 T2     profiles, sparse, mixed_1, mixed_2          S6     events
-T3     no run                                      S7     every run
+T3     meetings                                    S7     every run
 T4     reset_tone                                  S8     profiles, registers
-T5     no run                                      S9     every run
-P1     profiles, registers                         S10    no run
-P2     no run                                      R1     core_reset
-P3     profiles, reset_tone                        R2     no run
-P4     no run                                      R3     core_reset
-M1     core_reset                                  R4     no run
-M2     no run                                      R5     no run
-M3     no run                                      R6     no run
-M4     no run                                      R7     reg_reset
-S1     every run                                   R8     no run
-S2     no run                                      R9     no run
-S3     no run                                      R10    no run
-S4     no run
+T5     meetings (free order)                       S9     every run
+P1     profiles, registers                         S10    meetings
+P2     meetings                                    R1     core_reset
+P3     profiles, reset_tone                        R2     meetings
+P4     meetings                                    R3     core_reset
+M1     core_reset, meetings                        R4     meetings (partial)
+M2     meetings                                    R5     meetings (one outcome seen)
+M3     meetings                                    R6     meetings
+M4     meetings (free order)                       R7     reg_reset
+S1     every run                                   R8     meetings
+S2     meetings                                    R9     meetings
+S3     meetings                                    R10    meetings
+S4     meetings (partial)
 =====  ==========================================  =====  ==========================================
+
+In S4 every read is checked to be one whole snapshot, but the run cannot
+tell which read met the snapshot edge, and bits 8 to 10 are left out. In R4
+the run checks that a core reset right after an event sets no other bit,
+whether or not the event's own bit is set. In R5 the core took the set in
+every trial, so the other allowed outcome was never seen. In M2 and S10 the
+sweep passes through the meeting cycle, but the ports do not show which
+trial hit it, so the run checks that every trial gives one of the two
+outcomes and that the outcome never goes back as the request moves later.

@@ -96,6 +96,16 @@ top      = "dmttx_tb"
 files    = ["tb/dmttx_tb.sv"]
 plusargs = ["+test=scan_clocks"]
 
+# Requests that meet at the profile state, the status bits and the resets,
+# swept across the cycle at which they meet. Where the interface datasheet
+# leaves the order free, a symbol may match either of two model outcomes.
+# Like the scan run it counts for coverage and mutants and is not simulated
+# on the netlists.
+[[extra_bench]]
+top      = "dmttx_tb"
+files    = ["tb/dmttx_tb.sv"]
+plusargs = ["+test=meetings"]
+
 # ------------------------------------------------------------------------------
 # Coverage exclusions
 # ------------------------------------------------------------------------------

@@ -38,13 +38,13 @@ module dmttx_tb;
 
   localparam int REG_DEPTH     = 4096;
   localparam int AXIS_DEPTH    = 16384;
-  localparam int DAC_DEPTH     = 8192;
+  localparam int DAC_DEPTH     = 32768;
 
   // ===========================================================================
   // Case formats
   // ===========================================================================
 
-  // register script, 128 bits: op[127:120] addr[111:96] data[95:64] mask[63:32] count[31:0]
+  // register script, 128 bits: op[127:120] rule[113:112] addr[111:96] data[95:64] mask[63:32] count[31:0]
   localparam logic [7:0] R_WRITE         = 8'h01;
   localparam logic [7:0] R_READ          = 8'h02;
   localparam logic [7:0] R_POLL          = 8'h03;
@@ -61,6 +61,13 @@ module dmttx_tb;
   localparam logic [7:0] R_WAIT_CORE_UP  = 8'h0E;
   localparam logic [7:0] R_MEASURE       = 8'h0F;
   localparam logic [7:0] R_CATCH         = 8'h10;
+  localparam logic [7:0] R_CORE_HOLD     = 8'h11;
+  localparam logic [7:0] R_RESET_WRITE   = 8'h12;
+  localparam logic [7:0] R_RETRY         = 8'h13;
+  localparam logic [7:0] R_STATUS_MEET   = 8'h14;
+  localparam logic [7:0] R_READ_CHOICE   = 8'h15;
+  localparam logic [7:0] R_READ_PICK     = 8'h16;
+  localparam logic [7:0] R_READ_STATES   = 8'h17;
   localparam logic [7:0] R_END           = 8'hFF;
 
   // stream script, 64 bits: op[63:56] count[55:40] user[33] last[32] data[31:0]
@@ -244,6 +251,21 @@ module dmttx_tb;
   int     latency_worst     = 0;
   int     latency_pairs     = 0;
 
+  // A symbol may have an alternative outcome, given as kind 1 beats after
+  // its own. Rules tie its outcome to the last such symbol before it.
+  localparam logic [1:0] RULE_FREE    = 2'd0;
+  localparam logic [1:0] RULE_SAME    = 2'd1;
+  localparam logic [1:0] RULE_ORDERED = 2'd2;
+
+  bit       symbol_alternative = 1'b0;
+  bit       symbol_free        = 1'b0;
+  bit [1:0] symbol_rule        = RULE_FREE;
+  bit [1:0] choices            = 2'b01;
+  bit [1:0] matched;
+  bit [1:0] choice_last        = 2'b01;
+  int       alternatives_seen  = 0;
+  int       alternatives_taken = 0;
+
   int     measure_pair      = -1;
   longint window_first      = -1;
   real    window_from_ns    = 0.0;
@@ -347,10 +369,31 @@ module dmttx_tb;
 
         if (beat_index >= dac_count) begin
           fail($sformatf("beat %0d beyond the %0d expected", beat_index, dac_count));
-        end else if ({dac_first, dac_data} !== dac_expect[beat_index][64:0]) begin
-          fail($sformatf("beat %0d (pair %0d beat %0d): got first %b data %h, expected first %b data %h",
-                         beat_index, pairs_done, beat_in_pair, dac_first, dac_data,
-                         dac_expect[beat_index][64], dac_expect[beat_index][63:0]));
+        end else begin
+          if (beat_in_pair % SYMBOL_BEATS == 0) begin
+            symbol_alternative = beat_index + SYMBOL_BEATS < dac_count &&
+                                 dac_expect[beat_index + SYMBOL_BEATS][79:76] == 4'h1;
+            symbol_free        = dac_expect[beat_index][74];
+            symbol_rule        = dac_expect[beat_index][73:72];
+            choices            = symbol_alternative ? 2'b11 : 2'b01;
+          end
+
+          // A free symbol is judged by its form alone.
+          if (symbol_free) begin
+            if (dac_first !== dac_expect[beat_index][64] || $isunknown(dac_data))
+              fail($sformatf("beat %0d (pair %0d beat %0d) of a free symbol: got first %b data %h",
+                             beat_index, pairs_done, beat_in_pair, dac_first, dac_data));
+          end else begin
+            matched[0] = {dac_first, dac_data} === dac_expect[beat_index][64:0];
+            matched[1] = symbol_alternative &&
+                         {dac_first, dac_data} === dac_expect[beat_index + SYMBOL_BEATS][64:0];
+            if (choices != 2'b00 && (choices & matched) == 2'b00)
+              fail($sformatf("beat %0d (pair %0d beat %0d): got first %b data %h, expected first %b data %h%s",
+                             beat_index, pairs_done, beat_in_pair, dac_first, dac_data,
+                             dac_expect[beat_index][64], dac_expect[beat_index][63:0],
+                             symbol_alternative ? $sformatf(" or %h", dac_expect[beat_index + SYMBOL_BEATS][63:0]) : ""));
+            choices &= matched;
+          end
         end
 
         if (trace && (beat_in_pair == 0 || beat_in_pair == SYMBOL_BEATS))
@@ -420,6 +463,28 @@ module dmttx_tb;
             window_last = core_cycle;
             window_symbols++;
           end
+        end
+
+        // The outcome that a symbol with an alternative took, held against
+        // the last such symbol before it
+        if (beat_in_pair % SYMBOL_BEATS == SYMBOL_BEATS - 1 && symbol_alternative) begin
+          if (symbol_rule == RULE_SAME && choices != 2'b00 && (choices & choice_last) == 2'b00)
+            fail($sformatf("pair %0d beat %0d: symbol took another outcome than the one before it",
+                           pairs_done, beat_in_pair));
+          if (symbol_rule == RULE_SAME && (choices & choice_last) != 2'b00)
+            choices &= choice_last;
+          if (symbol_rule == RULE_ORDERED && choices == 2'b01 && choice_last == 2'b10)
+            fail($sformatf("pair %0d beat %0d: symbol went back to the earlier outcome",
+                           pairs_done, beat_in_pair));
+          if (choices != 2'b00)
+            choice_last = choices;
+          alternatives_seen++;
+          if (choices == 2'b10)
+            alternatives_taken++;
+          if (trace)
+            $display("cycle %0d: pair %0d symbol %s took outcome %b", core_cycle, pairs_done,
+                     beat_in_pair < SYMBOL_BEATS ? "A" : "B", choices);
+          beat_index += SYMBOL_BEATS;
         end
 
         beat_index++;
@@ -551,6 +616,7 @@ module dmttx_tb;
           end
           if (waited >= WAIT_LIMIT)
             fail($sformatf("stream waited too long for event %0d", entry[44:40]));
+          director_events[entry[44:40]] = 1'b0;
         end
 
         S_SIGNAL:
@@ -697,6 +763,9 @@ module dmttx_tb;
 
     $display("pairs %0d, beats %0d, words accepted %0d, core cycles %0d",
              pairs_done, beat_index, words_accepted, core_cycle);
+    if (alternatives_seen > 0)
+      $display("symbols with two outcomes %0d, the alternative taken by %0d",
+               alternatives_seen, alternatives_taken);
     if (latency_pairs > 0)
       $display("FIGURE latency_cycles %0d", latency_worst);
     if (measure_pair >= 0) begin
@@ -762,6 +831,9 @@ module dmttx_tb;
       mask  = command[63:32];
       count = int'(command[31:0]);
 
+      if (trace)
+        $display("%0.3f ns: command %0d op %h addr %h data %h", $realtime, index - 1, op, addr, data);
+
       case (op)
         R_WRITE: begin
           reg_access(1'b1, addr, data, count[1], rdata);
@@ -823,6 +895,7 @@ module dmttx_tb;
           end
           if (waited >= WAIT_LIMIT)
             fail($sformatf("director waited too long for event %0d", count));
+          stream_events[count % EVENTS] = 1'b0;
         end
 
         R_WAIT_PAIRS: begin
@@ -874,6 +947,96 @@ module dmttx_tb;
           reg_access(1'b1, addr, mask, 1'b0, rdata);
         end
 
+        // Holds the core in reset until R_CORE_RELEASE.
+        R_CORE_HOLD: begin
+          @(negedge clk_core);
+          rst_core_n = 1'b0;
+          @(negedge clk_reg);
+        end
+
+        // A write requested as rst_reg_n falls is taken at the first edge,
+        // and its reg_ack is seen at the second.
+        R_RESET_WRITE: begin
+          open_first = mask[31:16] != 0 ? int'(mask[31:16]) : REG_HOLD + 1;
+          open_last  = mask[15:0] != 0 ? int'(mask[15:0]) : REG_OPEN;
+          reg_req   = 1'b1;
+          reg_we    = 1'b1;
+          reg_addr  = addr;
+          reg_wdata = data;
+          rst_reg_n = 1'b0;
+          @(posedge clk_reg);
+          @(posedge clk_reg);
+          if (reg_ack !== 1'b1)
+            fail($sformatf("write of %h at the first edge of a register reset not acknowledged", addr));
+          @(negedge clk_reg);
+          reg_idle_values();
+          reg_wait(count - 2);
+          rst_reg_n = 1'b1;
+          after_reg_reset = 1'b1;
+        end
+
+        // Writes and reads back until the register holds the data. The mask
+        // field gives the fewest refusals expected before that.
+        R_RETRY: begin
+          waited = 0;
+          do begin
+            reg_access(1'b1, addr, data, 1'b1, rdata);
+            reg_access(1'b0, addr, 32'h0, 1'b1, rdata);
+            waited++;
+          end while (rdata !== data && waited < count);
+          if (rdata !== data)
+            fail($sformatf("write of %h to %h still refused after %0d tries", data, addr, waited));
+          else if (waited <= int'(mask))
+            fail($sformatf("write of %h to %h accepted at try %0d, expected %0d refusals first",
+                           data, addr, waited, mask));
+          $display("retry of %h: accepted at try %0d", addr, waited);
+        end
+
+        R_STATUS_MEET:
+          status_meet(addr, mask, count);
+
+        // Expects data after the first outcome of the last symbol with an
+        // alternative, and the count field after the alternative.
+        R_READ_CHOICE: begin
+          reg_access(1'b0, addr, 32'h0, 1'b0, rdata);
+          if (!((choice_last[0] && (rdata & mask) === (data & mask)) ||
+                (choice_last[1] && (rdata & mask) === (command[31:0] & mask))))
+            fail($sformatf("read %h: got %h, expected %h after outcome %b, or %h after the alternative",
+                           addr, rdata & mask, data & mask, choice_last, command[31:0] & mask));
+        end
+
+        // Picks the outcome by the read, for the symbols that follow. The
+        // ordered rule holds it against the outcome before.
+        R_READ_PICK: begin
+          reg_access(1'b0, addr, 32'h0, 1'b0, rdata);
+          if ((rdata & mask) === (data & mask)) begin
+            if (command[113:112] == RULE_ORDERED && choice_last == 2'b10)
+              fail($sformatf("read %h: got %h, the earlier outcome after the alternative", addr, rdata & mask));
+            choice_last = 2'b01;
+          end else if ((rdata & mask) === (command[31:0] & mask)) begin
+            choice_last = 2'b10;
+          end else begin
+            fail($sformatf("read %h: got %h, expected %h or %h", addr, rdata & mask, data & mask,
+                           command[31:0] & mask));
+          end
+          if (trace)
+            $display("read %h picks outcome %b", addr, choice_last);
+        end
+
+        // Reads back to back, as many times as the upper half of the mask
+        // gives. Under its lower half, each read must show data, the count
+        // field or zero.
+        R_READ_STATES: begin
+          for (int i = 0; i < int'(mask[31:16]); i++) begin
+            reg_access(1'b0, addr, 32'h0, 1'b1, rdata);
+            if ((rdata & mask[15:0]) !== (data & mask[15:0]) &&
+                (rdata & mask[15:0]) !== (command[31:0] & mask[15:0]) &&
+                (rdata & mask[15:0]) !== 32'h0)
+              fail($sformatf("read %0d of %h: got %h, expected %h, %h or zero under mask %h", i, addr, rdata,
+                             data & mask[15:0], command[31:0] & mask[15:0], mask[15:0]));
+          end
+        end
+
         R_END:
           finish_run();
 
@@ -884,6 +1047,121 @@ module dmttx_tb;
       endcase
     end
   end
+
+  // ===========================================================================
+  // Status writes and reads at the edge that sets a bit
+  // ===========================================================================
+
+  // Each trial starts a pair that raises one event, at the same phase of the
+  // two clocks, so the bit is set at the same register edge X of every
+  // trial. Two trials of back-to-back reads, one an edge later than the
+  // other, first see the bit at X + 1 and X + 2, because a read at X returns
+  // the value before that edge. Six trials then write 1 to the bit at edges
+  // X - 3 to X + 2 and read it back: a write before X - 1 is followed by the
+  // bit, a write at X - 1 or at X leaves it for the first read, and a later
+  // write clears it.
+  localparam int MEET_TRIALS = 8;
+  localparam int MEET_READS  = 16;
+
+  function automatic int common_divisor(input int a, input int b);
+    while (b != 0) begin
+      int rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // Edge numbers count the clk_reg rising edges after the trial's start.
+  task automatic meet_reads(input logic [15:0] addr, input logic [31:0] mask, input longint base,
+                            input int first_edge, output int seen_edge);
+    logic [31:0] rdata;
+    seen_edge = 0;
+    while (reg_cycle < base + first_edge - 1)
+      @(negedge clk_reg);
+    for (int i = 0; i < MEET_READS && seen_edge == 0; i++) begin
+      reg_access(1'b0, addr, 32'h0, 1'b1, rdata);
+      if (int'(reg_cycle - base - 1) != first_edge + 2 * i)
+        fail($sformatf("status meeting: read taken at edge %0d, planned %0d",
+                       reg_cycle - base - 1, first_edge + 2 * i));
+      if ((rdata & mask) != 0)
+        seen_edge = first_edge + 2 * i;
+    end
+  endtask
+
+  task automatic status_meet(input logic [15:0] addr, input logic [31:0] mask, input int first_event);
+    logic [31:0] rdata;
+    real         step_ns;
+    int          core_ps;
+    int          modulus;
+    longint      base;
+    int          pairs_before;
+    int          seen [MEET_TRIALS];
+    int          write_edge [MEET_TRIALS];
+    int          setting_edge;
+    string       outcome;
+    string       expected;
+
+    @(posedge clk_core);
+    step_ns = $realtime;
+    @(posedge clk_core);
+    step_ns = $realtime - step_ns;
+    core_ps = int'(step_ns * 1000.0);
+    modulus = core_ps / common_divisor(core_ps, int'(reg_period_ns * 1000.0));
+    if (modulus > 200) begin
+      fail($sformatf("status meeting: the clocks repeat their phase only every %0d register cycles", modulus));
+      return;
+    end
+
+    setting_edge = 0;
+    for (int trial = 0; trial < MEET_TRIALS; trial++) begin
+      do
+        @(negedge clk_reg);
+      while (reg_cycle % modulus != 0);
+      base         = reg_cycle;
+      pairs_before = pairs_done;
+      director_events[(first_event + trial) % EVENTS] = 1'b1;
+
+      if (trial < 2) begin
+        write_edge[trial] = 0;
+        meet_reads(addr, mask, base, 1 + trial, seen[trial]);
+      end else begin
+        write_edge[trial] = setting_edge - 3 + (trial - 2);
+        while (reg_cycle < base + write_edge[trial] - 1)
+          @(negedge clk_reg);
+        reg_access(1'b1, addr, mask, 1'b1, rdata);
+        meet_reads(addr, mask, base, write_edge[trial] + 2, seen[trial]);
+      end
+
+      if (trial == 1) begin
+        if (seen[0] == 0 || seen[1] == 0 || (seen[0] - seen[1] != 1 && seen[1] - seen[0] != 1)) begin
+          fail($sformatf("status meeting: reads from edges 1 and 2 first saw the bit at edges %0d and %0d, expected two neighbours",
+                         seen[0], seen[1]));
+          return;
+        end
+        setting_edge = (seen[0] < seen[1] ? seen[0] : seen[1]) - 1;
+        $display("status meeting: bit set at edge %0d", setting_edge);
+      end
+      if (trial >= 2) begin
+        outcome  = seen[trial] == 0 ? "cleared" :
+                   seen[trial] == write_edge[trial] + 2 ? "first read" : "later read";
+        expected = write_edge[trial] > setting_edge ? "cleared" :
+                   write_edge[trial] >= setting_edge - 1 ? "first read" : "later read";
+        $display("status meeting: write at edge %0d, bit seen %s (%0d)", write_edge[trial], outcome, seen[trial]);
+        if (outcome != expected)
+          fail($sformatf("status meeting: write of 1 at edge %0d, bit set at edge %0d: bit seen %s, expected %s",
+                         write_edge[trial], setting_edge, outcome, expected));
+      end
+
+      while (pairs_done == pairs_before)
+        @(negedge clk_reg);
+      reg_access(1'b1, addr, mask, 1'b0, rdata);
+      reg_access(1'b0, addr, 32'h0, 1'b0, rdata);
+      if ((rdata & mask) != 0)
+        fail("status meeting: bit not cleared after the trial");
+    end
+  endtask
 
   // ===========================================================================
   // Scan clock run

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -15,7 +16,7 @@ from model.dmttx_model import (  # noqa: E402
     ADDRESS_ID, ADDRESS_LAST_TONE, ADDRESS_OUT_GAIN, ADDRESS_PENDING_PROFILE,
     ADDRESS_PROFILE_STATUS, ADDRESS_STATUS, ADDRESS_TONE,
     STATUS_BITS, TONES, Lane, pack_symbol, symbol_bits, symbol_words,
-    transmit_pair, map_symbol,
+    transmit_pair, map_symbol, beats, dac_symbol,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -24,13 +25,17 @@ CASES = ROOT / "tests" / "cases"
 # File formats
 # ----------------------------------------------------------------------------
 
-# Register script: op, addr, data, mask, count (32 hex digits a line).
+# Register script: op, rule, addr, data, mask, count (32 hex digits a line).
 R_WRITE, R_READ, R_POLL = 0x01, 0x02, 0x03
 R_WAIT_REG, R_WAIT_CORE = 0x04, 0x05
 R_REG_RESET, R_CORE_RESET, R_CORE_RELEASE = 0x06, 0x07, 0x08
 R_SIGNAL, R_WAIT_EVENT, R_WAIT_PAIRS, R_WAIT_WORDS = 0x09, 0x0A, 0x0B, 0x0C
 R_WAIT_CORE_LOW, R_WAIT_CORE_UP, R_MEASURE = 0x0D, 0x0E, 0x0F
-R_CATCH = 0x10
+R_CATCH, R_CORE_HOLD, R_RESET_WRITE, R_RETRY, R_STATUS_MEET = 0x10, 0x11, 0x12, 0x13, 0x14
+R_READ_CHOICE, R_READ_PICK, R_READ_STATES = 0x15, 0x16, 0x17
+
+# Rules between a symbol with two outcomes and the last such symbol before it
+RULE_FREE, RULE_SAME, RULE_ORDERED = 0, 1, 2
 R_END = 0xFF
 
 # Stream script: op, count, user, last, data (16 hex digits a line).
@@ -107,11 +112,14 @@ class Case:
         self.paused = True
         self.last_well_formed = False
         self.steady = {}
+        self.alternatives = {}
+        self.rules = {}
+        self.free = set()
 
     # --- register script ---------------------------------------------------
 
-    def command(self, op, addr=0, data=0, mask=0, count=0):
-        self.reg.append((op, addr, data, mask, count))
+    def command(self, op, addr=0, data=0, mask=0, count=0, rule=0):
+        self.reg.append((op, rule, addr, data, mask, count))
 
     def write(self, addr, data, count=0, model=True):
         self.command(R_WRITE, addr, data, count=count)
@@ -174,8 +182,13 @@ class Case:
             steady = self.steady.get(symbol_a.index, False) and self.steady.get(symbol_b.index, False)
             tag = (int(steady) << 2) | form
             for symbol in (symbol_a, symbol_b):
+                marks = (self.rules.get(symbol.index, 0) << 8) | (int(symbol.index in self.free) << 10)
+                if symbol is symbol_a:
+                    marks |= tag << 4
                 for word, first in zip(symbol.beats, symbol.first):
-                    self.dac.append((word, first, tag if symbol is symbol_a and first else 0))
+                    self.dac.append((word, first, marks if first else 0, 0))
+                for word, first in zip(self.alternatives.get(symbol.index, []), symbol.first):
+                    self.dac.append((word, first, 0, 1))
             self.pairs += 1
 
     def words_for(self, profile_number, extra=0, drop=0, payload=None, mark=False):
@@ -246,6 +259,13 @@ class Case:
         self.command(R_REG_RESET, mask=window, count=cycles)
         self.lane.register_reset()
 
+    def reset_write(self, addr, data, cycles):
+        """Register reset whose first edge takes a write."""
+        window = (15 << 16) | 19 if self.lane.core_sequence else (9 << 16) | 11
+        self.command(R_RESET_WRITE, addr, data, window, cycles)
+        self.lane.write(addr, data)
+        self.lane.register_reset()
+
     # --- profiles ----------------------------------------------------------
 
     def load_profile(self, number, profile, during_reset=False):
@@ -298,8 +318,8 @@ class Case:
         with open(folder / f"{self.name}.reg", "w") as handle:
             handle.write(header)
             handle.write("// op addr data mask count\n")
-            for op, addr, data, mask, count in self.reg:
-                handle.write(f"{op:02x}00{addr:04x}{data:08x}{mask:08x}{count:08x}\n")
+            for op, rule, addr, data, mask, count in self.reg:
+                handle.write(f"{op:02x}{rule:02x}{addr:04x}{data:08x}{mask:08x}{count:08x}\n")
         with open(folder / f"{self.name}.axis", "w") as handle:
             handle.write(header)
             handle.write("// op count user,last data\n")
@@ -308,8 +328,8 @@ class Case:
         with open(folder / f"{self.name}.dac", "w") as handle:
             handle.write(header)
             handle.write(f"// {len(self.dac)} beats, {self.pairs} pairs; kind, form of B, first, data\n")
-            for word, first, form in self.dac:
-                handle.write(f"0{(form << 4) | int(first):03x}{word:016x}\n")
+            for word, first, marks, kind in self.dac:
+                handle.write(f"{kind:x}{marks | int(first):03x}{word:016x}\n")
             handle.write("f" + "0" * 19 + "\n")
 
 
@@ -1049,10 +1069,463 @@ def case_scan_clocks():
     return case
 
 
+# Gaps before a marked word, in core cycles, that step across the cycle in
+# which a set lands
+GAP_SWEEP = [0, 8] + list(range(12, 28)) + [36]
+
+
+def case_meetings():
+    case = Case("meetings", 15, "requests that meet at the profile state, the status bits and the resets")
+    rng = case.rng
+    sixteen = uniform_profile(rng, 4, 700, 1400)
+    eight = uniform_profile(rng, 2, 1500, 3000)
+    empty = Profile([0] * TONES, [0] * TONES, 127)
+    full = uniform_profile(rng, 6, 400, 800)
+    other = uniform_profile(rng, 4, 1500, 2500)
+    assert other.words == sixteen.words
+    case.prologue({1: sixteen, 2: eight, 3: empty, 4: full, 5: other}, out_gain=220)
+    refused = status_mask("PEND_REFUSED")
+
+    # P2: landed change with a profile active
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+    case.switch(2)
+    case.write(ADDRESS_PENDING_PROFILE, 4)
+    case.read(ADDRESS_PENDING_PROFILE)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.settle()
+    case.read_profile_status()
+    case.check_status()
+    case.go()
+    case.pairs_of(2, 1, mark_first=True)
+
+    # P4: pending write right after the mark, refused until the copy shows it
+    case.wait_pairs()
+    case.switch(1)
+    case.go()
+    words = case.words_for(1, mark=True)
+    case.symbol(words, mark=True)
+    case.command(R_WAIT_WORDS, count=case.words_sent - len(words) + 1)
+    case.command(R_RETRY, ADDRESS_PENDING_PROFILE, 2, 1, 12)
+    case.lane.write(ADDRESS_PENDING_PROFILE, 2)
+    case.lane.status |= refused
+    case.symbol(case.words_for(1))
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED | (2 << 4), PROFILE_LANDED | 0x70)
+    case.check_status()
+    case.go()
+    case.pairs_of(2, 1, mark_first=True)
+
+    # P4 after a core reset: the write meets a copy that may still show no
+    # profile active, and is accepted either way
+    case.wait_pairs()
+    case.command(R_CORE_RESET, count=80)
+    case.lane.core_reset()
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY | PROFILE_LANDED | (2 << 4),
+              PROFILE_READY | PROFILE_LANDED | PROFILE_VALID | 0x70)
+    case.go()
+    words = case.words_for(2, mark=True)
+    case.symbol(words, mark=True)
+    case.command(R_WAIT_WORDS, count=case.words_sent - len(words) + 1)
+    case.command(R_WAIT_CORE, count=24)
+    case.write(ADDRESS_PENDING_PROFILE, 1)
+    case.read(ADDRESS_PENDING_PROFILE)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.symbol(case.words_for(2))
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED | (1 << 4), PROFILE_LANDED | 0x70)
+    case.read_profile_status()
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+
+    # T3: tone writes right behind the pending write that names their profile.
+    # The model applies the set at once and would refuse them, so they go to
+    # its table directly.
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    case.write(ADDRESS_PENDING_PROFILE, 2, count=QUICK)
+    for tone, order, gain in ((1, 4, 3900), (2, 2, 120)):
+        entry = (order << 12) | gain
+        case.write(ADDRESS_TONE + 128 * 2 + tone, entry, count=QUICK, model=False)
+        case.lane.tone_orders[2][tone] = order
+        case.lane.tone_gains[2][tone] = gain
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED | (2 << 4), PROFILE_LANDED | 0x70)
+    case.go()
+    case.pairs_of(2, 1, mark_first=True)
+
+    # M3 between marks: a last tone of the active profile waits for the next
+    # mark, and raises no change
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    case.write(ADDRESS_LAST_TONE + 2, 70)
+    case.settle()
+    case.read_profile_status()
+    case.go()
+    case.pairs_of(2, 1)
+    case.pairs_of(2, 1, mark_first=True)
+    case.wait_pairs()
+    case.read_profile_status()
+
+    # R6: a write at the first edge of a register reset. A TONE write takes
+    # effect, any other is undone.
+    case.wait_pairs()
+    case.reset_write(ADDRESS_TONE + 128 * 4 + 5, (3 << 12) | 3000, 8)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.read_profile_status()
+    case.reset_write(ADDRESS_OUT_GAIN, 300, 8)
+    case.read(ADDRESS_OUT_GAIN)
+    case.read(ADDRESS_LAST_TONE + 2)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.switch(4)
+    case.go()
+    case.pairs_of(4, 1, mark_first=True)
+
+    # R4: a core reset right behind an event. The event may be lost, and
+    # the reset sets no bit.
+    case.wait_pairs()
+    case.switch(3)
+    case.go()
+    case.pairs_of(3, 1, mark_first=True)
+    case.stream(S_WAIT_PAIRS, case.pairs)
+    case.symbol(case.words_for(3), collect=False)
+    case.symbol(case.words_for(3, extra=1), collect=False)
+    case.stream(S_CORE_RESET, 40)
+    case.lane.core_reset()
+    case.command(R_WAIT_CORE_LOW)
+    case.command(R_WAIT_CORE_UP)
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY | PROFILE_LANDED | (3 << 4),
+              PROFILE_READY | PROFILE_LANDED | PROFILE_VALID | 0x70)
+    case.settle()
+    case.read(ADDRESS_STATUS, STATUS_ALL & ~status_mask("LONG"))
+    case.write(ADDRESS_STATUS, STATUS_ALL)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.go()
+    case.pairs_of(3, 1, mark_first=True)
+
+    # R8: an event raised and crossed while the register block is in reset
+    # is lost
+    case.wait_pairs()
+    number = case.event()
+    case.command(R_SIGNAL, count=number)
+    case.register_reset(40)
+    case.stream(S_WAIT_EVENT, number)
+    case.stream(S_WAIT_CYCLES, 60)
+    case.symbol(case.words_for(3, extra=1))
+    case.symbol(case.words_for(3))
+    assert case.lane.status == status_mask("LONG")
+    case.lane.status = 0
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.wait_pairs()
+    case.settle()
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+
+    # S2 and S3: writes and reads of STATUS swept across the edge at which
+    # LONG is set, eight trials of one pair each
+    first = case.event()
+    for _ in range(7):
+        case.event()
+    case.command(R_STATUS_MEET, ADDRESS_STATUS, 0, status_mask("LONG"), first)
+    for trial in range(8):
+        case.stream(S_WAIT_EVENT, first + trial)
+        case.symbol(case.words_for(3))
+        case.symbol(case.words_for(3, extra=1))
+    case.lane.status = 0
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+
+    # M1, M2 and M4: a pending write swept across a repeated mark on symbol A.
+    # The mark takes the old profile (primary) or the new one (alternative),
+    # symbol B follows it, and later trials may only move to the new one.
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+    old, new = 1, 5
+    for trial, gap in enumerate(GAP_SWEEP):
+        case.wait_pairs()
+        case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+        alternative = copy.deepcopy(case.lane)
+        number = case.event()
+        case.command(R_SIGNAL, count=number)
+        case.command(R_WRITE, ADDRESS_PENDING_PROFILE, new)
+        case.stream(S_WAIT_EVENT, number)
+        words_a = case.words_for(old, mark=True)
+        words_b = case.words_for(old)
+        case.symbol(words_a, mark=True, gaps=[gap] + [0] * (len(words_a) - 1), collect=False)
+        case.symbol(words_b, collect=False)
+        case.lane.write(ADDRESS_PENDING_PROFILE, new)
+        alternative.write(ADDRESS_PENDING_PROFILE, new)
+        alternative.push_symbol(words_a, user=True)
+        alternative.push_symbol(words_b)
+        index_a, index_b = (symbol.index for symbol in case.lane.outputs[-2:])
+        for symbol in alternative.outputs[-2:]:
+            case.alternatives[symbol.index] = symbol.beats
+        case.rules[index_a] = RULE_ORDERED if trial else RULE_FREE
+        case.rules[index_b] = RULE_SAME
+        case.collect()
+        case.wait_pairs()
+        case.settle()
+        alternative.land()
+        case.command(R_READ_CHOICE, ADDRESS_PROFILE_STATUS, case.lane.read(ADDRESS_PROFILE_STATUS),
+                     0xFFFFFFFF, alternative.read(ADDRESS_PROFILE_STATUS))
+        case.go()
+        case.pairs_of(new, 1, mark_first=True)
+        case.wait_pairs()
+        case.settle()
+        case.read_profile_status()
+        case.read(ADDRESS_STATUS, STATUS_ALL)
+        old, new = new, old
+
+    # M3: a last tone of the active profile swept across a repeated mark.
+    # Last tones 127 and 121 both take 16 words at order 4.
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    active = case.lane.active_profile
+    last_tone = case.lane.core_pending_last
+    for trial, gap in enumerate(GAP_SWEEP):
+        last_tone = 121 if last_tone == 127 else 127
+        case.wait_pairs()
+        alternative = copy.deepcopy(case.lane)
+        number = case.event()
+        case.command(R_SIGNAL, count=number)
+        case.command(R_WRITE, ADDRESS_LAST_TONE + active, last_tone)
+        case.stream(S_WAIT_EVENT, number)
+        words_a = case.words_for(active, mark=True)
+        words_b = case.words_for(active)
+        case.symbol(words_a, mark=True, gaps=[gap] + [0] * (len(words_a) - 1), collect=False)
+        case.symbol(words_b, collect=False)
+        case.lane.write(ADDRESS_LAST_TONE + active, last_tone)
+        alternative.write(ADDRESS_LAST_TONE + active, last_tone)
+        alternative.push_symbol(words_a, user=True)
+        alternative.push_symbol(words_b)
+
+        # An unmarked pair keeps the last tone that the mark took.
+        words = [case.words_for(active), case.words_for(active)]
+        for part in words:
+            case.symbol(part, collect=False)
+            alternative.push_symbol(part)
+        outputs = case.lane.outputs[-4:]
+        for symbol, other_symbol in zip(outputs, alternative.outputs[-4:]):
+            case.alternatives[symbol.index] = other_symbol.beats
+            case.rules[symbol.index] = RULE_SAME
+        case.rules[outputs[0].index] = RULE_ORDERED if trial else RULE_FREE
+        case.collect()
+        case.wait_pairs()
+        case.settle()
+        case.read_profile_status()
+        case.go()
+        case.pairs_of(active, 1, mark_first=True)
+
+    # S10: OUT_GAIN swept across the starts of symbols A and B. Every beat of
+    # a symbol takes one gain, and B never takes an older one than A.
+    case.wait_pairs()
+    gains = (150, 260)
+    for trial, delay in enumerate([250] + list(range(268, 284)) + [300, 320] + list(range(336, 352)) + [370]):
+        gain = gains[trial % 2]
+        case.wait_pairs()
+        case.go()
+        words = [case.words_for(active), case.words_for(active)]
+        for part in words:
+            case.symbol(part, collect=False)
+        case.command(R_WAIT_WORDS, count=case.words_sent)
+        case.command(R_WAIT_CORE, count=delay)
+        case.command(R_WRITE, ADDRESS_OUT_GAIN, gain)
+        for symbol in case.lane.outputs[-2:]:
+            samples, _ = dac_symbol(symbol.samples, gain)
+            case.alternatives[symbol.index] = beats(samples)
+        index_a, index_b = (symbol.index for symbol in case.lane.outputs[-2:])
+        case.rules[index_a] = RULE_FREE
+        case.rules[index_b] = RULE_ORDERED
+        case.lane.write(ADDRESS_OUT_GAIN, gain)
+        case.collect()
+        case.pairs_of(active, 1)
+    case.wait_pairs()
+    case.read(ADDRESS_OUT_GAIN)
+
+    # T5: a tone write to the new pending profile while symbol A is marked
+    # without bit 9. Those pairs are judged by their form alone, and the next
+    # mark takes the new profile with the tone written.
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    old = case.lane.active_profile
+    new = 5 if old == 1 else 1
+    for gap in (14, 18, 22):
+        tone = gap // 4
+        gain = case.lane.tone_gains[new][tone] ^ 0x400
+        number = case.event()
+        case.command(R_SIGNAL, count=number)
+        case.command(R_WRITE, ADDRESS_PENDING_PROFILE, new, count=QUICK)
+        case.command(R_WRITE, ADDRESS_TONE + 128 * new + tone, (4 << 12) | gain, count=QUICK)
+        case.stream(S_WAIT_EVENT, number)
+        words = [case.words_for(old, mark=True), case.words_for(old)]
+        case.symbol(words[0], mark=True, gaps=[gap] + [0] * (len(words[0]) - 1), collect=False)
+        case.symbol(words[1], collect=False)
+        for symbol in case.lane.outputs[-2:]:
+            case.free.add(symbol.index)
+        case.collect()
+        case.lane.write(ADDRESS_PENDING_PROFILE, new)
+        case.lane.tone_gains[new][tone] = gain
+        case.wait_pairs()
+        case.settle()
+        case.read(ADDRESS_STATUS, STATUS_ALL)
+        case.go()
+        case.pairs_of(new, 1, mark_first=True)
+        case.wait_pairs()
+        case.settle()
+        case.read_profile_status()
+        old, new = new, old
+
+    # R6 for a pending write: taken at the first edge of a register reset,
+    # it is undone and no set carries it to the core
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    old = case.lane.active_profile
+    new = 5 if old == 1 else 1
+    case.command(R_RESET_WRITE, ADDRESS_PENDING_PROFILE, new, (9 << 16) | 19, 8)
+    case.lane.register_reset()
+    case.read(ADDRESS_PENDING_PROFILE)
+    case.settle()
+    case.read_profile_status()
+    case.go()
+    case.pairs_of(old, 1, mark_first=True)
+
+    # R5: register reset with a pending write in flight. PROFILE_STATUS shows
+    # whether the core took the set (primary) or not, and the next mark maps
+    # with the profile that it shows.
+    for delay in (0, 1, 2):
+        case.wait_pairs()
+        case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+        old = case.lane.active_profile
+        new = 5 if old == 1 else 1
+        alternative = copy.deepcopy(case.lane)
+        case.command(R_WRITE, ADDRESS_PENDING_PROFILE, new, count=QUICK)
+        if delay:
+            case.command(R_WAIT_REG, count=delay)
+        case.command(R_REG_RESET, mask=(9 << 16) | 19, count=8)
+        case.lane.write(ADDRESS_PENDING_PROFILE, new)
+        case.lane.register_reset()
+        alternative.register_reset()
+        case.command(R_READ_PICK, ADDRESS_PROFILE_STATUS, case.lane.read(ADDRESS_PROFILE_STATUS),
+                     0x7FF, alternative.read(ADDRESS_PROFILE_STATUS))
+        case.read(ADDRESS_STATUS, STATUS_ALL)
+        case.go()
+        for mark in (True, False):
+            part = case.words_for(new, mark=mark)
+            case.symbol(part, mark=mark, collect=False)
+            alternative.push_symbol(part, user=mark)
+        for symbol, other_symbol in zip(case.lane.outputs[-2:], alternative.outputs[-2:]):
+            case.alternatives[symbol.index] = other_symbol.beats
+            case.rules[symbol.index] = RULE_SAME
+        case.collect()
+        case.wait_pairs()
+        case.settle()
+        alternative.land()
+        case.command(R_READ_CHOICE, ADDRESS_PROFILE_STATUS, case.lane.read(ADDRESS_PROFILE_STATUS),
+                     0x7FF, alternative.read(ADDRESS_PROFILE_STATUS))
+
+        # Both outcomes come back together at the next switch.
+        case.write(ADDRESS_PENDING_PROFILE, new)
+        case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED | (new << 4), PROFILE_LANDED | 0x70)
+        case.go()
+        case.pairs_of(new, 1, mark_first=True)
+
+    # S4: PROFILE_STATUS read back to back through a core reset and the first
+    # mark after it. Bits 6:0 always come from one snapshot.
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    active = case.lane.active_profile
+    pending = 5 if active == 1 else 1
+    case.switch(pending)
+    before = case.lane.read(ADDRESS_PROFILE_STATUS)
+    number = case.event()
+    case.command(R_SIGNAL, count=number)
+    case.command(R_READ_STATES, ADDRESS_PROFILE_STATUS, before, (60 << 16) | 0x7F, pending << 4)
+    case.stream(S_WAIT_EVENT, number)
+    case.stream(S_WAIT_CYCLES, 40)
+    case.stream(S_CORE_RESET, 200)
+    case.lane.core_reset()
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY | PROFILE_LANDED | (pending << 4),
+              PROFILE_READY | PROFILE_LANDED | PROFILE_VALID | 0x70)
+    number = case.event()
+    case.command(R_SIGNAL, count=number)
+    case.command(R_READ_STATES, ADDRESS_PROFILE_STATUS, pending << 4, (40 << 16) | 0x7F,
+                 pending | PROFILE_VALID | (pending << 4))
+    case.stream(S_WAIT_EVENT, number)
+    case.stream(S_WAIT_CYCLES, 100)
+    case.pairs_of(pending, 1, mark_first=True)
+    case.wait_pairs()
+    case.settle()
+    case.read_profile_status()
+
+    # R8: LONG raised at swept times before a register reset ends. Its bit
+    # is lost (primary) while the crossing ends in the reset and set
+    # (alternative) once it ends after, and later trials never lose it again.
+    case.wait_pairs()
+    case.switch(3)
+    case.go()
+    case.pairs_of(3, 1, mark_first=True)
+    for trial, delay in enumerate(range(30, 150, 4)):
+        case.wait_pairs()
+        number = case.event()
+        case.command(R_SIGNAL, count=number)
+        case.register_reset(20)
+        case.read(ADDRESS_ID)
+        case.stream(S_WAIT_EVENT, number)
+        case.stream(S_WAIT_CYCLES, delay)
+        case.symbol(case.words_for(3))
+        case.symbol(case.words_for(3, extra=1))
+        case.wait_pairs()
+        case.settle()
+        case.command(R_READ_PICK, ADDRESS_STATUS, 0, STATUS_ALL, status_mask("LONG"),
+                     rule=RULE_ORDERED if trial else RULE_FREE)
+        case.write(ADDRESS_STATUS, STATUS_ALL)
+        case.lane.status = 0
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+
+    # R10: core reset after a register reset, with no pending write between.
+    # Profile 0 is loaded first, so that only its last tone of 0 keeps every
+    # tone at zero.
+    case.wait_pairs()
+    case.load_profile(0, uniform_profile(rng, 6, 400, 800))
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.register_reset(6)
+    case.read(ADDRESS_ID)
+    case.command(R_CORE_RESET, count=60)
+    case.lane.core_reset()
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY, PROFILE_READY)
+    case.settle()
+    case.read_profile_status()
+    case.go()
+    case.pairs_of(0, 1, mark_first=True)
+    case.wait_pairs()
+    case.settle()
+    case.read_profile_status()
+
+    # R2 and R9: a write just before the core leaves reset, and another
+    # while the set is resent after it
+    case.write(ADDRESS_PENDING_PROFILE, 1)
+    case.poll(ADDRESS_PROFILE_STATUS, PROFILE_LANDED | (1 << 4), PROFILE_LANDED | 0x70)
+    for early, late in ((180, 260), (330, 150)):
+        case.wait_pairs()
+        case.command(R_CORE_HOLD)
+        case.lane.core_reset()
+        case.command(R_WAIT_REG, count=12)
+        case.write(ADDRESS_OUT_GAIN, early, count=DURING_CORE_RESET | QUICK)
+        case.command(R_CORE_RELEASE)
+        case.write(ADDRESS_OUT_GAIN, late, count=QUICK)
+        case.poll(ADDRESS_PROFILE_STATUS, PROFILE_READY | PROFILE_LANDED | (1 << 4),
+                  PROFILE_READY | PROFILE_LANDED | PROFILE_VALID | 0x70)
+        case.settle()
+        case.read(ADDRESS_OUT_GAIN)
+        case.go()
+        case.pairs_of(1, 1, mark_first=True)
+    case.finish()
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_profiles, case_core_reset, case_reg_reset,
                  case_reset_tone, case_sparse, case_errors, case_events, case_flow, case_registers,
                  lambda: case_mixed("mixed_1", 11), lambda: case_mixed("mixed_2", 12),
-                 case_scan_clocks]
+                 case_scan_clocks, case_meetings]
 
 
 def main():

@@ -66,8 +66,20 @@ limits of what was checked.
   compare points on random simulation. The project's own equivalence check,
   which fails on any point it cannot prove, passed on the RTL, synthesized
   and placed netlists with scan held off.
-- Of the 29 cases in which two requests meet (interface datasheet, section
-  9), 18 are exercised by no bench run. The datasheet lists them.
+- Every one of the 29 cases in which two requests meet (interface datasheet,
+  section 9) is exercised by a bench run. Three are checked only in part
+  (S4, R4, R5), and 18 rest on the extra run `meetings` alone, which a release
+  does not count and the sign-off command does not simulate on the
+  netlists. The datasheet's section 9.5 gives the runs and the limits.
+- In the four-state simulator the run `scan_clocks` ends with unknown DAC
+  data. Its cause was not traced, and the run passes in the two-state
+  simulation that sign-off uses. A profile whose tone table was never
+  written also maps unknown gains into a zero tone there, which two-state
+  simulation gives as zero with any initial memory contents.
+- With random initial register values (seeds 6 and 7 of the simulator's
+  random reset), the mapper's pair-spacing assertion fires at time 0,
+  before the first reset reaches it, because the assertion is disabled only
+  while reset is high. Sign-off starts from zero values and does not see it.
 - One control mutant survives: the mapper's `fire` inverted as the enable of
   `field_b` (`rtl/dmttx_mapper.sv`). It is equivalent. `field_b` is read only
   in the cycle after a fire, and `symbol_b` changes only at the end of a
