@@ -9,19 +9,23 @@ release-1.0: sign-off of the release commit
 1 Run
 =====
 
-Release 1.0 is commit 471d573 (tag ``v1.0``). In a fresh clone of that
+Release 1.0 is commit 003805b (tag ``v1.0``). In a fresh clone of that
 commit, with an empty build folder, two runs followed each other at 8
 threads:
 
 - ``make THREADS=8 signoff``, which rebuilt the design from the RTL to the
   GDS and the views, ran the sign-off command and the own checks (run
-  signoff-06, 19 min 57 s), and
+  signoff-07, 23 min 54 s), and
 - ``signoff run signoff/dmttx.toml --release -j 8 --out
-  build/signoff/release`` on the same build (14 min 4 s).
+  build/signoff/release`` on the same build (14 min 50 s).
 
 In the same commit, ``make THREADS=4 POINTS=4 placed_def`` built the
-four-point derivative through placement (66,863 synthesized cells) without
-error.
+four-point derivative through placement without error.
+
+The same pair of runs had passed on commit 471d573 (run signoff-06, 19 min
+57 s, and a release run of 14 min 4 s), with the same verdicts and figures.
+The extra run ``meetings`` was added after that, so the release moved to
+003805b, whose RTL, constraints and flow are those of 471d573.
 
 2 Verdicts
 ==========
@@ -30,7 +34,7 @@ Both runs gave SIGNOFF PASS with nothing open. The record check compared
 every main figure with ``runs/signoff.csv`` of run signoff-05 and found them
 equal, and every figure of the sign-off report but the simulator's run time
 was the same as in signoff-05 to the last digit. The own checks of
-signoff-06 all passed.
+signoff-07 all passed.
 
 .. code-block:: text
 
@@ -53,7 +57,7 @@ A release counts the design's own bench alone, without the extra bench
 reason.
 
 ==============================  ====================  ====================
-Figure                          signoff-06            release
+Figure                          signoff-07            release
 ==============================  ====================  ====================
 line coverage                   100%                  99.8% (1,134 of
                                                       1,136)
@@ -65,7 +69,8 @@ mutants, control                19 of 20              19 of 20
 The two lines and the branch left out at the release are the shift-phase
 step of the clock control, which only scan shift reaches. The two mutants
 left at the release are the scan mutants that ``scan_clocks`` catches, and
-the control survivor is the equivalent mapper mutant of the README.
+the control survivor is the equivalent mapper mutant of the README. The
+extra runs ``scan_clocks`` and ``meetings`` are not counted at a release.
 
 3 Figures
 =========

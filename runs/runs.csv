@@ -24,4 +24,6 @@ ir-02,bump study (POINTS 2),,,,,not run,8784.6
 signoff-05,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
 views-02,model comparison (POINTS 2),,,,,not run,8810.6
 signoff-06,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
+release-rc1,release sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
+signoff-07,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
 release-1.0,release sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6

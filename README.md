@@ -111,9 +111,9 @@ limits of what was checked.
 
 ## Release 1.0
 
-Release 1.0 is commit 471d573 (tag `v1.0`). From a fresh clone of it with
+Release 1.0 is commit 003805b (tag `v1.0`). From a fresh clone of it with
 an empty build folder, `make signoff` gave SIGNOFF PASS and OWN CHECKS PASS
-(run signoff-06), and `signoff run signoff/dmttx.toml --release` gave
+(run signoff-07), and `signoff run signoff/dmttx.toml --release` gave
 SIGNOFF PASS with nothing open (`runs/release-1.0.rst`). Every figure
 equals that of run signoff-05 above. Signed off: the two-point block in
 func, shift and capture at SS, TT and FF, with its hand-off views. Listed
