@@ -6,6 +6,11 @@ THREADS ?= 8
 POINTS  ?= 2
 TOP     := dmttx
 
+# The block dmttx is built at two points a cycle, the derivative dmttx4 at
+# four; each has its own design description and sign-off configuration.
+CONFIG      = $(if $(filter 4,$(POINTS)),dmttx4,dmttx)
+DESIGN_JSON = $(if $(filter 4,$(POINTS)),designs/dmttx4.json,design.json)
+
 BUILD      := build
 SYNTH_DIR  := $(BUILD)/synth/points$(POINTS)
 FLOW_DIR   := $(BUILD)/flow/points$(POINTS)

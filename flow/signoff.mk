@@ -4,7 +4,7 @@
 
 .PHONY: signoff own_checks floorplan_check ir_shift_check hold_paths ir_bumps
 
-SIGNOFF_OUT  := $(BUILD)/signoff/dmttx
+SIGNOFF_OUT   = $(BUILD)/signoff/$(CONFIG)
 SIGNOFF_ARGS ?=
 
 # ------------------------------------------------------------------------------
@@ -37,9 +37,9 @@ $(FLOW_DIR)/hold_paths/%.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef
 ir_bumps: $(FLOW_DIR)/ir_bumps/ir_bumps.rpt
 
 $(FLOW_DIR)/ir_bumps/ir_bumps.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef $(SIGNOFF_OUT)/power/instances.tsv \
-                                   scripts/ir_bumps.tcl scripts/ir_grid.tcl flow/settings.tcl signoff/dmttx.limits.toml
+                                   scripts/ir_bumps.tcl scripts/ir_grid.tcl flow/settings.tcl signoff/$(CONFIG).limits.toml
 	@mkdir -p $(@D)
-	IR_LAYOUT=$< IR_SPEF=$(FLOW_DIR)/10_final.spef IR_POWER_TABLE=$(SIGNOFF_OUT)/power/instances.tsv IR_REPORT_DIR=$(@D) \
+	IR_LAYOUT=$< IR_SPEF=$(FLOW_DIR)/10_final.spef IR_POWER_TABLE=$(SIGNOFF_OUT)/power/instances.tsv IR_REPORT_DIR=$(@D) IR_LIMITS=signoff/$(CONFIG).limits.toml \
 	    FLOW_NETLIST=$(NETLIST) $(LAYOUT_RUN) scripts/ir_bumps.tcl > $(@D)/ir_bumps.log 2>&1 || { tail -20 $(@D)/ir_bumps.log; exit 1; }
 	@sed -n '/^Nominal/,$$p' $@
 
@@ -59,6 +59,6 @@ own_checks:
 
 signoff: gds views
 	@status=0; \
-	signoff run signoff/dmttx.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) own_checks || status=1; \
 	exit $$status

@@ -2,10 +2,16 @@
 // dmttx_pkg.sv    shared sizes, schedule and bank mappings
 // ============================================================================
 
+// The built size, in complex points a cycle: 2 for the dmttx block, 4 for the
+// derivative dmttx4, whose design description defines DMTTX_POINTS.
+`ifndef DMTTX_POINTS
+`define DMTTX_POINTS 2
+`endif
+
 package dmttx_pkg;
 
   // Sizes
-  localparam int POINTS_BUILT = 2;
+  localparam int POINTS_BUILT = `DMTTX_POINTS;
   localparam int SAMPLE_BITS = 14;
   localparam int POINT_BITS  = 14;
   localparam int ZIN_BITS    = 15;
