@@ -4,5 +4,6 @@
 
 .PHONY: xcheck
 
+# The design description gives the files and defines of the built size.
 xcheck:
-	tools/xcheck.sh
+	XCHECK_DESIGN=$(DESIGN_JSON) tools/xcheck.sh

@@ -6,8 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/xcheck
 design=${XCHECK_DESIGN:-design.json}
+build=build/xcheck/$(basename "$design" .json)
 bench=tb/dmttx_xcheck_tb.sv
 top=dmttx_xcheck_tb
 time_limit=600
@@ -84,12 +84,19 @@ with open(cell_file, "w") as out:
     if models:
         out.write("\n\n".join(list(primitives.values()) + models) + "\n")
 
+# The design's defines, such as the built size of a derivative
+defines = design.get("defines") or {}
+if isinstance(defines, dict):
+    defines = ["%s=%s" % item for item in defines.items()]
+
 with open(os.path.join(build, "files.f"), "w") as out:
+    for define in defines:
+        out.write("+define+" + define + "\n")
     for path in incdirs:
         out.write("+incdir+" + path + "\n")
     for path in [cell_file] + files + [bench]:
         out.write(path + "\n")
-print("files: %d design, %d cell models" % (len(files), len(models)))
+print("files: %d design, %d cell models, defines: %s" % (len(files), len(models), " ".join(defines) or "none"))
 EOF
 
 # ------------------------------------------------------------------------------
