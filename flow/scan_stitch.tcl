@@ -354,6 +354,57 @@ dict for {name id} $domain_of {
 }
 
 # ------------------------------------------------------------------------------
+# Crossing sources
+# ------------------------------------------------------------------------------
+
+# A flop whose output reaches a register of the other tree through logic
+# launches a crossing. No chain ends on one, because in func mode its
+# scan_out would be a second, unqualified destination of that crossing.
+proc launches_across {flop tree} {
+  global domain domain_of
+  set seen  [dict create]
+  set queue [list [list $flop 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] inst depth
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set next [$load getInst]
+        set name [$next getName]
+        if {[dict exists $domain_of $name]} {
+          if {[dict get $domain [dict get $domain_of $name] tree] ne $tree} {
+            return 1
+          }
+        } elseif {![is_sequential $next] && $depth < 12} {
+          lappend queue [list $next [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# A node may end its tree's part of a chain unless its last flop is a
+# synchronizer's first stage. The node that ends the whole chain must not
+# launch a crossing either.
+proc may_end_part {node chain_end} {
+  global first_stage
+  set flop [lindex $node 0 end]
+  if {[dict exists $first_stage [$flop getName]]} {
+    return 0
+  }
+  return [expr {!$chain_end || ![launches_across $flop [lindex $node 3]]}]
+}
+
+# ------------------------------------------------------------------------------
 # Balance the groups
 # ------------------------------------------------------------------------------
 
@@ -528,10 +579,14 @@ for {set group 0} {$group < $groups} {incr group} {
     set core_nodes [lsearch -all -inline -index 3 $slice core]
     set reg_nodes  [lsearch -all -inline -index 3 $slice reg]
     set order {}
-    foreach part [list [serpentine $core_nodes] [serpentine $reg_nodes]] {
-      set last [lindex $part end 0 end]
-      if {[llength $part] > 1 && [dict exists $first_stage [$last getName]]} {
-        set part [concat [lrange $part 0 end-2] [list [lindex $part end] [lindex $part end-1]]]
+    set parts [list [serpentine $core_nodes] [serpentine $reg_nodes]]
+    foreach part $parts chain_end [list [expr {[llength $reg_nodes] == 0}] 1] {
+      if {[llength $part] > 1 && ![may_end_part [lindex $part end] $chain_end]} {
+        set index [expr {[llength $part] - 2}]
+        while {$index > 0 && ![may_end_part [lindex $part $index] $chain_end]} {
+          incr index -1
+        }
+        set part [concat [lreplace $part $index $index] [list [lindex $part $index]]]
       }
       foreach node $part {
         lappend order {*}[lindex $node 0]
