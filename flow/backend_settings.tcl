@@ -119,12 +119,19 @@ proc report_stage {stage} {
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# Clock cells are LVT. At four points the trunk from the north-east pin is
+# 162 um and the core tree has 11,600 sinks, and with LVT its insertion came
+# to 350.2 ps at SS, so the root, group gates and tree buffers are SLVT there.
+set clock_vt_suffix       _L
+if {[info exists ::env(FLOW_POINTS)] && $::env(FLOW_POINTS) == 4} {
+  set clock_vt_suffix     _SL
+}
+
 set clock_wire_layer      M5
-set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer     BUFx16f_ASAP7_75t_L
+set clock_buffers         [lmap size {BUFx4 BUFx8 BUFx12f BUFx16f} {string cat $size _ASAP7_75t $clock_vt_suffix}]
+set clock_root_buffer     BUFx16f_ASAP7_75t$clock_vt_suffix
 set clock_cluster_size    20
 set clock_cluster_span    30
-set clock_vt_suffix       _L
 
 set macro_leaf_buffer     BUFx16f_ASAP7_75t_L
 
