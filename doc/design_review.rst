@@ -11,8 +11,9 @@ dmttx design review
 
 The plan was reviewed against the requirements alone, by working concrete
 cases through it. The findings R1 to R12 came from a first review and S1 to
-S5 from a second one. F1 to F3 were found during the implementation and
-change the plan, so they are entered here in the same way. The following table gives each failing case, its
+S5 from a second one. F1 to F11 were found during the implementation, F8
+to F11 while the four-point derivative dmttx4 was closed, and are entered
+here in the same way. The following table gives each failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench (``+test=``)
 unless they name a flow stage or a script.
@@ -206,3 +207,42 @@ unless they name a flow stage or a script.
      - The first marked symbol after a core reset restarts the mapper's
        reads whatever its profile (RTL change after the freeze).
      - ``reset_tone``; interface datasheet, case T4
+   * - F8
+     - The package fixes the built size at 2, and a sign-off bench may not
+       override parameters, so the four-point derivative could not be
+       simulated, mutated or compared with its netlists.
+     - serious
+     - The package takes ``POINTS_BUILT`` from the define
+       ``DMTTX_POINTS``, 2 when it is not set, and the derivative's design
+       description sets it to 4 (RTL change after the freeze, no logic
+       changed).
+     - run signoff-08 (the block reproduces its 1.0 figures); sign-off of
+       dmttx4
+   * - F9
+     - At four points the stitch ended chain 11 on
+       ``u_cfg_cross.send_out_gain``, a qualified source of the
+       configuration crossing, so ``scan_out[11]`` became a second,
+       unqualified destination of it in func mode.
+     - serious
+     - No chain ends on a register that reaches a register of the other
+       tree through logic. The two-point chains are unchanged.
+     - sign-off crossings of dmttx4 (run signoff-09 failed, signoff-10
+       passed); floorplan check
+   * - F10
+     - At four points the trunk from the north-east pin is 162 um and the
+       core tree has 11,600 sinks. With LVT clock cells a small change of
+       the stitch moved insertion at SS from 334.4 to 350.2 ps, over the
+       limit of 350 ps.
+     - serious
+     - The root, group gates and tree buffers of the four-point build are
+       SLVT. The two-point build keeps LVT.
+     - clock check at SS and FF; run signoff-10
+   * - F11
+     - The locked case of the run ``meetings`` expects the pair after each
+       ``OUT_GAIN`` trial (case S10) to take the new gain. At four points
+       that pair's first beat leaves before the write has crossed, so the
+       design correctly sends the old gain and the run fails.
+     - minor
+     - None in the design. The case is part of the locked bench, so the
+       coverage and mutant checks of dmttx4 stay open with the cause.
+     - record meetings-01; ``signoff/pending``
