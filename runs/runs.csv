@@ -27,3 +27,7 @@ signoff-06,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
 release-rc1,release sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
 signoff-07,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
 release-1.0,release sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
+signoff-08,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
+signoff-09,sign-off (POINTS 4),18.50,0.00,8.82,0,0,11110.8
+signoff-10,sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8
+views-03,model comparison (POINTS 4),,,,,not run,11097.8
