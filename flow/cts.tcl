@@ -118,14 +118,15 @@ foreach {tree port} {core clk_core register clk_reg} {
 }
 
 # ------------------------------------------------------------------------------
-# Clock cells to LVT
+# Clock cells to the trees' threshold voltage
 # ------------------------------------------------------------------------------
 
 set swapped 0
 dict for {tree info} $trees {
   foreach inst [concat [dict get $info mux] [dict get $info cells]] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t)_(R|SL)$} $name -> base]} { continue }
+    if {![regexp {^(.*_ASAP7_75t)_(R|L|SL)$} $name -> base vt]} { continue }
+    if {"_$vt" eq $clock_vt_suffix} { continue }
     set master [[ord::get_db] findMaster ${base}$clock_vt_suffix]
     if {$master ne "NULL"} {
       $inst swapMaster $master
@@ -133,7 +134,7 @@ dict for {tree info} $trees {
     }
   }
 }
-puts "clock cells moved to LVT: $swapped"
+puts "clock cells moved to [string trimleft $clock_vt_suffix _]VT: $swapped"
 
 if {$group_gate_cell ne ""} {
   set gate_master [[ord::get_db] findMaster $group_gate_cell]
