@@ -121,7 +121,9 @@ proc report_stage {stage} {
 
 # Clock cells are LVT. At four points the trunk from the north-east pin is
 # 162 um and the core tree has 11,600 sinks, and with LVT its insertion came
-# to 350.2 ps at SS, so the root, group gates and tree buffers are SLVT there.
+# to 350.2 ps at SS, so the tree buffers are SLVT there. The roots and core
+# group gates stay LVT: made SLVT too, they saved 14 ps more but cost 5 ps of
+# setup, 0.1% of drop and twice the SLVT cells after repair.
 set clock_vt_suffix       _L
 if {[info exists ::env(FLOW_POINTS)] && $::env(FLOW_POINTS) == 4} {
   set clock_vt_suffix     _SL

@@ -118,15 +118,17 @@ foreach {tree port} {core clk_core register clk_reg} {
 }
 
 # ------------------------------------------------------------------------------
-# Clock cells to the trees' threshold voltage
+# Clock cells to LVT
 # ------------------------------------------------------------------------------
 
+# RVT and SLVT clock cells move to the trees' threshold voltage. Cells that
+# synthesis mapped to LVT stay, so at four points, where the trees are SLVT,
+# the roots and most group gates remain LVT.
 set swapped 0
 dict for {tree info} $trees {
   foreach inst [concat [dict get $info mux] [dict get $info cells]] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t)_(R|L|SL)$} $name -> base vt]} { continue }
-    if {"_$vt" eq $clock_vt_suffix} { continue }
+    if {![regexp {^(.*_ASAP7_75t)_(R|SL)$} $name -> base]} { continue }
     set master [[ord::get_db] findMaster ${base}$clock_vt_suffix]
     if {$master ne "NULL"} {
       $inst swapMaster $master
@@ -134,7 +136,7 @@ dict for {tree info} $trees {
     }
   }
 }
-puts "clock cells moved to [string trimleft $clock_vt_suffix _]VT: $swapped"
+puts "clock cells moved to LVT: $swapped"
 
 if {$group_gate_cell ne ""} {
   set gate_master [[ord::get_db] findMaster $group_gate_cell]
