@@ -34,20 +34,23 @@ follow the group gates.
      |  trunk
    clk_reg pin (west edge)
 
-The cells of the clock structure are listed in the following table. The
-instance paths are those of the flattened netlist.
+The cells of the clock structure are listed in the following table, as
+built in run signoff-05 (``POINTS`` = 2, the block dmttx) and run
+signoff-10 (``POINTS`` = 4, the derivative dmttx4). The instance paths are
+those of the flattened netlist.
 
-=======================  ================================================  =====================
-Cell                     Instance                                          Library cell
-=======================  ================================================  =====================
-core root mux            ``u_clock_ctrl.u_core_mux.u_cell``                AO22x2, LVT
-register root mux        ``u_clock_ctrl.u_reg_mux.u_cell``                 AO22x2, LVT
-core group gate g        ``u_clock_ctrl.g_group[g].u_core_gate.u_cell``    ICGx2, LVT
-register group gate g    ``u_clock_ctrl.g_group[g].u_reg_gate.u_cell``     ICGx2, LVT
-trunk buffers            ``<pin>_trunk*``                                  BUFx16f, LVT
-tree buffers             ``clkbuf_*``                                      BUFx4 to BUFx16f, LVT
-macro leaf buffers       ``macro_clock_leaf*``                             BUFx16f, LVT
-=======================  ================================================  =====================
+=======================  ================================================  =======================  =======================
+Cell                     Instance                                          ``POINTS`` = 2           ``POINTS`` = 4
+=======================  ================================================  =======================  =======================
+core root mux            ``u_clock_ctrl.u_core_mux.u_cell``                AO22x2, LVT              AO22x2, LVT
+register root mux        ``u_clock_ctrl.u_reg_mux.u_cell``                 AO22x2, LVT              AO22x2, LVT
+core group gate g        ``u_clock_ctrl.g_group[g].u_core_gate.u_cell``    ICGx2, LVT               ICGx2, LVT
+register group gate g    ``u_clock_ctrl.g_group[g].u_reg_gate.u_cell``     ICGx2, LVT (g = 0, 3)    ICGx2, LVT (g = 0, 3)
+                                                                           ICGx1, LVT (g = 1, 2)    ICGx1, SLVT (g = 1, 2)
+trunk buffers            ``<pin>_trunk*``                                  BUFx16f, LVT             BUFx16f, LVT
+tree buffers             ``clkbuf_*``                                      BUFx4 to BUFx16f, LVT    BUFx4 to BUFx16f, SLVT
+macro leaf buffers       ``macro_clock_leaf*``                             BUFx16f, LVT             BUFx16f, LVT
+=======================  ================================================  =======================  =======================
 
 2 Construction
 ==============
@@ -61,7 +64,10 @@ the multiplexer's output. It moves the multiplexer to the centroid of all
 sinks of its tree and the four group gates into a square about 3 um wide
 around it, then legalizes them. Clock cells of other threshold voltages are
 changed to LVT and held there, because the tree builder would otherwise size
-them into SLVT.
+them into SLVT. At ``POINTS`` = 4 the same step changes them to SLVT
+instead (section 2.2). It moves only the cells that synthesis did not map to
+LVT, so in run signoff-10 the two root multiplexers and the four core group
+gates are LVT, and only the register group gates of groups 1 and 2 are SLVT.
 
 Each clock pin then gets a trunk to its root multiplexers. A trunk buffer
 stands at the pin and one more every 90 um along the way, so that the pin's
@@ -71,12 +77,27 @@ and spacing and are routed on M6 and M7.
 2.2 Trees
 ---------
 
-The trees are built from LVT buffers, with clusters of at most 20 sinks
-within 30 um. Clock wires are estimated with the resistance of M5
-(19.3 ohm/um) rather than the platform's average of 51.4 ohm/um, because
-the trees route on M4 to M7. A bound of 50 ps on skew is passed to the tree
-builder by a hook in tools/, because the option is the tool's own. Without
-it the builder trades skew for slack on data paths.
+The trees are built from LVT buffers at ``POINTS`` = 2 and from SLVT
+buffers at ``POINTS`` = 4, with clusters of at most 20 sinks within 30 um.
+Clock wires are estimated with the resistance of M5 (19.3 ohm/um) rather
+than the platform's average of 51.4 ohm/um, because the trees route on M4 to
+M7. A bound of 50 ps on skew is passed to the tree builder by a hook in
+tools/, because the option is the tool's own. Without it the builder trades
+skew for slack on data paths.
+
+At four points the trunk from the north-east pin is 162 um long and the core
+tree has about 11,600 sinks. With LVT clock cells a small change of the scan
+stitch moved its insertion at SS from 334.4 to 350.2 ps, over the limit of
+350 ps (design review finding F10, run signoff-09). Of the experiments that
+the record of run signoff-09 gives, a smaller cluster (14 sinks within
+20 um) reached 344.8 ps and tree buffers of BUFx12f and BUFx16f alone
+350.7 ps, while the SLVT settings of this section gave 314.0 ps at SS and
+199.0 ps at FF, which run signoff-10 repeats. The trunk and macro leaf
+buffers stay LVT at both sizes. Run signoff-11 made the root multiplexers
+and every group gate SLVT as well. Insertion fell to 299.8 ps at SS, but
+timing repair then left twice as many SLVT cells (17.2%), setup fell from
++29.3 to +23.9 ps and the VSS drop rose from 2.11% to 2.21%, so those cells
+stay as synthesis mapped them.
 
 The macro clock pins are taken off the tree while it is built. Each then
 gets a leaf buffer of its own, placed at its clock pins and driven from the
@@ -134,6 +155,10 @@ Routing changes the figure in both directions: the trunks move to M6 and
 M7, which have about two thirds of M5's resistance, and the leaf wires move
 to M4 and M5.
 
+At four points, with the SLVT tree of section 2.2, the latest core-tree sink
+of run signoff-10 is the write clock pin of ``g_mid[2]`` at 314.0 ps at SS,
+on the routed database.
+
 4 Shift stagger
 ===============
 
@@ -186,23 +211,70 @@ hold buffers        area of the buffers that timing repair added after      SS  
                     placement, over the logic cell area                                   cell area
 ==================  ======================================================  ============  ==========
 
-The hold-buffer figure counts setup repair's buffers as well, because the
-repair can mend hold while it works on setup. It is therefore an upper
-bound.
+The check counts every register and macro clock pin that ``clk_core``
+reaches in func mode. Its list of sinks, less the 26 macro clock pins, is
+the timer's list of ``clk_core`` register clock pins in the sign-off session,
+pin for pin, at both sizes (9,655 pins in run signoff-08 at two points and
+11,620 in run signoff-10 at four). The hold-buffer figure counts setup
+repair's buffers as well, because the repair can mend hold while it works on
+setup. It is therefore an upper bound.
 
-The results of the built size in run signoff-05, on the final database with
-its extracted parasitics, are given in the following table.
+The results on the final database with its extracted parasitics are given
+in the following table, for the block in run signoff-05 and for the
+derivative dmttx4 in run signoff-10.
 
-==================  ============  ============  ============
-Figure              SS            FF            Limit
-==================  ============  ============  ============
-insertion           336.4 ps      203.8 ps      350 ps
-skew                36.6 ps       31.1 ps       80 ps
-stagger             4.87 ns       4.92 ns       1.0 ns
-SLVT share          10.7%                       32%
-hold buffers        5.0%                        10%
-==================  ============  ============  ============
+==================  ==========  ==========  ==========  ==========  ==========
+Figure              SS at 2     FF at 2     SS at 4     FF at 4     Limit
+==================  ==========  ==========  ==========  ==========  ==========
+insertion           336.4 ps    203.8 ps    314.0 ps    199.0 ps    350 ps
+skew                36.6 ps     31.1 ps     36.6 ps     27.8 ps     80 ps
+stagger             4.87 ns     4.92 ns     4.91 ns     4.94 ns     1.0 ns
+SLVT share          10.7%                   8.6%                    32%
+hold buffers        5.0%                    4.4%                    10%
+==================  ==========  ==========  ==========  ==========  ==========
 
-The register tree's sinks arrive between 146.6 and 153.1 ps at FF. The core
-tree's flops arrive between 126.9 and 206.2 ps at FF, so the paths between
-the two trees need hold buffers in the test modes (section 2.4).
+In func mode the register tree's sinks arrive between 146.6 and 153.1 ps at
+FF at two points, and between 156.8 and 162.6 ps at four. In shift and
+capture both trees run on ``scan_clk``, and a hold check from one tree to
+the other sets the earliest arrival of the launching flop against the latest
+of the capturing one. At two points and FF the register tree's scan flops
+arrive from 126.9 ps (early, ``g_tt[0].u_bank.wr_data_q[41]``) and the core
+tree's up to 206.2 ps (late,
+``u_ifft.u_pass2.g_engine.u_engine.queue_re[1][8]``). The 79.3 ps between
+them is why the paths between the two trees need hold buffers in the test
+modes (section 2.4). At four points and FF the same ends are 134.8 ps
+(``g_tt[0].u_bank.wr_addr_q[1]``) and 196.8 ps
+(``u_ifft.u_pass2.g_engine.u_engine.g_rotate[3].u_rotate.ri[2]``), 62.0 ps
+apart.
+
+The sign-off run reports a single clock skew figure, which is the largest
+spread of register clock arrivals for one clock in one mode and corner, with
+each arrival taken midway between its early and late value and the macro
+pins left out. The largest spread is that of ``scan_clk`` in shift and
+capture at SS, because it covers both trees. At two points it runs from
+``u_regs.reg_rdata[19]`` on the register tree (234.1 ps) to
+``g_out[0].u_bank.wr_data_q[48]`` on the core tree (312.2 ps), which is
+78.1 ps. At four points it runs from ``u_regs.tt_wr_data[12]`` on the
+register tree (235.9 ps) to the shift phase counter
+``u_clock_ctrl.shift_phase[0]`` (285.8 ps), which the core root clocks
+ungated, a spread of 49.8 ps. Because the two trees are asynchronous in
+functional mode, that figure is not the core clock skew, and the
+specification sets it no limit. The figures of both sizes are compared in
+the following table. The late skew and the figures between the trees come
+from the clock check's arrivals, and the mid spreads from the sign-off's
+timing sessions.
+
+=========================================  ==============  ======  ==========  ==========
+Figure                                     Mode            Corner  2 points    4 points
+=========================================  ==============  ======  ==========  ==========
+core tree skew, late, with macro pins      func            SS      36.6 ps     36.6 ps
+core tree skew, late, with macro pins      func            FF      31.1 ps     27.8 ps
+core tree spread, mid, registers           func            SS      32.2 ps     21.5 ps
+core tree spread, mid, registers           func            FF      28.8 ps     20.5 ps
+``scan_clk`` spread, mid, both trees       shift, capture  SS      78.1 ps     49.8 ps
+register tree early to core tree late      shift           SS      127.9 ps    96.0 ps
+register tree early to core tree late      shift           FF      79.3 ps     62.0 ps
+=========================================  ==============  ======  ==========  ==========
+
+The two-point figures come from run signoff-05 and are the same in run
+signoff-08, and the four-point figures from run signoff-10.

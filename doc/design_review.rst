@@ -234,9 +234,11 @@ unless they name a flow stage or a script.
        the stitch moved insertion at SS from 334.4 to 350.2 ps, over the
        limit of 350 ps.
      - serious
-     - The root, group gates and tree buffers of the four-point build are
-       SLVT. The two-point build keeps LVT.
-     - clock check at SS and FF; run signoff-10
+     - The tree buffers of the four-point build are SLVT, and its roots and
+       core group gates stay LVT, since making them SLVT too cost setup,
+       drop margin and twice the SLVT cells after repair (run signoff-11).
+       The two-point build keeps LVT.
+     - clock check at SS and FF; runs signoff-10 and signoff-11
    * - F11
      - The locked case of the run ``meetings`` expects the pair after each
        ``OUT_GAIN`` trial (case S10) to take the new gain. At four points

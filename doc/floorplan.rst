@@ -10,10 +10,11 @@ dmttx floorplan and power
 ========
 
 dmttx is one flat block of fourteen register file macros and about 51,000
-cells at ``POINTS`` = 2, the delivered size, or 67,000 at ``POINTS`` = 4.
-The twelve 64x64 banks stand in three rows of four in the west, with
-PAIR north, MID in the middle and OUT south, all pins facing east towards the
-IFFT engines in the centre. TT0 and TT1 stand against the north and east
+cells at ``POINTS`` = 2. The derivative dmttx4 is the same design at
+``POINTS`` = 4, with about 67,000 cells on a larger outline and the same
+arrangement. The twelve 64x64 banks stand in three rows of four in the
+west, with PAIR north, MID in the middle and OUT south, all pins facing east
+towards the IFFT engines in the centre. TT0 and TT1 stand against the north and east
 core edges with their pins facing west. The stream enters in the middle of
 the north edge and the DAC port leaves on the south edge, so the ingress and
 mapper sit in the north-east and the output stage in the south-east. The
@@ -73,7 +74,10 @@ die                                         193.968 x 121.230 um    212.112 x 13
 ==========================================  ======================  ======================
 
 In place-06 the placed cells, taps and repair buffers included, take
-8,382 um2, which is 54.7% of the free core area of 15,326 um2. The outline
+8,382 um2, which is 54.7% of the free core area of 15,326 um2. At
+``POINTS`` = 4 the cells of the routed database of run signoff-10 take
+11,257 um2, which is 56.7% of the free core area of 19,867 um2, as the
+floorplan check counts them. The sign-off command reports 53.4% for the same database. The outline
 is fixed at RTL freeze by the same derivation.
 
 2.2 Rows and taps
@@ -92,8 +96,9 @@ the 6 um channel rows get taps too.
 3.1 Placement
 -------------
 
-The following table gives the macro placement of the flow at both sizes,
-in um from the die's lower-left corner. Orientation MY mirrors the 64x64
+The following table gives the macro placement at both sizes, in um from
+the die's lower-left corner, as built in run signoff-05 (``POINTS`` = 2) and
+run signoff-10 (``POINTS`` = 4). Orientation MY mirrors the 64x64
 LEF, whose pins are all on its west edge, so that they face east. The bank
 columns do not depend on the outline.
 
@@ -114,13 +119,19 @@ That leaves 91.1 um of core width between the block and TT0 in the north,
 and 116.3 um south of the tables. The block's 96.8 um of height, halos
 included, leaves 12.0 um of core below it and 10.2 um above.
 
+At ``POINTS`` = 4 the bank block ends at the same x, and leaves 109.3 um
+between the block and TT0 and 134.5 um south of the tables. It leaves
+18.5 um of core below it and 15.1 um above.
+
 The column pitch is 16.362 um, a 2 um halo, the 8.36 um macro and the 6 um
 channel, rounded up to the site grid. The row pitch is 32.4 um, the 32 um of
 halo, macro and halo rounded up to the 2.16 um grid of section 3.2. The
 bank block is centred vertically in the core and then raised to that grid.
 TT1 stands in the north-east corner of the core, within 0.4 um of both
-edges, and TT0 stands about 8 um west of it, so that TT1's channel and TT0's
-east halo share that gap.
+edges at ``POINTS`` = 2. At ``POINTS`` = 4 it is 0.4 um from the east edge
+and 0.7 um from the north edge, because its lower edge stays on the 2.16 um
+grid. TT0 stands about 8 um west of it, so that TT1's channel and TT0's east
+halo share that gap.
 
 3.2 Pin access
 --------------
@@ -182,6 +193,21 @@ Ports                                  Edge    Region
 ``reg_*``, ``clk_reg``, ``rst_reg_n``  west    whole edge
 ``scan_*``                             west    whole edge
 =====================================  ======  ==================================
+
+The regions follow the outline. The following table gives them in um along
+the edge from the die's lower-left corner, as the floorplan stage set them
+in runs signoff-08 (at 2) and signoff-10 (at 4). The integration notes give
+the pins as placed.
+
+=====================================  ======  ==================  ==================
+Ports                                  Edge    At 2                At 4
+=====================================  ======  ==================  ==================
+``s_axis_*``                           north   76.98 to 116.98     86.06 to 126.06
+``clk_core``, ``rst_core_n``           north   177.97 to 187.97    196.11 to 206.11
+``dac_*``                              south   86.98 to 173.97     96.06 to 192.11
+``reg_*``, ``scan_*`` and the          west    0 to 121.23         0 to 132.57
+register clock and reset
+=====================================  ======  ==================  ==================
 
 5 Power grid
 ============
@@ -268,7 +294,8 @@ y (um)  x = 12.5  x = 62.5  x = 112.5  x = 162.5
 12.5    VDD       VSS       VDD        VSS
 ======  ========  ========  =========  =========
 
-Each rail therefore has six bumps at either size. The block must be placed
+Each rail therefore has six bumps at either size, as the routed databases
+of runs signoff-08 and signoff-10 hold them. The block must be placed
 on the package's bump array so that its bumps land on these centres.
 
 5.4 Drop

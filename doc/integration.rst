@@ -17,6 +17,9 @@ the interface datasheet, and its function in the specification. Unless a
 figure names another run, it comes from run signoff-05 (commit cd255a2) or
 from run views-02 on the same database.
 
+The same design built at four points a cycle is the derivative dmttx4,
+which section 9 describes beside the block.
+
 2 Views
 =======
 
@@ -236,3 +239,124 @@ cells and four lockup latches, and each chain inverts once per cell (scan
 document, section 4). A tester drives ``scan_in`` and strobes ``scan_out``
 with 2 ns of budget each way, which the shift models carry. Shift power is
 6.4 mW (section 4.2).
+
+8 Four-state simulation
+=======================
+
+The tone table is not reset. A four-state simulation of the module must
+write all 128 entries of each profile that it makes active, tone 0 included.
+The mapper multiplies the level of every tone by the gain that it reads, and
+a tone above the last tone has a level of zero. In four-state arithmetic
+zero times an unwritten gain is unknown, so the product is unknown, and
+through both IFFT passes so is every sample of the symbol at ``dac_data``,
+while ``dac_valid`` and ``dac_first`` stay known. The output of the hardware
+does not depend on those entries (run xtrace-01).
+
+9 Four-point derivative dmttx4
+==============================
+
+9.1 Block and views
+-------------------
+
+dmttx4 is the same design built at ``POINTS`` = 4. It has the ports,
+registers and function of the block at twice the throughput, one symbol
+every 34 cycles with a latency of 174 cycles. It is one hard block of
+212.112 x 132.570 um with 75,761 placed cells and the same fourteen
+register-file macros. Figures in this section come from run signoff-10 (a
+fresh clone of commit d7b0b2e) and from the model comparison on its
+database. Its sign-off passed every check but coverage and mutants, which
+stay open because a locked case of the testbench is timed for two points
+(design review finding F11), so it is not signed off.
+
+``make POINTS=4 views`` writes the views of section 2 into
+``build/flow/points4/views``, under the same names. The model comparison
+found every func setup, hold and clock-to-output figure within 0.5 ps or 1%
+of flat timing (at most 0.8 ps). In shift at SS the model's setup figure at
+``scan_in[7]`` and ``scan_in[15]`` is 0.7 and 1.7 ps above the flat one,
+the same sense as the differences of run views-02. The models give the
+clock insertion without the 5% derates, as the block's do.
+
+9.2 Placement
+-------------
+
+The derivative is placed like the block (section 3): unrotated (R0), with
+its long edges north and south, the core inset 1.08 um from each edge and no
+pins on the east edge. Its abstract obstructs M1 to M9 over the whole
+outline, as the block's does, so it needs no other keep-out. The following
+table gives its pins by edge, with the span of their centres along the edge
+from the lower-left corner.
+
+=================================  =====  =====  ==================
+Pins                               Edge   Layer  Centres (um)
+=================================  =====  =====  ==================
+``s_axis_tvalid``, ``tuser``,      north  M5     x = 120.68 to
+``tready``, ``tlast``,                           125.96
+``tdata[31:0]``
+``clk_core``, ``rst_core_n``       north  M5     x = 196.14, 196.24
+``dac_data[63:0]``,                south  M5     x = 97.26 to
+``dac_first``, ``dac_valid``                     138.44
+``reg_*`` (66 pins)                west   M4     y = 107.82 to 116.65
+``reg_wdata[16:15]``               west   M4     y = 128.36, 128.46
+``reg_wdata[31:17]``               west   M4     y = 5.58 to 6.92
+``rst_reg_n``                      west   M4     y = 122.99
+``clk_reg``, ``scan_clk``,         west   M4     y = 118.19 to 118.38
+``scan_mode``
+``scan_en``                        west   M4     y = 88.24
+``scan_out[15:0]``                 west   M4     y = 98.70 to 101.29
+``scan_in[15:0]``                  west   M4     y = 4.04 to 5.48
+=================================  =====  =====  ==================
+
+No register reads ``reg_wdata[31:15]``, so the pin placer set those pins
+apart from the rest of the register port.
+
+9.3 Power
+---------
+
+The derivative expects the module's bumps on the same grid as the block
+(section 4.1), at (12.5 + 50i, 12.5 + 50j) um from its lower-left corner.
+Four columns and three rows fall on its die, six bumps on each rail, and the
+east 50 um of the die lie beyond the last column. The following table gives
+its power and static drop in the form of section 4.2.
+
+==================================  =============  =============  =============
+Case                                Power          Block's drop   Left for the
+                                                   (% of supply)  module
+==================================  =============  =============  =============
+workload, TT, VDD                   158.0 mW       2.11           0.29
+workload, TT, VSS                   158.0 mW       2.11           0.29
+shift with random fill, SS, VDD     7.9 mW         0.13           2.27
+shift with random fill, SS, VSS     7.9 mW         0.12           2.28
+==================================  =============  =============  =============
+
+Of the workload power, 98.8 mW is the macros' figure from the specification,
+so the workload's power and drop are estimates. The derivative leaves the
+module less of the limit than the block does. The study of moved bumps in
+section 4.3 was made for the block only, so a module that places the
+derivative's bumps elsewhere must run its own drop analysis.
+
+9.4 Clocks
+----------
+
+The clock pins stand where they do on the block, ``clk_core`` at the east
+end of the north edge. The following table gives the clock insertion for the
+module's balancing, as the derivative's models give it (nominal delays), and
+the latest arrival that the clock check measured with the 5% derate.
+
+==============  ======  ==================  ==================  ===============
+Clock           Corner  Model, earliest     Model, latest       Clock check,
+                        (ps)                (ps)                latest (ps)
+==============  ======  ==================  ==================  ===============
+``clk_core``    SS      241.8               287.8               314.0
+``clk_core``    FF      152.0               184.5               199.0
+``clk_reg``     SS      215.4               237.6               265.2
+``clk_reg``     FF      138.6               148.8               162.6
+``scan_clk``    SS      210.8               283.3
+``scan_clk``    FF      135.1               181.0
+==============  ======  ==================  ==================  ===============
+
+9.5 Test
+--------
+
+Test is applied as in section 7. The 16 chains hold 765 or 766 cells and
+four lockup latches, so a load takes 4 x 766 = 3,064 test-clock edges,
+15.32 us at 5 ns. Shift power is 7.9 mW (section 9.3).

@@ -41,7 +41,7 @@ stage of the pipeline is busy. It solves each rail at the typical corner
 to M9. Each macro takes its Liberty power plus the specification's figure
 (1.2 mW for a bank and 1.5 mW for a tone table), so the drop is an estimate
 that rests on the kit's register file models. The following table gives the
-figures of run signoff-05 on the built size, ``POINTS`` = 2.
+figures of run signoff-05 for the block, ``POINTS`` = 2.
 
 =============================  ===========  ==================================
 Item                           Value        Where
@@ -61,18 +61,27 @@ from the bumps to the middle row of banks, whose nearest bump belongs to the
 other rail. The rest divided between the vias down to M4 and the banks' own
 M4 pins.
 
-The four-point derivative, on its larger die (212.112 x 132.570 um, six
-bumps a rail), gave the figures of the following table in run signoff-02.
+The derivative dmttx4 (``POINTS`` = 4) has the larger die of 212.112 x
+132.570 um with the same six bumps a rail and the same grid. The following
+table gives its figures in run signoff-10, in the same workload window.
 
 =============================  ===========  ==================================
 Item                           Value        Where
 =============================  ===========  ==================================
-power                          158.4 mW     of which macros 98.8 mW
-VDD worst drop (% of 0.7 V)    2.12         ``g_tt[1]`` (206.5, 114.1) um
-VSS worst drop (% of 0.7 V)    2.09         ``g_mid[2]`` (50.0, 67.9) um
-shift, VDD at 1.25 times       0.174        limit 3%
-shift, VSS at 1.25 times       0.139        limit 3%
+power                          158.0 mW     of which macros 98.8 mW
+VDD worst drop                 14.8 mV      ``g_tt[1]`` (206.5, 114.1) um
+VDD worst drop (% of 0.7 V)    2.11
+VSS worst drop                 14.8 mV      ``g_mid[2]`` (50.0, 67.9) um
+VSS worst drop (% of 0.7 V)    2.11
+limit (% of 0.7 V)             2.4
 =============================  ===========  ==================================
+
+Of the 158.0 mW, the clock network takes 8.38 mW and leakage 1.90 mW. The
+cells add 59.2 mW to the macros' 98.8 mW, where the block's cells add
+41.0 mW, so the drop at four points is closer to the limit on both rails.
+VDD is worst at TT1 in the north-east corner. The east 50 um of the die
+lie beyond the last column of bumps (x = 162.5 um), and the bump nearest TT1
+is a VSS bump.
 
 4 Shift workload
 ================
@@ -128,41 +137,66 @@ the platform's values up to M7 and the flow's own for M8 and M9, which the
 platform leaves at zero. The flow's M8 and M9 values (8.4 and 8.9 ohm per
 um of a 40 nm wire) come to 0.34 and 0.36 ohm a square, a little below the
 sign-off command's 0.401. With 0.401 ohm a square on both layers, on the
-database of section 6, the check read 0.133% (VDD) and 0.154% (VSS) at 1.25
-times the power.
+two-point database of section 6, the check read 0.133% (VDD) and 0.154%
+(VSS) at 1.25 times the power.
 
 6 Shift results
 ===============
 
 The following table gives the shift power and the worst drop per rail from
-the run of ``scripts/ir_shift.tcl`` in run signoff-05 (die 193.968 x 121.230
-um, six bumps per rail), with the parasitics extracted by the flow. The drop
-scaled by 1.25 from one power to the other on both rails, within the
-check's 1%.
+the runs of ``scripts/ir_shift.tcl`` in run signoff-05 for the block (die
+193.968 x 121.230 um) and in run signoff-10 for the derivative dmttx4 (die
+212.112 x 132.570 um), both with six bumps per rail and the parasitics
+extracted by the flow. The drop scaled by 1.25 from one power to the other
+on both rails at both sizes, within the check's 1%.
 
-=================================  ==========  ===========
-Item                               1.0 x       1.25 x
-=================================  ==========  ===========
-cells, internal (mW)               2.601
-cells, switching (mW)              1.831
-cells, leakage (mW)                0.535
-macros, 14 at 0.1 mW (mW)          1.400
-total shift power (mW)             6.367       7.959
-VDD worst drop (mV)                0.67        0.84
-VDD worst drop (% of 0.63 V)       0.107       0.134
-VSS worst drop (mV)                0.72        0.90
-VSS worst drop (% of 0.63 V)       0.114       0.142
-limit (% of 0.63 V)                2.4         3.0
-=================================  ==========  ===========
+=================================  ==========  ===========  ==========  ===========
+Item                               1.0 x at 2  1.25 x at 2  1.0 x at 4  1.25 x at 4
+=================================  ==========  ===========  ==========  ===========
+cells, internal (mW)               2.601                    3.375
+cells, switching (mW)              1.831                    2.410
+cells, leakage (mW)                0.535                    0.705
+macros, 14 at 0.1 mW (mW)          1.400                    1.400
+total shift power (mW)             6.367       7.959        7.889       9.862
+VDD worst drop (mV)                0.67        0.84         0.83        1.04
+VDD worst drop (% of 0.63 V)       0.107       0.134        0.132       0.165
+VSS worst drop (mV)                0.72        0.90         0.77        0.97
+VSS worst drop (% of 0.63 V)       0.114       0.142        0.123       0.153
+limit (% of 0.63 V)                2.4         3.0          2.4         3.0
+=================================  ==========  ===========  ==========  ===========
 
-The clock nets take 0.30 mW of the cell power, and the macros about a
-fifth of the total. On the placed database of the ``POINTS`` = 4 flow,
-before the clock tree, each group gate drove its whole group alone and drew
-up to 33 uW, and the drop beside it read 1.65% (VDD) and 1.73% (VSS) at 1.25
-times the power. The clock tree spreads that current over its buffers, which
-is why the routed figures are lower.
+The clock nets take 0.30 mW of the cell power at two points and 0.49 mW at
+four, where the SLVT tree buffers add leakage. The macros take about a fifth
+of the total at two points and 18% at four. At four points the worst VDD
+drop lies at a clock leaf buffer at (197.0, 124.5) um, near the tone tables,
+and the worst VSS drop at (165.3, 79.4) um. Before the clock tree each group
+gate drives its whole group alone, which puts its clock current in one
+place. The clock tree spreads that current over its buffers, so the shift
+drop must be judged on the routed database.
 
-7 Running the check
+7 Share of the limit
+====================
+
+The module's grid, package and bumps drop their own share of the supply,
+and that drop adds to the block's. The module's share of the limit is
+therefore what the block leaves of 2.4% at the power itself. The following
+table gives it for both sizes, from the figures of sections 3 and 6.
+
+====================  ======  ====  =============  =============  ==============
+Case                  Corner  Rail  Block at 2     Block at 4     Left at 2 / 4
+                                    (% of supply)  (% of supply)  (% of supply)
+====================  ======  ====  =============  =============  ==============
+workload              TT      VDD   1.72           2.11           0.68 / 0.29
+workload              TT      VSS   2.05           2.11           0.35 / 0.29
+shift, random fill    SS      VDD   0.107          0.132          2.29 / 2.27
+shift, random fill    SS      VSS   0.114          0.123          2.29 / 2.28
+====================  ======  ====  =============  =============  ==============
+
+The workload leaves the module 15% of the limit on VSS at two points and
+12% on either rail at four. Both workload figures rest on the
+specification's macro power, so they are estimates.
+
+8 Running the check
 ===================
 
 The check runs in the layout tool on the flow's database (or on a DEF with
@@ -183,5 +217,5 @@ drops more than 3% at 1.25 times the power, when the drop does not scale
 with the power, when the design has other than 14 macros or lacks its clock
 multiplexers and gates, or when the analysis writes no voltages. As its
 self-test it solves VDD again at 100 times the power, which must exceed the
-limit. In the run above that read 10.0%, and the check reported it as
-caught.
+limit. In run signoff-05 that read 10.0% and in run signoff-10 13.2%, and
+the check reported it as caught both times.

@@ -78,6 +78,17 @@ buffers and inverters only, from a cell of the other tree. It is placed in
 its chain directly before its own second stage, so its output feeds that one
 cell on both ``D`` and ``SI``.
 
+No chain ends on a register that reaches a register of the other tree
+through logic. Such a register launches a crossing, and in func mode, where
+``scan_out`` is timed against ``clk_core``, a chain that ended on it would
+make its ``scan_out`` pin a second destination of the crossing without the
+crossing's qualifier. When the serpentine would end a chain on one, the
+nearest node before it that may end the chain (a flop, or a synchronizer's
+first stage with its second) is moved to the end. At ``POINTS`` = 4 the stitch of
+run signoff-09 had ended chain 11 on ``u_regs.u_cfg_cross.send_out_gain``
+(design review finding F9). With the rule it ends on the last stage of an
+event synchronizer in run signoff-10. The two-point chains are unchanged.
+
 4 Hand-off
 ==========
 
@@ -159,44 +170,40 @@ unreadable chain line or a missing result line is a failure.
 7 Results
 =========
 
-The following table gives the figures of the built size, ``POINTS`` = 2,
-from run signoff-05 (a fresh clone of commit cd255a2), which synthesis took
-to 51,128 cells with 10,288 registers. The shift simulation ran on the
-routed netlist.
+The following table gives the figures of the block, ``POINTS`` = 2, from run
+signoff-05 (a fresh clone of commit cd255a2), which synthesis took to 51,128
+cells with 10,288 registers, and of the derivative dmttx4, ``POINTS`` = 4,
+from run signoff-10 (a fresh clone of commit d7b0b2e), which synthesis took
+to 66,849 cells with 12,253 registers. The shift simulation ran on the
+routed netlist at both sizes.
 
-==================================  ==========================================
-Figure                              Value
-==================================  ==========================================
-flops swapped                       10,282
-flops excluded                      6 (2 counter, 4 reset synchronizer stages)
-group gates                         4 on the core tree, 4 on the register tree
-group cells before balance          1,679, 6,660, 1,468, 475
-group cells after balance           2,571, 2,571, 2,570, 2,570
-domains moved                       4,089 (4,089 clock pins)
-chain lengths                       642 to 643 (0.16%)
-register-tree cells                 635, in chains 4, 8, 12 and 15
-lockup latches                      4
-synchronizer first stages           15, each followed by its second stage
-flop-to-flop links                  31,807 um
-shift simulation, routed netlist    pass, 20,608 bits checked
-same, SI pins of two cells swapped  fail, 988 bit errors
-==================================  ==========================================
+==================================  ===========================  ===========================
+Figure                              ``POINTS`` = 2               ``POINTS`` = 4
+==================================  ===========================  ===========================
+flops swapped                       10,282                       12,247
+flops excluded                      6 (2 counter, 4 reset        6 (2 counter, 4 reset
+                                    synchronizer stages)         synchronizer stages)
+group gates                         4 core, 4 register           4 core, 4 register
+group cells before balance          1,679, 6,660, 1,468, 475     1,678, 8,627, 1,467, 475
+group cells after balance           2,571, 2,571, 2,570, 2,570   3,062, 3,062, 3,062, 3,061
+domains moved                       4,089 (4,089 clock pins)     5,565 (5,565 clock pins)
+chain lengths                       642 to 643 (0.16%)           765 to 766 (0.13%)
+register-tree cells                 635, in chains 4, 8, 12      635, in chains 8, 11, 12
+                                    and 15                       and 15
+lockup latches                      4                            4, one in each of chains
+                                                                 8, 11, 12 and 15
+synchronizer first stages           15, each followed by its     15, each followed by its
+                                    second stage                 second stage
+flop-to-flop links                  31,807 um                    37,826 um
+shift simulation, routed netlist    pass, 20,608 bits checked    pass, 24,544 bits checked
+same, SI pins of two cells swapped  fail, 988 bit errors         fail, 1,103 bit errors
+==================================  ===========================  ===========================
 
-An earlier run at ``POINTS`` = 4 (a clean checkout of commit a5ed12d, 68,308
-cells, chains of 789 to 790) also ran the case below, on the netlists from
-the stitched database and after the clock tree.
-
-==================================  ==========================================
-Figure                              Value
-==================================  ==========================================
-shift simulation, after clock tree  pass, 25,312 bits checked, 3 s
-same, SI pins of two cells swapped  fail, 1,144 bit errors
-same, register tree unstaggered     fail, 2,255 bit errors
-==================================  ==========================================
-
-The unstaggered case ties the register-tree group gates' enable high, which
-is the fault of design review finding R1. The five chains that hold
-register-tree cells fail, and no other. The whole check, with its
-self-check, takes 7 s. Shift timing, the stagger at both corners and capture
-are not simulated here. They are timed by the sign-off in the shift and
-capture modes.
+The check was also run once with the register tree unstaggered, on the
+netlist after the clock tree of an earlier four-point build (a clean
+checkout of commit a5ed12d, chains of 789 to 790). It ties the register-tree
+group gates' enable high, which is the fault of design review finding R1.
+The five chains that held register-tree cells failed (2,255 bit errors), and
+no other. That case is not part of the check and did not run in signoff-10.
+Shift timing, the stagger at both corners and capture are not simulated
+here. They are timed by the sign-off in the shift and capture modes.

@@ -22,16 +22,26 @@ The block is one flat level named ``dmttx`` in ASAP7 and is signed off at SS
 points handled each cycle, 2 or 4, and the delivered build uses 2, the size
 nearest the planned 50,000 cells in the trial synthesis (51,717 cells at 2
 against 67,243 at 4). The specification's goals at this size are 68 cycles a
-symbol and a latency of at most 312 cycles. ``POINTS`` = 4 remains a
-buildable derivative with twice the throughput (34 cycles a symbol, latency
-174 cycles), recorded by runs signoff-02 and signoff-03. Figures in this
-document are given for both sizes where they differ.
+symbol and a latency of at most 312 cycles. The same sources built at
+``POINTS`` = 4 give the derivative dmttx4, with twice the throughput (34
+cycles a symbol, latency 174 cycles), which is closed beside the block with
+its own sign-off configuration, dmttx4, and its own limits (runs signoff-09
+and signoff-10). It is not signed off. In run signoff-10 it was synthesized to 66,849
+cells and placed with 75,761, and closed setup at +29.3 ps (func, SS) and
+hold at +8.5 ps (FF, every mode). Every check passed there except coverage
+and mutants, which stay open because a locked case of the testbench is timed
+for two points (design review finding F11). Figures in this document are
+given for both sizes where they differ.
 
 The RTL was frozen at commit c18c647, which made two points the built size,
-with the outline of 193.968 x 121.230 um (section 10). It changed once
-after that, at commit cd255a2, where the run ``reset_tone`` failed (design
-review finding F7), and is frozen there with the same outline. A later
-change of the RTL needs a reason from a report, a review or a failing test.
+with the outline of 193.968 x 121.230 um (section 10). It changed at commit
+cd255a2, where the run ``reset_tone`` failed (design review finding F7), and
+was frozen there with the same outline. At commit eb6de08 the package took
+its built size from the define ``DMTTX_POINTS`` (2 when it is not set), so
+that the derivative can share the sources (design review finding F8). No
+logic changed, and the block reproduced its release 1.0 figures in run
+signoff-08. A later change of the RTL needs a reason from a report, a review
+or a failing test.
 
 The units form one pipeline, in the order below.
 
@@ -591,15 +601,19 @@ keep-outs, with the cell area taken after the scan swap. Each macro keeps a
 gives the outline of both sizes. The floorplan
 document derives both.
 
-==========================================  ======================  ======================
-Quantity                                    ``POINTS`` = 2 (built)  ``POINTS`` = 4
-==========================================  ======================  ======================
-cells after the scan swap                   8,080.2 um2             10,515.5 um2
-macro keep-outs                             7,512.5 um2             7,512.5 um2
-core                                        191.808 x 119.070 um    209.952 x 130.410 um
-die                                         193.968 x 121.230 um    212.112 x 132.570 um
-bumps (VDD and VSS)                         6 and 6                 6 and 6
-==========================================  ======================  ======================
+==========================================  ========================  ========================
+Quantity                                    ``POINTS`` = 2 (dmttx)    ``POINTS`` = 4 (dmttx4)
+==========================================  ========================  ========================
+cells after the scan swap                   8,080.2 um2               10,515.5 um2
+macro keep-outs                             7,512.5 um2               7,512.5 um2
+core                                        191.808 x 119.070 um      209.952 x 130.410 um
+die                                         193.968 x 121.230 um      212.112 x 132.570 um
+bumps (VDD and VSS)                         6 and 6                   6 and 6
+==========================================  ========================  ========================
+
+The cell areas in the table are those from which the outlines were derived.
+The routed databases hold 8,810.6 um2 of cells in run signoff-05 and
+11,097.8 um2 in run signoff-10.
 
 The twelve 64x64 banks stand in three rows of four in the west (PAIR north,
 MID in the middle, OUT south) with their pins facing east, the engines in

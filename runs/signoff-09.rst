@@ -78,8 +78,10 @@ Clock tree settings at four points          Insertion SS  Insertion FF
 LVT, clusters of 20 within 30 um            350.2 ps      211.4 ps
 LVT, BUFx12f and BUFx16f only               350.7 ps      213.6 ps
 LVT, clusters of 14 within 20 um            344.8 ps      208.1 ps
-SLVT root, gates and tree buffers           314.0 ps      199.0 ps
+SLVT tree buffers                           314.0 ps      199.0 ps
 ==========================================  ============  ============
 
-The experiments ran at 5 threads each, so their figures are not repeated
-exactly by the 8-thread flow.
+The experiments ran at 5 threads each. The SLVT setting was meant to cover
+the root multiplexers and group gates as well, but the swap ahead of the
+tree moves only RVT and SLVT cells, so those that synthesis had mapped to
+LVT stayed LVT (run signoff-11 tried them in SLVT too).

@@ -11,7 +11,7 @@ signoff-10: full sign-off at POINTS = 4
 
 ``make POINTS=4 THREADS=8 signoff SIGNOFF_ARGS=--record`` in a fresh clone
 of commit d7b0b2e with an empty build folder. That commit holds the stitch
-rule of review finding F9, the SLVT clock cells of finding F10 at four
+rule of review finding F9, the SLVT tree buffers of finding F10 at four
 points and the pending rows of finding F11. The flow rebuilt the derivative
 from the RTL to the GDS and the views, the sign-off command ran every check
 on ``signoff/dmttx4.toml`` and wrote the derivative's rows of
@@ -55,7 +55,7 @@ crossings                           9 of 10               10 of 10
 bench latency, symbol cycles        174, 34               174, 34
 ==================================  ====================  ====================
 
-The SLVT clock cells took about 20 ps off the clock arrivals, and setup
+The SLVT tree buffers took about 20 ps off the clock arrivals, and setup
 gained 11 ps with them. The sign-off command's clock skew is the spread of
 ``scan_clk`` over both trees in the test modes (clocking document,
 section 5).

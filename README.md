@@ -118,7 +118,7 @@ where the design takes the old gain three cycles before `dac_first`, as the
 interface datasheet requires (runs meetings-01 and mutants-01, review
 finding F11). The bench cannot change while the derivative closes, so the
 fault is listed and not worked round. Closing dmttx4 also needed a stitch
-rule (finding F9) and SLVT clock cells at four points (finding F10).
+rule (finding F9) and SLVT clock-tree buffers at four points (finding F10).
 
 The points below are known limits of what was checked.
 
@@ -224,7 +224,7 @@ names, with the step that each one runs.
 
 The folder `build/` may be a link to a cache; every result is rebuilt from
 committed files. With a `PATH` that lacked the Python and flow set-up, the
-test command printed `1 passed, 8 failed` and exited with status 1.
+test command printed `1 passed, 16 failed` and exited with status 1. A full run passed its 17 steps in about 7 minutes.
 
 ## Documents
 
