@@ -32,3 +32,7 @@ signoff-09,sign-off (POINTS 4),18.50,0.00,8.82,0,0,11110.8
 signoff-10,sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8
 views-03,model comparison (POINTS 4),,,,,not run,11097.8
 signoff-11,sign-off (POINTS 4),23.90,0.00,7.87,0,0,11110.9
+release-1.1,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
+release-1.1,release sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
+release-1.1,sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8
+release-1.1,release sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8

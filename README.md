@@ -28,7 +28,8 @@ signoff-10), where pass 1 takes 43% of the cell area.
 
 The following table gives each target of the specification against the
 block's measured figure, from run signoff-05 on commit cd255a2. Run
-signoff-08 (commit 231be31) reproduced every figure.
+signoff-08 (commit 231be31) and release 1.1 (commit 8dd8cff) reproduced
+every figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -188,19 +189,32 @@ The points below are known limits of what was checked.
   sequencing and datapath code that the library's duplicates tool reports.
   The RTL is frozen, so the code stays as it was signed off.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 003805b (tag `v1.0`). From a fresh clone of it with
-an empty build folder, `make signoff` gave SIGNOFF PASS and OWN CHECKS PASS
-(run signoff-07), and `signoff run signoff/dmttx.toml --release` gave
-SIGNOFF PASS with nothing open (`runs/release-1.0.rst`). Every figure
-equals that of run signoff-05 above. Signed off: the two-point block in
-func, shift and capture at SS, TT and FF, with its hand-off views. Listed
-open: the known limits in the section above, and at the release, which
-counts the design's own bench alone, 99.8% line coverage and 28 of 30
-mutants, because the scan run is an extra bench. The four-point derivative
-builds through placement in the same commit and is not signed off against
-the current limits.
+Release 1.1 is commit 8dd8cff (tag `v1.1`), recorded in
+`runs/release-1.1.rst`. Two fresh clones of it with empty build folders ran
+`make signoff` and then `signoff run --release` at each size.
+
+| Build | `make signoff` | `signoff run --release` | Own checks |
+|---|---|---|---|
+| dmttx | SIGNOFF PASS, record 19 of 19 | SIGNOFF PASS | OWN CHECKS PASS |
+| dmttx4 | SIGNOFF OPEN (coverage, mutants, listed), record 19 of 19 | SIGNOFF FAIL (the two listed rows cover nothing at a release) | OWN CHECKS PASS |
+
+Signed off: the block dmttx in func, shift and capture at SS, TT and FF,
+with its hand-off views, and every figure equal to those of release 1.0
+and run signoff-05. Released as built and not signed off: the derivative
+dmttx4, whose figures equal those of run signoff-10 and whose views
+`make POINTS=4 views` writes. Its only open cause is the locked case of the
+extra run `meetings`, which is timed for two points. A release does not run
+that extra bench, so the two pending rows that list its failure cover
+nothing there and the sign-off command fails them. Every other item of the
+derivative's release run passed, with 99.8% of lines and branches and 28 of
+30 and 19 of 20 mutants by the design's own bench. Listed open as well: the
+known limits in the status section above. CI (`bash .ci/run`) passed its
+17 steps on the release commit.
+
+Release 1.0 (commit 003805b, tag `v1.0`, `runs/release-1.0.rst`) signed off
+the block alone, with the same figures.
 
 ## Build and test
 
