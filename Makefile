@@ -169,7 +169,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 	magick $(FLOW_DIR)/$*_full.png -resize 640x -colors 32 $@
 
 early: $(FLOW_DIR)/placed.def
-	signoff run signoff/$(TOP).toml --early $<
+	signoff run signoff/$(CONFIG).toml --early $< --out $(BUILD)/signoff/$(CONFIG)_early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

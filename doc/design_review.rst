@@ -151,7 +151,8 @@ unless they name a flow stage or a script.
      - The specification's goals were restated for two points a cycle (68
        cycles a symbol, latency at most 312 cycles) with the outline of
        193.968 x 121.230 um, and the build moved to ``POINTS`` = 2. Four
-       points remain a buildable derivative, signed off as signoff-02.
+       points remain the derivative dmttx4, closed beside the block
+       (findings F8 to F11).
      - trial synthesis record synth-02; ``workload``; runs signoff-01,
        signoff-02 and signoff-04
    * - F2
