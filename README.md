@@ -238,7 +238,7 @@ names, with the step that each one runs.
 
 The folder `build/` may be a link to a cache; every result is rebuilt from
 committed files. With a `PATH` that lacked the Python and flow set-up, the
-test command printed `1 passed, 16 failed` and exited with status 1. A full run passed its 17 steps in about 7 minutes.
+test command printed `1 passed, 16 failed` and exited with status 1. A full run passed its 17 steps in 7 to 13 minutes on this machine.
 
 ## Documents
 
