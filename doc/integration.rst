@@ -330,9 +330,30 @@ shift with random fill, SS, VSS     7.9 mW         0.12           2.28
 
 Of the workload power, 98.8 mW is the macros' figure from the specification,
 so the workload's power and drop are estimates. The derivative leaves the
-module less of the limit than the block does. The study of moved bumps in
-section 4.3 was made for the block only, so a module that places the
-derivative's bumps elsewhere must run its own drop analysis.
+module less of the limit than the block does.
+
+Run ir-03 repeated the study of section 4.3 for the derivative. The
+following table gives its ratio to the nominal case applied to the drop of
+run signoff-10, which is an estimate against the limit of 2.4%.
+
+=================================  ============  ============  ============
+Bump array shifted by              Bumps a rail  VDD (%)       VSS (%)
+=================================  ============  ============  ============
+none (as built)                    6             2.12          2.11
+12.5 um east                       6             1.92          2.29
+25 um east                         6             2.08          2.75
+50 um east (rails swapped)         6             1.60          2.27
+12.5 um north                      6             1.96          2.09
+25 um north                        4             2.31          2.75
+12.5 um east and north             6             1.83          2.21
+25 um east and north               4             3.34          3.36
+=================================  ============  ============  ============
+
+The derivative's taller die keeps all three bump rows at a shift of
+12.5 um north, so a shift of up to 12.5 um in either or both directions,
+or of one whole pitch east, keeps the drop within the limit. A shift of
+25 um does not. A module that cannot place the bumps so must run its own
+drop analysis of the derivative with its bump positions.
 
 9.4 Clocks
 ----------
