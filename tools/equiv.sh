@@ -299,7 +299,7 @@ fi
 # ------------------------------------------------------------------------------
 
 read -r -a sources <<< "$EQUIV_RTL"
-gatesyn ref --top "$EQUIV_TOP" -G POINTS="$EQUIV_POINTS" $(printf -- '--lib %s ' "${libraries[@]}") \
+gatesyn ref --top "$EQUIV_TOP" -G POINTS="$EQUIV_POINTS" --ignore-assertions $(printf -- '--lib %s ' "${libraries[@]}") \
     --remove-port scan_out --findings "$work/inputs/findings.txt" -o "$work/inputs/rtl.v" "${sources[@]}" \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; stop "reference not written"; }
 if grep -q '^stop' "$work/inputs/findings.txt"; then

@@ -41,7 +41,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top -parameter POINTS=$points {*}$sources
+# Assertions are not built. The schedule assertions set a flag of their own
+# from the action of an assertion, which read_rtl refuses without this option.
+read_rtl -top $top -parameter POINTS=$points -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates and clock multiplexers of the RTL stay as written, the
