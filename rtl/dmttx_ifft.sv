@@ -88,12 +88,23 @@ module dmttx_ifft #(
   // MID access rules
   // ---------------------------------------------------------------------------
 
+  // The assertions hold from the first reset on: under a random start state
+  // the schedule registers are arbitrary until an edge has sampled the reset
+  // high. The flag is set by the pass action of an assertion, so that
+  // synthesis, which reads no assertion, sees no register for it.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge clk) 1'b1) begin
+    if ($sampled(rst))
+      reset_seen = 1'b1;
+  end
+
   // Pass 2 reads one frame for 256/POINTS cycles, so pass 1 must not write
   // that frame meanwhile.
   for (genvar b = 0; b < 4; b++) begin : g_check_mid
-    a_mid_same_address: assert property (@(posedge clk) disable iff (rst)
+    a_mid_same_address: assert property (@(posedge clk) disable iff (rst || !reset_seen)
       mid_rd_en[b] && mid_wr_en[b] |-> mid_rd_addr[b] != mid_wr_addr[b]);
-    a_mid_frame: assert property (@(posedge clk) disable iff (rst)
+    a_mid_frame: assert property (@(posedge clk) disable iff (rst || !reset_seen)
       mid_rd_en[b] && mid_wr_en[b] |-> mid_rd_addr[b][5] != mid_wr_addr[b][5]);
   end
 

@@ -415,6 +415,17 @@ module dmttx_mapper
   // Schedule assertions
   // ---------------------------------------------------------------------------
 
+  // The assertions hold from the first reset on: under a random start state
+  // the schedule registers are arbitrary until an edge has sampled the reset
+  // high. The flag is set by the pass action of an assertion, so that
+  // synthesis, which reads no assertion, sees no register for it.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge clk) 1'b1) begin
+    if ($sampled(rst))
+      reset_seen = 1'b1;
+  end
+
   logic write_any;
   logic write_frame;
 
@@ -425,17 +436,17 @@ module dmttx_mapper
   // is always more than a slot before the next one, because two symbols take
   // at least 64 mapper cycles after the reset ends.
   for (genvar j = 1; j < SLOT; j++) begin : g_slot_check
-    assert property (@(posedge clk) disable iff (rst) $past(pair_start, j) |-> !pair_start);
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) $past(pair_start, j) |-> !pair_start);
   end
 
   // Writes to the frame of the pair that started last end by t0 + 6
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     write_any && (write_frame != pair_frame) |-> (slot_count <= 8'(PAIR_WRITE_TAIL)));
 
   // Writes of the open pair start at least WRITE_GAP cycles after the last
   // pair start, which with the slot spacing keeps them clear of the pass 1
   // reads of the pair before it, up to t0 + PASS1_LAST.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     write_any && (write_frame == pair_frame) |-> (slot_count >= 8'(WRITE_GAP)));
 
   // Four writes of a cycle go to four banks, all at one address
@@ -448,9 +459,9 @@ module dmttx_mapper
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) product_valid |-> (bank_hit == 4'b1111));
-  assert property (@(posedge clk) disable iff (rst) write_any |-> (pair_wr_en == 4'b1111));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) product_valid |-> (bank_hit == 4'b1111));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) write_any |-> (pair_wr_en == 4'b1111));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     write_any |-> (pair_wr_addr[1] == pair_wr_addr[0]) && (pair_wr_addr[2] == pair_wr_addr[0]) && (pair_wr_addr[3] == pair_wr_addr[0]));
 
 endmodule

@@ -218,11 +218,22 @@ module dmttx_output #(
   // Read assertions
   // ---------------------------------------------------------------------------
 
+  // The assertions hold from the first reset on: under a random start state
+  // the schedule registers are arbitrary until an edge has sampled the reset
+  // high. The flag is set by the pass action of an assertion, so that
+  // synthesis, which reads no assertion, sees no register for it.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge clk) 1'b1) begin
+    if ($sampled(rst))
+      reset_seen = 1'b1;
+  end
+
   // Reads happen only inside the window that out_start opens, a window never
   // restarts while it is open, and it closes after 68 reads.
-  assert property (@(posedge clk) disable iff (rst) (|out_rd_en) |-> out_start || reading);
-  assert property (@(posedge clk) disable iff (rst) out_start |-> !reading);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (|out_rd_en) |-> out_start || reading);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) out_start |-> !reading);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     $past(out_start, 2 * SYMBOL_READS * STEP) |-> !reading || out_start);
 
 endmodule

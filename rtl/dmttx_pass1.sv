@@ -498,13 +498,24 @@ module dmttx_pass1 #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_restart: assert property (@(posedge clk) disable iff (rst) read_go |-> !read_active);
+  // The assertions hold from the first reset on: under a random start state
+  // the schedule registers are arbitrary until an edge has sampled the reset
+  // high. The flag is set by the pass action of an assertion, so that
+  // synthesis, which reads no assertion, sees no register for it.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge clk) 1'b1) begin
+    if ($sampled(rst))
+      reset_seen = 1'b1;
+  end
+
+  a_restart: assert property (@(posedge clk) disable iff (rst || !reset_seen) read_go |-> !read_active);
 
   for (genvar r = 0; r < POINTS; r++) begin : g_check_lane
     for (genvar s = r + 1; s < POINTS; s++) begin : g_check_pair
-      a_pair_banks: assert property (@(posedge clk) disable iff (rst)
+      a_pair_banks: assert property (@(posedge clk) disable iff (rst || !reset_seen)
         read_active && !lane_zero[r] && !lane_zero[s] |-> lane_bank[r] != lane_bank[s]);
-      a_mid_banks: assert property (@(posedge clk) disable iff (rst)
+      a_mid_banks: assert property (@(posedge clk) disable iff (rst || !reset_seen)
         last_valid |-> store_bank[r] != store_bank[s]);
     end
   end
