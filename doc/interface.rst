@@ -568,6 +568,14 @@ the testbench, which the sign-off command counts for coverage and mutants
 but does not simulate on the netlists. Where a case is marked partial, the
 run exercises it but cannot tell every outcome apart at the ports.
 
+At four points (dmttx4) the run is ``meetings4``, which the case generator
+writes from the same steps for that size. Two sweeps are timed by the size.
+The delays of S10 follow the latency and the symbol length, so that each of
+its outcomes still occurs, and the pair after a trial waits for the write
+where the bounds of section 7.1 do not clear it by a register period. The
+waits of R8 follow the mapper's cycles a symbol. The table below holds for
+both runs.
+
 =====  ==========================================  =====  ==========================================
 Case   Run                                         Case   Run
 =====  ==========================================  =====  ==========================================

@@ -1,0 +1,143 @@
+# ============================================================================
+# test_gen_cases.py    the case generator against the committed cases
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases"
+sys.path.insert(0, str(ROOT / "tests"))
+
+import gen_cases as g  # noqa: E402
+
+EXTENSIONS = ("reg", "axis", "dac")
+
+
+def same_files(case, folder):
+    case.save(folder)
+    for extension in EXTENSIONS:
+        name = f"{case.name}.{extension}"
+        assert (folder / name).read_bytes() == (CASES / name).read_bytes(), name
+
+
+def starts(case):
+    return {name: (reg, axis) for name, _, reg, axis in case.sections}
+
+
+def masked(entries, ops, field):
+    """Entries with one field cleared for the given ops. A hold in S10 takes
+    an event number, so every later event number moves by one."""
+    return [entry[:field] + (None,) + entry[field + 1:] if entry[0] in ops else entry
+            for entry in entries]
+
+
+# Committed cases
+@pytest.mark.parametrize("builder", g.CASE_BUILDERS + [lambda: g.case_meetings(2)],
+                         ids=lambda builder: builder().name)
+def test_two_points_byte_for_byte(builder, tmp_path):
+    same_files(builder(), tmp_path)
+
+
+def test_four_points_byte_for_byte(tmp_path):
+    case = g.case_meetings(4)
+    assert case.name == "meetings4"
+    same_files(case, tmp_path)
+
+
+# Delays by size
+def test_delays():
+    assert g.s10_delays(2) == ([250] + list(range(268, 284)) + [300, 320]
+                               + list(range(336, 352)) + [370])
+    assert g.s10_delays(4) == ([118] + list(range(136, 152)) + [168, 154]
+                               + list(range(170, 186)) + [204])
+    assert g.r8_delays(2) == list(range(30, 150, 4))
+    assert g.r8_delays(4) == list(range(94, 214, 4))
+    early, late = g.write_landing()
+    assert (round(early, 2), round(late, 2)) == (18.88, 32.13)
+    assert g.s10_sample_points(2) == (303, 371)
+    assert g.s10_sample_points(4) == (171, 205)
+
+
+@pytest.mark.parametrize("points", g.POINTS_BUILT)
+def test_s10_bounds(points):
+    delays = g.s10_delays(points)
+    sample_a, sample_b = g.s10_sample_points(points)
+    _, late = g.write_landing()
+    assert [g.s10_outcome(points, d) for d in (delays[0], delays[17], delays[18], delays[35])] == \
+        ["new", "A old, B new", "A old, B new", "old"]
+    for window, sample in ((delays[1:17], sample_a), (delays[19:35], sample_b)):
+        assert window == list(range(window[0], window[0] + 16))
+        assert window[0] <= sample - late and window[-1] >= sample - 20
+
+
+# The pair after a trial
+@pytest.mark.parametrize("points", g.POINTS_BUILT)
+def test_s10_holds(points):
+    case = g.case_meetings(points)
+    first, last = starts(case)["S10"], starts(case)["T5"]
+    reg = case.reg[first[0]:last[0]]
+    axis = case.axis[first[1]:last[1]]
+    writes = [i for i, entry in enumerate(reg) if entry[0] == g.R_WRITE]
+    held = [d for d in g.s10_delays(points) if not g.s10_next_pair_clear(points, d)]
+    assert points == 2 or held
+    signals = []
+    for trial, (index, delay) in enumerate(zip(writes, g.s10_delays(points))):
+        assert reg[index - 1] == (g.R_WAIT_CORE, 0, 0, 0, 0, delay)
+        follows = reg[index + 1] if index + 1 < len(reg) else None
+        if delay in held:
+            # The director signals right after the write.
+            assert follows[0] == g.R_SIGNAL
+            signals.append(follows[5])
+        else:
+            assert follows is None or follows[0] != g.R_SIGNAL
+    assert len(signals) == len(held)
+    # The stream waits for that signal between the last word of the trial
+    # pair and the first word of the next pair.
+    for number in signals:
+        index = axis.index((g.S_WAIT_EVENT, number, 0, 0, 0))
+        assert axis[index - 1][0] == g.S_WORD and axis[index - 1][3] == 1
+        assert axis[index + 1][0] == g.S_WORD
+    # Every pair after a trial is clear of the write, or is held.
+    _, late = g.write_landing()
+    sample_a, _ = g.s10_sample_points(points)
+    for delay in g.s10_delays(points):
+        assert delay in held or delay + late + g.REG_NS / g.CORE_NS <= sample_a + g.slot_cycles(points)
+
+
+# Four points against two
+def test_four_points_against_two():
+    """The cases differ in the waits of S10 and R8, in the holds of S10, and
+    in the event numbers after the first hold. The expected beats are the
+    same, save that a held pair is not judged as a steady pair."""
+    two, four = g.case_meetings(2), g.case_meetings(4)
+    s2, s4 = starts(two), starts(four)
+    assert two.reg[:s2["S10"][0]] == four.reg[:s4["S10"][0]]
+    assert two.axis[:s2["S10"][1]] == four.axis[:s4["S10"][1]]
+    reg_events = (g.R_SIGNAL, g.R_WAIT_EVENT)
+    for name, end in (("T5", "R8"), ("R8", "R10"), ("R10", None)):
+        reg2 = two.reg[s2[name][0]:s2[end][0] if end else None]
+        reg4 = four.reg[s4[name][0]:s4[end][0] if end else None]
+        assert masked(reg2, reg_events, 5) == masked(reg4, reg_events, 5), name
+        axis2 = masked(two.axis[s2[name][1]:s2[end][1] if end else None], (g.S_WAIT_EVENT,), 1)
+        axis4 = masked(four.axis[s4[name][1]:s4[end][1] if end else None], (g.S_WAIT_EVENT,), 1)
+        if name == "R8":
+            waits2 = [entry[1] for entry in axis2 if entry[0] == g.S_WAIT_CYCLES]
+            waits4 = [entry[1] for entry in axis4 if entry[0] == g.S_WAIT_CYCLES]
+            assert waits2 == g.r8_delays(2) and waits4 == g.r8_delays(4)
+            axis2 = masked(axis2, (g.S_WAIT_CYCLES,), 1)
+            axis4 = masked(axis4, (g.S_WAIT_CYCLES,), 1)
+        assert axis2 == axis4, name
+    s10_2 = [e for e in two.reg[s2["S10"][0]:s2["T5"][0]] if e[0] not in (g.R_WAIT_CORE, g.R_SIGNAL)]
+    s10_4 = [e for e in four.reg[s4["S10"][0]:s4["T5"][0]] if e[0] not in (g.R_WAIT_CORE, g.R_SIGNAL)]
+    assert s10_2 == s10_4
+    assert len(two.dac) == len(four.dac)
+    differ = [i for i, (a, b) in enumerate(zip(two.dac, four.dac)) if a != b]
+    held = sum(1 for d in g.s10_delays(4) if not g.s10_next_pair_clear(4, d))
+    assert len(differ) == held
+    for i in differ:
+        (word2, first2, marks2, kind2), (word4, first4, marks4, kind4) = two.dac[i], four.dac[i]
+        assert (word2, first2, kind2) == (word4, first4, kind4)
+        assert marks2 ^ marks4 == 1 << 6
