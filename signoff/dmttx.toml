@@ -12,3 +12,17 @@ design  = "design.json"
 points = "2"
 synth  = "build/synth/points2"
 layout = "build/flow/points2"
+
+# ------------------------------------------------------------------------------
+# Meeting case
+# ------------------------------------------------------------------------------
+
+# Requests that meet at the profile state, the status bits and the resets,
+# swept across the cycle at which they meet. Where the interface datasheet
+# leaves the order free, a symbol may match either of two model outcomes.
+# Like the scan run it counts for coverage and mutants and is not simulated
+# on the netlists.
+[[extra_bench]]
+top      = "dmttx_tb"
+files    = ["tb/dmttx_tb.sv"]
+plusargs = ["+test=meetings"]

@@ -14,3 +14,17 @@ design  = "designs/dmttx4.json"
 points = "4"
 synth  = "build/synth/points4"
 layout = "build/flow/points4"
+
+# ------------------------------------------------------------------------------
+# Meeting case
+# ------------------------------------------------------------------------------
+
+# The meeting case timed for four points: tests/gen_cases.py --points 4
+# writes it from the same steps as the block's case, with the delays of the
+# OUT_GAIN sweep (case S10) taken from this size's latency and symbol timing.
+# Like the scan run it counts for coverage and mutants and is not simulated
+# on the netlists.
+[[extra_bench]]
+top      = "dmttx_tb"
+files    = ["tb/dmttx_tb.sv"]
+plusargs = ["+test=meetings4"]

@@ -92,15 +92,8 @@ top      = "dmttx_tb"
 files    = ["tb/dmttx_tb.sv"]
 plusargs = ["+test=scan_clocks"]
 
-# Requests that meet at the profile state, the status bits and the resets,
-# swept across the cycle at which they meet. Where the interface datasheet
-# leaves the order free, a symbol may match either of two model outcomes.
-# Like the scan run it counts for coverage and mutants and is not simulated
-# on the netlists.
-[[extra_bench]]
-top      = "dmttx_tb"
-files    = ["tb/dmttx_tb.sv"]
-plusargs = ["+test=meetings"]
+# The run of the meeting case stands in each size's own configuration, since
+# its timing follows the latency of the built size.
 
 # ------------------------------------------------------------------------------
 # Coverage exclusions
