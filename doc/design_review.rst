@@ -12,8 +12,10 @@ dmttx design review
 The plan was reviewed against the requirements alone, by working concrete
 cases through it. The findings R1 to R12 came from a first review and S1 to
 S5 from a second one. F1 to F11 were found during the implementation, F8
-to F11 while the four-point derivative dmttx4 was closed, and are entered
-here in the same way. The following table gives each failing case, its
+to F11 while the four-point derivative dmttx4 was closed, and F12 to F17
+while it was signed off. F13 to F17 came from a review of the four-point
+meeting case against the two-point one, with the interface datasheet and
+the case generator. They are entered here in the same way. The following table gives each failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench (``+test=``)
 unless they name a flow stage or a script.
@@ -246,6 +248,64 @@ unless they name a flow stage or a script.
        that pair's first beat leaves before the write has crossed, so the
        design correctly sends the old gain and the run fails.
      - minor
-     - None in the design. The case is part of the locked bench, so the
-       coverage and mutant checks of dmttx4 stay open with the cause.
-     - record meetings-01; ``signoff/pending``
+     - None in the design. The locked case stays as it is and still fails
+       at four points. The case generator writes the meeting case for the
+       built size, and dmttx4 runs ``meetings4``, whose S10 delays follow
+       the latency and whose pair after a late trial waits for the write.
+     - records meetings-01 and meetings-02; ``meetings4``;
+       ``tests/generator``
+   * - F12
+     - From a random start state the schedule assertions judged drawn
+       register values at the first edges, because they were disabled only
+       while reset was high. The output and pass 1 checks fired at seeds 6
+       and 7.
+     - minor
+     - The assertions of each module hold from the first edge that samples
+       its reset high. Synthesis reads no assertion, and the netlists are
+       unchanged.
+     - record seeds-01
+   * - F13
+     - At four points the LONG word of each R8 trial arrived 64 cycles
+       earlier, so the event was lost in all 30 trials and the outcome in
+       which it is set was never seen.
+     - serious
+     - The R8 waits subtract the pair's 256/``POINTS`` mapper cycles from
+       fixed times. At four points 15 trials lose the bit and 15 set it.
+     - ``meetings4``; record meetings-02
+   * - F14
+     - The pair after the last S10 trial at four points waits for the
+       write, so it is not judged as a steady pair. The hold keeps a
+       register period of margin that the datasheet's bounds alone do not
+       require (the latest landing clears that pair by 2.9 cycles).
+     - minor
+     - None. The margin covers the bench's cycle references, which are
+       good to a cycle (F16). The other 35 pairs after a trial are judged
+       as steady pairs.
+     - ``tests/generator``
+   * - F15
+     - The four S10 delays that fix an outcome by the datasheet's bounds
+       keep 1.9 and 4.9 cycles at four points between the windows, against
+       more than 35 at two, and the bench does not hold a trial to its
+       outcome (A is free, B ordered against A).
+     - minor
+     - None. The delays follow the two-point ones by the same rule. Each
+       took its outcome at both sizes (trace counts in meetings-02).
+     - record meetings-02
+   * - F16
+     - ``R_WAIT_WORDS`` returns at the edge at which the bench counts the
+       last word, which races the count, and the sample point may be one
+       cycle later than the generator assumes. Both are the same at both
+       sizes.
+     - minor
+     - None in the locked bench. The landing times seen (21 to 32 cycles)
+       lie inside the derived bounds.
+     - record meetings-02
+   * - F17
+     - The generator test compared only the committed files, and missed a
+       hold signalled before the write. The interface datasheet named only
+       ``meetings``.
+     - minor
+     - The test pins the delays of both sizes, checks each hold's place and
+       every difference between the cases, and fails on a hold signalled
+       early. The datasheet names ``meetings4`` (section 9.5).
+     - ``tests/generator``; record meetings-02

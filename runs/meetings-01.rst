@@ -68,3 +68,13 @@ at four points.
 
 Whether the later sections of ``meetings`` pass at four points is not
 known, and no netlist simulation of the run exists at either size.
+
+4 Correction
+============
+
+The locked case is unchanged and still fails at four points in the same
+way. The case generator now writes the meeting case for the built size, and
+dmttx4 runs ``meetings4``, whose S10 delays follow the four-point latency
+and symbol length, and whose pair after a late trial waits for the write.
+Run meetings-02 gives the change, the outcomes at both sizes and the later
+sections at four points.
