@@ -80,6 +80,26 @@ In place-06 the placed cells, taps and repair buffers included, take
 floorplan check counts them. The sign-off command reports 53.4% for the same database. The outline
 is fixed at RTL freeze by the same derivation.
 
+The four-point outline was derived from a run before RTL freeze, whose cells
+took more area than those of the frozen RTL. The following table applies the
+same derivation to the frozen RTL in the fixed outlines, from the synthesized
+netlist and the scan swap database of runs signoff-13 (two points) and
+signoff-12 (four points). Macros and taps are not counted.
+
+==========================================  ======================  ======================
+Quantity                                    ``POINTS`` = 2          ``POINTS`` = 4
+==========================================  ======================  ======================
+cells after synthesis                       7,283.4 um2             9,369.1 um2
+scan flops swapped                          10,282                  12,247
+cells after the scan swap                   8,032.9 um2             10,261.9 um2
+free core area of the fixed outline         15,326.1 um2            19,867.3 um2
+starting utilization                        52.4%                   51.7%
+==========================================  ======================  ======================
+
+Both sizes start below the 53% of the derivation, the four-point outline by
+1.3 points, so it holds about 270 um2 of cells more than the frozen RTL
+needs at that utilization.
+
 2.2 Rows and taps
 -----------------
 
