@@ -264,9 +264,8 @@ every 34 cycles with a latency of 174 cycles. It is one hard block of
 212.112 x 132.570 um with 75,761 placed cells and the same fourteen
 register-file macros. Figures in this section come from run signoff-10 (a
 fresh clone of commit d7b0b2e) and from the model comparison on its
-database. Its sign-off passed every check but coverage and mutants, which
-stay open because a locked case of the testbench is timed for two points
-(design review finding F11), so it is not signed off.
+database. Run signoff-12 and release 1.2 (commit eafc6da) signed it off with
+the same figures.
 
 ``make POINTS=4 views`` writes the views of section 2 into
 ``build/flow/points4/views``, under the same names. The model comparison

@@ -25,13 +25,12 @@ against 67,243 at 4). The specification's goals at this size are 68 cycles a
 symbol and a latency of at most 312 cycles. The same sources built at
 ``POINTS`` = 4 give the derivative dmttx4, with twice the throughput (34
 cycles a symbol, latency 174 cycles), which is closed beside the block with
-its own sign-off configuration, dmttx4, and its own limits (runs signoff-09
-and signoff-10). It is not signed off. In run signoff-10 it was synthesized to 66,849
-cells and placed with 75,761, and closed setup at +29.3 ps (func, SS) and
-hold at +8.5 ps (FF, every mode). Every check passed there except coverage
-and mutants, which stay open because a locked case of the testbench is timed
-for two points (design review finding F11). Figures in this document are
-given for both sizes where they differ.
+its own sign-off configuration, dmttx4, and its own limits. It is signed
+off (run signoff-12). It was synthesized to 66,849 cells and placed with
+75,761, and closes setup at +29.3 ps (func, SS) and hold at +8.5 ps (FF,
+every mode). Its testbench runs the meeting case timed for four points,
+because the locked case is timed for two (design review finding F11).
+Figures in this document are given for both sizes where they differ.
 
 The RTL was frozen at commit c18c647, which made two points the built size,
 with the outline of 193.968 x 121.230 um (section 10). It changed at commit

@@ -37,3 +37,9 @@ release-1.1,release sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
 release-1.1,sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8
 release-1.1,release sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8
 ir-03,IR study with shifted bumps (POINTS 4),,,,,not run,11097.8
+signoff-12,sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8
+signoff-13,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
+release-1.2,sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8
+release-1.2,release sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8
+release-1.2,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
+release-1.2,release sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6

@@ -27,9 +27,9 @@ signoff-10), where pass 1 takes 43% of the cell area.
 ## Targets
 
 The following table gives each target of the specification against the
-block's measured figure, from run signoff-05 on commit cd255a2. Run
-signoff-08 (commit 231be31) and release 1.1 (commit 8dd8cff) reproduced
-every figure.
+block's measured figure, from run signoff-05 on commit cd255a2. Runs
+signoff-08 (commit 231be31), release 1.1 (commit 8dd8cff) and signoff-13
+with release 1.2 (commit eafc6da) reproduced every figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,30 +57,31 @@ every figure.
 
 The following table gives the derivative's figures against the same
 targets, with its own goals of 34 cycles a symbol and a latency of at most
-184 cycles, from run signoff-10 (`make POINTS=4 signoff` on commit d7b0b2e,
-SIGNOFF OPEN on the two listed rows, OWN CHECKS PASS).
+184 cycles, from run signoff-12 (`make POINTS=4 signoff` on commit eafc6da,
+SIGNOFF PASS, OWN CHECKS PASS). Every layout figure equals that of run
+signoff-10 (commit d7b0b2e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +29.3 ps, all modes at SS, TT, FF | signoff-10 |
-| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +8.5 ps | signoff-10 |
-| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | signoff-10 |
-| core clock insertion | at most 350 ps | 314.0 ps SS, 199.0 ps FF | signoff-10 clock check |
-| core clock skew | at most 80 ps | 36.6 ps SS, 27.8 ps FF | signoff-10 clock check |
-| shift stagger | at least 1.0 ns | 4.91 ns SS, 4.94 ns FF | signoff-10 clock check |
-| scan chains | 16 in 4 groups, within 2% | 765 to 766 cells (0.13%), 4 lockup latches | signoff-10 floorplan check |
-| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 2.11%, VSS 2.11% at 1.0 | signoff-10 |
-| static IR, shift with random fill | 3% at 1.25 times | VDD 0.165%, VSS 0.153% | signoff-10 shift IR check |
-| SLVT share | at most 32% of cells | 8.6% | signoff-10 clock check |
-| hold buffers | under 10% of cell area | 4.4% | signoff-10 clock check |
-| latency, last word to first prefix beat | at most 184 cycles | 174 cycles, every pair | signoff-10 bench |
-| throughput | 34 cycles a symbol | 34 | signoff-10 bench |
-| outline | 212.112 x 132.570 um (28,119 to 28,121 um2) | 28,119.7 um2 | signoff-10 |
-| size | none set for the derivative | 66,849 synthesized, 75,761 placed | signoff-10 |
-| power, workload | none set | 158.0 mW at TT, 98.8 mW of it in the macros | signoff-10 |
-| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | signoff-10 |
-| coverage | 90% of lines and branches | open, because the run `meetings` fails at four points (bench fault), and 100% and 100% without it | signoff-10, mutants-01 |
-| mutants | 85% of all, 70% of control | open for the same run, and 30 of 30 and 19 of 20 without it | signoff-10, mutants-01 |
+| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +29.3 ps, all modes at SS, TT, FF | signoff-12 |
+| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +8.5 ps | signoff-12 |
+| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | signoff-12 |
+| core clock insertion | at most 350 ps | 314.0 ps SS, 199.0 ps FF | signoff-12 clock check |
+| core clock skew | at most 80 ps | 36.6 ps SS, 27.8 ps FF | signoff-12 clock check |
+| shift stagger | at least 1.0 ns | 4.91 ns SS, 4.94 ns FF | signoff-12 clock check |
+| scan chains | 16 in 4 groups, within 2% | 765 to 766 cells (0.13%), 4 lockup latches | signoff-12 floorplan check |
+| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 2.11%, VSS 2.11% at 1.0 | signoff-12 |
+| static IR, shift with random fill | 3% at 1.25 times | VDD 0.165%, VSS 0.153% | signoff-12 shift IR check |
+| SLVT share | at most 32% of cells | 8.6% | signoff-12 clock check |
+| hold buffers | under 10% of cell area | 4.4% | signoff-12 clock check |
+| latency, last word to first prefix beat | at most 184 cycles | 174 cycles, every pair | signoff-12 bench |
+| throughput | 34 cycles a symbol | 34 | signoff-12 bench |
+| outline | 212.112 x 132.570 um (28,119 to 28,121 um2) | 28,119.7 um2 | signoff-12 |
+| size | none set for the derivative | 66,849 synthesized, 75,761 placed | signoff-12 |
+| power, workload | none set | 158.0 mW at TT, 98.8 mW of it in the macros | signoff-12 |
+| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | signoff-12 |
+| coverage | 90% of lines and branches | 100%, 100% with the extra runs `scan_clocks` and `meetings4`, 99.8%, 99.8% by the design's own bench | signoff-12 |
+| mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 with the extra runs, 28 of 30 and 19 of 20 by the design's own bench | signoff-12 |
 
 ### Mutant counts
 
@@ -88,8 +89,10 @@ The sign-off command draws 30 mutants over all modules and 20 more in
 control logic (state machines, counters, enables, resets and one-bit
 outputs) from the RTL with its default seed. A mutant counts as caught when
 any run fails or hangs on it. Outside a release the runs are the design's
-twelve bench runs and the two extra runs `scan_clocks` and `meetings`, and a
-release counts the design's bench alone. For the block, all 30 of the first
+twelve bench runs and the two extra runs, `scan_clocks` and the meeting case
+of the size (`meetings` for the block, `meetings4` for the derivative), and a
+release counts the design's bench alone. The derivative's draw gives the
+same counts as the block's. For the block, all 30 of the first
 draw are caught with the extra runs, and 28 without them, because the two
 scan mutants of review finding F4 are caught only by `scan_clocks`. Of the
 20 control mutants 19 are caught either way, and the one survivor is the
@@ -99,27 +102,30 @@ without the extra runs.
 
 ## Status
 
-Closed for the block: `make signoff` from a fresh clone of commit cd255a2,
-with an empty build folder, gave SIGNOFF PASS in func, shift and capture at
-SS, TT and FF, and every own check passed (run signoff-05). The RTL is
-frozen with the outline above. Its only later change, at commit eb6de08,
-makes the package take the built size from a define (review finding F8, no
-logic changed), after which the block reproduced every recorded figure
-(run signoff-08). `make views` writes every hand-off view, and runs views-02
+Signed off at both sizes. For the block, `make signoff` from a fresh clone
+of commit cd255a2, with an empty build folder, gave SIGNOFF PASS in func,
+shift and capture at SS, TT and FF, and every own check passed (run
+signoff-05). The RTL is frozen with the outline above. Two later changes
+left the logic as it was: at commit eb6de08 the package takes the built size
+from a define (review finding F8), and at commit e043365 the schedule
+assertions hold from the first reset on (finding F12, run seeds-01). The
+synthesized netlists stayed byte-identical, and the block reproduced every
+recorded figure (runs signoff-08 and signoff-13). `make views` writes every hand-off view, and runs views-02
 and views-03 compare the timing models with flat timing at each size. The
 integration notes give what the module needs at either size.
 
-Derivative dmttx4: `make POINTS=4 signoff` from a fresh clone gives
-SIGNOFF OPEN, with every check passed but coverage and mutants, and OWN
-CHECKS PASS (run signoff-10). It is not signed off. The two open checks are
-listed in `signoff/pending`. They fail on the extra run `meetings`, whose
-locked case expects the pair after each `OUT_GAIN` trial (case S10) to take
-the new gain. That holds at the two-point latency and not at four points,
-where the design takes the old gain three cycles before `dac_first`, as the
-interface datasheet requires (runs meetings-01 and mutants-01, review
-finding F11). The bench cannot change while the derivative closes, so the
-fault is listed and not worked round. Closing dmttx4 also needed a stitch
-rule (finding F9) and SLVT clock-tree buffers at four points (finding F10).
+For the derivative dmttx4, `make POINTS=4 signoff` from a fresh clone of
+commit eafc6da gave SIGNOFF PASS and OWN CHECKS PASS (run signoff-12), and
+its release run SIGNOFF PASS. The locked meeting case is timed for the
+two-point latency and fails at four points (finding F11, run meetings-01),
+so the case generator writes the meeting case for the built size and the
+derivative runs `meetings4` as its extra run (run meetings-02). Both planted
+gain faults of that record are caught at both sizes. `signoff/pending` is
+empty. Closing dmttx4 also needed a stitch rule (finding F9) and SLVT
+clock-tree buffers at four points (finding F10). The frozen RTL starts at
+51.7% utilization in the four-point outline and 52.4% in the block's,
+against the 53% from which both outlines were derived (floorplan document,
+section 2.1).
 
 The points below are known limits of what was checked.
 
@@ -128,19 +134,29 @@ The points below are known limits of what was checked.
   specification's figure, so those paths, the power and the drop are
   estimates. The DRC deck samples 52 of the block's 260 windows and 62 of
   the derivative's 308.
-- The sign-off command's RTL-to-netlist comparison rests 1,204 of 33,425
-  compare points (1,760 of 39,413 at four points, run signoff-10) on random simulation. The
+- The sign-off command's RTL-to-netlist comparison rests 1,201 of 33,425
+  compare points (1,763 of 39,413 at four points) on random simulation
+  (runs signoff-13 and signoff-12). The
   project's own equivalence check, which fails on any point it cannot
   prove, passed on the RTL, synthesized and placed netlists at both sizes
   with scan held off.
 - Every one of the 29 meeting cases of the interface datasheet (section 9)
   is exercised by a bench run. Three are checked only in part (S4, R4, R5),
-  and 18 rest on the extra run `meetings` alone. The sign-off command takes
+  and 18 rest on the extra meeting run alone. The sign-off command takes
   at most twelve bench runs, the design has twelve, and a thirteenth was
   refused (`bench/runs: 13 runs (at most 12)`, run meetings-01), so
-  `meetings` is not simulated on any netlist or counted at a release. At
-  four points it stops at its `OUT_GAIN` sweep, so its later sections did
-  not run there.
+  neither meeting run is simulated on any netlist or counted at a release.
+- Review of the four-point meeting case left three weaknesses, none of
+  which the locked bench lets the case remove (review findings F14 to F16,
+  run meetings-02). The pair after the last `OUT_GAIN` trial at four points
+  waits for the write, so it is not judged as a steady pair. The four
+  trials that fix an outcome keep as little as 1.9 cycles to their bound at
+  four points, and the bench does not hold them to that outcome, so the
+  trace counts show that each outcome occurs. The bench's word count races
+  the register director's wait on it by a cycle at both sizes.
+- At four points the bench run `workload` does not reach a planted fault
+  that lets a pair start 8 cycles before its output slot. The runs `sparse`
+  and `errors` catch it (run seeds-01).
 - In the four-state simulator the run `scan_clocks` ends with unknown DAC
   data. The first unknown is a tone-table word that the run never writes
   (profile 1, tones 4 to 127, above its last tone). The mapper multiplies
@@ -154,10 +170,6 @@ The points below are known limits of what was checked.
   four points that alone makes the run's shift check of the DAC port fail in
   the four-state simulator once the tone table is filled. Sign-off
   simulates two-state and passes.
-- With random initial register values (seeds 6 and 7 of the simulator's
-  random reset), the mapper's pair-spacing assertion fires at time 0,
-  before the first reset reaches it, because the assertion is disabled only
-  while reset is high. Sign-off starts from zero values and does not see it.
 - One control mutant survives: the mapper's `fire` inverted as the enable of
   `field_b` (`rtl/dmttx_mapper.sv`). It is equivalent. `field_b` is read only
   in the cycle after a fire, and `symbol_b` changes only at the end of a
@@ -186,33 +198,32 @@ The points below are known limits of what was checked.
   reference of the port budgets, so they serve flat timing of the module and
   not the timing models.
 - Pass 1 and pass 2, and the two radix-16 engines of the two sizes, share
-  sequencing and datapath code that the library's duplicates tool reports.
-  The RTL is frozen, so the code stays as it was signed off.
+  sequencing and datapath code that the library's duplicates tool reports,
+  as it reports the reset flag of the schedule assertions, which five
+  modules repeat. The RTL is frozen, so the code stays as it was signed off.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 8dd8cff (tag `v1.1`), recorded in
-`runs/release-1.1.rst`. Two fresh clones of it with empty build folders ran
+Release 1.2 is commit eafc6da (tag `v1.2`), recorded in
+`runs/release-1.2.rst`. Two fresh clones of it with empty build folders ran
 `make signoff` and then `signoff run --release` at each size.
 
 | Build | `make signoff` | `signoff run --release` | Own checks |
 |---|---|---|---|
-| dmttx | SIGNOFF PASS, record 19 of 19 | SIGNOFF PASS | OWN CHECKS PASS |
-| dmttx4 | SIGNOFF OPEN (coverage, mutants, listed), record 19 of 19 | SIGNOFF FAIL (the two listed rows cover nothing at a release) | OWN CHECKS PASS |
+| dmttx | SIGNOFF PASS, record 19 of 19 (run signoff-13) | SIGNOFF PASS, record 19 of 19 | OWN CHECKS PASS |
+| dmttx4 | SIGNOFF PASS, record 19 of 19 (run signoff-12) | SIGNOFF PASS, record 19 of 19 | OWN CHECKS PASS |
 
-Signed off: the block dmttx in func, shift and capture at SS, TT and FF,
-with its hand-off views, and every figure equal to those of release 1.0
-and run signoff-05. Released as built and not signed off: the derivative
-dmttx4, whose figures equal those of run signoff-10 and whose views
-`make POINTS=4 views` writes. Its only open cause is the locked case of the
-extra run `meetings`, which is timed for two points. A release does not run
-that extra bench, so the two pending rows that list its failure cover
-nothing there and the sign-off command fails them. Every other item of the
-derivative's release run passed, with 99.8% of lines and branches and 28 of
-30 and 19 of 20 mutants by the design's own bench. Listed open as well: the
-known limits in the status section above. CI (`bash .ci/run`) passed its
-17 steps on the release commit.
+Signed off: the block dmttx and the derivative dmttx4, each in func, shift
+and capture at SS, TT and FF, with their hand-off views. The block's
+figures equal those of release 1.0 and run signoff-05, and the derivative's
+those of run signoff-10, so `runs/signoff.csv` was not renewed. Since
+release 1.1 the derivative runs its own meeting case (`meetings4`, run
+meetings-02), the schedule assertions hold from the first reset on (run
+seeds-01), and the netlists at both sizes are unchanged. Listed open: the
+known limits in the status section above. CI (`bash .ci/run`) passed its 18 steps on the release commit.
 
+Release 1.1 (commit 8dd8cff, tag `v1.1`, `runs/release-1.1.rst`) signed
+off the block and released dmttx4 with SIGNOFF OPEN on its meeting case.
 Release 1.0 (commit 003805b, tag `v1.0`, `runs/release-1.0.rst`) signed off
 the block alone, with the same figures.
 
@@ -226,7 +237,8 @@ names, with the step that each one runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan and reset checks, then for dmttx4 its design description, sign-off of sources and bench, flow through placement, equivalence, early sign-off, floorplan and reset checks; it counts the steps that pass and fail and exits non-zero on any failure |
+| `bash .ci/run` | the test command: model tests, the case generator against the committed cases, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan and reset checks, then for dmttx4 its design description, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan and reset checks; it counts the steps that pass and fail and exits non-zero on any failure |
+| `python3 tests/gen_cases.py [--points 4]` | writes the bench's cases from the reference model, with the meeting case timed for the size (`meetings4` at four points) |
 | `make` | synthesis to GDS, the hand-off views, the clock check and the layout pictures |
 | `make views` | GDS, abstract, netlist, chain file, SPEF, SDC of each mode and timing models |
 | `make model_compare` | the timing models against flat timing of the routed block |
@@ -238,7 +250,10 @@ names, with the step that each one runs.
 
 The folder `build/` may be a link to a cache; every result is rebuilt from
 committed files. With a `PATH` that lacked the Python and flow set-up, the
-test command printed `1 passed, 16 failed` and exited with status 1. A full run passed its 17 steps in 7 to 13 minutes on this machine.
+test command printed `1 passed, 17 failed` and exited with status 1 (commit
+eafc6da). A full run passed its 18 steps in 10 min 39 s on this machine, beside
+a sign-off run. Release 1.1 took 7 to 13 minutes for 17 steps, and the
+coverage and mutant checks added to the dmttx4 step took 137 s.
 
 ## Documents
 
