@@ -1135,9 +1135,10 @@ def s10_delays(points):
     """Delays from the trial pair's last word (t0) to the OUT_GAIN write.
 
     Two windows of 16 consecutive delays end 20 cycles before the sample
-    points of symbols A and B, so that each spans the write's landing range
-    of write_landing() at every phase of clk_reg, with 3 cycles to spare at
-    its slow end. Four delays outside the windows fix each outcome: one
+    points of symbols A and B. Each holds the delay at which its symbol
+    changes outcome for any landing time from 19 cycles to the slowest of
+    write_landing(), with 3 cycles to spare at that end, whatever the phase
+    of clk_reg. Four delays outside the windows fix each outcome: one
     before A's window (both symbols take the new gain), two between the
     windows (A the old, B the new) and one after B's window (both the old).
     At two points these are the delays 250, 268 to 283, 300, 320, 336 to 351
@@ -1184,8 +1185,10 @@ def s10_next_pair_clear(points, delay):
     """Whether the pair sent after a trial pair takes the new gain without
     waiting for the write: its start is at least one slot after the trial
     pair's t0, so its symbol A samples the gain no earlier than
-    sample_a + slot, and the write must land a full register period before
-    that. Where it does not, the stream holds that pair until the write has
+    sample_a + slot. The write must land a full register period before that,
+    which covers the bench's cycle references (its word count and the sample
+    point are each good to a cycle). Where it does not, the stream holds that
+    pair until the write has
     been acknowledged, after which the set lands within one register period
     and 4 core cycles, long before the held pair's own latency has run."""
     _, late = write_landing()
