@@ -33,3 +33,17 @@ equivalence: equivalence_selftest
 
 equivalence_selftest: $(EQUIV_PLACED) $(NETLIST)
 	@$(EQUIV_ENV) tools/equiv.sh selftest
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+
+# The routed netlist after a metal-only change against the patched RTL, with
+# the used spare flops named as the reference registers they stand for.
+.PHONY: metal_eco_equivalence
+
+metal_eco_equivalence: $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_DIR)/10_final.v $(EQUIV_PLACED)
+	@EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_TOP=$(TOP) EQUIV_POINTS=$(POINTS) EQUIV_RTL="$(ECO_RTL_FILES)" \
+	    EQUIV_SYNTH=$(ECO_SYNTH_DIR)/$(TOP).v EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_PLACED=$(ECO_DIR)/10_final.v \
+	    EQUIV_LIBRARIES=$(EQUIV_LIBRARIES) EQUIV_RENAME=$(ECO_DIR)/renames.txt EQUIV_THREADS=$(THREADS) \
+	    tools/equiv.sh prove

@@ -55,7 +55,7 @@ mapfile -t libraries < "$EQUIV_LIBRARIES"
 # move between trees or clock roots. The group enables are ~scan_en or a
 # phase decode, so the gates of one tree give one clock while scan_en is 0.
 python3 - "$EQUIV_TOP" "$EQUIV_SYNTH" "$EQUIV_PLACED" "$work/inputs" "$action" <<'EOF' || stop "netlist copies not written"
-import re, sys
+import os, re, sys
 
 top, synth_path, placed_path, out_dir, action = sys.argv[1:6]
 instance_pattern = re.compile(r'^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\((.*?)\);', re.S | re.M)
@@ -202,6 +202,50 @@ for name, (cell, pins, span) in placed.cells.items():
         placed.connect(name, pin, placed.cells[synth_gate][1]['GCLK'])
         moved += 1
 
+# Spare cells
+# A spare whose outputs nothing reads is taken out of the placed copy, once
+# its inputs are found tied or on a clock, and so is a tie that feeds only
+# such spares. A spare that an ECO has put to use stays, and where a rename
+# file is given, a used spare flop takes the name of the RTL register it
+# stands for.
+spare_name = re.compile(r'spare_c\d+_')
+ties = {name for name, (cell, pins, span) in placed.cells.items() if spare_name.match(name) and cell.startswith('TIE')}
+tie_nets = {net: name for name in ties for pin, net in placed.cells[name][1].items() if pin in outputs}
+unused = set()
+for name, (cell, pins, span) in placed.cells.items():
+    if not spare_name.match(name) or name in ties:
+        continue
+    if any(pin in outputs and placed.readers.get(net) for pin, net in pins.items()):
+        continue
+    for pin, net in pins.items():
+        if pin in outputs or pin in clock_pins or net in tie_nets:
+            continue
+        sys.exit(f'unused spare {name} has input {pin} on {net}, neither tied nor a clock')
+    unused.add(name)
+kept_ties = 0
+for name in ties:
+    readers = [reader for pin, net in placed.cells[name][1].items() if pin in outputs for reader, _ in placed.readers.get(net, [])]
+    if all(reader in unused for reader in readers):
+        unused.add(name)
+    else:
+        kept_ties += 1
+for name in unused:
+    placed.replace(name, '')
+renames = 0
+rename_file = os.environ.get('EQUIV_RENAME', '')
+if rename_file:
+    for line in open(rename_file):
+        fields = line.split()
+        if not fields or fields[0].startswith('#'):
+            continue
+        spare, register = fields
+        if spare not in placed.cells or spare in unused:
+            sys.exit(f'rename: {spare} is not a used spare of the placed netlist')
+        cell, pins, span = placed.cells[spare]
+        body = placed.text[span[0]:span[1]]
+        placed.replace(spare, body.replace(spare, spell(register), 1))
+        renames += 1
+
 # Deliberate fault
 if action == 'selftest':
     broken = None
@@ -221,6 +265,9 @@ synth.write(f'{out_dir}/synth.v')
 placed.write(f'{out_dir}/placed.v')
 print(f'lockup latches as buffers:    {lockups}')
 print(f'clock pins back on gate:      {moved}')
+print(f'unused spares taken out:      {len(unused)}')
+print(f'spare ties kept for use:      {kept_ties}')
+print(f'used spares renamed:          {renames}')
 EOF
 
 # ------------------------------------------------------------------------------
