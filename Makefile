@@ -23,7 +23,7 @@ FLOW_SDC   := constraints/dmttx_flow.sdc
 FLOW_BASE  := flow/settings.tcl flow/stage.tcl $(FLOW_SDC) tools/tools.mk $(HOOK_FILES)
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch detail_place placed_def picture early clean
+.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch spares detail_place placed_def picture early clean
 .DELETE_ON_ERROR:
 
 all: picture backend
@@ -140,16 +140,30 @@ else
 endif
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spare clusters are placed once the chains stand, so the stitch takes none,
+# and before legalisation, which settles the other cells around them.
+spares: $(FLOW_DIR)/5_1_spares.odb
+
+$(FLOW_DIR)/spares.digest: $(FLOW_BASE) flow/spares.tcl flow/spare_settings.tcl $(FLOW_DIR)/5_scan_stitch.odb FORCE
+	$(call digest)
+
+$(FLOW_DIR)/5_1_spares.odb $(FLOW_DIR)/spares.txt &: $(FLOW_DIR)/spares.digest
+	$(call stage,spares,flow/spares.tcl,5_scan_stitch.odb)
+
+# ------------------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------------------
 
 detail_place: $(FLOW_DIR)/6_detail_place.odb
 
-$(FLOW_DIR)/detail_place.digest: $(FLOW_BASE) flow/detail_place.tcl $(FLOW_DIR)/5_scan_stitch.odb FORCE
+$(FLOW_DIR)/detail_place.digest: $(FLOW_BASE) flow/detail_place.tcl $(FLOW_DIR)/5_1_spares.odb FORCE
 	$(call digest)
 
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/detail_place.digest
-	$(call stage,detail_place,flow/detail_place.tcl,5_scan_stitch.odb,$(PLACE_HOOKS))
+	$(call stage,detail_place,flow/detail_place.tcl,5_1_spares.odb,$(PLACE_HOOKS))
 
 placed_def: $(FLOW_DIR)/placed.def
 

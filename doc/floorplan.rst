@@ -332,3 +332,137 @@ The power grid stage and every later stage check that every supply pin of
 every instance is on VDD or VSS and that each net's shapes are connected.
 The power grid stage also stops unless the die holds exactly twelve bumps.
 A failure stops the stage.
+
+6 Spare cells
+=============
+
+6.1 Mix
+-------
+
+The layout carries spare cells in clusters, so that a late functional fix
+can be made by changing the metal and via layers alone. A fix in this
+design is mostly a few gates of control logic and one or two registers, in
+the register block, the output unit, the ingress or the tone-table control.
+Every cluster holds the following cells, all RVT like most of the logic.
+The kit has no two-input mux cell, so AO22 with an inverter serves as one.
+
+==========================  =====  ============================================
+Cell                        Count  Inputs tied
+==========================  =====  ============================================
+``INVx2``                   2      low
+``BUFx2``                   2      low
+``NAND2x1``                 2      high
+``NOR2x1``                  2      low
+``AND2x2``                  1      high
+``OR2x2``                   1      low
+``AOI21x1``                 1      low
+``OAI21x1``                 1      low
+``AOI22x1``                 1      low
+``AO22x1``                  1      low
+``XOR2x1``                  1      low
+``XNOR2x1``                 1      low
+``SDFHx1``, core tree       2      D, SI and SE low
+``SDFHx1``, register tree   2      D, SI and SE low, only where the register
+                                   tree has at least 8 registers within the
+                                   cluster's grid square
+``TIELOx1``                 3, 4   none
+``TIEHIx1``                 1      none
+==========================  =====  ============================================
+
+Two clusters therefore hold 32 gates and 4 core flops, which is the pool
+that a fix of about 30 gates and 4 flops needs. Section 6.2 gives the
+distance within which every cell row has two clusters. The spare flop is the
+scan swap's own type, so that a fix can also take a used spare flop onto a
+chain.
+
+6.2 Placement
+-------------
+
+Clusters stand on a grid of 24 um in both directions, centred in the core.
+A grid point that falls in a keep-out moves to the nearest free point
+within 12 um, or is dropped. A keep-out is a macro with its 6 um pin
+channel and its 2 um halo, each widened by 1 um, a soft blockage, or a
+square of 12 um around the centroid of each clock tree's registers, where
+the clock tree stage puts the tree's root mux and group gates. Fixes land
+most often in the register block, the output unit, the ingress and the
+tone-table control, so a grid square that holds at least 16 registers of
+those units gets a second cluster at its centre. Where a row position
+outside the keep-outs is then still more than 30 um (Manhattan) from every
+cluster, a cluster is added there, until none is.
+
+A cluster is laid out cell by cell from the flops down, each cell at the
+free row position nearest the cluster's point. The following table gives
+the result at both sizes, from the spare stage of runs signoff-14
+(``POINTS`` = 2) and signoff-15 (``POINTS`` = 4). Distances are Manhattan,
+from the row positions sampled every micron.
+
+==========================================  ======================  ======================
+Quantity                                    ``POINTS`` = 2          ``POINTS`` = 4
+==========================================  ======================  ======================
+grid                                        7 x 4                   8 x 5
+clusters on the grid, dense, for reach      20, 2, 15               37, 6, 5
+grid points dropped                         8                       3
+spare cells                                 835                     1,077
+gates, flops (core and register), ties      592, 74 + 14, 155       768, 96 + 14, 199
+spare area                                  99.8 um2                127.9 um2
+share of the standard cells                 1.21%                   1.22%
+nearest cluster, outside the keep-outs      29.6 um                 29.0 um
+second cluster, outside the keep-outs       43.2 um                 41.0 um
+nearest cluster, any row                    46.0 um                 43.7 um
+second cluster, any row                     55.7 um                 52.2 um
+==========================================  ======================  ======================
+
+The rows farthest from any cluster lie in the pin channels of the bank
+block and in the channel beside the tone tables, which hold the macros' pin
+registers and no spares.
+
+6.3 Ties and clocks
+-------------------
+
+Every spare input is tied through a tie cell of its own cluster, which
+drives at most 12 pins, so a fix reconnects a pin by metal alone. Every
+spare output is open. The spare flops are clocked from the start. Before
+the clock tree is built, each one is connected to the group gate net of the
+nearest register of its tree, so the tree builder makes it a leaf and a fix
+needs no clock wiring. That adds 88 sinks to the trees at ``POINTS`` = 2
+and 110 at ``POINTS`` = 4, under 1% of the sinks.
+
+The spare flops are on no scan chain, and their scan enable, scan input
+and data input are tied low, so the chains and their description stay as
+the stitch made them. The chain description lists the spare flops apart.
+A fix that uses a spare flop leaves that flop, and any logic that feeds only
+it, out of scan test. For a fix of 4 flops and 30 gates that is under 0.1%
+of the cells. The fix can recover it by stitching the used flop into the
+nearest chain by metal, which lengthens one chain by one cell.
+
+6.4 Protection
+--------------
+
+The spare stage runs after the scan stitch, so the stitch takes no spare,
+and before detailed placement, which settles the other cells around them.
+Every spare is placed FIRM, so no later placement step moves it. The gates
+and ties are held (dont_touch) with their tie nets, so repair neither
+resizes, removes nor reuses them. The flops are not held, because the tree
+builder refuses a held sink. With open outputs and tied inputs they lie on
+no timing path, so repair has no reason to touch them. Fill cells fill
+around the spares. The spare check in the sign-off targets compares every
+spare of the final layout with the list that the spare stage wrote: master,
+place, orientation, tie connections and open outputs.
+
+6.5 Utilization
+---------------
+
+The following table applies the derivation of section 2.1 with the spares
+added to the cells after the scan swap.
+
+==========================================  ======================  ======================
+Quantity                                    ``POINTS`` = 2          ``POINTS`` = 4
+==========================================  ======================  ======================
+cells after the scan swap                   8,032.9 um2             10,261.9 um2
+spare cells                                 99.8 um2                127.9 um2
+free core area of the fixed outline         15,326.1 um2            19,867.3 um2
+starting utilization                        53.1%                   52.3%
+==========================================  ======================  ======================
+
+The two-point outline now starts 0.1 point above the 53% of the
+derivation. The outline is fixed at RTL freeze and is not changed for it.

@@ -2,7 +2,7 @@
 # signoff.mk    full rebuild, sign-off and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff own_checks floorplan_check ir_shift_check hold_paths ir_bumps
+.PHONY: signoff own_checks floorplan_check spare_check ir_shift_check hold_paths ir_bumps
 
 SIGNOFF_OUT   = $(BUILD)/signoff/$(CONFIG)
 SIGNOFF_ARGS ?=
@@ -13,6 +13,10 @@ SIGNOFF_ARGS ?=
 
 floorplan_check: $(FLOW_DIR)/10_final.def
 	scripts/floorplan_check.sh $(FLOW_DIR)/10_final.def $(FLOW_DIR)/scan_chains.txt
+
+# Spares stand where the spare stage put them, tied and unloaded.
+spare_check: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/spares.txt
+	$(PYTHON) scripts/spare_check.py --def $(FLOW_DIR)/10_final.def --spares $(FLOW_DIR)/spares.txt
 
 ir_shift_check: $(FLOW_DIR)/ir_shift/ir_shift.rpt
 
@@ -46,7 +50,7 @@ $(FLOW_DIR)/ir_bumps/ir_bumps.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final
 # Each check runs even when an earlier one fails, and the target fails if any did.
 own_checks:
 	@failed=""; \
-	for check in equivalence xcheck scan_check clock_check floorplan_check ir_shift_check; do \
+	for check in equivalence xcheck scan_check clock_check floorplan_check spare_check ir_shift_check; do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory THREADS=$(THREADS) $$check || failed="$$failed $$check"; \
 	done; \

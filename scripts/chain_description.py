@@ -15,6 +15,8 @@ INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_CELL = re.compile(r"^SDFH")
 LOCKUP_CELL = re.compile(r"^DLL")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE_LOW = re.compile(r"^TIELO")
+SPARE = re.compile(r"^spare_c\d+_")
 GROUP_GATE = re.compile(r"g_group\[(\d+)\]\.u_(core|reg)_gate\.")
 
 
@@ -182,7 +184,7 @@ class Netlist:
             return pin == "Q"
         if CLOCK_GATE.match(master):
             return pin == "GCLK"
-        return pin in ("Y", "Q", "QN", "CON", "SN", "GCLK")
+        return pin in ("Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L")
 
     def master(self, name):
         if name not in self.cells:
@@ -326,10 +328,25 @@ def check_all(netlist, chains):
     if len(listed) != len(set(listed)):
         raise Fault("a cell is listed twice")
     scan_cells = {name for name, (master, _) in netlist.cells.items() if SCAN_CELL.match(master)}
-    missing = scan_cells - set(listed)
+    missing = scan_cells - set(listed) - set(spare_cells(netlist))
     if missing:
         raise Fault(f"{len(missing)} scan cells of the netlist are in no chain, such as {sorted(missing)[0]}")
     return sum(check_chain(netlist, chain) for chain in chains)
+
+
+# Spare scan cells stand on no chain. Each must have its scan enable tied
+# low, so that it never breaks a shift.
+def spare_cells(netlist):
+    spares = []
+    for name, (master, pins) in sorted(netlist.cells.items()):
+        if not (SPARE.match(name) and SCAN_CELL.match(master)):
+            continue
+        enable = netlist.net(name, "SE")
+        driver = netlist.driver.get(enable)
+        if driver is None or not TIE_LOW.match(netlist.cells[driver[0]][0]):
+            raise Fault(f"spare scan cell {name} has its scan enable on {enable}, not on a low tie")
+        spares.append(name)
+    return spares
 
 
 # A copy of the netlist with the scan inputs of two cells of one chain
@@ -364,6 +381,7 @@ def write(path, netlist, chains, netlist_name):
         "# chain C scan_in PORT scan_out PORT group G length L lockups K",
         "# P TREE INSTANCE CELL     scan cell P from scan_in, shifting in at SI and out at QN",
         "# - lockup INSTANCE CELL   lockup latch between the cells before and after it, D to Q",
+        "# spare INSTANCE CELL      spare scan cell on no chain, its scan enable tied low",
     ]
     for chain in sorted(chains, key=lambda chain: chain["index"]):
         index = chain["index"]
@@ -374,6 +392,8 @@ def write(path, netlist, chains, netlist_name):
                 lines.append(f"{element[1]} {element[3]} {element[2]} {netlist.master(element[2])}")
             else:
                 lines.append(f"- lockup {element[2]} {netlist.master(element[2])}")
+    for name in spare_cells(netlist):
+        lines.append(f"spare {name} {netlist.master(name)}")
     path.write_text("\n".join(lines) + "\n")
 
 

@@ -28,7 +28,8 @@ UNITS = [
     ("regs",      "register block",    0x8e5fb0),
     ("test",      "test control",      0xe377c2),
     ("clock",     "clock tree",        0x6e6e6e),
-    ("none",      "unassigned",        0x000000),
+    ("spare",     "spare cells",       0x000000),
+    ("none",      "unassigned",        0x4b0082),
 ]
 COLOURS = {unit: colour for unit, _, colour in UNITS}
 LABELS = {unit: label for unit, label, _ in UNITS}
@@ -43,6 +44,7 @@ TEXT_COLOUR = 0x202020
 # write control and the read side of pass 1 up to the packed points. The pin
 # registers of the other banks go to the unit on their side of the macro.
 NAME_RULES = [
+    ("spare",     r"spare_c\d+_"),
     ("hermitian", r"g_pair\[\d+\]\."),
     ("hermitian", r"u_front\.u_mapper\.write_(valid|addr|b)\b"),
     ("hermitian", r"u_ifft\.u_pass1\.(start_pipe|frame_hold|read_|pair_rd_|fetch_|g_bus\.pair_word|lane_word|point_)"),
@@ -227,7 +229,7 @@ def assign_units(design, directions, classes):
         votes = collections.Counter()
         for neighbour in neighbours:
             label = neighbour if neighbour == "test" else unit.get(neighbour)
-            if label is not None and label != "clock":
+            if label is not None and label not in ("clock", "spare"):
                 votes[label] += 1
         if not votes:
             return None
