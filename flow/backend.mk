@@ -54,16 +54,21 @@ $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.v $(FLOW_DIR)/10_final.spef: $(FLO
 # ------------------------------------------------------------------------------
 
 # The register file macros have no layout in the kit and stay empty cells.
-gds: $(FLOW_DIR)/$(TOP).gds
-
-$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/10_final.def flow/merge_gds.py
-	$(PYTHON) flow/merge_gds.py --def $< --top $(TOP) --out $@ \
+# The merge takes a DEF, the GDS to write and a log.
+define merge_gds
+	$(PYTHON) flow/merge_gds.py --def $(1) --top $(TOP) --out $(2) \
 	    --lyt $(PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach name,64x64 128x64,--lef $(PLATFORM)/lef/fakeregfile_$(name).lef) \
 	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	    --allow-empty 'fakeregfile_*' > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	    --allow-empty 'fakeregfile_*' > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+gds: $(FLOW_DIR)/$(TOP).gds
+
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/10_final.def flow/merge_gds.py
+	$(call merge_gds,$<,$@,$(LOG_DIR)/gds.log)
 
 # ------------------------------------------------------------------------------
 # Picture by unit

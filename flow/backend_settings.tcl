@@ -99,6 +99,17 @@ proc repair_logged {args} {
   close $log
 }
 
+# Violations in a report of the router's checker
+proc count_violations {file} {
+  set count 0
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr count }
+  }
+  close $channel
+  return $count
+}
+
 proc report_stage {stage} {
   set prefix $::report_dir/$stage
   report_worst_slack -max                                        > ${prefix}_wns.rpt

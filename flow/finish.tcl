@@ -26,14 +26,7 @@ if {$antennas} { stop "finish: $antennas antenna violations" }
 # The router's own checker runs on the filled layout, since fill and decap
 # cells can break spacing to the wires next to them.
 drt::check_drc -output_file $report_dir/finish_drc.rpt
-
-set violations 0
-set channel [open $report_dir/finish_drc.rpt]
-foreach line [split [read $channel] \n] {
-  if {[string match "violation type:*" [string trim $line]]} { incr violations }
-}
-close $channel
-puts "finish: $violations router violations after fill"
+puts "finish: [count_violations $report_dir/finish_drc.rpt] router violations after fill"
 
 # ------------------------------------------------------------------------------
 # Sign-off database

@@ -32,6 +32,9 @@ def main():
     config.read_lef_with_def = False
     # Cells are placed by name and filled from their GDS below.
     config.macro_resolution_mode = 1
+    # Placement blockages are no mask layer, and the kit's layer map has no
+    # number for them.
+    config.produce_placement_blockages = False
 
     layout = db.Layout()
     layout.read(args.def_file, options)

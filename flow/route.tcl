@@ -94,15 +94,6 @@ source_hook POST_DETAIL_ROUTE_TCL
 # The database is written before extraction, which drops the router's patches.
 save_stage
 
-proc count_violations {file} {
-  set count 0
-  set channel [open $file]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" [string trim $line]]} { incr count }
-  }
-  close $channel
-  return $count
-}
 puts "route: [count_violations $report_dir/route_drc.rpt] router violations"
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
