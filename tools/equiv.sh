@@ -184,24 +184,6 @@ for name, (cell, pins, span) in placed.cells.items():
     placed.replace(name, f' BUFx2_ASAP7_75t_R {name} (.A({spell(pins["D"])}),\n    .Y({spell(pins["Q"])}));')
     lockups += 1
 
-# Group gates
-moved = 0
-for name, (cell, pins, span) in placed.cells.items():
-    if cell.startswith('ICG') or name not in synth.cells:
-        continue
-    for pin in clock_pins & pins.keys():
-        placed_gate = placed.gate(pins[pin])
-        synth_gate = synth.gate(synth.cells[name][1].get(pin, ''))
-        if placed_gate is None or synth_gate is None or placed_gate == synth_gate:
-            continue
-        old, new = group_gate.match(synth_gate), group_gate.match(placed_gate)
-        if not (old and new and old.group(2) == new.group(2) and synth_gate in placed.cells):
-            sys.exit(f'{name}/{pin} moved from {synth_gate} to {placed_gate}')
-        if placed.root(synth_gate) != placed.root(placed_gate):
-            sys.exit(f'{synth_gate} and {placed_gate} have different clock roots')
-        placed.connect(name, pin, placed.cells[synth_gate][1]['GCLK'])
-        moved += 1
-
 # Spare cells
 # A spare whose outputs nothing reads is taken out of the placed copy, once
 # its inputs are found tied or on a clock, and so is a tie that feeds only
@@ -231,7 +213,7 @@ for name in ties:
         kept_ties += 1
 for name in unused:
     placed.replace(name, '')
-renames = 0
+renames = {}
 rename_file = os.environ.get('EQUIV_RENAME', '')
 if rename_file:
     for line in open(rename_file):
@@ -244,7 +226,27 @@ if rename_file:
         cell, pins, span = placed.cells[spare]
         body = placed.text[span[0]:span[1]]
         placed.replace(spare, body.replace(spare, spell(register), 1))
-        renames += 1
+        renames[spare] = plain(register)
+
+# Group gates
+# A used spare flop is judged by its reference register's gate.
+moved = 0
+for name, (cell, pins, span) in placed.cells.items():
+    reference = renames.get(name, name)
+    if cell.startswith('ICG') or reference not in synth.cells:
+        continue
+    for pin in clock_pins & pins.keys():
+        placed_gate = placed.gate(pins[pin])
+        synth_gate = synth.gate(synth.cells[reference][1].get(pin, ''))
+        if placed_gate is None or synth_gate is None or placed_gate == synth_gate:
+            continue
+        old, new = group_gate.match(synth_gate), group_gate.match(placed_gate)
+        if not (old and new and old.group(2) == new.group(2) and synth_gate in placed.cells):
+            sys.exit(f'{name}/{pin} moved from {synth_gate} to {placed_gate}')
+        if placed.root(synth_gate) != placed.root(placed_gate):
+            sys.exit(f'{synth_gate} and {placed_gate} have different clock roots')
+        placed.connect(name, pin, placed.cells[synth_gate][1]['GCLK'])
+        moved += 1
 
 # Deliberate fault
 if action == 'selftest':
@@ -267,7 +269,7 @@ print(f'lockup latches as buffers:    {lockups}')
 print(f'clock pins back on gate:      {moved}')
 print(f'unused spares taken out:      {len(unused)}')
 print(f'spare ties kept for use:      {kept_ties}')
-print(f'used spares renamed:          {renames}')
+print(f'used spares renamed:          {len(renames)}')
 EOF
 
 # ------------------------------------------------------------------------------
