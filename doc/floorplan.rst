@@ -344,7 +344,8 @@ can be made by changing the metal and via layers alone. A fix in this
 design is mostly a few gates of control logic and one or two registers, in
 the register block, the output unit, the ingress or the tone-table control.
 Every cluster holds the following cells, all RVT like most of the logic.
-The kit has no two-input mux cell, so AO22 with an inverter serves as one.
+The kit has no two-input mux cell, so AO22 with an inverter serves as one,
+and AO22 with one pair left tied serves as a second AND2.
 
 ==========================  =====  ============================================
 Cell                        Count  Inputs tied
@@ -358,63 +359,84 @@ Cell                        Count  Inputs tied
 ``AOI21x1``                 1      low
 ``OAI21x1``                 1      low
 ``AOI22x1``                 1      low
-``AO22x1``                  1      low
+``AO22x1``                  2      low
 ``XOR2x1``                  1      low
 ``XNOR2x1``                 1      low
 ``SDFHx1``, core tree       2      D, SI and SE low
-``SDFHx1``, register tree   2      D, SI and SE low, only where the register
-                                   tree has at least 8 registers within the
-                                   cluster's grid square
-``TIELOx1``                 3, 4   none
+``SDFHx1``, register tree   2      D, SI and SE low, in the clusters that
+                                   section 6.2 picks
+``TIELOx1``                 4      none
 ``TIEHIx1``                 1      none
 ==========================  =====  ============================================
 
-Two clusters therefore hold 32 gates and 4 core flops, which is the pool
+Two clusters therefore hold 34 gates and 4 core flops, which is the pool
 that a fix of about 30 gates and 4 flops needs. Section 6.2 gives the
-distance within which every cell row has two clusters. The spare flop is the
-scan swap's own type, so that a fix can also take a used spare flop onto a
-chain.
+distance within which the registers of each unit have two clusters. The
+spare flop is the scan swap's own type.
 
 6.2 Placement
 -------------
 
-Clusters stand on a grid of 24 um in both directions, centred in the core.
-A grid point that falls in a keep-out moves to the nearest free point
-within 12 um, or is dropped. A keep-out is a macro with its 6 um pin
-channel and its 2 um halo, each widened by 1 um, a soft blockage, or a
-square of 12 um around the centroid of each clock tree's registers, where
-the clock tree stage puts the tree's root mux and group gates. Fixes land
-most often in the register block, the output unit, the ingress and the
-tone-table control, so a grid square that holds at least 16 registers of
-those units gets a second cluster at its centre. Where a row position
+Clusters stand on a grid of 24 um in both directions, centred in the core
+with its outer points within half a pitch of the edges. A grid point that
+falls in a keep-out moves to the nearest free point within 12 um, or is
+dropped. A keep-out is a macro with its 6 um pin channel and its 2 um halo,
+each widened by 1 um, a soft blockage, or a square of 12 um around the
+centroid of each clock tree's registers, where the clock tree stage puts
+the tree's root mux and group gates.
+
+Fixes land most often in the register block, the output unit, the ingress
+and the tone-table control. A square between grid points, the core's edge
+squares included, that holds at least 16 registers of those units gets a
+further cluster at the centroid of those registers. Where a row position
 outside the keep-outs is then still more than 30 um (Manhattan) from every
-cluster, a cluster is added there, until none is.
+cluster, a cluster is added there. Register flops go to clusters until
+every register-tree register has two such clusters within 30 um, each time
+to the cluster nearest the register that is worst off.
 
 A cluster is laid out cell by cell from the flops down, each cell at the
-free row position nearest the cluster's point. The following table gives
-the result at both sizes, from the spare stage of runs signoff-14
-(``POINTS`` = 2) and signoff-15 (``POINTS`` = 4). Distances are Manhattan,
-from the row positions sampled every micron.
+free row position nearest the cluster's point, outside the keep-outs. The
+following table gives the result at both sizes, from the spare stage of
+runs signoff-14 (``POINTS`` = 2) and signoff-15 (``POINTS`` = 4). Distances
+are Manhattan, from the row positions sampled every micron.
 
 ==========================================  ======================  ======================
 Quantity                                    ``POINTS`` = 2          ``POINTS`` = 4
 ==========================================  ======================  ======================
-grid                                        7 x 4                   8 x 5
-clusters on the grid, dense, for reach      20, 2, 15               37, 6, 5
-grid points dropped                         8                       3
-spare cells                                 835                     1,077
-gates, flops (core and register), ties      592, 74 + 14, 155       768, 96 + 14, 199
-spare area                                  99.8 um2                127.9 um2
-share of the standard cells                 1.21%                   1.22%
-nearest cluster, outside the keep-outs      29.6 um                 29.0 um
-second cluster, outside the keep-outs       43.2 um                 41.0 um
-nearest cluster, any row                    46.0 um                 43.7 um
-second cluster, any row                     55.7 um                 52.2 um
+grid                                        8 x 5                   9 x 6
+clusters on the grid, dense, for reach      33, 12, 0               47, 17, 0
+grid and dense points dropped               8                       7
+spare cells                                 1,104                   1,556
+gates, flops (core and register), ties      765, 90 + 24, 225       1,088, 128 + 20, 320
+spare area                                  131.4 um2               181.8 um2
+share of the standard cells                 1.60%                   1.74%
+nearest cluster, outside the keep-outs      23.8 um                 23.9 um
+second cluster, outside the keep-outs       46.5 um                 38.0 um
+nearest cluster, any row                    45.0 um                 45.3 um
+second cluster, any row                     49.5 um                 48.0 um
+clusters with register flops                12                      10
 ==========================================  ======================  ======================
 
 The rows farthest from any cluster lie in the pin channels of the bank
-block and in the channel beside the tone tables, which hold the macros' pin
-registers and no spares.
+block, which hold the macros' pin registers and no spares, and in the
+core's corners. The following table gives the mean and largest distance
+from the registers of each unit to their nearest and second-nearest
+cluster, in um.
+
+==========================  ==============  ==============  ==============  ==============
+Registers                   Nearest at 2    Second at 2     Nearest at 4    Second at 4
+==========================  ==============  ==============  ==============  ==============
+register block              9.1, 24.7       16.1, 35.1      7.9, 25.6       12.4, 26.8
+output unit                 6.7, 14.4       13.2, 22.6      6.8, 14.1       12.0, 24.7
+ingress                     4.9, 11.1       12.2, 17.9      4.5, 13.3       8.2, 14.5
+tone-table control          11.1, 25.6      18.4, 32.8      11.3, 27.6      14.8, 28.1
+all registers               13.0, 47.2      21.8, 49.5      12.8, 43.9      20.5, 48.0
+==========================  ==============  ==============  ==============  ==============
+
+The second cluster with register flops lies within 28.2 um of every
+register-tree register at four points. At two points it lies within
+35.1 um. There 25 registers lie beyond 30 um, since no cluster without
+register flops stands within 30 um of them.
 
 6.3 Ties and clocks
 -------------------
@@ -424,16 +446,16 @@ drives at most 12 pins, so a fix reconnects a pin by metal alone. Every
 spare output is open. The spare flops are clocked from the start. Before
 the clock tree is built, each one is connected to the group gate net of the
 nearest register of its tree, so the tree builder makes it a leaf and a fix
-needs no clock wiring. That adds 88 sinks to the trees at ``POINTS`` = 2
-and 110 at ``POINTS`` = 4, under 1% of the sinks.
+needs no clock wiring. That adds 114 sinks to the trees at ``POINTS`` = 2
+and 148 at ``POINTS`` = 4, about 1% of the sinks. Run record release-1.3
+gives the insertion, skew and power before and after the spares.
 
 The spare flops are on no scan chain, and their scan enable, scan input
 and data input are tied low, so the chains and their description stay as
-the stitch made them. The chain description lists the spare flops apart.
-A fix that uses a spare flop leaves that flop, and any logic that feeds only
-it, out of scan test. For a fix of 4 flops and 30 gates that is under 0.1%
-of the cells. The fix can recover it by stitching the used flop into the
-nearest chain by metal, which lengthens one chain by one cell.
+the stitch made them. The chain description lists the spare flops apart,
+and a spare flop that a change has put to use as used. Such a flop, and any
+logic that feeds only it, is left out of scan test. For a fix of 4 flops
+and 30 gates that is under 0.1% of the cells.
 
 6.4 Protection
 --------------
@@ -446,23 +468,26 @@ resizes, removes nor reuses them. The flops are not held, because the tree
 builder refuses a held sink. With open outputs and tied inputs they lie on
 no timing path, so repair has no reason to touch them. Fill cells fill
 around the spares. The spare check in the sign-off targets compares every
-spare of the final layout with the list that the spare stage wrote: master,
-place, orientation, tie connections and open outputs.
+spare of the final layout with the list that the spare stage wrote:
+master, place, orientation, tie connections, open outputs and each spare
+flop's tree.
 
 6.5 Utilization
 ---------------
 
 The following table applies the derivation of section 2.1 with the spares
-added to the cells after the scan swap.
+added to the cells after the scan swap. The scan swap figures are those of
+section 2.1, which the synthesized netlists of runs signoff-14 and
+signoff-15 repeat.
 
 ==========================================  ======================  ======================
 Quantity                                    ``POINTS`` = 2          ``POINTS`` = 4
 ==========================================  ======================  ======================
 cells after the scan swap                   8,032.9 um2             10,261.9 um2
-spare cells                                 99.8 um2                127.9 um2
+spare cells                                 131.4 um2               181.8 um2
 free core area of the fixed outline         15,326.1 um2            19,867.3 um2
-starting utilization                        53.1%                   52.3%
+starting utilization                        53.3%                   52.6%
 ==========================================  ======================  ======================
 
-The two-point outline now starts 0.1 point above the 53% of the
+The two-point outline now starts 0.3 point above the 53% of the
 derivation. The outline is fixed at RTL freeze and is not changed for it.

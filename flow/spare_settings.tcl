@@ -6,14 +6,15 @@
 # Cluster grid
 # ------------------------------------------------------------------------------
 
-# Clusters stand on a grid of this pitch in x and y, in um. A grid point that
-# falls in a keep-out moves to the nearest free point within half a pitch, or
-# is dropped.
+# Clusters stand on a grid of this pitch in x and y, in um, centred in the
+# core with its outer points within half a pitch of the edges. A grid point
+# that falls in a keep-out moves to the nearest free point within half a
+# pitch, or is dropped.
 set spare_pitch        {24.0 24.0}
 
-# A grid square that holds at least this many registers of the units where
-# fixes usually land gets a second cluster at its centre.
-set spare_dense_units  {^u_regs\. ^u_output\. ^u_front\.u_ingress\. ^g_tt\[\d+\]\.}
+# A square between grid points that holds at least this many registers of
+# the units where fixes usually land gets a cluster at their centroid.
+set spare_dense_units  {{^u_regs\.} {^u_output\.} {^u_front\.u_ingress\.} {^g_tt\[\d+\]\.}}
 set spare_dense_min    16
 
 # Keep-outs: macros with their pin channel and their halo, and a square
@@ -37,17 +38,18 @@ set spare_gates {
     AOI21x1_ASAP7_75t_R  1  low
     OAI21x1_ASAP7_75t_R  1  low
     AOI22x1_ASAP7_75t_R  1  low
-    AO22x1_ASAP7_75t_R   1  low
+    AO22x1_ASAP7_75t_R   2  low
     XOR2x1_ASAP7_75t_R   1  low
     XNOR2x1_ASAP7_75t_R  1  low
 }
 
-# Flops are the scan swap's type. Every cluster gets core flops, and one
-# whose grid square holds register-tree registers gets register flops too.
+# Flops are the scan swap's type. Every cluster gets core flops, and
+# clusters get register flops until every register-tree register has two
+# such clusters within spare_reg_reach um.
 set spare_flop         SDFHx1_ASAP7_75t_R
 set spare_core_flops   2
 set spare_reg_flops    2
-set spare_reg_min      8
+set spare_reg_reach    30.0
 
 # Tie cells and the most input pins that one of them drives
 set spare_tie_low      TIELOx1_ASAP7_75t_R

@@ -194,8 +194,8 @@ proc nearest_spot {x y width} {
 # ------------------------------------------------------------------------------
 
 lassign $spare_pitch pitch_x pitch_y
-set columns [expr {int(($core_urx - $core_llx) / $pitch_x)}]
-set lines   [expr {int(($core_ury - $core_lly) / $pitch_y)}]
+set columns [expr {int(ceil(($core_urx - $core_llx) / $pitch_x))}]
+set lines   [expr {int(ceil(($core_ury - $core_lly) / $pitch_y))}]
 set origin_x [expr {$core_llx + ($core_urx - $core_llx - ($columns - 1) * $pitch_x) / 2}]
 set origin_y [expr {$core_lly + ($core_ury - $core_lly - ($lines - 1) * $pitch_y) / 2}]
 
@@ -218,14 +218,15 @@ proc settle {x y reach} {
     return $best
 }
 
-proc count_near {list x y} {
-    set count 0
+# Registers of a list within the grid square centred on a point
+proc registers_near {list x y} {
+    set found {}
     foreach register $list {
         if {abs([lindex $register 1] - $x) <= $::pitch_x / 2 && abs([lindex $register 2] - $y) <= $::pitch_y / 2} {
-            incr count
+            lappend found $register
         }
     }
-    return $count
+    return $found
 }
 
 set dense_registers {}
@@ -248,11 +249,17 @@ for {set j 0} {$j < $lines} {incr j} {
         lappend clusters [list grid {*}$point]
     }
 }
-for {set j 0} {$j < $lines - 1} {incr j} {
-    for {set i 0} {$i < $columns - 1} {incr i} {
-        set x [expr {$origin_x + ($i + 0.5) * $pitch_x}]
-        set y [expr {$origin_y + ($j + 0.5) * $pitch_y}]
-        if {[count_near $dense_registers $x $y] < $spare_dense_min} { continue }
+
+# Squares centred between the grid points, the core's edges included, that
+# hold enough registers of the dense units get a cluster at the centroid of
+# those registers.
+for {set j 0} {$j <= $lines} {incr j} {
+    for {set i 0} {$i <= $columns} {incr i} {
+        set found [registers_near $dense_registers [expr {$origin_x + ($i - 0.5) * $pitch_x}] \
+                                                   [expr {$origin_y + ($j - 0.5) * $pitch_y}]]
+        if {[llength $found] < $spare_dense_min} { continue }
+        set x [expr {[tcl::mathop::+ {*}[lmap register $found {lindex $register 1}]] / [llength $found]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap register $found {lindex $register 2}]] / [llength $found]}]
         set point [settle $x $y $half_pitch]
         if {$point eq ""} { incr dropped; continue }
         lappend clusters [list dense {*}$point]
@@ -299,9 +306,49 @@ while {[lindex $worst 0] > $spare_reach} {
 }
 puts "cluster grid: $columns x $lines at $pitch_x x $pitch_y um, [llength $clusters] clusters, $dropped points dropped"
 
-# ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
+# Clusters get register flops until every register-tree register has two
+# such clusters within spare_reg_reach, each time the cluster nearest the
+# register that is worst off. A register whose nearest cluster without
+# register flops lies beyond that reach is left as it is.
+proc nth_distance {x y points n} {
+    set distances [lsort -real [lmap point $points {
+        expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
+    }]]
+    return [expr {[llength $distances] >= $n ? [lindex $distances [expr {$n - 1}]] : 1e9}]
+}
+
+set register_clusters {}
+set unreached {}
+while 1 {
+    set points [lmap index $register_clusters {lrange [lindex $clusters $index] 1 2}]
+    set worst_distance 0
+    set worst_register {}
+    foreach register [dict get $registers register] {
+        if {[lindex $register 0] in $unreached} { continue }
+        set distance [nth_distance [lindex $register 1] [lindex $register 2] $points 2]
+        if {$distance > $worst_distance} {
+            set worst_distance $distance
+            set worst_register $register
+        }
+    }
+    if {$worst_distance <= $spare_reg_reach} { break }
+    set best {}
+    set best_distance {}
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+        if {$index in $register_clusters} { continue }
+        set cluster [lindex $clusters $index]
+        set distance [expr {abs([lindex $cluster 1] - [lindex $worst_register 1]) + abs([lindex $cluster 2] - [lindex $worst_register 2])}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+        }
+    }
+    if {$best eq "" || $best_distance > $spare_reg_reach} {
+        lappend unreached [lindex $worst_register 0]
+    } else {
+        lappend register_clusters $best
+    }
+}
 
 proc master_of {name} {
     set master [$::db findMaster $name]
@@ -384,7 +431,7 @@ foreach cluster $clusters {
 
     # Flops first, since they are the widest
     set flops [list core $spare_core_flops]
-    if {[count_near [dict get $registers register] $x $y] >= $spare_reg_min} {
+    if {[expr {$index - 1}] in $register_clusters} {
         lappend flops register $spare_reg_flops
     }
     foreach {tree count} $flops {
@@ -444,12 +491,30 @@ foreach inst [$block getInsts] {
 set worst_free [worst_distances $clusters 1]
 set worst [worst_distances $clusters]
 
+# Distance from the registers of each dense unit, and from all registers,
+# to their nearest and second-nearest cluster
+set centres [lmap cluster $clusters {lrange $cluster 1 2}]
+set unit_lines {}
+foreach pattern [linsert $spare_dense_units end {}] {
+    set firsts {}
+    set seconds {}
+    foreach register [concat [dict get $registers core] [dict get $registers register]] {
+        if {$pattern ne "" && ![regexp $pattern [lindex $register 0]]} { continue }
+        lappend firsts [nth_distance [lindex $register 1] [lindex $register 2] $centres 1]
+        lappend seconds [nth_distance [lindex $register 1] [lindex $register 2] $centres 2]
+    }
+    if {![llength $firsts]} { stop "spares: no register matches $pattern" }
+    lappend unit_lines [format "  %-26s %6d  %5.1f %5.1f   %5.1f %5.1f" [expr {$pattern eq "" ? "all registers" : $pattern}] \
+        [llength $firsts] [expr {[tcl::mathop::+ {*}$firsts] / [llength $firsts]}] [tcl::mathfunc::max {*}$firsts] \
+        [expr {[tcl::mathop::+ {*}$seconds] / [llength $seconds]}] [tcl::mathfunc::max {*}$seconds]]
+}
+
 set counts [dict create]
 foreach spare $spare_list {
     dict incr counts [lindex $spare 1]
 }
 set report [open $report_dir/spares.rpt w]
-puts $report [format "clusters          %d (%d on the grid, %d dense, %d for reach), %d grid points dropped" [llength $clusters] \
+puts $report [format "clusters          %d (%d on the grid, %d dense, %d for reach), %d points dropped" [llength $clusters] \
     [llength [lsearch -all -index 0 $clusters grid]] [llength [lsearch -all -index 0 $clusters dense]] \
     [llength [lsearch -all -index 0 $clusters reach]] $dropped]
 puts $report [format "grid              %d x %d at %.1f x %.1f um" $columns $lines $pitch_x $pitch_y]
@@ -462,6 +527,15 @@ puts $report [format "spare area        %.2f um2, %.2f%% of %.1f um2 of standard
 puts $report "largest Manhattan distance from a row position to a cluster, outside the keep-outs and at all rows"
 puts $report [format "nearest cluster   %5.1f um at (%.1f, %.1f) um   %5.1f um at (%.1f, %.1f) um" {*}[lrange $worst_free 0 2] {*}[lrange $worst 0 2]]
 puts $report [format "second cluster    %5.1f um at (%.1f, %.1f) um   %5.1f um at (%.1f, %.1f) um" {*}[lrange $worst_free 3 5] {*}[lrange $worst 3 5]]
+puts $report "register distance to clusters (um, Manhattan): registers, nearest mean and max, second mean and max"
+foreach line $unit_lines { puts $report $line }
+set points [lmap index $register_clusters {lrange [lindex $clusters $index] 1 2}]
+set register_worst 0
+foreach register [dict get $registers register] {
+    set register_worst [expr {max($register_worst, [nth_distance [lindex $register 1] [lindex $register 2] $points 2])}]
+}
+puts $report [format "register flops    in %d clusters; second such cluster at most %.1f um from a register-tree register, %d registers beyond %.0f um" \
+    [llength $register_clusters] $register_worst [llength $unreached] $spare_reg_reach]
 close $report
 puts [read [set channel [open $report_dir/spares.rpt]]][close $channel]
 

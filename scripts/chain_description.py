@@ -382,6 +382,7 @@ def write(path, netlist, chains, netlist_name):
         "# P TREE INSTANCE CELL     scan cell P from scan_in, shifting in at SI and out at QN",
         "# - lockup INSTANCE CELL   lockup latch between the cells before and after it, D to Q",
         "# spare INSTANCE CELL      spare scan cell on no chain, its scan enable tied low",
+        "# used INSTANCE CELL       spare scan cell that a metal-only change put to use, on no chain",
     ]
     for chain in sorted(chains, key=lambda chain: chain["index"]):
         index = chain["index"]
@@ -393,7 +394,9 @@ def write(path, netlist, chains, netlist_name):
             else:
                 lines.append(f"- lockup {element[2]} {netlist.master(element[2])}")
     for name in spare_cells(netlist):
-        lines.append(f"spare {name} {netlist.master(name)}")
+        output = netlist.cells[name][1].get("QN")
+        kind = "used" if output is not None and netlist.loads.get(output) else "spare"
+        lines.append(f"{kind} {name} {netlist.master(name)}")
     path.write_text("\n".join(lines) + "\n")
 
 

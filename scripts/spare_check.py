@@ -9,6 +9,8 @@ import sys
 from pathlib import Path
 
 SPARE = re.compile(r"^spare_c\d+_")
+GROUP_GATE = re.compile(r"g_group\[(\d+)\]\.u_(core|reg)_gate\.")
+CLOCK_PASS = re.compile(r"^(BUF|INV|HB|CKINV)")
 TIE_OUTPUT = {"TIELO": "L", "TIEHI": "H"}
 OUTPUTS = {"Y", "QN", "Q", "L", "H", "CON", "SN"}
 TIE_FANOUT = 12
@@ -133,7 +135,10 @@ def check(spares, components, nets):
             elif pin in OUTPUTS:
                 problems.append(f"output {name}/{pin} is connected to net {net}")
             elif pin == "CLK" and spare["function"].startswith("flop"):
-                continue
+                tree = clock_tree(net, nets, components, pins_of)
+                wanted = "core" if spare["function"] == "flop_core" else "reg"
+                if tree is None or tree[1] != wanted:
+                    problems.append(f"clock of {name} is on net {net}, not behind a {wanted} tree group gate")
             else:
                 drivers = [instance for instance, _ in loads if instance in ties and instance.startswith(f"spare_{cluster}_")]
                 if len(drivers) != 1 or len(loads) > TIE_FANOUT:
@@ -155,28 +160,68 @@ def check(spares, components, nets):
     return problems
 
 
+# Group gate behind a clock net, through clock buffers and inverters: its
+# group and tree, or None
+def clock_tree(net, nets, components, pins_of):
+    for _ in range(64):
+        drivers = [(instance, pin) for instance, pin in nets.get(net, [])
+                   if pin in ("Y", "GCLK") and instance in components]
+        if len(drivers) != 1:
+            return None
+        instance, _ = drivers[0]
+        match = GROUP_GATE.search(instance)
+        if match:
+            return int(match.group(1)), match.group(2)
+        if not CLOCK_PASS.match(components[instance]["master"]):
+            return None
+        net = pins_of.get(instance, {}).get("A")
+        if net is None:
+            return None
+    return None
+
+
 # ------------------------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------------------------
 
-# A spare moved, one of its outputs wired, and an input cut each have to be
-# found, or the check proves nothing.
+# A spare moved, one of its outputs wired, an input cut, a flop clocked
+# from the other tree, a tie loaded past its fanout and an input tied from
+# another cluster each have to be found, or the check proves nothing.
 def self_test(spares, components, nets):
     gate = next(name for name, spare in spares.items() if spare["function"] == "nand2")
-    flop = next(name for name, spare in spares.items() if spare["function"].startswith("flop"))
+    flop = next(name for name, spare in spares.items() if spare["function"] == "flop_core")
+    register_flop = next(name for name, spare in spares.items() if spare["function"] == "flop_register")
+    net_of = {entry: net for net, pins in nets.items() for entry in pins}
+    cluster = gate.split("_")[1]
+    own_tie = net_of[(gate, "A")]
+    other_tie = next(net for (instance, pin), net in net_of.items()
+                     if instance.startswith("spare_") and not instance.startswith(f"spare_{cluster}_")
+                     and spares.get(instance, {}).get("function", "").startswith("tie"))
+
+    def moved_pin(entry, target):
+        copy = {net: [pin for pin in pins if pin != entry] for net, pins in nets.items()}
+        copy[target].append(entry)
+        return copy
+
     moved = {name: dict(entry) for name, entry in components.items()}
     moved[gate]["x"] += 0.054
-    wired = {net: list(pins) for net, pins in nets.items()}
     some_net = next(net for net, pins in nets.items() if not any(SPARE.match(instance) for instance, _ in pins) and pins)
+    wired = {net: list(pins) for net, pins in nets.items()}
     wired[some_net].append((flop, "QN"))
     cut = {net: [entry for entry in pins if entry != (gate, "A")] for net, pins in nets.items()}
-    cases = [("moved", moved, nets, f"{gate} stands at"), ("wired", components, wired, f"output {flop}/QN"),
-             ("cut", components, cut, f"input {gate}/A is open")]
+    loaded = {net: list(pins) for net, pins in nets.items()}
+    loaded[own_tie] += [(f"spare_{cluster}_extra_{index}", "A") for index in range(12)]
+    cases = [("moved", moved, nets, f"{gate} stands at"),
+             ("wired", components, wired, f"output {flop}/QN"),
+             ("cut", components, cut, f"input {gate}/A is open"),
+             ("clocked", components, moved_pin((flop, "CLK"), net_of[(register_flop, "CLK")]), f"clock of {flop}"),
+             ("loaded", components, loaded, "more than"),
+             ("crossed", components, moved_pin((gate, "A"), other_tie), "outside its cluster")]
     for label, case_components, case_nets, expected in cases:
         problems = check(spares, case_components, case_nets)
         if not any(expected in problem for problem in problems):
             raise Fault(f"self-test: the {label} spare was not found ({problems[:2]})")
-        print(f"self-test {label}: {problems[0]}")
+        print(f"self-test {label}: {next(problem for problem in problems if expected in problem)}")
 
 
 def main():
