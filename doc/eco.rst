@@ -13,7 +13,8 @@ A late functional fix to a released layout is made on the spare cells of
 its base layers (floorplan document, section 6), by changing the metal and
 via layers alone. ``make metal_eco ECO=NAME`` takes the change described in
 ``eco/NAME/change.toml`` to the routed layout of the built size and writes
-the changed layout beside it, in ``build/flow/pointsN/metal_eco/NAME``. No
+the changed layout beside it, in ``build/flow/pointsN/metal_eco/NAME``.
+Changes do not stack: each starts from the signed-off layout. No
 instance is added, removed, moved, resized or re-oriented, tie and fill
 cells included. The stage binds each added gate to a free spare, makes the
 connections, routes the nets that changed, extracts, times and writes the
@@ -55,10 +56,13 @@ Key           Value
 
 A source is ``gate:NAME`` (the output of an added gate, ``QN`` for a flop),
 ``pin:INSTANCE/PIN`` (the net on that pin of the routed layout, before any
-pin is moved) or ``net:NAME``. Each ``[[connect]]`` entry moves a pin
-(``pin``) off its net onto a source (``to``). Instance names are those of
+pin is moved) or ``net:NAME``. Each ``[[connect]]`` entry moves an input pin
+(``pin``) off its net onto a source (``to``). An output pin cannot be moved,
+since its net would have two drivers. Instance names are those of
 the routed netlist, without the escapes of the DEF. A spare flop's clock
-stays on its own clock-tree leaf, and its scan inputs stay tied low. The
+stays on its own clock-tree leaf, and its scan inputs stay tied low, so a
+used spare flop is on no scan chain. The chain description lists it as
+used. The
 RTL of the same change is a patch, ``eco/NAME/rtl.patch``, for ``patch
 -p1`` against the repository's ``rtl/``.
 
@@ -81,19 +85,23 @@ report of the binding with each gate's distance to its connections.
 
 ``flow/metal_eco.tcl`` starts from the routed database ``10_final.odb``
 with its parasitics and records every instance's master, place,
-orientation and status. Used spares and their tie nets are released from
-dont_touch for the edit and held again after. The global router is opened
-incrementally, every net whose pins changed loses its wire, and the
-detailed router routes those nets again. The stage then stops on any
-instance that changed, on an antenna violation or on a violation of the
-router's own check, and reports the wire length of every net that changed.
-It reports the worst setup and hold slack of every scene before and after
-the change.
+orientation and status. Used spares and touched nets are released from
+dont_touch for the edit, and each is given its own flag back after it. The
+stage refuses to edit a clock net, and stops unless every touched net has
+exactly one driver after the edit. A net that lost all its loads stays in
+place, unloaded, with the old logic that drives it. The global router is
+opened incrementally, every touched net loses its wire, and the detailed
+router routes those nets again. The stage then stops on any instance that
+changed, on an antenna violation or on a violation of the router's own
+check, and reports the wire length of every net that changed.
 
-Timing repair, where a change needs it, is done in the change itself, by
-binding critical gates with ``near`` or by restructuring its logic. No
-repair command runs in the stage, since every one of them adds or resizes
-cells.
+It reports the worst setup and hold slack of every scene before and after
+the change, the worst setup slack through each new net, and the worst
+setup and hold paths through them. Negative slack in any scene stops the
+stage once its reports and database are written. Timing repair, where a
+change needs it, is done in the change itself, by binding critical gates
+with ``near`` or by restructuring its logic. No repair command runs in the
+stage, since every one of them adds or resizes cells.
 
 5 Base-layer check
 ==================

@@ -64,15 +64,23 @@ foreach name $eco_new_nets {
   odb::dbNet_create $block $name
 }
 
+# Each touched net keeps its dont_touch flag, which is cleared for the edit
+# and set again after it. Clock nets are not edited.
 set touched [dict create]
+proc touch {net} {
+  if {[$net getSigType] eq "CLOCK"} { stop "metal_eco: the change edits the clock net [$net getName]" }
+  if {![dict exists $::touched [$net getName]]} {
+    dict set ::touched [$net getName] [$net isDoNotTouch]
+  }
+  $net setDoNotTouch 0
+}
 foreach item $eco_disconnect {
   lassign $item name pin
   set iterm [[$block findInst $name] findITerm $pin]
   if {$iterm eq "NULL"} { stop "metal_eco: no pin $name/$pin" }
   set net [$iterm getNet]
   if {$net ne "NULL"} {
-    dict set touched [$net getName] 1
-    $net setDoNotTouch 0
+    touch $net
     $iterm disconnect
   }
 }
@@ -83,11 +91,20 @@ foreach item $eco_connect {
   set net [$block findNet $net_name]
   if {$iterm eq "NULL" || $net eq "NULL"} { stop "metal_eco: cannot connect $name/$pin to $net_name" }
   if {[$iterm getNet] ne "NULL"} { stop "metal_eco: $name/$pin is still on [[$iterm getNet] getName]" }
-  $net setDoNotTouch 0
+  touch $net
   $iterm connect $net
-  dict set touched $net_name 1
 }
 foreach inst $released { $inst setDoNotTouch 1 }
+dict for {name held} $touched { [$block findNet $name] setDoNotTouch $held }
+
+# Every touched net has exactly one driver. A net that lost all its loads
+# is left in place, unloaded, as metal-only changes leave old logic.
+dict for {name held} $touched {
+  set net [$block findNet $name]
+  set drivers [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]]
+  incr drivers [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]]
+  if {$drivers != 1} { stop "metal_eco: net $name has $drivers drivers after the edit" }
+}
 puts "metal_eco: [llength $eco_spares] spares used, [dict size $touched] nets touched"
 
 # Every touched net is routed again from its pins.
@@ -161,3 +178,26 @@ write_spef $eco_dir/10_final.spef
 read_spef $eco_dir/10_final.spef
 report_slack after
 puts [read [set channel [open $eco_reports/slack.rpt]]][close $channel]
+
+# Worst path through each net of the change, at every scene
+set report [open $eco_reports/paths.rpt w]
+foreach name $eco_new_nets {
+  foreach scene $scenes {
+    set path [lindex [sta::find_timing_paths -through [get_nets $name] -scene $scene] 0]
+    puts $report [format "%-30s %-10s setup %s" $name $scene \
+      [expr {$path eq "" ? "no path" : [format "%.2f ps" [get_property $path slack]]}]]
+  }
+}
+close $report
+report_checks -path_delay max -through [get_nets $eco_new_nets] -scene func_ss -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $eco_reports/setup.rpt
+report_checks -path_delay min -through [get_nets $eco_new_nets] -scene func_ff -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $eco_reports/hold.rpt
+
+# A change that leaves negative slack in any scene stops here, with its
+# reports and database written, for a better binding or structure.
+foreach scene $scenes {
+  if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+    stop "metal_eco: negative slack in scene $scene after the change ($eco_reports/slack.rpt)"
+  }
+}

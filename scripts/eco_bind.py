@@ -71,6 +71,8 @@ def read_change(path):
     for connect in change.get("connect", []):
         if set(connect) != {"pin", "to"} or not SOURCE.match(connect["to"]):
             raise Fault(f"{path}: connect {connect} needs pin and to = gate:, pin: or net:")
+        if connect["pin"].rsplit("/", 1)[-1] in OUTPUTS:
+            raise Fault(f"{path}: connect moves the output pin {connect['pin']}, which would give a net two drivers")
     for source in [s for gate in gates for s in gate["inputs"].values()] + [c["to"] for c in change.get("connect", [])]:
         kind, name = SOURCE.match(source).groups()
         if kind == "gate" and name not in names:

@@ -324,7 +324,7 @@ def draw(design, cells, unit, sizes, classes, shares, png, width):
     pixel = (die.width() + 2 * margin) / width
     line = 16 * pixel
     legend_top = die.bottom - 2.5 * line
-    legend_bottom = legend_top - 6 * line
+    legend_bottom = legend_top - 8 * line
     extent = db.DBox(die.left - margin, legend_bottom - line, die.right + margin, die.top + 2 * line)
     height = int(round(extent.height() / pixel))
 
@@ -412,10 +412,10 @@ def draw(design, cells, unit, sizes, classes, shares, png, width):
                 label("\n".join(names), db.DPoint(die.right + gap, middle),
                       db.HAlign.HAlignLeft, db.VAlign.VAlignCenter, paper_cover)
 
-    # Legend in two rows below the die
+    # Legend in three rows below the die
     entries = [unit_name for unit_name, _, _ in UNITS if unit_name != "none" or shares["none"] > 0]
     entries.append("macro")
-    columns = (len(entries) + 1) // 2
+    columns = (len(entries) + 2) // 3
     pitch = die.width() / columns
     swatch = line
     for index, entry in enumerate(entries):

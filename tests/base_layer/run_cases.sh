@@ -52,13 +52,14 @@ grep -q "top-cell instances differ in the GDS" "$work/new_cell.log" || {
 grep -q "fixed layers changed: .*Gate.drawing 7/0" "$work/moved_cell.log" || {
   echo "moved_cell             WRONG   base layer XOR not reported"; failures=$((failures + 1)); }
 
-# The kit's own map, where the PDK is installed
+# The kit's own map, which the flow uses; without it the cases fail
 kit_map="${PDK_ROOT:-/opt/pdk}/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap"
 if [[ -f $kit_map ]]; then
   run_case good      good_kit_map      "$kit_map" 0 "BASE LAYERS PASS"
   run_case m1_change m1_change_kit_map "$kit_map" 1 "fixed layers changed: M1.drawing 19/0"
 else
-  echo "kit layer map          skipped (no $kit_map)"
+  echo "kit layer map          MISSING $kit_map"
+  failures=$((failures + 1))
 fi
 
 if [[ $failures -eq 0 ]]; then
