@@ -15,7 +15,10 @@ S5 from a second one. F1 to F11 were found during the implementation, F8
 to F11 while the four-point derivative dmttx4 was closed, and F12 to F17
 while it was signed off. F13 to F17 came from a review of the four-point
 meeting case against the two-point one, with the interface datasheet and
-the case generator. They are entered here in the same way. The following table gives each failing case, its
+the case generator. F18 to F28 were found while spare cells and the
+metal-only ECO stage were added, F20, F21 and F23 to F28 by a review of
+the first spare plan and ECO stage against the work's aims and the built
+layouts. They are entered here in the same way. The following table gives each failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench (``+test=``)
 unless they name a flow stage or a script.
@@ -309,3 +312,102 @@ unless they name a flow stage or a script.
        every difference between the cases, and fails on a hold signalled
        early. The datasheet names ``meetings4`` (section 9.5).
      - ``tests/generator``; record meetings-02
+   * - F18
+     - The spare stage skipped a whole free row span when the position
+       nearest a cluster's point in it fell in a keep-out, so the flops of
+       one cluster at two points stood 18 um from its gates.
+     - minor
+     - The keep-outs enter every row as occupied spans, and each cell takes
+       the nearest free position outside them. The cells of a cluster now
+       stand within 3.9 um in x and 2.2 um in y of each other (cell
+       origins, both sizes).
+     - spare stage report; spare check
+   * - F19
+     - The merged GDS carried the soft placement blockages on layer 31, a
+       number that the kit's layer map does not name. The base-layer check
+       refused the real GDS.
+     - minor
+     - The GDS merge writes no placement blockage, which is no mask layer.
+     - base-layer check on the full layout, run eco-01
+   * - F20
+     - The first cluster grid left a band of about 24 um along every core
+       edge where the dense rule never looked, and the rule's unit patterns
+       lost their escapes as Tcl list elements, so the tone-table pattern
+       matched nothing. The ingress, register port, output unit and tone
+       tables, where fixes land, were farther from a cluster (ingress
+       20.3 um on average) than the logic as a whole (13.6 um).
+     - serious
+     - The grid's outer points lie within half a pitch of the edges, edge
+       squares count, each dense square gets a cluster at the centroid of
+       the units' registers, and the patterns are braced. The ingress is
+       now 4.9 and 4.5 um from its nearest cluster on average, against 13.0
+       and 12.8 um for all registers (floorplan document, section 6.2).
+     - spare stage report by unit
+   * - F21
+     - Register-tree spare flops went to clusters whose square held eight
+       register-tree registers: 14 flops on one group gate, and at four
+       points the register port's read-data registers were 131 um from the
+       nearest of them.
+     - serious
+     - Register flops go to clusters until every register-tree register has
+       two such clusters within 30 um. At four points the second lies within
+       28.2 um of every one, at two points within 35.1 um.
+     - spare stage report
+   * - F22
+     - The first bindings of the trial change missed setup at SS by 10.9
+       and 17.0 ps in the flow's timing. The old data input of ``ev_clip``
+       arrives late, and the gates that take it were bound 27 to 54 um away
+       through two stages.
+     - minor
+     - A ``near`` key binds a critical gate by its endpoint, and such gates
+       are bound first. The change takes the late input through one AND
+       stage. AO22 is two to a cluster, since the trial had to take its
+       second and third 27 to 35 um away.
+     - run eco-01
+   * - F23
+     - The ECO binder moved an output pin onto a new net without a
+       complaint, which gives two drivers. The stage cleared dont_touch on
+       the tie nets and left it cleared, and it passed with negative slack.
+     - minor
+     - The binder refuses output pins, the stage restores each net's flag,
+       refuses clock nets, checks one driver on every touched net and stops
+       on negative slack in any scene.
+     - ``flow/metal_eco.tcl``; doc/eco.rst section 4
+   * - F24
+     - The equivalence copy renamed used spare flops after it had taken
+       stitched clock pins back to their synthesis gates, so a used spare
+       flop on another group gate than its reference register would have
+       been left unproved.
+     - minor
+     - Renames come first, and a renamed flop is taken back to its
+       reference register's gate.
+     - ``tools/equiv.sh``; run eco-01
+   * - F25
+     - The spare check did not look at a spare flop's clock, and its
+       self-test had no case for a wrong clock, an overloaded tie or a tie
+       from another cluster.
+     - minor
+     - The check traces each spare flop's clock to a group gate of its tree,
+       and the self-test plants all three faults.
+     - spare check (own checks and CI)
+   * - F26
+     - The first plan said a used spare flop could be stitched onto a chain
+       by metal, which neither the binder nor the chain description
+       supports.
+     - minor
+     - The claim is dropped. A used spare flop stays off the chains, and the
+       chain description lists it as used.
+     - ``scripts/chain_description.py``
+   * - F27
+     - The kit-map cases of the base-layer check were skipped without a
+       failure where the kit is missing.
+     - note
+     - They fail when the kit's layer map is missing.
+     - CI step "base-layer check"
+   * - F28
+     - A change always starts from the signed-off layout, so two changes do
+       not stack.
+     - note
+     - None. Stated in doc/eco.rst section 1; the next change that needs
+       stacking has to start from a released change's database.
+     - doc/eco.rst

@@ -3,33 +3,33 @@ dmttx,bench_latency_cycles,306
 dmttx,bench_power_from_ns,4003
 dmttx,bench_power_to_ns,5663
 dmttx,bench_symbol_cycles,68
-dmttx,cell_area_um2,8810.56
+dmttx,cell_area_um2,9057.99
 dmttx,core_area_um2,22838.6
 dmttx,die_area_um2,23514.7
 dmttx,excepted_endpoints,234
 dmttx,exceptions,15
-dmttx,hold_slack_ns,0.009913
+dmttx,hold_slack_ns,0.008657
 dmttx,max_delays_ns,2.8888
 dmttx,period_ns,0.8888
-dmttx,power_mw,139.893
-dmttx,setup_slack_ns,0.028566
+dmttx,power_mw,141.511
+dmttx,setup_slack_ns,0.035199
 dmttx,synth_cells,51128
 dmttx,timed_endpoints,67407
-dmttx,wire_length_um,307706
+dmttx,wire_length_um,310298
 dmttx4,bench_latency_cycles,174
 dmttx4,bench_power_from_ns,3601
 dmttx4,bench_power_to_ns,4413
 dmttx4,bench_symbol_cycles,34
-dmttx4,cell_area_um2,11097.8
+dmttx4,cell_area_um2,11291.1
 dmttx4,core_area_um2,27379.8
 dmttx4,die_area_um2,28119.7
 dmttx4,excepted_endpoints,234
 dmttx4,exceptions,15
-dmttx4,hold_slack_ns,0.008527
+dmttx4,hold_slack_ns,0.00795
 dmttx4,max_delays_ns,2.8888
 dmttx4,period_ns,0.8888
-dmttx4,power_mw,158.014
-dmttx4,setup_slack_ns,0.029263
+dmttx4,power_mw,158.325
+dmttx4,setup_slack_ns,0.021304
 dmttx4,synth_cells,66849
 dmttx4,timed_endpoints,79185
-dmttx4,wire_length_um,376990
+dmttx4,wire_length_um,377485
