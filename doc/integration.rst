@@ -10,12 +10,14 @@ dmttx integration notes
 =======
 
 dmttx is one hard block of 193.968 x 121.230 um in ASAP7, built at two
-complex points a cycle. It holds about 59,000 placed cells and fourteen
-register-file macros, and it is signed off at SS (0.63 V, 100 C), TT and FF
-in the modes func, shift and capture. Its ports and registers are given in
-the interface datasheet, and its function in the specification. Unless a
-figure names another run, it comes from run signoff-05 (commit cd255a2) or
-from run views-02 on the same database.
+complex points a cycle. It holds 61,264 placed cells, 1,104 of them spare
+cells (section 10), and fourteen register-file macros, and it is signed off
+at SS (0.63 V, 100 C), TT and FF in the modes func, shift and capture. Its
+ports and registers are given in the interface datasheet, and its function
+in the specification. Unless a figure names another run, it comes from run
+signoff-05 (commit cd255a2) or from run views-02 on the same database,
+before the spares were added. Run signoff-14 gives the figures that the
+spares moved, before and after, and none of them crosses a limit.
 
 The same design built at four points a cycle is the derivative dmttx4,
 which section 9 describes beside the block.
@@ -36,7 +38,8 @@ File                                   Contents
 ``dmttx.v``                            netlist after routing, scan stitched
 ``scan_chains.txt``                    for each chain its ports, group, length and
                                        cells, lockup latches marked (scan
-                                       document, section 4)
+                                       document, section 4), then the spare
+                                       scan cells, which are on no chain
 ``dmttx_ss.spef``, ``_tt``, ``_ff``    parasitics at each corner
 ``dmttx_func.sdc``, ``_shift``,        sign-off constraints of each mode, with the
 ``_capture``                           port budgets resolved on the layout
@@ -185,19 +188,20 @@ the block with its bump positions.
 The port budgets of the interface datasheet count from the mean clock
 arrival at the block's registers, and the timing models carry that latency.
 The following table gives the clock insertion for the module's balancing,
-as the models give it (nominal delays, run views-02), and the latest arrival
-that the clock check measured with the 5% derate.
+as the models give it with the spares (nominal delays, run views-04), and
+the latest arrival that the clock check measured with the 5% derate (run
+signoff-14).
 
 ==============  ======  ==================  ==================  ===============
 Clock           Corner  Model, earliest     Model, latest       Clock check,
                         (ps)                (ps)                latest (ps)
 ==============  ======  ==================  ==================  ===============
-``clk_core``    SS      255.6               309.8               336.4
-``clk_core``    FF      151.1               189.2               203.8
-``clk_reg``     SS      214.2               235.4               258.5
-``clk_reg``     FF      128.5               140.8               153.1
-``scan_clk``    SS      211.7               308.4
-``scan_clk``    FF      126.6               188.1
+``clk_core``    SS      257.0               304.7               331.7
+``clk_core``    FF      154.1               185.2               200.1
+``clk_reg``     SS      223.9               249.6               281.6
+``clk_reg``     FF      134.3               150.6               167.8
+``scan_clk``    SS      221.6               302.8
+``scan_clk``    FF      132.6               183.6
 ==============  ======  ==================  ==================  ===============
 
 ``clk_reg`` is asynchronous to ``clk_core``. Every path between the two
@@ -261,8 +265,8 @@ does not depend on those entries (run xtrace-01).
 dmttx4 is the same design built at ``POINTS`` = 4. It has the ports,
 registers and function of the block at twice the throughput, one symbol
 every 34 cycles with a latency of 174 cycles. It is one hard block of
-212.112 x 132.570 um with 75,761 placed cells and the same fourteen
-register-file macros. Figures in this section come from run signoff-10 (a
+212.112 x 132.570 um with 77,588 placed cells, 1,556 of them spare cells,
+and the same fourteen register-file macros. Figures in this section come from run signoff-10 (a
 fresh clone of commit d7b0b2e) and from the model comparison on its
 database. Run signoff-12 and release 1.2 (commit eafc6da) signed it off with
 the same figures.
@@ -359,19 +363,20 @@ drop analysis of the derivative with its bump positions.
 
 The clock pins stand where they do on the block, ``clk_core`` at the east
 end of the north edge. The following table gives the clock insertion for the
-module's balancing, as the derivative's models give it (nominal delays), and
-the latest arrival that the clock check measured with the 5% derate.
+module's balancing, as the derivative's models give it with the spares
+(nominal delays, run views-04), and the latest arrival that the clock check
+measured with the 5% derate (run signoff-15).
 
 ==============  ======  ==================  ==================  ===============
 Clock           Corner  Model, earliest     Model, latest       Clock check,
                         (ps)                (ps)                latest (ps)
 ==============  ======  ==================  ==================  ===============
-``clk_core``    SS      241.8               287.8               314.0
-``clk_core``    FF      152.0               184.5               199.0
-``clk_reg``     SS      215.4               237.6               265.2
-``clk_reg``     FF      138.6               148.8               162.6
-``scan_clk``    SS      210.8               283.3
-``scan_clk``    FF      135.1               181.0
+``clk_core``    SS      241.9               289.2               314.9
+``clk_core``    FF      149.4               181.7               196.6
+``clk_reg``     SS      214.8               238.3               276.6
+``clk_reg``     FF      137.5               150.3               170.6
+``scan_clk``    SS      211.9               288.8
+``scan_clk``    FF      135.2               181.4
 ==============  ======  ==================  ==================  ===============
 
 9.5 Test
@@ -380,3 +385,22 @@ Clock           Corner  Model, earliest     Model, latest       Clock check,
 Test is applied as in section 7. The 16 chains hold 765 or 766 cells and
 four lockup latches, so a load takes 4 x 766 = 3,064 test-clock edges,
 15.32 us at 5 ns. Shift power is 7.9 mW (section 9.3).
+
+10 Spare cells
+==============
+
+Both sizes carry spare cells in their base layers for late fixes in metal
+alone (floorplan document, section 6). Their instance names begin with
+``spare_c``. Every spare input is tied through a tie cell of its cluster,
+every output is open, and the spare flops are leaves of their clock tree
+with scan enable, scan input and data input tied low. The netlist, the
+abstract, the parasitics and the timing models include them. A netlist
+check in the module sees their outputs unconnected, which is intended, and
+a scan tool must leave the spare flops out of the chains, as the chain file
+does.
+
+A fix made on the spares (doc/eco.rst) changes only V1 and the metals and
+vias above it, and no instance, so the module's placement of the block
+stays. The block's GDS, netlist, parasitics and timing models are
+delivered again with such a fix.
+

@@ -43,3 +43,11 @@ release-1.2,sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8
 release-1.2,release sign-off (POINTS 4),29.26,0.00,8.53,0,0,11097.8
 release-1.2,sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
 release-1.2,release sign-off (POINTS 2),28.57,0.00,9.91,0,0,8810.6
+signoff-14,sign-off with spares (POINTS 2),35.20,0.00,8.66,0,0,9058.0
+signoff-15,sign-off with spares (POINTS 4),21.30,0.00,7.95,0,0,11291.1
+signoff-16,sign-off (POINTS 2),35.20,0.00,8.66,0,0,9058.0
+signoff-17,sign-off (POINTS 4),21.30,0.00,7.95,0,0,11291.1
+release-1.3,release sign-off (POINTS 4),21.30,0.00,7.95,0,0,11291.1
+eco-01,metal-only change (POINTS 2),35.20,0.00,8.66,0,0,9058.0
+views-04,model comparison (POINTS 2 and 4),,,,,not run,9058.0
+release-1.3,release sign-off (POINTS 2),35.20,0.00,8.66,0,0,9058.0

@@ -6,7 +6,9 @@ packing of two real symbols into one 256-point complex IFFT in two radix-16
 passes, a 16-sample cyclic prefix and an 8-bit DAC port that carries eight
 samples a beat. It is one flat block in ASAP7 with fourteen register-file
 macros and full scan in four staggered shift groups, closed at 1.125 GHz
-(SS, 0.63 V, 100 C). It is built at two sizes from the same sources:
+(SS, 0.63 V, 100 C). Its base layers carry spare cells, so that a late
+functional fix can be made in metal alone. It is built at two sizes from
+the same sources:
 
 | Build | Points a cycle | Throughput | Outline | Sign-off configuration |
 |---|---|---|---|---|
@@ -16,72 +18,76 @@ macros and full scan in four staggered shift groups, closed at 1.125 GHz
 ![dmttx after routing, standard cells coloured by unit](runs/final.png)
 
 The picture shows the routed block with each standard cell coloured by the
-unit it belongs to (`scripts/unit_picture.py`, run signoff-05). The stream
-enters the ingress at the north edge, the mapper runs along the north, the
-Hermitian builder sits beside the PAIR banks in the north-west, pass 1 fills
-the centre and east, pass 2 the west and centre-south, and the output stage
-sits over the DAC pins in the south. The four-point derivative has the same
-arrangement on its larger die ([runs/final4.png](runs/final4.png), run
-signoff-10), where pass 1 takes 43% of the cell area.
+unit it belongs to and the spare clusters in black (`scripts/unit_picture.py`,
+run signoff-14). The stream enters the ingress at the north edge, the mapper
+runs along the north, the Hermitian builder sits beside the PAIR banks in
+the north-west, pass 1 fills the centre and east, pass 2 the west and
+centre-south, and the output stage sits over the DAC pins in the south. The
+four-point derivative ([runs/final4.png](runs/final4.png), run signoff-15)
+has the banks and tables in the same places on its larger die, with pass 1,
+which takes 42% of the cell area, in the centre and east, pass 2 along the
+west and south-west, and the output stage over the DAC pins.
 
 ## Targets
 
 The following table gives each target of the specification against the
-block's measured figure, from run signoff-05 on commit cd255a2. Runs
-signoff-08 (commit 231be31), release 1.1 (commit 8dd8cff) and signoff-13
-with release 1.2 (commit eafc6da) reproduced every figure.
+block's measured figure with the spares, from run signoff-14 (commit
+e9cd868, recorded in commit a4be5b8). Release 1.3 reproduced every figure
+from fresh clones (run record release-1.3). Run signoff-14 gives the
+figures before the spares (release 1.2, run signoff-05) beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +28.6 ps, all modes at SS, TT, FF | signoff-05 |
-| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +9.9 ps | signoff-05 |
-| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | signoff-05 |
-| core clock insertion | at most 350 ps | 336.4 ps SS, 203.8 ps FF | signoff-05 clock check |
-| core clock skew | at most 80 ps | 36.6 ps SS, 31.1 ps FF | signoff-05 clock check |
-| shift stagger | at least 1.0 ns | 4.87 ns SS, 4.92 ns FF | signoff-05 clock check |
-| scan chains | 16 in 4 groups, within 2% | 642 to 643 cells (0.16%), 4 lockup latches | signoff-05 floorplan check |
-| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 1.72%, VSS 2.05% at 1.0 | signoff-05 |
-| static IR, shift with random fill | 3% at 1.25 times | VDD 0.134%, VSS 0.142% | signoff-05 shift IR check |
-| SLVT share | at most 32% of cells | 10.7% | signoff-05 clock check |
-| hold buffers | under 10% of cell area | 5.0% | signoff-05 clock check |
-| latency, last word to first prefix beat | at most 312 cycles | 306 cycles, every pair | signoff-05 bench |
-| throughput | 68 cycles a symbol | 68 | signoff-05 bench |
-| outline | 193.968 x 121.230 um (23,514 to 23,516 um2) | 23,514.7 um2 | signoff-05 |
-| size | about 50,000 cells, at most 100,000 | 51,128 synthesized, 59,621 placed | signoff-05 |
-| power, workload | none set | 139.9 mW at TT, 98.9 mW of it in the macros | signoff-05 |
-| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | signoff-05 |
-| coverage | 90% of lines and branches | 100%, 100% | signoff-05 |
-| mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 with the extra runs, 28 of 30 and 19 of 20 by the design's own bench | signoff-05, release-1.0 |
+| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +35.2 ps, all modes at SS, TT, FF | signoff-14 |
+| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +8.7 ps | signoff-14 |
+| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | signoff-14 |
+| core clock insertion | at most 350 ps | 331.7 ps SS, 200.1 ps FF | signoff-14 clock check |
+| core clock skew | at most 80 ps | 32.3 ps SS, 22.9 ps FF | signoff-14 clock check |
+| shift stagger | at least 1.0 ns | 4.90 ns SS, 4.94 ns FF | signoff-14 clock check |
+| scan chains | 16 in 4 groups, within 2% | 642 to 643 cells (0.16%), 4 lockup latches | signoff-14 floorplan check |
+| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 1.82%, VSS 2.06% at 1.0 | signoff-14 |
+| static IR, shift with random fill | 3% at 1.25 times | VDD 0.161%, VSS 0.172% | signoff-14 shift IR check |
+| SLVT share | at most 32% of cells | 15.3% | signoff-14 clock check |
+| hold buffers | under 10% of cell area | 5.5% | signoff-14 clock check |
+| latency, last word to first prefix beat | at most 312 cycles | 306 cycles, every pair | signoff-14 bench |
+| throughput | 68 cycles a symbol | 68 | signoff-14 bench |
+| outline | 193.968 x 121.230 um (23,514 to 23,516 um2) | 23,514.7 um2 | signoff-14 |
+| size | about 50,000 cells, at most 100,000 | 51,128 synthesized, 61,264 placed, 1,104 of them spares | signoff-14 |
+| power, workload | none set | 141.5 mW at TT, 98.9 mW of it in the macros | signoff-14 |
+| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | signoff-14 |
+| coverage | 90% of lines and branches | 100%, 100% | signoff-14 |
+| mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 with the extra runs, 28 of 30 and 19 of 20 by the design's own bench | signoff-14, release-1.3 |
 
 ### dmttx4
 
-The following table gives the derivative's figures against the same
-targets, with its own goals of 34 cycles a symbol and a latency of at most
-184 cycles, from run signoff-12 (`make POINTS=4 signoff` on commit eafc6da,
-SIGNOFF PASS, OWN CHECKS PASS). Every layout figure equals that of run
-signoff-10 (commit d7b0b2e).
+The following table gives the derivative's figures with the spares
+against the same targets, with its own goals of 34 cycles a symbol and a
+latency of at most 184 cycles, from run signoff-15 (`make POINTS=4 signoff`
+with `--record` on commit e9cd868, SIGNOFF PASS, OWN CHECKS PASS). Release
+1.3 reproduced every figure from a fresh clone. Run signoff-15 gives the
+figures of release 1.2 (run signoff-12) beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +29.3 ps, all modes at SS, TT, FF | signoff-12 |
-| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +8.5 ps | signoff-12 |
-| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | signoff-12 |
-| core clock insertion | at most 350 ps | 314.0 ps SS, 199.0 ps FF | signoff-12 clock check |
-| core clock skew | at most 80 ps | 36.6 ps SS, 27.8 ps FF | signoff-12 clock check |
-| shift stagger | at least 1.0 ns | 4.91 ns SS, 4.94 ns FF | signoff-12 clock check |
-| scan chains | 16 in 4 groups, within 2% | 765 to 766 cells (0.13%), 4 lockup latches | signoff-12 floorplan check |
-| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 2.11%, VSS 2.11% at 1.0 | signoff-12 |
-| static IR, shift with random fill | 3% at 1.25 times | VDD 0.165%, VSS 0.153% | signoff-12 shift IR check |
-| SLVT share | at most 32% of cells | 8.6% | signoff-12 clock check |
-| hold buffers | under 10% of cell area | 4.4% | signoff-12 clock check |
-| latency, last word to first prefix beat | at most 184 cycles | 174 cycles, every pair | signoff-12 bench |
-| throughput | 34 cycles a symbol | 34 | signoff-12 bench |
-| outline | 212.112 x 132.570 um (28,119 to 28,121 um2) | 28,119.7 um2 | signoff-12 |
-| size | none set for the derivative | 66,849 synthesized, 75,761 placed | signoff-12 |
-| power, workload | none set | 158.0 mW at TT, 98.8 mW of it in the macros | signoff-12 |
-| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | signoff-12 |
-| coverage | 90% of lines and branches | 100%, 100% with the extra runs `scan_clocks` and `meetings4`, 99.8%, 99.8% by the design's own bench | signoff-12 |
-| mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 with the extra runs, 28 of 30 and 19 of 20 by the design's own bench | signoff-12 |
+| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +21.3 ps, all modes at SS, TT, FF | signoff-15 |
+| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +7.95 ps | signoff-15 |
+| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | signoff-15 |
+| core clock insertion | at most 350 ps | 314.95 ps SS, 196.6 ps FF | signoff-15 clock check |
+| core clock skew | at most 80 ps | 32.3 ps SS, 25.25 ps FF | signoff-15 clock check |
+| shift stagger | at least 1.0 ns | 4.90 ns SS, 4.94 ns FF | signoff-15 clock check |
+| scan chains | 16 in 4 groups, within 2% | 765 to 766 cells (0.13%), 4 lockup latches | signoff-15 floorplan check |
+| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 2.12%, VSS 2.11% at 1.0 | signoff-15 |
+| static IR, shift with random fill | 3% at 1.25 times | VDD 0.175%, VSS 0.153% | signoff-15 shift IR check |
+| SLVT share | at most 32% of cells | 9.0% | signoff-15 clock check |
+| hold buffers | under 10% of cell area | 4.4% | signoff-15 clock check |
+| latency, last word to first prefix beat | at most 184 cycles | 174 cycles, every pair | signoff-15 bench |
+| throughput | 34 cycles a symbol | 34 | signoff-15 bench |
+| outline | 212.112 x 132.570 um (28,119 to 28,121 um2) | 28,119.7 um2 | signoff-15 |
+| size | none set for the derivative | 66,849 synthesized, 77,588 placed, 1,556 of them spares | signoff-15 |
+| power, workload | none set | 158.3 mW at TT, 98.8 mW of it in the macros | signoff-15 |
+| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | signoff-15 |
+| coverage | 90% of lines and branches | 100%, 100% with the extra runs `scan_clocks` and `meetings4`, 99.8%, 99.8% by the design's own bench | signoff-15 |
+| mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 with the extra runs, 28 of 30 and 19 of 20 by the design's own bench | signoff-15 |
 
 ### Mutant counts
 
@@ -100,32 +106,67 @@ mapper mutant described under Status, which is equivalent. So "30 of 30,
 19 of 20" and "28 of 30, 19 of 20" are the same draw counted with and
 without the extra runs.
 
+## Spare cells and metal-only changes
+
+Both sizes carry spare cells in clusters on a 24 um grid, with more
+clusters where the register block, output unit, ingress and tone-table
+control lie (floorplan document, section 6). Each cluster holds 17 gates
+(inverters, buffers, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, two AO22
+that serve as muxes, XOR2, XNOR2) and two core-clock flops of the scan
+swap's type, and register-clock flops stand in the clusters nearest the
+register tree's registers. Every input is tied through a tie cell of its
+cluster and every output is open. The spare flops are leaves of their
+clock tree and stand on no scan chain. The following table gives the pool
+at each size, from the spare stage of runs signoff-14 and signoff-15.
+
+| Build | Clusters | Spare cells | Area | Gates, flops, ties | Nearest and second cluster from a register of ingress / output / register block / tone tables (mean) |
+|---|---|---|---|---|---|
+| dmttx | 45 | 1,104 | 131.4 um2, 1.60% | 765, 114, 225 | 4.9 and 12.2 / 6.7 and 13.2 / 9.1 and 16.1 / 11.1 and 18.4 um |
+| dmttx4 | 64 | 1,556 | 181.8 um2, 1.74% | 1,088, 148, 320 | 4.5 and 8.2 / 6.8 and 12.0 / 7.9 and 12.4 / 11.3 and 14.8 um |
+
+A fix is written as `eco/NAME/change.toml`, the gates to add with their
+functions and the pins to move, with the same change to the RTL as
+`eco/NAME/rtl.patch` ([doc/eco.rst](doc/eco.rst)). `make metal_eco
+ECO=NAME` binds each gate to the nearest free spare of its function, moves
+the pins, routes the touched nets from the routed database, times every
+scene, writes DEF, netlist, SPEF and GDS beside the signed-off layout and
+runs the base-layer check, which allows differences only on V1 and the
+metals and vias above it and none in any instance. `make
+metal_eco_equivalence` and `make metal_eco_signoff` then prove the changed
+netlist against the patched RTL and run the sign-off command's timing, DRC
+and LVS on the changed layout. Run eco-01 tried the whole sequence at two
+points on a planted change of 11 gates and 2 flops in the output unit; the
+planted change is not part of the release.
+
 ## Status
 
-Signed off at both sizes. For the block, `make signoff` from a fresh clone
-of commit cd255a2, with an empty build folder, gave SIGNOFF PASS in func,
-shift and capture at SS, TT and FF, and every own check passed (run
-signoff-05). The RTL is frozen with the outline above. Two later changes
-left the logic as it was: at commit eb6de08 the package takes the built size
-from a define (review finding F8), and at commit e043365 the schedule
-assertions hold from the first reset on (finding F12, run seeds-01). The
-synthesized netlists stayed byte-identical, and the block reproduced every
-recorded figure (runs signoff-08 and signoff-13). `make views` writes every hand-off view, and runs views-02
-and views-03 compare the timing models with flat timing at each size. The
-integration notes give what the module needs at either size.
+Signed off at both sizes with the spare cells. From fresh clones of the
+release commit a4be5b8, with empty build folders, `make signoff` and `make
+POINTS=4 signoff` gave SIGNOFF PASS in func, shift and capture at SS, TT
+and FF, and every own check passed (runs signoff-16 and signoff-17); the
+release runs gave SIGNOFF PASS (run record release-1.3). The metal-only ECO
+stage changed a planted logic change in metal alone, with equivalence,
+timing, DRC, LVS and the base-layer check passing (run eco-01).
+`signoff/pending` is empty.
 
-For the derivative dmttx4, `make POINTS=4 signoff` from a fresh clone of
-commit eafc6da gave SIGNOFF PASS and OWN CHECKS PASS (run signoff-12), and
-its release run SIGNOFF PASS. The locked meeting case is timed for the
-two-point latency and fails at four points (finding F11, run meetings-01),
-so the case generator writes the meeting case for the built size and the
-derivative runs `meetings4` as its extra run (run meetings-02). Both planted
-gain faults of that record are caught at both sizes. `signoff/pending` is
-empty. Closing dmttx4 also needed a stitch rule (finding F9) and SLVT
-clock-tree buffers at four points (finding F10). The frozen RTL starts at
-51.7% utilization in the four-point outline and 52.4% in the block's,
-against the 53% from which both outlines were derived (floorplan document,
-section 2.1).
+The RTL is frozen with the outlines above since release 1.0 (block, run
+signoff-05). Two later changes left the logic as it was: at commit eb6de08
+the package takes the built size from a define (review finding F8), and at
+commit e043365 the schedule assertions hold from the first reset on
+(finding F12, run seeds-01). The synthesized netlists have stayed
+byte-identical since. For the derivative, the locked meeting case is timed
+for the two-point latency and fails at four points (finding F11, run
+meetings-01), so the case generator writes the meeting case for the built
+size and the derivative runs `meetings4` as its extra run (run
+meetings-02). Closing dmttx4 also needed a stitch rule (finding F9) and
+SLVT clock-tree buffers at four points (finding F10). With the spares, the
+starting utilization of the floorplan derivation is 53.3% at two points and
+52.6% at four, against the 53% from which both outlines were derived
+(floorplan document, sections 2.1 and 6.5). `make views` writes every
+hand-off view, and runs views-02 and views-03 compare the timing models
+with flat timing at each size; run views-04 repeats the comparison on the
+layouts with spares and finds the same agreement. The integration notes give what
+the module needs at either size.
 
 The points below are known limits of what was checked.
 
@@ -134,9 +175,9 @@ The points below are known limits of what was checked.
   specification's figure, so those paths, the power and the drop are
   estimates. The DRC deck samples 52 of the block's 260 windows and 62 of
   the derivative's 308.
-- The sign-off command's RTL-to-netlist comparison rests 1,201 of 33,425
-  compare points (1,763 of 39,413 at four points) on random simulation
-  (runs signoff-13 and signoff-12). The
+- The sign-off command's RTL-to-netlist comparison rests 1,203 of 33,425
+  compare points (1,762 of 39,413 at four points) on random simulation
+  (runs signoff-16 and signoff-17). The
   project's own equivalence check, which fails on any point it cannot
   prove, passed on the RTL, synthesized and placed netlists at both sizes
   with scan held off.
@@ -197,35 +238,51 @@ The points below are known limits of what was checked.
 - The hand-off SDC files name register clock pins inside the block as the
   reference of the port budgets, so they serve flat timing of the module and
   not the timing models.
+- The spare pool does not reach every row equally. Rows in the bank
+  block's pin channels, which hold no spares, lie up to 45.0 um (45.3 um at
+  four points) from the nearest cluster, against 23.8 um (23.9 um) for rows
+  outside the keep-outs. At two points 25 register-tree registers have
+  their second cluster with register flops 30 to 35.1 um away (floorplan
+  document, section 6.2).
+- The metal-only ECO stage was tried once, at two points, on one change of
+  11 gates and 2 core-clock flops (run eco-01). It has not run at four
+  points, on a register-clock flop, or on a change that needs timing
+  repair, which the stage leaves to the change itself. Changes do not
+  stack, and a used spare flop stays off the scan chains.
+- With the spares, the derivative's worst setup slack fell from +29.3 to
+  +21.3 ps (run signoff-15, which reads the worst paths).
 - Pass 1 and pass 2, and the two radix-16 engines of the two sizes, share
   sequencing and datapath code that the library's duplicates tool reports,
   as it reports the reset flag of the schedule assertions, which five
   modules repeat. The RTL is frozen, so the code stays as it was signed off.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit eafc6da (tag `v1.2`), recorded in
-`runs/release-1.2.rst`. Two fresh clones of it with empty build folders ran
-`make signoff` and then `signoff run --release` at each size.
+Release 1.3 is commit a4be5b8 (tag `v1.3`), recorded in
+`runs/release-1.3.rst`. It adds the spare cells at both sizes, the
+metal-only ECO stage with its base-layer check, and no functional change.
+Fresh clones of it with empty build folders ran `make signoff` and then
+`signoff run --release` at each size.
 
 | Build | `make signoff` | `signoff run --release` | Own checks |
 |---|---|---|---|
-| dmttx | SIGNOFF PASS, record 19 of 19 (run signoff-13) | SIGNOFF PASS, record 19 of 19 | OWN CHECKS PASS |
-| dmttx4 | SIGNOFF PASS, record 19 of 19 (run signoff-12) | SIGNOFF PASS, record 19 of 19 | OWN CHECKS PASS |
+| dmttx | SIGNOFF PASS, record 19 of 19 (run signoff-16) | SIGNOFF PASS, record 19 of 19 | OWN CHECKS PASS |
+| dmttx4 | SIGNOFF PASS, record 19 of 19 (run signoff-17) | SIGNOFF PASS, record 19 of 19 | OWN CHECKS PASS |
 
-Signed off: the block dmttx and the derivative dmttx4, each in func, shift
-and capture at SS, TT and FF, with their hand-off views. The block's
-figures equal those of release 1.0 and run signoff-05, and the derivative's
-those of run signoff-10, so `runs/signoff.csv` was not renewed. Since
-release 1.1 the derivative runs its own meeting case (`meetings4`, run
-meetings-02), the schedule assertions hold from the first reset on (run
-seeds-01), and the netlists at both sizes are unchanged. Listed open: the
-known limits in the status section above. CI (`bash .ci/run`) passed its 18 steps on the release commit.
+Signed off: the block dmttx and the derivative dmttx4, each with its spare
+cells, in func, shift and capture at SS, TT and FF, with their hand-off
+views. The recorded figures of `runs/signoff.csv` were renewed from runs
+signoff-14 and signoff-15, which give them before and after the spares, and
+the release runs repeated them. The layouts are byte-identical to those of
+the recorded runs. Run eco-01 changed the planted logic in metal alone.
+Listed open: the known limits in the status section above. CI (`bash
+.ci/run`, now 21 steps) passed on the release commit.
 
-Release 1.1 (commit 8dd8cff, tag `v1.1`, `runs/release-1.1.rst`) signed
-off the block and released dmttx4 with SIGNOFF OPEN on its meeting case.
-Release 1.0 (commit 003805b, tag `v1.0`, `runs/release-1.0.rst`) signed off
-the block alone, with the same figures.
+Release 1.2 (commit eafc6da, tag `v1.2`, `runs/release-1.2.rst`) signed
+off both sizes without spares. Release 1.1 (commit 8dd8cff, tag `v1.1`,
+`runs/release-1.1.rst`) signed off the block and released dmttx4 with
+SIGNOFF OPEN on its meeting case. Release 1.0 (commit 003805b, tag `v1.0`,
+`runs/release-1.0.rst`) signed off the block alone.
 
 ## Build and test
 
@@ -237,22 +294,27 @@ names, with the step that each one runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, the case generator against the committed cases, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan and reset checks, then for dmttx4 its design description, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan and reset checks; it counts the steps that pass and fail and exits non-zero on any failure |
+| `bash .ci/run` | the test command: model tests, the case generator against the committed cases, the base-layer check's cases, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan, spare and reset checks, then for dmttx4 its design description, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan, spare and reset checks; it counts the steps that pass and fail and exits non-zero on any failure |
 | `python3 tests/gen_cases.py [--points 4]` | writes the bench's cases from the reference model, with the meeting case timed for the size (`meetings4` at four points) |
 | `make` | synthesis to GDS, the hand-off views, the clock check and the layout pictures |
 | `make views` | GDS, abstract, netlist, chain file, SPEF, SDC of each mode and timing models |
 | `make model_compare` | the timing models against flat timing of the routed block |
 | `make signoff` | the whole flow, `signoff run signoff/dmttx.toml` and the own checks |
 | `make POINTS=4 signoff` | the same for dmttx4, with `signoff/dmttx4.toml` |
-| `make own_checks` | equivalence, four-state reset check, scan shift simulation, clock, floorplan and shift IR checks |
+| `make own_checks` | equivalence, four-state reset check, scan shift simulation, clock, floorplan, spare and shift IR checks |
+| `make metal_eco ECO=NAME` | the metal-only change in `eco/NAME/` on the routed layout of the built size, with the base-layer check ([doc/eco.rst](doc/eco.rst)) |
+| `make metal_eco_signoff ECO=NAME` | the sign-off command's timing, DRC and LVS on the changed layout, in its own output folder |
+| `make metal_eco_equivalence ECO=NAME` | the changed netlist against the RTL with `eco/NAME/rtl.patch` applied |
+| `make base_layer_cases` | the base-layer check on small generated layouts that it must pass and fail |
 | `make hold_paths` | the ten worst hold paths of each mode at FF, by class |
 | `make POINTS=4 ...` | any target at four points a cycle, in `build/flow/points4` |
 
 The folder `build/` may be a link to a cache; every result is rebuilt from
 committed files. With a `PATH` that lacked the Python and flow set-up, the
 test command printed `1 passed, 17 failed` and exited with status 1 (commit
-eafc6da). A full run passed its 18 steps in 10 min 39 s on this machine, beside
-a sign-off run. Release 1.1 took 7 to 13 minutes for 17 steps, and the
+eafc6da). A full run passed its 21 steps on commit a4be5b8 in 42 min 25 s,
+beside two sign-off runs; alone, the 18 steps of release 1.2 took
+10 min 39 s. Release 1.1 took 7 to 13 minutes for 17 steps, and the
 coverage and mutant checks added to the dmttx4 step took 137 s.
 
 ## Documents
@@ -260,7 +322,9 @@ coverage and mutant checks added to the dmttx4 step took 137 s.
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register datasheet [doc/interface.rst](doc/interface.rst), the
 integration notes [doc/integration.rst](doc/integration.rst) and the review
-of the plan [doc/design_review.rst](doc/design_review.rst). The floorplan,
+of the plan [doc/design_review.rst](doc/design_review.rst). Metal-only
+changes on the spare cells are described in [doc/eco.rst](doc/eco.rst), and
+the spare-cell plan in section 6 of the floorplan document. The floorplan,
 clocking, scan and power documents are in `doc/`, and the run records in
 `runs/`.
 
@@ -270,7 +334,7 @@ clocking, scan and power documents are in `doc/`, and the run records in
 |---|---|
 | `rtl/` | SystemVerilog of the block, with `rtl/macros/` holding the register-file models |
 | `model/` | bit-exact reference model in Python |
-| `tb/`, `tests/` | testbench, generated cases with their generator, model tests |
+| `tb/`, `tests/` | testbench, generated cases with their generator, model tests, generator of the base-layer check's cases |
 | `constraints/` | SDC of the modes func, shift and capture, and of the flow |
 | `flow/`, `tools/` | layout flow by stage, and the tool layer |
 | `scripts/` | the project's own checks, views and pictures |
