@@ -18,7 +18,10 @@ meeting case against the two-point one, with the interface datasheet and
 the case generator. F18 to F28 were found while spare cells and the
 metal-only ECO stage were added, F20, F21 and F23 to F28 by a review of
 the first spare plan and ECO stage against the work's aims and the built
-layouts. They are entered here in the same way. The following table gives each failing case, its
+layouts. F29 to F35 came from a review of the output mute's revision and
+change plan (specification section 11) before its patch was written, and
+F36 to F38 from the review of release 1.3. They are entered here in the
+same way. The following table gives each failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench (``+test=``)
 unless they name a flow stage or a script.
@@ -411,3 +414,96 @@ unless they name a flow stage or a script.
      - None. Stated in doc/eco.rst section 1; the next change that needs
        stacking has to start from a released change's database.
      - doc/eco.rst
+   * - F29
+     - The locked testbench counts a pair from its stream words and pops its
+       start only at a first beat, so a muted pair followed by a sent one
+       fails the latency check (442 against 312 at two points), a pair with
+       only symbol B muted fails as a gap, and a wait for pairs never ends
+       on muted pairs.
+     - serious
+     - The mute stays a symbol's, as the change asks. The case mutes whole
+       pairs from a set landing between pairs, ends each muted stretch with
+       a core reset and unmutes only with no muted pair in flight. A mute
+       inside a pair, an unmute in mid-traffic and the profile switch of
+       U4 are exercised by no bench run, which the interface datasheet
+       (section 10.3) and the README list.
+     - run ``mute`` and ``mute4``
+   * - F30
+     - Case U2 claimed that ``MUTE`` and ``OUT_GAIN`` always apply from the
+       same symbol. A gain written after the mute follows in the next set,
+       67 to 90 core cycles later, and symbols in between go out unmuted
+       with the old gain.
+     - serious
+     - U2 promises the same symbol only when one set carries both, and
+       tells software to write ``OUT_GAIN`` before ``OUT_MUTE``.
+     - run ``mute`` (gain written in flight)
+   * - F31
+     - The first muted and unmuted symbol was given only from ``cfg_load``,
+       which the ports do not show, and the meeting table called the order
+       never free. With a set in flight the landing can move by up to
+       eight register cycles.
+     - serious
+     - Interface datasheet section 10.1 gives the window from the write's
+       accepting edge. Symbols inside it take either value, ordered as in
+       S10, and U1 and U6 say so.
+     - run ``mute`` (landings outside the window)
+   * - F32
+     - U8 based its bound on a first set at edge 30 or later, while a set
+       sent just before the release (R2) can land by about edge 8.
+     - minor
+     - U8 gives the earliest first beat from edge 8 (442 and 246), which
+       still leaves every symbol after the reset muted.
+     - run ``mute`` (write in the first cycle after a core reset)
+   * - F33
+     - The test-mode text claimed that both resets return three of the
+       mute's registers to 0 and that they clock on every test-clock edge.
+       The held copy has no reset, the spare flops clock on their group's
+       edges, and the unknown mute also reaches ``reg_rdata[0]`` in capture.
+     - minor
+     - Specification 11.4 and the metal-only changes document, section
+       7.3, give the held copy's reload, the group edges and the three
+       masked captures. The integration notes require both resets after a
+       test.
+     - scan shift check of the changed layouts (chains only; capture is
+       not simulated)
+   * - F34
+     - The claim that no locked case writes a one to 0x0006 was true but
+       gave no account of the write of 0x5A5A5A5C there, which now sends a
+       set.
+     - note
+     - The metal-only changes document, section 7.4, records the scan and
+       why no locked case's DAC data change.
+     - every locked run on the changed RTL and netlists
+   * - F35
+     - The defaults row of specification 8.4 listed only the sequence bit,
+       the last tones and ``OUT_GAIN``, while the core takes ``MUTE`` from
+       every set.
+     - minor
+     - Specification 11.1 adds ``MUTE`` to that row.
+     - run ``mute`` (register reset with the mute set)
+   * - F36
+     - The failing equivalence case of run eco-01 did not decide on the
+       logic: the proof against the unchanged RTL failed only because the
+       used spare flops had no partner register.
+     - serious
+     - A scratch copy of the mute change with one source on the wrong bit
+       must fail the own equivalence and the sign-off command's ``equiv``
+       and ``rtl``.
+     - run eco-04
+   * - F37
+     - The project's own base-layer check duplicated the sign-off
+       command's ``[frozen]`` check of ``base_layers`` and ``layers``.
+     - minor
+     - The script and its CI cases are removed. Each change's sign-off
+       configuration holds a ``[frozen]`` table, and the stage keeps only
+       its stop on a changed instance.
+     - sign-off of ``dmttx_mute`` and ``dmttx4_mute``
+   * - F38
+     - With the spares at two points the SLVT share rose from 10.7% to
+       15.3% (run signoff-14), as timing repair swapped some 2,800 more
+       cells on the changed placement. Threshold voltage is in the base
+       layers, so no metal-only change can take it back.
+     - minor
+     - None in release 1.4. Listed in the README as a known limit, with its
+       leakage, for the next base-layer revision.
+     - README, known limits

@@ -606,3 +606,111 @@ every trial, so the other allowed outcome was never seen. In M2 and S10 the
 sweep passes through the meeting cycle, but the ports do not show which
 trial hit it, so the run checks that every trial gives one of the two
 outcomes and that the outcome never goes back as the request moves later.
+
+10 Revision A: output mute
+==========================
+
+This section holds only for builds with the change ``mute`` (release 1.4
+and later), whose function is given in specification 11. Builds without it
+behave as sections 1 to 9 give.
+
+10.1 Register and timing of effects
+-----------------------------------
+
+``OUT_MUTE`` (0x0006, read-write, reset 0) holds ``MUTE`` in bit 0. A write
+stores ``reg_wdata[0]`` and ignores bits 31:1, and a read returns ``MUTE`` in
+bit 0 and zero above it. Its write takes effect as a write of ``OUT_GAIN``
+(section 5.2): the register changes at the accepting edge E, is readable from
+edge E+2, and the set that carries it is sent at edge E+1 when no set is in
+flight, else when the handshake is next idle.
+
+The output takes ``MUTE`` with ``OUT_GAIN``, three cycles before the cycle in
+which a symbol's first beat goes out (its ``dac_first`` cycle when it is
+sent). A set whose ``cfg_load`` is high in cycle L therefore mutes, or
+unmutes, every symbol whose first beat falls in cycle L + 3 or later, and
+no symbol before. Because the schedule is fixed from ``t0``, a muted
+symbol's beats keep their cycles, and ``dac_valid``, ``dac_first`` and
+``dac_data`` are low in each of them.
+
+``cfg_load`` cannot be seen at the ports. Counted from the ``clk_reg`` edge E
+that accepts the write, the set lands by the bounds of section 7.1. With no
+set in flight it is sent at E+1 and lands at the 3rd ``clk_core`` edge after
+that send edge (+1). With a set in flight, which can be a set that the
+register block resends on its own after a reset, it is sent at the first
+idle edge, up to E+8, and lands 3 ``clk_core`` edges (+1) after that. A
+symbol whose first beat comes before the earliest landing plus 3 cycles
+keeps the old value, one whose first beat comes after the latest landing
+plus 3 cycles takes the new one, and a symbol in between takes either. The
+outcome is ordered: once a symbol has taken the new value, every later one
+does.
+
+10.2 Meeting cases
+------------------
+
+The following table adds the cases of the mute to section 9. Where the
+window of section 10.1 leaves the outcome of a symbol free, it is ordered as
+in case S10.
+
+====  ==========================================  ==============================================================
+Case  Meeting                                     Outcome
+====  ==========================================  ==============================================================
+U1    set with a new ``MUTE`` landing near the    The symbol is muted or sent as the set's value gives only if
+      start of a symbol                           its first beat comes 3 or more cycles after ``cfg_load``. All
+                                                  beats of a symbol take one value. At the ports the outcome
+                                                  is free and ordered inside the window of section 10.1.
+U2    ``MUTE`` and ``OUT_GAIN`` changed together  Both apply from the same symbol only when one set carries
+                                                  both, that is when both writes are accepted before that set
+                                                  is sent. A later write follows in the next set (S7), so
+                                                  symbols between the two landings take the new ``MUTE`` with
+                                                  the old gain. To unmute with a new gain, software writes
+                                                  ``OUT_GAIN`` first and ``OUT_MUTE`` after it.
+U3    ``OUT_MUTE`` written twice while a set is   Merged into the next set, which carries the last value (S7). A
+      in flight                                   value written and overwritten before a set is sent never
+                                                  reaches the core.
+U4    muted symbols across a profile switch       A muted marked symbol switches the profile as it would if sent.
+                                                  The first symbol sent after the mute is mapped with the profile
+                                                  that is active then.
+U5    ``rst_core_n`` with ``MUTE`` set            The symbol in progress is cut short (section 8.1). The core's
+                                                  copy returns to 0 and is set again by the resent set before the
+                                                  first symbol of the new traffic reaches the output, so every
+                                                  symbol after the reset is muted.
+U6    ``rst_reg_n`` with ``MUTE`` set             ``OUT_MUTE`` reads 0 once the port opens. The defaults set
+                                                  carries 0, and every symbol whose first beat comes 3 or more
+                                                  cycles after its ``cfg_load`` is sent. The set in flight at
+                                                  the reset may still be taken (R5), so the outcome is free and
+                                                  ordered inside the window of section 10.1.
+U7    ``OUT_MUTE`` write held from the first      Accepted when the port opens (section 8.2), then as any write.
+      cycle after ``rst_reg_n`` rises             The defaults set may still be in flight, and the write then
+                                                  follows in the next set.
+U8    ``OUT_MUTE`` write of 1 held from the       Accepted at the first edge, before the register block resends
+      first cycle after ``rst_core_n`` rises      the set, except where a set sent just before the release is
+                                                  taken after it (R2). The set that carries the write lands by
+                                                  the 150th ``clk_core`` edge after ``rst_core_n`` rises. The
+                                                  first set can land from about the 8th edge (R2), and a first
+                                                  beat then needs two symbols in the mapper and the latency, so
+                                                  it comes at edge 8 + 256/POINTS + 306 = 442 at two points or
+                                                  8 + 64 + 174 = 246 at four at the earliest. Every symbol after
+                                                  the reset is therefore muted.
+U9    test modes                                  The four registers of the mute are on no chain and take their
+                                                  functional next state at their group's test-clock edges. The
+                                                  resets that must follow a test return the mute to 0 before
+                                                  functional use (specification 11.4).
+====  ==========================================  ==============================================================
+
+10.3 Coverage by the testbench
+------------------------------
+
+The locked testbench counts a pair from its stream words and expects its
+beats in order. A pair whose beats are muted therefore stays counted as
+received until a core reset clears the count, and a pair with only one
+symbol muted is judged a gap. The run ``mute`` (``mute4`` at four points)
+is written within those bounds. It mutes whole pairs from a set landing
+between pairs, ends each muted stretch with a core reset, and unmutes only
+where no muted pair is in flight. Its DAC data come from the reference model
+with the change. It is a bench run of the change's sign-off configuration,
+on the RTL and on the netlists. The cases that it exercises are listed in
+the metal-only changes document, section 7. A mute or unmute inside a pair,
+an unmute in mid-traffic and the profile switch of U4 are not exercised by
+any bench run. U9 is not exercised by a bench run either. The chain
+description and the scan shift check of the changed layout show the chains
+unchanged.

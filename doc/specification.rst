@@ -626,3 +626,83 @@ rows of bumps fall on the die at either size, where the plan's offset of
 25 um left only two on the 121 um die of ``POINTS`` = 2. The static drop
 limit of 3% per rail at 1.25 times the power is 2.4% at the power itself,
 because the drop is linear in current.
+
+11 Revision A: output mute
+==========================
+
+This section holds only for builds with the change ``mute`` (release 1.4
+and later). The change is made in the metal layers of the release 1.3
+layouts (metal-only changes document, section 7), and builds without it
+behave as sections 1 to 10 give.
+
+11.1 Function
+-------------
+
+The output mute stops the lane's samples without a core reset, so the
+configuration, the active profile and the stream's pacing are kept. It is
+bit 0 (``MUTE``) of a new read-write register, ``OUT_MUTE``, which the
+following table adds to the map of section 4.
+
+===============  ===================  ======  =============  ==========================================================
+Address          Name                 Access  Reset          Fields
+===============  ===================  ======  =============  ==========================================================
+0x0006           ``OUT_MUTE``         RW      0              [0] ``MUTE``: the DAC port sends no samples
+===============  ===================  ======  =============  ==========================================================
+
+A write stores ``reg_wdata[0]`` and ignores the other bits, which read as
+zero. ``MUTE`` is part of the configuration set (section 8.3), beside
+``OUT_GAIN``, and a write of ``OUT_MUTE`` is a change that sends a set, as a
+write of ``OUT_GAIN`` does. The core takes it from every set that lands, so
+the defaults row of the table in section 8.4 takes ``MUTE`` as well as the
+sequence bit, the last tones and ``OUT_GAIN``. The first symbol that a
+write mutes or unmutes is given in the interface datasheet, section 10.1.
+
+The output takes the core's copy of ``MUTE`` once for each symbol, in the
+same cycle as ``OUT_GAIN`` (section 5.6), so a symbol is muted whole or not at
+all. The beats of a muted symbol go out as beats with no sample:
+``dac_valid`` and ``dac_first`` are low and ``dac_data`` is zero in the cycles
+that its beats would take. The rest of the pipeline runs on unchanged. The
+stream input and its pacing, the schedule, the latency, the output slots and
+a profile switch at a marked symbol are the same with or without the mute,
+and the symbol after an unmuted one comes out in its usual slot.
+
+11.2 Events
+-----------
+
+``CLIP`` is raised only by a beat that is sent, so a muted symbol never sets
+it. ``SHORT``, ``LONG``, ``SAT1`` and ``SAT2`` come from the stages ahead of
+the output, and are raised during a muted symbol as without the mute.
+
+11.3 Resets
+-----------
+
+A register reset returns ``MUTE`` to 0 in the register block, and the
+defaults set that follows the reset carries it to the core, so the lane
+sends samples again from the first symbol that takes that set. A core reset
+clears the core's copy to 0. The register block then resends the whole set
+with ``MUTE`` as the register holds it, and because ``s_axis_tready`` stays
+low until a set has landed, no symbol reaches the output before that. While
+``MUTE`` is 1 in the register block, every symbol after a core reset is
+therefore muted. The following table adds the mute to the table of section
+8.2.
+
+==========================  ============================================================  ============================================================
+Event                       Core reset alone                                              Register reset alone
+==========================  ============================================================  ============================================================
+``MUTE`` in the register    Kept.                                                         Returns to 0.
+``MUTE`` in the core        Returns to 0, then takes the register's value from the        Kept until the defaults set lands, then 0.
+                            resent set, before any symbol can reach the output.
+==========================  ============================================================  ============================================================
+
+11.4 Test
+---------
+
+The four registers of the change (``MUTE``, its held copy in the set, the
+core's copy and the output's copy for the current symbol) are on no scan
+chain. In the test modes they take their functional next state at the
+test-clock edges of their group's clock. Functional use after a test must
+start with both resets. These return ``MUTE`` and the core's copy to 0, the
+held copy is loaded from ``MUTE`` by the first set sent after the register
+reset, before the core can take it, and the output's copy is taken again at
+the next symbol. The coverage given up is stated in the metal-only changes
+document, section 7.
