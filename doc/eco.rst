@@ -18,20 +18,32 @@ Changes do not stack: each starts from the signed-off layout. No
 instance is added, removed, moved, resized or re-oriented, tie and fill
 cells included. The stage binds each added gate to a free spare, makes the
 connections, routes the nets that changed, extracts, times and writes the
-DEF, netlist, parasitics and GDS. A base-layer check then compares the GDS
-and DEF with those before the change.
+DEF, netlist, parasitics and GDS. The change's own sign-off configuration
+then holds the base layers to those of the layout before it, with the
+sign-off command's ``[frozen]`` table (section 5).
 
 The following table gives the targets.
 
 =========================================  ============================================================
 Target                                     Result
 =========================================  ============================================================
-``make metal_eco ECO=NAME``                binding, edit, route, GDS and base-layer check
-``make metal_eco_signoff ECO=NAME``        the sign-off command's timing, DRC and LVS on the changed
-                                           layout, with an output folder of its own
-``make metal_eco_equivalence ECO=NAME``    the changed netlist against the RTL with the change applied
-``make base_layer_cases``                  the base-layer check on small generated layouts (also in CI)
+``make metal_eco ECO=NAME``                binding, edit, route and GDS of the change
+``make metal_eco_views ECO=NAME``          hand-off views of the changed layout and their comparison
+                                           with flat timing
+``make metal_eco_signoff ECO=NAME``        the sign-off command on the change's own configuration
+``make metal_eco_checks ECO=NAME``         equivalence, four-state reset check, scan shift check and
+                                           the change's case files
+``make metal_eco_all ECO=NAME``            all of the above, as ``make signoff`` runs it
 =========================================  ============================================================
+
+A change has a description for each size (``change_pointsN.toml``) or one
+for both (``change.toml``), and patches of the RTL, the reference model and
+the case generator (``rtl.patch``, ``model.patch``, ``generator.patch``),
+which make applies to a copy in the change's folder. The frozen sources
+stay as they are, so ``make`` still rebuilds the layout before the change.
+``make signoff`` signs off that layout and then each change named in
+``SIGNOFF_ECOS`` (``mute`` by default), and ``make signoff SIGNOFF_ECOS=``
+signs off the layout alone.
 
 2 Change description
 ====================
@@ -103,39 +115,119 @@ change needs it, is done in the change itself, by binding critical gates
 with ``near`` or by restructuring its logic. No repair command runs in the
 stage, since every one of them adds or resizes cells.
 
-5 Base-layer check
-==================
+5 Frozen base layers
+====================
 
-``scripts/base_layer_check.py`` compares the GDS and DEF after a change
-with those before it. Layer names come from the kit's layer map, with the
-technology file's LEF and DEF map for numbers that the kit map leaves
-unnamed (the die and cell outlines). The cell pins are on M1, so only V1
-and the metals and vias above it (V1 and M2 to V9, every datatype) may
-differ. The following must be equal, and the check fails on any other
-difference, on a layer that neither map names, and on an input it cannot
-read.
-
-- every cell definition other than the router's via cells, shape by shape
-- the top cell's instances, by cell and transformation
-- every other layer, by XOR of the top cell's shapes and of the flattened
-  layout
-- the DEF's components (master, status, location and orientation), pins,
-  die area and units
-
-The CI step runs it on small generated layouts. A change of M2, M3 and
-V1 wiring must pass, and each of these must fail: a new cell, a moved cell,
-a shape added on M1, an orientation changed in the DEF, an edited cell
-definition, a shape on a layer that the map does not name, and a DEF that
-cannot be read.
+Each change has its own sign-off configuration (``signoff/CONFIG_NAME.toml``)
+with the same locked limits as its base. Its design description
+(``designs/CONFIG_NAME.json``, written by ``scripts/eco_design.py``) names the
+patched copy of the RTL and the reference model, and its ``[files]`` name
+the synthesis of that copy and the changed layout. Its ``[frozen]`` table
+starts from the routed database before the change and keeps
+``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
+``outline``. That check of the sign-off command stands for the base layers:
+the project writes no check of its own for them. The stage still stops on
+any instance that changed, before it writes a layout. The configuration's
+goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0 and state ``nets_rerouted``.
 
 6 Sign-off of a change
 ======================
 
-``make metal_eco_signoff ECO=NAME`` runs the sign-off command's timing,
-DRC and LVS groups on the changed layout, by giving the configuration's
-layout folder as the change's folder, with an output folder of its own.
-``make metal_eco_equivalence ECO=NAME`` applies ``rtl.patch`` to a copy of
-the RTL, synthesizes the copy and proves the changed netlist equal to it
-register by register, with the used spare flops named as their reference
-registers and the unused spares taken out. Run eco-01 is the trial of the
-whole sequence on a planted change.
+``make metal_eco_signoff ECO=NAME`` runs the sign-off command on the
+change's configuration, with an output folder of its own. The bench runs
+are those of the base design with the change's case added. The command
+takes twelve runs at most, so a base run that does not fit moves to the
+configuration's extra runs, which the configuration gives with its reason.
+``make metal_eco_checks ECO=NAME`` proves the changed netlist equal to the
+synthesized copy register by register, with the used spare flops named as
+their reference registers and the unused spares taken out, runs the
+four-state reset check on the patched RTL and the scan shift check on the
+changed netlist, and writes the change's case again from the patched
+generator and model and compares it byte for byte with the committed one.
+Run eco-01 was the trial of the stage on a planted change, in a scratch
+copy, when the base layers were still checked by a script of the project.
+
+7 Change mute
+=============
+
+7.1 Logic
+---------
+
+The change ``mute`` (specification 11, interface datasheet 10) adds four
+registers and their gates to the release 1.3 layouts. The RTL patch
+``eco/mute/rtl.patch`` gives them as follows.
+
+=============================================  ============  =======================================================
+Register                                       Clock         Next state
+=============================================  ============  =======================================================
+``u_regs.out_mute``                            ``clk_reg``   0 in reset, else ``reg_wdata[0]`` on a write of
+                                                             0x0006, else kept
+``u_regs.u_cfg_cross.send_out_mute``           ``clk_reg``   ``out_mute`` when a set is sent, else kept (no reset,
+                                                             as the rest of the held set)
+``u_regs.u_cfg_cross.cfg_out_mute``            ``clk_core``  0 in core reset, else ``send_out_mute`` when the core
+                                                             takes a set, else kept
+``u_output.mute_held``                         ``clk_core``  ``mute_now``, which is ``cfg_out_mute`` while
+                                                             ``gain_take[0]`` is high, else ``mute_held`` (no reset)
+=============================================  ============  =======================================================
+
+The write of 0x0006 is added to the change flag that marks the set as
+dirty, and a read of 0x0006 returns ``out_mute`` in bit 0. The output clears
+the next state of ``beat_valid[4]`` and ``beat_first[4]`` while ``mute_now``
+is high, so the symbol's beats reach the DAC registers as beats with no
+sample, which also gates ``CLIP``. ``mute_held`` needs no reset, because
+every beat of a symbol after a reset follows a first beat, at which
+``gain_take[0]`` selects the reset copy in the core.
+
+7.2 Gates
+---------
+
+Spare flops have no reset pin and only an inverted output, so each flop
+stores its register's true value and the gates before it fold in the
+reset of its own domain, taken from the net that already resets the
+registers beside it. The change takes about 21 gates and 4 flops at each
+size, given in ``eco/mute/change_points2.toml`` and
+``change_points4.toml``.
+
+==================  =====  ============================================================================
+Part                Gates  Structure
+==================  =====  ============================================================================
+address decode      5      three NOR2 and two NAND2 on the existing address buffers and on the
+                           register block's own OR of address bits 4 to 7 and 8 to 15
+write and change    2      AND2 of the write strobe and the decode, OR2 into ``send_dirty``
+``out_mute``        3      NOR2 (hold), AOI21 (load), NOR2 with the register reset
+read data           3      NOR2 of the inverted read strobe and the inverted bit, AND2 with the
+                           decode, OR2 into the data input of ``reg_rdata[0]``
+``send_out_mute``   1      AOI22 on the send strobe and its inverse
+``cfg_out_mute``    3      INV of the take strobe, AO22, NOR2 with the core reset
+output              4      AO22 gives the inverted ``mute_now``, an INV gives ``mute_now`` for
+                           ``mute_held``, a NOR2 and an AND2 clear the next state of
+                           ``beat_valid[4]`` and ``beat_first[4]``
+==================  =====  ============================================================================
+
+The two register-clock flops are spare flops on the register tree, and the
+two core flops are spare flops on the core tree. The crossing of
+``send_out_mute`` into ``cfg_out_mute`` is the configuration set's
+crossing: the held bit is stable while the request is up and is taken only
+on the synchronized request.
+
+7.3 Test
+--------
+
+The used spare flops are on no chain, as every spare flop. Their scan
+inputs stay tied low and their scan enables are tied low, so in the test
+modes they capture their functional next state at their group's test-clock
+edges and cannot be set or observed by scan. A test pattern therefore sees
+them as unknown. The faults of the change's gates are not tested by scan,
+and the unknown mute reaches the data inputs of ``beat_valid[4]``,
+``beat_first[4]`` and ``reg_rdata[0]``, whose captures it masks in the
+patterns that load a beat or a read of 0x0006.
+
+7.4 Locked cases
+----------------
+
+No locked case writes a one to 0x0006. The case ``registers`` writes
+0x5A5A5A5C there (bit 0 low) and reads 0 back, which the change still
+returns. With the change that write sends a set, and nothing later in the
+case depends on the timing of sets. ``MUTE`` stays 0 in every locked case,
+so their DAC data are unchanged.

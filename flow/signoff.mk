@@ -61,8 +61,13 @@ own_checks:
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# The layout is signed off as built, then each change of SIGNOFF_ECOS is
+# made on it and signed off under its own configuration.
 signoff: gds views
 	@status=0; \
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) own_checks || status=1; \
+	for change in $(SIGNOFF_ECOS); do \
+	    $(MAKE) --no-print-directory THREADS=$(THREADS) ECO=$$change metal_eco_all || status=1; \
+	done; \
 	exit $$status
