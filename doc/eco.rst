@@ -231,3 +231,48 @@ No locked case writes a one to 0x0006. The case ``registers`` writes
 returns. With the change that write sends a set, and nothing later in the
 case depends on the timing of sets. ``MUTE`` stays 0 in every locked case,
 so their DAC data are unchanged.
+
+7.5 Case
+--------
+
+``eco/mute/model.patch`` and ``eco/mute/generator.patch`` add the mute to a
+copy of the reference model and the case generator, which write the case
+``mute`` (``mute4`` at four points) into ``tests/cases``. The generator
+refuses a pair with one symbol muted, and a sent pair after a muted one
+with no core reset between, which the locked testbench could not judge
+(interface datasheet, section 10.3). ``eco/mute/cases.sh`` writes every
+case at both sizes from the patched copy and compares them byte for byte
+with the committed ones, the locked cases included. The case takes the
+following steps.
+
+#. Reads of ``OUT_MUTE`` after writes of all ones and of all ones but bit 0.
+#. ``OUT_MUTE`` written 1 and 0 while a ``LAST_TONE`` set is in flight in
+   sustained traffic (U3). No symbol is muted.
+#. A mute landing 6 to 9 cycles before symbol A of a pair takes it, with
+   ``OUT_GAIN`` = 4095 written while it crosses (U1, U2). The pair before
+   is sent whole and the following pairs, one with a long symbol B, are
+   muted.
+#. A core reset that cuts a muted pair short, with ``OUT_MUTE`` = 1 written
+   in the first cycle after it (U5, U8). Every later pair is muted.
+#. A muted marked symbol that switches to profile 2, seen in
+   ``PROFILE_STATUS``, with ``LONG`` set and no ``CLIP`` although the muted
+   pairs would clip (U4, section 11.2 of the specification).
+#. A core reset with the mute set and ``OUT_MUTE`` = 0 in the first cycle
+   after it. The following pairs are sent and raise ``CLIP``.
+#. A mute landing 15 cycles into symbol B's beats, which leaves B sent, and
+   its clear with ``OUT_GAIN`` = 300 written while the clear crosses (U1,
+   U2).
+#. A register reset with the mute set while symbol B goes out. The first
+   transfer after it reads ``OUT_MUTE`` as 0, and the next pair is sent at
+   gain 100 (U6).
+#. A register reset with ``OUT_MUTE`` = 1 written in the first cycle after
+   it (U7), then a core reset with 0 written in its first cycle.
+#. A core reset that cuts a sent pair short, with 1 written in the first
+   cycle after it (U8), one more core reset with 0, and a last sent pair.
+
+The case fails on the RTL without the change, first at the read-back
+(``read 0006: got 00000000, expected 00000001``) and then at the first pair
+that should be muted. It passes on the patched RTL at both sizes, with the
+bench's seeds 1, 2, 3, 7 and 11. It takes 17,546 core cycles at two points
+and 14,122 at four, under a second each, and the twelve runs of each
+change's configuration take about 9 s together.

@@ -704,13 +704,14 @@ The locked testbench counts a pair from its stream words and expects its
 beats in order. A pair whose beats are muted therefore stays counted as
 received until a core reset clears the count, and a pair with only one
 symbol muted is judged a gap. The run ``mute`` (``mute4`` at four points)
-is written within those bounds. It mutes whole pairs from a set landing
-between pairs, ends each muted stretch with a core reset, and unmutes only
-where no muted pair is in flight. Its DAC data come from the reference model
-with the change. It is a bench run of the change's sign-off configuration,
-on the RTL and on the netlists. The cases that it exercises are listed in
-the metal-only changes document, section 7. A mute or unmute inside a pair,
-an unmute in mid-traffic and the profile switch of U4 are not exercised by
-any bench run. U9 is not exercised by a bench run either. The chain
-description and the scan shift check of the changed layout show the chains
-unchanged.
+is written within those bounds. Every mute change lands between two pairs
+and outside the window of section 10.1, and every muted stretch ends with a
+core reset. Its DAC data come from the reference model with the change. It
+is a bench run of the change's sign-off configuration, on the RTL and on
+the netlists, and the metal-only changes document, section 7.5, lists its
+steps. It exercises U1 to U3, U5 to U8 and the switch of U4. A mute or
+unmute inside a pair, an unmute in mid-traffic with muted pairs in flight,
+and the mapping after the switch of U4 (every unmute follows a core reset,
+which drops the active profile) are exercised by no bench run. U9 is not
+exercised by a bench run either. The chain description and the scan shift
+check of the changed layouts show the chains unchanged.
