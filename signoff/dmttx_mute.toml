@@ -18,11 +18,16 @@ layout = "build/flow/points2/metal_eco/mute"
 # Frozen base layers
 # ------------------------------------------------------------------------------
 
-# The start is the routed layout of release 1.3, rebuilt by make. Only the
-# metals and vias may change, and no cell, clock-tree sink, port or pin.
+# The start is the routed layout of release 1.3, rebuilt by make, as DEF:
+# the command's reader takes an older database schema than the router
+# writes. Only the metals and vias may change, and no cell, clock-tree
+# sink, port or pin. The change's nets are routed on M2 to M7, with via
+# pads on the cells' M1 pins, so of the metals only the grid's top straps
+# and their vias are held as they were.
 [frozen]
-start  = "build/flow/points2/10_final.odb"
+start  = "build/flow/points2/10_final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only change on the spare cells of the release 1.3 layout"
 
 [[goal]]
@@ -40,6 +45,11 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# Nets whose wiring the change's route touched, as the stage routed them
+[[goal]]
+figure = "nets_rerouted"
+max    = 62
 
 # ------------------------------------------------------------------------------
 # Crossings
