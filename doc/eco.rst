@@ -120,7 +120,7 @@ stage, since every one of them adds or resizes cells.
 
 Each change has its own sign-off configuration (``signoff/CONFIG_NAME.toml``)
 with the same locked limits as its base. Its design description
-(``designs/CONFIG_NAME.json``, written by ``scripts/eco_design.py``) names the
+(``designs/CONFIG_NAME.json``, written by ``scripts/design_variant.py``) names the
 patched copy of the RTL and the reference model, and its ``[files]`` name
 the synthesis of that copy and the changed layout. Its ``[frozen]`` table
 starts from the routed database before the change and keeps

@@ -3,12 +3,18 @@
 # design_variant.py    design description of a derivative, from design.json
 # ==============================================================================
 # A derivative shares the block's sources, bench and cases; only its built
-# size differs, which the package takes from the define DMTTX_POINTS. This
-# script writes designs/NAME.json as design.json with that define added, so
-# that the two descriptions cannot drift apart. With --check it writes
-# nothing and fails if the committed file differs from what it would write.
+# size differs, which the package takes from the define DMTTX_POINTS (2 when
+# it is not set). A metal-only change leaves the frozen sources as they are
+# and applies its patches to a copy, which --source names: the RTL and the
+# model are then taken from there, the change's bench runs are added, and
+# runs that would take the bench past the simulator's twelve move to the
+# configuration's extra runs. This script writes designs/NAME.json from
+# design.json so that the descriptions cannot drift apart. With --check it
+# writes nothing and fails if the committed file differs.
 #
 #   scripts/design_variant.py --name dmttx4 --points 4
+#   scripts/design_variant.py --name dmttx4_mute --points 4 \
+#       --source build/flow/points4/metal_eco/mute/source --add mute4 --move mixed_2
 #   scripts/design_variant.py --name dmttx4 --points 4 --check
 
 import argparse
@@ -16,26 +22,53 @@ import json
 import sys
 from pathlib import Path
 
-parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("--name", required=True, help="derivative's name, which names designs/NAME.json")
+RUNS = 12
+
+parser = argparse.ArgumentParser(description="design description of a derivative or a change")
+parser.add_argument("--name", required=True, help="names designs/NAME.json")
 parser.add_argument("--points", required=True, type=int, choices=(2, 4), help="complex points a cycle")
 parser.add_argument("--base", default="design.json", help="the block's design description")
+parser.add_argument("--source", help="folder of a change's patched copy")
+parser.add_argument("--add", action="append", default=[], help="bench run of the change, as +test=NAME")
+parser.add_argument("--move", action="append", default=[], help="bench run that the change's configuration holds as an extra run")
 parser.add_argument("--check", action="store_true", help="compare with the committed file instead of writing it")
 args = parser.parse_args()
 
+
+def stop(message):
+    sys.exit(f"DESIGN VARIANT FAIL: {message}")
+
+
 design = json.loads(Path(args.base).read_text())
 if "defines" in design:
-    sys.exit(f"{args.base} already has defines; this script adds them and would overwrite them")
-design["defines"] = {"DMTTX_POINTS": str(args.points)}
+    stop(f"{args.base} already has defines; this script adds them and would overwrite them")
+if (args.add or args.move) and not args.source:
+    stop("--add and --move need --source")
+
+if args.source:
+    source = args.source.rstrip("/")
+    design["files"] = [f"{source}/{path}" for path in design["files"]]
+    design["model"] = f"{source}/{design['model']}"
+    plusargs = design["bench"]["plusargs"]
+    for run in args.move:
+        if f"+test={run}" not in plusargs:
+            stop(f"{args.base} has no bench run {run} to move")
+        plusargs.remove(f"+test={run}")
+    plusargs += [f"+test={run}" for run in args.add]
+    if len(plusargs) > RUNS:
+        stop(f"{len(plusargs)} bench runs, more than {RUNS}: give --move")
+if args.points != 2:
+    design["defines"] = {"DMTTX_POINTS": str(args.points)}
 text = json.dumps(design, indent=2) + "\n"
 
 out = Path("designs") / f"{args.name}.json"
+what = f"{args.base} with DMTTX_POINTS={args.points}" + (f" and the copy in {args.source}" if args.source else "")
 if args.check:
     if not out.exists():
-        sys.exit(f"DESIGN VARIANT FAIL: {out} is missing")
+        stop(f"{out} is missing")
     if out.read_text() != text:
-        sys.exit(f"DESIGN VARIANT FAIL: {out} differs from {args.base} with DMTTX_POINTS={args.points}; run {Path(sys.argv[0]).name} again")
-    print(f"DESIGN VARIANT PASS: {out} is {args.base} with DMTTX_POINTS={args.points}")
+        stop(f"{out} differs from {what}; run {Path(sys.argv[0]).name} again")
+    print(f"DESIGN VARIANT PASS: {out} is {what}")
 else:
     out.parent.mkdir(exist_ok=True)
     out.write_text(text)
