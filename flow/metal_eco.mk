@@ -38,8 +38,8 @@ $(ECO_DIR)/10_final.def $(ECO_DIR)/10_final.v $(ECO_DIR)/10_final.spef $(ECO_DIR
 $(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/10_final.def flow/merge_gds.py
 	$(call merge_gds,$<,$@,$(ECO_DIR)/gds.log)
 
-# The chains are those of the layout before the change.
-$(ECO_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
+# The chains and the repair buffers are those of the layout before the change.
+$(ECO_DIR)/scan_chains.txt $(ECO_DIR)/repair_buffers.txt: $(ECO_DIR)/%: $(FLOW_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -75,7 +75,8 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_DIR)/patched $(SYNTHESIS_SCRIPT) $(FLOW_SDC
 
 # The view rules run again on the change's folder. Its layout files are
 # taken as they stand, so that make never rebuilds the flow there.
-ECO_LAYOUT = $(addprefix $(ECO_DIR)/,10_final.odb 10_final.def 10_final.spef 10_final.v $(TOP).gds scan_chains.txt)
+ECO_LAYOUT = $(addprefix $(ECO_DIR)/,10_final.odb 10_final.def 10_final.spef 10_final.v $(TOP).gds scan_chains.txt \
+                                    repair_buffers.txt)
 
 metal_eco_views: $(ECO_LAYOUT)
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_LAYOUT)) views model_compare
@@ -90,15 +91,21 @@ metal_eco_signoff: $(ECO_LAYOUT) $(ECO_SYNTH_DIR)/$(TOP).v
 	signoff run signoff/$(ECO_CONFIG).toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Own checks of the change: its equivalence, the four-state reset check of
-# the patched RTL, the chains of the changed netlist and the change's case.
+# the patched RTL, the layout checks on the changed layout and the change's
+# case. The spare check is left out, since a change wires the spares it uses;
+# the [frozen] table holds every spare in its place.
+ECO_LAYOUT_CHECKS = scan_check clock_check floorplan_check ir_shift_check
+
 metal_eco_checks: $(ECO_LAYOUT) $(ECO_SYNTH_DIR)/$(TOP).v
 	@failed=""; \
 	echo "=== $(ECO) equivalence"; \
 	$(MAKE) --no-print-directory metal_eco_equivalence || failed="$$failed equivalence"; \
 	echo "=== $(ECO) xcheck"; \
 	$(MAKE) --no-print-directory DESIGN_JSON=designs/$(ECO_CONFIG).json xcheck || failed="$$failed xcheck"; \
-	echo "=== $(ECO) scan_check"; \
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_LAYOUT)) scan_check || failed="$$failed scan_check"; \
+	for check in $(ECO_LAYOUT_CHECKS); do \
+	    echo "=== $(ECO) $$check"; \
+	    $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) $(addprefix -o ,$(ECO_LAYOUT)) $$check || failed="$$failed $$check"; \
+	done; \
 	echo "=== $(ECO) cases"; \
 	bash $(ECO_SOURCE)/cases.sh $(ECO_DIR)/cases || failed="$$failed cases"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL ($(ECO)):$$failed"; exit 1; fi; \
