@@ -237,6 +237,9 @@ test-clock edge. A pattern is therefore applied as follows:
    and unloads the previous pattern, 12.86 us at 5 ns.
 #. Lower ``scan_en`` and apply the capture edges.
 #. Raise ``scan_en`` and unload while loading the next pattern.
+#. After the last pattern, lower ``scan_en`` and ``scan_mode`` and assert
+   both resets before functional use, since scan leaves every register,
+   and the spare flops of a change, in an arbitrary state.
 
 Chain ``c`` belongs to group ``c mod 4``. The 16 chains hold 642 or 643
 cells and four lockup latches, and each chain inverts once per cell (scan
@@ -404,3 +407,53 @@ vias above it, and no instance, so the module's placement of the block
 stays. The block's GDS, netlist, parasitics and timing models are
 delivered again with such a fix.
 
+
+11 Output mute (release 1.4)
+============================
+
+Release 1.4 adds an output mute to both sizes, made in metal alone on the
+spare cells of the release 1.3 layouts (specification section 11,
+interface datasheet section 10). Outline, pins, placement, clock tree and
+power grid are those of release 1.3, so the module's placement of the block
+and its bumps stay as they are. The netlist, parasitics, GDS, abstract and
+timing models are delivered again.
+
+11.1 Use
+--------
+
+Software mutes the lane by writing 1 to ``OUT_MUTE`` (0x0006) and unmutes it
+by writing 0. The configuration, the active profile, the stream's pacing
+and the latency are kept, and the encoder can go on sending. A muted
+symbol's beats keep their cycles with ``dac_valid``, ``dac_first`` and
+``dac_data`` low, so a module that counts beats or symbols at the DAC port
+must take the slots of a muted symbol as empty, and a muted symbol raises
+no ``CLIP``. The first muted and the first unmuted symbol after a write lie
+within the window of interface datasheet section 10.1, and every symbol
+takes one value whole.
+
+The following rules hold for the module.
+
+- To unmute with a new gain, write ``OUT_GAIN`` first and ``OUT_MUTE``
+  after it. A gain written after the unmute follows in a later set, and the
+  symbols in between go out with the old gain.
+- ``MUTE`` is kept across a core reset: the register block resends it
+  before any symbol can reach the output.
+- A register reset returns ``MUTE`` to 0, and the lane sends samples again
+  once the defaults set has landed. A module that must keep the lane
+  silent across a register reset holds ``rst_core_n`` low or writes
+  ``OUT_MUTE`` again at once, and accepts the symbols that the window lets
+  through.
+- After a test, functional use starts with both resets (section 7).
+
+11.2 Views and timing
+---------------------
+
+The views of each size come from the changed layout by the same rules as
+before. The chain file lists the four spare flops that the change uses as
+``used``, on no chain, and the chains themselves are unchanged. The change
+moved the flat timing of the register port by up to 13 ps, at
+``reg_wdata[0]`` at two points and ``reg_req`` at four, whose nets gained
+loads, and the models follow the flat figures as before (run views-05).
+Timing inside the block is unchanged to within 1 ps, and the worst paths
+through the change keep 409.4 ps (two points) and 311.5 ps (four points)
+of setup margin at SS (run signoff-18).

@@ -51,3 +51,8 @@ release-1.3,release sign-off (POINTS 4),21.30,0.00,7.95,0,0,11291.1
 eco-01,metal-only change (POINTS 2),35.20,0.00,8.66,0,0,9058.0
 views-04,model comparison (POINTS 2 and 4),,,,,not run,9058.0
 release-1.3,release sign-off (POINTS 2),35.20,0.00,8.66,0,0,9058.0
+eco-02,metal-only change mute (POINTS 2 and 4),35.20,0.00,8.66,0,0,9058.0
+eco-03,wrong-connection case (POINTS 2),,,,,not run,9058.0
+signoff-18,sign-off of the change mute (POINTS 2),35.20,0.00,8.66,0,0,9058.0
+signoff-19,sign-off of the change mute (POINTS 4),21.30,0.00,7.95,0,0,11291.1
+views-05,views of the changed layouts (POINTS 2 and 4),,,,,not run,9058.0

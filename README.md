@@ -8,12 +8,15 @@ samples a beat. It is one flat block in ASAP7 with fourteen register-file
 macros and full scan in four staggered shift groups, closed at 1.125 GHz
 (SS, 0.63 V, 100 C). Its base layers carry spare cells, so that a late
 functional fix can be made in metal alone. It is built at two sizes from
-the same sources:
+the same sources, and release 1.4 adds an output mute to both, made in
+metal alone on the spares of the release 1.3 layouts:
 
 | Build | Points a cycle | Throughput | Outline | Sign-off configuration |
 |---|---|---|---|---|
 | `dmttx`, the block | 2 | 68 cycles a symbol (4.5 GS/s) | 193.968 x 121.230 um | `signoff/dmttx.toml` |
 | `dmttx4`, the derivative | 4 | 34 cycles a symbol (9 GS/s) | 212.112 x 132.570 um | `signoff/dmttx4.toml` |
+| `dmttx` with the mute (release 1.4) | 2 | as `dmttx` | as `dmttx` | `signoff/dmttx_mute.toml` |
+| `dmttx4` with the mute (release 1.4) | 4 | as `dmttx4` | as `dmttx4` | `signoff/dmttx4_mute.toml` |
 
 ![dmttx after routing, standard cells coloured by unit](runs/final.png)
 
@@ -106,6 +109,56 @@ mapper mutant described under Status, which is equivalent. So "30 of 30,
 19 of 20" and "28 of 30, 19 of 20" are the same draw counted with and
 without the extra runs.
 
+## Output mute (release 1.4)
+
+Release 1.4 adds an output mute at both sizes, as revision A of the
+specification (section 11) and the interface datasheet (section 10), which
+hold only for builds with the change. `OUT_MUTE` (0x0006, bit 0, reset 0) is
+carried to the core in the configuration set beside `OUT_GAIN` and taken
+once a symbol with it, so a symbol is muted whole: its beats keep their
+cycles with `dac_valid`, `dac_first` and `dac_data` low, and it raises no
+`CLIP`. The pipeline, the stream's pacing, the latency and a profile switch
+run on unchanged. The change is made in metal alone on the spares of the
+release 1.3 layouts: 25 gates and 4 spare flops at two points and 26 and 4
+at four, two of the flops on the register clock, with each domain's reset
+built in gates ([doc/eco.rst](doc/eco.rst), section 7). The frozen sources
+stay as they are, the RTL, model and case generator changes are patches in
+`eco/mute/`, and make applies them to a copy.
+
+The following table compares each size's release 1.3 layout (runs
+signoff-16 and signoff-17) with the change (runs signoff-18 and
+signoff-19, commit 8586faa, and the change's own checks).
+
+| Figure | dmttx 1.3 | dmttx 1.4 | dmttx4 1.3 | dmttx4 1.4 |
+|---|---|---|---|---|
+| setup slack, func, SS and FF | +35.2, +279.1 ps | +35.2, +279.3 ps | +21.3, +257.3 ps | +21.3, +256.5 ps |
+| setup slack, shift and capture, SS and FF | +1615.3, +1780.7 ps | +1615.6, +1780.2 ps | +1578.9, +1755.1 ps | +1578.8, +1755.2 ps |
+| hold slack, every mode, SS and FF | +23.03, +8.66 ps | +23.03, +8.66 ps | +23.11, +7.95 ps | +23.11, +7.95 ps |
+| core insertion, SS and FF | 331.7, 200.1 ps | 331.7, 200.2 ps | 314.9, 196.6 ps | 314.9, 196.6 ps |
+| core skew, SS and FF | 32.3, 22.9 ps | 32.3, 22.9 ps | 32.3, 25.2 ps | 32.3, 25.2 ps |
+| shift stagger, SS and FF | 4.90, 4.94 ns | 4.90, 4.94 ns | 4.90, 4.94 ns | 4.90, 4.94 ns |
+| scan chains | 642 to 643 | unchanged, 4 spares listed as used | 765 to 766 | unchanged, 4 spares listed as used |
+| drop, workload, VDD and VSS | 1.82%, 2.06% | 1.82%, 2.06% | 2.12%, 2.11% | 2.12%, 2.11% |
+| drop, shift at 1.25 times | 0.161%, 0.172% | 0.161%, 0.172% | 0.175%, 0.153% | 0.175%, 0.153% |
+| SLVT share, hold-buffer share | 15.3%, 5.5% | 15.3%, 5.5% | 9.0%, 4.4% | 9.0%, 4.4% |
+| power, workload at TT | 141.5 mW | 141.5 mW | 158.3 mW | 158.3 mW |
+| wire length | 310,298 um | 310,971 um | 377,485 um | 378,163 um |
+| placed cells, cell area | 61,264, 9,058.0 um2 | the same | 77,588, 11,291.1 um2 | the same |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
+| nets rerouted | | 62 | | 63 |
+| worst setup through the change, SS | | +409.4 ps | | +311.5 ps |
+
+The register-clock spares came from within 30 um of their connections
+(24.1 and 25.1 um at two points, 13.2 and 2.1 um at four, run eco-02). The
+used spare flops are on no chain, so the faults of the change's gates and
+flops are not tested by scan, and the unknown mute masks the captures of
+`beat_valid[4]`, `beat_first[4]` and `reg_rdata[0]` in the patterns that
+load them (run signoff-18, section 5). The hand-off views of the changed
+layouts were written and compared with flat timing as before (run
+views-05). In a scratch copy, the same change with `reg_wdata[1]` in place of
+`reg_wdata[0]` failed the own equivalence and the sign-off command's
+`equiv` and `rtl` (run eco-03).
+
 ## Spare cells and metal-only changes
 
 Both sizes carry spare cells in clusters on a 24 um grid, with more
@@ -124,30 +177,39 @@ at each size, from the spare stage of runs signoff-14 and signoff-15.
 | dmttx | 45 | 1,104 | 131.4 um2, 1.60% | 765, 114, 225 | 4.9 and 12.2 / 6.7 and 13.2 / 9.1 and 16.1 / 11.1 and 18.4 um |
 | dmttx4 | 64 | 1,556 | 181.8 um2, 1.74% | 1,088, 148, 320 | 4.5 and 8.2 / 6.8 and 12.0 / 7.9 and 12.4 / 11.3 and 14.8 um |
 
-A fix is written as `eco/NAME/change.toml`, the gates to add with their
-functions and the pins to move, with the same change to the RTL as
-`eco/NAME/rtl.patch` ([doc/eco.rst](doc/eco.rst)). `make metal_eco
-ECO=NAME` binds each gate to the nearest free spare of its function, moves
-the pins, routes the touched nets from the routed database, times every
-scene, writes DEF, netlist, SPEF and GDS beside the signed-off layout and
-runs the base-layer check, which allows differences only on V1 and the
-metals and vias above it and none in any instance. `make
-metal_eco_equivalence` and `make metal_eco_signoff` then prove the changed
-netlist against the patched RTL and run the sign-off command's timing, DRC
-and LVS on the changed layout. Run eco-01 tried the whole sequence at two
-points on a planted change of 11 gates and 2 flops in the output unit; the
-planted change is not part of the release.
+A fix is written as a change description for each size
+(`eco/NAME/change_pointsN.toml`), the gates to add with their functions and
+the pins to move, with the same change to the RTL, the reference model and
+the case generator as patches that make applies to a copy
+([doc/eco.rst](doc/eco.rst)). `make metal_eco ECO=NAME` binds each gate to
+the nearest free spare of its function, moves the pins, routes the touched
+nets from the routed database, times every scene and writes DEF, netlist,
+SPEF and GDS beside the signed-off layout. The stage stops on any instance
+that changed. Each change has its own sign-off configuration, whose
+`[frozen]` table holds the base layers, clock tree, ports, pins and outline
+to those of the layout before it; that check of the sign-off command stands
+for the base layers, and the project's own base-layer script of release 1.3
+is gone. Run eco-01 tried the stage at two points on a planted change that
+is not part of any release. The first real change is the output mute of
+release 1.4 (below).
 
 ## Status
 
-Signed off at both sizes with the spare cells. From fresh clones of the
-release commit a4be5b8, with empty build folders, `make signoff` and `make
-POINTS=4 signoff` gave SIGNOFF PASS in func, shift and capture at SS, TT
-and FF, and every own check passed (runs signoff-16 and signoff-17); the
-release runs gave SIGNOFF PASS (run record release-1.3). The metal-only ECO
-stage changed a planted logic change in metal alone, with equivalence,
-timing, DRC, LVS and the base-layer check passing (run eco-01).
-`signoff/pending` is empty.
+Release 1.4 carries the output mute at both sizes, made in metal alone on
+base layers equal to those of release 1.3. In the working copy, the
+change's configurations gave SIGNOFF PASS with their `[frozen]` tables
+holding the base layers (runs signoff-18 and signoff-19, which wrote their
+first rows of `runs/signoff.csv`), the change's own checks passed at both
+sizes, and a planted wrong connection failed both equivalences (run
+eco-03). The release runs from fresh clones of the release commit, `make
+signoff` and `make POINTS=4 signoff` with the base and the change at each
+size and then `signoff run --release` on each change's configuration, are
+recorded in `runs/release-1.4.rst`. `signoff/pending` is empty.
+
+Release 1.3, the layouts without the mute, is signed off at both sizes
+from fresh clones of commit a4be5b8 (runs signoff-16 and signoff-17, run
+record release-1.3), and `make signoff SIGNOFF_ECOS=` still builds and signs
+it off alone.
 
 The RTL is frozen with the outlines above since release 1.0 (block, run
 signoff-05). Two later changes left the logic as it was: at commit eb6de08
@@ -244,11 +306,39 @@ The points below are known limits of what was checked.
   outside the keep-outs. At two points 25 register-tree registers have
   their second cluster with register flops 30 to 35.1 um away (floorplan
   document, section 6.2).
-- The metal-only ECO stage was tried once, at two points, on one change of
-  11 gates and 2 core-clock flops (run eco-01). It has not run at four
-  points, on a register-clock flop, or on a change that needs timing
-  repair, which the stage leaves to the change itself. Changes do not
-  stack, and a used spare flop stays off the scan chains.
+- The metal-only ECO stage has made two changes: the planted trial of run
+  eco-01 and the mute at both sizes, with two register-clock flops (run
+  eco-02). It has not run on a change that needs timing repair, which the
+  stage leaves to the change itself. Changes do not stack, and a used
+  spare flop stays off the scan chains. Each change description names the
+  nets of that size's routed netlist by hand, so a rebuild that renames
+  them (another synthesis or router version) needs the descriptions bound
+  again.
+- The mute's case runs on the locked testbench, which counts a pair from
+  its stream words and judges a pair with one symbol muted as a gap. The
+  case therefore mutes whole pairs and ends every muted stretch with a core
+  reset. A mute or unmute inside a pair, an unmute with muted pairs in
+  flight and the mapping after a muted profile switch are exercised by no
+  bench run, and neither are the test modes (interface datasheet, section
+  10.3; review finding F29). A mutant that leaves the core's copy of the mute
+  unreset survived a trial of the case's author; by the specification it
+  cannot reach the ports, since the resent set always lands first, and the
+  sign-off command's draw does not contain it.
+- The four spare flops that the mute uses are on no scan chain, so its
+  gates and flops are not tested by scan, and it masks three captures (run
+  signoff-18, section 5). No pattern generator has been run on the block,
+  so the loss is stated by structure.
+- With the spares the two-point SLVT share rose from 10.7% to 15.3% (run
+  signoff-14), as repair swapped some 2,800 more cells on the changed
+  placement. In signoff-16's power report at TT the SLVT cells leak
+  0.095 mW of the block's 1.92 mW, against 0.012 mW for LVT and 0.005 mW
+  for RVT, the macros' 1.81 mW being the rest. Threshold voltage lies in
+  the base layers, so no metal-only change can take it back; it is left to
+  the next base-layer revision (review finding F38).
+- The sign-off command's frozen check reads the router's databases only as
+  DEF, since its reader takes an older database schema (0.129 against
+  0.139), so each change's `[frozen]` start is the routed DEF of release
+  1.3 (run eco-02).
 - With the spares, the derivative's worst setup slack fell from +29.3 to
   +21.3 ps (run signoff-15, which reads the worst paths).
 - Pass 1 and pass 2, and the two radix-16 engines of the two sizes, share
@@ -256,11 +346,26 @@ The points below are known limits of what was checked.
   as it reports the reset flag of the schedule assertions, which five
   modules repeat. The RTL is frozen, so the code stays as it was signed off.
 
+## Release 1.4
+
+Release 1.4 is the layout with the output mute at both sizes, tagged `v1.4`.
+It changes no base layer of release 1.3: the change's configurations hold
+the base layers, clock tree, ports, pins and outline to the rebuilt release
+1.3 layouts with their `[frozen]` tables. `make signoff` and `make POINTS=4
+signoff` build the release 1.3 layout of the size, sign it off under
+`signoff/dmttx.toml` or `signoff/dmttx4.toml` with the own checks, then make
+the change on it and sign that off under `signoff/dmttx_mute.toml` or
+`signoff/dmttx4_mute.toml` with the change's views and own checks. `make
+signoff SIGNOFF_ECOS=` builds and signs off release 1.3 alone, and the
+commit a4be5b8 (tag `v1.3`) builds as it was. The release runs from fresh
+clones are recorded in `runs/release-1.4.rst`.
+
 ## Release 1.3
 
 Release 1.3 is commit a4be5b8 (tag `v1.3`), recorded in
 `runs/release-1.3.rst`. It adds the spare cells at both sizes, the
-metal-only ECO stage with its base-layer check, and no functional change.
+metal-only ECO stage with a base-layer check of its own (since replaced by
+the sign-off command's frozen check), and no functional change.
 Fresh clones of it with empty build folders ran `make signoff` and then
 `signoff run --release` at each size.
 
@@ -294,18 +399,20 @@ names, with the step that each one runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, the case generator against the committed cases, the base-layer check's cases, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan, spare and reset checks, then for dmttx4 its design description, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan, spare and reset checks; it counts the steps that pass and fail and exits non-zero on any failure |
+| `bash .ci/run` | the test command: model tests, the case generator against the committed cases, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan, spare and reset checks, then for dmttx4 its design description, sign-off of sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan, spare and reset checks, then for the change mute its design descriptions, patched sources, case files written again and compared, sign-off of sources and bench, and reset check at both sizes; it counts the steps that pass and fail and exits non-zero on any failure |
 | `python3 tests/gen_cases.py [--points 4]` | writes the bench's cases from the reference model, with the meeting case timed for the size (`meetings4` at four points) |
 | `make` | synthesis to GDS, the hand-off views, the clock check and the layout pictures |
 | `make views` | GDS, abstract, netlist, chain file, SPEF, SDC of each mode and timing models |
 | `make model_compare` | the timing models against flat timing of the routed block |
-| `make signoff` | the whole flow, `signoff run signoff/dmttx.toml` and the own checks |
-| `make POINTS=4 signoff` | the same for dmttx4, with `signoff/dmttx4.toml` |
+| `make signoff` | the whole flow, `signoff run signoff/dmttx.toml` and the own checks, then the change mute on that layout with its views, `signoff run signoff/dmttx_mute.toml` and its own checks (release 1.4) |
+| `make POINTS=4 signoff` | the same for dmttx4, with `signoff/dmttx4.toml` and `signoff/dmttx4_mute.toml` |
+| `make signoff SIGNOFF_ECOS=` | release 1.3 alone: the layout and its sign-off, without the change |
 | `make own_checks` | equivalence, four-state reset check, scan shift simulation, clock, floorplan, spare and shift IR checks |
-| `make metal_eco ECO=NAME` | the metal-only change in `eco/NAME/` on the routed layout of the built size, with the base-layer check ([doc/eco.rst](doc/eco.rst)) |
-| `make metal_eco_signoff ECO=NAME` | the sign-off command's timing, DRC and LVS on the changed layout, in its own output folder |
+| `make metal_eco ECO=NAME` | the metal-only change in `eco/NAME/` on the routed layout of the built size ([doc/eco.rst](doc/eco.rst)) |
+| `make metal_eco_views ECO=NAME` | the hand-off views of the changed layout and their comparison with flat timing |
+| `make metal_eco_signoff ECO=NAME` | the sign-off command on the change's own configuration, with its `[frozen]` table, in its own output folder |
+| `make metal_eco_checks ECO=NAME` | the changed netlist against the patched RTL, the reset check of the patched RTL, scan shift, clock, floorplan and shift IR checks of the changed layout, and the change's case files written again |
 | `make metal_eco_equivalence ECO=NAME` | the changed netlist against the RTL with `eco/NAME/rtl.patch` applied |
-| `make base_layer_cases` | the base-layer check on small generated layouts that it must pass and fail |
 | `make hold_paths` | the ten worst hold paths of each mode at FF, by class |
 | `make POINTS=4 ...` | any target at four points a cycle, in `build/flow/points4` |
 
@@ -322,8 +429,11 @@ coverage and mutant checks added to the dmttx4 step took 137 s.
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register datasheet [doc/interface.rst](doc/interface.rst), the
 integration notes [doc/integration.rst](doc/integration.rst) and the review
-of the plan [doc/design_review.rst](doc/design_review.rst). Metal-only
-changes on the spare cells are described in [doc/eco.rst](doc/eco.rst), and
+of the plan [doc/design_review.rst](doc/design_review.rst). The output mute
+of release 1.4 is revision A of the specification (section 11) and of the
+interface datasheet (section 10), which hold only for builds with the
+change. Metal-only changes on the spare cells, the mute's among them, are
+described in [doc/eco.rst](doc/eco.rst), and
 the spare-cell plan in section 6 of the floorplan document. The floorplan,
 clocking, scan and power documents are in `doc/`, and the run records in
 `runs/`.
@@ -334,11 +444,12 @@ clocking, scan and power documents are in `doc/`, and the run records in
 |---|---|
 | `rtl/` | SystemVerilog of the block, with `rtl/macros/` holding the register-file models |
 | `model/` | bit-exact reference model in Python |
-| `tb/`, `tests/` | testbench, generated cases with their generator, model tests, generator of the base-layer check's cases |
+| `tb/`, `tests/` | testbench, generated cases with their generator (the cases `mute` and `mute4` from the generator with the change's patch), model tests |
+| `eco/` | metal-only changes: for `mute`, the change descriptions of both sizes, the patches of RTL, model and case generator, and the script that writes its case again |
 | `constraints/` | SDC of the modes func, shift and capture, and of the flow |
 | `flow/`, `tools/` | layout flow by stage, and the tool layer |
 | `scripts/` | the project's own checks, views and pictures |
-| `signoff/` | sign-off configurations of dmttx and dmttx4, their shared settings, the locked limits and the open items (`signoff/pending`) |
-| `designs/` | design description of dmttx4, written from `design.json` by `scripts/design_variant.py` |
+| `signoff/` | sign-off configurations of dmttx and dmttx4 and of the change mute at each size, their shared settings, the locked limits and the open items (`signoff/pending`) |
+| `designs/` | design descriptions of dmttx4 and of the change mute at both sizes, written from `design.json` by `scripts/design_variant.py` |
 | `doc/` | specification, interface, floorplan, clocking, scan, power, integration, review |
 | `runs/` | run table, run records, recorded sign-off figures, pictures |
