@@ -185,8 +185,9 @@ every beat of a symbol after a reset follows a first beat, at which
 Spare flops have no reset pin and only an inverted output, so each flop
 stores its register's true value and the gates before it fold in the
 reset of its own domain, taken from the net that already resets the
-registers beside it. The change takes about 21 gates and 4 flops at each
-size, given in ``eco/mute/change_points2.toml`` and
+registers beside it. The change takes 21 gates and 4 flops at two points
+and 22 gates and 4 flops at four, where the write strobe exists only
+inverted and an INV takes it back. They are given in ``eco/mute/change_points2.toml`` and
 ``change_points4.toml``.
 
 ==================  =====  ============================================================================

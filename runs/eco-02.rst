@@ -30,8 +30,9 @@ so an INV takes it back.
 2 Binding
 =========
 
-The binder took 25 gates and 4 flops at two points and 26 gates and 4
-flops at four. The following lines are from its reports. Distances are
+The binder took 25 spares at two points, 21 gates and 4 flops, and 26 at
+four, where the write strobe's INV is the 22nd gate. Its reports count the
+flops among the gates. The following lines are from its reports. Distances are
 Manhattan, between cell origins, to the farthest connection.
 
 .. code-block:: text

@@ -32,7 +32,7 @@ commands ran in the scratch copy, with the configuration of commit 8586faa.
    make ECO=mute THREADS=4 metal_eco_equivalence
    signoff run signoff/dmttx_mute.toml --only equiv,rtl -j 4 --out build/signoff/wrong_equiv
 
-The stage bound the same 29 spares as run eco-02 and routed the change.
+The stage bound the same 25 spares as run eco-02 and routed the change.
 Nothing of the scratch copy is committed.
 
 2 Result

@@ -56,3 +56,5 @@ eco-03,wrong-connection case (POINTS 2),,,,,not run,9058.0
 signoff-18,sign-off of the change mute (POINTS 2),35.20,0.00,8.66,0,0,9058.0
 signoff-19,sign-off of the change mute (POINTS 4),21.30,0.00,7.95,0,0,11291.1
 views-05,views of the changed layouts (POINTS 2 and 4),,,,,not run,9058.0
+release-1.4,release sign-off of the change mute (POINTS 2),35.20,0.00,8.66,0,0,9058.0
+release-1.4,release sign-off of the change mute (POINTS 4),21.30,0.00,7.95,0,0,11291.1

@@ -59,7 +59,10 @@ flops start at random, as every flop does, and the case passed from every
 start: the reset values that the gates build from each domain's reset
 reached them before any output was judged. The own four-state reset check
 of the patched RTL found no unknown control output after either reset (run
-eco-02). ``mixed_2`` passed as an extra run on the patched RTL.
+eco-02). ``mixed_2`` passed as an extra run on the patched RTL at both
+sizes, in the coverage runs of the command (``coverage/line3/test=mixed_2.log``
+ends with ``BENCH PASS``), and the mutant check requires every run to pass
+with no mutant on.
 
 Coverage was 100% of lines and branches with the extra runs and 99.8% by
 the design's own bench. Mutants were 30 of 30 and 19 of 20 with the extra
@@ -150,8 +153,8 @@ cell area                         11,291.1 um2          11,291.1 um2
 
 The chains and their lengths are unchanged, and the chain description of
 each changed netlist lists the four used spare flops as ``used`` beside the
-unused ones. The spare cells that the change used are 29 of 1,104 at two
-points and 30 of 1,556 at four. The sign-off command's wire length rose by
+unused ones. The change used 25 of the 1,104 spare cells at two points
+and 26 of the 1,556 at four. The sign-off command's wire length rose by
 673 and 678 um, which agrees with the stage's own report (eco-02). Power
 rose by under 0.01 mW, and leakage at TT is 1.92 and 1.91 mW at both
 releases.
@@ -161,7 +164,7 @@ releases.
 
 The four used spare flops are on no chain, so no test pattern can set or
 observe them, and their values are unknown to a pattern. At each size the
-following is untested by scan: the stuck-at faults of the change's 25 (26)
+following is untested by scan: the stuck-at faults of the change's 21 (22)
 gates and the four flops' data inputs, and the captures that the unknown
 mute reaches, the data inputs of ``beat_valid[4]`` and ``beat_first[4]``
 in patterns with a beat in flight and of ``reg_rdata[0]`` in patterns that

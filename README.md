@@ -119,7 +119,7 @@ once a symbol with it, so a symbol is muted whole: its beats keep their
 cycles with `dac_valid`, `dac_first` and `dac_data` low, and it raises no
 `CLIP`. The pipeline, the stream's pacing, the latency and a profile switch
 run on unchanged. The change is made in metal alone on the spares of the
-release 1.3 layouts: 25 gates and 4 spare flops at two points and 26 and 4
+release 1.3 layouts: 21 gates and 4 spare flops at two points and 22 and 4
 at four, two of the flops on the register clock, with each domain's reset
 built in gates ([doc/eco.rst](doc/eco.rst), section 7). The frozen sources
 stay as they are, the RTL, model and case generator changes are patches in
@@ -153,7 +153,10 @@ The register-clock spares came from within 30 um of their connections
 used spare flops are on no chain, so the faults of the change's gates and
 flops are not tested by scan, and the unknown mute masks the captures of
 `beat_valid[4]`, `beat_first[4]` and `reg_rdata[0]` in the patterns that
-load them (run signoff-18, section 5). The hand-off views of the changed
+load them (run signoff-18, section 5). Each change configuration's `[frozen]` table
+also holds the layers V7, M8, V8 and M9 as they were: the change's nets
+are routed on M2 to M7 with via pads on the cells' M1 pins, so only the
+grid's top straps and their vias stay untouched. The hand-off views of the changed
 layouts were written and compared with flat timing as before (run
 views-05). In a scratch copy, the same change with `reg_wdata[1]` in place of
 `reg_wdata[0]` failed the own equivalence and the sign-off command's
@@ -201,10 +204,11 @@ change's configurations gave SIGNOFF PASS with their `[frozen]` tables
 holding the base layers (runs signoff-18 and signoff-19, which wrote their
 first rows of `runs/signoff.csv`), the change's own checks passed at both
 sizes, and a planted wrong connection failed both equivalences (run
-eco-03). The release runs from fresh clones of the release commit, `make
-signoff` and `make POINTS=4 signoff` with the base and the change at each
-size and then `signoff run --release` on each change's configuration, are
-recorded in `runs/release-1.4.rst`. `signoff/pending` is empty.
+eco-03). From fresh clones of the release commit 3d6bbba, `make signoff`
+and `make POINTS=4 signoff` gave SIGNOFF PASS for the base and the change's
+configuration at each size with every own check passing, and `signoff run
+--release` gave SIGNOFF PASS on both change configurations (run record
+release-1.4). `signoff/pending` is empty.
 
 Release 1.3, the layouts without the mute, is signed off at both sizes
 from fresh clones of commit a4be5b8 (runs signoff-16 and signoff-17, run
@@ -357,8 +361,23 @@ signoff` build the release 1.3 layout of the size, sign it off under
 the change on it and sign that off under `signoff/dmttx_mute.toml` or
 `signoff/dmttx4_mute.toml` with the change's views and own checks. `make
 signoff SIGNOFF_ECOS=` builds and signs off release 1.3 alone, and the
-commit a4be5b8 (tag `v1.3`) builds as it was. The release runs from fresh
-clones are recorded in `runs/release-1.4.rst`.
+commit a4be5b8 (tag `v1.3`) builds as it was. Release 1.4 is commit
+3d6bbba, recorded in `runs/release-1.4.rst`. Fresh clones of it with empty
+build folders ran `make signoff` and then `signoff run --release` on the
+change's configuration at each size.
+
+| Build | `make signoff` | `signoff run --release` | Own checks |
+|---|---|---|---|
+| dmttx | dmttx SIGNOFF PASS, record 19 of 19; dmttx_mute SIGNOFF PASS, frozen 10 of 10, goals 9 of 9, record 19 of 19 | dmttx_mute SIGNOFF PASS | OWN CHECKS PASS, OWN CHECKS PASS (mute) |
+| dmttx4 | dmttx4 SIGNOFF PASS, record 19 of 19; dmttx4_mute SIGNOFF PASS, frozen 10 of 10, goals 9 of 9, record 19 of 19 | dmttx4_mute SIGNOFF PASS | OWN CHECKS PASS, OWN CHECKS PASS (mute) |
+
+Each rebuilt release 1.3 layout, the `[frozen]` start, has the DEF of runs
+signoff-16 and signoff-17 byte for byte, and each changed layout that of
+runs signoff-18 and signoff-19. Signed off: dmttx and dmttx4 with the
+output mute, in func, shift and capture at SS, TT and FF, with their
+hand-off views, and the release 1.3 layouts again beside them. Listed open:
+the known limits in the status section above. CI passed 27 steps on the
+release's CI inputs (commit b6f3285).
 
 ## Release 1.3
 
@@ -419,9 +438,11 @@ names, with the step that each one runs.
 The folder `build/` may be a link to a cache; every result is rebuilt from
 committed files. With a `PATH` that lacked the Python and flow set-up, the
 test command printed `1 passed, 17 failed` and exited with status 1 (commit
-eafc6da). A full run passed its 21 steps on commit a4be5b8 in 42 min 25 s,
-beside two sign-off runs; alone, the 18 steps of release 1.2 took
-10 min 39 s. Release 1.1 took 7 to 13 minutes for 17 steps, and the
+eafc6da). A full run passed its 27 steps on commit b6f3285, whose CI
+inputs are those of release 1.4, in 30 min 40 s beside two sign-off runs
+and two fresh-clone builds (`HOME= bash .ci/run`, `CI PASS`). The 21 steps
+of release 1.3 took 42 min 25 s beside two sign-off runs; alone, the 18
+steps of release 1.2 took 10 min 39 s. Release 1.1 took 7 to 13 minutes for 17 steps, and the
 coverage and mutant checks added to the dmttx4 step took 137 s.
 
 ## Documents
