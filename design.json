@@ -84,7 +84,7 @@
       "+test=flow",
       "+test=registers",
       "+test=mixed_1",
-      "+test=mixed_2"
+      "+test=mute"
     ]
   },
   "spec": "doc/specification.rst",

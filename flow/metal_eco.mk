@@ -12,8 +12,9 @@ ECO_CHANGE      = $(firstword $(wildcard $(ECO_SOURCE)/change_points$(POINTS).to
 ECO_CONFIG      = $(CONFIG)_$(ECO)
 ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(ECO_CONFIG)
 
-# Changes built and signed off by make signoff, after the layout they change
-SIGNOFF_ECOS   ?= mute
+# Changes built and signed off by make signoff, after the layout they change.
+# Revision B carries none; a change goes under eco/NAME and is named here.
+SIGNOFF_ECOS   ?=
 
 .PHONY: metal_eco metal_eco_signoff metal_eco_source metal_eco_views metal_eco_checks metal_eco_all
 

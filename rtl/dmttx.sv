@@ -69,6 +69,7 @@ module dmttx #(
   logic             cfg_defaults;
   logic [7:0][6:0]  cfg_last_tone;
   logic [11:0]      cfg_out_gain;
+  logic             cfg_out_mute;
 
   // core state reported to the registers
   logic [2:0]       stat_active_profile;
@@ -108,6 +109,7 @@ module dmttx #(
     .cfg_defaults            (cfg_defaults),
     .cfg_last_tone           (cfg_last_tone),
     .cfg_out_gain            (cfg_out_gain),
+    .cfg_out_mute            (cfg_out_mute),
     .stat_active_profile     (stat_active_profile),
     .stat_active_valid       (stat_active_valid),
     .stat_pending_profile    (stat_pending_profile),
@@ -307,6 +309,7 @@ module dmttx #(
     .out_rd_addr  (out_rd_addr),
     .out_rd_data  (out_rd_data),
     .cfg_out_gain (cfg_out_gain),
+    .cfg_out_mute (cfg_out_mute),
     .dac_data     (dac_data),
     .dac_valid    (dac_valid),
     .dac_first    (dac_first),

@@ -1,5 +1,5 @@
 // ============================================================================
-// dmttx_bank64.sv    64x64 register file with pin registers
+// dmttx_bank64.sv    64x64 register file with gated ports
 // ============================================================================
 
 module dmttx_bank64 (
@@ -20,6 +20,25 @@ module dmttx_bank64 (
   // Request registers
   // ---------------------------------------------------------------------------
 
+  // The address and data registers load only with a request. Their gates pass
+  // every shift edge, because the registers are in the chains.
+  logic        rd_request_clk;
+  logic        wr_request_clk;
+
+  dmttx_clock_gate u_rd_request_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .clk_out     (rd_request_clk)
+  );
+
+  dmttx_clock_gate u_wr_request_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .clk_out     (wr_request_clk)
+  );
+
   logic        rd_en_q;
   logic [5:0]  rd_addr_q;
   logic        wr_en_q;
@@ -28,9 +47,18 @@ module dmttx_bank64 (
   logic [63:0] wr_mask_q;
 
   always_ff @(posedge clk) begin
-    rd_en_q   <= rd_en;
+    rd_en_q <= rd_en;
+  end
+
+  always_ff @(posedge rd_request_clk) begin
     rd_addr_q <= rd_addr;
-    wr_en_q   <= wr_en;
+  end
+
+  always_ff @(posedge clk) begin
+    wr_en_q <= wr_en;
+  end
+
+  always_ff @(posedge wr_request_clk) begin
     wr_addr_q <= wr_addr;
     wr_data_q <= wr_data;
     wr_mask_q <= wr_mask;
@@ -40,21 +68,39 @@ module dmttx_bank64 (
   // Macro
   // ---------------------------------------------------------------------------
 
-  // The enables are forced low in shift, because the request registers are in
-  // the chains and would otherwise write shift data into the array.
+  // Each port is clocked only in a cycle that uses it. The enables are forced
+  // low in shift, because the request registers are in the chains. The port
+  // gates pass the shift edges like every functional gate, and the macro
+  // then neither reads nor writes.
   logic        macro_ren;
   logic        macro_wen;
+  logic        macro_rclk;
+  logic        macro_wclk;
   logic [63:0] macro_rdata;
 
   assign macro_ren = rd_en_q & ~scan_en;
   assign macro_wen = wr_en_q & ~scan_en;
 
+  dmttx_clock_gate u_rd_port_gate (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (scan_en),
+    .clk_out     (macro_rclk)
+  );
+
+  dmttx_clock_gate u_wr_port_gate (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (scan_en),
+    .clk_out     (macro_wclk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (macro_rclk),
     .ren_in    (macro_ren),
     .raddr_in  (rd_addr_q),
     .rdata_out (macro_rdata),
-    .wclk      (clk),
+    .wclk      (macro_wclk),
     .wen_in    (macro_wen),
     .waddr_in  (wr_addr_q),
     .wdata_in  (wr_data_q),

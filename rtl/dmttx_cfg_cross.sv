@@ -12,6 +12,7 @@ module dmttx_cfg_cross (
   input  logic            defaults,
   input  logic [7:0][6:0] last_tone,
   input  logic [11:0]     out_gain,
+  input  logic            out_mute,
 
   input  logic            core_clk,
   input  logic            core_rst,
@@ -21,7 +22,8 @@ module dmttx_cfg_cross (
   output logic            cfg_seq,
   output logic            cfg_defaults,
   output logic [7:0][6:0] cfg_last_tone,
-  output logic [11:0]     cfg_out_gain
+  output logic [11:0]     cfg_out_gain,
+  output logic            cfg_out_mute
 );
 
   // ---------------------------------------------------------------------------
@@ -40,6 +42,7 @@ module dmttx_cfg_cross (
   logic            send_defaults;
   logic [7:0][6:0] send_last_tone;
   logic [11:0]     send_out_gain;
+  logic            send_out_mute;
 
   // A set goes out after a change, after a register reset, and whenever the
   // core reports that it holds none, which is how a core reset is seen.
@@ -68,6 +71,16 @@ module dmttx_cfg_cross (
       send_defaults        <= defaults;
       send_last_tone       <= last_tone;
       send_out_gain        <= out_gain;
+    end
+  end
+
+  // The held mute bit is reset with its domain, unlike the rest of the set,
+  // so that a mute left unknown by a test pattern cannot reach the core.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_out_mute <= 1'b0;
+    end else if (send_start) begin
+      send_out_mute <= out_mute;
     end
   end
 
@@ -115,12 +128,14 @@ module dmttx_cfg_cross (
       cfg_defaults        <= 1'b1;
       cfg_last_tone       <= {8{7'd127}};
       cfg_out_gain        <= 12'd100;
+      cfg_out_mute        <= 1'b0;
     end else if (take) begin
       cfg_pending_profile <= send_pending_profile;
       cfg_seq             <= send_seq;
       cfg_defaults        <= send_defaults;
       cfg_last_tone       <= send_last_tone;
       cfg_out_gain        <= send_out_gain;
+      cfg_out_mute        <= send_out_mute;
     end
   end
 

@@ -15,6 +15,7 @@ module dmttx_output #(
   input  logic [3:0][63:0] out_rd_data,
 
   input  logic [11:0]      cfg_out_gain,
+  input  logic             cfg_out_mute,
 
   output logic [63:0]      dac_data,
   output logic             dac_valid,
@@ -167,6 +168,25 @@ module dmttx_output #(
   end
 
   // ---------------------------------------------------------------------------
+  // Mute
+  // ---------------------------------------------------------------------------
+
+  // The mute is taken with the gain and held for the symbol. A muted beat
+  // reaches the DAC registers as no beat, which also keeps it from CLIP.
+  logic mute_held;
+  logic mute_now;
+
+  assign mute_now = gain_take[0] ? cfg_out_mute : mute_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mute_held <= 1'b0;
+    end else begin
+      mute_held <= mute_now;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Scaling
   // ---------------------------------------------------------------------------
 
@@ -191,8 +211,8 @@ module dmttx_output #(
       beat_valid <= '0;
       beat_first <= '0;
     end else begin
-      beat_valid <= {beat_valid[4], tag_valid[3]};
-      beat_first <= {beat_first[4], tag_valid[3] & tag_first[3]};
+      beat_valid <= {beat_valid[4], tag_valid[3] & ~mute_now};
+      beat_first <= {beat_first[4], tag_valid[3] & tag_first[3] & ~mute_now};
     end
   end
 

@@ -22,6 +22,7 @@ module dmttx_regs (
   output logic            cfg_defaults,
   output logic [7:0][6:0] cfg_last_tone,
   output logic [11:0]     cfg_out_gain,
+  output logic            cfg_out_mute,
 
   input  logic [2:0]      stat_active_profile,
   input  logic            stat_active_valid,
@@ -50,6 +51,7 @@ module dmttx_regs (
   localparam logic [15:0] ADDR_PROFILE_STATUS  = 16'h0003;
   localparam logic [15:0] ADDR_STATUS          = 16'h0004;
   localparam logic [15:0] ADDR_OUT_GAIN        = 16'h0005;
+  localparam logic [15:0] ADDR_OUT_MUTE        = 16'h0006;
 
   localparam logic [31:0] ID_VALUE             = 32'h444D_5431;
   localparam logic [11:0] OUT_GAIN_RESET       = 12'd100;
@@ -74,6 +76,7 @@ module dmttx_regs (
   logic       hit_pending_profile;
   logic       hit_status;
   logic       hit_out_gain;
+  logic       hit_out_mute;
   logic       hit_last_tone;
   logic       hit_tone;
   logic [2:0] last_tone_profile;
@@ -83,6 +86,7 @@ module dmttx_regs (
   assign hit_pending_profile = reg_addr == ADDR_PENDING_PROFILE;
   assign hit_status          = reg_addr == ADDR_STATUS;
   assign hit_out_gain        = reg_addr == ADDR_OUT_GAIN;
+  assign hit_out_mute        = reg_addr == ADDR_OUT_MUTE;
   assign hit_last_tone       = reg_addr[15:3] == 13'h0002;
   assign hit_tone            = reg_addr[15:10] == 6'b000100;
   assign last_tone_profile   = reg_addr[2:0];
@@ -164,6 +168,7 @@ module dmttx_regs (
 
   logic [2:0]      pending_profile;
   logic [11:0]     out_gain;
+  logic            out_mute;
   logic [7:0][6:0] last_tone;
   logic            config_change;
 
@@ -176,6 +181,7 @@ module dmttx_regs (
       seq             <= 1'b0;
       defaults        <= 1'b1;
       out_gain        <= OUT_GAIN_RESET;
+      out_mute        <= 1'b0;
       last_tone       <= {8{LAST_TONE_RESET}};
     end else begin
       if (pending_write) begin
@@ -186,13 +192,16 @@ module dmttx_regs (
       if (write & hit_out_gain) begin
         out_gain <= reg_wdata[11:0];
       end
+      if (write & hit_out_mute) begin
+        out_mute <= reg_wdata[0];
+      end
       if (write & hit_last_tone) begin
         last_tone[last_tone_profile] <= reg_wdata[6:0];
       end
     end
   end
 
-  assign config_change = pending_write | (write & (hit_out_gain | hit_last_tone));
+  assign config_change = pending_write | (write & (hit_out_gain | hit_out_mute | hit_last_tone));
 
   dmttx_cfg_cross u_cfg_cross (
     .clk                 (clk),
@@ -204,6 +213,7 @@ module dmttx_regs (
     .defaults            (defaults),
     .last_tone           (last_tone),
     .out_gain            (out_gain),
+    .out_mute            (out_mute),
     .core_clk            (core_clk),
     .core_rst            (core_rst),
     .cfg_load            (cfg_load),
@@ -212,7 +222,8 @@ module dmttx_regs (
     .cfg_seq             (cfg_seq),
     .cfg_defaults        (cfg_defaults),
     .cfg_last_tone       (cfg_last_tone),
-    .cfg_out_gain        (cfg_out_gain)
+    .cfg_out_gain        (cfg_out_gain),
+    .cfg_out_mute        (cfg_out_mute)
   );
 
   // ---------------------------------------------------------------------------
@@ -274,6 +285,9 @@ module dmttx_regs (
     end
     if (hit_out_gain) begin
       read_value[11:0] = out_gain;
+    end
+    if (hit_out_mute) begin
+      read_value[0] = out_mute;
     end
     if (hit_last_tone) begin
       read_value[6:0] = last_tone[last_tone_profile];

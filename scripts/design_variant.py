@@ -8,14 +8,16 @@
 # and applies its patches to a copy, which --source names: the RTL and the
 # model are then taken from there, the change's bench runs are added, and
 # runs that would take the bench past the simulator's twelve move to the
-# configuration's extra runs. This script writes designs/NAME.json from
+# configuration's extra runs. A run whose case depends on the built size,
+# given by --sized, takes the size's case (mute4 for mute at four points).
+# This script writes designs/NAME.json from
 # design.json so that the descriptions cannot drift apart. With --check it
 # writes nothing and fails if the committed file differs.
 #
-#   scripts/design_variant.py --name dmttx4 --points 4
+#   scripts/design_variant.py --name dmttx4 --points 4 --sized mute
 #   scripts/design_variant.py --name dmttx4_mute --points 4 \
 #       --source build/flow/points4/metal_eco/mute/source --add mute4 --move mixed_2
-#   scripts/design_variant.py --name dmttx4 --points 4 --check
+#   scripts/design_variant.py --name dmttx4 --points 4 --sized mute --check
 
 import argparse
 import json
@@ -31,6 +33,7 @@ parser.add_argument("--base", default="design.json", help="the block's design de
 parser.add_argument("--source", help="folder of a change's patched copy")
 parser.add_argument("--add", action="append", default=[], help="bench run of the change, as +test=NAME")
 parser.add_argument("--move", action="append", default=[], help="bench run that the change's configuration holds as an extra run")
+parser.add_argument("--sized", action="append", default=[], help="bench run whose case is written for each size")
 parser.add_argument("--check", action="store_true", help="compare with the committed file instead of writing it")
 args = parser.parse_args()
 
@@ -57,6 +60,12 @@ if args.source:
     plusargs += [f"+test={run}" for run in args.add]
     if len(plusargs) > RUNS:
         stop(f"{len(plusargs)} bench runs, more than {RUNS}: give --move")
+plusargs = design["bench"]["plusargs"]
+for run in args.sized:
+    if f"+test={run}" not in plusargs:
+        stop(f"{args.base} has no bench run {run} to size")
+    if args.points != 2:
+        plusargs[plusargs.index(f"+test={run}")] = f"+test={run}{args.points}"
 if args.points != 2:
     design["defines"] = {"DMTTX_POINTS": str(args.points)}
 text = json.dumps(design, indent=2) + "\n"

@@ -92,8 +92,16 @@ top      = "dmttx_tb"
 files    = ["tb/dmttx_tb.sv"]
 plusargs = ["+test=scan_clocks"]
 
-# The run of the meeting case stands in each size's own configuration, since
-# its timing follows the latency of the built size.
+# The bench holds twelve runs, and the mute case took the place of mixed_2,
+# the second seed of the random mix that mixed_1 also runs. It stands here for
+# coverage and mutants and is not simulated on the netlists.
+[[extra_bench]]
+top      = "dmttx_tb"
+files    = ["tb/dmttx_tb.sv"]
+plusargs = ["+test=mixed_2"]
+
+# The runs of the meeting case and of the directed mute bench stand in each
+# size's own configuration, since their timing follows the built size.
 
 # ------------------------------------------------------------------------------
 # Coverage exclusions
@@ -120,7 +128,7 @@ reason = "handshake requests and acknowledges of the configuration and status cr
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.u_cfg_cross.send_seq", "u_regs.u_cfg_cross.send_pending_profile", "u_regs.u_cfg_cross.send_out_gain", "u_regs.u_cfg_cross.send_last_tone", "u_regs.u_cfg_cross.send_defaults"]
+from   = ["u_regs.u_cfg_cross.send_seq", "u_regs.u_cfg_cross.send_pending_profile", "u_regs.u_cfg_cross.send_out_gain", "u_regs.u_cfg_cross.send_out_mute", "u_regs.u_cfg_cross.send_last_tone", "u_regs.u_cfg_cross.send_defaults"]
 reason = "the configuration set is held stable while its request is up and taken by the core only on the synchronized request"
 
 [[crossing]]

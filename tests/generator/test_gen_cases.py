@@ -35,15 +35,17 @@ def masked(entries, ops, field):
 
 
 # Committed cases
-@pytest.mark.parametrize("builder", g.CASE_BUILDERS + [lambda: g.case_meetings(2)],
+@pytest.mark.parametrize("builder", g.CASE_BUILDERS + [lambda builder=builder: builder(2)
+                                                         for builder in g.SIZED_BUILDERS],
                          ids=lambda builder: builder().name)
 def test_two_points_byte_for_byte(builder, tmp_path):
     same_files(builder(), tmp_path)
 
 
-def test_four_points_byte_for_byte(tmp_path):
-    case = g.case_meetings(4)
-    assert case.name == "meetings4"
+@pytest.mark.parametrize("builder", g.SIZED_BUILDERS, ids=lambda builder: builder(4).name)
+def test_four_points_byte_for_byte(builder, tmp_path):
+    case = builder(4)
+    assert case.name.endswith("4")
     same_files(case, tmp_path)
 
 
