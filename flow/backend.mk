@@ -150,8 +150,12 @@ $(FLOW_DIR)/model_compare/model_compare.txt: $(FUNC_MODELS) $(SHIFT_MODELS) $(VI
 
 clock_check: $(FLOW_DIR)/clock_check/clock_check.txt
 
-$(FLOW_DIR)/clock_check/clock_check.txt: $(FLOW_DIR)/10_final.odb scripts/clock_check.py scripts/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC)
+# SLVT share goals of revision B: release 1.2's share at two points and
+# release 1.4's at four.
+SLVT_GOAL = $(if $(filter 4,$(POINTS)),0.090,0.107)
+
+$(FLOW_DIR)/clock_check/clock_check.txt: $(FLOW_DIR)/10_final.odb scripts/clock_check.py scripts/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC) flow/backend.mk
 	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) OPENROAD_EXE=$(LAYOUT) \
 	    $(PYTHON) scripts/clock_check.py --db $< --sdc-func $(FUNC_SDC) --sdc-shift $(SHIFT_SDC) \
 	    --spef ss=$(FLOW_DIR)/10_final.spef --spef ff=$(FLOW_DIR)/10_final.spef \
-	    --repairs $(FLOW_DIR)/repair_buffers.txt --out $(@D)
+	    --repairs $(FLOW_DIR)/repair_buffers.txt --slvt-goal $(SLVT_GOAL) --out $(@D)

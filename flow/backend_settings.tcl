@@ -146,7 +146,12 @@ set clock_root_buffer     BUFx16f_ASAP7_75t$clock_vt_suffix
 set clock_cluster_size    20
 set clock_cluster_span    30
 
-set macro_leaf_buffer     BUFx16f_ASAP7_75t_L
+# Port gates drive one 25 fF macro clock pin each, which an ICGx2 took
+# 82 ps to do at SS. They stand this far outside the pin, in um, and hang
+# this many tree stages above the leaf of the macro's pin registers.
+set port_gate_cell        ICGx4_ASAP7_75t_L
+set port_gate_offset      2.0
+set port_gate_levels      2
 
 set trunk_buffer          BUFx16f_ASAP7_75t_L
 set trunk_buffer_distance 90
@@ -167,6 +172,100 @@ set scan_enable_fanout    24
 
 set backend_setup_margin  5
 set backend_hold_margin   5
+
+# ------------------------------------------------------------------------------
+# Threshold-voltage recovery
+# ------------------------------------------------------------------------------
+
+# After routing, SLVT cells with setup slack to spare go to LVT, the slackest
+# first. A step whose cells end on a path under the floor gives those cells
+# back, so the routed slack stays above the floor, or where repair left it
+# lower, above the slack that repair left. The floor keeps the
+# flow's slack, which came out 6 ps under sign-off's in release 1.4, clear of
+# zero. LVT and SLVT cells share their layout, so no wire changes.
+set vt_recovery_floor     20
+set vt_recovery_steps     {120 90 70 55 45 35 28}
+
+# Worst setup slack of each instance's outputs over the repair modes, in ps
+proc instance_slacks {insts} {
+  set slacks [dict create]
+  foreach {mode sdc} $::repair_modes {
+    set_mode $mode
+    foreach inst $insts {
+      set name [$inst getName]
+      set worst 1e30
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        set slack [get_property [get_pins [get_full_name $iterm]] slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+      }
+      if {![dict exists $slacks $name] || $worst < [dict get $slacks $name]} { dict set slacks $name $worst }
+    }
+  }
+  set_mode func
+  return $slacks
+}
+
+proc worst_setup_ps {} {
+  set worst 1e30
+  foreach {mode sdc} $::repair_modes {
+    set_mode $mode
+    set worst [expr {min($worst, [sta::worst_slack_cmd max] * 1e12)}]
+  }
+  set_mode func
+  return $worst
+}
+
+proc swap_vt {inst from to} {
+  regsub "_ASAP7_75t_$from\$" [[$inst getMaster] getName] "_ASAP7_75t_$to" name
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { return 0 }
+  $inst swapMaster $master
+  return 1
+}
+
+proc recover_vt {floor steps} {
+  set recovered 0
+  set floor [expr {min($floor, [worst_setup_ps])}]
+  foreach threshold $steps {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend candidates $inst
+      }
+    }
+    set slacks [instance_slacks $candidates]
+    set step {}
+    foreach inst $candidates {
+      if {[dict get $slacks [$inst getName]] >= $threshold && [swap_vt $inst SL L]} { lappend step $inst }
+    }
+    set given_back 0
+    set worst [worst_setup_ps]
+    for {set round 0} {$worst < $floor && $round < 6 && [llength $step]} {incr round} {
+      set after [instance_slacks $step]
+      set kept {}
+      foreach inst $step {
+        if {[dict get $after [$inst getName]] < $floor} {
+          swap_vt $inst L SL
+          incr given_back
+        } else {
+          lappend kept $inst
+        }
+      }
+      set step $kept
+      set worst [worst_setup_ps]
+    }
+    if {$worst < $floor} {
+      foreach inst $step { swap_vt $inst L SL }
+      puts [format "vt recovery at %.0f ps: step given back, worst slack %.1f ps" $threshold [worst_setup_ps]]
+      break
+    }
+    incr recovered [llength $step]
+    puts [format "vt recovery at %.0f ps: %d cells to LVT, %d given back, worst slack %.1f ps" \
+      $threshold [llength $step] $given_back $worst]
+  }
+  puts "vt recovery: $recovered cells to LVT"
+}
 
 # ------------------------------------------------------------------------------
 # Routing

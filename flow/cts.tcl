@@ -168,20 +168,34 @@ detailed_placement
 # Macro clock pins
 # ------------------------------------------------------------------------------
 
-# The macro clock pins are taken off the tree while it is built and then join
-# the leaf of their own pin registers. A tree built over them puts the macros
-# on a branch of their own, whose arrival spread costs hold buffers on every
-# macro input.
+# Each macro clock pin is driven by a port gate of its own. The gates' clock
+# pins are taken off the tree while it is built and then join the parent of
+# the leaf that clocks the macro's pin registers. A tree built over them puts
+# the macros on a branch of their own, whose arrival spread costs hold
+# buffers on every macro input. The gates stand beside the macro clock pins.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} { continue }
-    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [cell_kind [$driver getInst]] ne "gate"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName]: no port gate on the macro clock pin"
+    }
+    set gate [$driver getInst]
+    $gate swapMaster [[ord::get_db] findMaster $port_gate_cell]
+    set gate_clock [$gate findITerm CLK]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    move_instance $gate [expr {$pin_x / double($dbu) + $side * $port_gate_offset}] [expr {$pin_y / double($dbu)}]
+    lappend macro_clocks [list $gate_clock [[$gate_clock getNet] getName] $inst]
+    $gate_clock disconnect
   }
 }
-puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+detailed_placement
+puts "port gates taken off the tree: [llength $macro_clocks]"
 
 # ------------------------------------------------------------------------------
 # Trunks
@@ -332,12 +346,38 @@ proc pin_registers {macro} {
   return $result
 }
 
+# Registers within a few cells before a port gate's enable. At a write port
+# on the register clock, the write enable register is the only pin register
+# that is not behind the request gate.
+proc enable_registers {gate} {
+  set registers {}
+  set queue [list [list [[$gate findITerm ENA] getNet] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set inst [$driver getInst]
+    if {[cell_kind $inst] eq "register"} {
+      lappend registers $inst
+      continue
+    }
+    if {$depth >= 3} { continue }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend queue [list [$input getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
 set macro_leaves [dict create]
+set gate_sources [dict create]
 foreach entry $macro_clocks {
-  lassign $entry iterm source_name
-  set macro [$iterm getInst]
+  lassign $entry iterm source_name macro
   set votes [dict create]
-  foreach register [pin_registers $macro] {
+  foreach register [concat [pin_registers $macro] [enable_registers [$iterm getInst]]] {
     foreach clock_pin [$register getITerms] {
       if {[[$clock_pin getMTerm] getSigType] ne "CLOCK" || [$clock_pin getNet] eq "NULL"} { continue }
       if {[[clock_source_net $clock_pin] getName] ne $source_name} { continue }
@@ -345,27 +385,33 @@ foreach entry $macro_clocks {
     }
   }
   if {[dict size $votes] == 0} {
-    error "[$macro getName]/[[$iterm getMTerm] getName]: no pin register on $source_name"
+    error "[[$iterm getInst] getName]: no pin register of [$macro getName] on $source_name"
   }
-  dict lappend macro_leaves [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0] \
-    [$macro getName]/[[$iterm getMTerm] getName]
+  dict lappend macro_leaves [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0] $iterm
+  dict set gate_sources [[$iterm getInst] getName] $source_name
 }
 
-# Each macro gets a leaf buffer of its own beside the leaf of its pin
-# registers, on the same parent net, so that both arrive together. Hung on
-# that leaf directly, the macro's 25 fF clock pins slowed the leaf's edge.
-dict for {leaf pins} $macro_leaves {
-  set driver [[$block findNet $leaf] getFirstOutput]
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+# The port gate hangs on a net of the branch that clocks the macro's pin
+# registers, port_gate_levels above their leaf. Its delay at 25 fF is about
+# that of the tree stages it stands for, so the macro's edge arrives with
+# that of its pin registers.
+dict for {leaf gate_clocks} $macro_leaves {
+  set parent [$block findNet $leaf]
+  for {set level 0} {$level < $port_gate_levels} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer_or_inverter [$driver getInst]]} { break }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+    }
   }
-  set macro_pins [lmap pin $pins {$block findITerm $pin}]
-  foreach iterm $macro_pins { $iterm connect $parent }
-  lassign [[lindex $macro_pins 0] getAvgXY] ok x y
-  insert_buffer -buffer_cell $macro_leaf_buffer -load_pins $pins \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name macro_clock_leaf -net_name macro_clock_leaf
-  puts "[join $pins {, }]: leaf beside $leaf"
+  # A port gate behind a request gate would lose the last access of every
+  # burst, since that gate closes with the request.
+  set gate [[lindex $gate_clocks 0] getInst]
+  if {[[clock_source_net [lindex [net_loads $parent] 0]] getName] ne [dict get $gate_sources [$gate getName]]} {
+    error "leaf $leaf: its parent is not on the port gates' own clock"
+  }
+  foreach iterm $gate_clocks { $iterm connect $parent }
+  puts "[join [lmap iterm $gate_clocks {[$iterm getInst] getName}] {, }]: on [$parent getName], $level above leaf $leaf"
 }
 detailed_placement
 

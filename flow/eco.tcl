@@ -209,9 +209,15 @@ for {set round 1} {$round <= $cleanup_rounds} {incr round} {
 puts "eco: [llength [router_markers $drc_report]] router markers left"
 
 # ------------------------------------------------------------------------------
+# Threshold-voltage recovery
+# ------------------------------------------------------------------------------
+
+read_extraction eco_after
+recover_vt $vt_recovery_floor $vt_recovery_steps
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
 save_stage
-read_extraction eco_after
 report_stage eco

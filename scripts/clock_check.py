@@ -146,6 +146,7 @@ def main():
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--repairs", type=Path, help="list of buffers added by timing repair")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--slvt-goal", type=float, help="SLVT share goal of the built size, below the limit")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     args.spef = dict(item.split("=", 1) for item in args.spef)
@@ -175,6 +176,8 @@ def main():
                      f"area {stats['cell_area_um2']:.1f} um2, repair buffers "
                      f"{stats['repair_buffers']:.0f} with {stats['repair_buffer_area_um2']:.1f} um2")
         results.append(("slvt_share", "-", share, SLVT_SHARE_LIMIT, share <= SLVT_SHARE_LIMIT))
+        if args.slvt_goal is not None:
+            results.append(("slvt_goal", "-", share, args.slvt_goal, share <= args.slvt_goal))
         results.append(("hold_buffer_area", "-", hold, HOLD_AREA_LIMIT, hold < HOLD_AREA_LIMIT))
     except (CannotRun, subprocess.TimeoutExpired, OSError, ValueError) as error:
         lines.append(f"CANNOT RUN: {error}")
