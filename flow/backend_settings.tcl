@@ -179,8 +179,9 @@ set backend_hold_margin   5
 
 # After routing, SLVT cells with setup slack to spare go to LVT, the slackest
 # first. A step whose cells end on a path under the floor gives those cells
-# back, so the routed slack stays above the floor, or where repair left it
-# lower, above the slack that repair left. The floor keeps the
+# back, so the routed slack stays above the floor. Where repair left less,
+# the floor is 1 ps under that slack, since a swap also changes the load on
+# paths that it is not on. The floor keeps the
 # flow's slack, which came out 6 ps under sign-off's in release 1.4, clear of
 # zero. LVT and SLVT cells share their layout, so no wire changes.
 set vt_recovery_floor     20
@@ -226,7 +227,8 @@ proc swap_vt {inst from to} {
 
 proc recover_vt {floor steps} {
   set recovered 0
-  set floor [expr {min($floor, [worst_setup_ps])}]
+  set start [worst_setup_ps]
+  if {$start < $floor} { set floor [expr {$start - 1.0}] }
   foreach threshold $steps {
     set candidates {}
     foreach inst [[ord::get_db_block] getInsts] {
