@@ -2,7 +2,7 @@
 # signoff.mk    full rebuild, sign-off and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff own_checks floorplan_check spare_check ir_shift_check hold_paths ir_bumps
+.PHONY: signoff own_checks floorplan_check spare_check ir_shift_check directed_check hold_paths ir_bumps
 
 SIGNOFF_OUT   = $(BUILD)/signoff/$(CONFIG)
 SIGNOFF_ARGS ?=
@@ -47,10 +47,16 @@ $(FLOW_DIR)/ir_bumps/ir_bumps.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final
 	    FLOW_NETLIST=$(NETLIST) $(LAYOUT_RUN) scripts/ir_bumps.tcl > $(@D)/ir_bumps.log 2>&1 || { tail -20 $(@D)/ir_bumps.log; exit 1; }
 	@sed -n '/^Nominal/,$$p' $@
 
+# The directed mute bench on the final netlist, from unknown values and from
+# a random start.
+directed_check:
+	@$(MAKE) --no-print-directory directed_gates DIRECTED_NETLIST=$(FLOW_DIR)/10_final.v
+	@$(MAKE) --no-print-directory directed_gates DIRECTED_NETLIST=$(FLOW_DIR)/10_final.v DIRECTED_START=random:1
+
 # Each check runs even when an earlier one fails, and the target fails if any did.
 own_checks:
 	@failed=""; \
-	for check in equivalence xcheck scan_check clock_check floorplan_check spare_check ir_shift_check; do \
+	for check in equivalence xcheck scan_check clock_check floorplan_check spare_check ir_shift_check directed_check; do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory THREADS=$(THREADS) $$check || failed="$$failed $$check"; \
 	done; \

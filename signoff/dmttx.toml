@@ -26,3 +26,27 @@ layout = "build/flow/points2"
 top      = "dmttx_tb"
 files    = ["tb/dmttx_tb.sv"]
 plusargs = ["+test=meetings"]
+
+# ------------------------------------------------------------------------------
+# Directed mute bench
+# ------------------------------------------------------------------------------
+
+# Every DAC beat against the model through mutes and unmutes inside pairs,
+# an unmute with muted pairs in flight, a muted profile switch, gain writes
+# in flight, writes in the first cycle after each reset and both resets
+# after a test pattern. The own checks also simulate it on the final netlist.
+[[extra_bench]]
+top      = "dmttx_mute_tb"
+files    = ["tb/dmttx_mute_tb.sv"]
+plusargs = [""]
+
+# ------------------------------------------------------------------------------
+# Goals of revision B
+# ------------------------------------------------------------------------------
+
+# Workload power at TT with the register-file ports gated: 141.5 mW of
+# release 1.4 (run signoff-14) less 20%. The power document (section 9)
+# derives 97.1 mW.
+[[goal]]
+figure = "power_mw"
+max    = 113.2

@@ -28,3 +28,28 @@ layout = "build/flow/points4"
 top      = "dmttx_tb"
 files    = ["tb/dmttx_tb.sv"]
 plusargs = ["+test=meetings4"]
+
+# ------------------------------------------------------------------------------
+# Directed mute bench
+# ------------------------------------------------------------------------------
+
+# Every DAC beat against the model through mutes and unmutes inside pairs,
+# an unmute with muted pairs in flight, a muted profile switch, gain writes
+# in flight, writes in the first cycle after each reset and both resets
+# after a test pattern. The own checks also simulate it on the final netlist.
+[[extra_bench]]
+top      = "dmttx_mute_tb"
+files    = ["tb/dmttx_mute_tb.sv"]
+plusargs = [""]
+
+# ------------------------------------------------------------------------------
+# Goals of revision B
+# ------------------------------------------------------------------------------
+
+# Workload power at TT with the register-file ports gated. The aim was
+# 158.3 mW of release 1.4 (run signoff-15) less 10%, 142.5 mW, but at four
+# points the banks are busy in 95% of the workload's cycles, and the power
+# document (section 9) derives 150.9 mW. The goal is that figure plus 3%.
+[[goal]]
+figure = "power_mw"
+max    = 155.4
