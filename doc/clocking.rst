@@ -14,8 +14,10 @@ the datapath, the pipeline registers and the macro clock pins. The register
 tree carries ``clk_reg`` (10 ns) to the register block and the tone table
 write ports. Each tree starts at a root multiplexer that selects
 ``scan_clk`` in the test modes, and fans out through four group gates, one
-for each scan group. Functional clock gates, where synthesis keeps them,
-follow the group gates.
+for each scan group. Each register-file wrapper has four functional clock
+gates behind its group gate: a port gate for each macro clock pin and a
+request gate for the address, data and mask registers of each port
+(section 2.5).
 
 .. code-block:: text
 
@@ -49,7 +51,8 @@ register group gate g    ``u_clock_ctrl.g_group[g].u_reg_gate.u_cell``     ICGx2
                                                                            ICGx1, LVT (g = 1, 2)    ICGx1, SLVT (g = 1, 2)
 trunk buffers            ``<pin>_trunk*``                                  BUFx16f, LVT             BUFx16f, LVT
 tree buffers             ``clkbuf_*``                                      BUFx4 to BUFx16f, LVT    BUFx4 to BUFx16f, SLVT
-macro leaf buffers       ``macro_clock_leaf*``                             BUFx16f, LVT             BUFx16f, LVT
+port gates               ``*.u_bank.u_{rd,wr}_port_gate.u_cell``           ICGx4, LVT               ICGx4, LVT
+request gates            ``*.u_bank.u_{rd,wr}_request_gate.u_cell``        ICGx2, LVT               ICGx2, LVT
 =======================  ================================================  =======================  =======================
 
 2 Construction
@@ -99,13 +102,17 @@ timing repair then left twice as many SLVT cells (17.2%), setup fell from
 +29.3 to +23.9 ps and the VSS drop rose from 2.11% to 2.21%, so those cells
 stay as synthesis mapped them.
 
-The macro clock pins are taken off the tree while it is built. Each then
-gets a leaf buffer of its own, placed at its clock pins and driven from the
-same parent net as the leaf that clocks most of its pin registers, so that
-the macro and its pin registers see the same arrival. Both clock pins of a
-64x64 bank share one leaf buffer. A tree built over the macros would put them
-on a branch of their own, whose arrival spread costs hold buffers on every
-macro input (review finding R9).
+The port gates' clock pins are taken off the tree while it is built. Each
+port gate is then placed 2 um outside its macro clock pin and hung on the
+net two tree stages above the leaf that clocks most of the macro's ungated
+pin registers (the read data and the two enable registers). The gate's
+delay into the 25 fF macro pin stands for the two stages, so the macro and
+its pin registers see about the same arrival. A tree built over the macros
+would put them on a branch of their own, whose arrival spread costs hold
+buffers on every macro input (review finding R9). The stage stops if that
+net does not trace back to the gate's own group gate without another gate
+between, because a port gate behind a request gate would lose the last
+access of every burst (review finding F40).
 
 2.3 Scan enable
 ---------------
@@ -127,6 +134,27 @@ In shift and capture the core tree and the register tree run on the same
 clock, so the synchronizer inputs between them need hold repair there,
 although the two domains are asynchronous in functional mode. Every buffer
 that a repair adds is logged in ``repair_buffers.txt`` beside the database.
+
+2.5 Register-file gates
+-----------------------
+
+Each macro port is clocked only in a cycle that uses it. The port gate's
+enable is the registered request with ``scan_en`` forced low, so in
+functional and capture mode a macro sees an edge only when it reads or
+writes. The request gate's enable is the request itself, one cycle
+earlier, so the address, data and mask registers load exactly in the cycle
+before the port's edge, and the read and write enable registers still load
+on every edge. Both gates take ``scan_en`` on their test enable, as every
+functional gate does. In shift they pass every shift edge of their group,
+so the request registers shift with their chain and the shift-edge
+stagger of section 4 is unchanged. The macros also see those edges, with
+both enables low, so they neither read nor write in shift.
+
+Hung one stage above the leaf as an ICGx4, the port gates put the macro
+pins at 363.2 ps at SS after the tree stage of run cts-06, against the
+limit of 350 ps (review finding F39). Two stages above, the same stage gave
+343.8 ps at SS and 206.2 ps at FF, with 4.0% of the cell area in hold
+buffers against 6.3% (run cts-07).
 
 3 Insertion delay
 =================

@@ -20,7 +20,10 @@ metal-only ECO stage were added, F20, F21 and F23 to F28 by a review of
 the first spare plan and ECO stage against the work's aims and the built
 layouts. F29 to F35 came from a review of the output mute's revision and
 change plan (specification section 11) before its patch was written, and
-F36 to F38 from the review of release 1.3. They are entered here in the
+F36 to F38 from the review of release 1.3. F39 to F44 came from a review
+of revision B (the mute in the RTL and the gated register-file ports)
+before its layout, against the requirements, the plan and the release 1.4
+reports. They are entered here in the
 same way. The following table gives each failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench (``+test=``)
@@ -423,11 +426,11 @@ unless they name a flow stage or a script.
      - serious
      - The mute stays a symbol's, as the change asks. The case mutes whole
        pairs from a set landing between pairs, ends each muted stretch with
-       a core reset and unmutes only with no muted pair in flight. A mute
+       a core reset and unmutes only with no muted pair in flight. In
+       revision B a directed testbench judges every beat through a mute
        inside a pair, an unmute in mid-traffic and the profile switch of
-       U4 are exercised by no bench run, which the interface datasheet
-       (section 10.3) and the README list.
-     - run ``mute`` and ``mute4``
+       U4 (interface datasheet, section 10.3).
+     - run ``mute`` and ``mute4``; directed mute testbench
    * - F30
      - Case U2 claimed that ``MUTE`` and ``OUT_GAIN`` always apply from the
        same symbol. A gain written after the mute follows in the next set,
@@ -489,7 +492,7 @@ unless they name a flow stage or a script.
      - A scratch copy of the mute change with one source on the wrong bit
        must fail the own equivalence and the sign-off command's ``equiv``
        and ``rtl``.
-     - run eco-04
+     - run eco-03
    * - F37
      - The project's own base-layer check duplicated the sign-off
        command's ``[frozen]`` check of ``base_layers`` and ``layers``.
@@ -507,3 +510,61 @@ unless they name a flow stage or a script.
      - None in release 1.4. Listed in the README as a known limit, with its
        leakage, for the next base-layer revision.
      - README, known limits
+   * - F39
+     - A port gate in front of each macro clock pin, and a request gate in
+       front of the bank pin registers, add a gate stage to the latest
+       sinks. An ICGx2 drives the 25 fF macro pin in 82 ps at SS against
+       42 ps for the leaf buffer it replaces, which would take the core
+       insertion over 350 ps.
+     - serious
+     - The clock-tree script makes each port gate an ICGx4 and hangs it two
+       tree stages above the leaf of the macro's pin registers (clocking
+       document section 2). Hung one stage above, the macro pins came to
+       363.2 ps at SS (run cts-06).
+     - clock check at SS and FF, runs cts-06 and cts-07 and the final
+       layouts of both sizes
+   * - F40
+     - The port gate is hung on the branch of the ungated pin registers
+       (read data and enables), while 140 of the 142 macro inputs are
+       launched behind the request gates. A port gate hung inside a
+       request-gated branch would lose the last access of every burst.
+     - serious
+     - The tree script stops if the net that takes a port gate does not
+       trace back to the gate's own group clock without a gate between.
+       Hold at the macro inputs is repaired and judged at FF by the
+       sign-off command, and the hold-buffer share by the clock check.
+     - sign-off timing at FF; clock check hold-buffer share
+   * - F41
+     - At four points the banks are busy in 94 to 100% of the workload's
+       cycles, so gating the ports saves about 7.3 mW and the goal of
+       142.5 mW (release 1.4 less 10%) cannot be met by this change.
+     - serious
+     - The power document (section 9) derives 150.9 mW at four points and
+       97.1 mW at two. The four-point goal is the derived figure plus 3%,
+       155.4 mW. The saving rests on the kit's register-file Liberty, which
+       charges every clock edge, and is an estimate.
+     - sign-off power of both sizes
+   * - F42
+     - The port gates' test enable was tied low in the RTL, while the scan
+       stage connects every functional gate's test enable to ``scan_en``,
+       so RTL and netlist differed in shift.
+     - minor
+     - The RTL connects the port gates' test enable to ``scan_en``, as for
+       every functional gate. In shift the macros see each shift edge of
+       their group with both enables low, so they neither read nor write.
+     - scan shift check of the final netlists
+   * - F43
+     - The SLVT goals (10.7% at two points, 9.0% at four) lie at or below
+       the release 1.4 shares (15.3%, 9.0%).
+     - minor
+     - A threshold-voltage recovery step after routing moves SLVT cells with
+       setup slack above a 20 ps floor to LVT (ECO stage).
+     - clock check SLVT goal of both sizes
+   * - F44
+     - The run ``scan_clocks`` gives unknown DAC data in four-state
+       simulation, on the release 1.4 RTL as on revision B.
+     - note
+     - Not traced. The run passes in two-state simulation, as the sign-off
+       command's bench runs it. Listed as a known limit.
+     - README, known limits
+

@@ -33,6 +33,8 @@ Target                                     Result
 ``make metal_eco_signoff ECO=NAME``        the sign-off command on the change's own configuration
 ``make metal_eco_checks ECO=NAME``         equivalence, four-state reset check, scan shift check and
                                            the change's case files
+``make metal_eco_equivalence ECO=NAME``    the changed netlist against the synthesis of the RTL with
+                                           ``eco/NAME/rtl.patch`` applied
 ``make metal_eco_all ECO=NAME``            all of the above, as ``make signoff`` runs it
 =========================================  ============================================================
 
@@ -42,8 +44,8 @@ the case generator (``rtl.patch``, ``model.patch``, ``generator.patch``),
 which make applies to a copy in the change's folder. The frozen sources
 stay as they are, so ``make`` still rebuilds the layout before the change.
 ``make signoff`` signs off that layout and then each change named in
-``SIGNOFF_ECOS`` (``mute`` by default), and ``make signoff SIGNOFF_ECOS=``
-signs off the layout alone.
+``SIGNOFF_ECOS``, and with ``SIGNOFF_ECOS`` empty it signs off the layout
+alone.
 
 2 Change description
 ====================
@@ -151,12 +153,21 @@ copy, when the base layers were still checked by a script of the project.
 7 Change mute
 =============
 
+The change ``mute`` made the output mute (specification 11, interface
+datasheet 10) in metal alone on the release 1.3 layouts, base-layer
+revision A. It last ran on revision A for release 1.4 (tag ``v1.4``),
+where ``eco/mute/`` and the change's configurations
+``signoff/dmttx_mute.toml`` and ``signoff/dmttx4_mute.toml`` stay.
+Revision B carries the mute in its RTL, reference model and case
+generator, so the change is not made on it, while the stage of sections 1
+to 6 and the spare cells stay. This section records the change as it was
+built at that tag.
+
 7.1 Logic
 ---------
 
-The change ``mute`` (specification 11, interface datasheet 10) adds four
-registers and their gates to the release 1.3 layouts. The RTL patch
-``eco/mute/rtl.patch`` gives them as follows.
+The change adds four registers and their gates to the release 1.3 layouts.
+The RTL patch ``eco/mute/rtl.patch`` gives them as follows.
 
 =============================================  ============  =======================================================
 Register                                       Clock         Next state

@@ -128,11 +128,12 @@ off with those bumps as ideal sources over 16 um pads on M9.
 4.2 Power and drop
 ------------------
 
-The following table gives the block's power and static drop, and the share
-of the specification's drop limit that the block uses. The limit is 3% of
-the supply at 1.25 times the power, which is 2.4% at the power itself. The
-drop in the module's bumps, package and grid adds to the block's own, so
-the module's share is what the block leaves.
+The following table gives the block's power and static drop from run
+signoff-05, before the spares, and the share of the specification's drop
+limit that the block uses. The limit is 3% of the supply at 1.25 times the
+power, which is 2.4% at the power itself. The drop in the module's bumps,
+package and grid adds to the block's own, so the module's share is what the
+block leaves.
 
 ==================================  =============  =============  =============
 Case                                Power          Block's drop   Left for the
@@ -147,7 +148,10 @@ shift with random fill, SS, VSS     6.4 mW         0.11           2.29
 Of the workload power, 98.9 mW is the register-file macros' figure from the
 specification, so the workload's power and drop are estimates that rest on
 it. The shift figures come from the project's shift check
-(``scripts/ir_shift.tcl``).
+(``scripts/ir_shift.tcl``). The layout of release 1.4, with the spares and
+the mute, draws 141.5 mW in the workload with a drop of 1.82% on VDD and
+2.06% on VSS, which leaves the module 0.58% and 0.34%, and its shift drop at
+1.25 times the power is 0.161% and 0.172% (runs signoff-14 and signoff-18).
 
 4.3 Bumps moved by the module
 -----------------------------
@@ -237,9 +241,11 @@ test-clock edge. A pattern is therefore applied as follows:
    and unloads the previous pattern, 12.86 us at 5 ns.
 #. Lower ``scan_en`` and apply the capture edges.
 #. Raise ``scan_en`` and unload while loading the next pattern.
-#. After the last pattern, lower ``scan_en`` and ``scan_mode`` and assert
-   both resets before functional use, since scan leaves every register,
-   and the spare flops of a change, in an arbitrary state.
+#. After the last pattern, lower ``scan_en`` and ``scan_mode``, assert
+   both resets and write the tone table again before functional use. Scan
+   leaves every register, and the spare flops of a change, in an arbitrary
+   state, and a capture edge can write a register file from chain data,
+   since the macros are blocked only in shift.
 
 Chain ``c`` belongs to group ``c mod 4``. The 16 chains hold 642 or 643
 cells and four lockup latches, and each chain inverts once per cell (scan
@@ -336,7 +342,10 @@ shift with random fill, SS, VSS     7.9 mW         0.12           2.28
 
 Of the workload power, 98.8 mW is the macros' figure from the specification,
 so the workload's power and drop are estimates. The derivative leaves the
-module less of the limit than the block does.
+module less of the limit than the block does. Its layout of release 1.4,
+with the spares and the mute, draws 158.3 mW with a drop of 2.12% on VDD and
+2.11% on VSS, which leaves the module 0.28% and 0.29%, and its shift drop at
+1.25 times the power is 0.175% and 0.153% (runs signoff-15 and signoff-19).
 
 Run ir-03 repeated the study of section 4.3 for the derivative. The
 following table gives its ratio to the nominal case applied to the drop of
@@ -408,28 +417,18 @@ stays. The block's GDS, netlist, parasitics and timing models are
 delivered again with such a fix.
 
 
-11 Output mute (release 1.4)
-============================
-
-Release 1.4 adds an output mute to both sizes, made in metal alone on the
-spare cells of the release 1.3 layouts (specification section 11,
-interface datasheet section 10). Outline, pins, placement, clock tree and
-power grid are those of release 1.3, so the module's placement of the block
-and its bumps stay as they are. The netlist, parasitics, GDS, abstract and
-timing models are delivered again.
-
-11.1 Use
---------
+11 Output mute
+==============
 
 Software mutes the lane by writing 1 to ``OUT_MUTE`` (0x0006) and unmutes it
-by writing 0. The configuration, the active profile, the stream's pacing
-and the latency are kept, and the encoder can go on sending. A muted
-symbol's beats keep their cycles with ``dac_valid``, ``dac_first`` and
-``dac_data`` low, so a module that counts beats or symbols at the DAC port
-must take the slots of a muted symbol as empty, and a muted symbol raises
-no ``CLIP``. The first muted and the first unmuted symbol after a write lie
-within the window of interface datasheet section 10.1, and every symbol
-takes one value whole.
+by writing 0 (specification section 11, interface datasheet section 10). The
+configuration, the active profile, the stream's pacing and the latency are
+kept, and the encoder can go on sending. A muted symbol's beats keep their
+cycles with ``dac_valid``, ``dac_first`` and ``dac_data`` low, so a module
+that counts beats or symbols at the DAC port must take the slots of a muted
+symbol as empty, and a muted symbol raises no ``CLIP``. The first muted and
+the first unmuted symbol after a write lie within the window of interface
+datasheet section 10.1, and every symbol takes one value whole.
 
 The following rules hold for the module.
 
@@ -443,17 +442,5 @@ The following rules hold for the module.
   silent across a register reset holds ``rst_core_n`` low or writes
   ``OUT_MUTE`` again at once, and accepts the symbols that the window lets
   through.
-- After a test, functional use starts with both resets (section 7).
-
-11.2 Views and timing
----------------------
-
-The views of each size come from the changed layout by the same rules as
-before. The chain file lists the four spare flops that the change uses as
-``used``, on no chain, and the chains themselves are unchanged. The change
-moved the flat timing of the register port by up to 13 ps, at
-``reg_wdata[0]`` at two points and ``reg_req`` at four, whose nets gained
-loads, and the models follow the flat figures as before (run views-05).
-Timing inside the block is unchanged to within 1 ps, and the worst paths
-through the change keep 409.4 ps (two points) and 311.5 ps (four points)
-of setup margin at SS (run signoff-18).
+- After a test, functional use starts with both resets and a new tone
+  table (section 7).

@@ -257,9 +257,9 @@ low, which covers a core reset (section 8.1).
 7.1 Configuration set
 ---------------------
 
-The set (pending profile, sequence bit, defaults flag, eight last tones and
-``OUT_GAIN``) is defined in specification 8.3 and applied by the core as
-specification 8.4 gives. The register block sends a set when one of its
+The set (pending profile, sequence bit, defaults flag, eight last tones,
+``OUT_GAIN`` and ``MUTE``) is defined in specification 8.3 and applied by
+the core as specification 8.4 gives. The register block sends a set when one of its
 registers has changed, after a register reset, and whenever it sees
 ``PROFILE_STATUS`` bit 10 low while the handshake is idle, which is how it
 sees a core reset. The defaults flag is set in every set from a register
@@ -607,12 +607,11 @@ sweep passes through the meeting cycle, but the ports do not show which
 trial hit it, so the run checks that every trial gives one of the two
 outcomes and that the outcome never goes back as the request moves later.
 
-10 Revision A: output mute
-==========================
+10 Output mute
+==============
 
-This section holds only for builds with the change ``mute`` (release 1.4
-and later), whose function is given in specification 11. Builds without it
-behave as sections 1 to 9 give.
+The output mute stops the lane's samples at the DAC port while the rest of
+the pipeline runs on. Its function is given in specification 11.
 
 10.1 Register and timing of effects
 -----------------------------------
@@ -634,8 +633,8 @@ symbol's beats keep their cycles, and ``dac_valid``, ``dac_first`` and
 
 ``cfg_load`` cannot be seen at the ports. Counted from the ``clk_reg`` edge E
 that accepts the write, the set lands by the bounds of section 7.1. With no
-set in flight it is sent at E+1 and lands at the 3rd ``clk_core`` edge after
-that send edge (+1). With a set in flight, which can be a set that the
+set in flight it is sent at E+1 and lands after the 3rd ``clk_core`` edge
+that follows that send edge (+1), as in section 7.1. With a set in flight, which can be a set that the
 register block resends on its own after a reset, it is sent at the first
 idle edge, up to E+8, and lands 3 ``clk_core`` edges (+1) after that. A
 symbol whose first beat comes before the earliest landing plus 3 cycles
@@ -691,8 +690,8 @@ U8    ``OUT_MUTE`` write of 1 held from the       Accepted at the first edge, be
                                                   it comes at edge 8 + 256/POINTS + 306 = 442 at two points or
                                                   8 + 64 + 174 = 246 at four at the earliest. Every symbol after
                                                   the reset is therefore muted.
-U9    test modes                                  The four registers of the mute are on no chain and take their
-                                                  functional next state at their group's test-clock edges. The
+U9    test modes                                  The four registers of the mute are scan flops on the chains of
+                                                  their groups, so a test leaves them in an arbitrary state. The
                                                   resets that must follow a test return the mute to 0 before
                                                   functional use (specification 11.4).
 ====  ==========================================  ==============================================================
@@ -703,15 +702,21 @@ U9    test modes                                  The four registers of the mute
 The locked testbench counts a pair from its stream words and expects its
 beats in order. A pair whose beats are muted therefore stays counted as
 received until a core reset clears the count, and a pair with only one
-symbol muted is judged a gap. The run ``mute`` (``mute4`` at four points)
-is written within those bounds. Every mute change lands between two pairs
-and outside the window of section 10.1, and every muted stretch ends with a
-core reset. Its DAC data come from the reference model with the change. It
-is a bench run of the change's sign-off configuration, on the RTL and on
-the netlists, and the metal-only changes document, section 7.5, lists its
-steps. It exercises U1 to U3, U5 to U8 and the switch of U4. A mute or
-unmute inside a pair, an unmute in mid-traffic with muted pairs in flight,
-and the mapping after the switch of U4 (every unmute follows a core reset,
-which drops the active profile) are exercised by no bench run. U9 is not
-exercised by a bench run either. The chain description and the scan shift
-check of the changed layouts show the chains unchanged.
+symbol muted is judged a gap. The run ``mute`` (``mute4`` at four points) is
+written within those bounds. Every mute change lands between two pairs and
+outside the window of section 10.1, and every muted stretch ends with a core
+reset. The case generator writes it, and its DAC data come from the
+reference model. It is a bench run, on the RTL and on the netlists, and the
+metal-only changes document, section 7.5, lists its steps. It exercises U1
+to U3, U5 to U8 and the switch of U4.
+
+The directed mute testbench (``tb/dmttx_mute_tb.sv``, cases written by
+``tests/gen_mute_directed.py`` from the reference model) judges the DAC
+port in every core cycle. It covers what the locked testbench cannot: a
+mute and an unmute that land inside a pair, an unmute with muted pairs in
+flight, the mapping after a muted profile switch (U4), ``OUT_GAIN`` writes
+in flight, a write in the first cycle after each reset, and both resets
+after a test pattern (U9). Every landing is placed at least four core
+cycles clear of its window, so each symbol has exactly one outcome. It runs
+as an extra bench run of both sizes on the RTL, and on each final netlist
+among the own checks.

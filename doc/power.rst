@@ -219,3 +219,186 @@ multiplexers and gates, or when the analysis writes no voltages. As its
 self-test it solves VDD again at 100 times the power, which must exceed the
 limit. In run signoff-05 that read 10.0% and in run signoff-10 13.2%, and
 the check reported it as caught both times.
+
+9 Workload power of revision B
+==============================
+
+Revision B gates the clock of each register-file port with the port's
+registered request, and the clock of the address, data and mask registers
+in each wrapper with the unregistered request. This section derives the
+workload power that follows from the release 1.4 base layouts, run
+signoff-16 (two points) and run signoff-17 (four points), both from commit
+3d6bbba. The window is 4003 to 5663 ns at two points and 3601 to 4413 ns at
+four. Every figure rests on the kit's register-file Liberty and the
+specification's macro figure, so all are estimates. No run of revision B
+has been made, and its sign-off run gives the measured figure.
+
+9.1 Release 1.4 by group
+------------------------
+
+The sign-off command writes each instance's internal, switching and leakage
+power into the instance table of its power run, and adds the
+specification's figure to each macro (1.2 mW for a bank, 1.5 mW for a tone
+table). The groups below take registers and clock cells as the command's
+own clock report lists them, and their sums give the command's macro,
+clock, sequential and combinational figures to within 1 uW. A macro's
+clock pin figure is the pin's toggle rate in the run's activity times
+1.345 pJ. The rest of the macro's internal power lies on its enable pins.
+It equals the toggles of ``ren_in`` and ``wen_in`` at 0.013 pJ, because the
+power engine charges no energy to the address, data and mask buses of these
+models. Bank request registers are ``rd_en_q``, ``rd_addr_q``, ``wr_en_q``,
+``wr_addr_q``, ``wr_data_q`` and ``wr_mask_q`` of the fourteen wrappers
+(142 flops a bank, 144 a tone table). Bank read data registers are the bits
+of ``rd_data`` that synthesis kept (56 a bank, 60 a tone table). Hold
+buffers are the cells that the router's hold repair inserted. The following
+table gives the breakdown.
+
+====================================  =====  ===========  =====  ===========
+Group                                 Cells  2 points     Cells  4 points
+                                             (mW)                (mW)
+====================================  =====  ===========  =====  ===========
+macro clock pins                      14     79.31        14     79.31
+macro enable pins                     14     0.33         14     0.02
+macro read data nets                  14     0.10         14     0.24
+macro leakage                         14     1.81         14     1.81
+macro figure of the specification     14     17.40        14     17.40
+**macros**                                   **98.94**           **98.77**
+clock tree, root muxes and gates      981    7.00         777    8.03
+macro clock leaf buffers              16     0.49         16     0.49
+**clock network**                            **7.48**            **8.52**
+bank request registers                1992   2.74         1992   3.09
+bank read data registers              792    1.51         792    1.83
+other registers                       7622   14.31        9621   21.35
+**registers**                                **18.56**           **26.26**
+combinational logic                          15.81               23.59
+hold buffers                          5602   0.72         5525   1.19
+**combinational**                            **16.53**           **24.78**
+**total**                                    **141.51**          **158.33**
+====================================  =====  ===========  =====  ===========
+
+Leakage of the cells is 0.11 mW at two points and 0.10 mW at four. A macro
+clock pin on the core clock toggles 2.252 times a ns, on every edge, which
+is 3.03 mW a port. A tone-table write port on the register clock takes
+0.27 mW.
+
+9.2 Use of the macro ports
+--------------------------
+
+The workload was run again on the release 1.4 RTL in the simulator, with a
+counting module bound into both wrappers. It counts, for each port, the
+clock edges in the window at which the port's enable (``macro_ren`` or
+``macro_wen``) is high ahead of the edge, which are the edges that a port
+gate passes. The runs printed the same latency, symbol rate and cycle count
+as the sign-off runs, and each count agrees within one cycle with the duty
+of the pin in the sign-off run's activity. The testbench rounds the core
+half period to its 1 ps precision, so the core clock runs at 0.888 ns and
+the window holds 1869 core edges at two points and 915 at four, and 166
+and 82 register clock edges. The following table gives the used edges of
+each port.
+
+=========  =============  ==============  =============  ==============
+Macro      Reads at 2     Writes at 2     Reads at 4     Writes at 4
+           (of 1869)      (of 1869)       (of 915)       (of 915)
+=========  =============  ==============  =============  ==============
+PAIR 0     869            880             850            861
+PAIR 1     883            880             863            861
+PAIR 2     883            880             863            861
+PAIR 3     882            880             863            861
+MID 0      882            882             863            863
+MID 1      882            883             863            863
+MID 2      883            882             863            863
+MID 3      883            883             863            863
+OUT 0      935            882             915            863
+OUT 1      935            881             915            863
+OUT 2      935            882             915            863
+OUT 3      935            881             915            863
+TT0        880            0 (of 166)      861            0 (of 82)
+TT1        0              0 (of 166)      0              0 (of 82)
+=========  =============  ==============  =============  ==============
+
+At two points a bank is read or written in every other cycle while its
+stage runs, 128 of the 136 cycles of a pair, so its ports are used in 47%
+of the edges, and the OUT reads in 50%. At four points a stage takes 64 of
+the 68 cycles of a pair and each of its four banks is used in every one of
+them, so the ports are used in 94% of the edges, and the OUT reads in all.
+The workload reads one profile, which lies in TT0, and writes no tone
+table.
+
+9.3 Savings and expected power
+------------------------------
+
+A port gate removes both edges of every unused cycle, so a port saves
+(edges - used) x 2 x 1.345 pJ over the window. A request register keeps
+the power of its D input and of its own leakage, and loses its clock pin
+energy in every cycle without a load. That energy was found by fitting the
+internal power of every scan flop on the core clock in the run against the
+toggle rates of its D, QN and SI pins. The constant term is 0.57 fJ a clock
+toggle for SDFHx1 in RVT (1.28 uW at the core clock), and it makes up
+86% of the internal power of the request registers at two points and 79%
+at four. The saving of each of
+the 140 gated flops of a bank (142 of a tone table) is that term times the
+share of edges without a load, plus the switching power of its output
+scaled by the fall in output toggles. The counting module measured that
+fall with copies of the registers that load only with their request. The
+read address toggles fell to about a third in PAIR and a quarter in MID at
+two points, and the write registers' toggles by at most 5%. ``rd_en_q`` and
+``wr_en_q`` still load on every edge. The following table gives the
+savings and the expected power of revision B.
+
+====================================  ===========  ===========
+Item                                  2 points     4 points
+                                      (mW)         (mW)
+====================================  ===========  ===========
+release 1.4 workload power            141.51       158.33
+saving, bank ports (24)               38.07        3.52
+saving, tone-table read ports (2)     4.63         3.21
+saving, tone-table write ports (2)    0.54         0.54
+saving, request registers             1.20         0.17
+expected workload power               97.07        150.89
+goal                                  113.2        142.5
+margin to the goal                    16.1         -8.4
+====================================  ===========  ===========
+
+At two points revision B is expected to meet its goal with 16.1 mW to
+spare. At four points it is expected to miss its goal by 8.4 mW. The bank
+ports are used in 95% of the core edges there, so the port gates remove
+only the idle 5%, the unused read port of TT1 and the write ports of the
+tone tables, 7.27 mW in all. The macro clock pins keep 72.0 mW, and the
+specification's macro figure of 17.40 mW is charged whatever the use.
+
+9.4 What the derivation leaves out
+----------------------------------
+
+The following items are left out of section 9.3. The first three are
+estimated here from the same runs.
+
+=================================================  ===========  ===========
+Item                                               2 points     4 points
+                                                   (mW)         (mW)
+=================================================  ===========  ===========
+own power of the 56 new clock gates, at most       +0.09        +0.09
+macro leaf buffers replaced by the port gates      -0.32        -0.16
+request register clock pins off the leaf nets      -0.24        -0.03
+sum of the estimated items                         -0.47        -0.10
+=================================================  ===========  ===========
+
+A group gate (ICGx2) takes 1.6 uW at the core clock when it is always
+open, which bounds the 52 new gates on the core clock, and the four on the
+register clock take about 0.1 uW each. The 16 macro leaf buffers take
+0.49 mW, of which 0.36 mW drives the macro clock pins. The port gates take
+their place, and each drives one pin, which then toggles only in used
+cycles. The request register clock pins (0.48 fF each at 0.7 V) leave the
+leaf nets for the nets of the request gates, which toggle only with a load.
+The wire of those nets and the change of the rebuilt clock tree are not
+estimated.
+
+The other items are not estimated. The activity comes from a run without
+cell delays, so glitches are left out. The macros' enable pins toggle as
+before, and their address, data and mask pins carry no charge in this
+reading of the Liberty, so the macro pin power other than the clocks does
+not change. Leakage and the specification's macro figure do not change.
+The read data registers still load on every edge. The new synthesis and
+layout of revision B, with its hold buffers, threshold voltage mix and the
+mute in the RTL, will differ from the release 1.4 layouts in ways that only
+its run shows. The estimated items change neither conclusion of
+section 9.3.

@@ -184,6 +184,7 @@ Address          Name                 Access  Reset          Fields
 0x0004           ``STATUS``           RW1C    0              [0] ``PEND_REFUSED``, [1] ``TONE_REFUSED``, [2] ``SHORT``,
                                                              [3] ``LONG``, [4] ``SAT1``, [5] ``SAT2``, [6] ``CLIP``
 0x0005           ``OUT_GAIN``         RW      100            [11:0] output gain (section 5.6)
+0x0006           ``OUT_MUTE``         RW      0              [0] ``MUTE``, output mute (section 11)
 0x0010 + p       ``LAST_TONE[p]``     RW      127            [6:0] last tone of profile p (p = 0 to 7)
 0x1000 + 128 p   ``TONE[p][k]``       WO                     [11:0] gain, [14:12] order of tone k of profile p
 + k
@@ -525,10 +526,10 @@ configuration set           Resent by the register block when the core reset end
 ---------------------------
 
 The register block drives the set (pending profile, a change sequence bit, a
-defaults flag, eight last tones and ``OUT_GAIN``), holds it stable and raises
-a request. The core synchronizes the request, takes the set, and returns an
-acknowledge, which the register block synchronizes before it lowers the
-request. A newer change waits for the acknowledge and is then sent in turn.
+defaults flag, eight last tones, ``OUT_GAIN`` and ``MUTE``), holds it stable
+and raises a request. The core synchronizes the request, takes the set,
+and returns an acknowledge, which the register block synchronizes before it
+lowers the request. A newer change waits for the acknowledge and is then sent in turn.
 The core reports its active profile, its pending profile, whether a change
 is outstanding, whether it is ready, and the sequence bit it last applied,
 through synchronizers into ``PROFILE_STATUS``.
@@ -557,8 +558,9 @@ Set                                       Action
 defaults flag clear                       The pending profile and its last tone are taken from the set. The
                                           flag is raised if the sequence bit differs from the one last
                                           applied, or if this is the first set since a core reset.
-defaults flag set                         Only the sequence bit, the last tones and ``OUT_GAIN`` are taken.
-                                          The pending profile, its last tone and the flag are kept.
+defaults flag set                         Only the sequence bit, the last tones, ``OUT_GAIN`` and ``MUTE``
+                                          are taken. The pending profile, its last tone and the flag are
+                                          kept.
 ========================================  ===================================================================
 
 A marked symbol copies the pending profile and its last tone into the active
@@ -627,21 +629,16 @@ rows of bumps fall on the die at either size, where the plan's offset of
 limit of 3% per rail at 1.25 times the power is 2.4% at the power itself,
 because the drop is linear in current.
 
-11 Revision A: output mute
-==========================
-
-This section holds only for builds with the change ``mute`` (release 1.4
-and later). The change is made in the metal layers of the release 1.3
-layouts (metal-only changes document, section 7), and builds without it
-behave as sections 1 to 10 give.
+11 Output mute
+==============
 
 11.1 Function
 -------------
 
 The output mute stops the lane's samples without a core reset, so the
 configuration, the active profile and the stream's pacing are kept. It is
-bit 0 (``MUTE``) of a new read-write register, ``OUT_MUTE``, which the
-following table adds to the map of section 4.
+bit 0 (``MUTE``) of the read-write register ``OUT_MUTE``, which the
+following table gives as it stands in the map of section 4.
 
 ===============  ===================  ======  =============  ==========================================================
 Address          Name                 Access  Reset          Fields
@@ -652,9 +649,8 @@ Address          Name                 Access  Reset          Fields
 A write stores ``reg_wdata[0]`` and ignores the other bits, which read as
 zero. ``MUTE`` is part of the configuration set (section 8.3), beside
 ``OUT_GAIN``, and a write of ``OUT_MUTE`` is a change that sends a set, as a
-write of ``OUT_GAIN`` does. The core takes it from every set that lands, so
-the defaults row of the table in section 8.4 takes ``MUTE`` as well as the
-sequence bit, the last tones and ``OUT_GAIN``. The first symbol that a
+write of ``OUT_GAIN`` does. The core takes it from every set that lands,
+with the defaults flag set or clear (section 8.4). The first symbol that a
 write mutes or unmutes is given in the interface datasheet, section 10.1.
 
 The output takes the core's copy of ``MUTE`` once for each symbol, in the
@@ -679,12 +675,12 @@ the output, and are raised during a muted symbol as without the mute.
 A register reset returns ``MUTE`` to 0 in the register block, and the
 defaults set that follows the reset carries it to the core, so the lane
 sends samples again from the first symbol that takes that set. A core reset
-clears the core's copy to 0. The register block then resends the whole set
-with ``MUTE`` as the register holds it, and because ``s_axis_tready`` stays
-low until a set has landed, no symbol reaches the output before that. While
-``MUTE`` is 1 in the register block, every symbol after a core reset is
-therefore muted. The following table adds the mute to the table of section
-8.2.
+clears the core's copy and the output's copy to 0. The register block then
+resends the whole set with ``MUTE`` as the register holds it, and because
+``s_axis_tready`` stays low until a set has landed, no symbol reaches the
+output before that. While ``MUTE`` is 1 in the register block, every symbol
+after a core reset is therefore muted. The following table adds the mute to
+the table of section 8.2.
 
 ==========================  ============================================================  ============================================================
 Event                       Core reset alone                                              Register reset alone
@@ -697,12 +693,12 @@ Event                       Core reset alone                                    
 11.4 Test
 ---------
 
-The four registers of the change (``MUTE``, its held copy in the set, the
-core's copy and the output's copy for the current symbol) are on no scan
-chain. In the test modes they take their functional next state at the
-test-clock edges of their group's clock. Functional use after a test must
-start with both resets. These return ``MUTE`` and the core's copy to 0, the
-held copy is loaded from ``MUTE`` by the first set sent after the register
-reset, before the core can take it, and the output's copy is taken again at
-the next symbol. The coverage given up is stated in the metal-only changes
-document, section 7.
+The mute has four registers: ``MUTE`` (``out_mute``), its copy in the held
+set (``send_out_mute``), the core's copy (``cfg_out_mute``) and the output's
+copy for the current symbol (``mute_held``). Each is a scan flop on a chain
+of the group that clocks it, as every register of its tree is (section 9).
+``MUTE`` and the copy in the held set are reset by the register reset, and
+the core's copy and the output's copy by the core reset. The copy in the
+held set is the only register of that set with a reset, so that a mute left
+unknown by a test pattern cannot reach the core. Functional use after a
+test must start with both resets, which return the mute to 0.

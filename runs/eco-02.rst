@@ -10,7 +10,7 @@ eco-02: the output mute on the release 1.3 layouts
 =====
 
 The change ``mute`` (specification section 11) was made on the routed
-layouts of release 1.3, rebuilt in ``/work/main`` at commit 408a5d3 with
+layouts of release 1.3, rebuilt in the working copy at commit 408a5d3 with
 DEFs byte-identical to those of runs signoff-16 and signoff-17 (SHA-256
 ``3361951a...55b8`` at two points and ``781167e9...9293`` at four). The
 following commands ran at each size, ``POINTS`` = 2 and 4.

@@ -12,10 +12,9 @@ eco-03: a wrong connection fails both equivalences
 Run eco-01's failing case did not decide on the logic: its proof against
 the unchanged RTL failed only because the used spare flops had no partner
 register (review finding F36). This run plants a logic fault in the mute
-change itself. A scratch clone of commit 408a5d3 at
-``/var/cache/dmttx/wrong`` took the routed two-point layout of run eco-02
-by hard links, and its ``eco/mute/change_points2.toml`` had one source
-moved to the wrong bit:
+change itself. A scratch clone of commit 408a5d3 took the routed
+two-point layout of run eco-02 by hard links, and its
+``eco/mute/change_points2.toml`` had one source moved to the wrong bit:
 
 .. code-block:: text
 

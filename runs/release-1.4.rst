@@ -11,17 +11,16 @@ release-1.4: sign-off of the release commit
 
 Release 1.4 is commit 3d6bbba (tag ``v1.4``). It adds the output mute at
 both sizes, made in metal alone on the spares of the release 1.3 layouts
-(specification section 11, run eco-02), with a sign-off configuration of
-its own for each size. Fresh clones of that commit, ``/work/rel14-2`` and
-``/work/rel14-4``, each with an empty build folder, ran at 8 threads, one
-for each size, side by side. In each, ``make signoff`` rebuilt the design
-from the RTL to the GDS and the views, ran the sign-off command and the own
-checks on the release 1.3 layout of the size, then made the change on it,
-wrote its views and ran the change's configuration and its own checks.
-``signoff run CONFIG_mute.toml --release -j 8 --out
-build/signoff/CONFIG_mute_release`` followed on the same build, started by
-a watcher once ``make signoff`` had ended, so that at most two sign-off runs
-shared the machine.
+(specification section 11, run eco-02), with a sign-off configuration of its
+own for each size. Two fresh clones of that commit, each with an empty build
+folder, ran at 8 threads, one for each size, side by side. In each, ``make
+signoff`` rebuilt the design from the RTL to the GDS and the views, ran the
+sign-off command and the own checks on the release 1.3 layout of the size,
+then made the change on it, wrote its views and ran the change's
+configuration and its own checks. ``signoff run CONFIG_mute.toml --release
+-j 8 --out build/signoff/CONFIG_mute_release`` followed on the same build,
+started by a watcher once ``make signoff`` had ended, so that at most two
+sign-off runs ran at the same time.
 
 While the base sign-off ran, ``make POINTS=N THREADS=4 ECO=mute metal_eco
 metal_eco_views`` built the change's layout, views and reference synthesis
