@@ -492,6 +492,7 @@ repair_design
 file delete $build_dir/repair_buffers.txt
 repair_logged -setup -setup_margin $backend_setup_margin
 repair_logged -hold -hold_margin $backend_hold_margin
+buffer_bare_ports
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_placement.rpt
 

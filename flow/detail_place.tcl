@@ -15,6 +15,7 @@ check_constraints detail_place
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_ports
 
 # ------------------------------------------------------------------------------
 # Legalisation

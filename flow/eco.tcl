@@ -51,6 +51,7 @@ global_route -start_incremental
 repair_design
 repair_logged -setup -setup_margin $backend_setup_margin
 repair_logged -hold -hold_margin $backend_hold_margin
+buffer_bare_ports
 
 set locked {}
 foreach inst [$block getInsts] {

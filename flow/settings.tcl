@@ -134,3 +134,8 @@ set clock_layers      M4-$MAX_ROUTING_LAYER
 set place_density     0.62
 set setup_margin      0.0
 set place_seed        1
+
+# Ports that keep no buffer of their own: the clocks, which get trunks, and
+# scan_mode, which sign-off holds by case analysis.
+set unbuffered_ports  {clk_core clk_reg scan_clk scan_mode}
+set port_buffer_cell  BUFx2_ASAP7_75t_R

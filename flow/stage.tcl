@@ -122,6 +122,49 @@ proc check_supplies {stage args} {
 }
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Timing repair may take out a port's buffer along with its own, which
+# happened to reg_wdata[14] in the placement repair of revision B. A port
+# whose net meets logic gets a buffer at its pin again. Clock ports and
+# ports under case analysis are left out, as the first buffering does.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $::unbuffered_ports || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set bare 0
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+                if {![get_property $cell is_buffer]} { set bare 1 }
+            }
+        } else {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+                set bare [expr {![get_property $cell is_buffer]}]
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        lassign [$bterm getFirstPinLocation] ok x y
+        insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name port_buffer -net_name port_buffer
+        puts "port [$bterm getName]: buffer put back"
+        incr count
+    }
+    return $count
+}
+
+# ------------------------------------------------------------------------------
 # Hooks
 # ------------------------------------------------------------------------------
 
