@@ -135,7 +135,9 @@ set place_density     0.62
 set setup_margin      0.0
 set place_seed        1
 
-# Ports that keep no buffer of their own: the clocks, which get trunks, and
-# scan_mode, which sign-off holds by case analysis.
-set unbuffered_ports  {clk_core clk_reg scan_clk scan_mode}
+# Ports that keep no buffer of their own: the clocks, which get trunks,
+# scan_mode, which sign-off holds by case analysis, scan_en, which gets a
+# tree of its own, and the chain ends, which the stitch joins to the first
+# and last flops.
+set unbuffered_ports  {clk_core clk_reg scan_clk scan_mode scan_en scan_in* scan_out*}
 set port_buffer_cell  BUFx2_ASAP7_75t_R

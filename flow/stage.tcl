@@ -127,15 +127,22 @@ proc check_supplies {stage args} {
 
 # Timing repair may take out a port's buffer along with its own, which
 # happened to reg_wdata[14] in the placement repair of revision B. A port
-# whose net meets logic gets a buffer at its pin again. Clock ports and
-# ports under case analysis are left out, as the first buffering does.
+# whose net meets logic gets a buffer at its pin again, apart from the
+# ports that the settings leave unbuffered.
 proc buffer_bare_ports {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set count 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$bterm getName] in $::unbuffered_ports || [$net getSigType] in {POWER GROUND}} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set held 0
+        foreach pattern $::unbuffered_ports {
+            if {[string match $pattern [$bterm getName]]} { set held 1 }
+        }
+        if {$held} {
             continue
         }
         set bare 0
