@@ -35,8 +35,8 @@ the RTL, where release 1.4 made it in metal, and gates the clocks of the
 register-file ports for power. The change ``mute`` (``eco/mute/``) and its
 configurations ``signoff/dmttx_mute.toml`` and ``signoff/dmttx4_mute.toml``
 stay at tag ``v1.4``. The metal-only ECO stage (metal-only changes document)
-and the spare plan (floorplan document, section 6) stay for revision B. No
-run of release 2.0 is recorded yet.
+and the spare plan (floorplan document, section 6) stay for revision B.
+Section 9 gives what it changed.
 
 2 Release 1.0
 =============
@@ -350,3 +350,40 @@ Release  Steps  Time                                   Note
 
 With ``PATH`` cut to ``/usr/bin:/bin`` the command of release 1.2 printed
 ``1 passed, 17 failed`` and exited with status 1 (commit eafc6da).
+
+9 Release 2.0
+=============
+
+Release 2.0 is base-layer revision B at both sizes. Its RTL changes have
+these reasons:
+
+- The output mute moves from the metal-only change of release 1.4 into the
+  RTL, with every mute register on its domain's reset and on a chain, the
+  copy in the held set and the output's copy included (review findings F29
+  and F33).
+- Each register-file wrapper gates each macro port's clock with that port's
+  request, and loads its address, data and mask registers only with a
+  request. The power document (section 9) found 79.3 mW of the workload's
+  141.5 mW in the macros' clock pins, which the kit's Liberty charges on
+  every edge whether the port is used or not.
+
+The flow gained the port gates' place in the clock tree (clocking document,
+section 2.5), a threshold-voltage recovery step after routing and a repair
+that puts back a port buffer that timing repair took out. The review of
+revision B gave findings F39 to F44. A directed mute testbench judges the
+cases that the locked bench cannot (run directed-01).
+
+The following table gives the main figures of release 1.4 against those of
+revision B. Run record signoff-20 gives every mode and corner, the power by
+group and the worst paths.
+
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 1.4, 2 points   2.0, 2 points   1.4, 4 points   2.0, 4 points
+=====================================  ==============  ==============  ==============  ==============
+worst setup / hold slack (ps)          +35.2 / +8.7    +20.8 / +7.7    +21.3 / +8.0    +24.8 / +7.5
+core insertion at SS (ps)              331.7           338.5           315.0           340.0
+workload power at TT (mW)              141.5           95.5            158.3           151.5
+workload drop, VSS                     2.06%           1.35%           2.11%           2.03%
+SLVT share of cells                    15.3%           5.3%            9.0%            2.9%
+=====================================  ==============  ==============  ==============  ==============
+

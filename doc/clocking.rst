@@ -37,8 +37,8 @@ request gate for the address, data and mask registers of each port
    clk_reg pin (west edge)
 
 The cells of the clock structure are listed in the following table, as
-built in run signoff-05 (``POINTS`` = 2, the block dmttx) and run
-signoff-10 (``POINTS`` = 4, the derivative dmttx4). The instance paths are
+built in run signoff-20 (``POINTS`` = 2, the block dmttx) and run
+signoff-21 (``POINTS`` = 4, the derivative dmttx4). The instance paths are
 those of the flattened netlist.
 
 =======================  ================================================  =======================  =======================
@@ -52,7 +52,8 @@ register group gate g    ``u_clock_ctrl.g_group[g].u_reg_gate.u_cell``     ICGx2
 trunk buffers            ``<pin>_trunk*``                                  BUFx16f, LVT             BUFx16f, LVT
 tree buffers             ``clkbuf_*``                                      BUFx4 to BUFx16f, LVT    BUFx4 to BUFx16f, SLVT
 port gates               ``*.u_bank.u_{rd,wr}_port_gate.u_cell``           ICGx4, LVT               ICGx4, LVT
-request gates            ``*.u_bank.u_{rd,wr}_request_gate.u_cell``        ICGx2, LVT               ICGx2, LVT
+request gates            ``*.u_bank.u_{rd,wr}_request_gate.u_cell``        ICGx1 to ICGx8DC, sized  ICGx2 to ICGx8DC, sized
+                                                                           by the tree builder      by the tree builder
 =======================  ================================================  =======================  =======================
 
 2 Construction

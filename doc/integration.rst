@@ -17,7 +17,8 @@ ports and registers are given in the interface datasheet, and its function
 in the specification. Unless a figure names another run, it comes from run
 signoff-05 (commit cd255a2) or from run views-02 on the same database,
 before the spares were added. Run signoff-14 gives the figures that the
-spares moved, before and after, and none of them crosses a limit.
+spares moved, and run signoff-20 those of release 2.0 (60,785 placed
+cells), and none of them crosses a limit.
 
 The same design built at four points a cycle is the derivative dmttx4,
 which section 9 describes beside the block.
@@ -148,10 +149,11 @@ shift with random fill, SS, VSS     6.4 mW         0.11           2.29
 Of the workload power, 98.9 mW is the register-file macros' figure from the
 specification, so the workload's power and drop are estimates that rest on
 it. The shift figures come from the project's shift check
-(``scripts/ir_shift.tcl``). The layout of release 1.4, with the spares and
-the mute, draws 141.5 mW in the workload with a drop of 1.82% on VDD and
-2.06% on VSS, which leaves the module 0.58% and 0.34%, and its shift drop at
-1.25 times the power is 0.161% and 0.172% (runs signoff-14 and signoff-18).
+(``scripts/ir_shift.tcl``). The layout of release 2.0, with the spares, the
+mute and the gated register-file ports, draws 95.5 mW in the workload with a
+drop of 1.14% on VDD and 1.35% on VSS, which leaves the module 1.26% and
+1.05%, and its shift drop at 1.25 times the power is 0.122% and 0.141% (run
+signoff-20). Release 1.4 drew 141.5 mW with 1.82% and 2.06%.
 
 4.3 Bumps moved by the module
 -----------------------------
@@ -192,20 +194,20 @@ the block with its bump positions.
 The port budgets of the interface datasheet count from the mean clock
 arrival at the block's registers, and the timing models carry that latency.
 The following table gives the clock insertion for the module's balancing,
-as the models give it with the spares (nominal delays, run views-04), and
+as the models of release 2.0 give it (nominal delays, run views-06), and
 the latest arrival that the clock check measured with the 5% derate (run
-signoff-14).
+signoff-20).
 
 ==============  ======  ==================  ==================  ===============
 Clock           Corner  Model, earliest     Model, latest       Clock check,
                         (ps)                (ps)                latest (ps)
 ==============  ======  ==================  ==================  ===============
-``clk_core``    SS      257.0               304.7               331.7
-``clk_core``    FF      154.1               185.2               200.1
-``clk_reg``     SS      223.9               249.6               281.6
-``clk_reg``     FF      134.3               150.6               167.8
-``scan_clk``    SS      221.6               302.8
-``scan_clk``    FF      132.6               183.6
+``clk_core``    SS      247.0               311.8               338.5
+``clk_core``    FF      148.1               191.0               205.7
+``clk_reg``     SS      220.7               272.4               297.3
+``clk_reg``     FF      133.5               159.4               172.6
+``scan_clk``    SS      217.4               310.0
+``scan_clk``    FF      131.1               189.5
 ==============  ======  ==================  ==================  ===============
 
 ``clk_reg`` is asynchronous to ``clk_core``. Every path between the two
@@ -342,10 +344,11 @@ shift with random fill, SS, VSS     7.9 mW         0.12           2.28
 
 Of the workload power, 98.8 mW is the macros' figure from the specification,
 so the workload's power and drop are estimates. The derivative leaves the
-module less of the limit than the block does. Its layout of release 1.4,
-with the spares and the mute, draws 158.3 mW with a drop of 2.12% on VDD and
-2.11% on VSS, which leaves the module 0.28% and 0.29%, and its shift drop at
-1.25 times the power is 0.175% and 0.153% (runs signoff-15 and signoff-19).
+module less of the limit than the block does. Its layout of release 2.0
+draws 151.5 mW with a drop of 1.73% on VDD and 2.03% on VSS, which leaves the
+module 0.67% and 0.37%, and its shift drop at 1.25 times the power is 0.168%
+and 0.153% (run signoff-21). Release 1.4 drew 158.3 mW with 2.12% and
+2.11%.
 
 Run ir-03 repeated the study of section 4.3 for the derivative. The
 following table gives its ratio to the nominal case applied to the drop of
@@ -375,20 +378,20 @@ drop analysis of the derivative with its bump positions.
 
 The clock pins stand where they do on the block, ``clk_core`` at the east
 end of the north edge. The following table gives the clock insertion for the
-module's balancing, as the derivative's models give it with the spares
-(nominal delays, run views-04), and the latest arrival that the clock check
-measured with the 5% derate (run signoff-15).
+module's balancing, as the derivative's models of release 2.0 give it
+(nominal delays, run views-06), and the latest arrival that the clock check
+measured with the 5% derate (run signoff-21).
 
 ==============  ======  ==================  ==================  ===============
 Clock           Corner  Model, earliest     Model, latest       Clock check,
                         (ps)                (ps)                latest (ps)
 ==============  ======  ==================  ==================  ===============
-``clk_core``    SS      241.9               289.2               314.9
-``clk_core``    FF      149.4               181.7               196.6
-``clk_reg``     SS      214.8               238.3               276.6
-``clk_reg``     FF      137.5               150.3               170.6
-``scan_clk``    SS      211.9               288.8
-``scan_clk``    FF      135.2               181.4
+``clk_core``    SS      243.6               313.1               340.0
+``clk_core``    FF      155.1               193.4               208.3
+``clk_reg``     SS      221.3               254.3               278.1
+``clk_reg``     FF      132.9               152.1               164.8
+``scan_clk``    SS      218.5               310.7
+``scan_clk``    FF      130.7               191.2
 ==============  ======  ==================  ==================  ===============
 
 9.5 Test

@@ -402,3 +402,37 @@ layout of revision B, with its hold buffers, threshold voltage mix and the
 mute in the RTL, will differ from the release 1.4 layouts in ways that only
 its run shows. The estimated items change neither conclusion of
 section 9.3.
+
+9.5 Result of revision B
+------------------------
+
+The layouts of revision B were signed off in runs signoff-20 (two points)
+and signoff-21 (four points). The following table gives the measured
+workload power at TT by group against release 1.4 and against the
+derivation of section 9.3, in mW. The groups are those of section 9.1;
+the port gates and request gates count in the clock network.
+
+=================================  ==========  ==========  ==========  ==========
+Group                              1.4, 2 pts  2.0, 2 pts  1.4, 4 pts  2.0, 4 pts
+=================================  ==========  ==========  ==========  ==========
+macro clock pins                   79.31       36.05       79.31       72.05
+macro data pins and output nets    0.43        0.46        0.25        0.28
+macro leakage and fixed figure     19.21       19.21       19.21       19.21
+clock network                      7.48        7.00        8.52        9.63
+bank request registers             2.74        1.56        3.09        2.94
+bank read data registers           1.51        1.50        1.83        1.81
+other registers                    14.31       13.95       21.35       21.32
+combinational logic                15.81       15.20       23.59       23.18
+hold buffers                       0.72        0.60        1.19        1.06
+total                              141.51      95.53       158.33      151.47
+derived in section 9.3             \-          97.07       \-          150.89
+goal                               \-          113.2       \-          155.4
+=================================  ==========  ==========  ==========  ==========
+
+The macro clock pins took 36.05 mW at two points and 72.05 mW at four,
+within 0.1 mW of the derivation. The clock network rose by 1.1 mW at four
+points, where the port gates pass almost every edge and add their own
+power to that of the tree. The other groups moved with the new synthesis
+and layout. The workload drop fell from 2.06% to 1.35% at two points and
+from 2.12% to 2.03% at four (integration notes, section 4).
+

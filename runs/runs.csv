@@ -58,3 +58,9 @@ signoff-19,sign-off of the change mute (POINTS 4),21.30,0.00,7.95,0,0,11291.1
 views-05,views of the changed layouts (POINTS 2 and 4),,,,,not run,9058.0
 release-1.4,release sign-off of the change mute (POINTS 2),35.20,0.00,8.66,0,0,9058.0
 release-1.4,release sign-off of the change mute (POINTS 4),21.30,0.00,7.95,0,0,11291.1
+cts-06,clock tree (POINTS 2 and 4),,,,,not run,
+cts-07,clock tree (POINTS 2 and 4),,,,,not run,
+directed-01,directed mute bench (POINTS 2 and 4),,,,,not run,
+signoff-20,sign-off of revision B (POINTS 2),20.81,0.00,7.69,0,0,8981.0
+signoff-21,sign-off of revision B (POINTS 4),24.79,0.00,7.50,0,0,11272.4
+views-06,views of revision B (POINTS 2 and 4),,,,,not run,
