@@ -564,7 +564,10 @@ unless they name a flow stage or a script.
      - The run ``scan_clocks`` gives unknown DAC data in four-state
        simulation, on the release 1.4 RTL as on revision B.
      - note
-     - Not traced. The run passes in two-state simulation, as the sign-off
-       command's bench runs it. Listed as a known limit.
-     - README, known limits
+     - Known since release 1.0 and traced in run xtrace-01: the case leaves
+       tone-table entries above the last tone unwritten, and a zero level
+       times an unknown gain is unknown in four-state arithmetic. The run
+       passes in two-state simulation, as the sign-off command's bench runs
+       it. Listed as a known limit.
+     - run xtrace-01; README, known limits
 

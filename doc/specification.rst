@@ -39,8 +39,13 @@ was frozen there with the same outline. At commit eb6de08 the package took
 its built size from the define ``DMTTX_POINTS`` (2 when it is not set), so
 that the derivative can share the sources (design review finding F8). No
 logic changed, and the block reproduced its release 1.0 figures in run
-signoff-08. A later change of the RTL needs a reason from a report, a review
-or a failing test.
+signoff-08. Revision B (release 2.0) changed the RTL for two reasons: the
+output mute of section 11 moved into it from the metal-only change of
+release 1.4, and the register-file wrappers gate their ports' clocks
+(section 6.1), after the power report of release 1.4 found most of the
+workload's power in the macros' clock pins (power document, section 9). A
+later change of the RTL needs a reason from a report, a review or a
+failing test.
 
 The units form one pipeline, in the order below.
 
@@ -371,6 +376,14 @@ end of cycle ``c + 1`` and read data leaves the wrapper in cycle ``c + 3``.
 The wrapper holds the macro's read and write enables low while ``scan_en`` is
 high. The TT write port runs on ``clk_reg`` and its read port on
 ``clk_core``. The other twelve macros run on ``clk_core`` alone.
+
+Each macro port's clock passes a clock gate in the wrapper whose enable is
+the port's registered enable, so a port sees an edge only in a cycle in
+which it reads or writes. The address, data and mask registers of each port
+sit behind a second gate, enabled by the request, and load only with it.
+The read and write enable registers and the read data register load on
+every edge. Both gates take ``scan_en`` on their test enable (clocking
+document, section 2.5).
 
 6.2 Bank mappings
 -----------------

@@ -98,10 +98,10 @@ The points below are known limits of what was checked.
   (run seeds-01).
 - A four-state module simulation must write all 128 entries of each active
   profile, since an unwritten gain times a zero level is unknown and spreads
-  to every sample. `scan_clocks` ends with unknown DAC data in the
-  four-state simulator (review finding F44, not traced further in revision
-  B). Sign-off simulates two-state and passes (run xtrace-01, integration
-  notes, section 8).
+  to every sample. For that reason `scan_clocks` ends with unknown DAC data
+  in the four-state simulator, on the RTL of revision B as before (review
+  finding F44). Sign-off simulates two-state and passes (run xtrace-01,
+  integration notes, section 8).
 - Two mutants survive and are equivalent at the ports. The mapper's `fire`
   inverted as the enable of `field_b` ([doc/changes.rst](doc/changes.rst),
   section 7), and a port gate's test enable inverted, which clocks that
