@@ -76,7 +76,10 @@ total                              141.51      95.53       158.33      151.47
 The goals of revision B are met: 95.5 mW against 113.2 mW at two points,
 151.5 mW against 155.4 mW at four, and SLVT shares of 5.3% and 2.9%
 against 10.7% and 9.0%. The derivation of the power document expected
-97.1 and 150.9 mW.
+97.1 and 150.9 mW. At four points the aim was release 1.4 less 10%,
+142.5 mW, but the banks there are busy in 94 to 100% of the workload's
+cycles, so the derivation expected more than that aim and the goal is the
+derived figure plus 3% (review finding F41).
 
 3 Worst paths
 =============
