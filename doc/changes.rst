@@ -28,6 +28,8 @@ Release  Commit    Tag     Content                                              
                            stage, no functional change
 1.4      3d6bbba   v1.4    the output mute at both sizes, made in metal alone on   release-1.4
                            the release 1.3 layouts
+2.0      1012ed1   v2.0    base-layer revision B at both sizes: the mute in the    release-2.0
+                           RTL, register-file ports gated by their requests
 =======  ========  ======  ======================================================  ==============
 
 Release 2.0 is built on base-layer revision B. It carries the output mute in

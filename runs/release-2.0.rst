@@ -59,6 +59,11 @@ values and from a random start. Both ``--release`` runs gave SIGNOFF PASS
 with nothing open. The figures equal those of runs signoff-20 and
 signoff-21, which the README gives.
 
+The test command (``HOME= bash .ci/run``) ran alone afterwards, on a fresh
+clone of commit 571ee28, whose CI inputs are those of the release: 22 steps
+passed in 1,554 s. That misses the aim of 20 minutes. The log gives no time
+for each step, so which steps take most of it was not measured.
+
 4 Not run
 =========
 

@@ -59,14 +59,17 @@ signoff-20.
 
 ## Status
 
-Release 2.0, on base-layer revision B, carries the output mute in the RTL
-and gates each register-file port's clock with its request. Both sizes were
-laid out again from synthesis and signed off with SIGNOFF PASS and OWN
-CHECKS PASS in runs signoff-20 and signoff-21, which recorded the new rows
-of `runs/signoff.csv`. The release runs from fresh clones are recorded in
-run record release-2.0. `signoff/pending` is empty. The metal-only ECO stage
-and the spare cells stay for revision B; the stage last ran on revision A
-(release 1.4, tag `v1.4`).
+Release 2.0 (commit 1012ed1, tag `v2.0`), on base-layer revision B, is
+closed. It carries the output mute in the RTL and gates each register-file
+port's clock with its request. Both sizes were laid out again from
+synthesis and signed off in runs signoff-20 and signoff-21, which recorded
+the new rows of `runs/signoff.csv`. From fresh clones of the release
+commit, `make signoff` and `make POINTS=4 signoff` gave SIGNOFF PASS and
+OWN CHECKS PASS, `signoff run --release` gave SIGNOFF PASS on both
+configurations, and both layouts were byte-identical to those of the
+recorded runs (run record release-2.0). `signoff/pending` is empty. The
+metal-only ECO stage and the spare cells stay for revision B; the stage
+last ran on revision A (release 1.4, tag `v1.4`).
 
 The points below are known limits of what was checked.
 
@@ -170,8 +173,11 @@ names, with the step that each one runs.
 | `make hold_paths` | the ten worst hold paths of each mode at FF, by class |
 | `make POINTS=4 ...` | any target at four points a cycle, in `build/flow/points4`, with `signoff/dmttx4.toml` |
 
-The folder `build/` may be a link to a cache, and every result is rebuilt
-from committed files. With a `PATH` that lacked the Python and flow set-up,
+The test command ran alone, with an empty `HOME`, on a fresh clone of
+commit 571ee28, whose CI inputs are the release's: 22 steps passed in
+1,554 s, against an aim of 20 minutes (run record release-2.0). The folder
+`build/` may be a link to a cache, and every result is rebuilt from
+committed files. With a `PATH` that lacked the Python and flow set-up,
 the test command printed `1 passed, 17 failed` and exited with status 1
 (commit eafc6da).
 
