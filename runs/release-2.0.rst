@@ -64,9 +64,13 @@ clone of commit 571ee28, whose CI inputs are those of the release: 22 steps
 passed in 1,554 s. That misses the aim of 20 minutes. The log gives no time
 for each step, so which steps take most of it was not measured.
 
-4 Not run
-=========
+4 Release 1.4 from its tag
+==========================
 
-``git checkout v1.4`` followed by ``make signoff`` was not run again for
-this release. Release 1.4's own record shows its commit building from
-fresh clones, and the tag holds its flow, configurations and cases.
+A fresh clone checked out at ``v1.4`` ran ``make`` (488 s) and ``make
+ECO=mute metal_eco`` (85 s) at two points. The release 1.3 layout that the
+mute was made on came out byte-identical to that of release 1.4 (DEF
+SHA-256 3361951a...55b8), and so did the changed layout with the mute
+(d84406f3...c481). The sign-off runs of ``make signoff`` at that tag and
+the four-point build were not run again for this release; release 1.4's
+own record gives them from fresh clones of its commit.

@@ -147,9 +147,10 @@ configurations and cases, so it builds as it was from a fresh clone:
 `git checkout v1.4` and then `make signoff` build release 1.4, which is the
 release 1.3 layout with the mute made on it in metal, and `make POINTS=4
 signoff` does the same for dmttx4. The change `mute` (`eco/mute/`) and its
-configurations stay at that tag. [doc/changes.rst](doc/changes.rst) gives
-what each release changed, its figures beside those of the release before
-and its run record.
+configurations stay at that tag; a fresh clone at `v1.4` rebuilt both
+two-point layouts byte for byte (run record release-2.0).
+[doc/changes.rst](doc/changes.rst) gives what each release changed, its
+figures beside those of the release before and its run record.
 
 ## Build and test
 
