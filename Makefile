@@ -4,26 +4,38 @@
 
 THREADS ?= 8
 POINTS  ?= 2
+GRADE   ?=
 TOP     := dmttx
 
 # The block dmttx is built at two points a cycle, the derivative dmttx4 at
 # four; each has its own design description and sign-off configuration.
-CONFIG      = $(if $(filter 4,$(POINTS)),dmttx4,dmttx)
-DESIGN_JSON = $(if $(filter 4,$(POINTS)),designs/dmttx4.json,design.json)
+# GRADE = 1250 selects the 1.25 GHz grade of the four-point build, dmttx4_1250,
+# whose flow constraints set an 800 ps core period.
+ifneq ($(GRADE),)
+ifneq ($(GRADE)-$(POINTS),1250-4)
+$(error GRADE = 1250 is the only grade, and it needs POINTS = 4)
+endif
+endif
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+CONFIG       = $(if $(filter 4,$(POINTS)),dmttx4,dmttx)$(GRADE_SUFFIX)
+DESIGN_JSON  = $(if $(filter 4,$(POINTS)),designs/$(CONFIG).json,design.json)
+BUILD_NAME  := points$(POINTS)$(GRADE_SUFFIX)
 
 BUILD      := build
-SYNTH_DIR  := $(BUILD)/synth/points$(POINTS)
-FLOW_DIR   := $(BUILD)/flow/points$(POINTS)
+SYNTH_DIR  := $(BUILD)/synth/$(BUILD_NAME)
+FLOW_DIR   := $(BUILD)/flow/$(BUILD_NAME)
 LOG_DIR    := $(FLOW_DIR)/logs
 
 include tools/tools.mk
 
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC   := constraints/dmttx_flow.sdc
-FLOW_BASE  := flow/settings.tcl flow/stage.tcl $(FLOW_SDC) tools/tools.mk $(HOOK_FILES)
+FLOW_SDC   := constraints/dmttx_flow$(GRADE_SUFFIX).sdc
+FUNC_SDC   := constraints/dmttx_func$(GRADE_SUFFIX).sdc
+SDC_FILES  := $(sort constraints/dmttx_flow.sdc $(FLOW_SDC))
+FLOW_BASE  := flow/settings.tcl flow/stage.tcl $(SDC_FILES) tools/tools.mk $(HOOK_FILES)
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch spares detail_place placed_def picture early clean
+.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch spares detail_place placed_def picture early clean print_flow_dir
 .DELETE_ON_ERROR:
 
 all: picture backend
@@ -46,7 +58,7 @@ define stage
 	@mkdir -p $(LOG_DIR)
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); \
-	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_POINTS=$(POINTS) FLOW_INPUT=$(3) FLOW_OUTPUT=$(notdir $@) $(4) \
+	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_POINTS=$(POINTS) FLOW_GRADE=$(GRADE) FLOW_SDC=$(FLOW_SDC) FLOW_INPUT=$(3) FLOW_OUTPUT=$(notdir $@) $(4) \
 	    $(LAYOUT_RUN) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/runtimes.txt
 endef
@@ -59,7 +71,7 @@ FORCE:
 
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/synth.digest: $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(FLOW_SDC) tools/tools.mk FORCE
+$(SYNTH_DIR)/synth.digest: $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(SDC_FILES) tools/tools.mk FORCE
 	$(call digest,POINTS=$(POINTS))
 
 $(NETLIST): $(SYNTH_DIR)/synth.digest
@@ -187,6 +199,10 @@ early: $(FLOW_DIR)/placed.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# The build's layout folder, for scripts that run several builds
+print_flow_dir:
+	@echo $(FLOW_DIR)
 
 # ------------------------------------------------------------------------------
 # Later stages and checks

@@ -8,7 +8,11 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-set core_period 888.8
+# The core period is the specification's 888.8 ps unless a grade's own file
+# has set it before sourcing this one (dmttx_flow_1250.sdc: 800 ps).
+if {![info exists core_period]} {
+    set core_period 888.8
+}
 set reg_period  10000.0
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]

@@ -4,7 +4,6 @@
 
 BACKEND_BASE  := $(FLOW_BASE) flow/backend_settings.tcl
 BACKEND_HOOKS ?=
-FUNC_SDC      := constraints/dmttx_func.sdc
 SHIFT_SDC     := constraints/dmttx_shift.sdc
 VIEW_DIR      := $(FLOW_DIR)/views
 PLATFORM      := $(FLOW_HOME)/platforms/asap7
@@ -117,16 +116,20 @@ $(filter-out %_ss.spef,$(VIEW_SPEFS)): $(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/10
 	$(call stage,views_layout_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=layout VIEW_CORNER=$*)
 
 # Sign-off constraints of each mode, read at SS
-$(VIEW_SDCS): $(VIEW_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEW_DIR)/$(TOP)_ss.spef $(VIEW_SCRIPTS) \
-              $(FLOW_SDC) $(TEST_SDC)
-	$(call stage,views_sdc_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=constraints VIEW_MODE=$* VIEW_CORNER=ss)
+# A mode's file is the block's, or for func the build's own (FUNC_SDC).
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(TOP)_$(1).sdc)
+
+.SECONDEXPANSION:
+$(VIEW_SDCS): $(VIEW_DIR)/$(TOP)_%.sdc: $$(call mode_sdc,$$*) $(VIEW_DIR)/$(TOP)_ss.spef $(VIEW_SCRIPTS) \
+              $(SDC_FILES) $(TEST_SDC)
+	$(call stage,views_sdc_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=constraints VIEW_MODE=$* VIEW_CORNER=ss VIEW_SDC=$(call mode_sdc,$*))
 
 # Timing models, func mode at every corner and shift mode at SS and FF
-$(FUNC_MODELS): $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(FUNC_SDC) $(FLOW_SDC) $(VIEW_SCRIPTS)
-	$(call stage,views_func_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=model VIEW_MODE=func VIEW_CORNER=$*)
+$(FUNC_MODELS): $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(FUNC_SDC) $(SDC_FILES) $(VIEW_SCRIPTS)
+	$(call stage,views_func_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=model VIEW_MODE=func VIEW_CORNER=$* VIEW_SDC=$(FUNC_SDC))
 
 $(SHIFT_MODELS): $(VIEW_DIR)/$(TOP)_shift_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(SHIFT_SDC) $(TEST_SDC) $(VIEW_SCRIPTS)
-	$(call stage,views_shift_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=model VIEW_MODE=shift VIEW_CORNER=$*)
+	$(call stage,views_shift_$*,flow/views.tcl,10_final.odb,VIEW_WRITE=model VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$(SHIFT_SDC))
 
 # Chain description, checked against the hand-off netlist
 $(VIEW_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_chains.txt $(VIEW_DIR)/$(TOP).v scripts/chain_description.py
@@ -138,10 +141,10 @@ $(VIEW_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_chains.txt $(VIEW_DIR)/$(TOP).v sc
 
 model_compare: $(FLOW_DIR)/model_compare/model_compare.txt
 
-$(FLOW_DIR)/model_compare/model_compare.txt: $(FUNC_MODELS) $(SHIFT_MODELS) $(VIEW_SPEFS) $(VIEW_DIR)/$(TOP).lef \
+$(FLOW_DIR)/model_compare/model_compare.txt: $(FUNC_MODELS) $(SHIFT_MODELS) $(VIEW_SPEFS) $(VIEW_DIR)/$(TOP).lef $(FUNC_SDC) \
                                              $(VIEW_DIR)/$(TOP).v scripts/model_compare.py scripts/model_compare.tcl \
                                              $(VIEW_SCRIPTS)
-	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) $(PYTHON) scripts/model_compare.py \
+	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) COMPARE_FUNC_SDC=$(FUNC_SDC) $(PYTHON) scripts/model_compare.py \
 	    --db $(FLOW_DIR)/10_final.odb --views $(VIEW_DIR) --layout "$(LAYOUT_RUN)" --out $(@D)
 
 # ------------------------------------------------------------------------------
@@ -151,8 +154,8 @@ $(FLOW_DIR)/model_compare/model_compare.txt: $(FUNC_MODELS) $(SHIFT_MODELS) $(VI
 clock_check: $(FLOW_DIR)/clock_check/clock_check.txt
 
 # SLVT share goals of revision B: release 1.2's share at two points and
-# release 1.4's at four.
-SLVT_GOAL = $(if $(filter 4,$(POINTS)),0.090,0.107)
+# release 1.4's at four. The 1.25 GHz grade has the specification's ceiling.
+SLVT_GOAL = $(if $(GRADE),0.32,$(if $(filter 4,$(POINTS)),0.090,0.107))
 
 $(FLOW_DIR)/clock_check/clock_check.txt: $(FLOW_DIR)/10_final.odb scripts/clock_check.py scripts/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC) flow/backend.mk
 	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) OPENROAD_EXE=$(LAYOUT) \

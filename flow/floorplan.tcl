@@ -262,7 +262,31 @@ set_io_pin_constraint -region [edge_span top [expr {$die_width - 16}] [expr {$di
 set_io_pin_constraint -region left:* \
     -pin_names [get_ports {reg_* clk_reg rst_reg_n scan_*}]
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -exclude right:* -corner_avoidance 4
+# A grade takes the place of its base build in the module, so it places every
+# pin where the base build's abstract has it (a table written by
+# scripts/pin_compare.py), rather than where its own netlist would draw it.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    set table [open $pin_table]
+    set placed 0
+    foreach line [split [read $table] "\n"] {
+        set words [split $line "\t"]
+        if {[lindex $words 0] ne "pin"} { continue }
+        lassign $words - name direction layer x1 y1 x2 y2
+        if {[llength [get_ports -quiet $name]] != 1} {
+            stop "pin $name of $pin_table is not a port of the netlist"
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+        incr placed
+    }
+    close $table
+    set signal_ports [lsearch -all -inline -not -regexp [lmap port [get_ports *] {get_name $port}] {^(VDD|VSS)$}]
+    if {$placed != [llength $signal_ports]} {
+        stop "$pin_table places $placed pins, and the netlist has [llength $signal_ports] signal ports"
+    }
+} else {
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -exclude right:* -corner_avoidance 4
+}
 
 # ------------------------------------------------------------------------------
 # Taps

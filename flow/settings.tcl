@@ -5,7 +5,9 @@
 set design        dmttx
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set netlist       $::env(FLOW_NETLIST)
-set flow_sdc      constraints/dmttx_flow.sdc
+# The build's flow constraints: the block's, or a grade's that sets its own
+# core period (make passes FLOW_SDC).
+set flow_sdc      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/dmttx_flow.sdc"}]
 
 # ------------------------------------------------------------------------------
 # Kit
@@ -83,6 +85,9 @@ set tap_distance  25.0
 # Pin edges and layers
 set pin_hor_layer M4
 set pin_ver_layer M5
+
+# Pins of a grade: those of the four-point build's abstract at release 2.0
+set pin_table     flow/dmttx4_pins.tsv
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -36,19 +36,20 @@ if {$::env(VIEW_WRITE) eq "layout"} {
 # The parasitics are read ahead of the constraints, as in sign-off, so that
 # the port budgets take their reference pins on the wired clock tree.
 set mode $::env(VIEW_MODE)
+set mode_sdc $::env(VIEW_SDC)
 read_spef $spef
 
 # The hand-off SDC is the mode's sign-off constraints as read on this layout,
 # with the reference pins resolved.
 if {$::env(VIEW_WRITE) eq "constraints"} {
-  read_constraints constraints/${design}_$mode.sdc
+  read_constraints $mode_sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
   exit
 }
 
 source scripts/view_constraints.tcl
-read_view_constraints constraints/${design}_$mode.sdc
+read_view_constraints $mode_sdc
 
 # Port loads set after the parasitics are timed only once these are read again.
 read_spef $spef

@@ -18,6 +18,11 @@
 #   scripts/design_variant.py --name dmttx4_mute --points 4 \
 #       --source build/flow/points4/metal_eco/mute/source --add mute4 --move mixed_2
 #   scripts/design_variant.py --name dmttx4 --points 4 --sized mute --check
+#   scripts/design_variant.py --name dmttx4_1250 --points 4 --sized mute --period 0.8
+#
+# --period gives the core clock a grade's period and target, in ns; the bench
+# then runs at that period, since the sign-off command passes the first
+# clock's period to every run.
 
 import argparse
 import json
@@ -34,6 +39,7 @@ parser.add_argument("--source", help="folder of a change's patched copy")
 parser.add_argument("--add", action="append", default=[], help="bench run of the change, as +test=NAME")
 parser.add_argument("--move", action="append", default=[], help="bench run that the change's configuration holds as an extra run")
 parser.add_argument("--sized", action="append", default=[], help="bench run whose case is written for each size")
+parser.add_argument("--period", type=float, help="core clock period and target of a grade, in ns")
 parser.add_argument("--check", action="store_true", help="compare with the committed file instead of writing it")
 args = parser.parse_args()
 
@@ -68,10 +74,16 @@ for run in args.sized:
         plusargs[plusargs.index(f"+test={run}")] = f"+test={run}{args.points}"
 if args.points != 2:
     design["defines"] = {"DMTTX_POINTS": str(args.points)}
+if args.period is not None:
+    core = [clock for clock in design["clocks"] if clock["port"] == "clk_core"]
+    if len(core) != 1 or design["clocks"][0] is not core[0]:
+        stop(f"{args.base} does not give clk_core as its first clock")
+    core[0]["period_ns"] = args.period
+    core[0]["target_ns"] = args.period
 text = json.dumps(design, indent=2) + "\n"
 
 out = Path("designs") / f"{args.name}.json"
-what = f"{args.base} with DMTTX_POINTS={args.points}" + (f" and the copy in {args.source}" if args.source else "")
+what = f"{args.base} with DMTTX_POINTS={args.points}" + (f" and clk_core at {args.period} ns" if args.period is not None else "") + (f" and the copy in {args.source}" if args.source else "")
 if args.check:
     if not out.exists():
         stop(f"{out} is missing")

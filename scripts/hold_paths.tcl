@@ -12,7 +12,7 @@ read_corner_libraries $corner
 read_db $::env(HOLD_DB)
 read_spef $::env(HOLD_SPEF)
 set clock_tree_built 1
-read_sdc constraints/dmttx_$mode.sdc
+read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
 
 # One line a path with the kind of each end, then the paths in full with

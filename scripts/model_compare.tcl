@@ -32,7 +32,13 @@ if {$side eq "flat"} {
 }
 
 set clock_tree_built 1
-read_view_constraints constraints/${design}_$mode.sdc
+# A grade's func mode has its own file (COMPARE_FUNC_SDC), the test modes the
+# block's.
+set mode_sdc constraints/${design}_$mode.sdc
+if {$mode eq "func" && [info exists ::env(COMPARE_FUNC_SDC)] && $::env(COMPARE_FUNC_SDC) ne ""} {
+  set mode_sdc $::env(COMPARE_FUNC_SDC)
+}
+read_view_constraints $mode_sdc
 if {$side eq "flat"} {
   read_spef $view_dir/${design}_$corner.spef
 }

@@ -9,9 +9,10 @@ include = ["signoff/dmttx.limits.toml", "signoff/dmttx_common.toml"]
 design  = "design.json"
 
 [vars]
-points = "2"
-synth  = "build/synth/points2"
-layout = "build/flow/points2"
+points   = "2"
+synth    = "build/synth/points2"
+layout   = "build/flow/points2"
+func_sdc = "constraints/dmttx_func.sdc"
 
 # ------------------------------------------------------------------------------
 # Meeting case

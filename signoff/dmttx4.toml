@@ -11,9 +11,10 @@ include = ["signoff/dmttx4.limits.toml", "signoff/dmttx_common.toml"]
 design  = "designs/dmttx4.json"
 
 [vars]
-points = "4"
-synth  = "build/synth/points4"
-layout = "build/flow/points4"
+points   = "4"
+synth    = "build/synth/points4"
+layout   = "build/flow/points4"
+func_sdc = "constraints/dmttx_func.sdc"
 
 # ------------------------------------------------------------------------------
 # Meeting case

@@ -1,10 +1,11 @@
 # ------------------------------------------------------------------------------
-# dmttx_common.toml    sign-off settings shared by dmttx and dmttx4
+# dmttx_common.toml    sign-off settings shared by dmttx, dmttx4 and dmttx4_1250
 # ------------------------------------------------------------------------------
-# The block (dmttx.toml, two points a cycle) and its derivative (dmttx4.toml,
-# four points) share sources, constraints, bench and structure. Each includes
-# its own locked limits and this file, and gives the size and build folders
-# as [vars].
+# The block (dmttx.toml, two points a cycle), its derivative (dmttx4.toml,
+# four points) and the derivative's 1.25 GHz grade (dmttx4_1250.toml) share
+# sources, constraints, bench and structure. Each includes its own locked
+# limits and this file, and gives the size, build folders and functional
+# constraints as [vars].
 
 [files]
 synth = "$synth/dmttx.v"
@@ -15,9 +16,11 @@ gds   = "$layout/dmttx.gds"
 # Modes
 # ------------------------------------------------------------------------------
 
+# The functional mode's file follows the core period of the build, so each
+# configuration names it as func_sdc.
 [[mode]]
 name = "func"
-sdc  = ["constraints/dmttx_func.sdc"]
+sdc  = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

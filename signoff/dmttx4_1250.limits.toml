@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------------------
+# dmttx4_1250.limits.toml    specification limits of the 1.25 GHz grade
+# ------------------------------------------------------------------------------
+
+kind = "block"
+kit  = "asap7"
+
+# Ceiling at twice the planned 50,000 cells, since synthesis settings alone
+# move the count by half.
+cells = 100000
+
+# 3% per rail at 1.25 times the workload's power. Static drop is linear in
+# current, so that is 2.4% at the power itself.
+[limits]
+ir_drop_pct = 2.4
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeregfile_64x64 = 1.2, fakeregfile_128x64 = 1.5 }
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# The grade runs the core clock at 1.25 GHz. Uncertainties, the other clocks
+# and the port budgets keep the specification's values in ns.
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func", "shift", "capture"]
+period_ns      = 0.8
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "clk_reg"
+modes          = ["func", "shift", "capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["func", "shift", "capture"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "*"
+uncertainty_ns = [0.008, 0.027]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "dac_*"
+modes     = ["func"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# The grade is the four-point build, eight samples a cycle, with its core
+# clock at 1.25 GHz, so the DAC port carries 10 GS/s on the same schedule.
+
+# Sustained cycles for each 272-sample symbol: 272 / (2 x 4).
+[[goal]]
+figure = "bench_symbol_cycles"
+max    = 34
+
+# Last input word of a pair to its first cyclic-prefix sample, at four points.
+[[goal]]
+figure = "bench_latency_cycles"
+max    = 184
+
+# The outline of the four-point build, 212.112 x 132.570 um, so that the
+# grade takes the same place in the module.
+[[goal]]
+figure = "die_area_um2"
+min    = 28119.0
+max    = 28121.0
