@@ -1953,6 +1953,16 @@ SIZED_BUILDERS = [case_meetings, case_mute]
 POINTS_BUILT = (2, 4)
 
 
+def mark_grade(case, period, suffix):
+    """Names a case timed for a grade's core period, and says so in its header."""
+    if period is not None:
+        case.options += f" --period {period:g}"
+        case.summary += f", at a core period of {period:g} ns"
+    if suffix:
+        case.options += f" --suffix {suffix}"
+        case.name += suffix
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
     parser.add_argument("--out", type=Path, default=CASES)
@@ -1960,13 +1970,21 @@ def main():
                         help="built size, complex points a cycle (default 2)")
     parser.add_argument("--sections", action="store_true",
                         help="print the first pair of each marked section")
+    parser.add_argument("--period", type=float,
+                        help="core period in ns of a grade, for which the sized cases are timed (default 0.8888)")
+    parser.add_argument("--suffix", default="",
+                        help="appended to the names of the cases written, such as _1250 for a grade")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
+    global CORE_NS
+    if args.period is not None:
+        CORE_NS = args.period
     builders = CASE_BUILDERS + [lambda builder=builder: builder(args.points) for builder in SIZED_BUILDERS]
     for builder in builders:
         case = builder()
         if args.names and case.name not in args.names:
             continue
+        mark_grade(case, args.period, args.suffix)
         case.save(args.out)
         print(f"{case.name}: {len(case.reg)} commands, {len(case.axis)} stream entries, "
               f"{len(case.dac)} beats, {case.pairs} pairs")

@@ -49,6 +49,14 @@ def test_four_points_byte_for_byte(builder, tmp_path):
     same_files(case, tmp_path)
 
 
+@pytest.mark.parametrize("builder", g.SIZED_BUILDERS, ids=lambda builder: builder(4).name + "_1250")
+def test_grade_byte_for_byte(builder, tmp_path, monkeypatch):
+    monkeypatch.setattr(g, "CORE_NS", 0.8)
+    case = builder(4)
+    g.mark_grade(case, 0.8, "_1250")
+    same_files(case, tmp_path)
+
+
 # Delays by size
 def test_delays():
     assert g.s10_delays(2) == ([250] + list(range(268, 284)) + [300, 320]
