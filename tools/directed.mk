@@ -7,9 +7,8 @@
 POINTS            ?= 2
 DIRECTED_NETLIST  ?= $(FLOW_DIR)/10_final.v
 DIRECTED_SEED     ?= 1
-DIRECTED_PERIOD   ?= 0.8888
 DIRECTED_ROOT     ?= build/directed
-DIRECTED_BUILD    ?= $(DIRECTED_ROOT)/points$(POINTS)
+DIRECTED_BUILD    ?= $(DIRECTED_ROOT)/$(BUILD_NAME)
 
 # Empty for a four-state start from X. Otherwise the netlist starts in two
 # states, as poppy's --two-state takes it: 0, 1 or random:N.
@@ -18,7 +17,10 @@ DIRECTED_START    ?=
 DIRECTED_TOP      := dmttx_mute_tb
 DIRECTED_BENCH    := tb/dmttx_mute_tb.sv
 DIRECTED_CASE     := tests/directed/mute_directed$(if $(filter 4,$(POINTS)),4,)
-DIRECTED_DESIGN   := $(if $(filter 4,$(POINTS)),designs/dmttx4.json,design.json)
+DIRECTED_DESIGN   := $(DESIGN_JSON)
+# The run's core period is the build's: that of the first clock of its design
+# description, as the sign-off command passes it to every bench run.
+DIRECTED_PERIOD   ?= $(shell python3 -c "import json; print(json.load(open('$(DIRECTED_DESIGN)'))['clocks'][0]['period_ns'])")
 DIRECTED_RTL      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DIRECTED_DESIGN)'))['files']))")
 DIRECTED_MACROS   := $(wildcard rtl/macros/*.sv)
 DIRECTED_DEFINE   := DMTTX_POINTS=$(POINTS)

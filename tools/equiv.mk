@@ -2,7 +2,7 @@
 # equiv.mk    equivalence check of the placed netlist
 # ==============================================================================
 
-EQUIV_DIR       := $(BUILD)/equiv/points$(POINTS)
+EQUIV_DIR       := $(BUILD)/equiv/$(BUILD_NAME)
 EQUIV_PLACED    := $(EQUIV_DIR)/placed.v
 EQUIV_LIBRARIES := $(EQUIV_DIR)/libraries.txt
 
