@@ -2,7 +2,7 @@
 # signoff.mk    full rebuild, sign-off and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff own_checks floorplan_check spare_check ir_shift_check directed_check hold_paths ir_bumps
+.PHONY: signoff own_checks floorplan_check spare_check ir_shift_check directed_check hold_paths ir_bumps pin_check pin_check_placed lef_compare setup_classes scan_enable_check
 
 SIGNOFF_OUT   = $(BUILD)/signoff/$(CONFIG)
 SIGNOFF_ARGS ?=
@@ -31,9 +31,9 @@ HOLD_MODES := func shift capture
 
 hold_paths: $(foreach mode,$(HOLD_MODES),$(FLOW_DIR)/hold_paths/$(mode).rpt)
 
-$(FLOW_DIR)/hold_paths/%.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/hold_paths.tcl constraints/dmttx_%.sdc
+$(FLOW_DIR)/hold_paths/%.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/hold_paths.tcl $$(call mode_sdc,$$*)
 	@mkdir -p $(@D)
-	HOLD_MODE=$* HOLD_CORNER=ff HOLD_DB=$< HOLD_REPORT=$@ HOLD_SPEF=$(FLOW_DIR)/10_final.spef FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) \
+	HOLD_MODE=$* HOLD_SDC=$(call mode_sdc,$*) HOLD_CORNER=ff HOLD_DB=$< HOLD_REPORT=$@ HOLD_SPEF=$(FLOW_DIR)/10_final.spef FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) \
 	    $(LAYOUT_RUN) scripts/hold_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # Workload drop with the module's bumps shifted, from the power that the
@@ -53,10 +53,51 @@ directed_check:
 	@$(MAKE) --no-print-directory directed_gates DIRECTED_NETLIST=$(FLOW_DIR)/10_final.v
 	@$(MAKE) --no-print-directory directed_gates DIRECTED_NETLIST=$(FLOW_DIR)/10_final.v DIRECTED_START=random:1
 
+# The four-point builds keep the outline and pins of dmttx4's abstract at
+# release 2.0 (flow/dmttx4_pins.tsv, written by scripts/pin_compare.py), so
+# that the module can place either grade: the final abstract, and in CI the
+# placed layout, are compared with that table.
+PIN_TABLE := flow/dmttx4_pins.tsv
+
+pin_check: $(VIEW_DIR)/$(TOP).lef
+	$(PYTHON) scripts/pin_compare.py $(PIN_TABLE) $<
+
+pin_check_placed: $(FLOW_DIR)/placed.def
+	$(PYTHON) scripts/pin_compare.py $(PIN_TABLE) $<
+
+# The two four-point abstracts, once both builds have their views
+lef_compare:
+	$(PYTHON) scripts/pin_compare.py $(BUILD)/flow/points4/views/$(TOP).lef $(BUILD)/flow/points4_1250/views/$(TOP).lef
+
+# Worst setup path of each path class at SS, with its clock arrivals, and the
+# cells on the paths within 88.8 ps of failing (clocking document, section 6)
+setup_classes: $(FLOW_DIR)/setup_classes/setup_classes.txt
+
+$(FLOW_DIR)/setup_classes/setup_classes.txt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/setup_classes.tcl $(FUNC_SDC) $(SDC_FILES)
+	@mkdir -p $(@D)
+	CLASS_DB=$< CLASS_SPEF=$(FLOW_DIR)/10_final.spef CLASS_SDC=$(FUNC_SDC) CLASS_CORNER=ss CLASS_REPORT=$@ \
+	    FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) $(LAYOUT_RUN) scripts/setup_classes.tcl > $(@D)/setup_classes.log 2>&1 \
+	    || { tail -20 $(@D)/setup_classes.log; exit 1; }
+	@cat $@
+
+# No sign-off mode times scan_en, since each holds it. It is timed here in
+# the test constraints on scan_clk, setup at SS and hold at FF.
+scan_enable_check: $(foreach corner,ss ff,$(FLOW_DIR)/scan_enable/$(corner).txt)
+	@cat $^
+	@! grep -L '^SCAN ENABLE CHECK PASS' $^ | grep -q .
+
+$(FLOW_DIR)/scan_enable/%.txt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/scan_enable_check.tcl constraints/dmttx_test.sdc
+	@mkdir -p $(@D)
+	SE_DB=$< SE_SPEF=$(FLOW_DIR)/10_final.spef SE_CORNER=$* SE_REPORT=$@ FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) \
+	    $(LAYOUT_RUN) scripts/scan_enable_check.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+
+OWN_CHECKS := equivalence xcheck scan_check clock_check floorplan_check spare_check ir_shift_check directed_check \
+              scan_enable_check $(if $(filter 4,$(POINTS)),pin_check)
+
 # Each check runs even when an earlier one fails, and the target fails if any did.
 own_checks:
 	@failed=""; \
-	for check in equivalence xcheck scan_check clock_check floorplan_check spare_check ir_shift_check directed_check; do \
+	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory THREADS=$(THREADS) $$check || failed="$$failed $$check"; \
 	done; \

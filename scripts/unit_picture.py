@@ -277,15 +277,19 @@ def report(cells, unit, rule, sizes):
         print("%-20s %8d %6.1f%%" % (name_of_rule, count, 100.0 * count / total))
 
     print()
-    print("%-20s %8s %7s %10s %7s" % ("unit", "cells", "share", "area um2", "share"))
+    print("%-20s %8s %7s %10s %7s %8s %7s" % ("unit", "cells", "share", "area um2", "share", "SLVT", "of unit"))
     shares = {}
+    slvt = {name for name, master in cells.items() if master.endswith("_ASAP7_75t_SL")}
     for label, text, _ in UNITS:
         count = sum(1 for name in cells if unit[name] == label)
         unit_area = sum(area[name] for name in cells if unit[name] == label)
+        unit_slvt = sum(1 for name in slvt if unit[name] == label)
         shares[label] = unit_area / total_area
-        print("%-20s %8d %6.1f%% %10.1f %6.1f%%" % (text, count, 100.0 * count / total,
-                                                   unit_area, 100.0 * unit_area / total_area))
-    print("%-20s %8d %7s %10.1f" % ("total", total, "", total_area))
+        print("%-20s %8d %6.1f%% %10.1f %6.1f%% %8d %6.1f%%" % (text, count, 100.0 * count / total,
+                                                   unit_area, 100.0 * unit_area / total_area,
+                                                   unit_slvt, 100.0 * unit_slvt / count if count else 0.0))
+    print("%-20s %8d %7s %10.1f %7s %8d %6.1f%%" % ("total", total, "", total_area, "", len(slvt),
+                                                   100.0 * len(slvt) / total))
 
     # Repair and port buffers by the rule that placed them
     print()
