@@ -157,7 +157,7 @@ clock_check: $(FLOW_DIR)/clock_check/clock_check.txt
 # release 1.4's at four. The 1.25 GHz grade has the specification's ceiling.
 SLVT_GOAL = $(if $(GRADE),0.32,$(if $(filter 4,$(POINTS)),0.090,0.107))
 
-$(FLOW_DIR)/clock_check/clock_check.txt: $(FLOW_DIR)/10_final.odb scripts/clock_check.py scripts/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC) flow/backend.mk
+$(FLOW_DIR)/clock_check/clock_check.txt: $(FLOW_DIR)/10_final.odb scripts/clock_check.py scripts/clock_arrivals.tcl scripts/timing_session.tcl $(FUNC_SDC) $(SHIFT_SDC) flow/backend.mk
 	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) OPENROAD_EXE=$(LAYOUT) \
 	    $(PYTHON) scripts/clock_check.py --db $< --sdc-func $(FUNC_SDC) --sdc-shift $(SHIFT_SDC) \
 	    --spef ss=$(FLOW_DIR)/10_final.spef --spef ff=$(FLOW_DIR)/10_final.spef \

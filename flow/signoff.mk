@@ -31,7 +31,7 @@ HOLD_MODES := func shift capture
 
 hold_paths: $(foreach mode,$(HOLD_MODES),$(FLOW_DIR)/hold_paths/$(mode).rpt)
 
-$(FLOW_DIR)/hold_paths/%.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/hold_paths.tcl $$(call mode_sdc,$$*)
+$(FLOW_DIR)/hold_paths/%.rpt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/hold_paths.tcl scripts/timing_session.tcl $$(call mode_sdc,$$*)
 	@mkdir -p $(@D)
 	HOLD_MODE=$* HOLD_SDC=$(call mode_sdc,$*) HOLD_CORNER=ff HOLD_DB=$< HOLD_REPORT=$@ HOLD_SPEF=$(FLOW_DIR)/10_final.spef FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) \
 	    $(LAYOUT_RUN) scripts/hold_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
@@ -73,7 +73,7 @@ lef_compare:
 # cells on the paths within 88.8 ps of failing (clocking document, section 6)
 setup_classes: $(FLOW_DIR)/setup_classes/setup_classes.txt
 
-$(FLOW_DIR)/setup_classes/setup_classes.txt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/setup_classes.tcl $(FUNC_SDC) $(SDC_FILES)
+$(FLOW_DIR)/setup_classes/setup_classes.txt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef scripts/setup_classes.tcl scripts/timing_session.tcl $(FUNC_SDC) $(SDC_FILES)
 	@mkdir -p $(@D)
 	CLASS_DB=$< CLASS_SPEF=$(FLOW_DIR)/10_final.spef CLASS_SDC=$(FUNC_SDC) CLASS_CORNER=ss CLASS_REPORT=$@ \
 	    FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) $(LAYOUT_RUN) scripts/setup_classes.tcl > $(@D)/setup_classes.log 2>&1 \

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/backend_settings.tcl
+source scripts/timing_session.tcl
 
 set corner  $::env(CHECK_CORNER)
 set mode    $::env(CHECK_MODE)
@@ -20,13 +21,7 @@ set_propagated_clock [all_clocks]
 # the arrivals do not depend on the enable, so scan_en is left free here.
 unset_case_analysis [get_ports scan_en]
 
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -placement
-}
+read_parasitics [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 
 # ------------------------------------------------------------------------------
 # Clock network walk

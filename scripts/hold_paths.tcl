@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/backend_settings.tcl
+source scripts/timing_session.tcl
 
 set mode   $::env(HOLD_MODE)
 set corner $::env(HOLD_CORNER)
@@ -17,14 +18,6 @@ set_propagated_clock [all_clocks]
 
 # One line a path with the kind of each end, then the paths in full with
 # their clock paths, which name the group gates.
-proc kind {pin} {
-  if {[sta::Pin_is_top_level_port $pin]} { return port }
-  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-  if {[$master isBlock]} { return macro }
-  set name [$master getName]
-  if {[string match DLL* $name] || [string match DHL* $name]} { return latch }
-  return flop
-}
 
 set ends [sta::find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
 if {[llength $ends] == 0} { error "no hold path found in mode $mode" }
@@ -34,12 +27,12 @@ foreach end $ends {
   set start [$end startpoint]
   set stop  [$end endpoint]
   puts $summary [format "%7.2f ps  %-6s %s\n           %-6s %s" [expr {[$end slack] * 1e12}] \
-    [kind $start] [get_full_name $start] [kind $stop] [get_full_name $stop]]
+    [end_kind $start] [get_full_name $start] [end_kind $stop] [get_full_name $stop]]
 }
 # Worst slack of each class among the worst endpoints
 proc path_class {start stop} {
-  set start_kind [kind $start]
-  set stop_kind  [kind $stop]
+  set start_kind [end_kind $start]
+  set stop_kind  [end_kind $stop]
   set pin_name   [get_name $stop]
   if {$start_kind eq "port"}  { return "from input port" }
   if {$stop_kind eq "port"}   { return "to output port" }

@@ -13,6 +13,7 @@
 # CLASS_COUNT (endpoints read, worst first; default 40000).
 
 source flow/backend_settings.tcl
+source scripts/timing_session.tcl
 
 set corner $::env(CLASS_CORNER)
 set count  [expr {[info exists ::env(CLASS_COUNT)] ? $::env(CLASS_COUNT) : 40000}]
@@ -23,32 +24,18 @@ set clock_tree_built 1
 read_sdc $::env(CLASS_SDC)
 set_propagated_clock [all_clocks]
 
-# Before routing, the placement's wires are estimated as in the flow.
-if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
-  read_spef $::env(CLASS_SPEF)
-} else {
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -placement
-}
-
-proc kind {pin} {
-  if {[sta::Pin_is_top_level_port $pin]} { return port }
-  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-  if {[$master isBlock]} { return macro }
-  return cell
-}
+read_parasitics [expr {[info exists ::env(CLASS_SPEF)] ? $::env(CLASS_SPEF) : ""}]
 
 # Classes by the ends' names; the first that matches names the path.
 proc path_class {start stop} {
   set from [get_full_name $start]
   set to   [get_full_name $stop]
-  set from_kind [kind $start]
-  set to_kind   [kind $stop]
-  if {$from_kind eq "port"} { return "input port" }
-  if {$to_kind eq "port"}   { return "output port" }
-  if {$to_kind eq "macro"}  { return "register-file write" }
-  if {$from_kind eq "macro"} { return "register-file read" }
+  switch -- [end_kind $start],[end_kind $stop] {
+    port,flop - port,latch - port,macro { return "input port" }
+    flop,port - latch,port - macro,port { return "output port" }
+  }
+  if {[end_kind $stop] eq "macro"}  { return "register-file write" }
+  if {[end_kind $start] eq "macro"} { return "register-file read" }
   if {[string match *u_rotate.* $to]} { return "rotator" }
   if {[string match *u_cmul.* $to]}   { return "twiddle multiplier" }
   if {[string match *coef_* $to] || [string match *twiddle_index* $to]} { return "twiddle table" }
@@ -63,7 +50,7 @@ proc path_class {start stop} {
 # clock pin (a read launches on rclk); zero
 # for an input port, whose budget stands against the clock's edge.
 proc launch_arrival {start} {
-  if {[kind $start] eq "port"} { return 0.0 }
+  if {[end_kind $start] eq "port"} { return 0.0 }
   foreach pin [get_pins -of_objects [$start instance]] {
     if {[get_property $pin direction] eq "input" && [get_name $pin] in {CLK rclk}} {
       # The property is in the user unit, ps.
