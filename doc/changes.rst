@@ -9,13 +9,15 @@ dmttx releases
 1 Releases
 ==========
 
-dmttx is released as tagged commits. Each tag holds the RTL, the flow, the
-sign-off configurations and the cases of its release, so a fresh clone
-checked out at the tag builds that release as it was: ``git checkout v1.4``
-and then ``make signoff`` build release 1.4, and ``make POINTS=4 signoff``
-builds its derivative. The run record of every release comes from fresh
-clones of its commit with empty build folders. The following table lists
-the releases.
+dmttx is released as commits. Each release commit holds the RTL, the flow,
+the sign-off configurations and the cases of its release, so a fresh clone
+checked out at that commit builds the release as it was: ``git checkout
+3d6bbba`` and then ``make signoff`` build release 1.4, and ``make POINTS=4
+signoff`` builds its derivative. A tag (``v1.0`` to ``v2.1``) may stand
+beside a commit as a label in a working copy, but a fresh clone need not
+carry the tags, so releases are named by their commits. The run record of
+every release comes from fresh clones of its commit with empty build
+folders. The following table lists the releases.
 
 =======  ========  ======  ======================================================  ==============
 Release  Commit    Tag     Content                                                 Run record
@@ -30,14 +32,16 @@ Release  Commit    Tag     Content                                              
                            the release 1.3 layouts
 2.0      1012ed1   v2.0    base-layer revision B at both sizes: the mute in the    release-2.0
                            RTL, register-file ports gated by their requests
+2.1      \-        v2.1    the 1.25 GHz grade dmttx4_1250 of the four-point        release-2.1
+                           build beside dmttx and dmttx4 of release 2.0
 =======  ========  ======  ======================================================  ==============
 
 Release 2.0 is built on base-layer revision B. It carries the output mute in
 the RTL, where release 1.4 made it in metal, and gates the clocks of the
 register-file ports for power. The change ``mute`` (``eco/mute/``) and its
 configurations ``signoff/dmttx_mute.toml`` and ``signoff/dmttx4_mute.toml``
-stay at tag ``v1.4``. The metal-only ECO stage (metal-only changes document)
-and the spare plan (floorplan document, section 6) stay for revision B.
+stay at commit 3d6bbba (release 1.4). The metal-only ECO stage (metal-only
+changes document) and the spare plan (floorplan document, section 6) stay for revision B.
 Section 9 gives what it changed.
 
 2 Release 1.0
@@ -265,7 +269,7 @@ flat figures. Timing inside the block is unchanged to within 1 ps.
 6.3 Release runs
 ----------------
 
-At tag ``v1.4``, ``make signoff`` and ``make POINTS=4 signoff`` build the
+At commit 3d6bbba (release 1.4), ``make signoff`` and ``make POINTS=4 signoff`` build the
 release 1.3 layout of the size, sign it off under ``signoff/dmttx.toml`` or
 ``signoff/dmttx4.toml`` with the own checks, then make the change on it and
 sign that off under ``signoff/dmttx_mute.toml`` or
@@ -389,3 +393,34 @@ workload drop, VSS                     2.06%           1.35%           2.11%    
 SLVT share of cells                    15.3%           5.3%            9.0%            2.9%
 =====================================  ==============  ==============  ==============  ==============
 
+10 Release 2.1
+==============
+
+Release 2.1 is the commit that run record release-2.1 names (tag
+``v2.1``). It adds the 1.25 GHz grade
+``dmttx4_1250``: the four-point build with its core clock at 800 ps, so that
+the DAC port carries 10 GS/s on the same schedule, in the outline and with
+the pins of dmttx4 (clocking document, section 6; integration notes,
+section 12). dmttx and dmttx4 are those of release 2.0: neither the RTL nor
+what their flow builds from changed, and their layouts rebuilt from the
+release commit equal those of runs signoff-20 and signoff-21 to the byte.
+
+The grade reached 800 ps by lower thresholds and sizing in the flow's
+repair, with the RTL, floorplan and trees unchanged. Its flow constraints
+give ``scan_en`` no external setup delay, which no sign-off mode times, and
+a new own check times ``scan_en`` on ``scan_clk`` at every build. The
+review of the grade's plan gave findings F45 to F53.
+
+The following table gives dmttx4 of release 2.0 against the grade. Run
+record signoff-22 gives every mode and corner.
+
+=====================================  ==============  ==============
+Figure                                 2.0, dmttx4     2.1, grade
+=====================================  ==============  ==============
+core clock                             888.8 ps        800 ps
+worst setup / hold slack (ps)          +24.8 / +7.5    +18.9 / +8.4
+core insertion at SS (ps)              340.0           334.9
+workload power at TT (mW)              151.5           167.2
+workload drop, VSS                     2.03%           2.38%
+SLVT share of cells                    2.9%            12.1%
+=====================================  ==============  ==============

@@ -51,6 +51,8 @@ register group gate g    ``u_clock_ctrl.g_group[g].u_reg_gate.u_cell``     ICGx2
                                                                            ICGx1, LVT (g = 1, 2)    ICGx1, SLVT (g = 1, 2)
 trunk buffers            ``<pin>_trunk*``                                  BUFx16f, LVT             BUFx16f, LVT
 tree buffers             ``clkbuf_*``                                      BUFx4 to BUFx16f, LVT    BUFx4 to BUFx16f, SLVT
+                                                                                                    built, 638 of 858 LVT
+                                                                                                    after recovery
 port gates               ``*.u_bank.u_{rd,wr}_port_gate.u_cell``           ICGx4, LVT               ICGx4, LVT
 request gates            ``*.u_bank.u_{rd,wr}_request_gate.u_cell``        ICGx1 to ICGx8DC, sized  ICGx2 to ICGx8DC, sized
                                                                            by the tree builder      by the tree builder
@@ -83,6 +85,12 @@ and spacing and are routed on M6 and M7.
 
 The trees are built from LVT buffers at ``POINTS`` = 2 and from SLVT
 buffers at ``POINTS`` = 4, with clusters of at most 20 sinks within 30 um.
+The threshold-voltage recovery after the ECO route (``recover_vt`` in
+``flow/backend_settings.tcl``) may move a tree buffer whose output has slack to spare back to LVT, as it does any
+other cell that is not held. In run signoff-21 it left 638 of the 858 tree
+buffers of dmttx4 LVT, which the clock check's insertion and skew include.
+In the 1.25 GHz grade it gave back nothing, and all 848 stay SLVT
+(section 6.8).
 Clock wires are estimated with the resistance of M5 (19.3 ohm/um) rather
 than the platform's average of 51.4 ohm/um, because the trees route on M4 to
 M7. A bound of 50 ps on skew is passed to the tree builder by a hook in
@@ -307,3 +315,308 @@ register tree early to core tree late      shift           FF      79.3 ps     6
 
 The two-point figures come from run signoff-05 and are the same in run
 signoff-08, and the four-point figures from run signoff-10.
+
+6 The 1.25 GHz grade
+====================
+
+The grade dmttx4_1250 is the four-point build with ``clk_core`` at 800 ps,
+so that the DAC port carries 10 GS/s on the same schedule. Its outline,
+pins, macro places, trees, chains and test modes are those of dmttx4. This
+section is its timing plan, written from the release 2.0 layout of dmttx4
+(run signoff-21, commit 1012ed1) and from a trial layout of the grade taken
+to the clock tree (section 6.5). A review of the plan against the
+requirements (design review findings F45 to F53) read it while the first
+routed layout of the grade was being built, and the plan below carries its
+corrections. Section 6.8 gives the results.
+
+6.1 Budget
+----------
+
+A register-to-register path at SS must fit the following into the period.
+The setup time less the common-path pessimism removal is that of the worst
+path of run signoff-21 as the flow's timer reads it (section 6.2). The
+clock term is the late arrival at the launching register less the early
+arrival at the capturing one, over the worst path of each class.
+
+===============================================  ==========  ==========
+Term                                             888.8 ps    800 ps
+===============================================  ==========  ==========
+period                                           888.8       800.0
+setup uncertainty                                -27.0       -27.0
+setup time less pessimism removal                -14.4       -14.4
+launch late less capture early, worst classes    -38.8 to    -38.8 to
+                                                 -56.1       -56.1
+**logic, launch clock pin to data pin**          **791 to    **703 to
+                                                 809**       720**
+===============================================  ==========  ==========
+
+The grade has 88.8 ps less for every path. Uncertainty, derates and the
+port budgets keep their values in ps, so nothing else gives room.
+
+On the worst rotator path of run signoff-21 the clock term of 42.8 ps
+splits into about 19 ps of derate on the trunk and root that both registers
+share, which the pessimism removal returns inside the setup term, about
+16 ps of derate on the branches that they do not share, and about 7 ps of
+nominal difference between the two group branches (review finding F51).
+The worst output-scale path launches and captures in one group branch, and
+its clock term is the derate and about 15 ps of imbalance between leaves.
+Balancing the group branches could therefore give cross-branch paths about
+7 ps, and no more than the leaf imbalance to paths inside a branch.
+
+6.2 Path classes
+----------------
+
+The following table gives the worst setup path of each class in functional
+mode at SS on the release 2.0 layout, as ``scripts/setup_classes.tcl``
+reads it (``make POINTS=4 setup_classes``) with the SS parasitics of run
+signoff-21: its slack, its logic from the launching clock pin to the data
+pin, and the late launch less the early capture arrival. The sign-off
+command's own timing of the same layout, with its copies of the sequential
+Liberty, gives the worst path 7 ps more (+24.8 against +17.8 ps), so the
+table is on the safe side. The last column is the slack that the same
+path would have at 800 ps. Register-file reads count from the macro's read
+clock pin: 218 ps of the kit's typical clock-to-output with the 10% late
+derate of the constraints, then the wire to the read data register.
+
+=============================  =======  =======  =======  ============
+Class                          Slack    Logic    Clocks   Same logic
+                               (ps)     (ps)     (ps)     at 800 ps
+=============================  =======  =======  =======  ============
+rotator carry chains           +17.8    786.8    -42.8    -71.0
+twiddle multipliers            +22.2    770.8    -51.2    -66.6
+output scale multipliers       +24.4    778.0    -51.0    -64.4
+front end (mapper, ingress)    +26.4    796.3    -38.8    -62.4
+other datapath (pass 1 reads)  +33.1    770.0    -45.8    -55.7
+radix-16 engines               +36.3    752.6    -56.1    -52.5
+twiddle table                  +93.4    714.6    -49.2    +4.6
+register port and crossings    +101.6   723.8    -43.7    +12.8
+register-file writes           +480.1   311.0    -50.2    +391.3
+register-file reads            +566.5   242.2    -51.4    +477.7
+stream input port              +33.0    443.0    input    -55.8
+stream and DAC output ports    +228.0   208.4    -43.8    +139.2
+=============================  =======  =======  =======  ============
+
+The stream input class counts 10 endpoints in ``u_front.u_ingress`` under
+88.8 ps in run signoff-21 (review finding F45). The worst runs from
+``s_axis_tuser`` to ``u_ingress.ready``, whose 355 ps outside the block are
+the specification's budget, so the 443 ps inside must fall to about 387 ps.
+Two hold buffers that serve the short path from ``s_axis_tvalid`` sit on
+that register's data pin and take about 42 ps at TT of every path into it.
+The DAC outputs leave from registers through port buffers, 183 to 208 ps
+after the launching clock pin, against 328 ps inside the block at 800 ps
+once the uncertainty is taken. The crossings between ``clk_core`` and
+``clk_reg`` are bounded to one core period, 800 ps, with clock latency
+ignored.
+
+Every class above the register port needs 53 to 71 ps more than release
+2.0 gave it, and the twiddle table and the register port need their 5 to
+13 ps of spare to grow to about 25 ps, since routing moved the worst slack
+by up to 15 ps between the tree stage and sign-off in earlier runs and the
+plan keeps 10 ps of margin (review finding F50). As the script reads the
+release 2.0 layout, 1,107 endpoints have under 88.8 ps of slack and 1,704
+under 120 ps; the sign-off run's own timing counts 1,076 under 88.8 ps.
+
+6.3 Means
+---------
+
+**Threshold voltage.** The flow's repair may use SLVT cells anywhere but in
+the trees, and the recovery step after the ECO route takes back those that
+the slack does not need (section 2.2). The worst paths into the 1,704
+endpoints under 120 ps hold 9,579 cells: 3,352 RVT,
+5,046 LVT and 1,181 SLVT. Were every one SLVT, the block would hold 10,647
+SLVT cells, 13.9% of its 76,539, against the specification's ceiling of
+32%. That counts one path an endpoint, and a multiplier's or carry chain's
+output bit has many paths of nearly the same length, so it is a scale and
+not a bound (review finding F52). The trial of section 6.5 reached 10.6%
+SLVT (8,361 of 78,991 cells) at the tree stage.
+
+**Sizing.** The same repair sizes cells on failing paths. In the first
+trial it changed 43,659 cells at the tree stage, 36,706 of them by
+threshold voltage alone; in the second, 14,961.
+
+**Front end and stream input.** The plan takes the same repair to these
+endpoints and watches the ``ready`` register's hold buffers. Should the
+routed layout leave them short, the hold delay would move from the shared
+data pin onto the ``s_axis_tvalid`` branch in a step of the grade's flow.
+
+**Placement.** The macros, the bank channels and the rotators' placement
+stay as in dmttx4, and the flow places by timing. No fence or move is
+planned.
+
+**Tree.** The core tree, its group branches and their cells are built as in
+dmttx4, and the grade's tree is planned to the figure of release 2.0,
+340 ps at SS, 10 ps inside the limit. Lower thresholds and larger cells in
+the data paths do not load the tree, but registers are its sinks, and a
+flop sized up after the tree adds up to 39% to its clock pin's load, about
+2 to 3 ps on a leaf (review finding F46). The latest sink of run signoff-21
+is the shift phase counter on the ungated root output, balanced to the
+latest branch. The recovery step moved 638 of dmttx4's 858 tree buffers
+back to LVT after the tree was balanced, which gave three of the worst
+paths about 5 ps of later capture. At 800 ps fewer cells clear its steps,
+so the grade's tree stays closer to its built SLVT. The clock check judges
+insertion and skew on the final layout at SS and FF.
+
+**RTL.** Not changed. The schedule (174 cycles of latency, 34 cycles a
+symbol, the same beats at the ports) therefore stays the same by
+construction, and the trial of section 6.5 showed that the repair reaches
+the functional paths without retiming.
+
+6.4 Scan enable in the layout flow
+----------------------------------
+
+Every sign-off mode holds ``scan_en`` by case analysis (0 in func and
+capture, 1 in shift), so no sign-off session times a path from it (review
+finding F47). The flow times it on ``clk_core`` in functional mode so that
+the shift paths get hold repair (section 2.4), and at 888.8 ps it also holds
+it to the functional budget of the test ports, a quarter of the period
+(222 ps) outside the block. What ``scan_en`` must meet in the tester is the
+test-mode budget on ``scan_clk``: 2 ns of the 5 ns period outside the
+block, so about 3 ns inside.
+
+At 800 ps the trial's scan-enable tree missed the far register-file banks
+by up to 54 ps against 222 ps on ``clk_core``, and repair spent its effort
+on those paths. The grade's flow constraints (``dmttx_flow_1250.sdc``)
+therefore give ``scan_en`` no external delay for setup, and keep its
+minimum delay of 0 for hold. The grade does not meet the 222 ps functional
+budget on ``scan_en``, which binds no sign-off path (section 6.8 gives the
+figure). The own scan-enable check times ``scan_en`` in the test
+constraints at every build, with the test-mode budget on ``scan_clk``,
+setup at SS and hold at FF.
+
+6.5 Trial to the clock tree
+---------------------------
+
+The grade was synthesized at 800 ps and laid out to the clock tree with the
+dmttx4 flow unchanged but for the period. Synthesis estimated the clock
+missed by 56 ps with ideal clocks and 3 ps with the trees. After the tree
+stage and its repair, the flow's worst slack was -54 ps, all of it on
+``scan_en`` paths (section 6.4). In functional constraints the worst paths
+at SS, with wires estimated from the placement, were the front end
+(-25.0 ps, ``u_front.u_reader.entry_group[4]`` to
+``u_front.u_ingress.ready``), the twiddle multipliers (+2.7 ps), the
+rotators (+3.6 ps), the output scale (+11.9 ps) and the radix-16 engines
+(+28.9 ps), with 46 to 57 ps between launch and capture arrivals as in
+release 2.0. With the flow constraints of section 6.4, a second trial to
+the tree stage left every class at +6.9 ps or more: stream input +6.9,
+output scale +19.7, front end +20.2, twiddle multipliers +20.8, rotators
++21.3 ps.
+
+6.6 Other budgets
+-----------------
+
+**Hold.** The hold uncertainty stays 8 ps and the trees are built as in
+dmttx4, so the hold budget is that of dmttx4. Faster data cells shorten the
+minimum paths, and the buffers that repair adds count against 10% of the
+cell area in the clock check (4.0% in run signoff-21), setup repair's
+buffers included.
+
+**Test modes.** Shift and capture run on ``scan_clk`` at 5 ns with the
+block's constraints, so the grade changes neither their budgets nor the
+stagger of section 4, which comes from the group gates' enables.
+
+**Ports.** The stream, DAC and register budgets are those of the
+specification in ps. The register port's 4 ns stand against the 10 ns
+register clock, which the grade does not change.
+
+6.7 Shared files
+----------------
+
+The RTL does not change. The flow's files change in form only: the block's
+functional constraints take the core period from a grade's file when one
+has set it, the layout settings take the flow constraints from make, the
+floorplan places a grade's pins from the table of dmttx4's abstract
+(``flow/dmttx4_pins.tsv``) instead of drawing them, and the view, hold-path
+and model scripts take the functional constraints of the build. None of
+this changes what dmttx and dmttx4 are built from. Both were laid out again
+from synthesis with these files, and their DEFs equal those of runs
+signoff-20 and signoff-21 to the byte (de7256a4... and 173e326e...).
+
+6.8 Results
+-----------
+
+The grade was laid out once from synthesis at 800 ps with the flow
+constraints of section 6.4 and signed off in run signoff-22. The following
+table gives its worst slack in each mode at SS and FF against dmttx4 of
+release 2.0 (run signoff-21), from the sign-off command's timing, in ps.
+The test modes run on the 5 ns scan clock.
+
+==============================  ==============  ==============
+Figure                          dmttx4, 2.0     dmttx4_1250
+==============================  ==============  ==============
+setup, func, SS / FF            +24.8 / +254.5  +18.9 / +198.2
+setup, shift, SS / FF           +1562 / +1742   +1570 / +1748
+setup, capture, SS / FF         +1562 / +1742   +1570 / +1748
+hold, func, SS / FF             +22.9 / +7.5    +24.2 / +8.4
+hold, shift, SS / FF            +22.9 / +7.5    +24.2 / +8.4
+hold, capture, SS / FF          +22.9 / +7.5    +24.2 / +8.4
+==============================  ==============  ==============
+
+The worst functional setup path at SS is the stream input, from
+``s_axis_tvalid`` through 11 cells of the ingress state logic to
+``u_front.u_ingress.ready``: 355 ps outside the block and 313 ps inside,
+with the hold buffer that the short path needs on the ``s_axis_tvalid``
+branch (review finding F45). The worst hold path at FF runs between two
+registers of pass 1's twiddle multiplier (``u_cmul.k_re[10]`` to
+``u_cmul.k_diff[14]``), and the test modes share it. The test modes' setup
+is limited by the register reset's release bound from ``rst_reg_n``.
+
+The following table gives the worst setup path of each class at SS, as in
+section 6.2 (``make POINTS=4 GRADE=1250 setup_classes``, the flow's
+parasitics), against the release 2.0 figures, in ps. Every class gained
+its 88.8 ps by lower thresholds and sizing, with the clock term unchanged.
+
+=============================  ==============  ==============  ==============
+Class                          2.0: slack,     grade: slack,   grade: clocks
+                               logic           logic
+=============================  ==============  ==============  ==============
+rotator carry chains           +17.8, 786.8    +18.2, 704.4    -49.9
+twiddle multipliers            +22.2, 770.8    +21.5, 703.7    -47.4
+output scale multipliers       +24.4, 778.0    +29.5, 699.8    -35.7
+front end (mapper, ingress)    +26.4, 796.3    +23.0, 719.8    -47.8
+other datapath (pass 1 reads)  +33.1, 770.0    +47.5, 669.4    -55.6
+radix-16 engines               +36.3, 752.6    +34.1, 671.0    -56.1
+twiddle table                  +93.4, 714.6    +72.3, 654.4    -47.8
+register port and crossings    +101.6, 723.8   +119.1, 618.4   -50.2
+stream input port              +33.0           +19.8           input
+=============================  ==============  ==============  ==============
+
+The clock check on the final layout gives the following, against dmttx4 of
+release 2.0.
+
+==================================  ==============  ==============  ==========
+Figure                              dmttx4, 2.0     dmttx4_1250     Limit
+==================================  ==============  ==============  ==========
+core insertion, SS / FF (ps)        340.0 / 208.3   334.9 / 207.6   350
+core skew, SS / FF (ps)             58.9 / 33.1     39.8 / 28.4     80
+shift stagger, SS / FF (ns)         4.89 / 4.92     4.89 / 4.93     1.0
+SLVT share of cells                 2.9%            12.1%           32%
+repair buffers, share of area       4.0%            4.8%            10%
+tree buffers SLVT                   220 of 858      848 of 848
+==================================  ==============  ==============  ==========
+
+The recovery step gave back nothing at 800 ps, so the tree kept its built
+SLVT buffers and came 5 ps under release 2.0's insertion. The following
+table gives the SLVT cells by unit, from the unit table of the layout
+picture.
+
+=================  ==============  ==============
+Unit               dmttx4, 2.0     dmttx4_1250
+=================  ==============  ==============
+ingress            15 (1.9%)       61 (7.1%)
+mapper             99 (1.7%)       417 (7.0%)
+Hermitian builder  3 (0.1%)        105 (1.9%)
+IFFT pass 1        1,024 (3.1%)    4,195 (11.9%)
+IFFT pass 2        459 (2.4%)      2,060 (10.3%)
+output             395 (6.6%)      1,791 (29.6%)
+register block     9 (0.3%)        20 (0.6%)
+test control       25 (2.0%)       253 (17.3%)
+clock tree         220 (25.4%)     848 (99.1%)
+total              2,249 (2.9%)    9,750 (12.1%)
+=================  ==============  ==============
+
+``scan_en`` reaches its registers 108.8 ps later than the functional budget
+of 222 ps on ``clk_core`` would allow (4,086 of 12,373 endpoints, worst at
+``u_regs.reg_rdata[9]``), which binds no sign-off path (section 6.4). The
+own scan-enable check times it with 2 ns outside the block on ``scan_clk``
+and finds +2,315 ps of setup at SS and +43.6 ps of hold at FF (+2,389 and
++19.6 ps on dmttx, +2,375 and +27.4 ps on dmttx4).

@@ -23,7 +23,10 @@ change plan (specification section 11) before its patch was written, and
 F36 to F38 from the review of release 1.3. F39 to F44 came from a review
 of revision B (the mute in the RTL and the gated register-file ports)
 before its layout, against the requirements, the plan and the release 1.4
-reports. They are entered here in the
+reports. F45 to F53 came from a review of the timing, power and test plan
+of the 1.25 GHz grade dmttx4_1250 (clocking document, section 6, and power
+document, section 10) against the requirements and the release 2.0 reports,
+made while the grade's first routed layout was being built. They are entered here in the
 same way. The following table gives each failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench (``+test=``)
@@ -570,4 +573,102 @@ unless they name a flow stage or a script.
        passes in two-state simulation, as the sign-off command's bench runs
        it. Listed as a known limit.
      - run xtrace-01; README, known limits
-
+   * - F45
+     - The stream input and front end had no means of their own: the trial
+       left ``u_front.u_ingress.ready`` at -25 ps at the tree stage, ten
+       ingress endpoints fed by ``s_axis_tuser`` or ``s_axis_tlast`` were
+       under 88.8 ps in release 2.0, and two hold buffers for the short
+       ``s_axis_tvalid`` path sat on ``ready``'s data pin (42 ps at TT).
+     - serious
+     - The plan lists the class with its endpoints and a fallback (move the
+       hold delay onto the ``s_axis_tvalid`` branch). The layout's repair
+       put the hold buffer on that branch and closed the class at +18.9 ps,
+       the grade's worst setup path (clocking document, section 6.8).
+     - sign-off setup at SS and hold at FF, run signoff-22;
+       ``setup_classes``
+   * - F46
+     - The plan gave the grade's tree no figure, while the recovery step had
+       moved 638 of dmttx4's 858 tree buffers to LVT after the tree was
+       balanced, which the clocking document did not say, and registers
+       sized up after the tree load its leaves more.
+     - serious
+     - The clocking document (sections 1, 2.2 and 6.3) states the recovery's
+       effect on the tree and plans the grade to release 2.0's 340 ps. The
+       grade's recovery gave back nothing, its 848 tree buffers stay SLVT,
+       and its insertion is 334.9 ps at SS and 207.6 ps at FF.
+     - clock check at SS and FF, run signoff-22
+   * - F47
+     - Every sign-off mode holds ``scan_en``, so no sign-off session times
+       it, and the grade's flow no longer holds it to the functional 222 ps
+       either, while the plan said that sign-off kept that budget.
+     - serious
+     - The plan and the flow constraints say that no sign-off mode times
+       ``scan_en``. The own scan-enable check times it at every build in the
+       test constraints with 2 ns on ``scan_clk`` (setup at SS, hold at FF),
+       and failed once with 4.95 ns outside the block. The grade misses the
+       functional 222 ps on ``clk_core`` by up to 108.8 ps, which is listed
+       in the README.
+     - scan-enable check (own checks), run signoff-22
+   * - F48
+     - At the grade's power the block leaves the module almost none of the
+       drop budget (0.03 to 0.09 points on VSS by the derivation, against
+       0.37 for dmttx4), and the bump shifts that the integration notes allow
+       for dmttx4 would take the grade over 2.4%.
+     - serious
+     - The grade's drop is 2.38% on VSS (run signoff-22), 0.02 points inside
+       the limit. The integration notes (section 12) give the module's
+       share and the bump study of the grade, and state that the grade is not
+       a drop-in replacement for dmttx4 as far as the module's drop goes. No
+       grid change was made, since the grid is shared with dmttx and dmttx4.
+     - sign-off IR, run signoff-22; ``make POINTS=4 GRADE=1250 ir_bumps``
+   * - F49
+     - At 0.8 ns the register clock is exactly 12.5 core periods, so the bench
+       sees two phases of ``clk_reg``, and some locked cases lose the margins
+       that made them hold for any phase: in ``mute_directed4`` pair 35's
+       defaults set lands 187.25 to 214.25 cycles after its start against a
+       take bound of 205, ``mute4`` U3 lands across symbol A's take, and
+       ``meetings4`` S10 keeps -0.25 cycles instead of 3.
+     - serious
+     - Every locked case passes unchanged at 0.8 ns, so none resolves
+       differently at the bench's phase and none is pending. The generator
+       writes ``mute4_1250`` and ``meetings4_1250`` for 0.8 ns, which run
+       beside the locked cases. The directed bench picks its case by size
+       alone and cannot take a grade-timed one, and at 0.8 ns its generator
+       finds no delay for pair 35 with a 4-cycle margin. Listed in the README.
+     - extra runs ``mute4_1250`` and ``meetings4_1250`` of dmttx4_1250;
+       generator test
+   * - F50
+     - The list of classes that need work left out the other datapath
+       (-55.7 ps at 800 ps with release 2.0's logic), the twiddle table and
+       the register port, which fell under the plan's own 25 ps need.
+     - moderate
+     - The plan lists every class, with its figure at 800 ps and after
+       layout (clocking document, sections 6.2 and 6.8).
+     - ``setup_classes`` on the final layout, run signoff-22
+   * - F51
+     - The plan split the clock term into 28 ps of derate and 15 ps of branch
+       difference, where the worst rotator path has about 19 ps of shared
+       derate returned by pessimism removal, 16 ps of unshared derate and
+       7 ps of branch difference, and the worst output-scale path lies in one
+       branch. The table's figures came from the flow's timer, 7 ps under
+       the sign-off command's.
+     - moderate
+     - The plan gives the corrected split and names the timer and
+       parasitics of its table.
+     - clocking document, sections 6.1 and 6.2
+   * - F52
+     - The SLVT estimate counts one path an endpoint, so it is no bound, and
+       the plan did not give the trial's share.
+     - moderate
+     - The plan calls the count a scale and gives the trial's share (10.6%
+       at the tree stage). The grade ends at 12.1%, by unit in the clocking
+       document (section 6.8).
+     - clock check SLVT share, run signoff-22
+   * - F53
+     - The integration notes' four-point pin table was out of date for
+       ``scan_en`` and ``clk_reg``, and the DAC's 355 ps inside the block left
+       out the uncertainty.
+     - minor
+     - The integration notes take the pins from the release 2.0 abstract,
+       and the plan gives the DAC 328 ps inside the block.
+     - pin comparison (own checks and CI)

@@ -298,30 +298,33 @@ its long edges north and south, the core inset 1.08 um from each edge and no
 pins on the east edge. Its abstract obstructs M1 to M9 over the whole
 outline, as the block's does, so it needs no other keep-out. The following
 table gives its pins by edge, with the span of their centres along the edge
-from the lower-left corner.
+from the lower-left corner, from its abstract of release 2.0
+(``flow/dmttx4_pins.tsv``), which the 1.25 GHz grade shares (section 12).
 
 =================================  =====  =====  ==================
 Pins                               Edge   Layer  Centres (um)
 =================================  =====  =====  ==================
-``s_axis_tvalid``, ``tuser``,      north  M5     x = 120.68 to
+``s_axis_tvalid``, ``tuser``,      north  M5     x = 122.60 to
 ``tready``, ``tlast``,                           125.96
 ``tdata[31:0]``
 ``clk_core``, ``rst_core_n``       north  M5     x = 196.14, 196.24
-``dac_data[63:0]``,                south  M5     x = 97.26 to
-``dac_first``, ``dac_valid``                     138.44
-``reg_*`` (66 pins)                west   M4     y = 107.82 to 116.65
+``dac_data[63:0]``,                south  M5     x = 97.55 to
+``dac_first``, ``dac_valid``                     137.96
+``reg_*`` (66 pins)                west   M4     y = 107.82 to 127.60
 ``reg_wdata[16:15]``               west   M4     y = 128.36, 128.46
 ``reg_wdata[31:17]``               west   M4     y = 5.58 to 6.92
-``rst_reg_n``                      west   M4     y = 122.99
-``clk_reg``, ``scan_clk``,         west   M4     y = 118.19 to 118.38
+``rst_reg_n``                      west   M4     y = 121.45
+``clk_reg``, ``scan_clk``,         west   M4     y = 119.15 to 119.44
 ``scan_mode``
-``scan_en``                        west   M4     y = 88.24
-``scan_out[15:0]``                 west   M4     y = 98.70 to 101.29
+``scan_en``                        west   M4     y = 86.22
+``scan_out[15:0]``                 west   M4     y = 115.12 to 119.24
 ``scan_in[15:0]``                  west   M4     y = 4.04 to 5.48
 =================================  =====  =====  ==================
 
-No register reads ``reg_wdata[31:15]``, so the pin placer set those pins
-apart from the rest of the register port.
+The register port's pins, the clock pins of the west edge and
+``scan_out`` share the span from 107.82 to 128.46 um. No register reads
+``reg_wdata[31:15]``, so the pin placer set most of those pins apart from
+the rest of the register port.
 
 9.3 Power
 ---------
@@ -447,3 +450,103 @@ The following rules hold for the module.
   through.
 - After a test, functional use starts with both resets and a new tone
   table (section 7).
+
+12 The 1.25 GHz grade dmttx4_1250
+=================================
+
+12.1 Block and views
+--------------------
+
+dmttx4_1250 is the four-point derivative with ``clk_core`` at 800 ps
+(1.25 GHz), so that the DAC port carries 10 GS/s on the same schedule: one
+symbol every 34 cycles, 174 cycles of latency, and the same beats at every
+port. Its RTL, registers and function are those of dmttx4. It is one hard
+block of 212.112 x 132.570 um with 80,532 placed cells, 1,532 of them spare
+cells, and the same fourteen macros in the same places. Figures in this
+section come from run signoff-22.
+
+``make POINTS=4 GRADE=1250 views`` writes the views of section 2 into
+``build/flow/points4_1250/views``, under the same names. The model
+comparison found every func setup, hold and clock-to-output figure within
+0.6 ps or 1% of flat timing; in shift the models' setup at ``scan_in[7]``
+and ``scan_in[15]`` lies 0.9 to 2.4 ps from the flat figures, as in earlier
+views. The models give the clock insertion without the 5% derates.
+
+12.2 Choosing a grade
+---------------------
+
+The grade has the outline, the pins (names, directions, layers and shapes)
+and the obstruction of dmttx4, so the module places either abstract in the
+same place with the same routing. The own pin check compares the grade's
+abstract with dmttx4's of release 2.0 and fails on any difference. The
+module chooses the grade by its sample rate, and takes with it the grade's
+timing models, netlist, SPEF and GDS, which differ from dmttx4's. The
+following table gives what changes.
+
+=========================  ==================  ==================
+Figure                     dmttx4              dmttx4_1250
+=========================  ==================  ==================
+``clk_core``               888.8 ps            800 ps
+DAC port                   9 GS/s              10 GS/s
+port budgets               those of section 2  the same, in ps
+workload power, TT         151.5 mW            167.2 mW
+workload drop, VDD / VSS   1.73% / 2.03%       2.14% / 2.38%
+left for the module        0.67% / 0.37%       0.26% / 0.02%
+bump shift allowed         12.5 um either      none but one whole
+                           way, or one pitch   pitch east
+                           east
+=========================  ==================  ==================
+
+12.3 Power
+----------
+
+The grade expects the module's bumps where dmttx4 does (section 9.3). It
+draws 167.2 mW in the workload at TT, 99.4 mW of it in the macros, with a
+drop of 2.14% on VDD and 2.38% on VSS. It therefore leaves the module 0.26
+and 0.02 points of the limit. The shift workload runs on ``scan_clk`` and
+does not change.
+
+The bump study of section 4.3 was repeated on the grade (``make POINTS=4
+GRADE=1250 ir_bumps``), with the ratio to the nominal case applied to the
+sign-off figures. The following table gives the result, an estimate against
+the limit of 2.4%.
+
+=================================  ============  ============  ============
+Bump array shifted by              Bumps a rail  VDD (%)       VSS (%)
+=================================  ============  ============  ============
+none (as built)                    6             2.14          2.38
+12.5 um east                       6             2.32          2.54
+25 um east                         6             2.76          3.08
+50 um east (rails swapped)         6             2.27          2.35
+12.5 um north                      6             2.23          2.41
+25 um north                        4             3.00          2.96
+12.5 um east and north             6             2.44          2.59
+25 um east and north               4             4.35          3.90
+=================================  ============  ============  ============
+
+Only the bumps as built, or shifted one whole pitch east, keep the grade
+within the limit. A module that places dmttx4 with a shifted bump array
+cannot take the grade without its own drop analysis, and must leave the
+grade nearly the whole budget of 3% at 1.25 times the power.
+
+12.4 Clocks and test
+--------------------
+
+The clock pins and trees are those of dmttx4. The following table gives the
+clock insertion as the grade's models give it (nominal delays) and the
+latest arrival that the clock check measured with the 5% derate.
+
+==============  ======  ==================  ==================  ===============
+Clock           Corner  Model, earliest     Model, latest       Clock check,
+                        (ps)                (ps)                latest (ps)
+==============  ======  ==================  ==================  ===============
+``clk_core``    SS      254.5               308.3               334.9
+``clk_core``    FF      157.9               192.8               207.6
+``clk_reg``     SS      210.3               233.5               266.3
+``clk_reg``     FF      129.8               142.3               155.2
+``scan_clk``    SS      209.7               304.3
+``scan_clk``    FF      129.3               189.6
+==============  ======  ==================  ==================  ===============
+
+Test is applied as in section 9.5, at the same 5 ns, with 16 chains and
+the same stagger.

@@ -436,3 +436,108 @@ power to that of the tree. The other groups moved with the new synthesis
 and layout. The workload drop fell from 2.06% to 1.35% at two points and
 from 2.12% to 2.03% at four (integration notes, section 4).
 
+
+10 Power and drop of the 1.25 GHz grade
+=======================================
+
+The grade dmttx4_1250 runs the four-point build's schedule at 800 ps, so
+its workload covers the same cycles in 0.9 of the time. This section
+derives its power and drop before its layout, from run signoff-21 (dmttx4
+at release 2.0); section 10.3 gives the result.
+
+10.1 Derivation
+---------------
+
+The specification's macro figure (17.40 mW) and the macros' leakage
+(1.81 mW) do not depend on the clock. Every other group of section 9.5 is
+energy a cycle, which the grade spends 888.8 / 800 = 1.111 times as often.
+Cell leakage at TT was 0.05 mW.
+
+=================================  ==========  ==============
+Group                              2.0, 4 pts  grade, derived
+                                   (mW)        (mW)
+=================================  ==========  ==============
+macro clock pins                   72.05       80.05
+macro data pins and output nets    0.28        0.31
+macro leakage and fixed figure     19.21       19.21
+clock network                      9.63        10.70
+bank request registers             2.94        3.27
+bank read data registers           1.81        2.01
+other registers                    21.32       23.69
+combinational logic                23.18       25.75
+hold buffers                       1.06        1.18
+total                              151.47      166.17
+=================================  ==========  ==============
+
+Scaled as a whole, 151.47 mW at 9 GS/s is 168.3 mW at 10 GS/s; the fixed
+macro figure brings that to 166.2 mW. The grade's layout adds to it:
+
+- Lower thresholds. In the kit's TT Liberty an SLVT inverter leaks ten
+  times what an LVT one does and a hundred times an RVT one. The cells of
+  release 2.0 leaked 0.05 mW at TT, 69% of them RVT, 28% LVT and 2.9%
+  SLVT. With 20% SLVT they would leak about 0.2 mW.
+- Sizing and hold buffers. Larger cells on the critical classes load their
+  drivers more. If the switching power of the combinational logic and the
+  hold buffers grew by a fifth, that would add about 5.4 mW.
+
+The derived figure is therefore 166 to 172 mW, within the goal of 176.7 mW
+(168.3 mW plus 5%).
+
+10.2 Drop and grid
+------------------
+
+Static drop is linear in current, and the grade draws its extra power from
+the same cells and macros in the same places, so its drop scales with its
+power. In run signoff-21 the workload drop was 1.73% on VDD and 2.03% on
+VSS at 151.47 mW. At 172 mW that is 1.96% and 2.31%; at the goal's
+176.7 mW, 2.02% and 2.37%. The figure that decides the grid is the power at
+which VSS reaches the limit of 2.4%: 151.47 x 2.4 / 2.03 = 179.1 mW. The
+grade keeps the grid of dmttx4 as long as its power stays under that. Its
+margin on VSS is small, 0.03 to 0.09 points by this derivation, so the
+sign-off run's figure decides, and a figure over 2.4% would call for a
+denser grid, which the plan does not expect. The shift
+workload runs on ``scan_clk`` at 5 ns in both builds, so its drop does not
+change.
+
+10.3 Result
+-----------
+
+The grade was signed off in run signoff-22. The following table gives its
+workload power at TT by group (``scripts/power_breakdown.py`` on the run's
+instance table) against the derivation of section 10.1 and against dmttx4
+of release 2.0, in mW. The macro group's internal power is that of its
+clock and enable pins.
+
+=======================================  ==========  ==============  ==========
+Group                                    2.0, 4 pts  grade, derived  grade
+=======================================  ==========  ==============  ==========
+macro internal (clock and enable pins)   72.06       80.05           79.96
+macro output nets                        0.26        0.31            0.28
+macro leakage and fixed figure           19.20       19.21           19.20
+clock network                            9.63        10.70           10.05
+bank request registers                   2.94        3.27            3.25
+bank read data registers                 1.81        2.01            2.01
+other registers                          21.32       23.69           23.71
+combinational logic                      23.18       25.75           27.37
+hold buffers                             1.06        1.18            1.42
+total                                    151.47      166.17          167.24
+=======================================  ==========  ==============  ==========
+
+The grade draws 167.2 mW against the goal of 176.7 mW. Lower thresholds
+and sizing added 1.6 mW to the combinational logic and 0.2 mW to the hold
+buffers beyond the frequency, and the cells leak 1.92 mW at TT with the
+macros, against 1.86 mW. The clock network came 0.65 mW under its scaled
+figure, with fewer tree buffers (848 against 858).
+
+The workload drop is 2.14% on VDD and 2.38% on VSS, against 2.4%. It rose
+more than the power: the derivation of section 10.2 gave 2.24% on VSS at
+167.2 mW. The worst node moved from the bank ``g_mid[2]`` at (50.0,
+67.9) um in release 2.0 to a leaf buffer of the core tree at (43.2, 42.7)
+um, which clocks the port and request gates of the OUT banks, so the extra
+current did not spread as the total power did (review finding F48). The
+grade therefore meets the limit with 0.02 points to spare on VSS and leaves
+the module almost none of the specification's budget, against 0.37 points
+for dmttx4 (integration notes, section 12). No grid change was tried, since
+the grid is shared with dmttx and dmttx4 and any change to it for the grade
+alone would take the grade's layout away from theirs. The shift drop does
+not change with the core clock.

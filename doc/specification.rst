@@ -88,10 +88,13 @@ reset
 The east edge has no pins. Budgets count from the mean clock arrival at the
 block's registers. The test ports have no function in func mode, but
 ``scan_out`` is driven by the last flop of its chain, so the test ports are
-timed against ``clk_core`` there with a quarter of the period (222 ps) as
-their budget. In shift and capture modes every port is timed against
-``scan_clk`` with 2 ns of its 5 ns period, in and out, because the tester
-drives and strobes them on that clock. Both resets are active low and asynchronous at the pin.
+timed against ``clk_core`` there with a quarter of the 888.8 ps period
+(222 ps) as their budget, which the 1.25 GHz grade keeps in ps. In shift and
+capture modes every port is timed against ``scan_clk`` with 2 ns of its 5 ns
+period, in and out, because the tester drives and strobes them on that
+clock. Every mode holds ``scan_en``, so its budget binds only the layout
+flow and the own scan-enable check, which times it on ``scan_clk`` with
+2 ns outside the block. Both resets are active low and asynchronous at the pin.
 The scan ports stand in the RTL, where ``scan_out`` is driven low. The chains
 are stitched in the layout (section 9).
 

@@ -64,3 +64,6 @@ directed-01,directed mute bench (POINTS 2 and 4),,,,,not run,
 signoff-20,sign-off of revision B (POINTS 2),20.81,0.00,7.69,0,0,8981.0
 signoff-21,sign-off of revision B (POINTS 4),24.79,0.00,7.50,0,0,11272.4
 views-06,views of revision B (POINTS 2 and 4),,,,,not run,
+cts-08,clock tree of the grade (POINTS 4 at 800 ps),-54.0,-11779.8,5.91,,not run,
+cts-09,clock tree of the grade with the flow's scan_en change,6.91,0.00,5.54,,not run,
+signoff-22,sign-off of the 1.25 GHz grade (POINTS 4 at 800 ps),18.91,0.00,8.42,0,0,11548.3

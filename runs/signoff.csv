@@ -33,3 +33,20 @@ dmttx4,setup_slack_ns,0.024789
 dmttx4,synth_cells,66464
 dmttx4,timed_endpoints,76590
 dmttx4,wire_length_um,378648
+dmttx4_1250,bench_latency_cycles,174
+dmttx4_1250,bench_power_from_ns,3560
+dmttx4_1250,bench_power_to_ns,4291
+dmttx4_1250,bench_symbol_cycles,34
+dmttx4_1250,cell_area_um2,11548.3
+dmttx4_1250,core_area_um2,27379.8
+dmttx4_1250,die_area_um2,28119.7
+dmttx4_1250,excepted_endpoints,240
+dmttx4_1250,exceptions,15
+dmttx4_1250,hold_slack_ns,0.008423
+dmttx4_1250,max_delays_ns,2.8
+dmttx4_1250,period_ns,0.8
+dmttx4_1250,power_mw,167.237
+dmttx4_1250,setup_slack_ns,0.018905
+dmttx4_1250,synth_cells,69348
+dmttx4_1250,timed_endpoints,76596
+dmttx4_1250,wire_length_um,395107

@@ -8,12 +8,13 @@ carries eight samples a beat. It is one flat block in ASAP7 with fourteen
 register-file macros and full scan in four staggered shift groups, closed at
 1.125 GHz (SS, 0.63 V, 100 C). Its base layers carry spare cells, so that a
 late functional fix can be made in metal alone. It is built at two sizes
-from the same sources:
+from the same sources, and the four-point size also as a 1.25 GHz grade:
 
 | Build | Points a cycle | Throughput | Outline | Sign-off configuration |
 |---|---|---|---|---|
 | `dmttx`, the block | 2 | 68 cycles a symbol (4.5 GS/s) | 193.968 x 121.230 um | `signoff/dmttx.toml` |
 | `dmttx4`, the derivative | 4 | 34 cycles a symbol (9 GS/s) | 212.112 x 132.570 um | `signoff/dmttx4.toml` |
+| `dmttx4_1250`, its 1.25 GHz grade | 4 | 34 cycles a symbol at 800 ps (10 GS/s) | 212.112 x 132.570 um, the pins of `dmttx4` | `signoff/dmttx4_1250.toml` |
 
 ![dmttx after routing, standard cells coloured by unit](runs/final.png)
 
@@ -25,51 +26,52 @@ centre-south, and the output stage over the DAC pins. The derivative
 ([runs/final4.png](runs/final4.png), run signoff-21) has the banks and
 tables in the same places on its larger die, with pass 1, which takes 42%
 of the cell area, in the centre and east and pass 2 along the west and
-south-west.
+south-west. The grade ([runs/final4_1250.png](runs/final4_1250.png), run
+signoff-22) is placed the same way.
 
 ## Targets
 
 The following table gives each target of the specification against the
 figures of release 2.0 at both sizes, from runs signoff-20 (commit 3088fae)
 and signoff-21 (commit 438e5a1, whose layout commit 3088fae rebuilds to the
-same DEF). Release 1.4's figures and the comparison stand in run record
-signoff-20.
+same DEF), and of the 1.25 GHz grade from run signoff-22 (the flow of
+commit e53f9f8). Release 1.4's figures stand in run record signoff-20, and
+the grade's comparison with dmttx4 in run record signoff-22.
 
-| Target | Limit | dmttx, run signoff-20 | dmttx4, run signoff-21 | Check |
-|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 888.8 ps, 27 ps setup uncertainty, 5% OCV | worst setup slack +20.8 ps, all modes at SS, TT, FF | +24.8 ps | sign-off command |
-| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +7.7 ps | +7.5 ps | sign-off command |
-| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | met | sign-off command |
-| core clock insertion | at most 350 ps | 338.5 ps SS, 205.7 ps FF | 340.0 ps SS, 208.3 ps FF | clock check |
-| core clock skew | at most 80 ps | 47.1 ps SS, 34.9 ps FF | 58.9 ps SS, 33.1 ps FF | clock check |
-| shift stagger | at least 1.0 ns | 4.88 ns SS, 4.92 ns FF | 4.89 ns SS, 4.92 ns FF | clock check |
-| scan chains | 16 in 4 groups, within 2% | 642 to 643 cells, 4 lockup latches | 765 to 766 cells, 3 lockup latches | floorplan check |
-| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 1.14%, VSS 1.35% at 1.0 | VDD 1.73%, VSS 2.03% | sign-off command |
-| static IR, shift with random fill | 3% at 1.25 times | VDD 0.122%, VSS 0.141% | VDD 0.168%, VSS 0.153% | shift IR check |
-| SLVT share | at most 32% of cells; goal 10.7% (9.0% for dmttx4) | 5.3% | 2.9% | clock check |
-| hold buffers | under 10% of cell area | 4.8% | 4.0% | clock check |
-| latency, last word to first prefix beat | at most 312 cycles (184 for dmttx4) | 306 cycles, every pair | 174 cycles, every pair | bench |
-| throughput | 68 cycles a symbol (34 for dmttx4) | 68 | 34 | bench |
-| outline | 193.968 x 121.230 um (23,514 to 23,516 um2), 212.112 x 132.570 um (28,119 to 28,121 um2) | 23,514.7 um2 | 28,119.7 um2 | sign-off command |
-| size | about 50,000 cells, at most 100,000 (none set for dmttx4) | 51,416 synthesized, 60,785 placed, spares included | 66,464 synthesized, 76,539 placed | sign-off command |
-| power, workload at TT | goal 113.2 mW (155.4 mW for dmttx4) | 95.5 mW, 55.7 mW of it in the macros | 151.5 mW, 91.5 mW in the macros | sign-off command |
-| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | 0, pass, 0 | sign-off command |
-| coverage | 90% of lines and branches | 100%, 100%; 99.8%, 99.8% by the design's own bench | the same | sign-off command |
-| mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 with the extra runs, 28 of 30 and 19 of 20 by the design's own bench | the same | sign-off command |
+| Target | Limit | dmttx, run signoff-20 | dmttx4, run signoff-21 | dmttx4_1250, run signoff-22 | Check |
+|---|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 888.8 ps (800 ps for the grade), 27 ps setup uncertainty, 5% OCV | worst setup slack +20.8 ps, all modes at SS, TT, FF | +24.8 ps | +18.9 ps | sign-off command |
+| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +7.7 ps | +7.5 ps | +8.4 ps | sign-off command |
+| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | met | met | sign-off command |
+| core clock insertion | at most 350 ps | 338.5 ps SS, 205.7 ps FF | 340.0 ps SS, 208.3 ps FF | 334.9 ps SS, 207.6 ps FF | clock check |
+| core clock skew | at most 80 ps | 47.1 ps SS, 34.9 ps FF | 58.9 ps SS, 33.1 ps FF | 39.8 ps SS, 28.4 ps FF | clock check |
+| shift stagger | at least 1.0 ns | 4.88 ns SS, 4.92 ns FF | 4.89 ns SS, 4.92 ns FF | 4.89 ns SS, 4.93 ns FF | clock check |
+| scan chains | 16 in 4 groups, within 2% | 642 to 643 cells, 4 lockup latches | 765 to 766 cells, 3 lockup latches | 765 to 766 cells, 5 lockup latches | floorplan check |
+| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 1.14%, VSS 1.35% at 1.0 | VDD 1.73%, VSS 2.03% | VDD 2.14%, VSS 2.38% | sign-off command |
+| static IR, shift with random fill | 3% at 1.25 times | VDD 0.122%, VSS 0.141% | VDD 0.168%, VSS 0.153% | VDD 0.201%, VSS 0.176% | shift IR check |
+| SLVT share | at most 32% of cells; goal 10.7% (9.0% for dmttx4) | 5.3% | 2.9% | 12.1% | clock check |
+| hold buffers | under 10% of cell area | 4.8% | 4.0% | 4.8% | clock check |
+| latency, last word to first prefix beat | at most 312 cycles (184 at four points) | 306 cycles, every pair | 174 cycles, every pair | 174 cycles (139.2 ns), every pair | bench |
+| throughput | 68 cycles a symbol (34 at four points) | 68 | 34 | 34 | bench |
+| outline | 193.968 x 121.230 um (23,514 to 23,516 um2), 212.112 x 132.570 um (28,119 to 28,121 um2) | 23,514.7 um2 | 28,119.7 um2 | 28,119.7 um2, pins equal to dmttx4's | sign-off command, pin check |
+| size | about 50,000 cells, at most 100,000 (none set for dmttx4) | 51,416 synthesized, 60,785 placed, spares included | 66,464 synthesized, 76,539 placed | 69,348 synthesized, 80,532 placed | sign-off command |
+| power, workload at TT | goal 113.2 mW (155.4 mW for dmttx4, 176.7 mW for the grade) | 95.5 mW, 55.7 mW of it in the macros | 151.5 mW, 91.5 mW in the macros | 167.2 mW, 99.4 mW in the macros | sign-off command |
+| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off command |
+| coverage | 90% of lines and branches | 100%, 100%; 99.8%, 99.8% by the design's own bench | the same | the same | sign-off command |
+| mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 with the extra runs, 28 of 30 and 19 of 20 by the design's own bench | the same | the same | sign-off command |
 
 ## Status
 
-Release 2.0 (commit 1012ed1, tag `v2.0`), on base-layer revision B, is
-closed. It carries the output mute in the RTL and gates each register-file
-port's clock with its request. Both sizes were laid out again from
-synthesis and signed off in runs signoff-20 and signoff-21, which recorded
-the new rows of `runs/signoff.csv`. From fresh clones of the release
-commit, `make signoff` and `make POINTS=4 signoff` gave SIGNOFF PASS and
-OWN CHECKS PASS, `signoff run --release` gave SIGNOFF PASS on both
-configurations, and both layouts were byte-identical to those of the
-recorded runs (run record release-2.0). `signoff/pending` is empty. The
-metal-only ECO stage and the spare cells stay for revision B; the stage
-last ran on revision A (release 1.4, tag `v1.4`).
+Release 2.1 adds the 1.25 GHz grade `dmttx4_1250` of the four-point build
+beside dmttx and dmttx4 of release 2.0 (commit 1012ed1). The grade reaches
+800 ps by lower thresholds and sizing, with the RTL, floorplan and trees of
+dmttx4, and keeps dmttx4's outline and pins, which the own pin check
+compares with dmttx4's abstract (clocking document, section 6; integration
+notes, section 12). It was signed off in run signoff-22 with SIGNOFF PASS
+and OWN CHECKS PASS. dmttx and dmttx4 are unchanged: laid out again with
+the release's flow, both gave the DEFs of runs signoff-20 and signoff-21 to
+the byte. The runs from fresh clones of the release commit are in run
+record release-2.1. `signoff/pending` is empty.
 
 The points below are known limits of what was checked.
 
@@ -88,6 +90,25 @@ The points below are known limits of what was checked.
   whose capture flop's group branch arrives 59 ps before the launch flop's
   (run signoff-20). The four-point core insertion, 340.0 ps, leaves 10 ps
   to the limit.
+- The grade meets the workload drop limit with 0.02 points to spare on VSS
+  (2.38% against 2.4%), so it leaves the module almost none of the 3%
+  budget, against 0.37 points for dmttx4, and any shift of the bump array
+  but one whole pitch east takes it over (integration notes, section 12.3,
+  review finding F48). The grid is shared with dmttx and dmttx4 and was
+  not changed for the grade.
+- No sign-off mode times `scan_en`, since each holds it. In the grade it
+  reaches its registers up to 108.8 ps later than the functional budget of
+  the test ports (222 ps outside the block on `clk_core`) would allow; the
+  own scan-enable check times it with the test-mode budget on `scan_clk`
+  at every build (clocking document, section 6.4, review finding F47).
+- At 0.8 ns the register clock is exactly 12.5 core periods, so the grade's
+  bench sees only two phases of `clk_reg`, and the locked `mute4`,
+  `meetings4` and directed cases keep less margin to their takes than at
+  888.8 ps (pair 35 of the directed case lands 187.25 to 214.25 cycles
+  after its start against a take bound of 205). Every locked case passes at
+  that phase; `mute4_1250` and `meetings4_1250`, timed for 0.8 ns, run
+  beside them, and the directed bench, which picks its case by size, has
+  none (review finding F49).
 - All 29 meeting cases of the interface datasheet (section 9) are exercised,
   S4, R4 and R5 only in part, and 18 by the extra meeting run alone. The
   sign-off command takes at most twelve bench runs (run meetings-01), so no
@@ -113,9 +134,9 @@ The points below are known limits of what was checked.
   (an inverted clock on the register tree's group-0 gate and a stuck
   shift-phase bit) are caught only by the RTL run `scan_clocks`, an extra
   run because the stitched netlist shifts the registers that it watches.
-- The sign-off command's clock-skew figure (71.3 ps, 80.6 ps for dmttx4) is
-  the spread of `scan_clk` over both trees in the test modes. The clock
-  check measures the core tree's skew.
+- The sign-off command's clock-skew figure (71.3 ps, 80.6 ps for dmttx4,
+  67.7 ps for the grade) is the spread of `scan_clk` over both trees in the
+  test modes. The clock check measures the core tree's skew.
 - The directed mute bench places every register write at least four core
   cycles clear of its landing window, so a symbol inside a window, which
   may take either value, is not exercised (run directed-01). The locked
@@ -142,15 +163,18 @@ The points below are known limits of what was checked.
 
 ## Releases
 
-A release is a tag (`v1.0` to `v2.0`) whose commit holds its own flow,
-configurations and cases, so it builds as it was from a fresh clone:
-`git checkout v1.4` and then `make signoff` build release 1.4, which is the
-release 1.3 layout with the mute made on it in metal, and `make POINTS=4
-signoff` does the same for dmttx4. The change `mute` (`eco/mute/`) and its
-configurations stay at that tag; a fresh clone at `v1.4` rebuilt both
-two-point layouts byte for byte (run record release-2.0).
-[doc/changes.rst](doc/changes.rst) gives what each release changed, its
-figures beside those of the release before and its run record.
+A release is a commit that holds its own flow, configurations and cases, so
+it builds as it was from a fresh clone: `git checkout 3d6bbba` and then
+`make signoff` build release 1.4, which is the release 1.3 layout with the
+mute made on it in metal, and `make POINTS=4 signoff` does the same for
+dmttx4. Release 2.0 is commit 1012ed1, and release 2.1 the commit that run
+record release-2.1 names. Tags
+(`v1.0` to `v2.1`) may label them in a working copy, but a fresh clone need
+not carry them. The change `mute` (`eco/mute/`) and its configurations stay
+at commit 3d6bbba; a fresh clone of it rebuilt both two-point layouts byte
+for byte (run record release-2.0). [doc/changes.rst](doc/changes.rst)
+gives what each release changed, its figures beside those of the release
+before and its run record.
 
 ## Build and test
 
@@ -162,21 +186,25 @@ names, with the step that each one runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model and case generator tests, then at each size the sign-off command on sources, bench, coverage and mutants, the flow through placement, equivalence, early sign-off, floorplan, spare and reset checks and the directed mute bench on the RTL, and it exits non-zero if any step fails |
-| `python3 tests/gen_cases.py [--points 4]` | writes the bench's cases from the reference model, timed for the size |
+| `bash .ci/run` | the test command: model and case generator tests and the design descriptions, then for each of the three builds, side by side, the sign-off command on sources, bench, coverage and mutants at its period, the flow through placement, equivalence, early sign-off, floorplan, spare, pin (four points) and reset checks and the directed mute bench on the RTL; it prints each step's time and exits non-zero if any step fails |
+| `python3 tests/gen_cases.py [--points 4] [--period 0.8 --suffix _1250]` | writes the bench's cases from the reference model, timed for the size and, for the grade, its core period |
 | `make` | synthesis to GDS, the hand-off views, the clock check and the layout pictures |
 | `make views` | GDS, abstract, netlist, chain file, SPEF, SDC of each mode and timing models |
 | `make model_compare` | the timing models against flat timing of the routed block |
 | `make signoff` | the whole flow, `signoff run signoff/dmttx.toml` and the own checks, then each metal-only change named in `SIGNOFF_ECOS` (none in revision B) on that layout |
-| `make own_checks` | equivalence, four-state reset check, scan shift simulation, clock, floorplan, spare and shift IR checks, and the directed mute bench on the final netlist |
+| `make own_checks` | equivalence, four-state reset check, scan shift simulation, clock, floorplan, spare, shift IR and scan-enable checks, the directed mute bench on the final netlist, and at four points the pin check against dmttx4's abstract |
 | `make directed_rtl` | the directed mute bench on the RTL, in the four-state simulator and in Verilator, with its cases written again and compared |
 | `make metal_eco_all ECO=NAME` | the metal-only change in `eco/NAME/` on the routed layout, its views, sign-off and own checks ([doc/eco.rst](doc/eco.rst)) |
-| `make hold_paths` | the ten worst hold paths of each mode at FF, by class |
+| `make hold_paths`, `make setup_classes` | the ten worst hold paths of each mode at FF, and the worst setup path of each path class at SS |
 | `make POINTS=4 ...` | any target at four points a cycle, in `build/flow/points4`, with `signoff/dmttx4.toml` |
+| `make POINTS=4 GRADE=1250 ...` | any target of the 1.25 GHz grade, in `build/flow/points4_1250`, with `signoff/dmttx4_1250.toml` |
+| `make lef_compare` | the outline and pins of the two four-point abstracts, once both are built |
 
-The test command ran alone, with an empty `HOME`, on a fresh clone of
-commit 571ee28, whose CI inputs are the release's: 22 steps passed in
-1,554 s, against an aim of 20 minutes (run record release-2.0). The folder
+The test command of release 2.0 ran alone, with an empty `HOME`, on a fresh
+clone of commit 571ee28: 22 steps passed one after another in 1,554 s,
+against an aim of 20 minutes (run record release-2.0). With the grade the
+builds run side by side; run record release-2.1 gives the time of each
+step alone and of the whole. The folder
 `build/` may be a link to a cache, and every result is rebuilt from
 committed files. With a `PATH` that lacked the Python and flow set-up,
 the test command printed `1 passed, 17 failed` and exited with status 1
