@@ -32,7 +32,7 @@ Release  Commit    Tag     Content                                              
                            the release 1.3 layouts
 2.0      1012ed1   v2.0    base-layer revision B at both sizes: the mute in the    release-2.0
                            RTL, register-file ports gated by their requests
-2.1      \-        v2.1    the 1.25 GHz grade dmttx4_1250 of the four-point        release-2.1
+2.1      73dbcd9   v2.1    the 1.25 GHz grade dmttx4_1250 of the four-point        release-2.1
                            build beside dmttx and dmttx4 of release 2.0
 =======  ========  ======  ======================================================  ==============
 
@@ -352,6 +352,12 @@ Release  Steps  Time                                   Note
                 sign-off runs and two fresh-clone      sign-off of sources and bench, and its
                 builds                                 reset check at both sizes added, the
                                                        base-layer check's cases removed
+2.0      22     1,554 s alone (commit 571ee28, whose   the directed mute bench on the RTL at
+                CI inputs are the release's)           both sizes added, the change mute's
+                                                       steps removed
+2.1      34     1,187 s alone, the three builds side   the grade's lane added, the pin
+                by side at 5 threads each              comparison at four points, each step's
+                                                       time printed
 =======  =====  =====================================  =========================================
 
 With ``PATH`` cut to ``/usr/bin:/bin`` the command of release 1.2 printed
@@ -396,8 +402,7 @@ SLVT share of cells                    15.3%           5.3%            9.0%     
 10 Release 2.1
 ==============
 
-Release 2.1 is the commit that run record release-2.1 names (tag
-``v2.1``). It adds the 1.25 GHz grade
+Release 2.1 is commit 73dbcd9 (tag ``v2.1``). It adds the 1.25 GHz grade
 ``dmttx4_1250``: the four-point build with its core clock at 800 ps, so that
 the DAC port carries 10 GS/s on the same schedule, in the outline and with
 the pins of dmttx4 (clocking document, section 6; integration notes,

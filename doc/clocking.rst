@@ -427,8 +427,8 @@ endpoints under 120 ps hold 9,579 cells: 3,352 RVT,
 SLVT cells, 13.9% of its 76,539, against the specification's ceiling of
 32%. That counts one path an endpoint, and a multiplier's or carry chain's
 output bit has many paths of nearly the same length, so it is a scale and
-not a bound (review finding F52). The trial of section 6.5 reached 10.6%
-SLVT (8,361 of 78,991 cells) at the tree stage.
+not a bound (review finding F52). The second trial of section 6.5 reached
+10.6% SLVT (8,361 of 78,991 cells) at the tree stage.
 
 **Sizing.** The same repair sizes cells on failing paths. In the first
 trial it changed 43,659 cells at the tree stage, 36,706 of them by

@@ -67,3 +67,4 @@ views-06,views of revision B (POINTS 2 and 4),,,,,not run,
 cts-08,clock tree of the grade (POINTS 4 at 800 ps),-54.0,-11779.8,5.91,,not run,
 cts-09,clock tree of the grade with the flow's scan_en change,6.91,0.00,5.54,,not run,
 signoff-22,sign-off of the 1.25 GHz grade (POINTS 4 at 800 ps),18.91,0.00,8.42,0,0,11548.3
+release-2.1,fresh clones of 73dbcd9 (POINTS 2 and 4 and the grade),,,,,0,

@@ -62,16 +62,20 @@ the grade's comparison with dmttx4 in run record signoff-22.
 
 ## Status
 
-Release 2.1 adds the 1.25 GHz grade `dmttx4_1250` of the four-point build
-beside dmttx and dmttx4 of release 2.0 (commit 1012ed1). The grade reaches
+Release 2.1 (commit 73dbcd9) adds the 1.25 GHz grade `dmttx4_1250` of the
+four-point build beside dmttx and dmttx4 of release 2.0 (commit 1012ed1),
+and is closed. The grade reaches
 800 ps by lower thresholds and sizing, with the RTL, floorplan and trees of
 dmttx4, and keeps dmttx4's outline and pins, which the own pin check
 compares with dmttx4's abstract (clocking document, section 6; integration
 notes, section 12). It was signed off in run signoff-22 with SIGNOFF PASS
 and OWN CHECKS PASS. dmttx and dmttx4 are unchanged: laid out again with
 the release's flow, both gave the DEFs of runs signoff-20 and signoff-21 to
-the byte. The runs from fresh clones of the release commit are in run
-record release-2.1. `signoff/pending` is empty.
+the byte. From fresh clones of the release commit, `make signoff` gave
+SIGNOFF PASS and OWN CHECKS PASS for each of the three configurations,
+`signoff run --release` gave SIGNOFF PASS on each, and all three layouts
+were byte-identical to those of the recorded runs (run record release-2.1).
+`signoff/pending` is empty.
 
 The points below are known limits of what was checked.
 
@@ -167,8 +171,7 @@ A release is a commit that holds its own flow, configurations and cases, so
 it builds as it was from a fresh clone: `git checkout 3d6bbba` and then
 `make signoff` build release 1.4, which is the release 1.3 layout with the
 mute made on it in metal, and `make POINTS=4 signoff` does the same for
-dmttx4. Release 2.0 is commit 1012ed1, and release 2.1 the commit that run
-record release-2.1 names. Tags
+dmttx4. Release 2.0 is commit 1012ed1 and release 2.1 commit 73dbcd9. Tags
 (`v1.0` to `v2.1`) may label them in a working copy, but a fresh clone need
 not carry them. The change `mute` (`eco/mute/`) and its configurations stay
 at commit 3d6bbba; a fresh clone of it rebuilt both two-point layouts byte
@@ -200,11 +203,15 @@ names, with the step that each one runs.
 | `make POINTS=4 GRADE=1250 ...` | any target of the 1.25 GHz grade, in `build/flow/points4_1250`, with `signoff/dmttx4_1250.toml` |
 | `make lef_compare` | the outline and pins of the two four-point abstracts, once both are built |
 
-The test command of release 2.0 ran alone, with an empty `HOME`, on a fresh
-clone of commit 571ee28: 22 steps passed one after another in 1,554 s,
-against an aim of 20 minutes (run record release-2.0). With the grade the
-builds run side by side; run record release-2.1 gives the time of each
-step alone and of the whole. The folder
+The test command runs the shared steps first, then one lane for each
+build, dmttx, dmttx4 and the grade, side by side at 5 threads each. On a
+fresh clone of the release commit, alone on the machine with an empty
+`HOME`, its 34 steps passed in 1,187 s (19 min 47 s), against the aim of
+20 minutes. The longest lanes are the two four-point ones, about 1,160 s
+each, most of it the sign-off command's function run (388 and 412 s), its
+early sign-off (381 and 356 s) and equivalence (274 s each). One after
+another at the same 5 threads, the same steps took 3,926 s. Run record
+release-2.1 gives every step's time in both runs. The folder
 `build/` may be a link to a cache, and every result is rebuilt from
 committed files. With a `PATH` that lacked the Python and flow set-up,
 the test command printed `1 passed, 17 failed` and exited with status 1
