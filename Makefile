@@ -16,10 +16,20 @@ ifneq ($(GRADE)-$(POINTS),1250-4)
 $(error GRADE = 1250 is the only grade, and it needs POINTS = 4)
 endif
 endif
-GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
-CONFIG       = $(if $(filter 4,$(POINTS)),dmttx4,dmttx)$(GRADE_SUFFIX)
+# OUTLINE = c selects the compact build dmttx4_c: the four-point derivative at
+# the specification's core clock in an outline of 200 x 125 um, four bump
+# pitches wide, with dmttx4's pins on the same edges in the same order.
+OUTLINE ?=
+ifneq ($(OUTLINE),)
+ifneq ($(OUTLINE)-$(POINTS)-$(GRADE),c-4-)
+$(error OUTLINE = c is the only other outline, and it needs POINTS = 4 and no GRADE)
+endif
+endif
+GRADE_SUFFIX   = $(if $(GRADE),_$(GRADE))
+OUTLINE_SUFFIX = $(if $(OUTLINE),_$(OUTLINE))
+CONFIG       = $(if $(filter 4,$(POINTS)),dmttx4,dmttx)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 DESIGN_JSON  = $(if $(filter 4,$(POINTS)),designs/$(CONFIG).json,design.json)
-BUILD_NAME  := points$(POINTS)$(GRADE_SUFFIX)
+BUILD_NAME  := points$(POINTS)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 
 BUILD      := build
 SYNTH_DIR  := $(BUILD)/synth/$(BUILD_NAME)
@@ -58,7 +68,7 @@ define stage
 	@mkdir -p $(LOG_DIR)
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); \
-	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_POINTS=$(POINTS) FLOW_GRADE=$(GRADE) FLOW_SDC=$(FLOW_SDC) FLOW_INPUT=$(3) FLOW_OUTPUT=$(notdir $@) $(4) \
+	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_POINTS=$(POINTS) FLOW_GRADE=$(GRADE) FLOW_OUTLINE=$(OUTLINE) FLOW_SDC=$(FLOW_SDC) FLOW_INPUT=$(3) FLOW_OUTPUT=$(notdir $@) $(4) \
 	    $(LAYOUT_RUN) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/runtimes.txt
 endef

@@ -22,11 +22,13 @@ check_constraints floorplan
 # Die and rows
 # ------------------------------------------------------------------------------
 
-set points $::env(FLOW_POINTS)
-if {![dict exists $outlines $points]} {
-    stop "no outline for POINTS = $points"
+set points  $::env(FLOW_POINTS)
+set outline [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : ""}]
+set outline_key [expr {$outline eq "" ? $points : "${points}_$outline"}]
+if {![dict exists $outlines $outline_key]} {
+    stop "no outline for POINTS = $points and OUTLINE = '$outline'"
 }
-lassign [dict get $outlines $points] die_width die_height
+lassign [dict get $outlines $outline_key] die_width die_height
 
 set core_llx $core_margin
 set core_lly $core_margin
@@ -265,13 +267,104 @@ set_io_pin_constraint -region left:* \
 # A grade takes the place of its base build in the module, so it places every
 # pin where the base build's abstract has it (a table written by
 # scripts/pin_compare.py), rather than where its own netlist would draw it.
-if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
-    set table [open $pin_table]
-    set placed 0
+#
+# The compact build keeps the base build's pins on the same edges, in the
+# same order and on the same layers. Along each edge the pins fall into
+# groups, split where two neighbours stand more than pin_group_gap apart.
+# Each group keeps its own spacing and moves as a whole, so that its centre
+# stands at the same fraction of the edge's length as on the base build,
+# rounded to the track pitch of the pin's layer.
+proc read_pin_table {path} {
+    set table [open $path]
+    set pins {}
+    set size {}
     foreach line [split [read $table] "\n"] {
         set words [split $line "\t"]
-        if {[lindex $words 0] ne "pin"} { continue }
-        lassign $words - name direction layer x1 y1 x2 y2
+        switch -- [lindex $words 0] {
+            size { set size [lrange $words 1 2] }
+            pin  { lappend pins [lrange $words 1 7] }
+        }
+    }
+    close $table
+    if {[llength $size] != 2 || ![llength $pins]} {
+        stop "$path has no size row or no pin row"
+    }
+    list $size $pins
+}
+
+proc table_edge {x1 y1 x2 y2 width height} {
+    set tolerance 0.001
+    if {$y2 >= $height - $tolerance} { return top }
+    if {$y1 <= $tolerance}           { return bottom }
+    if {$x1 <= $tolerance}           { return left }
+    if {$x2 >= $width - $tolerance}  { return right }
+    stop "pin shape ($x1 $y1 $x2 $y2) lies on no edge of the table's outline"
+}
+
+# Pin places on the new outline: a list of {name layer x1 y1 x2 y2}
+proc moved_pins {size pins width height} {
+    lassign $size table_width table_height
+    set by_edge {}
+    foreach pin $pins {
+        lassign $pin name direction layer x1 y1 x2 y2
+        set edge [table_edge $x1 $y1 $x2 $y2 $table_width $table_height]
+        set along [expr {$edge in {top bottom} ? ($x1 + $x2) / 2.0 : ($y1 + $y2) / 2.0}]
+        dict lappend by_edge $edge [list $along $name $layer $x1 $y1 $x2 $y2]
+    }
+    set moved {}
+    dict for {edge entries} $by_edge {
+        set horizontal [expr {$edge in {top bottom}}]
+        set old_length [expr {$horizontal ? $table_width : $table_height}]
+        set new_length [expr {$horizontal ? $width : $height}]
+        set entries [lsort -real -index 0 $entries]
+        set groups {}
+        set group {}
+        foreach entry $entries {
+            if {[llength $group] && [lindex $entry 0] - [lindex $group end 0] > $::pin_group_gap} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $entry
+        }
+        lappend groups $group
+        foreach group $groups {
+            set centre [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0}]
+            set layer  [lindex $group 0 2]
+            set entry  [lsearch -exact $::tracks $layer]
+            set pitch  [lindex $::tracks [expr {$entry + ($horizontal ? 2 : 4)}]]
+            set shift  [expr {round(($centre * $new_length / $old_length - $centre) / $pitch) * $pitch}]
+            foreach entry $group {
+                lassign $entry along name layer x1 y1 x2 y2
+                if {$horizontal} {
+                    set x1 [expr {$x1 + $shift}]
+                    set x2 [expr {$x2 + $shift}]
+                    if {$edge eq "top"} {
+                        set y1 [expr {$y1 + $height - $table_height}]
+                        set y2 $height
+                    }
+                } else {
+                    set y1 [expr {$y1 + $shift}]
+                    set y2 [expr {$y2 + $shift}]
+                }
+                lappend moved [list $name $layer $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    return $moved
+}
+
+set grade_build   [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""}]
+set compact_build [expr {$outline ne ""}]
+if {$grade_build || $compact_build} {
+    lassign [read_pin_table $pin_table] table_size table_pins
+    if {$compact_build} {
+        set pin_places [moved_pins $table_size $table_pins $die_width $die_height]
+    } else {
+        set pin_places [lmap pin $table_pins { lreplace $pin 1 1 }]
+    }
+    set placed 0
+    foreach pin $pin_places {
+        lassign $pin name layer x1 y1 x2 y2
         if {[llength [get_ports -quiet $name]] != 1} {
             stop "pin $name of $pin_table is not a port of the netlist"
         }
@@ -279,7 +372,6 @@ if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
             -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
         incr placed
     }
-    close $table
     set signal_ports [lsearch -all -inline -not -regexp [lmap port [get_ports *] {get_name $port}] {^(VDD|VSS)$}]
     if {$placed != [llength $signal_ports]} {
         stop "$pin_table places $placed pins, and the netlist has [llength $signal_ports] signal ports"

@@ -91,12 +91,13 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [expr {$bump_pad / 2}]
 set bumps 0
-for {set i 0} {$bump_offset + $i * $bump_pitch + $half <= $die_width} {incr i} {
-    for {set j 0} {$bump_offset + $j * $bump_pitch + $half <= $die_height} {incr j} {
+lassign [bump_origin $die_width] bump_x0 bump_y0
+for {set i 0} {$bump_x0 + $i * $bump_pitch + $half <= $die_width} {incr i} {
+    for {set j 0} {$bump_y0 + $j * $bump_pitch + $half <= $die_height} {incr j} {
         set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
         set net [$block findNet $net_name]
-        set x [expr {$bump_offset + $i * $bump_pitch}]
-        set y [expr {$bump_offset + $j * $bump_pitch}]
+        set x [expr {$bump_x0 + $i * $bump_pitch}]
+        set y [expr {$bump_y0 + $j * $bump_pitch}]
         set pad [lmap value [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] {
             expr {round($value * $dbu)}
         }]

@@ -37,11 +37,13 @@ set dont_use      {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Die width and height in um for each POINTS value, as derived in the
+# Die width and height in um for each build, keyed by POINTS and, for the
+# compact build (make's OUTLINE = c), the outline's name, as derived in the
 # floorplan document. The core sits four rows in from every die edge.
 set outlines {
-    2  {193.968  121.230}
-    4  {212.112  132.570}
+    2    {193.968  121.230}
+    4    {212.112  132.570}
+    4_c  {200.000  125.000}
 }
 set core_margin   1.080
 
@@ -86,8 +88,11 @@ set tap_distance  25.0
 set pin_hor_layer M4
 set pin_ver_layer M5
 
-# Pins of a grade: those of the four-point build's abstract at release 2.0
+# Pins of a grade: those of the four-point build's abstract at release 2.0.
+# The compact build moves each group of that table's pins along its edge; a
+# group ends where two neighbours stand more than this far apart, in um.
 set pin_table     flow/dmttx4_pins.tsv
+set pin_group_gap 10.0
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -117,12 +122,25 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 
-# Bumps: centres at (12.5 + 50i, 12.5 + 50j) um from the die corner, VDD
-# where i + j is even. Three rows of pads fit on the die at either outline.
+# Bumps: centres at (x0 + 50i, y0 + 50j) um from the die corner, VDD where
+# i + j is even, with x0 = y0 = 12.5 um. The compact outline, four pitches
+# wide, centres its four columns: x0 = 25 um, so that every lane of an
+# abutted row sees the bumps at the same place. Three rows of pads fit on
+# the die at every outline.
 set bump_pitch    50.0
 set bump_offset   12.5
+set bump_offsets  {200.000 {25.0 12.5}}
 set bump_pad      16.0
 set bump_count    12
+
+# Centre of bump (0, 0) on a die of the given width, in um
+proc bump_origin {die_width} {
+    set key [format %.3f $die_width]
+    if {[dict exists $::bump_offsets $key]} {
+        return [dict get $::bump_offsets $key]
+    }
+    list $::bump_offset $::bump_offset
+}
 
 # Resistance of M8 and M9, which the kit's RC table leaves at zero
 set m8_resistance 8.4e-3

@@ -57,13 +57,17 @@ directed_check:
 # release 2.0 (flow/dmttx4_pins.tsv, written by scripts/pin_compare.py), so
 # that the module can place either grade: the final abstract, and in CI the
 # placed layout, are compared with that table.
-PIN_TABLE := flow/dmttx4_pins.tsv
+#
+# The compact build has its own outline, so only the edge, the order along it
+# and the layer of every pin are compared (--order).
+PIN_TABLE   := flow/dmttx4_pins.tsv
+PIN_COMPARE := $(PYTHON) scripts/pin_compare.py $(if $(OUTLINE),--order)
 
 pin_check: $(VIEW_DIR)/$(TOP).lef
-	$(PYTHON) scripts/pin_compare.py $(PIN_TABLE) $<
+	$(PIN_COMPARE) $(PIN_TABLE) $<
 
 pin_check_placed: $(FLOW_DIR)/placed.def
-	$(PYTHON) scripts/pin_compare.py $(PIN_TABLE) $<
+	$(PIN_COMPARE) $(PIN_TABLE) $<
 
 # The two four-point abstracts, once both builds have their views
 lef_compare:

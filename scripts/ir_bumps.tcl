@@ -58,6 +58,7 @@ set cases {
     nominal       0.0   0.0  centre
     x+12.5       12.5   0.0  centre
     x+25         25.0   0.0  centre
+    x+37.5       37.5   0.0  centre
     y+12.5        0.0  12.5  centre
     y+12.5/pad    0.0  12.5  pad
     y+25          0.0  25.0  centre
@@ -214,8 +215,9 @@ proc write_sources {net label dx dy edge} {
     set path $::report_dir/[string map {/ -} $label]_$net.vsrc
     set channel [open $path w]
     set reach [expr {$edge eq "pad" ? $::bump_pad / 2.0 : 0.0}]
-    set x0 [expr {$::bump_offset + $dx}]
-    set y0 [expr {$::bump_offset + $dy}]
+    lassign [bump_origin $::die_width] origin_x origin_y
+    set x0 [expr {$origin_x + $dx}]
+    set y0 [expr {$origin_y + $dy}]
     set bumps 0
     for {set i [expr {int(floor((-$reach - $x0) / $::bump_pitch))}]} {$x0 + $i * $::bump_pitch < $::die_width + $reach} {incr i} {
         set x [expr {$x0 + $i * $::bump_pitch}]
@@ -292,7 +294,7 @@ say [format "power         %.2f mW (cells %.2f, macros %.2f), sign-off %.2f mW" 
     $total_mw [expr {1e3 * $cell_power}] [expr {1e3 * $macro_power}] $signoff_power_mw]
 say [format "supply        %.2f V, M7 to M9 at %.3f ohm a square, M1 to M6 and vias from the platform" \
     $supply $sheet_resistance]
-say [format "bumps         pitch %.1f um, offset %.1f um, pad %.1f um" $bump_pitch $bump_offset $bump_pad]
+say [format "bumps         pitch %.1f um, first at (%.1f, %.1f) um, pad %.1f um" $bump_pitch {*}[bump_origin $die_width] $bump_pad]
 say [format "linearity     VDD drop %.3f times at %g times the power" $growth $linearity_scale]
 say ""
 say "Nominal bumps against sign-off"

@@ -164,15 +164,16 @@ proc write_sources {net} {
     set path $::report_dir/ir_shift_$net.vsrc
     set channel [open $path w]
     set count 0
-    for {set i 0} {$::bump_offset + $i * $::bump_pitch < $::die_width} {incr i} {
-        for {set j 0} {$::bump_offset + $j * $::bump_pitch < $::die_height} {incr j} {
+    lassign [bump_origin $::die_width] x0 y0
+    for {set i 0} {$x0 + $i * $::bump_pitch < $::die_width} {incr i} {
+        for {set j 0} {$y0 + $j * $::bump_pitch < $::die_height} {incr j} {
             set bump_net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
             if {$bump_net ne $net} {
                 continue
             }
             set volts [expr {$net eq "VDD" ? $::supply : 0.0}]
             puts $channel [format "%.3f, %.3f, %.3f, %.3f" \
-                [expr {$::bump_offset + $i * $::bump_pitch}] [expr {$::bump_offset + $j * $::bump_pitch}] \
+                [expr {$x0 + $i * $::bump_pitch}] [expr {$y0 + $j * $::bump_pitch}] \
                 $::bump_pad $volts]
             incr count
         }
