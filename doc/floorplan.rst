@@ -491,3 +491,220 @@ starting utilization                        53.3%                   52.6%
 
 The two-point outline now starts 0.3 point above the 53% of the
 derivation. The outline is fixed at RTL freeze and is not changed for it.
+
+7 Compact build dmttx4_c
+========================
+
+The compact build is the four-point derivative in an outline of 200 x 125 um,
+four bump pitches wide, so that every lane of an abutted row sees the bumps
+at the same place (integration notes, section 13). The RTL, the constraints
+and the flow are those of dmttx4; ``make OUTLINE=c POINTS=4`` selects the
+outline, the bump origin and the pin moves below. This section is the plan,
+written from the floorplan and power-grid stages of the compact build and
+from the routed database of run signoff-21 (dmttx4 at release 2.0) before
+the first placement; section 7.8 gives the result.
+
+7.1 Outline
+-----------
+
+The die is 200 x 125 um (25,000 um2, 1.6:1), the figure of the locked
+limits. The core keeps the margin of 1.08 um on every side. On the row and
+site grid the core holds 454 rows of 0.270 um (122.580 um) of 3,663 sites of
+0.054 um (197.802 um), 24,246.6 um2 as the floorplan stage reports it; the
+rows end 0.26 um below the top of the 122.84 um core box, so the top margin
+is 1.34 um. Neither die edge is a whole number of rows or sites, which the
+row grid does not need: the rows start from the core's lower-left corner.
+
+==========================================  ==============  ==============
+Quantity                                    dmttx4          dmttx4_c
+==========================================  ==============  ==============
+die                                         212.112 x       200.000 x
+                                            132.570 um      125.000 um
+core on the row grid                        27,379.1 um2    24,246.6 um2
+macro keep-outs (section 2.1)               7,512.5 um2     7,512.5 um2
+free core area                              19,866.6 um2    16,734.1 um2
+cells after the scan swap                   10,251.6 um2    10,251.6 um2
+starting utilization                        51.6%           61.3%
+==========================================  ==============  ==============
+
+The cells after the scan swap are those of the compact build's scan-swap
+stage (12,251 scan flops; taps not counted), which equal dmttx4's, since the
+synthesized netlists are identical. The keep-outs are 30.0% of the new die
+against 26.7% of dmttx4's.
+
+The specification (Floorplan) derives the outline at 53% starting
+utilization. The compact outline starts at 61.3%, 8.3 points above, because
+its die area is fixed by the locked limits rather than derived. That
+departure is recorded in the project's open items. The floorplan check
+holds the compact build's placed utilization to 58 to 70% in place of the
+50 to 62% of the other builds (section 7.6).
+
+7.2 Keep-outs and channels
+--------------------------
+
+Each macro keeps the 6 um pin channel and the 2 um halo of section 2.1.
+The following table gives what each channel holds in the routed database
+of run signoff-21: the cells whose centre lies in the channel beside the
+macro's pins, taps and fill left out.
+
+==================================  ==============  ==============  ==============
+Quantity                            64x64 banks     TT0, TT1        Source
+==================================  ==============  ==============  ==============
+signal pins on the pin edge         208             210             LEF
+pin span and least spacing          0.11 to 25.74   0.06 to 31.84   LEF
+                                    um, 0.096 um    um, 0.144 um
+escape layer                        M4 east         M4 west         LEF
+channel area                        168.0 um2       201.6 um2       6 um x height
+cells in the channel                656 to 877      798 to 820      signoff-21
+cell area in the channel            112.9 to        128.2 to        signoff-21
+                                    128.6 um2       133.0 um2
+share of the channel                67 to 77%       64 to 66%       signoff-21
+==================================  ==============  ==============  ==============
+
+The channel holds the bank's pin registers (155 to 232 scan flops), the hold
+buffers on the macro's inputs (186 to 443 buffers and 151 to 268 inverters),
+the port and request gates of revision B (ICGx4) and, in some banks, the
+write-mask and read-select logic. M5 straps run over every macro (seven
+pairs over a bank, three over a table; section 5.2), so the pins escape on
+M4 into the channel and turn onto M5 and M6 there. No spare cluster stands
+in a channel (section 6.2); the clusters nearest the channels serve them.
+
+The channel is not narrowed. At 5 um it would free 32 um2 a bank and
+37.6 um2 a table, 459 um2 in all (starting utilization 59.7%), but the
+cells that it holds would then fill 81 to 92% of it, and the hold buffers
+on the pins have nowhere else to go. A halo of 1 um on the three other
+sides would free 889 um2 (57.4%), with the bank row pitch of 30.24 um on
+the 2.16 um grid; the rows above and below a macro stop at the halo so that
+their rails keep clear of its obstruction, and that clearance has been
+built and checked only at 2 um. The compact build's first layout therefore
+keeps the keep-outs, and a halo of 1 um is the change held in reserve if
+placement shows the build short of area rather than of routing.
+
+7.3 Macros and units
+--------------------
+
+The macros stand as in section 3.1, by the same script:
+
+=======  ========================  ===========  ===================  ============  ============
+Group    Instances                 Orientation  x                    y, dmttx4     y, dmttx4_c
+=======  ========================  ===========  ===================  ============  ============
+PAIR     ``g_pair[0..3]``          MY           13.122, 29.484,      86.400        82.080
+                                                45.846, 62.208
+MID      ``g_mid[0..3]``           MY           same                 54.000        49.680
+OUT      ``g_out[0..3]``           MY           same                 21.600        17.280
+TT       ``g_tt[0]``, ``g_tt[1]``  R0           185.868, 202.284     97.200        88.560
+                                                (dmttx4);
+                                                173.772, 190.188
+                                                (dmttx4_c)
+=======  ========================  ===========  ===================  ============  ============
+
+The bank block keeps its columns and moves 4.32 um south, centred in the
+shorter core. It leaves 14.2 um of core below it and 11.8 um above (18.5 and
+15.1 um on dmttx4). The tables move 12.1 um west with the east core edge and
+8.64 um south with the north edge, to the 2.16 um grid below it, so TT1's
+top stands 1.76 um below the core's top. Between the bank block's last
+channel (x = 76.6 um) and TT0's channel (x = 165.8 um) the core is 89.2 um
+wide, against 109.3 um on dmttx4.
+
+The units are not fenced, and the placer puts them by their connections as
+on dmttx4: pass 1 and pass 2 east of the banks that they read and write,
+the ingress and mapper south of the stream pins and west of the tables, and
+the output stage north of the DAC pins. What moves is where they meet: the
+twelve banks' buses reach the same engines across a strip a fifth narrower,
+and the mapper, the tables' readers and the ingress share the north-east
+with 20 um less width.
+
+7.4 Pins
+--------
+
+The pins stay on dmttx4's edges, in dmttx4's order along each edge and on
+the same layers (M5 north and south, M4 west). The floorplan stage takes
+them from the pin table of dmttx4's abstract at release 2.0
+(``flow/dmttx4_pins.tsv``, section 4 and integration notes section 12.2).
+Along each edge the pins fall into groups, split where two neighbours stand
+more than 10 um apart; each group keeps its own spacing and moves as a
+whole, so that its centre stands at the same fraction of the edge as on
+dmttx4, on the track pitch of its layer (0.048 um). That gives:
+
+==============================  ===========================  ===========================
+Group                           dmttx4 (um)                  dmttx4_c (um)
+==============================  ===========================  ===========================
+stream, north                   x = 122.604 to 126.0         x = 115.500 to 118.9
+``clk_core``, ``rst_core_n``    x = 196.140, 196.236         x = 184.956, 185.052
+DAC, south                      x = 97.548 to 137.964        x = 90.828 to 131.244
+register and scan, west, lower  y = 4.044 and up             y = 3.708 and up
+register and scan, west, upper  up to y = 128.460            up to y = 121.692
+==============================  ===========================  ===========================
+
+``clk_core`` stays at the east end of the north edge, 15.0 um from the
+corner (16.0 um on dmttx4). The pin-order check (section 7.7) compares edge,
+order and layer of every pin of the compact abstract with dmttx4's table.
+
+7.5 Timing, clock tree and test
+-------------------------------
+
+- Wires. The die is 5.7% narrower and 5.7% shorter, and the cells stand
+  closer (61% against 52% at the start). Nets between the bank block and
+  the engines shorten by up to 20 um (the strip between them), which is
+  2 to 4 ps at SS on a repeated M4/M5 net. The worst paths of dmttx4 are
+  the stream input to the ingress (``s_axis_tvalid`` to ``u_ingress``,
+  +24.8 ps at SS in signoff-21), which keeps its port budget and its short
+  wire, and paths inside the twiddle multiplier, which do not depend on
+  the outline. The plan expects setup within 5 ps of dmttx4's, in either
+  direction, with the same repair and threshold recovery.
+- Clock tree. The trunk from ``clk_core`` to the bank block's root is about
+  12 um shorter (184.96 against 196.14 um along the north edge, 4.3 um less
+  drop to the block). With SLVT tree buffers, dmttx4 reached 340.0 ps at SS
+  and 58.9 ps of skew; the compact build expects 330 to 340 ps and the same
+  skew, with the same clustering. The 10 ps margin of dmttx4 to the limit of
+  350 ps grows slightly; a longer tree from crowding at the bank channels
+  would show at the tree stage.
+- Test. Chains are stitched by location into 16 chains of four groups as on
+  dmttx4, within 2%, with lockup latches where a chain crosses groups; the
+  group gates and the stagger of the clocking document section 4 do not
+  depend on the outline, so the stagger stays near 4.9 ns.
+- Spares. The spare stage keeps its 24 um grid, so the number of grid
+  clusters falls with the core area, from 64 clusters to about 57. Each
+  cluster then serves 12% more cells, and the distance from a register to
+  its nearest cluster is about that of dmttx4 (the same pitch); the spare
+  report gives the figure.
+- Hold. The fast corner's hold on the macro pins needs the same buffers; at
+  61% they have less room around the channels, and legalisation may move
+  them further from the pins.
+
+7.6 Congestion
+--------------
+
+At 61.3% starting utilization, and about 67% once the tree, the repair
+buffers and the spares are in (dmttx4 grew from 51.6% to 56.7% of its free
+area by the routed database of signoff-21), the placer has 8 points less
+room to spread cells than on dmttx4. Congestion is expected:
+
+- in the strip between the bank block and TT0, where the twelve banks'
+  read and write buses (about 1,500 nets) meet pass 1 and pass 2 in 89.2 um
+  of width instead of 109.3 um;
+- at the mouths of the bank channels, where those buses turn from M4 onto
+  M5 and M6 under the soft blockages;
+- in the north-east, between the stream pins and the tables, where the
+  ingress, the mapper and the tables' readers share 20 um less width.
+
+The placement density of 0.62 stays, since it lies above the starting
+utilization. The plan judges each layout at global placement (the placed
+timing and the early sign-off) and at global route (overflow by layer and
+the congestion map), and routes only with no overflow.
+
+The floorplan check holds the placed and routed compact build to 58 to 70%
+of its free area: the starting 61.3% less 3 points, as for the other builds
+(53% less 3), and the 67% expected after repair plus 3 points.
+
+7.7 Checks
+----------
+
+- The floorplan check (section 3.3) with the compact build's utilization
+  band.
+- The pin-order check: ``scripts/pin_compare.py --order`` reads dmttx4's
+  pin table and the compact build's placed DEF (in CI) or final abstract
+  (in the own checks), and fails unless every pin is on the same edge, in
+  the same order along it and on the same layer, with the same direction.
+- The spare check and the power grid stage's count of twelve bumps, as on
+  the other builds.

@@ -541,3 +541,100 @@ for dmttx4 (integration notes, section 12). No grid change was tried, since
 the grid is shared with dmttx and dmttx4 and any change to it for the grade
 alone would take the grade's layout away from theirs. The shift drop does
 not change with the core clock.
+
+11 Power and drop of the compact build
+======================================
+
+The compact build dmttx4_c is dmttx4 in an outline of 200 x 125 um
+(floorplan document, section 7). This section derives its power and drop
+before its layout, from run signoff-21 (dmttx4 at release 2.0) and the bump
+study of run ir-03 (integration notes, section 9.3); section 11.5 gives the
+result.
+
+11.1 Bumps
+----------
+
+The die is four bump pitches wide, so the plan centres the four bump
+columns on it: centres at (25 + 50i, 12.5 + 50j) um from the lower-left
+corner, VDD where i + j is even, four columns and three rows, six bumps on
+each rail. Every pad lies on the die (the last column's pad ends 17 um from
+the east edge, the top row's 4.5 um from the north edge), and a lane at
+200 um in an abutted row continues the checkerboard with the same rails
+at the same places.
+
+======  ========  ========  =========  =========
+y (um)  x = 25    x = 75    x = 125    x = 175
+======  ========  ========  =========  =========
+112.5   VDD       VSS       VDD        VSS
+62.5    VSS       VDD       VSS        VDD
+12.5    VDD       VSS       VDD        VSS
+======  ========  ========  =========  =========
+
+Against dmttx4's bumps, this is the array shifted 12.5 um east. The worst
+VSS node of dmttx4 (run signoff-21) lies at the bank ``g_mid[2]``, at
+(50.0, 67.9) um; the nearest bump on dmttx4 is VDD at (62.5, 62.5) um and
+the nearest VSS bump (12.5, 62.5) um is 37.9 um away. On the compact die
+the middle bank row stands at y = 49.7 to 77.7 um and ``g_mid[2]`` at
+x = 45.8 to 54.2 um, so its nearest VSS bump is (25, 62.5) um, about 25 um
+away, and its nearest VDD bump is (75, 62.5) um. The middle bank row then
+has a bump of each rail within 30 um.
+
+11.2 Power
+----------
+
+The compact build has dmttx4's cells and macros, so the groups of
+section 9.5 keep their energy a cycle. Only the wire load changes: nets are
+up to 6% shorter where they cross the die and unchanged inside a unit. Of
+dmttx4's 151.47 mW, the clock network (9.63 mW), the other registers'
+outputs and the combinational logic (44.5 mW) carry wire capacitance, about
+a third of it on long nets; 6% less of that is about 1 mW. The derived
+figure is 150 to 152 mW, against the goal of 156.0 mW (151.5 mW plus 3%).
+Denser placement may add repair buffers, which release 2.0 kept at 4.0% of
+the cell area; a doubling of those would add about 1 mW.
+
+11.3 Drop and grid
+------------------
+
+Static drop is linear in current. The same six bumps a rail feed the same
+current, so each bump carries what it did on dmttx4; the current density
+rises by 12.5%, but the distance from the die's far edges to the nearest
+bump row falls (the east edge lies 25 um beyond the last column, against
+37.6 um for dmttx4's array shifted 12.5 um east, and the north edge 12.5 um
+beyond the top row, against 20.1 um). Run ir-03 gives dmttx4's drop with
+its bumps shifted 12.5 um east as 0.906 times nominal on VDD and 1.085
+times on VSS. Applied to signoff-21:
+
+=============  ==============  ===============================  =========
+Rail           dmttx4          dmttx4's array 12.5 um east      Limit
+               (signoff-21)    (estimate for dmttx4_c)
+=============  ==============  ===============================  =========
+VDD            1.73%           1.57%                            2.4%
+VSS            2.03%           2.20%                            2.4%
+=============  ==============  ===============================  =========
+
+The estimate leaves out the smaller die, which shortens the far edges'
+paths, and the higher density, which concentrates the same current; the
+plan takes it as within 0.1 point either way. The figure that decides the
+grid is the power at which VSS would reach 2.4%: 151.5 x 2.4 / 2.20 =
+165 mW. The derived 150 to 152 mW, and the goal of 156.0 mW (2.27% by the
+same ratio), lie below it, so the grid of section 5 stays: the same straps
+on M5 to M9 at the same pitches and offsets from the die corner, with the
+bump origin moved. The shift drop does not depend on the outline beyond
+the same bump effect and was 0.17% on dmttx4.
+
+11.4 The 1.25 GHz grade in the compact outline
+----------------------------------------------
+
+This is an estimate without a layout. The grade draws 167.2 mW (run
+signoff-22). With the compact bumps and grid, the VSS estimate of 2.20% at
+151.5 mW becomes 2.20 x 167.2 / 151.5 = 2.43%, over the limit of 2.4% by
+the estimate's own accuracy, and the grade's VSS drop on its own outline was
+already 2.38%, at a worst node that moved into the OUT banks' clock gates
+(section 10.3). In timing, the grade closed at +18.9 ps with 12.1% SLVT
+cells and 11,548 um2 of cells, 58.1% of dmttx4's free area; in the compact
+outline that is 69.0%, at the top of the compact band, and the grade's
+worst classes (twiddle multiplier, output scale) needed area to close. The
+grade would therefore need a denser grid (M8 and M9 straps wider or closer,
+which changes the grid shared with the other builds) and another round of
+timing at higher density. The plan does not take it into the compact
+outline in this release.
