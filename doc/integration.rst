@@ -550,3 +550,82 @@ Clock           Corner  Model, earliest     Model, latest       Clock check,
 
 Test is applied as in section 9.5, at the same 5 ns, with 16 chains and
 the same stagger.
+
+13 Abutted rows of the released builds
+======================================
+
+The module places its eight lanes in a row, each lane's east edge against
+the next one's west edge, under one bump array of 50 um pitch. The rails
+alternate along each bump row, so the array repeats every 100 um east. A
+build whose width is not a multiple of 50 um sees the array at another
+offset in each lane of such a row. With one lane placed on the bumps as
+built, lane k sees the array shifted east by (r - k) times the width,
+modulo 100 um, where r is the lane placed as built.
+
+The following tables give each lane's shift and its workload drop as
+estimated from the bump studies already run (sections 4.3, 9.3 and 12.3):
+the ratio to nominal at the shift studied, interpolated linearly between
+the shifts of 0, 12.5, 25 and 50 um, applied to the build's signed-off
+drop. No new layout or drop run was made for them. They are written by
+``scripts/row_offsets.py``, which takes as built the lane that leaves the
+fewest lanes without an estimate. Between 50 and 100 um east no shift was
+studied, so a lane there has no estimate.
+
+dmttx is 193.968 um wide, with 1.14% on VDD and 1.35% on VSS (run
+signoff-20) and the ratios of run ir-02. Lane 1 is placed as built.
+
+=====  ==========  ==========  ==========  ========
+Lane   Shift east  VDD (%)     VSS (%)     Limit
+=====  ==========  ==========  ==========  ========
+1         0.0 um   1.14        1.35        within
+2         6.0 um   1.12        1.37        within
+3        12.1 um   1.10        1.38        within
+4        18.1 um   1.21        1.52        within
+5        24.1 um   1.33        1.66        within
+6        30.2 um   1.27        1.63        within
+7        36.2 um   1.19        1.56        within
+8        42.2 um   1.10        1.49        within
+=====  ==========  ==========  ==========  ========
+
+dmttx4 is 212.112 um wide, with 1.73% and 2.03% (run signoff-21) and the
+ratios of run ir-03. Lane 5 is placed as built.
+
+=====  ==========  ===========  ===========  ========
+Lane   Shift east  VDD (%)      VSS (%)      Limit
+=====  ==========  ===========  ===========  ========
+1        48.4 um   1.33         2.21         within
+2        36.3 um   1.52         2.44         over
+3        24.2 um   1.69         2.62         over
+4        12.1 um   1.57         2.20         within
+5         0.0 um   1.73         2.03         within
+6        87.9 um   not studied  not studied  unknown
+7        75.8 um   not studied  not studied  unknown
+8        63.7 um   not studied  not studied  unknown
+=====  ==========  ===========  ===========  ========
+
+dmttx4_1250 is as wide as dmttx4, with 2.14% and 2.38% (run signoff-22)
+and the ratios of its own bump study (section 12.3). Lane 5 is placed as
+built.
+
+=====  ==========  ===========  ===========  ========
+Lane   Shift east  VDD (%)      VSS (%)      Limit
+=====  ==========  ===========  ===========  ========
+1        48.4 um   2.30         2.40         within
+2        36.3 um   2.54         2.75         over
+3        24.2 um   2.73         3.05         over
+4        12.1 um   2.31         2.54         over
+5         0.0 um   2.14         2.38         within
+6        87.9 um   not studied  not studied  unknown
+7        75.8 um   not studied  not studied  unknown
+8        63.7 um   not studied  not studied  unknown
+=====  ==========  ===========  ===========  ========
+
+A row of eight dmttx lanes stays within the limit by these estimates, since
+the eight shifts fall within 42.2 um and the worst, lane 5 at 24.1 um, reads
+1.66% on VSS. An abutted row of dmttx4 puts lanes 2 and 3 over the limit on
+VSS, and one of the grade puts lanes 2, 3 and 4 over it; lanes 6 to 8 of
+either sit at shifts that were not studied. Neither four-point build can
+therefore be abutted in a row of eight without the module's own drop
+analysis of each lane. The module takes the compact build of section 14 for
+an abutted row of four-point lanes, or spaces dmttx4 lanes at 250 um so that
+each sees the bumps as built.
