@@ -50,3 +50,20 @@ dmttx4_1250,setup_slack_ns,0.018905
 dmttx4_1250,synth_cells,69348
 dmttx4_1250,timed_endpoints,76596
 dmttx4_1250,wire_length_um,395107
+dmttx4_c,bench_latency_cycles,174
+dmttx4_c,bench_power_from_ns,3601
+dmttx4_c,bench_power_to_ns,4413
+dmttx4_c,bench_symbol_cycles,34
+dmttx4_c,cell_area_um2,11266.6
+dmttx4_c,core_area_um2,24246.6
+dmttx4_c,die_area_um2,25000
+dmttx4_c,excepted_endpoints,236
+dmttx4_c,exceptions,15
+dmttx4_c,hold_slack_ns,0.007427
+dmttx4_c,max_delays_ns,2.8888
+dmttx4_c,period_ns,0.8888
+dmttx4_c,power_mw,151.148
+dmttx4_c,setup_slack_ns,0.020175
+dmttx4_c,synth_cells,66464
+dmttx4_c,timed_endpoints,76593
+dmttx4_c,wire_length_um,389907
