@@ -15,7 +15,8 @@ checked out at that commit builds the release as it was: ``git checkout
 3d6bbba`` and then ``make signoff`` build release 1.4, and ``make POINTS=4
 signoff`` builds its derivative. A tag (``v1.0`` to ``v2.1``) may stand
 beside a commit as a label in a working copy, but a fresh clone need not
-carry the tags, so releases are named by their commits. The run record of
+carry the tags, so releases are named by their commits. Release 2.2 has
+no tag. The run record of
 every release comes from fresh clones of its commit with empty build
 folders. The following table lists the releases.
 
@@ -34,6 +35,8 @@ Release  Commit    Tag     Content                                              
                            RTL, register-file ports gated by their requests
 2.1      73dbcd9   v2.1    the 1.25 GHz grade dmttx4_1250 of the four-point        release-2.1
                            build beside dmttx and dmttx4 of release 2.0
+2.2      2077ad3           the compact build dmttx4_c, 200 x 125 um, beside the    release-2.2
+                           three builds of release 2.1
 =======  ========  ======  ======================================================  ==============
 
 Release 2.0 is built on base-layer revision B. It carries the output mute in
@@ -429,3 +432,39 @@ workload power at TT (mW)              151.5           167.2
 workload drop, VSS                     2.03%           2.38%
 SLVT share of cells                    2.9%            12.1%
 =====================================  ==============  ==============
+
+11 Release 2.2
+==============
+
+Release 2.2 is commit 2077ad3. It adds the compact build ``dmttx4_c``: the
+four-point derivative in an outline of 200 x 125 um, four bump pitches
+wide, so that every lane of a row abutted at 200 um sees the bump array as
+built (floorplan document, section 7; power document, section 11;
+integration notes, section 14). Its RTL, constraints and clocks are those
+of dmttx4, and its pins keep dmttx4's edges, order and layers, so a module
+takes its abstract with the same pin order but new pin positions. The
+shared flow gained the outline key, the centred bump origin of the compact
+die and the pin moves, none of which applies to the released builds, and
+dmttx, dmttx4 and the grade rebuild from the release commit to the DEFs of
+runs signoff-20, signoff-21 and signoff-22 (run record release-2.2). The
+review of the compact plan gave findings F54 to F57, and the integration
+notes gained the table of what an abutted row of the released builds does
+(section 13).
+
+The following table gives dmttx4 of release 2.0 against the compact build.
+Run record signoff-23 gives every figure of the comparison.
+
+=====================================  ==============  ==============
+Figure                                 2.0, dmttx4     2.2, dmttx4_c
+=====================================  ==============  ==============
+die area (um2)                         28,119.7        25,000.0
+worst setup / hold slack (ps)          +24.8 / +7.5    +20.2 / +7.4
+core insertion at SS (ps)              340.0           336.9
+workload power at TT (mW)              151.5           151.1
+workload drop, VDD / VSS               1.73% / 2.03%   1.76% / 2.19%
+final utilization                      56.7%           68.2%
+=====================================  ==============  ==============
+
+The compact build starts at 62.3% utilization, against the 53% of the
+requirements, because the specification fixes its die area; that stands as
+an open item of the floorplan check.

@@ -26,7 +26,13 @@ before its layout, against the requirements, the plan and the release 1.4
 reports. F45 to F53 came from a review of the timing, power and test plan
 of the 1.25 GHz grade dmttx4_1250 (clocking document, section 6, and power
 document, section 10) against the requirements and the release 2.0 reports,
-made while the grade's first routed layout was being built. They are entered here in the
+made while the grade's first routed layout was being built. F54 to F57 came
+from a review of the compact build's plan (floorplan document, section 7,
+and power document, section 11) against the requirements and the released
+layouts' records. The plan was written before the first placement, but the
+review was made after it, while the first routed layout was being signed
+off, so its findings changed the plan's text and checks and not that
+layout. They are entered here in the
 same way. The following table gives each failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench (``+test=``)
@@ -672,3 +678,54 @@ unless they name a flow stage or a script.
      - The integration notes take the pins from the release 2.0 abstract,
        and the plan gives the DAC 328 ps inside the block.
      - pin comparison (own checks and CI)
+   * - F54
+     - The compact build's drop estimate took run ir-03's 12.5 um east
+       ratios, but relative to the tables the bumps move about 25 um east,
+       ir-03 ran on the release 1.1 layout, whose VDD ratio goes the other
+       way from the release 2.0 family's, and two middle banks have the
+       other rail's bump over 40 um away.
+     - serious
+     - The compact build's own sign-off decides: 1.76% on VDD and 2.19% on
+       VSS at 151.1 mW, within 2.4%, against the plan's 1.57% and 2.20%.
+       The power document (section 11.5) gives the worst nodes, and the
+       integration notes (section 14) give the module's share and the bump
+       study of the compact build.
+     - sign-off IR, run signoff-23; ``make POINTS=4 OUTLINE=c ir_bumps``
+   * - F55
+     - The plan took dmttx4's 340.0 ps as a figure of an SLVT tree, where it
+       comes after threshold recovery moved most tree buffers to LVT, and
+       21 ps of it came after the tree stage, so an estimate of 330 to
+       340 ps at the tree stage could end over 350 ps.
+     - serious
+     - The plan's text is corrected (floorplan document, section 7.5). The
+       clock check of the compact build's sign-off measures the final
+       insertion and skew at SS and FF (section 7.8).
+     - clock check, run signoff-23
+   * - F56
+     - The starting utilization left out the spare cells (62.3%, not
+       61.3%), the halo in reserve gives 58.2%, not 57.4%, the floorplan
+       check's band was widened to 58 to 70% without saying so in its
+       output, and the open item stood under a key with colons.
+     - serious
+     - The plan's figures are corrected (floorplan document, section 7.1).
+       The floorplan check prints that the compact band departs from the
+       specification's 53% (from the record commit of release 2.2 on; the
+       release commit's wrapper filtered the note out), and the departure
+       is listed in
+       ``signoff/pending`` under ``floorplan_check_dmttx4_c`` with its
+       figure. The outline is the specification's die area and stays.
+     - floorplan check on the placed layout (CI) and the routed one (run
+       signoff-23)
+   * - F57
+     - Routability had no gate and no fallback beyond a narrower halo,
+       which does not relieve the bank channels' mouths, and the strip
+       widths compared different edges (about 11% narrower, not a fifth).
+     - moderate
+     - The strip widths are corrected (floorplan document, section 7.3).
+       The trial global route after detailed placement is read as the gate:
+       119% at the tightest area and 0.3% of the die above 100%, within
+       place-06's 120% and 1.6%. Soft blockages over the channel mouths are
+       the named fallback; the first layout routed with no violation, so
+       none was needed.
+     - trial global route of detailed placement and routing check, run
+       signoff-23

@@ -502,7 +502,9 @@ and the flow are those of dmttx4; ``make OUTLINE=c POINTS=4`` selects the
 outline, the bump origin and the pin moves below. This section is the plan,
 written from the floorplan and power-grid stages of the compact build and
 from the routed database of run signoff-21 (dmttx4 at release 2.0) before
-the first placement; section 7.8 gives the result.
+the first placement; section 7.8 gives the result. The review of the plan
+(review findings F54 to F57) corrected the utilization, strip width and
+clock tree figures below.
 
 7.1 Outline
 -----------
@@ -520,22 +522,26 @@ Quantity                                    dmttx4          dmttx4_c
 ==========================================  ==============  ==============
 die                                         212.112 x       200.000 x
                                             132.570 um      125.000 um
-core on the row grid                        27,379.1 um2    24,246.6 um2
+core on the row grid                        27,379.8 um2    24,246.6 um2
 macro keep-outs (section 2.1)               7,512.5 um2     7,512.5 um2
-free core area                              19,866.6 um2    16,734.1 um2
+free core area                              19,867.3 um2    16,734.1 um2
 cells after the scan swap                   10,251.6 um2    10,251.6 um2
-starting utilization                        51.6%           61.3%
+spare cells                                 181.8 um2       168.2 um2
+starting utilization                        52.5%           62.3%
 ==========================================  ==============  ==============
 
 The cells after the scan swap are those of the compact build's scan-swap
 stage (12,251 scan flops; taps not counted), which equal dmttx4's, since the
-synthesized netlists are identical. The keep-outs are 30.0% of the new die
+synthesized netlists are identical. The spare stage keeps its 24 um grid of
+9 x 6 points and drops 11 of them on the smaller core, so the compact build
+holds 59 clusters (1,436 cells) against dmttx4's 1,556 cells. The keep-outs are 30.0% of the new die
 against 26.7% of dmttx4's.
 
 The specification (Floorplan) derives the outline at 53% starting
-utilization. The compact outline starts at 61.3%, 8.3 points above, because
+utilization. The compact outline starts at 62.3%, 9.3 points above, because
 its die area is fixed by the locked limits rather than derived. That
-departure is recorded in the project's open items. The floorplan check
+departure is listed as an open item of the floorplan check in
+``signoff/pending``, and the check prints it on every run. The floorplan check
 holds the compact build's placed utilization to 58 to 70% in place of the
 50 to 62% of the other builds (section 7.6).
 
@@ -570,10 +576,10 @@ M4 into the channel and turn onto M5 and M6 there. No spare cluster stands
 in a channel (section 6.2); the clusters nearest the channels serve them.
 
 The channel is not narrowed. At 5 um it would free 32 um2 a bank and
-37.6 um2 a table, 459 um2 in all (starting utilization 59.7%), but the
+37.6 um2 a table, 459 um2 in all (starting utilization 60.7%), but the
 cells that it holds would then fill 81 to 92% of it, and the hold buffers
 on the pins have nowhere else to go. A halo of 1 um on the three other
-sides would free 889 um2 (57.4%), with the bank row pitch of 30.24 um on
+sides would free 889 um2 (59.2%), with the bank row pitch of 30.24 um on
 the 2.16 um grid; the rows above and below a macro stop at the halo so that
 their rails keep clear of its obstruction, and that clearance has been
 built and checked only at 2 um. The compact build's first layout therefore
@@ -603,16 +609,16 @@ shorter core. It leaves 14.2 um of core below it and 11.8 um above (18.5 and
 15.1 um on dmttx4). The tables move 12.1 um west with the east core edge and
 8.64 um south with the north edge, to the 2.16 um grid below it, so TT1's
 top stands 1.76 um below the core's top. Between the bank block's last
-channel (x = 76.6 um) and TT0's channel (x = 165.8 um) the core is 89.2 um
-wide, against 109.3 um on dmttx4.
+channel (x = 76.6 um) and TT0's channel (x = 167.8 um) the core is 91.2 um
+wide, against 103.3 um on dmttx4, about 11% narrower.
 
 The units are not fenced, and the placer puts them by their connections as
 on dmttx4: pass 1 and pass 2 east of the banks that they read and write,
 the ingress and mapper south of the stream pins and west of the tables, and
 the output stage north of the DAC pins. What moves is where they meet: the
-twelve banks' buses reach the same engines across a strip a fifth narrower,
+twelve banks' buses reach the same engines across a strip 11% narrower,
 and the mapper, the tables' readers and the ingress share the north-east
-with 20 um less width.
+with 12.1 um less width.
 
 7.4 Pins
 --------
@@ -654,20 +660,22 @@ order and layer of every pin of the compact abstract with dmttx4's table.
   direction, with the same repair and threshold recovery.
 - Clock tree. The trunk from ``clk_core`` to the bank block's root is about
   12 um shorter (184.96 against 196.14 um along the north edge, 4.3 um less
-  drop to the block). With SLVT tree buffers, dmttx4 reached 340.0 ps at SS
-  and 58.9 ps of skew; the compact build expects 330 to 340 ps and the same
-  skew, with the same clustering. The 10 ps margin of dmttx4 to the limit of
-  350 ps grows slightly; a longer tree from crowding at the bank channels
-  would show at the tree stage.
+  drop to the block). dmttx4 read 318.9 ps at SS at the tree stage and
+  340.0 ps on the routed database, after threshold recovery had moved most
+  tree buffers back to LVT, with 58.9 ps of skew. The compact build expects
+  the same growth of about 21 ps after the tree stage, so the tree stage
+  should read at most about 325 ps to end within the limit of 350 ps. The
+  clock check on the final database measures it; keeping the tree buffers
+  out of threshold recovery, as the grade does, is the fallback.
 - Test. Chains are stitched by location into 16 chains of four groups as on
   dmttx4, within 2%, with lockup latches where a chain crosses groups; the
   group gates and the stagger of the clocking document section 4 do not
   depend on the outline, so the stagger stays near 4.9 ns.
-- Spares. The spare stage keeps its 24 um grid, so the number of grid
-  clusters falls with the core area, from 64 clusters to about 57. Each
-  cluster then serves 12% more cells, and the distance from a register to
-  its nearest cluster is about that of dmttx4 (the same pitch); the spare
-  report gives the figure.
+- Spares. The spare stage keeps its 24 um grid of 9 x 6 points, and drops
+  more of them on the smaller core, so it places 59 clusters against 64.
+  Each cluster then serves about 8% more cells, and the distance from a
+  register to its nearest cluster is about that of dmttx4 (the same pitch);
+  the spare report gives the figure.
 - Hold. The fast corner's hold on the macro pins needs the same buffers; at
   61% they have less room around the channels, and legalisation may move
   them further from the pins.
@@ -675,27 +683,33 @@ order and layer of every pin of the compact abstract with dmttx4's table.
 7.6 Congestion
 --------------
 
-At 61.3% starting utilization, and about 67% once the tree, the repair
+At 62.3% starting utilization, and about 68% once the tree, the repair
 buffers and the spares are in (dmttx4 grew from 51.6% to 56.7% of its free
 area by the routed database of signoff-21), the placer has 8 points less
 room to spread cells than on dmttx4. Congestion is expected:
 
 - in the strip between the bank block and TT0, where the twelve banks'
-  read and write buses (about 1,500 nets) meet pass 1 and pass 2 in 89.2 um
-  of width instead of 109.3 um;
+  read and write buses (about 1,500 nets) meet pass 1 and pass 2 in 91.2 um
+  of width instead of 103.3 um;
 - at the mouths of the bank channels, where those buses turn from M4 onto
   M5 and M6 under the soft blockages;
 - in the north-east, between the stream pins and the tables, where the
-  ingress, the mapper and the tables' readers share 20 um less width.
+  ingress, the mapper and the tables' readers share 12.1 um less width.
 
-The placement density of 0.62 stays, since it lies above the starting
-utilization. The plan judges each layout at global placement (the placed
-timing and the early sign-off) and at global route (overflow by layer and
-the congestion map), and routes only with no overflow.
+The placement density of 0.62 stays. The placer counts it on the rows'
+area with the channels, about 19,260 um2, on which the compact build starts
+near 53% and ends near 59%. The plan judges each layout at global placement
+(the placed timing and the early sign-off) and at the trial global route
+after detailed placement (the tightest area and the share of the die above
+100%, against place-06's 120% and 1.6%), and routes only with no overflow.
+If the bank channels' mouths overflow, soft blockages over them are the
+first change, since a narrower halo frees area but does not relieve the
+mouths.
 
 The floorplan check holds the placed and routed compact build to 58 to 70%
-of its free area: the starting 61.3% less 3 points, as for the other builds
-(53% less 3), and the 67% expected after repair plus 3 points.
+of its free area: about the starting 62.3% less 3 points, as for the
+other builds (53% less 3), and the 68% expected after repair plus 2
+points.
 
 7.7 Checks
 ----------
@@ -708,3 +722,38 @@ of its free area: the starting 61.3% less 3 points, as for the other builds
   the same order along it and on the same layer, with the same direction.
 - The spare check and the power grid stage's count of twelve bumps, as on
   the other builds.
+
+7.8 Result
+----------
+
+The compact build was laid out once with the plan's floorplan and signed
+off in run signoff-23. The placed timing was +21.0 ps at SS in the flow's
+timer, and the trial global route after detailed placement read 119% at its
+tightest area, east of ``g_pair[2]`` at (45.6, 84.4) um, with 0.3% of the die
+above 100%, so no blockage or halo change was needed. The route stage's
+global route left 3 gcell edges over the adjusted capacity by 3 tracks, all
+with free tracks, at the mouth of the channel east of ``g_pair[2]``, and
+detailed routing ended with no violation. The following table gives the
+plan's expectations against the result.
+
+====================================  ======================  ======================
+Figure                                Plan                    signoff-23
+====================================  ======================  ======================
+starting utilization                  62.3%                   62.3%
+final utilization (floorplan check)   about 68%               68.2%
+worst setup, func, SS                 within 5 ps of +24.8    +20.2 ps
+core insertion, SS                    about 340 ps            336.9 ps
+core skew, SS                         about 58.9 ps           47.7 ps
+chains                                16 within 2%            765 to 766 cells
+shift stagger, SS                     near 4.9 ns             4.88 ns
+spare clusters                        59                      59 (1,436 cells)
+wire length                           below 378,648 um        389,907 um
+====================================  ======================  ======================
+
+The wire length rose by 3% although the die shrank by 11%: the placer
+spreads the same cells over less free area with more detours around the
+denser channels, and the hold repair added 1,034 buffers after the tree.
+The picture of the routed build (``runs/final4_c.png``) shows the bank
+block in the west, pass 1 filling the centre and east, pass 2 around the
+banks, the mapper and ingress along the north edge west of the tables, and
+the output stage over the DAC pins.

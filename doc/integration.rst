@@ -629,3 +629,119 @@ therefore be abutted in a row of eight without the module's own drop
 analysis of each lane. The module takes the compact build of section 14 for
 an abutted row of four-point lanes, or spaces dmttx4 lanes at 250 um so that
 each sees the bumps as built.
+
+14 Compact build dmttx4_c
+=========================
+
+14.1 Block and views
+--------------------
+
+dmttx4_c is the four-point derivative in an outline of 200 x 125 um, four
+bump pitches wide, so that every lane of an abutted row sees the bumps at
+the same place. Its RTL, registers, function, clocks and port budgets are
+those of dmttx4 (one symbol every 34 cycles at 888.8 ps, 174 cycles of
+latency). It is one hard block with 77,071 placed cells, 1,436 of them
+spare cells, and the same fourteen macros. Figures in this section come from
+run signoff-23.
+
+``make POINTS=4 OUTLINE=c views`` writes the views of section 2 into
+``build/flow/points4_c/views``, under the same names: GDS, abstract,
+netlist, chain file with each chain's group, SPEF of each corner, the SDC
+of each mode and the timing models. The model comparison found every func
+setup, hold and clock-to-output figure within 0.8 ps of flat timing, and
+the shift setup at ``scan_in[15]`` within 1.3 ps. The models give the
+clock insertion without the 5% derates.
+
+14.2 Placement and pins
+-----------------------
+
+The compact build is placed like the block (section 3): unrotated (R0),
+long edges north and south, the core inset 1.08 um from each edge, no pins
+on the east edge, and an abstract that obstructs M1 to M9 over the whole
+outline. Its pins stand on dmttx4's edges, in dmttx4's order along each
+edge and on the same layers; the own pin-order check compares them with
+dmttx4's abstract of release 2.0 and fails on any difference. The module
+cannot put it in dmttx4's place without changing its routing to the pins.
+The following table gives its pins by edge, with the span of their centres
+along the edge from the lower-left corner, from its abstract.
+
+=================================  =====  =====  ==================
+Pins                               Edge   Layer  Centres (um)
+=================================  =====  =====  ==================
+``s_axis_tvalid``, ``tuser``,      north  M5     x = 115.50 to
+``tready``, ``tlast``,                           118.86
+``tdata[31:0]``
+``clk_core``, ``rst_core_n``       north  M5     x = 184.96, 185.05
+``dac_data[63:0]``,                south  M5     x = 90.83 to
+``dac_first``, ``dac_valid``                     131.24
+``reg_*`` (66 pins)                west   M4     y = 101.05 to 120.83
+``reg_wdata[16:15]``               west   M4     y = 121.60, 121.69
+``reg_wdata[31:17]``               west   M4     y = 5.24 to 6.59
+``rst_reg_n``                      west   M4     y = 114.68
+``clk_reg``, ``scan_clk``,         west   M4     y = 112.38 to 112.67
+``scan_mode``
+``scan_en``                        west   M4     y = 81.28
+``scan_out[15:0]``                 west   M4     y = 108.35 to 112.48
+``scan_in[15:0]``                  west   M4     y = 3.71 to 5.15
+=================================  =====  =====  ==================
+
+14.3 Power, bumps and the row rule
+----------------------------------
+
+The compact build expects the module's bumps at (25 + 50i, 12.5 + 50j) um
+from its lower-left corner, VDD where i + j is even, four columns and three
+rows, six bumps on each rail, every pad on the die. The following table
+gives its power and static drop in the form of section 4.2.
+
+==================================  =============  =============  =============
+Case                                Power          Block's drop   Left for the
+                                                   (% of supply)  module
+==================================  =============  =============  =============
+workload, TT, VDD                   151.1 mW       1.76           0.64
+workload, TT, VSS                   151.1 mW       2.19           0.21
+==================================  =============  =============  =============
+
+Of the workload power, 91.6 mW is in the macros, whose figures rest on the
+specification, so the power and drop are estimates. The shift drop at 1.25
+times the power is 0.141% on VDD and 0.159% on VSS.
+
+The bump study of section 4.3 was repeated on the compact build
+(``make POINTS=4 OUTLINE=c ir_bumps``, power document section 11.5). As
+built, one pitch east with the rails swapped, and 37.5 um east, the drop
+stays within 2.4% (at most 2.29% on VSS). A shift of 12.5 um east reads
+2.70% on VSS, and any shift north breaks the limit.
+
+The rule for a row of compact lanes is therefore: abut the lanes at their
+200 um pitch and place the bump array so that its column centres stand
+25 um east of the row's west edge and its row centres 12.5 um north of the
+lanes' south edge, with VDD at the south-west bump of each lane. Since
+200 um is four pitches, every lane then sees the bumps exactly as built,
+and every lane of the row meets the drop limit with the figures above. A
+row whose array is offset by one pitch east (rails swapped) or by 37.5 um
+east also stays within the limit by the study; any other offset needs the
+module's own drop analysis. The module takes dmttx4_c, not dmttx4 or its
+grade, for an abutted row of four-point lanes (section 13).
+
+14.4 Clocks and test
+--------------------
+
+The clock pins stand as on dmttx4, ``clk_core`` at the east end of the
+north edge. The following table gives the clock insertion as the compact
+build's models give it (nominal delays) and the latest arrival that the
+clock check measured with the 5% derate.
+
+==============  ======  ==================  ==================  ===============
+Clock           Corner  Model, earliest     Model, latest       Clock check,
+                        (ps)                (ps)                latest (ps)
+==============  ======  ==================  ==================  ===============
+``clk_core``    SS      246.1               310.3               336.9
+``clk_core``    FF      153.1               192.3               207.0
+``clk_reg``     SS      225.5               267.6               292.1
+``clk_reg``     FF      137.5               158.5               171.6
+``scan_clk``    SS      223.9               312.2
+``scan_clk``    FF      136.3               193.8
+==============  ======  ==================  ==================  ===============
+
+Test is applied as in section 9.5: 16 chains of 765 or 766 cells with four
+lockup latches, a load of 3,064 test-clock edges at 5 ns, and a stagger of
+4.88 ns between the shift groups at SS.

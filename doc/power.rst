@@ -576,8 +576,9 @@ VSS node of dmttx4 (run signoff-21) lies at the bank ``g_mid[2]``, at
 the nearest VSS bump (12.5, 62.5) um is 37.9 um away. On the compact die
 the middle bank row stands at y = 49.7 to 77.7 um and ``g_mid[2]`` at
 x = 45.8 to 54.2 um, so its nearest VSS bump is (25, 62.5) um, about 25 um
-away, and its nearest VDD bump is (75, 62.5) um. The middle bank row then
-has a bump of each rail within 30 um.
+away, and its nearest VDD bump is (75, 62.5) um. The outer banks of that row
+keep one rail far away: ``g_mid[0]`` is 51.8 um from its nearest VDD bump and
+``g_mid[3]`` 41.4 um from its nearest VSS bump (review finding F54).
 
 11.2 Power
 ----------
@@ -599,7 +600,7 @@ Static drop is linear in current. The same six bumps a rail feed the same
 current, so each bump carries what it did on dmttx4; the current density
 rises by 12.5%, but the distance from the die's far edges to the nearest
 bump row falls (the east edge lies 25 um beyond the last column, against
-37.6 um for dmttx4's array shifted 12.5 um east, and the north edge 12.5 um
+37.1 um for dmttx4's array shifted 12.5 um east, and the north edge 12.5 um
 beyond the top row, against 20.1 um). Run ir-03 gives dmttx4's drop with
 its bumps shifted 12.5 um east as 0.906 times nominal on VDD and 1.085
 times on VSS. Applied to signoff-21:
@@ -614,7 +615,12 @@ VSS            2.03%           2.20%                            2.4%
 
 The estimate leaves out the smaller die, which shortens the far edges'
 paths, and the higher density, which concentrates the same current; the
-plan takes it as within 0.1 point either way. The figure that decides the
+plan takes it as within 0.1 point either way. The review of the plan
+(finding F54) showed that this bound was not earned: relative to the
+tables the bumps move about 25 um east, whose ir-03 ratio gives 2.65% on
+VSS, and the release 2.0 family's ratios at 12.5 um east raise VDD where
+ir-03's lower it (1.88% against 1.57%). The compact build's own sign-off
+decides (section 11.5). The figure that decides the
 grid is the power at which VSS would reach 2.4%: 151.5 x 2.4 / 2.20 =
 165 mW. The derived 150 to 152 mW, and the goal of 156.0 mW (2.27% by the
 same ratio), lie below it, so the grid of section 5 stays: the same straps
@@ -638,3 +644,68 @@ grade would therefore need a denser grid (M8 and M9 straps wider or closer,
 which changes the grid shared with the other builds) and another round of
 timing at higher density. The plan does not take it into the compact
 outline in this release.
+
+11.5 Result
+-----------
+
+The compact build was signed off in run signoff-23. The following table
+gives its workload power at TT by group (``scripts/power_breakdown.py`` on
+the run's instance table) against dmttx4 of release 2.0 (run signoff-21),
+in mW.
+
+=======================================  ==========  ==========
+Group                                    dmttx4      dmttx4_c
+=======================================  ==========  ==========
+macro internal (clock and enable pins)   72.06       72.06
+macro output nets                        0.26        0.30
+macro leakage and fixed figure           19.20       19.20
+clock network                            9.63        9.05
+bank request registers                   2.94        2.94
+bank read data registers                 1.81        1.84
+other registers                          21.32       21.25
+combinational logic                      23.18       23.43
+hold buffers                             1.06        1.08
+total                                    151.47      151.15
+=======================================  ==========  ==========
+
+The compact build draws 151.1 mW against the goal of 156.0 mW and the
+derived 150 to 152 mW. The clock network saves 0.58 mW on the shorter
+trunk and branches, and the combinational logic and hold buffers add
+0.27 mW at the higher density.
+
+The workload drop is 1.76% on VDD and 2.19% on VSS, within 2.4%. The plan's
+VSS estimate (2.20%) was right within 0.01 point, its VDD estimate (1.57%)
+0.19 point low, as finding F54 foresaw. The worst nodes are core tree
+buffers in the bank block's west half, at (22.7, 55.9) um on VDD and (43.2,
+32.4) um on VSS. The block leaves the module 0.64 points on VDD and 0.21 on
+VSS, against 0.67 and 0.37 for dmttx4. The shift drop at 1.25 times the
+power is 0.141% on VDD and 0.159% on VSS. The grid of section 5 stayed.
+
+The bump study (``make POINTS=4 OUTLINE=c ir_bumps``) solved the drop with
+the compact bump array shifted. Its own solve reads 1.20 times sign-off on
+VDD and 0.99 times on VSS at the nominal bumps, so each case is given as
+its ratio to the nominal solve applied to the sign-off figure. The
+following table gives the result, an estimate against the limit of 2.4%.
+
+=================================  ============  ============  ============
+Bump array shifted by              Bumps a rail  VDD (%)       VSS (%)
+=================================  ============  ============  ============
+none (as built)                    6             1.76          2.19
+12.5 um east                       6             2.15          2.70
+25 um east                         5 and 4       2.81          3.62
+37.5 um east                       6             1.63          2.20
+50 um east (rails swapped)         6             1.74          2.29
+12.5 um north                      4             3.27          2.78
+12.5 um north, cut pads connected  6             1.80          2.71
+25 um north                        4             2.69          3.41
+12.5 um east and north             4             3.91          3.34
+25 um east and north               3             4.10          4.90
+=================================  ============  ============  ============
+
+The bumps as built, the array one pitch east with the rails swapped, and a
+shift of 37.5 um east (12.5 um west of the next column, rails swapped) keep
+the drop within the limit. A shift of 12.5 um east or north does not: the
+outer bank columns then lose the bump of one rail. The grid was not
+changed, since the as-built array meets the limit with 0.21 points on VSS
+and, in an abutted row, every lane sees that array (integration notes,
+section 14).
