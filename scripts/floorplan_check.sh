@@ -21,7 +21,7 @@ export CHECK_SETTINGS="flow/settings.tcl flow/backend_settings.tcl"
 
 run_check() {
   CHECK_DEF=$1 CHECK_CHAINS=$2 openroad -no_init -exit scripts/floorplan_check.tcl 2>&1 \
-    | grep -E '^(ok|FAIL|FLOORPLAN)'
+    | grep -E '^(ok|note|FAIL|FLOORPLAN)'
   return "${PIPESTATUS[0]}"
 }
 
