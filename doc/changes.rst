@@ -462,7 +462,7 @@ worst setup / hold slack (ps)          +24.8 / +7.5    +20.2 / +7.4
 core insertion at SS (ps)              340.0           336.9
 workload power at TT (mW)              151.5           151.1
 workload drop, VDD / VSS               1.73% / 2.03%   1.76% / 2.19%
-final utilization                      56.7%           68.2%
+final utilization                      57.5%           68.2%
 =====================================  ==============  ==============
 
 The compact build starts at 62.3% utilization, against the 53% of the

@@ -69,3 +69,4 @@ cts-09,clock tree of the grade with the flow's scan_en change,6.91,0.00,5.54,,no
 signoff-22,sign-off of the 1.25 GHz grade (POINTS 4 at 800 ps),18.91,0.00,8.42,0,0,11548.3
 release-2.1,fresh clones of 73dbcd9 (POINTS 2 and 4 and the grade),,,,,0,
 signoff-23,sign-off of the compact build (POINTS 4 in 200 x 125 um),20.18,0.00,7.43,0,0,11266.6
+release-2.2,fresh clones of 2077ad3 (dmttx, dmttx4, the grade and dmttx4_c),,,,,0,

@@ -13,7 +13,7 @@ The compact build is the four-point derivative in an outline of 200 x 125 um
 (floorplan document, section 7). It was laid out once, from synthesis to the
 GDS, and signed off in the working copy at 8 threads with
 ``make POINTS=4 OUTLINE=c signoff SIGNOFF_ARGS=--record`` on the flow of
-commit eac930c (layout DEF SHA-256 given in run record release-2.2). The
+commit eac930c (layout DEF SHA-256 61473b49...0410c3f). The
 run gave SIGNOFF PASS (28 checks, goals 5 of 5) and wrote the compact
 build's rows of ``runs/signoff.csv``, which commit 2077ad3 holds; the own
 checks followed (section 4). The release runs of commit 2077ad3 repeat it
@@ -31,7 +31,7 @@ global route left 3 gcell edges over the adjusted capacity by 3 tracks,
 all with free tracks, at the mouth of the channel east of ``g_pair[2]``
 (67.3 to 68.4 um, 78.7 um); after the hold repair (1,034 buffers) the
 incremental route reported an overflow of 88, which its rerouting passes
-cleared. Detailed routing ended with 0 violations and 0 antenna
+cleared; dmttx4's route stage reports the same figure of 88 at that step. Detailed routing ended with 0 violations and 0 antenna
 violations. The ECO stage ended at +14.6 ps and +7.4 ps hold in the flow's
 timer.
 
@@ -42,7 +42,8 @@ The following table gives dmttx4 of release 2.0 (run signoff-21) against
 the compact build. Slack is in ps from the sign-off command's timing; the
 test modes run on the 5 ns scan clock. The starting utilization is the
 plan's (floorplan document, section 7.1), and the final one the floorplan
-check's on the routed layout.
+check's on the routed layout (for dmttx4, on the layout of signoff-21 as
+rebuilt by its release 2.2 run, which equals it).
 
 =====================================  ======================  ======================
 Figure                                 dmttx4, 2.0             dmttx4_c
@@ -51,8 +52,10 @@ die                                    212.112 x 132.570 um,   200.000 x 125.000
                                        28,119.7 um2            25,000.0 um2
 macro keep-outs                        7,512.5 um2 (26.7%)     7,512.5 um2 (30.0%)
 starting utilization                   52.5%                   62.3%
-final utilization (floorplan check)    56.7%                   68.2%
+final utilization (floorplan check)    57.5%                   68.2%
 wire length (um)                       378,648                 389,907
+trial global route, tightest area,     119%, 0.2%              119%, 0.3%
+share of the die above 100%
 global route overflow                  0                       0 (3 edges over the
                                                                adjusted capacity)
 setup, func, SS / FF                   +24.8 / +254.5          +20.2 / +262.1

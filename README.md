@@ -8,13 +8,15 @@ carries eight samples a beat. It is one flat block in ASAP7 with fourteen
 register-file macros and full scan in four staggered shift groups, closed at
 1.125 GHz (SS, 0.63 V, 100 C). Its base layers carry spare cells, so that a
 late functional fix can be made in metal alone. It is built at two sizes
-from the same sources, and the four-point size also as a 1.25 GHz grade:
+from the same sources, and the four-point size also as a 1.25 GHz grade and
+in a compact outline for abutted rows:
 
 | Build | Points a cycle | Throughput | Outline | Sign-off configuration |
 |---|---|---|---|---|
 | `dmttx`, the block | 2 | 68 cycles a symbol (4.5 GS/s) | 193.968 x 121.230 um | `signoff/dmttx.toml` |
 | `dmttx4`, the derivative | 4 | 34 cycles a symbol (9 GS/s) | 212.112 x 132.570 um | `signoff/dmttx4.toml` |
 | `dmttx4_1250`, its 1.25 GHz grade | 4 | 34 cycles a symbol at 800 ps (10 GS/s) | 212.112 x 132.570 um, the pins of `dmttx4` | `signoff/dmttx4_1250.toml` |
+| `dmttx4_c`, its compact build | 4 | 34 cycles a symbol (9 GS/s) | 200.000 x 125.000 um, four bump pitches, `dmttx4`'s pin order | `signoff/dmttx4_c.toml` |
 
 ![dmttx after routing, standard cells coloured by unit](runs/final.png)
 
@@ -27,64 +29,92 @@ centre-south, and the output stage over the DAC pins. The derivative
 tables in the same places on its larger die, with pass 1, which takes 42%
 of the cell area, in the centre and east and pass 2 along the west and
 south-west. The grade ([runs/final4_1250.png](runs/final4_1250.png), run
-signoff-22) is placed the same way.
+signoff-22) is placed the same way. The compact build
+([runs/final4_c.png](runs/final4_c.png), run signoff-23) keeps the bank
+block in the west and fills the narrower centre and east with pass 1.
+
+For a module that abuts eight lanes in a row under one bump array, the
+compact build is the four-point build to take: at 200 um every lane sees
+the bumps as built. In an abutted row of dmttx4 or its grade the lanes see
+the bumps at other offsets, and by the existing bump studies two lanes of
+dmttx4 and three of the grade exceed the drop limit (integration notes,
+sections 13 and 14).
 
 ## Targets
 
 The following table gives each target of the specification against the
 figures of release 2.0 at both sizes, from runs signoff-20 (commit 3088fae)
 and signoff-21 (commit 438e5a1, whose layout commit 3088fae rebuilds to the
-same DEF), and of the 1.25 GHz grade from run signoff-22 (the flow of
-commit e53f9f8). Release 1.4's figures stand in run record signoff-20, and
+same DEF), of the 1.25 GHz grade from run signoff-22 (the flow of
+commit e53f9f8), and of the compact build from run signoff-23 (the flow of
+commit eac930c, rows recorded in commit 2077ad3). Release 1.4's figures stand in run record signoff-20, and
 the grade's comparison with dmttx4 in run record signoff-22.
 
-| Target | Limit | dmttx, run signoff-20 | dmttx4, run signoff-21 | dmttx4_1250, run signoff-22 | Check |
-|---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 888.8 ps (800 ps for the grade), 27 ps setup uncertainty, 5% OCV | worst setup slack +20.8 ps, all modes at SS, TT, FF | +24.8 ps | +18.9 ps | sign-off command |
-| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +7.7 ps | +7.5 ps | +8.4 ps | sign-off command |
-| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | met | met | sign-off command |
-| core clock insertion | at most 350 ps | 338.5 ps SS, 205.7 ps FF | 340.0 ps SS, 208.3 ps FF | 334.9 ps SS, 207.6 ps FF | clock check |
-| core clock skew | at most 80 ps | 47.1 ps SS, 34.9 ps FF | 58.9 ps SS, 33.1 ps FF | 39.8 ps SS, 28.4 ps FF | clock check |
-| shift stagger | at least 1.0 ns | 4.88 ns SS, 4.92 ns FF | 4.89 ns SS, 4.92 ns FF | 4.89 ns SS, 4.93 ns FF | clock check |
-| scan chains | 16 in 4 groups, within 2% | 642 to 643 cells, 4 lockup latches | 765 to 766 cells, 3 lockup latches | 765 to 766 cells, 5 lockup latches | floorplan check |
-| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 1.14%, VSS 1.35% at 1.0 | VDD 1.73%, VSS 2.03% | VDD 2.14%, VSS 2.38% | sign-off command |
-| static IR, shift with random fill | 3% at 1.25 times | VDD 0.122%, VSS 0.141% | VDD 0.168%, VSS 0.153% | VDD 0.201%, VSS 0.176% | shift IR check |
-| SLVT share | at most 32% of cells; goal 10.7% (9.0% for dmttx4) | 5.3% | 2.9% | 12.1% | clock check |
-| hold buffers | under 10% of cell area | 4.8% | 4.0% | 4.8% | clock check |
-| latency, last word to first prefix beat | at most 312 cycles (184 at four points) | 306 cycles, every pair | 174 cycles, every pair | 174 cycles (139.2 ns), every pair | bench |
-| throughput | 68 cycles a symbol (34 at four points) | 68 | 34 | 34 | bench |
-| outline | 193.968 x 121.230 um (23,514 to 23,516 um2), 212.112 x 132.570 um (28,119 to 28,121 um2) | 23,514.7 um2 | 28,119.7 um2 | 28,119.7 um2, pins equal to dmttx4's | sign-off command, pin check |
-| size | about 50,000 cells, at most 100,000 (none set for dmttx4) | 51,416 synthesized, 60,785 placed, spares included | 66,464 synthesized, 76,539 placed | 69,348 synthesized, 80,532 placed | sign-off command |
-| power, workload at TT | goal 113.2 mW (155.4 mW for dmttx4, 176.7 mW for the grade) | 95.5 mW, 55.7 mW of it in the macros | 151.5 mW, 91.5 mW in the macros | 167.2 mW, 99.4 mW in the macros | sign-off command |
-| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off command |
-| coverage | 90% of lines and branches | 100%, 100%; 99.8%, 99.8% by the design's own bench | the same | the same | sign-off command |
-| mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 with the extra runs, 28 of 30 and 19 of 20 by the design's own bench | the same | the same | sign-off command |
+| Target | Limit | dmttx, run signoff-20 | dmttx4, run signoff-21 | dmttx4_1250, run signoff-22 | dmttx4_c, run signoff-23 | Check |
+|---|---|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 888.8 ps (800 ps for the grade), 27 ps setup uncertainty, 5% OCV | worst setup slack +20.8 ps, all modes at SS, TT, FF | +24.8 ps | +18.9 ps | +20.2 ps | sign-off command |
+| hold at SS, TT and FF, func, shift, capture | 8 ps uncertainty | worst hold slack +7.7 ps | +7.5 ps | +8.4 ps | +7.4 ps | sign-off command |
+| I/O budgets | stream 355/400 ps, DAC 445 ps, register 4 ns | met in every mode and corner | met | met | met | sign-off command |
+| core clock insertion | at most 350 ps | 338.5 ps SS, 205.7 ps FF | 340.0 ps SS, 208.3 ps FF | 334.9 ps SS, 207.6 ps FF | 336.9 ps SS, 207.0 ps FF | clock check |
+| core clock skew | at most 80 ps | 47.1 ps SS, 34.9 ps FF | 58.9 ps SS, 33.1 ps FF | 39.8 ps SS, 28.4 ps FF | 47.7 ps SS, 31.4 ps FF | clock check |
+| shift stagger | at least 1.0 ns | 4.88 ns SS, 4.92 ns FF | 4.89 ns SS, 4.92 ns FF | 4.89 ns SS, 4.93 ns FF | 4.88 ns SS, 4.93 ns FF | clock check |
+| scan chains | 16 in 4 groups, within 2% | 642 to 643 cells, 4 lockup latches | 765 to 766 cells, 3 lockup latches | 765 to 766 cells, 5 lockup latches | 765 to 766 cells, 4 lockup latches | floorplan check |
+| static IR, workload | 3% at 1.25 times (2.4% at 1.0) | VDD 1.14%, VSS 1.35% at 1.0 | VDD 1.73%, VSS 2.03% | VDD 2.14%, VSS 2.38% | VDD 1.76%, VSS 2.19% | sign-off command |
+| static IR, shift with random fill | 3% at 1.25 times | VDD 0.122%, VSS 0.141% | VDD 0.168%, VSS 0.153% | VDD 0.201%, VSS 0.176% | VDD 0.141%, VSS 0.159% | shift IR check |
+| SLVT share | at most 32% of cells; goal 10.7% (9.0% for dmttx4) | 5.3% | 2.9% | 12.1% | 3.8% | clock check |
+| hold buffers | under 10% of cell area | 4.8% | 4.0% | 4.8% | 4.3% | clock check |
+| latency, last word to first prefix beat | at most 312 cycles (184 at four points) | 306 cycles, every pair | 174 cycles, every pair | 174 cycles (139.2 ns), every pair | 174 cycles, every pair | bench |
+| throughput | 68 cycles a symbol (34 at four points) | 68 | 34 | 34 | 34 | bench |
+| outline | 193.968 x 121.230 um (23,514 to 23,516 um2), 212.112 x 132.570 um (28,119 to 28,121 um2), 200 x 125 um for dmttx4_c (24,999 to 25,001 um2) | 23,514.7 um2 | 28,119.7 um2 | 28,119.7 um2, pins equal to dmttx4's | 25,000.0 um2, pins in dmttx4's order on the same edges and layers | sign-off command, pin check |
+| size | about 50,000 cells, at most 100,000 (none set for dmttx4) | 51,416 synthesized, 60,785 placed, spares included | 66,464 synthesized, 76,539 placed | 69,348 synthesized, 80,532 placed | 66,464 synthesized, 77,071 placed | sign-off command |
+| power, workload at TT | goal 113.2 mW (155.4 mW for dmttx4, 176.7 mW for the grade, 156.0 mW for dmttx4_c) | 95.5 mW, 55.7 mW of it in the macros | 151.5 mW, 91.5 mW in the macros | 167.2 mW, 99.4 mW in the macros | 151.1 mW, 91.6 mW in the macros | sign-off command |
+| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off command |
+| coverage | 90% of lines and branches | 100%, 100%; 99.8%, 99.8% by the design's own bench | the same | the same | the same | sign-off command |
+| mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 with the extra runs, 28 of 30 and 19 of 20 by the design's own bench | the same | the same | the same | sign-off command |
 
 ## Status
 
-Release 2.1 (commit 73dbcd9) adds the 1.25 GHz grade `dmttx4_1250` of the
-four-point build beside dmttx and dmttx4 of release 2.0 (commit 1012ed1),
-and is closed. The grade reaches
-800 ps by lower thresholds and sizing, with the RTL, floorplan and trees of
-dmttx4, and keeps dmttx4's outline and pins, which the own pin check
-compares with dmttx4's abstract (clocking document, section 6; integration
-notes, section 12). It was signed off in run signoff-22 with SIGNOFF PASS
-and OWN CHECKS PASS. dmttx and dmttx4 are unchanged: laid out again with
-the release's flow, both gave the DEFs of runs signoff-20 and signoff-21 to
-the byte. From fresh clones of the release commit, `make signoff` gave
-SIGNOFF PASS and OWN CHECKS PASS for each of the three configurations,
-`signoff run --release` gave SIGNOFF PASS on each, and all three layouts
-were byte-identical to those of the recorded runs (run record release-2.1).
-`signoff/pending` is empty.
+Release 2.2 (commit 2077ad3) adds the compact build `dmttx4_c` of the
+four-point derivative, 200 x 125 um, beside dmttx, dmttx4 and the 1.25 GHz
+grade of release 2.1 (commit 73dbcd9). From fresh clones of the release commit,
+`make signoff` with the release bars (`SIGNOFF_ARGS=--release`) gave
+SIGNOFF PASS and OWN CHECKS PASS for each of the four configurations, and
+the layouts of dmttx, dmttx4 and the grade were byte-identical to those of
+runs signoff-20, signoff-21 and signoff-22, the compact build's to that of
+run signoff-23 (run record release-2.2). The release ran `--release` in the
+make call's own sign-off run rather than in a second run on the same build,
+as release 2.1 did.
+
+The compact build's outline was planned before its first placement
+(floorplan document, section 7; power document, section 11), and a review
+of that plan, made while its first layout was signed off, gave findings
+F54 to F57 of the design review. The layout closed at the first attempt:
+run signoff-23 gave SIGNOFF PASS and OWN CHECKS PASS with +20.2 ps of
+setup, 151.1 mW and a drop of 1.76% on VDD and 2.19% on VSS. Its pins keep
+dmttx4's edges, order and layers, which the own pin-order check compares.
+`signoff/pending` lists one open item, `floorplan_check_dmttx4_c`: the
+specification's die area for the compact build leaves a starting
+utilization of 62.3%, against the requirements' 53% (floorplan document,
+section 7.1).
 
 The points below are known limits of what was checked.
+
+- The compact build starts at 62.3% utilization, against the 53% of the
+  requirements, since its die area is the specification's; the floorplan
+  check holds it to 58 to 70% (68.2% routed). It leaves the module 0.21
+  points of the drop limit on VSS, and a bump array shifted 12.5 um east or
+  north takes it over 2.4% (integration notes, section 14.3).
+- The row table of the released builds (integration notes, section 13) is
+  an estimate from the bump studies' ratios, with no new run; lanes 6 to 8
+  of a four-point row sit at shifts that were never studied.
 
 - Timing and power through the register-file macros rest on the kit's
   typical-only views with a 10% derate and the specification's macro power,
   so those paths, the power and the drop are estimates. The saving of the
   port gating rests on the kit's register-file Liberty, which charges every
   clock edge (power document, section 9). The DRC deck samples 52 of the
-  block's 260 windows and 62 of the derivative's 308.
+  block's 260 windows, 62 of the derivative's 308 and 52 of the compact
+  build's 260.
 - The sign-off command's RTL-to-netlist comparison rests 1,396 of 33,465
   compare points (1,936 of 39,453 for dmttx4) on random simulation (runs
   signoff-20 and signoff-21). The own equivalence check, which fails on any
@@ -163,7 +193,9 @@ The points below are known limits of what was checked.
   library's duplicates tool reports. The directed mute bench repeats the
   locked bench's register and stream script drivers and its clock and
   reset set-up, since the locked bench cannot be changed to share them, and
-  its case generator repeats the file writers of the case generator.
+  its case generator repeats the file writers of the case generator. The
+  row-offset script gives each build's figures in an entry of the same
+  shape, which the tool reports too.
 
 ## Releases
 
@@ -171,9 +203,9 @@ A release is a commit that holds its own flow, configurations and cases, so
 it builds as it was from a fresh clone: `git checkout 3d6bbba` and then
 `make signoff` build release 1.4, which is the release 1.3 layout with the
 mute made on it in metal, and `make POINTS=4 signoff` does the same for
-dmttx4. Release 2.0 is commit 1012ed1 and release 2.1 commit 73dbcd9. Tags
-(`v1.0` to `v2.1`) may label them in a working copy, but a fresh clone need
-not carry them. The change `mute` (`eco/mute/`) and its configurations stay
+dmttx4. Release 2.0 is commit 1012ed1, release 2.1 commit 73dbcd9 and
+release 2.2 commit 2077ad3. Tags (`v1.0` to `v2.1`) may label them in a
+working copy, but a fresh clone need not carry them. The change `mute` (`eco/mute/`) and its configurations stay
 at commit 3d6bbba; a fresh clone of it rebuilt both two-point layouts byte
 for byte (run record release-2.0). [doc/changes.rst](doc/changes.rst)
 gives what each release changed, its figures beside those of the release
@@ -189,18 +221,21 @@ names, with the step that each one runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model and case generator tests and the design descriptions, then for each of the three builds, side by side, the sign-off command on sources, bench, coverage and mutants at its period, the flow through placement, equivalence, early sign-off, floorplan, spare, pin (four points) and reset checks and the directed mute bench on the RTL; it prints each step's time and exits non-zero if any step fails |
+| `bash .ci/run` | the test command: model and case generator tests and the design descriptions, then for each of the four builds, side by side, the sign-off command on sources, bench, coverage and mutants at its period, the flow through placement, equivalence, early sign-off, floorplan, spare, pin (four points; pin order for the compact build) and reset checks and the directed mute bench on the RTL; it prints each step's time and exits non-zero if any step fails |
 | `python3 tests/gen_cases.py [--points 4] [--period 0.8 --suffix _1250]` | writes the bench's cases from the reference model, timed for the size and, for the grade, its core period |
 | `make` | synthesis to GDS, the hand-off views, the clock check and the layout pictures |
 | `make views` | GDS, abstract, netlist, chain file, SPEF, SDC of each mode and timing models |
 | `make model_compare` | the timing models against flat timing of the routed block |
 | `make signoff` | the whole flow, `signoff run signoff/dmttx.toml` and the own checks, then each metal-only change named in `SIGNOFF_ECOS` (none in revision B) on that layout |
-| `make own_checks` | equivalence, four-state reset check, scan shift simulation, clock, floorplan, spare, shift IR and scan-enable checks, the directed mute bench on the final netlist, and at four points the pin check against dmttx4's abstract |
+| `make own_checks` | equivalence, four-state reset check, scan shift simulation, clock, floorplan, spare, shift IR and scan-enable checks, the directed mute bench on the final netlist, and at four points the pin check against dmttx4's abstract (pin order for the compact build) |
 | `make directed_rtl` | the directed mute bench on the RTL, in the four-state simulator and in Verilator, with its cases written again and compared |
 | `make metal_eco_all ECO=NAME` | the metal-only change in `eco/NAME/` on the routed layout, its views, sign-off and own checks ([doc/eco.rst](doc/eco.rst)) |
 | `make hold_paths`, `make setup_classes` | the ten worst hold paths of each mode at FF, and the worst setup path of each path class at SS |
 | `make POINTS=4 ...` | any target at four points a cycle, in `build/flow/points4`, with `signoff/dmttx4.toml` |
 | `make POINTS=4 GRADE=1250 ...` | any target of the 1.25 GHz grade, in `build/flow/points4_1250`, with `signoff/dmttx4_1250.toml` |
+| `make POINTS=4 OUTLINE=c ...` | any target of the compact build, in `build/flow/points4_c`, with `signoff/dmttx4_c.toml`; its pin check compares edge, order and layer with dmttx4's |
+| `make POINTS=4 OUTLINE=c ir_bumps` | the workload drop with the bump array shifted, for the row rule (any build takes `ir_bumps`) |
+| `python3 scripts/row_offsets.py` | each lane's bump shift and estimated drop in an abutted row of the released builds |
 | `make lef_compare` | the outline and pins of the two four-point abstracts, once both are built |
 
 The test command runs the shared steps first, then one lane for each
