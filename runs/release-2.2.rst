@@ -29,8 +29,8 @@ Command                                                                     Time
 ==========================================================================  ==========  ======  =========
 ``make POINTS=2 signoff SIGNOFF_ARGS=--release`` (dmttx)                    2,727 s     0       dmttx4
 ``make POINTS=4 signoff SIGNOFF_ARGS=--release`` (dmttx4)                   3,071 s     0       dmttx
-``make POINTS=4 OUTLINE=c signoff SIGNOFF_ARGS=--release`` (dmttx4_c)     4,004 s     0       grade
-``make POINTS=4 GRADE=1250 signoff SIGNOFF_ARGS=--release`` (grade)        3,989 s     0       dmttx4_c
+``make POINTS=4 OUTLINE=c signoff SIGNOFF_ARGS=--release`` (dmttx4_c)       4,004 s     0       grade
+``make POINTS=4 GRADE=1250 signoff SIGNOFF_ARGS=--release`` (grade)         3,989 s     0       dmttx4_c
 ==========================================================================  ==========  ======  =========
 
 The clones of dmttx and dmttx4 stood in a folder whose parent holds no
