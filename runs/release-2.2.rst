@@ -88,6 +88,47 @@ which the README gives.
 4 Test command
 ==============
 
-The test command with the compact build's lane had not yet been timed alone
-on the machine when this record was written; the README gives its time once
-measured.
+The test command ran alone on the machine, with an empty ``HOME``, on a
+fresh clone of commit 80439f5, which holds the release commit's CI script,
+flow and configurations and this record's first text. The four lanes ran
+side by side at 3 threads (dmttx) and 4 (each four-point build). All 45
+steps passed in 1,750 s (29 min 10 s), 9 minutes over the aim of 20
+minutes, against 1,187 s for release 2.1's three lanes at 5 threads. The
+following table gives each step's time.
+
+============================================  ==========
+Step                                          Time
+============================================  ==========
+packages                                             3 s
+model                                                2 s
+case generator                                      34 s
+design descriptions (three)                          1 s
+dmttx function                                     740 s
+dmttx global placement                              66 s
+dmttx equivalence                                  243 s
+dmttx early sign-off                               576 s
+dmttx four short checks                             83 s
+dmttx4 function                                    599 s
+dmttx4 global placement                             76 s
+dmttx4 equivalence                                 359 s
+dmttx4 early sign-off                              527 s
+dmttx4 five short checks                           103 s
+dmttx4_1250 function                               659 s
+dmttx4_1250 global placement                        67 s
+dmttx4_1250 equivalence                            370 s
+dmttx4_1250 early sign-off                         499 s
+dmttx4_1250 five short checks                      105 s
+dmttx4_c function                                  603 s
+dmttx4_c global placement                           69 s
+dmttx4_c equivalence                               387 s
+dmttx4_c early sign-off                            484 s
+dmttx4_c five short checks                         106 s
+============================================  ==========
+
+The short checks are the floorplan, spare, pin (pin order for the compact
+build; none for dmttx) and reset checks and the directed mute bench. The
+placed-design steps took 1 or 2 s each and are left out of the table.
+Each lane took 1,650 to 1,710 s. The function runs, early sign-off and
+equivalence take 1.3 to 1.9 times their release 2.1 times, since four lanes
+share 15 cores. No other split of the threads, and no serial run, was
+measured for this release, so the miss stands as found.

@@ -70,3 +70,4 @@ signoff-22,sign-off of the 1.25 GHz grade (POINTS 4 at 800 ps),18.91,0.00,8.42,0
 release-2.1,fresh clones of 73dbcd9 (POINTS 2 and 4 and the grade),,,,,0,
 signoff-23,sign-off of the compact build (POINTS 4 in 200 x 125 um),20.18,0.00,7.43,0,0,11266.6
 release-2.2,fresh clones of 2077ad3 (dmttx, dmttx4, the grade and dmttx4_c),,,,,0,
+ci-22,test command with four lanes on a fresh clone of 80439f5 (1750 s),,,,,0,

@@ -104,6 +104,8 @@ The points below are known limits of what was checked.
   check holds it to 58 to 70% (68.2% routed). It leaves the module 0.21
   points of the drop limit on VSS, and a bump array shifted 12.5 um east or
   north takes it over 2.4% (integration notes, section 14.3).
+- The test command took 1,750 s with the compact build's lane, against
+  the aim of 20 minutes (run record release-2.2).
 - The row table of the released builds (integration notes, section 13) is
   an estimate from the bump studies' ratios, with no new run; lanes 6 to 8
   of a four-point row sit at shifts that were never studied.
@@ -239,14 +241,17 @@ names, with the step that each one runs.
 | `make lef_compare` | the outline and pins of the two four-point abstracts, once both are built |
 
 The test command runs the shared steps first, then one lane for each
-build, dmttx, dmttx4 and the grade, side by side at 5 threads each. On a
-fresh clone of the release commit, alone on the machine with an empty
-`HOME`, its 34 steps passed in 1,187 s (19 min 47 s), against the aim of
-20 minutes. The longest lanes are the two four-point ones, about 1,160 s
-each, most of it the sign-off command's function run (388 and 412 s), its
-early sign-off (381 and 356 s) and equivalence (274 s each). One after
-another at the same 5 threads, the same steps took 3,926 s. Run record
-release-2.1 gives every step's time in both runs. The folder
+build, dmttx, dmttx4, the grade and the compact build, side by side at 3
+threads for dmttx and 4 for each four-point build, 15 in all. On a fresh
+clone of commit 80439f5 (the release commit's CI and flow), alone on the
+machine with an empty `HOME`, its 45 steps passed in 1,750 s (29 min
+10 s), which misses the aim of 20 minutes by 9 minutes. Release 2.1's
+three lanes at 5 threads took 1,187 s. Each lane now takes 1,650 to
+1,710 s, since the four lanes share the same 15 cores: the sign-off
+command's function run took 599 to 740 s (388 to 412 s at 5 threads), its
+early sign-off 484 to 576 s and equivalence 243 to 387 s. The dmttx lane,
+at 3 threads, was the last to finish. No other split of the threads was
+measured. Run record release-2.2 gives every step's time. The folder
 `build/` may be a link to a cache, and every result is rebuilt from
 committed files. With a `PATH` that lacked the Python and flow set-up,
 the test command printed `1 passed, 17 failed` and exited with status 1
