@@ -468,3 +468,13 @@ final utilization                      57.5%           68.2%
 The compact build starts at 62.3% utilization, against the 53% of the
 requirements, because the specification fixes its die area; that stands as
 an open item of the floorplan check.
+
+12 After release 2.2
+====================
+
+Commit f26a09a changes the test command alone: each build's lane runs its
+function run, its RTL checks and its layout steps side by side, with
+equivalence beside early sign-off, and the function runs and equivalence
+at a lower priority. On this machine the test command fell from 749 s to
+569 s on a fresh clone (run record ci-23). No design, flow or sign-off
+input changed.

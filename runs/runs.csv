@@ -71,3 +71,7 @@ release-2.1,fresh clones of 73dbcd9 (POINTS 2 and 4 and the grade),,,,,0,
 signoff-23,sign-off of the compact build (POINTS 4 in 200 x 125 um),20.18,0.00,7.43,0,0,11266.6
 release-2.2,fresh clones of 2077ad3 (dmttx, dmttx4, the grade and dmttx4_c),,,,,0,
 ci-22,test command with four lanes on a fresh clone of 80439f5 (1750 s),,,,,0,
+ci-23,test command with lanes one step after another on a fresh clone of 59f5665 on this machine (749 s),,,,,0,
+ci-24,test command with strands at equal priority on the working tree of f26a09a (610 s),,,,,0,
+ci-25,test command with strands on the working tree of f26a09a (506 s),,,,,0,
+ci-26,test command with strands on a fresh clone of f26a09a (569 s),,,,,0,

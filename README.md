@@ -104,8 +104,10 @@ The points below are known limits of what was checked.
   check holds it to 58 to 70% (68.2% routed). It leaves the module 0.21
   points of the drop limit on VSS, and a bump array shifted 12.5 um east or
   north takes it over 2.4% (integration notes, section 14.3).
-- The test command took 1,750 s with the compact build's lane, against
-  the aim of 20 minutes (run record release-2.2).
+- The test command's time on the CI service is estimated, not measured,
+  for the three-strand lanes: 1,170 to 1,310 s against the aim of 20
+  minutes, from 506 and 569 s on this machine, which ran release 2.2's
+  test command 2.3 times faster than the service (run record ci-23).
 - The row table of the released builds (integration notes, section 13) is
   an estimate from the bump studies' ratios, with no new run; lanes 6 to 8
   of a four-point row sit at shifts that were never studied.
@@ -223,7 +225,7 @@ names, with the step that each one runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model and case generator tests and the design descriptions, then for each of the four builds, side by side, the sign-off command on sources, bench, coverage and mutants at its period, the flow through placement, equivalence, early sign-off, floorplan, spare, pin (four points; pin order for the compact build) and reset checks and the directed mute bench on the RTL; it prints each step's time and exits non-zero if any step fails |
+| `bash .ci/run` | the test command: model and case generator tests and the design descriptions, then for each of the four builds, side by side and each in three strands, the sign-off command on sources, bench, coverage and mutants at its period, the flow through placement, equivalence, early sign-off, floorplan, spare, pin (four points; pin order for the compact build) and reset checks and the directed mute bench on the RTL; it prints each step's time and exits non-zero if any step fails |
 | `python3 tests/gen_cases.py [--points 4] [--period 0.8 --suffix _1250]` | writes the bench's cases from the reference model, timed for the size and, for the grade, its core period |
 | `make` | synthesis to GDS, the hand-off views, the clock check and the layout pictures |
 | `make views` | GDS, abstract, netlist, chain file, SPEF, SDC of each mode and timing models |
@@ -242,16 +244,23 @@ names, with the step that each one runs.
 
 The test command runs the shared steps first, then one lane for each
 build, dmttx, dmttx4, the grade and the compact build, side by side at 3
-threads for dmttx and 4 for each four-point build, 15 in all. On a fresh
-clone of commit 80439f5 (the release commit's CI and flow), alone on the
-machine with an empty `HOME`, its 45 steps passed in 1,750 s (29 min
-10 s), which misses the aim of 20 minutes by 9 minutes. Release 2.1's
-three lanes at 5 threads took 1,187 s. Each lane now takes 1,650 to
-1,710 s, since the four lanes share the same 15 cores: the sign-off
-command's function run took 599 to 740 s (388 to 412 s at 5 threads), its
-early sign-off 484 to 576 s and equivalence 243 to 387 s. The dmttx lane,
-at 3 threads, was the last to finish. No other split of the threads was
-measured. Run record release-2.2 gives every step's time. The folder
+threads for dmttx and 4 for each four-point build, 15 in all. Inside each
+lane three strands run side by side: the sign-off command's function run
+on the RTL; the reset check and the directed mute bench; and the layout
+strand, in which equivalence runs beside early sign-off and the floorplan
+and spare checks once the placed design stands, with the pin check last.
+The function runs and equivalence run at nice 10, so that the layout
+chain's single-threaded steps keep their cores. Each step prints its wall
+and processor time. On a fresh clone of commit f26a09a, alone on this
+machine (15 cores) with an empty `HOME`, its 45 steps passed in 569 s (run
+ci-26), against 749 s for release 2.2's lanes one step after another (run
+ci-23, commit 59f5665); the working tree of the same commit took 506 s
+(run ci-25). The machine is now busy all through, and the function runs,
+which end last, take 56% of the processor time. The CI service took
+1,726 s for commit 59f5665, 2.3 times this machine's time, so the new
+lanes are estimated at 1,170 to 1,310 s there; run record ci-23 gives the
+runs, the cause and every step's time, and run record release-2.2 the
+release's own 1,750 s. The folder
 `build/` may be a link to a cache, and every result is rebuilt from
 committed files. With a `PATH` that lacked the Python and flow set-up,
 the test command printed `1 passed, 17 failed` and exited with status 1
