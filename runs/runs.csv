@@ -75,3 +75,4 @@ ci-23,test command with lanes one step after another on a fresh clone of 59f5665
 ci-24,test command with strands at equal priority on the working tree of f26a09a (610 s),,,,,0,
 ci-25,test command with strands on the working tree of f26a09a (506 s),,,,,0,
 ci-26,test command with strands on a fresh clone of f26a09a (569 s),,,,,0,
+rebuild-01,fresh clones of cd5ea7b on the second machine (dmttx, dmttx4, the grade and dmttx4_c),,,,,0,

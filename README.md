@@ -83,7 +83,10 @@ the layouts of dmttx, dmttx4 and the grade were byte-identical to those of
 runs signoff-20, signoff-21 and signoff-22, the compact build's to that of
 run signoff-23 (run record release-2.2). The release ran `--release` in the
 make call's own sign-off run rather than in a second run on the same build,
-as release 2.1 did.
+as release 2.1 did. After the machine was replaced, fresh clones of commit
+cd5ea7b, whose design and flow inputs are the release's, gave SIGNOFF PASS
+with the release bars, the lock compared at all four, OWN CHECKS PASS and
+the same four layouts byte for byte (run record rebuild-01).
 
 The compact build's outline was planned before its first placement
 (floorplan document, section 7; power document, section 11), and a review
