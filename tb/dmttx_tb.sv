@@ -954,8 +954,9 @@ module dmttx_tb;
           @(negedge clk_reg);
         end
 
-        // A write requested as rst_reg_n falls is taken at the first edge,
-        // and its reg_ack is seen at the second.
+        // A write requested as rst_reg_n falls is not accepted while the
+        // register block is in reset, so no reg_ack is seen at the first two
+        // edges, and the request is withdrawn.
         R_RESET_WRITE: begin
           open_first = mask[31:16] != 0 ? int'(mask[31:16]) : REG_HOLD + 1;
           open_last  = mask[15:0] != 0 ? int'(mask[15:0]) : REG_OPEN;
@@ -965,9 +966,11 @@ module dmttx_tb;
           reg_wdata = data;
           rst_reg_n = 1'b0;
           @(posedge clk_reg);
+          if (reg_ack !== 1'b0)
+            fail($sformatf("write of %h acknowledged after rst_reg_n fell", addr));
           @(posedge clk_reg);
-          if (reg_ack !== 1'b1)
-            fail($sformatf("write of %h at the first edge of a register reset not acknowledged", addr));
+          if (reg_ack !== 1'b0)
+            fail($sformatf("write of %h accepted at the first edge of a register reset", addr));
           @(negedge clk_reg);
           reg_idle_values();
           reg_wait(count - 2);
