@@ -41,20 +41,26 @@ module dmttx #(
   logic [3:0] core_clk;            // core tree, one clock per scan group
   logic [3:0] reg_clk;             // register tree, one clock per scan group
   logic       core_rst;            // synchronized, active high, synchronous use
+  logic       core_rst_pending;    // from the pin's fall until the port may open
   logic       reg_rst;
+  logic       reg_rst_pending;
+  logic       reg_core_reset_recent;
 
   dmttx_clock_ctrl u_clock_ctrl (
-    .clk_core   (clk_core),
-    .clk_reg    (clk_reg),
-    .scan_clk   (scan_clk),
-    .scan_mode  (scan_mode),
-    .scan_en    (scan_en),
-    .rst_core_n (rst_core_n),
-    .rst_reg_n  (rst_reg_n),
-    .core_clk   (core_clk),
-    .reg_clk    (reg_clk),
-    .core_rst   (core_rst),
-    .reg_rst    (reg_rst)
+    .clk_core              (clk_core),
+    .clk_reg               (clk_reg),
+    .scan_clk              (scan_clk),
+    .scan_mode             (scan_mode),
+    .scan_en               (scan_en),
+    .rst_core_n            (rst_core_n),
+    .rst_reg_n             (rst_reg_n),
+    .core_clk              (core_clk),
+    .reg_clk               (reg_clk),
+    .core_rst              (core_rst),
+    .core_rst_pending      (core_rst_pending),
+    .reg_rst               (reg_rst),
+    .reg_rst_pending       (reg_rst_pending),
+    .reg_core_reset_recent (reg_core_reset_recent)
   );
 
   // ---------------------------------------------------------------------------
@@ -94,6 +100,8 @@ module dmttx #(
   dmttx_regs u_regs (
     .clk                     (reg_clk[3]),
     .rst                     (reg_rst),
+    .rst_pending             (reg_rst_pending),
+    .core_reset_recent       (reg_core_reset_recent),
     .core_clk                (core_clk[3]),
     .core_rst                (core_rst),
     .reg_req                 (reg_req),
@@ -159,12 +167,15 @@ module dmttx #(
   logic [3:0][63:0]  pair_wr_mask;
   logic              pair_start;
   logic              pair_frame;
+  logic [4:0]        pair_final_a;
+  logic [4:0]        pair_final_b;
 
   dmttx_front #(
     .POINTS (POINTS)
   ) u_front (
     .clk                     (core_clk[0]),
     .rst                     (core_rst),
+    .rst_pending             (core_rst_pending),
     .s_axis_tdata            (s_axis_tdata),
     .s_axis_tvalid           (s_axis_tvalid),
     .s_axis_tlast            (s_axis_tlast),
@@ -191,7 +202,9 @@ module dmttx #(
     .pair_wr_data            (pair_wr_data),
     .pair_wr_mask            (pair_wr_mask),
     .pair_start              (pair_start),
-    .pair_frame              (pair_frame)
+    .pair_frame              (pair_frame),
+    .pair_final_a            (pair_final_a),
+    .pair_final_b            (pair_final_b)
   );
 
   // ---------------------------------------------------------------------------
@@ -274,6 +287,8 @@ module dmttx #(
     .rst          (core_rst),
     .pair_start   (pair_start),
     .pair_frame   (pair_frame),
+    .pair_final_a (pair_final_a),
+    .pair_final_b (pair_final_b),
     .pair_rd_en   (pair_rd_en),
     .pair_rd_addr (pair_rd_addr),
     .pair_rd_data (pair_rd_data),

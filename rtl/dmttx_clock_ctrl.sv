@@ -14,7 +14,10 @@ module dmttx_clock_ctrl (
   output logic [3:0] core_clk,
   output logic [3:0] reg_clk,
   output logic       core_rst,
-  output logic       reg_rst
+  output logic       core_rst_pending,
+  output logic       reg_rst,
+  output logic       reg_rst_pending,
+  output logic       reg_core_reset_recent
 );
 
   // ---------------------------------------------------------------------------
@@ -86,20 +89,49 @@ module dmttx_clock_ctrl (
   // Resets
   // ---------------------------------------------------------------------------
 
-  dmttx_reset_sync #(
-    .TREE_STAGES (2)
-  ) u_core_reset (
-    .clk   (core_clk[3]),
-    .rst_n (rst_core_n),
-    .rst   (core_rst)
-  );
+  // The core's pending state lasts until the edge after the tree has cleared
+  // the stream port's ready flop. In test mode the port's ready comes from
+  // its flop alone, so that it changes only on the edges of its scan group.
+  logic core_pending;
 
   dmttx_reset_sync #(
-    .TREE_STAGES (1)
+    .TREE_STAGES    (2),
+    .RELEASE_STAGES (4)
+  ) u_core_reset (
+    .clk     (core_clk[3]),
+    .rst_n   (rst_core_n),
+    .rst     (core_rst),
+    .pending (core_pending),
+    .recent  ()
+  );
+
+  assign core_rst_pending = core_pending & ~scan_mode;
+
+  dmttx_reset_sync #(
+    .TREE_STAGES    (1),
+    .RELEASE_STAGES (2)
   ) u_reg_reset (
-    .clk   (reg_clk[3]),
-    .rst_n (rst_reg_n),
-    .rst   (reg_rst)
+    .clk     (reg_clk[3]),
+    .rst_n   (rst_reg_n),
+    .rst     (reg_rst),
+    .pending (reg_rst_pending),
+    .recent  ()
+  );
+
+  // The core reset as the register domain sees it, from the first register
+  // edge after the fall until the sixth after the release. A core reset clears
+  // the event toggles within three core cycles of the fall, and their change
+  // passes three register stages, so the window covers it for any pulse while
+  // three core periods are shorter than one register period.
+  dmttx_reset_sync #(
+    .TREE_STAGES    (4),
+    .RELEASE_STAGES (2)
+  ) u_core_reset_seen (
+    .clk     (reg_clk[3]),
+    .rst_n   (rst_core_n),
+    .rst     (),
+    .pending (),
+    .recent  (reg_core_reset_recent)
   );
 
 endmodule

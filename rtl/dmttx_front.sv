@@ -7,6 +7,7 @@ module dmttx_front #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_pending,
 
   input  logic [31:0]      s_axis_tdata,
   input  logic             s_axis_tvalid,
@@ -39,7 +40,9 @@ module dmttx_front #(
   output logic [3:0][63:0] pair_wr_data,
   output logic [3:0][63:0] pair_wr_mask,
   output logic             pair_start,
-  output logic             pair_frame
+  output logic             pair_frame,
+  output logic [4:0]       pair_final_a,
+  output logic [4:0]       pair_final_b
 );
 
   if ((POINTS != 4) && (POINTS != 2)) begin : g_points_check
@@ -52,9 +55,11 @@ module dmttx_front #(
 
   logic [2:0] active_profile;
   logic [6:0] active_last;
+  logic [4:0] active_final;
   logic       active_valid;
   logic [2:0] pending_profile;
   logic [6:0] pending_last;
+  logic [4:0] pending_final;
   logic       mark_noop;
   logic       words_known;
   logic [4:0] words;
@@ -75,9 +80,11 @@ module dmttx_front #(
     .learn_bits          (learn_bits),
     .active_profile      (active_profile),
     .active_last         (active_last),
+    .active_final        (active_final),
     .active_valid        (active_valid),
     .pending_profile     (pending_profile),
     .pending_last        (pending_last),
+    .pending_final       (pending_final),
     .change_outstanding  (stat_change_outstanding),
     .seq_applied         (stat_seq_applied),
     .mark_noop           (mark_noop),
@@ -109,6 +116,7 @@ module dmttx_front #(
   dmttx_ingress u_ingress (
     .clk           (clk),
     .rst           (rst),
+    .rst_pending   (rst_pending),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -140,31 +148,38 @@ module dmttx_front #(
   logic             take;
   logic             restart;
   logic [2:0]       restart_profile;
+  logic [4:0]       restart_final;
   logic             entry_valid;
   logic             next_valid;
   logic [4:0]       entry_group;
   logic [2:0]       entry_profile;
+  logic [4:0]       entry_final;
+  logic             entry_last;
+  logic             entry_before_last;
   logic [3:0][2:0]  entry_order;
   logic [4:0][4:0]  entry_offset;
   logic [3:0][11:0] entry_gain;
 
   dmttx_mapper_reader u_reader (
-    .clk             (clk),
-    .rst             (rst),
-    .predict_profile (active_valid ? active_profile : pending_profile),
-    .restart         (restart),
-    .restart_profile (restart_profile),
-    .take            (take),
-    .tt_rd_en        (tt_rd_en),
-    .tt_rd_addr      (tt_rd_addr),
-    .tt_rd_data      (tt_rd_data),
-    .entry_valid     (entry_valid),
-    .next_valid      (next_valid),
-    .entry_group     (entry_group),
-    .entry_profile   (entry_profile),
-    .entry_order     (entry_order),
-    .entry_offset    (entry_offset),
-    .entry_gain      (entry_gain)
+    .clk               (clk),
+    .rst               (rst),
+    .restart           (restart),
+    .restart_profile   (restart_profile),
+    .restart_final     (restart_final),
+    .take              (take),
+    .tt_rd_en          (tt_rd_en),
+    .tt_rd_addr        (tt_rd_addr),
+    .tt_rd_data        (tt_rd_data),
+    .entry_valid       (entry_valid),
+    .next_valid        (next_valid),
+    .entry_group       (entry_group),
+    .entry_profile     (entry_profile),
+    .entry_final       (entry_final),
+    .entry_last        (entry_last),
+    .entry_before_last (entry_before_last),
+    .entry_order       (entry_order),
+    .entry_offset      (entry_offset),
+    .entry_gain        (entry_gain)
   );
 
   // ---------------------------------------------------------------------------
@@ -174,44 +189,52 @@ module dmttx_front #(
   dmttx_mapper #(
     .POINTS (POINTS)
   ) u_mapper (
-    .clk             (clk),
-    .rst             (rst),
-    .entry_valid     (entry_valid),
-    .next_valid      (next_valid),
-    .entry_group     (entry_group),
-    .entry_profile   (entry_profile),
-    .entry_order     (entry_order),
-    .entry_offset    (entry_offset),
-    .entry_gain      (entry_gain),
-    .take            (take),
-    .restart         (restart),
-    .restart_profile (restart_profile),
-    .window          (window),
-    .avail           (avail),
-    .complete        (complete),
-    .symbol_open     (symbol_open),
-    .symbol_mark     (symbol_mark),
-    .last_unknown    (last_unknown),
-    .finish          (finish),
-    .finish_soon     (finish_soon),
-    .symbol_b        (symbol_b),
-    .last_needed     (last_needed),
-    .consume         (consume),
-    .exhaust         (exhaust),
-    .active_profile  (active_profile),
-    .active_last     (active_last),
-    .pending_profile (pending_profile),
-    .pending_last    (pending_last),
-    .mark_apply      (mark_apply),
-    .learn           (learn),
-    .learn_bits      (learn_bits),
-    .pair_wr_en      (pair_wr_en),
-    .pair_wr_addr    (pair_wr_addr),
-    .pair_wr_data    (pair_wr_data),
-    .pair_wr_mask    (pair_wr_mask),
-    .pair_start      (pair_start),
-    .pair_frame      (pair_frame),
-    .ev_short        (ev_short)
+    .clk               (clk),
+    .rst               (rst),
+    .entry_valid       (entry_valid),
+    .next_valid        (next_valid),
+    .entry_group       (entry_group),
+    .entry_profile     (entry_profile),
+    .entry_final       (entry_final),
+    .entry_last        (entry_last),
+    .entry_before_last (entry_before_last),
+    .entry_order       (entry_order),
+    .entry_offset      (entry_offset),
+    .entry_gain        (entry_gain),
+    .take              (take),
+    .restart           (restart),
+    .restart_profile   (restart_profile),
+    .restart_final     (restart_final),
+    .window            (window),
+    .avail             (avail),
+    .complete          (complete),
+    .symbol_open       (symbol_open),
+    .symbol_mark       (symbol_mark),
+    .last_unknown      (last_unknown),
+    .finish            (finish),
+    .finish_soon       (finish_soon),
+    .symbol_b          (symbol_b),
+    .last_needed       (last_needed),
+    .consume           (consume),
+    .exhaust           (exhaust),
+    .active_profile    (active_profile),
+    .active_last       (active_last),
+    .active_final      (active_final),
+    .pending_profile   (pending_profile),
+    .pending_last      (pending_last),
+    .pending_final     (pending_final),
+    .mark_apply        (mark_apply),
+    .learn             (learn),
+    .learn_bits        (learn_bits),
+    .pair_wr_en        (pair_wr_en),
+    .pair_wr_addr      (pair_wr_addr),
+    .pair_wr_data      (pair_wr_data),
+    .pair_wr_mask      (pair_wr_mask),
+    .pair_start        (pair_start),
+    .pair_frame        (pair_frame),
+    .pair_final_a      (pair_final_a),
+    .pair_final_b      (pair_final_b),
+    .ev_short          (ev_short)
   );
 
 endmodule

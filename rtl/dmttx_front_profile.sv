@@ -2,7 +2,9 @@
 // dmttx_front_profile.sv    core profile state and configuration sets
 // ============================================================================
 
-module dmttx_front_profile (
+module dmttx_front_profile
+  import dmttx_pkg::*;
+(
   input  logic            clk,
   input  logic            rst,
 
@@ -18,9 +20,11 @@ module dmttx_front_profile (
 
   output logic [2:0]      active_profile,
   output logic [6:0]      active_last,
+  output logic [4:0]      active_final,
   output logic            active_valid,
   output logic [2:0]      pending_profile,
   output logic [6:0]      pending_last,
+  output logic [4:0]      pending_final,
   output logic            change_outstanding,
   output logic            seq_applied,
   output logic            mark_noop,
@@ -46,9 +50,11 @@ module dmttx_front_profile (
     if (rst) begin
       active_profile     <= '0;
       active_last        <= '0;
+      active_final       <= 5'd1;
       active_valid       <= 1'b0;
       pending_profile    <= '0;
       pending_last       <= '0;
+      pending_final      <= 5'd1;
       change_outstanding <= 1'b0;
       seq_applied        <= 1'b0;
       first_set          <= 1'b1;
@@ -56,6 +62,7 @@ module dmttx_front_profile (
       if (mark_apply) begin
         active_profile <= pending_profile;
         active_last    <= pending_last;
+        active_final   <= pending_final;
         active_valid   <= 1'b1;
       end
 
@@ -67,6 +74,7 @@ module dmttx_front_profile (
       if (cfg_load & ~cfg_defaults) begin
         pending_profile <= cfg_pending_profile;
         pending_last    <= cfg_last_tone[cfg_pending_profile];
+        pending_final   <= final_group(cfg_last_tone[cfg_pending_profile]);
       end
 
       if (raise) begin

@@ -10,6 +10,8 @@ module dmttx_ifft #(
 
   input  logic              pair_start,
   input  logic              pair_frame,
+  input  logic [4:0]        pair_final_a,
+  input  logic [4:0]        pair_final_b,
 
   output logic [3:0]        pair_rd_en,
   output logic [3:0][5:0]   pair_rd_addr,
@@ -53,6 +55,8 @@ module dmttx_ifft #(
     .rst          (rst),
     .pair_start   (pair_start),
     .pair_frame   (pair_frame),
+    .pair_final_a (pair_final_a),
+    .pair_final_b (pair_final_b),
     .pair_rd_en   (pair_rd_en),
     .pair_rd_addr (pair_rd_addr),
     .pair_rd_data (pair_rd_data),

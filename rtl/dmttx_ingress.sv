@@ -5,6 +5,7 @@
 module dmttx_ingress (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_pending,
 
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -67,7 +68,9 @@ module dmttx_ingress (
   logic        room;
   logic        room_after_load;
 
-  assign s_axis_tready = ready;
+  // The flop takes the core reset only at the third edge after the pin falls,
+  // so the pending state closes the port from the fall itself.
+  assign s_axis_tready = ready & ~rst_pending;
 
   // ---------------------------------------------------------------------------
   // Ring occupancy

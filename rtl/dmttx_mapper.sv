@@ -14,12 +14,16 @@ module dmttx_mapper
   input  logic             next_valid,
   input  logic [4:0]       entry_group,
   input  logic [2:0]       entry_profile,
+  input  logic [4:0]       entry_final,
+  input  logic             entry_last,
+  input  logic             entry_before_last,
   input  logic [3:0][2:0]  entry_order,
   input  logic [4:0][4:0]  entry_offset,
   input  logic [3:0][11:0] entry_gain,
   output logic             take,
   output logic             restart,
   output logic [2:0]       restart_profile,
+  output logic [4:0]       restart_final,
 
   input  logic [23:0]      window,
   input  logic [7:0]       avail,
@@ -36,8 +40,10 @@ module dmttx_mapper
 
   input  logic [2:0]       active_profile,
   input  logic [6:0]       active_last,
+  input  logic [4:0]       active_final,
   input  logic [2:0]       pending_profile,
   input  logic [6:0]       pending_last,
+  input  logic [4:0]       pending_final,
   output logic             mark_apply,
   output logic             learn,
   output logic [9:0]       learn_bits,
@@ -48,6 +54,8 @@ module dmttx_mapper
   output logic [3:0][63:0] pair_wr_mask,
   output logic             pair_start,
   output logic             pair_frame,
+  output logic [4:0]       pair_final_a,
+  output logic [4:0]       pair_final_b,
 
   output logic             ev_short
 );
@@ -105,6 +113,7 @@ module dmttx_mapper
   logic       group_first;
   logic       group_last;
   logic [2:0] symbol_profile;
+  logic [4:0] symbol_final;
   logic       mismatch;
   logic       reads_early;
   logic       bits_ok;
@@ -112,9 +121,10 @@ module dmttx_mapper
   logic       fire;
 
   assign group_first    = (entry_group == 5'd0);
-  assign group_last     = (entry_group == 5'd31);
+  assign group_last     = entry_last;
   assign symbol_profile = symbol_mark ? pending_profile : active_profile;
-  assign mismatch       = group_first & ((entry_profile != symbol_profile) | reads_early);
+  assign symbol_final   = symbol_mark ? pending_final : active_final;
+  assign mismatch       = group_first & ((entry_profile != symbol_profile) | (entry_final != symbol_final) | reads_early);
   assign bits_ok        = complete | (avail >= 8'd24);
   assign bits_ok_two    = complete | (avail >= 8'd48);
 
@@ -128,31 +138,42 @@ module dmttx_mapper
     end
   end
 
-  // Group 31 goes only in the cycle booked one cycle ahead, which is also the
-  // cycle in which the held last word is accepted.
+  // The final group goes only in the cycle booked one cycle ahead, which is
+  // also the cycle in which the held last word is accepted. Reads stop there,
+  // and pass 1 takes the tones of later groups as zero.
+  // When group 1 ends a symbol B it may carry no bits, so group 0 waits for
+  // the output slot as well, up to the last tone step before the finish can
+  // be booked, and the pair never waits after its last bit has been read.
+  logic slot_due;
+  logic slot_wait;
+
+  assign slot_due  = slot_count >= 8'(SLOT - 1);
+  assign slot_wait = symbol_b & group_first & entry_before_last & (slot_count < 8'(SLOT - STEP));
+
   always_comb begin
     if (~entry_valid | ~symbol_open | ~pace) begin
       fire = 1'b0;
     end else if (group_last) begin
       fire = finish;
     end else begin
-      fire = bits_ok & ~mismatch;
+      fire = bits_ok & ~mismatch & ~slot_wait;
     end
   end
 
   assign take            = fire;
   assign restart         = entry_valid & symbol_open & mismatch;
   assign restart_profile = symbol_profile;
+  assign restart_final   = symbol_final;
 
   // A held last word that the mapper may not reach keeps the finish from
-  // being booked at group 30, because only group 31's own offsets tell
-  // whether that word carries bits.
+  // being booked at the group before the final one, because only the final
+  // group's own offsets tell whether that word carries bits.
   always_comb begin
     finish_soon = 1'b0;
-    if (entry_valid & symbol_open & ~finish & pace_next & (~symbol_b | (slot_count >= 8'(SLOT - 1)))) begin
+    if (entry_valid & symbol_open & ~finish & pace_next & (~symbol_b | slot_due)) begin
       if (group_last) begin
         finish_soon = bits_ok;
-      end else if (entry_group == 5'd30) begin
+      end else if (entry_before_last) begin
         finish_soon = fire & next_valid & bits_ok_two & ~last_unknown;
       end
     end
@@ -212,8 +233,8 @@ module dmttx_mapper
 
   assign exhaust = fire & short_now;
 
-  // Group 31 reaches the last loaded word when its bits run past the words
-  // before it.
+  // The final group reaches the last loaded word when its bits run past the
+  // words before it.
   assign last_needed = ~last_unknown | short_now | ({1'b0, avail} < ({4'd0, total} + 9'd32));
 
   assign consume = (fire & ~exhausted & ~short_now) ? total : 5'd0;
@@ -237,6 +258,24 @@ module dmttx_mapper
   // ---------------------------------------------------------------------------
 
   logic [9:0] symbol_bits;
+
+  // Final groups of the pair, for pass 1
+  logic [4:0] final_a;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_a      <= 5'd31;
+      pair_final_a <= 5'd31;
+      pair_final_b <= 5'd31;
+    end else if (finish) begin
+      if (symbol_b) begin
+        pair_final_a <= final_a;
+        pair_final_b <= entry_group;
+      end else begin
+        final_a <= entry_group;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -432,12 +471,20 @@ module dmttx_mapper
   assign write_any   = |pair_wr_en;
   assign write_frame = pair_wr_addr[0][5];
 
-  // Pair starts are at least one slot apart. A pair start before a core reset
-  // is always more than a slot before the next one, because two symbols take
-  // at least 64 mapper cycles after the reset ends.
-  for (genvar j = 1; j < SLOT; j++) begin : g_slot_check
-    assert property (@(posedge clk) disable iff (rst || !reset_seen) $past(pair_start, j) |-> !pair_start);
+  // Pair starts are at least one slot apart, counted from the last one since
+  // the reset, because a core reset clears every stage after the mapper.
+  int start_gap = SLOT;
+
+  a_start_gap: assert property (@(posedge clk) 1'b1) begin
+    if ($sampled(rst))
+      start_gap = SLOT;
+    else if ($sampled(pair_start))
+      start_gap = 0;
+    else if (start_gap < SLOT)
+      start_gap++;
   end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) pair_start |-> (start_gap >= SLOT - 1));
 
   // Writes to the frame of the pair that started last end by t0 + 6
   assert property (@(posedge clk) disable iff (rst || !reset_seen)

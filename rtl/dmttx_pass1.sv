@@ -10,6 +10,8 @@ module dmttx_pass1 #(
 
   input  logic              pair_start,
   input  logic              pair_frame,
+  input  logic [4:0]        pair_final_a,
+  input  logic [4:0]        pair_final_b,
 
   output logic [3:0]        pair_rd_en,
   output logic [3:0][5:0]   pair_rd_addr,
@@ -77,6 +79,8 @@ module dmttx_pass1 #(
   logic                  read_active;
   logic [COUNT_BITS-1:0] read_count;
   logic                  read_frame;
+  logic [4:0]            read_final_a;
+  logic [4:0]            read_final_b;
   logic [3:0]            read_k1;
   logic [BEAT_BITS-1:0]  read_beat;
 
@@ -101,6 +105,14 @@ module dmttx_pass1 #(
     end
   end
 
+  // The mapper holds the final groups of the pair until its next pair start
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      read_final_a <= pair_final_a;
+      read_final_b <= pair_final_b;
+    end
+  end
+
   assign read_k1   = read_count[COUNT_BITS-1 -: 4];
   assign read_beat = read_count[BEAT_BITS-1:0];
 
@@ -110,10 +122,13 @@ module dmttx_pass1 #(
 
   // Lane r reads Z[k1 + 16 k2] with k2 = POINTS beat + r. Above 128 the
   // word of 256 - i is read and mirrored. Index 128 is not read and gives
-  // zero.
+  // zero. A symbol's tones after its final group were not written for this
+  // pair and give zero too.
   logic [POINTS-1:0][1:0] lane_bank;
   logic [POINTS-1:0][4:0] lane_addr;
   logic [POINTS-1:0]      lane_zero;
+  logic [POINTS-1:0]      lane_zero_a;
+  logic [POINTS-1:0]      lane_zero_b;
   logic                   lane_mirror;
 
   for (genvar r = 0; r < POINTS; r++) begin : g_request
@@ -123,6 +138,8 @@ module dmttx_pass1 #(
     assign index        = {read_beat, LANE_BITS'(r), read_k1};
     assign folded       = index[7] ? 7'd0 - index[6:0] : index[6:0];
     assign lane_zero[r] = index == 8'd128;
+    assign lane_zero_a[r] = folded[6:2] > read_final_a;
+    assign lane_zero_b[r] = folded[6:2] > read_final_b;
     assign lane_bank[r] = pair_bank(folded);
     assign lane_addr[r] = pair_addr(folded);
   end
@@ -168,6 +185,8 @@ module dmttx_pass1 #(
   logic                   fetch_frame  [FETCH_DELAY+1];
   logic                   fetch_mirror [FETCH_DELAY+1];
   logic [POINTS-1:0]      fetch_zero   [FETCH_DELAY+1];
+  logic [POINTS-1:0]      fetch_zero_a [FETCH_DELAY+1];
+  logic [POINTS-1:0]      fetch_zero_b [FETCH_DELAY+1];
   logic [POINTS-1:0][1:0] fetch_bank   [FETCH_DELAY+1];
 
   always_ff @(posedge clk) begin
@@ -189,6 +208,8 @@ module dmttx_pass1 #(
     fetch_frame[0]  <= read_frame;
     fetch_mirror[0] <= lane_mirror;
     fetch_zero[0]   <= lane_zero;
+    fetch_zero_a[0] <= lane_zero_a;
+    fetch_zero_b[0] <= lane_zero_b;
     fetch_bank[0]   <= lane_bank;
     for (int i = 1; i <= FETCH_DELAY; i++) begin
       fetch_k1[i]     <= fetch_k1[i-1];
@@ -196,6 +217,8 @@ module dmttx_pass1 #(
       fetch_frame[i]  <= fetch_frame[i-1];
       fetch_mirror[i] <= fetch_mirror[i-1];
       fetch_zero[i]   <= fetch_zero[i-1];
+      fetch_zero_a[i] <= fetch_zero_a[i-1];
+      fetch_zero_b[i] <= fetch_zero_b[i-1];
       fetch_bank[i]   <= fetch_bank[i-1];
     end
   end
@@ -245,7 +268,7 @@ module dmttx_pass1 #(
     logic signed [X_BITS-1:0] b_re;
     logic signed [X_BITS-1:0] b_im;
 
-    assign word = lane_word[r];
+    assign word = lane_word[r] & {{28{~fetch_zero_b[FETCH_DELAY][r]}}, {28{~fetch_zero_a[FETCH_DELAY][r]}}};
     assign a_re = X_BITS'(signed'(word[13:0]));
     assign a_im = X_BITS'(signed'(word[27:14]));
     assign b_re = X_BITS'(signed'(word[41:28]));

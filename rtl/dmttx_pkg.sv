@@ -24,6 +24,12 @@ package dmttx_pkg;
   localparam int PAIR_WRITE_TAIL = 6;
   localparam int PASS1_START     = 7;
 
+  // A symbol ends with the group of its last tone, or with group 1 when that
+  // is group 0, so that the end is always booked from the group before it.
+  function automatic logic [4:0] final_group(input logic [6:0] last_tone);
+    return (last_tone[6:2] == 5'd0) ? 5'd1 : last_tone[6:2];
+  endfunction
+
   // Bank mappings
   function automatic logic [1:0] pair_bank(input logic [6:0] k);
     return k[1:0] + k[5:4];

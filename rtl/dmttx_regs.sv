@@ -5,6 +5,8 @@
 module dmttx_regs (
   input  logic            clk,
   input  logic            rst,
+  input  logic            rst_pending,
+  input  logic            core_reset_recent,
   input  logic            core_clk,
   input  logic            core_rst,
 
@@ -62,14 +64,15 @@ module dmttx_regs (
   // ---------------------------------------------------------------------------
 
   // reg_req is still high in the cycle of its acknowledge, so a request is
-  // taken only while reg_ack is low. After a register reset no request is
-  // taken until the port has settled (see below).
+  // taken only while reg_ack is low. From the fall of rst_reg_n no request is
+  // taken until the port has settled again (see below), because the reset
+  // reaches the logic only at the second edge.
   logic accept;
   logic write;
   logic read;
   logic settled;
 
-  assign accept = reg_req & ~reg_ack & ~rst & settled;
+  assign accept = reg_req & ~reg_ack & ~rst & ~rst_pending & settled;
   assign write  = accept & reg_we;
   assign read   = accept & ~reg_we;
 
@@ -238,12 +241,12 @@ module dmttx_regs (
   dmttx_status_events #(
     .COUNT (5)
   ) u_events (
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .event_pulse ({ev_clip, ev_sat2, ev_sat1, ev_long, ev_short}),
-    .clk         (clk),
-    .core_ready  (core_ready),
-    .event_seen  (event_seen)
+    .core_clk          (core_clk),
+    .core_rst          (core_rst),
+    .event_pulse       ({ev_clip, ev_sat2, ev_sat1, ev_long, ev_short}),
+    .clk               (clk),
+    .core_reset_recent (core_reset_recent),
+    .event_seen        (event_seen)
   );
 
   // A bit set and written with a one in the same cycle stays set.

@@ -3,28 +3,35 @@
 // ============================================================================
 
 module dmttx_reset_sync #(
-  parameter int TREE_STAGES = 1
+  parameter int TREE_STAGES    = 1,
+  parameter int RELEASE_STAGES = 2
 ) (
   input  logic clk,
   input  logic rst_n,
-  output logic rst
+  output logic rst,
+  output logic pending,
+  output logic recent
 );
 
   // ---------------------------------------------------------------------------
   // Synchronizer
   // ---------------------------------------------------------------------------
 
-  // Asserted at once by the pin and released two edges later. These two flops
+  // Cleared at once by the pin. The tree takes stage 1; the last stage ends
+  // the pending state, which the ports use to refuse transfers from the fall
+  // of the pin until the tree has reset the logic behind them. These flops
   // keep their asynchronous clear and stay out of the scan chains.
-  logic [1:0] release_stage;
+  logic [RELEASE_STAGES-1:0] release_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_stage <= 2'b00;
+      release_stage <= '0;
     end else begin
-      release_stage <= {release_stage[0], 1'b1};
+      release_stage <= {release_stage[RELEASE_STAGES-2:0], 1'b1};
     end
   end
+
+  assign pending = ~release_stage[RELEASE_STAGES-1];
 
   // ---------------------------------------------------------------------------
   // Reset tree
@@ -42,6 +49,7 @@ module dmttx_reset_sync #(
     end
   end
 
-  assign rst = tree[TREE_STAGES-1];
+  assign rst    = tree[TREE_STAGES-1];
+  assign recent = |tree;
 
 endmodule

@@ -10,7 +10,7 @@ module dmttx_status_events #(
   input  logic [COUNT-1:0] event_pulse,
 
   input  logic             clk,
-  input  logic             core_ready,
+  input  logic             core_reset_recent,
   output logic [COUNT-1:0] event_seen
 );
 
@@ -45,11 +45,11 @@ module dmttx_status_events #(
   // Register side
   // ---------------------------------------------------------------------------
 
-  // A core reset clears the toggles and cfg_ready on the same edge. The
-  // toggles take three stages against two for core_ready, so the change that
-  // the reset makes always arrives while core_ready is already low, and is
-  // dropped. The last value is kept through a register reset for the same
-  // reason.
+  // A core reset returns every toggle to 0, so the only change it makes is a
+  // fall, which is dropped while the register side sees the core reset. A
+  // genuine event after the reset is a rise and is always taken, and a second
+  // one cannot arrive before the window has closed. The last value is kept
+  // through a register reset for the same reason.
   for (genvar e = 0; e < COUNT; e++) begin : g_event
     dmttx_sync #(
       .STAGES (3)
@@ -70,6 +70,6 @@ module dmttx_status_events #(
     toggle_last <= toggle_seen;
   end
 
-  assign event_seen = (toggle_seen ^ toggle_last) & {COUNT{core_ready}};
+  assign event_seen = (toggle_seen ^ toggle_last) & ~({COUNT{core_reset_recent}} & ~toggle_seen);
 
 endmodule
