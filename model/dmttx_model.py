@@ -742,6 +742,16 @@ class Lane:
         self._send_set(defaults=True)
         self.land()
 
+    def reset_write(self, address, data):
+        """Register reset whose pin falls while a write is requested.
+
+        The port accepts no transfer from the fall of rst_reg_n until it
+        reopens, so the write is lost, a TONE write included, and the reset
+        follows as register_reset() gives. Returns False.
+        """
+        self.register_reset()
+        return False
+
     # ------------------------------------------------------------------
     # Stream
     # ------------------------------------------------------------------

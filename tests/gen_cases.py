@@ -280,11 +280,12 @@ class Case:
         self.lane.register_reset()
 
     def reset_write(self, addr, data, cycles):
-        """Register reset whose first edge takes a write."""
+        """Register reset whose pin falls as a write is requested. The write
+        is not accepted, and the next transfer is held from the first cycle
+        after the reset, with the window of register_reset()."""
         window = (15 << 16) | 19 if self.lane.core_sequence else (9 << 16) | 11
         self.command(R_RESET_WRITE, addr, data, window, cycles)
-        self.lane.write(addr, data)
-        self.lane.register_reset()
+        self.lane.reset_write(addr, data)
 
     # --- profiles ----------------------------------------------------------
 
@@ -984,6 +985,83 @@ def case_registers():
     return case
 
 
+def case_reset_write():
+    case = Case("reset_write", 17, "writes requested as the register reset falls, none of them accepted")
+    rng = case.rng
+    full = uniform_profile(rng, 6, 400, 800)
+    sixteen = uniform_profile(rng, 4, 700, 1400)
+    eight = uniform_profile(rng, 2, 1500, 3000)
+    case.prologue({1: full, 2: sixteen, 3: eight})
+    case.switch(1)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+
+    # Idle lane. The transfer held from the first cycle after each reset is
+    # a read, and the pairs after it show that the write was not accepted.
+    # OUT_GAIN keeps its reset value throughout, so the defaults set of every
+    # reset changes nothing in the core.
+    case.wait_pairs()
+    case.reset_write(ADDRESS_OUT_MUTE, 1, 8)
+    case.read(ADDRESS_OUT_MUTE)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.go()
+    case.pairs_of(1, 1)
+
+    case.wait_pairs()
+    case.reset_write(ADDRESS_OUT_GAIN, 4095, 8)
+    case.read(ADDRESS_OUT_GAIN)
+    case.go()
+    case.pairs_of(1, 1)
+
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    case.reset_write(ADDRESS_PENDING_PROFILE, 2, 8)
+    case.read_profile_status()
+    case.read(ADDRESS_PENDING_PROFILE)
+    case.go()
+    case.pairs_of(1, 1, mark_first=True)
+
+    # Profile 3 is neither active nor pending, so the tone write would be
+    # taken if the port were open. The pair after the switch maps tone 9 as
+    # loaded.
+    case.wait_pairs()
+    case.reset_write(ADDRESS_TONE + 128 * 3 + 9, (1 << 12) | 4000, 8)
+    case.read(ADDRESS_STATUS, STATUS_ALL)
+    case.switch(3)
+    case.go()
+    case.pairs_of(3, 1, mark_first=True)
+
+    # Sustained traffic on profile 3, with the same writes one after another,
+    # each once the first pair of its block of eight has been taken. Every
+    # pair is sent at the reset value of OUT_GAIN, and each block's mark
+    # keeps profile 3.
+    case.wait_pairs()
+    case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
+    case.go()
+    writes = [(ADDRESS_OUT_MUTE, 1, ADDRESS_OUT_MUTE),
+              (ADDRESS_OUT_GAIN, 4095, ADDRESS_OUT_GAIN),
+              (ADDRESS_PENDING_PROFILE, 2, ADDRESS_PROFILE_STATUS),
+              (ADDRESS_TONE + 128 * 2 + 20, (3 << 12) | 3900, ADDRESS_STATUS)]
+    for address, data, check in writes:
+        taken = case.words_sent + 2 * eight.words
+        case.pairs_of(3, 1, mark_first=True)
+        case.pairs_of(3, 7)
+        case.command(R_WAIT_WORDS, count=taken)
+        case.reset_write(address, data, 8)
+        case.read(check, STATUS_ALL if check == ADDRESS_STATUS else 0xFFFFFFFF)
+    case.pairs_of(3, 2)
+    case.wait_pairs()
+    case.read_profile_status()
+
+    # Profile 2 was named by the lost pending write and holds the lost tone
+    # write. It is switched to only now, and maps tone 20 as loaded.
+    case.switch(2)
+    case.go()
+    case.pairs_of(2, 1, mark_first=True)
+    case.finish()
+    return case
+
+
 def random_profile(rng):
     orders = [rng.choice([0, 1, 2, 3, 4, 5, 6, 6, 6, 7]) for _ in range(TONES)]
     gains = [rng.randrange(200, 1400) for _ in range(TONES)]
@@ -1308,8 +1386,8 @@ def case_meetings(points=2):
     case.wait_pairs()
     case.read_profile_status()
 
-    # R6: a write at the first edge of a register reset. A TONE write takes
-    # effect, any other is undone.
+    # R6: a write requested as rst_reg_n falls is not accepted. A TONE write
+    # there leaves the table as loaded, and profile 4 is mapped with it.
     case.wait_pairs()
     case.reset_write(ADDRESS_TONE + 128 * 4 + 5, (3 << 12) | 3000, 8)
     case.read(ADDRESS_STATUS, STATUS_ALL)
@@ -1526,14 +1604,14 @@ def case_meetings(points=2):
         case.read_profile_status()
         old, new = new, old
 
-    # R6 for a pending write: taken at the first edge of a register reset,
-    # it is undone and no set carries it to the core
+    # R6 for a pending write: requested as rst_reg_n falls, it is not
+    # accepted and no set carries it to the core
     case.wait_pairs()
     case.poll(ADDRESS_PROFILE_STATUS, 0, PROFILE_OUTSTANDING)
     old = case.lane.active_profile
     new = 5 if old == 1 else 1
     case.command(R_RESET_WRITE, ADDRESS_PENDING_PROFILE, new, (9 << 16) | 19, 8)
-    case.lane.register_reset()
+    case.lane.reset_write(ADDRESS_PENDING_PROFILE, new)
     case.read(ADDRESS_PENDING_PROFILE)
     case.settle()
     case.read_profile_status()
@@ -1948,7 +2026,7 @@ def case_mute(points=2):
 CASE_BUILDERS = [case_workload, case_profiles, case_core_reset, case_reg_reset,
                  case_reset_tone, case_sparse, case_errors, case_events, case_flow, case_registers,
                  lambda: case_mixed("mixed_1", 11), lambda: case_mixed("mixed_2", 12),
-                 case_scan_clocks]
+                 case_scan_clocks, case_reset_write]
 SIZED_BUILDERS = [case_meetings, case_mute]
 POINTS_BUILT = (2, 4)
 

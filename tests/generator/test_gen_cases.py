@@ -57,6 +57,32 @@ def test_grade_byte_for_byte(builder, tmp_path, monkeypatch):
     same_files(case, tmp_path)
 
 
+# Writes requested as the register reset falls
+@pytest.mark.parametrize("builder", [lambda: g.case_meetings(2), lambda: g.case_meetings(4),
+                                     g.case_reset_write],
+                         ids=lambda builder: builder().name)
+def test_reset_writes_not_accepted(builder):
+    """A TONE write of a reset step leaves the table as loaded for the pairs
+    after it."""
+    case = builder()
+    steps = [(addr, data) for op, _, addr, data, _, _ in case.reg if op == g.R_RESET_WRITE]
+    tones = [(addr - g.ADDRESS_TONE, data) for addr, data in steps if addr >= g.ADDRESS_TONE]
+    assert tones
+    for offset, data in tones:
+        profile, tone = offset >> 7, offset & 0x7F
+        loaded = (case.profiles[profile].orders[tone], case.profiles[profile].gains[tone])
+        assert ((data >> 12) & 7, data & 0xFFF) != loaded
+        assert (case.lane.tone_orders[profile][tone], case.lane.tone_gains[profile][tone]) == loaded
+
+
+def test_reset_write_case_covers_each_register():
+    case = g.case_reset_write()
+    steps = [addr for op, _, addr, _, _, _ in case.reg if op == g.R_RESET_WRITE]
+    kinds = {g.ADDRESS_TONE if addr >= g.ADDRESS_TONE else addr for addr in steps}
+    assert kinds == {g.ADDRESS_OUT_MUTE, g.ADDRESS_OUT_GAIN, g.ADDRESS_PENDING_PROFILE, g.ADDRESS_TONE}
+    assert case.lane.event_names() == [] and not case.muted_pairs
+
+
 # Delays by size
 def test_delays():
     assert g.s10_delays(2) == ([250] + list(range(268, 284)) + [300, 320]

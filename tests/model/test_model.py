@@ -670,3 +670,30 @@ def test_register_reset_marks_sets_as_defaults():
     lane.land()
     lane.set_last_tone(5, 33)
     assert lane.core_pending_last == 33
+
+
+def lane_state(lane):
+    return {name: value for name, value in vars(lane).items() if name not in ("outputs", "events")}
+
+
+@pytest.mark.parametrize("address, data", [
+    (m.ADDRESS_OUT_MUTE, 1),
+    (m.ADDRESS_OUT_GAIN, 300),
+    (m.ADDRESS_PENDING_PROFILE, 3),
+    (m.ADDRESS_TONE + 128 * 3 + 5, (3 << 12) | 3000),
+], ids=["OUT_MUTE", "OUT_GAIN", "PENDING_PROFILE", "TONE"])
+def test_write_as_register_reset_falls_is_not_accepted(address, data):
+    lane = loaded_lane()
+    lane.set_out_gain(50)
+    reference = loaded_lane()
+    reference.set_out_gain(50)
+    reference.register_reset()
+    assert not lane.reset_write(address, data)
+    assert lane_state(lane) == lane_state(reference)
+    assert lane.tone_orders[3][5] == 0 and lane.read(m.ADDRESS_STATUS) == 0
+
+    # The next mark keeps profile 1, unmuted at the reset value of OUT_GAIN.
+    lane.push_symbol([0x0F0F0F0F] * 24, user=True)
+    lane.push_symbol([0x0F0F0F0F] * 24)
+    assert [(symbol.profile, symbol.gain, symbol.muted) for symbol in lane.outputs] == \
+        [(1, m.DEFAULT_OUT_GAIN, False)] * 2
