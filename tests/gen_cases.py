@@ -2022,12 +2022,117 @@ def case_mute(points=2):
     return case
 
 
+# ----------------------------------------------------------------------------
+# Final groups across marks
+# ----------------------------------------------------------------------------
+
+def loaded_to(rng, last_tone, orders, low=600, high=1400):
+    """Profile whose last tone is its last loaded tone."""
+    profile = Profile([0] * TONES, [rng.randrange(low, high) for _ in range(TONES)], last_tone)
+    for tone in range(1, last_tone + 1):
+        profile.orders[tone] = orders(tone)
+    return profile
+
+
+# Last tones of the QPSK profile for the re-marks in sustained traffic, by
+# built size. The second tone of each pair is written to LAST_TONE and marked
+# on symbol A with no change outstanding, so the pair is held to the output
+# slot. Its restart of the tone-table reads leaves only a few cycles of that
+# slot, so a slower restart shows as a late pair.
+REMARK_TONES = {2: ((119, 127), (127, 123), (123, 127)),
+                4: ((95, 111), (111, 107), (107, 111))}
+
+
+def case_final_switch(points=2):
+    """Marked switches between profiles that end in different final groups,
+    both ways, on an idle lane and in sustained traffic, then re-marks of one
+    profile with a new last tone, timed for the built size: 'final_switch' at
+    two points, 'final_switch4' at four. The case does not depend on the core
+    period."""
+    summary = "marked switches between final groups 1, 8, 15 and 31, idle and in sustained traffic, and re-marks"
+    if points == 2:
+        case = Case("final_switch", 18, summary)
+    else:
+        case = Case(f"final_switch{points}", 18, f"{summary}, timed for {points} points a cycle")
+        case.options = f" --points {points}"
+    rng = case.rng
+    two = loaded_to(rng, 2, lambda tone: 6)
+    five = loaded_to(rng, 5, lambda tone: 4)
+    mixed = loaded_to(rng, 33, lambda tone: rng.randrange(1, 7))
+    sixteen = loaded_to(rng, 62, lambda tone: 4)
+    full = loaded_to(rng, 127, lambda tone: 6, 400, 800)
+    remark_last = REMARK_TONES[points][0][1]
+    qpsk = loaded_to(rng, remark_last, lambda tone: 2)
+    profiles = {1: two, 2: five, 3: mixed, 4: sixteen, 5: full, 6: qpsk}
+    case.prologue(profiles, out_gain=220)
+
+    # Idle lane. Each switch is marked on symbol A, or on symbol B after a
+    # symbol A on the profile before it.
+    case.section("idle")
+    case.switch(5)
+    case.go()
+    case.pairs_of(5, 2, mark_first=True)
+    for number, on_b in ((2, False), (3, False), (1, True), (4, False), (5, True),
+                         (3, True), (2, True), (5, False), (1, False), (4, True), (2, False)):
+        before = case.lane.active_profile
+        case.switch(number)
+        case.go()
+        if on_b:
+            case.symbol(case.words_for(before))
+            case.symbol(case.words_for(number, mark=True), mark=True)
+            case.pairs_of(number, 2)
+        else:
+            case.pairs_of(number, 3, mark_first=True)
+
+    # Sustained traffic. Two pairs on the active profile lead into each
+    # switch, and three pairs follow it back to back.
+    case.section("sustained")
+    for number, on_b in ((5, False), (1, False), (3, True), (5, True), (4, False), (2, True),
+                         (1, False), (4, True), (5, False), (3, False), (2, False)):
+        before = case.lane.active_profile
+        case.switch(number)
+        case.go()
+        case.pairs_of(before, 2)
+        if on_b:
+            case.symbol(case.words_for(before))
+            case.symbol(case.words_for(number, mark=True), mark=True)
+            case.pairs_of(number, 3)
+        else:
+            case.pairs_of(number, 4, mark_first=True)
+
+    # New last tones of the active profile in sustained traffic
+    case.section("last tone")
+    case.switch(6)
+    case.go()
+    case.pairs_of(6, 1, mark_first=True)
+    for start, end in REMARK_TONES[points]:
+        if case.lane.active_last != start:
+            case.wait_pairs()
+            case.write(ADDRESS_LAST_TONE + 6, start)
+            case.settle()
+            case.go()
+            case.pairs_of(6, 2, mark_first=True)
+        case.wait_pairs()
+        case.write(ADDRESS_LAST_TONE + 6, end)
+        case.settle()
+        case.go()
+        case.pairs_of(6, 2)
+        case.pairs_of(6, 1, mark_first=True)
+        case.pairs_of(6, 2)
+    case.read(ADDRESS_LAST_TONE + 6)
+    case.finish()
+    return case
+
+
 # Cases that do not depend on the built size, and those that do
 CASE_BUILDERS = [case_workload, case_profiles, case_core_reset, case_reg_reset,
                  case_reset_tone, case_sparse, case_errors, case_events, case_flow, case_registers,
                  lambda: case_mixed("mixed_1", 11), lambda: case_mixed("mixed_2", 12),
                  case_scan_clocks, case_reset_write]
 SIZED_BUILDERS = [case_meetings, case_mute]
+
+# Cases that depend on the built size but not on the core period
+POINTS_BUILDERS = [case_final_switch]
 POINTS_BUILT = (2, 4)
 
 
@@ -2057,7 +2162,8 @@ def main():
     global CORE_NS
     if args.period is not None:
         CORE_NS = args.period
-    builders = CASE_BUILDERS + [lambda builder=builder: builder(args.points) for builder in SIZED_BUILDERS]
+    builders = CASE_BUILDERS + [lambda builder=builder: builder(args.points)
+                                for builder in SIZED_BUILDERS + POINTS_BUILDERS]
     for builder in builders:
         case = builder()
         if args.names and case.name not in args.names:

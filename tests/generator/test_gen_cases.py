@@ -36,13 +36,13 @@ def masked(entries, ops, field):
 
 # Committed cases
 @pytest.mark.parametrize("builder", g.CASE_BUILDERS + [lambda builder=builder: builder(2)
-                                                         for builder in g.SIZED_BUILDERS],
+                                                         for builder in g.SIZED_BUILDERS + g.POINTS_BUILDERS],
                          ids=lambda builder: builder().name)
 def test_two_points_byte_for_byte(builder, tmp_path):
     same_files(builder(), tmp_path)
 
 
-@pytest.mark.parametrize("builder", g.SIZED_BUILDERS, ids=lambda builder: builder(4).name)
+@pytest.mark.parametrize("builder", g.SIZED_BUILDERS + g.POINTS_BUILDERS, ids=lambda builder: builder(4).name)
 def test_four_points_byte_for_byte(builder, tmp_path):
     case = builder(4)
     assert case.name.endswith("4")
@@ -81,6 +81,52 @@ def test_reset_write_case_covers_each_register():
     kinds = {g.ADDRESS_TONE if addr >= g.ADDRESS_TONE else addr for addr in steps}
     assert kinds == {g.ADDRESS_OUT_MUTE, g.ADDRESS_OUT_GAIN, g.ADDRESS_PENDING_PROFILE, g.ADDRESS_TONE}
     assert case.lane.event_names() == [] and not case.muted_pairs
+
+
+# Marks across final groups
+def final_group(last_tone):
+    return max(1, last_tone >> 2)
+
+
+@pytest.mark.parametrize("points", g.POINTS_BUILT)
+def test_final_switch_groups(points, monkeypatch):
+    """Marked switches between four final groups, each way, idle and in
+    sustained traffic, and re-marks onto a new final group that are held to
+    the output slot."""
+    marks = []
+    symbol = g.Case.symbol
+
+    def recording(case, words, mark=False, **options):
+        index = case.lane.symbol_count
+        paused = case.paused
+        before = final_group(case.lane.active_last) if case.lane.active_valid else None
+        symbol(case, words, mark=mark, **options)
+        if mark:
+            marks.append((case.lane.active_profile, before, final_group(case.lane.active_last),
+                          paused, case.steady[index]))
+
+    monkeypatch.setattr(g.Case, "symbol", recording)
+    case = g.case_final_switch(points)
+    assert case.name == ("final_switch" if points == 2 else f"final_switch{points}")
+
+    # every switched-to profile ends at its last loaded tone
+    for number in {profile for profile, _, _, _, _ in marks}:
+        profile = case.profiles[number]
+        assert profile.orders[profile.last_tone] != 0
+        assert not any(profile.orders[profile.last_tone + 1:])
+    switches = [(before, after, paused) for profile, before, after, paused, _ in marks
+                if before is not None and before != after and profile in range(1, 6)]
+    assert {after for _, after, _ in switches} == {1, 8, 15, 31}
+    for paused in (True, False):
+        kinds = {("heavy" if before == 31 else "light", "heavy" if after == 31 else "light")
+                 for before, after, idle in switches if idle == paused}
+        assert kinds == {("light", "heavy"), ("heavy", "light"), ("light", "light")}, paused
+
+    # re-marks of one profile onto a new final group, in both directions
+    steady = [(before, after) for _, before, after, _, held in marks if held and before != after]
+    assert any(after > before for before, after in steady)
+    assert any(after < before for before, after in steady)
+    assert not case.lane.events and not case.muted_pairs
 
 
 # Delays by size
