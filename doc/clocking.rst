@@ -456,8 +456,9 @@ paths about 5 ps of later capture. At 800 ps fewer cells clear its steps,
 so the grade's tree stays closer to its built SLVT. The clock check judges
 insertion and skew on the final layout at SS and FF.
 
-**RTL.** Not changed. The schedule (174 cycles of latency, 34 cycles a
-symbol, the same beats at the ports) therefore stays the same by
+**RTL.** Not changed. The schedule (174 cycles from ``t0`` to the first
+prefix beat, 34 cycles a symbol, the same beats at the ports) therefore
+stays the same by
 construction, and the trial of section 6.5 showed that the repair reaches
 the functional paths without retiming.
 

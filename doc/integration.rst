@@ -260,9 +260,9 @@ with 2 ns of budget each way, which the shift models carry. Shift power is
 
 The tone table is not reset. A four-state simulation of the module must
 write all 128 entries of each profile that it makes active, tone 0 included.
-The mapper multiplies the level of every tone by the gain that it reads, and
-a tone above the last tone has a level of zero. In four-state arithmetic
-zero times an unwritten gain is unknown, so the product is unknown, and
+The mapper multiplies the level of every tone that it maps by the gain that
+it reads, and a tone above the last tone has a level of zero. In four-state
+arithmetic zero times an unwritten gain is unknown, so the product is unknown, and
 through both IFFT passes so is every sample of the symbol at ``dac_data``,
 while ``dac_valid`` and ``dac_first`` stay known. The output of the hardware
 does not depend on those entries (run xtrace-01).
@@ -275,7 +275,8 @@ does not depend on those entries (run xtrace-01).
 
 dmttx4 is the same design built at ``POINTS`` = 4. It has the ports,
 registers and function of the block at twice the throughput, one symbol
-every 34 cycles with a latency of 174 cycles. It is one hard block of
+every 34 cycles with a latency of at most 184 cycles from the last input bit
+of a pair (specification, section 7.3). It is one hard block of
 212.112 x 132.570 um with 77,588 placed cells, 1,556 of them spare cells,
 and the same fourteen register-file macros. Figures in this section come from run signoff-10 (a
 fresh clone of commit d7b0b2e) and from the model comparison on its
@@ -458,10 +459,13 @@ The following rules hold for the module.
 --------------------
 
 dmttx4_1250 is the four-point derivative with ``clk_core`` at 800 ps
-(1.25 GHz), so that the DAC port carries 10 GS/s on the same schedule: one
-symbol every 34 cycles, 174 cycles of latency, and the same beats at every
-port. Its RTL, registers and function are those of dmttx4. It is one hard
-block of 212.112 x 132.570 um with 80,532 placed cells, 1,532 of them spare
+(1.25 GHz), so that the DAC port carries 10 GS/s on the same schedule in
+``clk_core`` cycles, with one symbol every 34 cycles and at most 184 cycles
+of latency (specification, section 7.3). Counts that pass a ``clk_reg``
+synchronizer grow by up to a ninth in ``clk_core`` cycles, because a
+``clk_reg`` cycle is 12.5 of them (interface datasheet, section 1). Its RTL,
+registers and function are those of dmttx4. It is one hard block of
+212.112 x 132.570 um with 80,532 placed cells, 1,532 of them spare
 cells, and the same fourteen macros in the same places. Figures in this
 section come from run signoff-22.
 
@@ -639,8 +643,8 @@ each sees the bumps as built.
 dmttx4_c is the four-point derivative in an outline of 200 x 125 um, four
 bump pitches wide, so that every lane of an abutted row sees the bumps at
 the same place. Its RTL, registers, function, clocks and port budgets are
-those of dmttx4 (one symbol every 34 cycles at 888.8 ps, 174 cycles of
-latency). It is one hard block with 77,071 placed cells, 1,436 of them
+those of dmttx4 (one symbol every 34 cycles at 888.8 ps, at most 184 cycles
+of latency). It is one hard block with 77,071 placed cells, 1,436 of them
 spare cells, and the same fourteen macros. Figures in this section come from
 run signoff-23.
 

@@ -27,6 +27,14 @@ first edge, and in three otherwise. Every count below that includes a
 synchronizer is given for the first case, and the note "+1 per crossing"
 means that each synchronizer on the path can add one edge.
 
+Counts in ``clk_core`` edges of a path that passes a ``clk_reg``
+synchronizer are given at the ``clk_core`` period of 888.8 ps, at which a
+``clk_reg`` cycle is 11.25 ``clk_core`` cycles. At the 1.25 GHz grade
+(``clk_core`` at 800 ps) a ``clk_reg`` cycle is 12.5 ``clk_core`` cycles, so
+such a count and its addition grow there by a factor of up to 10/9. Counts
+in ``clk_reg`` edges, and counts in ``clk_core`` edges that pass no
+``clk_reg`` synchronizer, are the same at both periods.
+
 2 Ports
 =======
 
@@ -78,12 +86,12 @@ high, and the master must hold the word stable while ``s_axis_tready`` is
 low. Symbols, pairs, bit order and marks are defined in specification 3.1 and
 3.2. The pacing of ``s_axis_tready``, including the last word of a symbol that
 is held on the bus while the mapper reads it, is defined in specification
-3.4, and the cycle at which the last word of a pair is taken is the pair's
-start ``t0``.
+3.4, and the cycle in which the mapper finishes symbol B of a pair, and
+takes its last word, is the pair's start ``t0``.
 
-``s_axis_tready`` is low while the core is in reset and until the first
-configuration set has landed after it (section 7). It may rise from the
-``clk_core`` edge after the ``cfg_load`` cycle of that set.
+``s_axis_tready`` is low from the fall of ``rst_core_n`` until the first
+configuration set has landed after the release (section 7). It may rise
+from the ``clk_core`` edge after the ``cfg_load`` cycle of that set.
 
 3.2 Special cases
 -----------------
@@ -111,7 +119,7 @@ Profile with no loaded tone                  Every order is 0, or the last tone 
                                              sent as zero with ``dac_valid`` high. Further words up to
                                              ``s_axis_tlast`` make it late (``LONG``).
 Back-pressure (``s_axis_tready`` low)        Only the core applies it, by the pacing of specification 3.4. No
-                                             word is lost, and the latency from ``t0`` is unchanged.
+                                             word is lost, and the schedule from ``t0`` is unchanged.
 Starvation (``s_axis_tvalid`` low)           Inside a symbol or between symbols. The mapper waits for the
                                              missing bits, and no status bit is set. The pair's ``t0`` moves
                                              later, so its output starts later, and the output of earlier
@@ -148,8 +156,8 @@ the cycle in which it raises ``reg_req`` until it sees ``reg_ack``, and
 never accepted while ``reg_ack`` is high. A new transfer can therefore be
 accepted every second cycle. No transfer waits on the core.
 
-The port is closed during a register reset and for a few cycles after it
-(section 8.2). It is never closed by a core reset.
+The port is closed from the fall of ``rst_reg_n`` until a few cycles after
+its release (section 8.2). It is never closed by a core reset.
 
 5.2 Timing of effects
 ---------------------
@@ -222,12 +230,13 @@ edge. Because the copy trails the core (section 7.3), a refusal can outlast
 the state that caused it by that delay. The core maps with its active
 profile, changes it only to its pending profile at a marked symbol, and takes
 a new pending profile only from a set of the register block, so the copy
-covers every profile that the core maps with as long as the encoder marks
-only while bit 9 is high. A ``TONE`` write to a profile that was just written
-to ``PENDING_PROFILE`` is accepted until the copy shows it as the core's
-pending profile, and it is in the table by the end of the ``reg_ack`` cycle
-of the first read that shows bit 9 for that profile. Section 9.1 gives the
-cases in which an accepted write can still meet a core read.
+covers every profile that the core maps with as long as no mark meets a
+``PENDING_PROFILE`` write in flight (case M4). A ``TONE`` write to a profile
+that was just written to ``PENDING_PROFILE`` is accepted until the copy shows
+it as the core's pending profile, and it is in the table by the end of the
+``reg_ack`` cycle of the first read that shows bit 9 for that profile.
+Section 9.1 gives the cases in which an accepted write can still meet a core
+read.
 
 6.3 Status bits
 ---------------
@@ -235,7 +244,8 @@ cases in which an accepted write can still meet a core read.
 ``STATUS`` bits are sticky and are cleared by writing 1. The two refusal bits
 are set at the edge of the refused write. The five event bits come from the
 core. The following table gives the delays of an event bit, from the
-``clk_core`` edge at which the core raises the event.
+``clk_core`` edge at which the core raises the event (specification 3.3
+gives that edge for ``SHORT`` and ``LONG``).
 
 ==========================================  ===================================================
 Case                                        ``STATUS`` bit set at
@@ -248,8 +258,8 @@ event while one of its kind is crossing     after the earlier one has returned t
 Events of one kind that follow each other within that time are merged into
 one setting of the bit, and none is lost. Because of the merge, a bit cleared
 within 8 ``clk_reg`` cycles after a burst of events can be set once more by
-the end of the burst. Events are dropped while ``PROFILE_STATUS`` bit 10 is
-low, which covers a core reset (section 8.1).
+the end of the burst. A core reset sets no event bit, and an event raised
+shortly before it may be lost (section 8.1).
 
 7 Configuration and status crossings
 ====================================
@@ -318,8 +328,11 @@ specification 8.2.
 ====================================================  ========================================================
 Event                                                 Seen at the ports
 ====================================================  ========================================================
-``rst_core_n`` falls                                  The core's control registers take the reset at the 3rd
-                                                      ``clk_core`` edge. ``s_axis_tready``, ``dac_valid`` and
+``rst_core_n`` falls                                  ``s_axis_tready`` is low from the fall, so no word is
+                                                      taken from then on. A pulse of any width resets the
+                                                      core, including one that spans no ``clk_core`` edge. The
+                                                      core's control registers take the reset at the 3rd
+                                                      ``clk_core`` edge after the fall. ``dac_valid`` and
                                                       ``dac_first`` are low from that edge, and ``dac_data`` is
                                                       zero. A DAC symbol in progress is cut short.
 during the reset                                      Register transfers are accepted as usual. Register writes
@@ -329,15 +342,20 @@ during the reset                                      Register transfers are acc
                                                       and bits 3 and 8 follow the core's reset state within 9
                                                       ``clk_reg`` edges (+3).
 core events near the reset                            Events raised within 8 ``clk_reg`` cycles before the
-                                                      reset may be lost. The reset itself sets no
+                                                      reset may be lost (case R4). The reset itself sets no
                                                       ``STATUS`` bit.
 ``rst_core_n`` rises                                  The core leaves reset at the 5th ``clk_core`` edge (+1).
                                                       The register block then resends the whole set, and the
                                                       first ``cfg_load`` comes 30 to 41 ``clk_core`` edges after
-                                                      ``rst_core_n`` rises (+3).
+                                                      ``rst_core_n`` rises (+3). With a set in flight when the
+                                                      reset reaches the core (R1), the register block first
+                                                      completes that handshake, and after a short reset the
+                                                      first ``cfg_load`` comes up to about the 68th edge (+3).
 stream access in the first cycle after the reset      The word waits with ``s_axis_tready`` low until the set
-                                                      has landed. It is then accepted and dropped unless it has
-                                                      ``s_axis_tuser`` (section 3.2).
+                                                      has landed (section 3.1), with a set in flight at the
+                                                      reset up to about the 70th ``clk_core`` edge after
+                                                      ``rst_core_n`` rises (+3). It is then accepted and
+                                                      dropped unless it has ``s_axis_tuser`` (section 3.2).
 register access in the first cycle after the reset    Accepted as usual.
 ====================================================  ========================================================
 
@@ -351,12 +369,12 @@ stage). The outcome for registers and profiles is given in specification 8.2.
 ====================================================  ========================================================
 Event                                                 Seen at the ports
 ====================================================  ========================================================
-``rst_reg_n`` falls                                   The register block takes the reset at the 2nd ``clk_reg``
-                                                      edge. A transfer can still be accepted at the 1st edge,
-                                                      and its ``reg_ack`` is seen. If it is a ``TONE`` write,
-                                                      the table word is written. Other writes accepted there
-                                                      are undone by the reset. ``reg_ack`` is low from the 2nd
-                                                      edge.
+``rst_reg_n`` falls                                   No transfer is accepted from the fall until the port
+                                                      reopens, and ``reg_ack`` is low from the 1st ``clk_reg``
+                                                      edge after the fall (R6). A pulse of any width resets
+                                                      the register block, including one that spans no
+                                                      ``clk_reg`` edge. The register block takes the reset at
+                                                      the 2nd ``clk_reg`` edge after the fall.
 during the reset                                      The core runs on with its profiles and its last set.
                                                       Stream and DAC traffic are not affected. Events raised in
                                                       the core are lost.
@@ -369,11 +387,13 @@ during the reset                                      The core runs on with its 
                                                       that ``cfg_load``.
 register access in the first cycle after the reset    The port opens once a copy of the core state has arrived
                                                       and the sequence bits agree. A transfer held from the
-                                                      first cycle is accepted at the 8th ``clk_reg`` edge after
-                                                      ``rst_reg_n`` rises (+2), or at the 14th (+4) when the
-                                                      core had applied sequence bit 1 and the defaults set has
-                                                      to realign it. It then behaves as any transfer, and is
-                                                      never refused because of the reset.
+                                                      first cycle, or through the reset, is accepted at the
+                                                      7th to the 8th ``clk_reg`` edge after ``rst_reg_n`` rises
+                                                      (+2), or by the 14th (+4) when the core had applied
+                                                      sequence bit 1 and the defaults set has to realign it.
+                                                      These counts hold for a pulse of any width. The
+                                                      transfer then behaves as any transfer, and is never
+                                                      refused because of the reset.
 stream access in the first cycle after the reset      Not affected.
 ====================================================  ========================================================
 
@@ -401,9 +421,10 @@ is stated to be free. Each case has a name for the coverage table in section
 The table has one write port on ``clk_reg`` and one read port on
 ``clk_core``. A ``TONE`` write accepted at edge E writes its word at edge
 E+2. The mapper reads the table up to nine tone groups ahead of its use, and
-keeps what it has read until it uses it or a marked symbol on another profile
-restarts it. The first marked symbol after a core reset, power-up included,
-always restarts the reads. A read that meets a write of the same word returns an undefined
+keeps what it has read until it uses it or a marked symbol on another
+profile, or with its last tone in another tone group, restarts it. The first
+marked symbol after a core reset, power-up included, always restarts the
+reads. A read that meets a write of the same word returns an undefined
 word to the mapper, and the write completes. The following table gives the
 outcome of each case.
 
@@ -426,22 +447,25 @@ T5    ``TONE`` write to a new pending profile     The order is free. The symbol 
       bit 9 (case M4)
 ====  ==========================================  ==============================================================
 
-After every core reset, power-up included, the mapper reads the first nine
-words of profile 0 (tones 0 to 35), which is the core's pending profile in
-reset, at the 7th to the 15th ``clk_core`` edge after ``rst_core_n`` rises
-(+1), before the first set has landed. The refusals do not cover those
-reads, so the first marked symbol after the reset restarts them whatever its
-profile, and they are made again once the mark has applied.
+After every core reset, power-up included, the mapper reads words 0 and 1 of
+profile 0 (tones 0 to 7) in turn, nine reads in all, because the core's
+pending profile in reset is profile 0 with a last tone of 0, whose final
+group is group 1. The reads come at the 7th to the 15th ``clk_core`` edge
+after ``rst_core_n`` rises (+1), before the first set has landed. The
+refusals do not cover those reads, so the first marked symbol after the reset
+restarts them whatever its profile, and they are made again once the mark
+has applied.
 
 9.2 Profile state
 -----------------
 
 The core's pending profile is written by sets from the register block and
 read by marks from the stream (specification 8.4). A mark applies in the
-``clk_core`` cycle in which the mapper starts the first tone group of the
-marked symbol, a few cycles after the marked word has been taken, and the
-pending profile in the core at that cycle decides the outcome. The following
-table gives the outcome of each case.
+``clk_core`` cycle in which the mapper starts the marked symbol, at its first
+tone group, and the pending profile in the core at that cycle decides the
+outcome. For a symbol of one word that cycle comes before the word is taken,
+because the word is held until the mapper finishes the symbol (specification
+3.4). The following table gives the outcome of each case.
 
 ====  ==========================================  ==============================================================
 Case  Meeting                                     Outcome
@@ -459,9 +483,9 @@ P4    ``PENDING_PROFILE`` write after a mark has  Refused as P2 until the copy s
       applied the change, while the copy still    accepted after that. After the first mark that follows a core
       shows it outstanding                        reset the copy can still show no profile active, and the write
                                                   is then accepted as P3 and becomes a new change outstanding.
-M1    set lands before the mark applies, also in  The mapper restarts its reads, and the symbol is mapped with the
-      the cycle in which the marked word is       new pending profile and its last tone. After the mark no change
-      taken                                       is outstanding.
+M1    set lands before the mark applies           The mapper restarts its reads, and the symbol is mapped with the
+                                                  new pending profile and its last tone. After the mark no change
+                                                  is outstanding.
 M2    set lands in the cycle in which the mark    The mark takes the pending profile and last tone held before the
       applies, or after it                        set. The set's pending profile is pending after the mark, and if
                                                   the set carries a new sequence bit the change stays outstanding
@@ -470,8 +494,10 @@ M3    ``LAST_TONE`` write of the core's pending   As M1 and M2 for the last tone
       profile landing with a mark                 bit raises no change, so a last tone that misses the mark waits
                                                   for the next marked symbol.
 M4    symbol marked without bit 9 while a         The order is free. The symbol takes the old pending profile (M2)
-      ``PENDING_PROFILE`` write is in flight      or the new one (M1). An encoder that marks only while bit 9 is
-                                                  high never meets this case.
+      ``PENDING_PROFILE`` write is in flight      or the new one (M1). An encoder that marks by the rule of
+                                                  specification 4 meets this case only when a write is accepted
+                                                  after the read of ``PROFILE_STATUS`` on which the mark was
+                                                  decided.
 ====  ==========================================  ==============================================================
 
 9.3 Register block and status
@@ -533,17 +559,25 @@ R3    ``rst_core_n`` during the status crossing   The snapshots go on and carry 
                                                   between can show bit 10 low with the profile bits from before
                                                   the reset.
 R4    ``rst_core_n`` during an event crossing     An event raised within 8 ``clk_reg`` cycles before the reset may
-                                                  be lost. The reset clears the event toggles, and that change
-                                                  reaches the register side only after bit 10 is low, so the reset
-                                                  sets no bit.
+                                                  be lost. The reset returns the event toggles to 0. From the 1st
+                                                  ``clk_reg`` edge after ``rst_core_n`` falls until the 6th after
+                                                  it rises, the register block ignores a toggle that falls and
+                                                  takes one that rises as an event, so the reset sets no bit,
+                                                  whatever its width. An event that makes its toggle fall (the
+                                                  second, fourth or any even-numbered event of its kind to cross
+                                                  since the last core reset) is therefore lost when it is raised
+                                                  within about 3 ``clk_reg`` cycles before the reset.
 R5    ``rst_reg_n`` while a set is in flight      The set stays stable, and the core takes it whole or not at all.
                                                   The defaults set follows after the reset. A new pending profile
                                                   in the interrupted set is pending in the core only if the core
                                                   took that set, and ``PROFILE_STATUS`` shows which. The order is
                                                   free.
-R6    ``rst_reg_n`` meeting a transfer            A transfer accepted at the 1st ``clk_reg`` edge after
-                                                  ``rst_reg_n`` falls is acknowledged. Of the writes, only a
-                                                  ``TONE`` write there takes effect (section 8.2).
+R6    ``rst_reg_n`` meeting a transfer            No transfer is accepted from the fall of ``rst_reg_n`` until the
+                                                  port reopens, so a request raised or held as the pin falls is
+                                                  not acknowledged, and a ``TONE`` write there is not written. A
+                                                  request still held then is accepted when the port reopens
+                                                  (section 8.2). A transfer accepted at the last ``clk_reg`` edge
+                                                  before the fall is acknowledged.
 R7    ``rst_reg_n`` during the status crossing    The copy is cleared, and the port stays closed until a new
                                                   snapshot has arrived and the sequence bits agree (section 8.2).
 R8    ``rst_reg_n`` during an event crossing      An event whose crossing ends while the register block is in reset
@@ -678,18 +712,19 @@ U6    ``rst_reg_n`` with ``MUTE`` set             ``OUT_MUTE`` reads 0 once the 
                                                   cycles after its ``cfg_load`` is sent. The set in flight at
                                                   the reset may still be taken (R5), so the outcome is free and
                                                   ordered inside the window of section 10.1.
-U7    ``OUT_MUTE`` write held from the first      Accepted when the port opens (section 8.2), then as any write.
-      cycle after ``rst_reg_n`` rises             The defaults set may still be in flight, and the write then
-                                                  follows in the next set.
+U7    ``OUT_MUTE`` write held from the fall of    Not accepted while the port is closed. Accepted when the port
+      ``rst_reg_n``, or from the first cycle      opens (section 8.2), then as any write. The defaults set may
+      after it rises                              still be in flight, and the write then follows in the next set.
 U8    ``OUT_MUTE`` write of 1 held from the       Accepted at the first edge, before the register block resends
       first cycle after ``rst_core_n`` rises      the set, except where a set sent just before the release is
                                                   taken after it (R2). The set that carries the write lands by
                                                   the 150th ``clk_core`` edge after ``rst_core_n`` rises. The
-                                                  first set can land from about the 8th edge (R2), and a first
-                                                  beat then needs two symbols in the mapper and the latency, so
-                                                  it comes at edge 8 + 256/POINTS + 306 = 442 at two points or
-                                                  8 + 64 + 174 = 246 at four at the earliest. Every symbol after
-                                                  the reset is therefore muted.
+                                                  first set can land from about the 8th edge (R2). A first beat
+                                                  then needs two symbols in the mapper, of at least two tone
+                                                  groups each (specification 7.1), and the schedule after
+                                                  ``t0``, so it comes at edge 8 + 16/POINTS + 306 = 322 at two
+                                                  points or 8 + 4 + 174 = 186 at four at the earliest. Every
+                                                  symbol after the reset is therefore muted.
 U9    test modes                                  The four registers of the mute are scan flops on the chains of
                                                   their groups, so a test leaves them in an arbitrary state. The
                                                   resets that must follow a test return the mute to 0 before

@@ -24,9 +24,9 @@ nearest the planned 50,000 cells in the trial synthesis (51,717 cells at 2
 against 67,243 at 4). The specification's goals at this size are 68 cycles a
 symbol and a latency of at most 312 cycles. The same sources built at
 ``POINTS`` = 4 give the derivative dmttx4, with twice the throughput (34
-cycles a symbol, latency 174 cycles), which is closed beside the block with
-its own sign-off configuration, dmttx4, and its own limits. It is signed
-off (run signoff-12). It was synthesized to 66,849 cells and placed with
+cycles a symbol, latency at most 184 cycles), which is closed beside the
+block with its own sign-off configuration, dmttx4, and its own limits. It is
+signed off (run signoff-12). It was synthesized to 66,849 cells and placed with
 75,761, and closes setup at +29.3 ps (func, SS) and hold at +8.5 ps (FF,
 every mode). Its testbench runs the meeting case timed for four points,
 because the locked case is timed for two (design review finding F11).
@@ -94,8 +94,9 @@ capture modes every port is timed against ``scan_clk`` with 2 ns of its 5 ns
 period, in and out, because the tester drives and strobes them on that
 clock. Every mode holds ``scan_en``, so its budget binds only the layout
 flow and the own scan-enable check, which times it on ``scan_clk`` with
-2 ns outside the block. Both resets are active low and asynchronous at the pin.
-The scan ports stand in the RTL, where ``scan_out`` is driven low. The chains
+2 ns outside the block. Both resets are active low and asynchronous at the
+pin, and a pulse of any width resets its domain (section 8.2). The scan
+ports stand in the RTL, where ``scan_out`` is driven low. The chains
 are stitched in the layout (section 9).
 
 3 Stream format
@@ -127,6 +128,8 @@ of 7 is mapped as order 0.
 ``s_axis_tuser`` on the first word of a symbol marks it. A marked symbol
 copies the core's pending profile and its last tone into the active profile
 and is mapped with them. The flag is read on the first word of a symbol only.
+The mark applies when the mapper starts the symbol, which for a symbol of one
+word is before that word is taken (section 3.4).
 A mark with no change outstanding copies the pending profile again, which is
 the active one. Only a ``LAST_TONE`` write to that profile since the last
 mark then takes effect.
@@ -145,6 +148,11 @@ after the last tone has its bits)        ``s_axis_tlast`` are accepted and dropp
 ``s_axis_tuser`` on a later word         Ignored.
 =======================================  ================================================
 
+The core raises ``SHORT`` when the mapper reaches the first tone whose bits
+are missing, and ``LONG`` when the mapper finishes the long symbol. The
+dropped words of a long symbol A do not wait for the mapper, so ``LONG`` can
+be raised about one output slot after they have been taken.
+
 3.4 Flow control
 ----------------
 
@@ -157,18 +165,30 @@ also held until the pair's output slot is free (section 7.2). AXI4-Stream
 keeps ``s_axis_tdata`` stable while a word waits, so no copy of the word is
 needed.
 
-The cycle in which the mapper finishes symbol B is the pair's start, ``t0``.
-For a well-formed symbol B it is the cycle in which its last word is taken,
-and all later stages run on a fixed schedule from ``t0``. A short symbol B
-(section 3.3) is a stream error. Its last word can be taken before the mapper
-finishes, so its pair's latency, counted from that word, can exceed that of a
-well-formed pair by up to ``128/POINTS - 1`` cycles. For a long symbol B,
-``t0`` comes before the dropped words, which are taken from ``t0 + 1`` on.
+The mapper finishes a symbol at its final group, the tone group of the
+symbol's last tone, or group 1 when that is group 0 (section 7.1). The
+cycle in which the mapper finishes symbol B is the pair's start, ``t0``. For
+a well-formed symbol B it is the cycle in which its last word is taken, and
+all later stages run on a fixed schedule from ``t0``.
+
+The latency is counted from the last input bit of the pair, not from the
+take of its last word, so the wait of that word on the bus is not part of it
+(section 7.3).
+
+A short symbol B (section 3.3) is a stream error. Its last word can be taken
+before the mapper finishes, so its pair's latency, counted from the last bit
+of that word, can exceed that of a well-formed pair by up to
+``128/POINTS - 1`` cycles. For a long symbol B, ``t0`` comes before the
+dropped words, which are taken from ``t0 + 1`` on. When the ingress knows
+the profile's word count, the word that completes B's bits is taken at
+``t0 + 1`` too, ahead of the dropped words, so the pair's first prefix beat
+comes one cycle sooner after that take than after the last word of a
+well-formed B.
 
 The ingress learns a profile's word count from the last symbol mapped with
 it. Until it knows the count (the first symbol after a switch), it takes a
 word after the first only once the mapper has started on that word's bits,
-so such a symbol is paced more slowly, but its latency from ``t0`` is the
+so such a symbol is paced more slowly, but its schedule from ``t0`` is the
 same.
 
 4 Registers
@@ -191,7 +211,7 @@ Address          Name                 Access  Reset          Fields
                                                              [10] core ready
 0x0004           ``STATUS``           RW1C    0              [0] ``PEND_REFUSED``, [1] ``TONE_REFUSED``, [2] ``SHORT``,
                                                              [3] ``LONG``, [4] ``SAT1``, [5] ``SAT2``, [6] ``CLIP``
-0x0005           ``OUT_GAIN``         RW      100            [11:0] output gain (section 5.6)
+0x0005           ``OUT_GAIN``         RW      100            [11:0] output gain, unsigned (section 5.6)
 0x0006           ``OUT_MUTE``         RW      0              [0] ``MUTE``, output mute (section 11)
 0x0010 + p       ``LAST_TONE[p]``     RW      127            [6:0] last tone of profile p (p = 0 to 7)
 0x1000 + 128 p   ``TONE[p][k]``       WO                     [11:0] gain, [14:12] order of tone k of profile p
@@ -211,14 +231,15 @@ pending profile can still be replaced then. After power-up the core's pending
 profile is 0 with a last tone of 0, which loads no tone, so software writes
 ``PENDING_PROFILE`` before the encoder marks the first symbol. A change is outstanding from an accepted write until
 the core has switched to it at a marked symbol. Bit 9, pending landed, is set
-once the core holds the new pending profile. The encoder may mark a symbol
-only while bit 9 is set. A ``TONE`` write to the active profile or to the
-core's pending profile is refused and sets ``TONE_REFUSED``. The mapper
+once the core holds the new pending profile. While bit 8 is set, the encoder
+marks a symbol only once bit 9 is set. With bit 8 low a mark re-applies the
+pending profile (section 3.2). A ``TONE`` write to the active profile or to
+the core's pending profile is refused and sets ``TONE_REFUSED``. The mapper
 reads the table ahead of its use, and drops at the first marked symbol after
-a core reset what it read before it, which no refusal covered. With marks
-only while bit 9 is set, the tone table's write port, on ``clk_reg``,
-therefore never meets a core read of the same word. The tone table cannot be
-read back.
+a core reset what it read before it, which no refusal covered. Unless a mark
+meets a ``PENDING_PROFILE`` write in flight (interface datasheet, section
+9.2, case M4), the tone table's write port, on ``clk_reg``, therefore never
+meets a core read of the same word. The tone table cannot be read back.
 
 ``SHORT``, ``LONG``, ``SAT1``, ``SAT2`` and ``CLIP`` are core events, carried
 to ``clk_reg`` by toggle synchronizers and kept until written with a one.
@@ -226,7 +247,8 @@ to ``clk_reg`` by toggle synchronizers and kept until written with a one.
 5 Datapath arithmetic
 =====================
 
-Every value is a two's complement integer. The reference model computes the
+Every value is a two's complement integer, except the tone gains and
+``OUT_GAIN``, which are unsigned. The reference model computes the
 same integers. Two operations are used throughout.
 
 ``rne(v, s)``
@@ -340,8 +362,8 @@ Each symbol is sent as 272 samples, its samples 240 to 255 first, then 0 to
 ------------------
 
 A DAC sample is ``d = sat(rne(s G, 12), 8)`` where ``s`` is the 14-bit IFFT
-sample and ``G`` is ``OUT_GAIN``. A clamp sets ``CLIP``. ``d`` is sent in two's
-complement. ``dac_data[8i+7:8i]`` holds the ``i``-th sample of a beat, so
+sample and ``G`` is ``OUT_GAIN`` (unsigned, 0 to 4095). A clamp sets
+``CLIP``. ``d`` is sent in two's complement. ``dac_data[8i+7:8i]`` holds the ``i``-th sample of a beat, so
 ``dac_data[7:0]`` is the earliest. ``dac_first`` is high on the first beat of
 each symbol (the first beat of its prefix). At ``POINTS`` = 2 a beat is sent
 every other cycle, and ``dac_valid`` is low between the beats of a symbol.
@@ -430,15 +452,22 @@ go to four banks. Index 128 is not read and gives zero.
 ----------------
 
 The mapper handles four tones a cycle, one tone-table word a cycle, in every
-cycle at ``POINTS`` = 4 and in every other cycle at 2. It runs through all
-128 tones of every symbol, so a symbol takes ``128/POINTS`` cycles whatever
-its loading. The passes each read ``POINTS`` words a cycle for
-``256/POINTS`` cycles. At ``POINTS`` = 2 a pass reads two consecutive ``k2``
-(pass 1) or ``k1`` (pass 2) a cycle, and writes ``n2`` (pass 1) or ``n1``
-(pass 2) equal to ``a + 4h`` and ``a + 4h + 8`` for ``h`` = 0 and 1, so the
-two accesses of a cycle are two of the four of section 6.2 and go to two
-banks. The output sends eight samples every ``4/POINTS`` cycles. The
-following table gives the schedule of one pair from its start ``t0``, as
+cycle at ``POINTS`` = 4 and in every other cycle at 2. It ends each symbol at
+its final group, the tone group of the symbol's last tone (tones ``4g`` to
+``4g + 3`` form group ``g``), or group 1 when that is group 0. A symbol whose
+bits are present therefore takes ``4/POINTS`` cycles for each group up to
+and including its final one, or ``128/POINTS`` cycles with a last tone of
+124 or more. Groups after the final group are neither mapped nor written to
+the PAIR banks, and pass 1 reads their tones as zero, for symbols A and B of
+a pair separately. The tone-table reads ahead go on after the final group
+with group 0 of the next symbol.
+
+The passes each read ``POINTS`` words a cycle for ``256/POINTS`` cycles. At
+``POINTS`` = 2 a pass reads two consecutive ``k2`` (pass 1) or ``k1`` (pass
+2) a cycle, and writes ``n2`` (pass 1) or ``n1`` (pass 2) equal to ``a + 4h``
+and ``a + 4h + 8`` for ``h`` = 0 and 1, so the two accesses of a cycle are
+two of the four of section 6.2 and go to two banks. The output sends eight
+samples every ``4/POINTS`` cycles. The following table gives the schedule of one pair from its start ``t0``, as
 measured in simulation, with the bound that the latency budget sets.
 
 =====================================================  =========  =========  ==========
@@ -460,11 +489,11 @@ first prefix beat of symbol A, ``dac_first``           174        306        180
 A pair occupies the output for ``272/POINTS`` cycles (136 at 2, 68 at 4).
 The start of a pair waits until ``t0`` is at least that many cycles after the
 previous pair's ``t0``. Because every later stage is a fixed delay from
-``t0``, pairs never queue between stages, the latency is the same for every
-pair whatever its loading, and the output of one pair ends before that of
-the next begins. A full 64-QAM pair needs ``256/POINTS`` mapper cycles, so
-sustained traffic is limited by the output at ``136/POINTS`` cycles a symbol
-(68 at 2, 34 at 4).
+``t0``, pairs never queue between stages, the schedule after ``t0`` is the
+same for every pair whatever its loading, and the output of one pair ends
+before that of the next begins. A full 64-QAM pair needs ``256/POINTS``
+mapper cycles, so sustained traffic is limited by the output at
+``136/POINTS`` cycles a symbol (68 at 2, 34 at 4).
 
 The mapper may present its first PAIR write of a pair only after the pass
 that last read that frame has presented its last read (``t0 + 7 +
@@ -475,10 +504,23 @@ in the RTL.
 7.3 Latency
 -----------
 
-The latency is counted from ``t0`` to the first prefix beat of symbol A of
-that pair. By the schedule above it is 306 cycles at ``POINTS`` = 2 and 174
-at 4, against the specification's limit of ``56 + 512/POINTS`` (312 and
-184).
+The latency is counted from the last input bit of a pair to the first
+prefix beat of its symbol A, against the specification's limit of
+``56 + 512/POINTS`` cycles (312 at ``POINTS`` = 2 and 184 at 4). A bit of the
+held last word of symbol B is input once the mapper has read it (section
+3.4). By the schedule above the first prefix beat comes 306 cycles after
+``t0`` at ``POINTS`` = 2 and 174 at 4.
+
+For a profile whose ``LAST_TONE`` is its last loaded tone, the mapper reads
+the last bits of a well-formed symbol B in its final group, which it maps in
+the cycle ``t0``. With a last tone of 1 to 3 the bits lie in group 0 and the
+final group, group 1, carries none, so group 0 of symbol B waits for the
+output slot (section 7.2) as group 1 does, and is mapped at most one tone
+step before ``t0``. The latency of every well-formed pair of such a profile
+is therefore at most 312 cycles at ``POINTS`` = 2 and 184 at 4. A
+``LAST_TONE`` above the last loaded tone can add ``4/POINTS`` cycles for each
+group after that of the last loaded tone, and a short symbol B, a stream
+error, can take longer (section 3.4).
 
 8 Clocks, resets and modes
 ==========================
@@ -520,20 +562,26 @@ the group gates and take ``scan_en`` on their test enable.
 through a two-stage synchronizer in their own domain. Datapath registers
 have no reset. Control registers take the synchronized reset synchronously
 through a pipelined reset tree, because no ASAP7 scan flop has an
-asynchronous reset. The following table gives the outcome of each reset
+asynchronous reset. A pulse of any width resets its domain, including one
+that spans no edge of its clock. The stream port and the register port
+refuse transfers from the fall of their domain's pin, before the tree has
+reached the logic behind them, so neither accepts a transfer while that
+logic is in reset. The following table gives the outcome of each reset
 alone.
 
 ==========================  ============================================================  ============================================================
 Event                       Core reset alone                                              Register reset alone
 ==========================  ============================================================  ============================================================
 in-flight data              The pipeline empties. A partly received pair is dropped.       Not affected.
-``s_axis_tready``           Low during the reset and until the configuration set has       Not affected.
-                            landed.
+``s_axis_tready``           Low from the fall of ``rst_core_n`` until the first            Not affected.
+                            configuration set has landed after the release.
 ``dac_valid``               Low during the reset, until the next pair's first beat.        Not affected.
 registers, tone table       Kept.                                                          Registers return to their reset values. Tone table kept.
 active profile              Lost. Words are dropped until one has ``s_axis_tuser`` set,    Kept, with its last tone. An outstanding change (the core's
                             which starts symbol A on the pending profile.                  pending profile and its last tone) is kept as well.
-``reg_ack``                 Not affected. Writes during the reset are acknowledged.        Low during the reset.
+``reg_ack``                 Not affected. Writes during the reset are acknowledged.        No transfer is accepted from the fall of ``rst_reg_n`` until
+                                                                                           the port reopens (interface datasheet, section 8.2). A
+                                                                                           request held through the reset is accepted then.
 configuration set           Resent by the register block when the core reset ends.         Resent by the register block when its reset ends, marked
                                                                                            as defaults so that the core keeps its pending profile.
 ==========================  ============================================================  ============================================================
