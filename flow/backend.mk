@@ -46,7 +46,11 @@ $(FLOW_DIR)/finish.digest: $(BACKEND_BASE) flow/finish.tcl $(FLOW_DIR)/9_eco.odb
 $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/finish.digest
 	$(call stage,finish,flow/finish.tcl,9_eco.odb,$(BACKEND_HOOKS))
 
+# The finishing stage writes these beside the database. The empty recipe makes
+# make read their dates again once it has run, so that a rebuild of the
+# database in the same call also rebuilds what is made from them.
 $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.v $(FLOW_DIR)/10_final.spef: $(FLOW_DIR)/10_final.odb
+	@:
 
 # ------------------------------------------------------------------------------
 # GDS

@@ -225,6 +225,18 @@ proc swap_vt {inst from to} {
   return 1
 }
 
+# Cells that drive a clock net keep the threshold that the tree was built
+# with: a swap there moves clock arrivals, which no data-path slack of the
+# cell shows, and the insertion is bounded.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc recover_vt {floor steps} {
   set recovered 0
   set start [worst_setup_ps]
@@ -232,7 +244,7 @@ proc recover_vt {floor steps} {
   foreach threshold $steps {
     set candidates {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![$inst isDoNotTouch] && ![drives_clock $inst]} {
         lappend candidates $inst
       }
     }

@@ -264,9 +264,10 @@ set_io_pin_constraint -region [edge_span top [expr {$die_width - 16}] [expr {$di
 set_io_pin_constraint -region left:* \
     -pin_names [get_ports {reg_* clk_reg rst_reg_n scan_*}]
 
-# A grade takes the place of its base build in the module, so it places every
-# pin where the base build's abstract has it (a table written by
-# scripts/pin_compare.py), rather than where its own netlist would draw it.
+# Every four-point build places each pin where dmttx4's abstract of release
+# 2.0 has it (a table written by scripts/pin_compare.py), rather than where
+# its own netlist would draw it, so that a module can take dmttx4 or its
+# grade in the same place after any change of the RTL.
 #
 # The compact build keeps the base build's pins on the same edges, in the
 # same order and on the same layers. Along each edge the pins fall into
@@ -353,9 +354,8 @@ proc moved_pins {size pins width height} {
     return $moved
 }
 
-set grade_build   [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""}]
 set compact_build [expr {$outline ne ""}]
-if {$grade_build || $compact_build} {
+if {$points == 4} {
     lassign [read_pin_table $pin_table] table_size table_pins
     if {$compact_build} {
         set pin_places [moved_pins $table_size $table_pins $die_width $die_height]

@@ -88,7 +88,7 @@ set tap_distance  25.0
 set pin_hor_layer M4
 set pin_ver_layer M5
 
-# Pins of a grade: those of the four-point build's abstract at release 2.0.
+# Pins of every four-point build: those of dmttx4's abstract at release 2.0.
 # The compact build moves each group of that table's pins along its edge; a
 # group ends where two neighbours stand more than this far apart, in um.
 set pin_table     flow/dmttx4_pins.tsv
