@@ -95,8 +95,8 @@ $(FLOW_DIR)/scan_enable/%.txt: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spe
 	SE_DB=$< SE_SPEF=$(FLOW_DIR)/10_final.spef SE_CORNER=$* SE_REPORT=$@ FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) \
 	    $(LAYOUT_RUN) scripts/scan_enable_check.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
 
-OWN_CHECKS := equivalence xcheck scan_check clock_check floorplan_check spare_check ir_shift_check directed_check \
-              scan_enable_check $(if $(filter 4,$(POINTS)),pin_check)
+OWN_CHECKS := equivalence xcheck bench_check latency_rtl reset_check scan_check clock_check floorplan_check spare_check \
+              ir_shift_check directed_check scan_enable_check $(if $(filter 4,$(POINTS)),pin_check)
 
 # Each check runs even when an earlier one fails, and the target fails if any did.
 own_checks:

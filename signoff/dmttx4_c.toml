@@ -24,10 +24,16 @@ func_sdc = "constraints/dmttx_func.sdc"
 
 # The four-point meeting case, as in dmttx4. Like the scan run it counts for
 # coverage and mutants and is not simulated on the netlists.
+# The run reset_write requests a write of each register kind as rst_reg_n
+# falls, idle and in traffic, and the pairs after it show that none was
+# taken.
+# The run final_switch4 switches with marks between profiles whose last tones
+# lie in different tone groups, and re-marks the active profile after a
+# change of its last tone, where a restart of the reads must keep the slot.
 [[extra_bench]]
 top      = "dmttx_tb"
 files    = ["tb/dmttx_tb.sv"]
-plusargs = ["+test=meetings4"]
+plusargs = ["+test=meetings4", "+test=reset_write", "+test=final_switch4"]
 
 # ------------------------------------------------------------------------------
 # Directed mute bench

@@ -152,6 +152,12 @@ to     = ["u_clock_ctrl.u_reg_reset.release_stage"]
 reason = "the register reset pin, asserted asynchronously and released through its own synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clock_ctrl.u_core_reset_seen.release_stage"]
+reason = "the core reset pin on the register tree, asserted asynchronously and released through a synchronizer of its own, which marks the core reset in the register domain for the event crossing"
+
+[[crossing]]
 scheme = "other"
 modes  = ["func"]
 to     = ["scan_out"]
