@@ -478,3 +478,44 @@ equivalence beside early sign-off, and the function runs and equivalence
 at a lower priority. On this machine the test command fell from 749 s to
 569 s on a fresh clone (run record ci-23). No design, flow or sign-off
 input changed.
+
+13 Revision C
+=============
+
+Revision C changes the RTL in three places (specification, sections 3.4, 7
+and 8.2; interface datasheet, sections 8 and 9):
+
+- The mapper ends each symbol at its final group, the tone group of its
+  last tone, and pass 1 reads the tones after each symbol's final group as
+  zero, so a pair of a lightly loaded profile starts within a few cycles
+  of the mapper reading its last bit. The throughput and the schedule after
+  ``t0`` are unchanged.
+- The stream and register ports accept no transfer from the fall of their
+  reset pin until the logic behind them has left reset.
+- A core reset sets no STATUS event bit, whatever its width and whatever
+  set lands after it.
+
+Every four-point build now takes its pins from dmttx4's abstract of
+release 2.0, and threshold-voltage recovery leaves the clock cells as the
+tree was built. The following table gives release 2.2 against revision C.
+Run record signoff-24 gives every figure of the comparison.
+
+=====================================  ==================  ==================
+Figure                                 2.2                 C
+=====================================  ==================  ==================
+setup / hold slack, dmttx (ps)         +20.8 / +7.7        +24.9 / +7.4
+setup / hold slack, dmttx4 (ps)        +24.8 / +7.5        +25.8 / +9.2
+setup / hold slack, grade (ps)         +18.9 / +8.4        +22.8 / +8.3
+setup / hold slack, dmttx4_c (ps)      +20.2 / +7.4        +16.0 / +9.4
+workload power at TT, dmttx (mW)       95.5                96.2
+workload power at TT, dmttx4 (mW)      151.5               152.6
+workload power at TT, grade (mW)       167.2               168.4
+workload power at TT, dmttx4_c (mW)    151.1               152.2
+workload drop on VSS, grade            2.38%               2.22%
+synthesized cells, dmttx / dmttx4      51,416 / 66,464     52,036 / 67,338
+=====================================  ==================  ==================
+
+At dmttx the sign-off command's bench check is open, since its Verilator
+build fails the two-point bench on this machine for revision B's RTL as for
+revision C's; the bench runs in the simulator stand in for it (run record
+function-01). The other three builds gave SIGNOFF PASS.

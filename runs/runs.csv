@@ -76,3 +76,8 @@ ci-24,test command with strands at equal priority on the working tree of f26a09a
 ci-25,test command with strands on the working tree of f26a09a (506 s),,,,,0,
 ci-26,test command with strands on a fresh clone of f26a09a (569 s),,,,,0,
 rebuild-01,fresh clones of cd5ea7b on the second machine (dmttx, dmttx4, the grade and dmttx4_c),,,,,0,
+function-01,the sign-off command's bench build at two points against other builds of the same bench (revision B and C),,,,,not run,
+signoff-24,sign-off of revision C (POINTS 2),24.94,0.00,7.43,0,0,9182.1
+signoff-25,sign-off of revision C (POINTS 4),25.79,0.00,9.16,0,0,11377.3
+signoff-26,sign-off of revision C at the 1.25 GHz grade (POINTS 4 at 800 ps),22.77,0.00,8.25,0,0,11648.2
+signoff-27,sign-off of revision C in the compact outline (POINTS 4 in 200 x 125 um),16.00,0.00,9.45,0,0,11298.2
