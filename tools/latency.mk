@@ -6,7 +6,7 @@
 
 POINTS            ?= 2
 LATENCY_SEED      ?= 1
-LATENCY_ROOT      ?= build/latency
+LATENCY_ROOT      ?= build/latency/$(BUILD_NAME)
 LATENCY_TIME_LIMIT ?= 3600
 
 # The RTL comes from the checkout in LATENCY_SOURCE, with its own file list

@@ -13,7 +13,7 @@ RESET_STATES      ?= $(if $(filter verilator,$(RESET_SIMULATOR)),two,four)
 RESET_RTL_ROOT    ?= .
 RESET_SEED        ?= 1
 RESET_TIMEOUT     ?= 300
-RESET_ROOT        ?= build/reset
+RESET_ROOT        ?= build/reset/$(BUILD_NAME)
 RESET_TAG         ?= rtl
 
 RESET_TOP         := dmttx_reset_tb
