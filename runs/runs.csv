@@ -81,3 +81,5 @@ signoff-24,sign-off of revision C (POINTS 2),24.94,0.00,7.43,0,0,9182.1
 signoff-25,sign-off of revision C (POINTS 4),25.79,0.00,9.16,0,0,11377.3
 signoff-26,sign-off of revision C at the 1.25 GHz grade (POINTS 4 at 800 ps),22.77,0.00,8.25,0,0,11648.2
 signoff-27,sign-off of revision C in the compact outline (POINTS 4 in 200 x 125 um),16.00,0.00,9.45,0,0,11298.2
+ci-27a,test command on a fresh clone of 84c5241 (636 s; two Verilator bench builds shared a folder; 2 steps failed),,,,,0,
+ci-27,test command on a fresh clone of 6685c0f (602 s),,,,,0,

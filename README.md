@@ -300,7 +300,10 @@ which end last, take 56% of the processor time. The CI service took
 1,726 s for commit 59f5665, 2.3 times this machine's time, so the new
 lanes are estimated at 1,170 to 1,310 s there; run record ci-23 gives the
 runs, the cause and every step's time, and run record release-2.2 the
-release's own 1,750 s. The folder
+release's own 1,750 s. At revision C each lane gained the bench runs in the
+simulator and the latency and reset benches, which run in the RTL strand;
+on a fresh clone of commit 6685c0f the 57 steps passed in 602 s (run
+record ci-27). The folder
 `build/` may be a link to a cache, and every result is rebuilt from
 committed files. With a `PATH` that lacked the Python and flow set-up,
 the test command printed `1 passed, 17 failed` and exited with status 1
