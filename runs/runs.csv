@@ -83,3 +83,4 @@ signoff-26,sign-off of revision C at the 1.25 GHz grade (POINTS 4 at 800 ps),22.
 signoff-27,sign-off of revision C in the compact outline (POINTS 4 in 200 x 125 um),16.00,0.00,9.45,0,0,11298.2
 ci-27a,test command on a fresh clone of 84c5241 (636 s; two Verilator bench builds shared a folder; 2 steps failed),,,,,0,
 ci-27,test command on a fresh clone of 6685c0f (602 s),,,,,0,
+rebuild-02,fresh clones of 6685c0f and 4a7c923 (dmttx, dmttx4, the grade and dmttx4_c),,,,,0,

@@ -29,7 +29,7 @@ points. dmttx4, the grade and the compact build gave SIGNOFF PASS (28
 checks). dmttx gave SIGNOFF OPEN: 26 checks passed, and the bench check and
 the goals that read its figures are open (run record function-01). The own
 checks passed at every build. The rows of ``runs/signoff.csv`` are those of
-these runs. No build of revision C was made from a fresh clone.
+these runs.
 
 2 Findings of the first runs
 ============================
@@ -131,7 +131,6 @@ against 312, and at the grade and the compact build 175 against 184.
 5 Not checked
 =============
 
-No build of revision C was rebuilt from a fresh clone, so the byte
-identity of its layouts across a rebuild was not seen. The bump studies
+The rebuild from fresh clones is run record rebuild-02. The bump studies
 and the row table of the integration notes were not run again, and the
 integration notes' figures still name the runs of releases 2.1 and 2.2.

@@ -102,10 +102,12 @@ revision C (run record function-01). Equivalence holds from the RTL of
 revision C to the synthesized and placed netlists of each build (own
 check) and to each routed netlist (the sign-off command's rtl check).
 
-Release 2.2 (commit 2077ad3) is the last release; from fresh clones it gave
-SIGNOFF PASS at all four builds (run records release-2.2 and rebuild-01).
-Revision C has not been rebuilt
-from a fresh clone.
+From fresh clones of commits 6685c0f and 4a7c923, with empty build
+folders, all four builds gave the same verdicts, dmttx4, the grade and the
+compact build with the release bars, and DEFs equal byte for byte to those
+of runs signoff-24 to signoff-27 (run record rebuild-02). Release 2.2
+(commit 2077ad3) is the last release in which every build gave SIGNOFF
+PASS (run records release-2.2 and rebuild-01).
 
 `signoff/pending` also lists `floorplan_check_dmttx4_c`: the
 specification's die area for the compact build leaves a starting
