@@ -86,7 +86,7 @@ load_ff = 5.0
 figure = "bench_symbol_cycles"
 max    = 68
 
-# Last input word of a pair to its first cyclic-prefix sample: 56 + 512 / 2.
+# Last input bit of a pair to its first cyclic-prefix sample: 56 + 512 / 2.
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 312

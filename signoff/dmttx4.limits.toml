@@ -85,7 +85,7 @@ load_ff = 5.0
 figure = "bench_symbol_cycles"
 max    = 34
 
-# Last input word of a pair to its first cyclic-prefix sample, at four points.
+# Last input bit of a pair to its first cyclic-prefix sample, at four points.
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 184
