@@ -349,13 +349,14 @@ core events near the reset                            Events raised within 8 ``c
                                                       first ``cfg_load`` comes 30 to 41 ``clk_core`` edges after
                                                       ``rst_core_n`` rises (+3). With a set in flight when the
                                                       reset reaches the core (R1), the register block first
-                                                      completes that handshake, and after a short reset the
-                                                      first ``cfg_load`` comes up to about the 68th edge (+3).
+                                                      completes that handshake, and the first ``cfg_load``
+                                                      after the reset comes by the 73rd ``clk_core`` edge after
+                                                      ``rst_core_n`` rises (+4).
 stream access in the first cycle after the reset      The word waits with ``s_axis_tready`` low until the set
                                                       has landed (section 3.1), with a set in flight at the
-                                                      reset up to about the 70th ``clk_core`` edge after
-                                                      ``rst_core_n`` rises (+3). It is then accepted and
-                                                      dropped unless it has ``s_axis_tuser`` (section 3.2).
+                                                      reset by the 75th ``clk_core`` edge after ``rst_core_n``
+                                                      rises (+4). It is then accepted and dropped unless it
+                                                      has ``s_axis_tuser`` (section 3.2).
 register access in the first cycle after the reset    Accepted as usual.
 ====================================================  ========================================================
 
@@ -388,7 +389,7 @@ during the reset                                      The core runs on with its 
 register access in the first cycle after the reset    The port opens once a copy of the core state has arrived
                                                       and the sequence bits agree. A transfer held from the
                                                       first cycle, or through the reset, is accepted at the
-                                                      7th to the 8th ``clk_reg`` edge after ``rst_reg_n`` rises
+                                                      8th or the 9th ``clk_reg`` edge after ``rst_reg_n`` rises
                                                       (+2), or by the 14th (+4) when the core had applied
                                                       sequence bit 1 and the defaults set has to realign it.
                                                       These counts hold for a pulse of any width. The
