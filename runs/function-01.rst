@@ -91,3 +91,15 @@ bench holds every pair of its case to 312 cycles from its last bit.
 The cause inside Verilator 5.046 was not found. Whether the CI service's
 Verilator builds the bench correctly was not seen; where it does, the
 command notes that nothing fails under the pending row.
+
+5 Tried again
+=============
+
+On 2026-12-23 the check was run again on commit f23ba2e (revision C), with
+the same sign-off command (version 1.6d) and the same Verilator 5.046
+build, by ``signoff run signoff/dmttx.toml --only bench`` with an output
+folder of its own. It failed as before: ``OPEN  bench  0 of 12 items
+passed``, every run with wrong data at beat 0 of pair 0, and the case
+``workload`` with the same beat as in section 1. The command has no
+setting that chooses the simulator or its options for a block's bench, so
+the row ``dmttx:bench`` and its two goals stay in ``signoff/pending``.
