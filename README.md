@@ -98,7 +98,8 @@ revision B as for that of revision C, while its gate-level, coverage and
 mutant builds and its four-point bench builds pass. Those items stand in
 `signoff/pending` with reasons that start with 'tool:', the bench runs in
 the simulator (`make bench_check`) stand in, and dmttx is not signed off at
-revision C (run record function-01). Equivalence holds from the RTL of
+revision C (run record function-01). Tried again at commit f23ba2e, the
+check failed the same way. Equivalence holds from the RTL of
 revision C to the synthesized and placed netlists of each build (own
 check) and to each routed netlist (the sign-off command's rtl check).
 
