@@ -19,6 +19,7 @@ Run      What ran                                            Time        Result
 =======  ==================================================  ==========  ======================
 ci-27a   fresh clone of 84c5241                              636 s       55 passed, 2 failed
 ci-27    fresh clone of 6685c0f                              602 s       57 passed
+ci-28    fresh clone of 04c8239 (datasheet and limits only)  617 s       57 passed
 =======  ==================================================  ==========  ======================
 
 In run ci-27a the lanes of dmttx4 and dmttx4_c built the Verilator copies of
